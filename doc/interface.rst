@@ -1,0 +1,327 @@
+.. ============================================================================
+.. interface.rst : ports, formats and registers of kvt
+.. ============================================================================
+
+==========================================
+Poblano-KVT Interface Specification
+==========================================
+
+1. Overview
+===========
+
+The block ``kvt`` translates key-value commands from the network-side parser
+into block I/O commands for the SSD host-queue block. Commands enter on the
+west edge (``cmd_``), block I/O commands and responses leave on the east edge
+(``bio_``, ``rsp_``), bucket refills enter on the east edge (``rfl_``), and
+firmware reaches the control registers over AHB-Lite on the north edge
+(``ahb_``). All core ports are synchronous to ``clk``. The AHB-Lite ports are
+synchronous to ``ahb_hclk``, which is asynchronous to ``clk``.
+
+Every streaming port uses a valid/ready handshake. A beat transfers in a cycle
+in which both valid and ready are high at the rising edge of ``clk``. Once
+valid is asserted it stays asserted, with its data stable, until the beat
+transfers. Ready may depend on valid in the same cycle only on the block's
+inputs, never on its outputs.
+
+2. Ports
+========
+
+The ports of ``kvt`` are listed below by edge.
+
+=================  ====  =====  =========  ==============================================
+Port               Dir   Width  Clock      Function
+=================  ====  =====  =========  ==============================================
+clk                in    1      own        Core clock, 1.0 GHz
+rst_n              in    1      clk        Core reset, synchronous, active low
+ahb_hclk           in    1      own        Fabric clock, 400 MHz
+ahb_hresetn        in    1      ahb_hclk   Fabric reset, synchronous, active low
+scan_en            in    1      any        Scan shift enable
+scan_in            in    8      any        Scan chain inputs (chain 7 on ahb_hclk)
+scan_out           out   8      any        Scan chain outputs
+cmd_valid          in    1      clk        Command beat valid
+cmd_ready          out   1      clk        Command beat accepted
+cmd_header         in    32     clk        Command header, sampled on the first beat
+cmd_data           in    256    clk        Key, value or list beat
+bio_valid          out   1      clk        Block I/O beat valid
+bio_ready          in    1      clk        Block I/O beat accepted
+bio_data           out   128    clk        Block I/O command or data beat
+rsp_valid          out   1      clk        Response beat valid
+rsp_ready          in    1      clk        Response beat accepted
+rsp_header         out   32     clk        Response header, on every beat
+rsp_data           out   256    clk        Response data
+rfl_valid          in    1      clk        Bucket refill valid
+rfl_ready          out   1      clk        Bucket refill accepted
+rfl_tag            in    32     clk        Space, bucket and tag of the read answered
+rfl_data           in    128    clk        Bucket row read from the drive
+ahb_hsel           in    1      ahb_hclk   Slave select
+ahb_haddr          in    12     ahb_hclk   Byte address within the register window
+ahb_htrans         in    2      ahb_hclk   Transfer type
+ahb_hwrite         in    1      ahb_hclk   Write transfer
+ahb_hsize          in    3      ahb_hclk   Transfer size, only 32-bit accesses are supported
+ahb_hwdata         in    32     ahb_hclk   Write data
+ahb_hready         in    1      ahb_hclk   Previous transfer complete on the bus
+ahb_hrdata         out   32     ahb_hclk   Read data
+ahb_hreadyout      out   1      ahb_hclk   Transfer done
+ahb_hresp          out   1      ahb_hclk   Transfer response, 1 for ERROR
+=================  ====  =====  =========  ==============================================
+
+3. Commands
+===========
+
+3.1 Command header
+------------------
+
+A command is one to four beats on ``cmd_``. The header is sampled on the first
+beat and is ignored on the others. Its fields are listed below.
+
+=========  ==========  =======================================================
+Bits       Field       Meaning
+=========  ==========  =======================================================
+31:30      op          0 store, 1 retrieve, 2 delete, 3 list
+29:24      key_len     Key length in bytes minus one (1 to 64 bytes)
+23:11      value_len   Store only: value length in bytes, 1 to 8191
+10:0       host_id     Returned unchanged in the response header
+=========  ==========  =======================================================
+
+3.2 Command beats
+-----------------
+
+The beats of each command are listed below. Byte i of a key or value beat is
+carried on bits 8i+7 to 8i. Key bytes past the key length must be zero, since
+they enter the hash.
+
+=========  ========================================================================
+Op         Beats
+=========  ========================================================================
+store      Key beats (1 if key_len < 32, else 2), then value beats when value_len
+           is 64 or less (1 if value_len is 32 or less, else 2)
+retrieve   Key beats
+delete     Key beats
+list       One beat, bucket number in bits 16:0, other bits ignored
+=========  ========================================================================
+
+A store whose value is longer than 64 bytes carries no value beats, because its
+payload bypasses the block and reaches the drive through the host-queue block.
+
+3.3 Hash and placement
+----------------------
+
+Two CRC-32 values are computed over the key beats, zero-padded to whole beats:
+CRC A with the reflected polynomial 0xEDB88320 and CRC B with the reflected
+polynomial 0x82F63B78. Bits enter in the order bit 0 to bit 255 of the first
+beat, then of the second beat. Both registers start at 0xFFFFFFFF XOR key_len
+and have no final XOR. Each bit updates a register as
+``crc = (crc >> 1) ^ (((crc ^ bit) & 1) ? poly : 0)``.
+
+The fields derived from them are listed below.
+
+==================  ===========================================================
+Field               Derivation
+==================  ===========================================================
+b0 (17 bits)        CRC A bits 16:0
+fingerprint (16)    CRC B bits 15:0, replaced by 1 when it is 0
+b1 (17 bits)        b0 XOR ({1'b0, fingerprint} XOR {fingerprint, 1'b0})
+value index (8)     CRC A bits 31:24
+bank (2)            bits 1:0 of the bucket number
+row (8)             bits 9:2 of the bucket number
+row tag (7)         bits 16:10 of the bucket number
+==================  ===========================================================
+
+Table 0 holds bucket b0 and table 1 holds bucket b1 of every key. The partner
+of a slot held in bucket b of table t is bucket ``b XOR h(fingerprint)`` in the
+other table, where h is the XOR term above, so an entry can be moved without its
+key. Size class c of a length L is 0 for L up to 512 bytes, 1 up to 1024, 2 up
+to 2048 and 3 above.
+
+3.4 Row and slot format
+-----------------------
+
+A bucket row is 128 bits, laid out as below. A slot whose fingerprint is 0 is
+empty.
+
+=========  ==========  ========================================================
+Bits       Field       Meaning
+=========  ==========  ========================================================
+127        valid       Row holds a bucket (cache only, 0 on the drive)
+126:120    tag         Bucket number bits 16:10 (cache only)
+119:60     slot 1      Second slot
+59:0       slot 0      First slot
+=========  ==========  ========================================================
+
+=========  ==========  ========================================================
+Slot bits  Field       Meaning
+=========  ==========  ========================================================
+59:44      fp          Fingerprint, 0 for an empty slot
+43:13      extent      Extent start block
+12:0       length      Value length in bytes
+=========  ==========  ========================================================
+
+A stash entry is kept on the drive as one page of the stash space, with the
+entry's b0 in bits 76:60, its slot in bits 59:0 and bit 127 set while the entry
+is in use.
+
+4. Command outcomes
+===================
+
+4.1 Normal operation
+--------------------
+
+Each accepted command ends with exactly one response (section 6). The outcome
+of each command is listed below.
+
+=========  =================================================================================
+Op         Outcome
+=========  =================================================================================
+store      Takes an extent of the value's size class at ingress. If the key's fingerprint
+           is present in b0, b1 or the stash, the slot's extent and length are replaced and
+           the old extent is returned to its free list. Otherwise the entry is inserted in a
+           free slot of b0, then b1, else through at most eight cuckoo moves, else into the
+           stash. Every changed row is written to the drive, and the value is written to
+           the extent. Status OK with the new extent. INDEX_FULL when no place is found,
+           with no row changed and the extent returned. NO_EXTENT when the class list is
+           empty. BAD_LENGTH when value_len is 0.
+retrieve   Status OK with the slot's extent and length when found. A value of 64 bytes or
+           less whose value-cache line holds the extent is returned in two response beats.
+           Otherwise a VALUE_READ is issued on ``bio_`` before the response. NOT_FOUND
+           otherwise.
+delete     Clears the slot, writes the row to the drive, invalidates the value-cache line
+           if its tag holds the extent, and returns the extent to its free list. Status OK
+           with the freed extent, or NOT_FOUND.
+list       Status OK with the rows of bucket n of table 0 (bits 127:0) and table 1 (bits
+           255:128), read through the bucket cache.
+=========  =================================================================================
+
+A bucket that is not in the bucket cache is read from the drive with a
+BUCKET_READ and the command waits for its refill. A second command that needs
+the same bucket waits for the same refill. Commands on one key (same b0 and
+fingerprint) complete in their order of arrival. Commands on different keys may
+complete in any order, and each response carries the host_id of its command.
+
+4.2 Ordering rules
+------------------
+
+The outcome where requests meet on one resource is given below.
+
+=============================  ================================================================
+Requests                       Outcome
+=============================  ================================================================
+Same key, any ops              Completed in arrival order; later ones wait for earlier stores
+                               and deletes
+Same bucket row, two keys      Row changes are applied one at a time in the update slot, in the
+                               order they reach it; the order between keys is free
+Lookup and row update          A lookup returns the row as changed by every update that has read
+                               it before the lookup's bank read
+Refill for a replaced row      A refill is written only to a row that no insert holds; the order
+                               of refills for different buckets is free
+Stash                          Stash entries are searched by every lookup; an insert that fills
+                               the stash and a lookup of the same key are ordered as one key
+Extent freed and reused        A freed extent can be given to a later store only after the
+                               freeing delete's or store's response
+AHB access, core in reset      ERROR response, no effect
+AHB access, core sweeping      ERROR response, no effect
+=============================  ================================================================
+
+5. Block I/O port
+=================
+
+A block I/O message is a command beat, followed by data beats as its kind
+requires. The command beat's fields are listed below.
+
+=========  ===========  =====================================================
+Bits       Field        Meaning
+=========  ===========  =====================================================
+127:124    kind         1 BUCKET_READ, 2 BUCKET_WRITE, 3 VALUE_READ,
+                        4 VALUE_WRITE
+123:118    cmd_tag      Command tag (0 to 63) of the command that caused it
+117:116    space        Bucket kinds: 0 table 0, 1 table 1, 2 stash
+115:99     bucket       Bucket kinds: bucket number or stash entry
+98:96      beats        Data beats that follow (0 to 4)
+43:13      extent       Value kinds: extent start block
+12:0       length       Value kinds: value length in bytes
+=========  ===========  =====================================================
+
+Unused bits are 0. A BUCKET_WRITE is followed by one data beat holding the row.
+A VALUE_WRITE of a value of 64 bytes or less is followed by ``(length + 15) / 16``
+data beats holding value bytes 16k to 16k+15 in beat k. The host-queue block
+must complete accesses to one bucket or extent in the order in which their
+commands were accepted on ``bio_``.
+
+A refill answers one BUCKET_READ. Its tag fields are listed below, and
+``rfl_data`` carries the row as last written to the drive (all zeros for a
+bucket never written).
+
+=========  ===========  =====================================================
+Bits       Field        Meaning
+=========  ===========  =====================================================
+24:19      cmd_tag      Command tag of the read
+18:17      space        As in the read
+16:0       bucket       As in the read
+=========  ===========  =====================================================
+
+Refills may arrive in any order.
+
+6. Responses
+============
+
+A response is one beat, or two for a retrieve that returns a cached value. Its
+header is repeated on every beat, with the fields below.
+
+=========  ===========  =====================================================
+Bits       Field        Meaning
+=========  ===========  =====================================================
+31:30      op           The command's op
+29:27      status       0 OK, 1 NOT_FOUND, 2 INDEX_FULL, 3 NO_EXTENT,
+                        4 BAD_LENGTH
+26         last         Last beat of the response
+25:20      cmd_tag      Command tag
+19:11      reserved     0
+10:0       host_id      From the command header
+=========  ===========  =====================================================
+
+In a one-beat response ``rsp_data`` bits 43:0 hold the extent and length, as in a
+slot, and the other bits are 0, except in a list response. A two-beat response
+holds value bytes 0 to 31 in the first beat and 32 to 63 in the second, as they
+were received with the store.
+
+A store's or delete's response is sent only after all of its BUCKET_WRITE and
+VALUE_WRITE messages have been accepted on ``bio_``.
+
+7. Registers
+============
+
+The registers are 32 bits wide and are listed below. Registers marked core are
+in the core domain, and an access to them while the core is in reset or in its
+reset sweep ends with an ERROR response.
+
+=========  ==============  ====  ======  ============================================
+Offset     Name            Acc.  Domain  Function
+=========  ==============  ====  ======  ============================================
+0x000      ID              RO    fabric  0x4B565401
+0x004      SCRATCH         RW    fabric  Free for firmware, reset to 0
+0x008      STATUS          RO    fabric  Bit 0 core ready, bit 1 crossing busy
+0x010      FREE_PUSH0-3    WO    core    Append extent bits 30:0 to list c (offset 0x010 + 4c);
+                                         ERROR when the list is full
+0x020      FREE_POP0-3     RO    core    Remove the head of list c: bit 31 valid, bits 30:0 extent
+0x030      FREE_COUNT0-3   RO    core    Entries in list c (0 to 256)
+0x040      CMD_COUNT       RO    core    Commands accepted since core reset
+0x044      HIT_COUNT       RO    core    Retrieves found
+0x048      MISS_COUNT      RO    core    BUCKET_READs issued
+0x04C      FULL_COUNT      RO    core    INDEX_FULL responses
+0x050      STASH_COUNT     RO    core    Stash entries in use
+=========  ==============  ====  ======  ============================================
+
+Other offsets read 0 and ignore writes with an OKAY response. Accesses other
+than 32 bits wide end with an ERROR response.
+
+8. Resets
+=========
+
+Both resets are synchronous and active low. ``rst_n`` must be held for at least
+8 cycles of ``clk`` and ``ahb_hresetn`` for at least 4 cycles of ``ahb_hclk``,
+with both clocks running. While ``rst_n`` is low, ``cmd_ready``, ``rfl_ready``,
+``bio_valid`` and ``rsp_valid`` are low. After ``rst_n`` is released the core
+invalidates every bucket row and value-cache tag in a 256-cycle sweep and then
+reads back the stash pages. ``rfl_ready`` is high during that phase only for
+stash refills, and ``cmd_ready`` is low until it ends. The free lists are empty
+after a core reset. A reset of the fabric domain alone clears the AHB slave and
+its pending crossing, and the core completes or drops the crossing it holds.
