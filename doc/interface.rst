@@ -20,8 +20,9 @@ synchronous to ``ahb_hclk``, which is asynchronous to ``clk``.
 Every streaming port uses a valid/ready handshake. A beat transfers in a cycle
 in which both valid and ready are high at the rising edge of ``clk``. Once
 valid is asserted it stays asserted, with its data stable, until the beat
-transfers. Ready may depend on valid in the same cycle only on the block's
-inputs, never on its outputs.
+transfers. A ready that is an input of the block (``bio_ready``, ``rsp_ready``)
+may depend on valid in the same cycle. The block's own ``cmd_ready`` and
+``rfl_ready`` never depend on ``cmd_valid`` or ``rfl_valid`` in the same cycle.
 
 2. Ports
 ========
@@ -51,7 +52,7 @@ rsp_header         out   32     clk        Response header, on every beat
 rsp_data           out   256    clk        Response data
 rfl_valid          in    1      clk        Bucket refill valid
 rfl_ready          out   1      clk        Bucket refill accepted
-rfl_tag            in    32     clk        Space, bucket and tag of the read answered
+rfl_tag            in    32     clk        Command tag, space and bucket of the read
 rfl_data           in    128    clk        Bucket row read from the drive
 ahb_hsel           in    1      ahb_hclk   Slave select
 ahb_haddr          in    12     ahb_hclk   Byte address within the register window
@@ -79,7 +80,7 @@ Bits       Field       Meaning
 =========  ==========  =======================================================
 31:30      op          0 store, 1 retrieve, 2 delete, 3 list
 29:24      key_len     Key length in bytes minus one (1 to 64 bytes)
-23:11      value_len   Store only: value length in bytes, 1 to 8191
+23:11      value_len   Value length in bytes of a store, 1 to 8191
 10:0       host_id     Returned unchanged in the response header
 =========  ==========  =======================================================
 
@@ -109,8 +110,9 @@ payload bypasses the block and reaches the drive through the host-queue block.
 Two CRC-32 values are computed over the key beats, zero-padded to whole beats:
 CRC A with the reflected polynomial 0xEDB88320 and CRC B with the reflected
 polynomial 0x82F63B78. Bits enter in the order bit 0 to bit 255 of the first
-beat, then of the second beat. Both registers start at 0xFFFFFFFF XOR key_len
-and have no final XOR. Each bit updates a register as
+beat, then of the second beat. Both registers start at 0xFFFFFFFF XOR key_len,
+where key_len is the 6-bit header field (key length minus one), and have no
+final XOR. Each bit updates a register as
 ``crc = (crc >> 1) ^ (((crc ^ bit) & 1) ? poly : 0)``.
 
 The fields derived from them are listed below.
@@ -172,30 +174,37 @@ of each command is listed below.
 =========  =================================================================================
 Op         Outcome
 =========  =================================================================================
-store      Takes an extent of the value's size class at ingress. If the key's fingerprint
-           is present in b0, b1 or the stash, the slot's extent and length are replaced and
-           the old extent is returned to its free list. Otherwise the entry is inserted in a
-           free slot of b0, then b1, else through at most eight cuckoo moves, else into the
-           stash. Every changed row is written to the drive, and the value is written to
-           the extent. Status OK with the new extent. INDEX_FULL when no place is found,
+store      Takes an extent of the value's size class at ingress. If the key is found, the
+           slot's extent and length are replaced and the old extent is returned to its free
+           list. Otherwise the entry is inserted in a free slot of b0, then b1, else through
+           at most eight cuckoo moves, else into the stash. Every changed row is written to
+           the drive, and a value of 64 bytes or less is written to the extent with a
+           VALUE_WRITE. Status OK with the new extent. INDEX_FULL when no place is found,
            with no row changed and the extent returned. NO_EXTENT when the class list is
            empty. BAD_LENGTH when value_len is 0.
 retrieve   Status OK with the slot's extent and length when found. A value of 64 bytes or
            less whose value-cache line holds the extent is returned in two response beats.
            Otherwise a VALUE_READ is issued on ``bio_`` before the response. NOT_FOUND
            otherwise.
-delete     Clears the slot, writes the row to the drive, invalidates the value-cache line
-           if its tag holds the extent, and returns the extent to its free list. Status OK
-           with the freed extent, or NOT_FOUND.
+delete     Clears the slot, writes the row to the drive, invalidates the value-cache line if
+           its tag holds the extent, and returns the extent to its free list. Status OK with
+           the freed extent, or NOT_FOUND.
 list       Status OK with the rows of bucket n of table 0 (bits 127:0) and table 1 (bits
-           255:128), read through the bucket cache.
+           255:128), read through the bucket cache. Bits 127:120 of each row are 0, as on
+           the drive.
 =========  =================================================================================
+
+A key is found when an entry with its fingerprint is in bucket b0 of table 0,
+in bucket b1 of table 1, or in the stash with its b0.
 
 A bucket that is not in the bucket cache is read from the drive with a
 BUCKET_READ and the command waits for its refill. A second command that needs
 the same bucket waits for the same refill. Commands on one key (same b0 and
-fingerprint) complete in their order of arrival. Commands on different keys may
-complete in any order, and each response carries the host_id of its command.
+fingerprint) take effect in their order of arrival, so each sees the effect of
+every earlier store and delete of the key and of none that came after it. Two
+retrieves of one key with no store or delete between them may complete in
+either order. Commands on different keys may complete in any order, and each
+response carries the host_id of its command.
 
 4.2 Ordering rules
 ------------------
@@ -205,18 +214,29 @@ The outcome where requests meet on one resource is given below.
 =============================  ================================================================
 Requests                       Outcome
 =============================  ================================================================
-Same key, any ops              Completed in arrival order; later ones wait for earlier stores
-                               and deletes
+Same key, any ops              A store or delete waits for every earlier command on the key,
+                               and a retrieve for earlier stores and deletes. Two retrieves
+                               with no store or delete between them complete in either order
 Same bucket row, two keys      Row changes are applied one at a time in the update slot, in the
-                               order they reach it; the order between keys is free
-Lookup and row update          A lookup returns the row as changed by every update that has read
-                               it before the lookup's bank read
-Refill for a replaced row      A refill is written only to a row that no insert holds; the order
-                               of refills for different buckets is free
-Stash                          Stash entries are searched by every lookup; an insert that fills
-                               the stash and a lookup of the same key are ordered as one key
+                               order they reach it. The order between keys is free
+Lookup and row update          A lookup returns the row as changed by every update that has
+                               read it before the lookup's bank read
+Refill for a replaced row      A refill is written only to a row that no insert holds. A refill
+                               for a held row is accepted and dropped, and its commands issue a
+                               new BUCKET_READ after the insert ends. The order of refills for
+                               different buckets is free
+Refill and a row change        A store or delete whose row a refill replaces after its lookup is
+                               looked up again and reads its bucket anew. The order between the
+                               refill and the change is free
+Stash                          Every lookup searches the stash. An insert into the stash and a
+                               lookup of the same key are ordered as commands on one key
 Extent freed and reused        A freed extent can be given to a later store only after the
                                freeing delete's or store's response
+Extent freed to a full list    The return waits until the list has space, and the extent is
+                               never dropped
+Pushes and takes on one list   Each push appends its extent once, and each extent is given to
+                               one store or one FREE_POP. The order between firmware and
+                               commands is free
 AHB access, core in reset      ERROR response, no effect
 AHB access, core sweeping      ERROR response, no effect
 =============================  ================================================================
@@ -233,18 +253,20 @@ Bits       Field        Meaning
 127:124    kind         1 BUCKET_READ, 2 BUCKET_WRITE, 3 VALUE_READ,
                         4 VALUE_WRITE
 123:118    cmd_tag      Command tag (0 to 63) of the command that caused it
-117:116    space        Bucket kinds: 0 table 0, 1 table 1, 2 stash
-115:99     bucket       Bucket kinds: bucket number or stash entry
+117:116    space        0 table 0, 1 table 1, 2 stash (bucket kinds)
+115:99     bucket       Bucket number or stash entry (bucket kinds)
 98:96      beats        Data beats that follow (0 to 4)
-43:13      extent       Value kinds: extent start block
-12:0       length       Value kinds: value length in bytes
+43:13      extent       Extent start block (value kinds)
+12:0       length       Value length in bytes (value kinds)
 =========  ===========  =====================================================
 
 Unused bits are 0. A BUCKET_WRITE is followed by one data beat holding the row.
 A VALUE_WRITE of a value of 64 bytes or less is followed by ``(length + 15) / 16``
 data beats holding value bytes 16k to 16k+15 in beat k. The host-queue block
 must complete accesses to one bucket or extent in the order in which their
-commands were accepted on ``bio_``.
+commands were accepted on ``bio_``. A message cut by ``rst_n`` is dropped whole
+on both sides, and a message whose last beat was accepted before the reset is
+completed.
 
 A refill answers one BUCKET_READ. Its tag fields are listed below, and
 ``rfl_data`` carries the row as last written to the drive (all zeros for a
@@ -258,7 +280,7 @@ Bits       Field        Meaning
 16:0       bucket       As in the read
 =========  ===========  =====================================================
 
-Refills may arrive in any order.
+Other bits of ``rfl_tag`` are ignored. Refills may arrive in any order.
 
 6. Responses
 ============
@@ -298,10 +320,12 @@ Offset     Name            Acc.  Domain  Function
 =========  ==============  ====  ======  ============================================
 0x000      ID              RO    fabric  0x4B565401
 0x004      SCRATCH         RW    fabric  Free for firmware, reset to 0
-0x008      STATUS          RO    fabric  Bit 0 core ready, bit 1 crossing busy
-0x010      FREE_PUSH0-3    WO    core    Append extent bits 30:0 to list c (offset 0x010 + 4c);
-                                         ERROR when the list is full
-0x020      FREE_POP0-3     RO    core    Remove the head of list c: bit 31 valid, bits 30:0 extent
+0x008      STATUS          RO    fabric  Bit 0 core ready (out of reset and sweep),
+                                         bit 1 crossing busy
+0x010      FREE_PUSH0-3    WO    core    Appends bits 30:0 as an extent to list c (offset
+                                         0x010 + 4c). ERROR when the list is full
+0x020      FREE_POP0-3     RO    core    Removes the head of list c and returns it in bits
+                                         30:0, with bit 31 set when one was removed
 0x030      FREE_COUNT0-3   RO    core    Entries in list c (0 to 256)
 0x040      CMD_COUNT       RO    core    Commands accepted since core reset
 0x044      HIT_COUNT       RO    core    Retrieves found
@@ -310,18 +334,44 @@ Offset     Name            Acc.  Domain  Function
 0x050      STASH_COUNT     RO    core    Stash entries in use
 =========  ==============  ====  ======  ============================================
 
-Other offsets read 0 and ignore writes with an OKAY response. Accesses other
-than 32 bits wide end with an ERROR response.
+Other offsets read 0 and ignore writes with an OKAY response. Outside the
+reset and the sweep, writes to a read-only register are ignored and reads of
+FREE_PUSH return 0, both with an OKAY response. Accesses other than 32 bits
+wide end with an ERROR response.
 
 8. Resets
 =========
 
-Both resets are synchronous and active low. ``rst_n`` must be held for at least
-8 cycles of ``clk`` and ``ahb_hresetn`` for at least 4 cycles of ``ahb_hclk``,
-with both clocks running. While ``rst_n`` is low, ``cmd_ready``, ``rfl_ready``,
-``bio_valid`` and ``rsp_valid`` are low. After ``rst_n`` is released the core
-invalidates every bucket row and value-cache tag in a 256-cycle sweep and then
-reads back the stash pages. ``rfl_ready`` is high during that phase only for
-stash refills, and ``cmd_ready`` is low until it ends. The free lists are empty
-after a core reset. A reset of the fabric domain alone clears the AHB slave and
-its pending crossing, and the core completes or drops the crossing it holds.
+Both resets are synchronous and active low. ``rst_n`` must be held low for at
+least 8 cycles of ``clk`` and ``ahb_hresetn`` for at least 4 cycles of
+``ahb_hclk``, with both clocks running. The two resets may be asserted alone,
+together or overlapping, in any order.
+
+``rst_n`` is shared with the parser and the host-queue block. No beat transfers
+at an edge of ``clk`` at which ``rst_n`` is low, and from the first such edge
+until the reset ends ``cmd_ready``, ``rfl_ready``, ``bio_valid`` and
+``rsp_valid`` are low. Commands in flight at a core reset are dropped without
+a response.
+
+After ``rst_n`` is released the core runs its reset sweep. It invalidates every
+bucket row and value-cache tag in 256 cycles and then reads back the stash
+pages, with one BUCKET_READ of space 2 for each stash entry. The sweep ends
+when the last stash page is loaded. During the sweep ``rfl_ready`` is high
+only for the stash refills, ``cmd_ready`` is low and STATUS bit 0 is 0. After
+a core reset the free lists are empty and the counters read 0. The fabric
+registers are not affected.
+
+A reset of the fabric domain alone clears the AHB slave, the fabric registers
+and its pending crossing, and the core completes or drops the crossing it
+holds. A crossing whose request the core has seen is completed, so a
+FREE_PUSH takes effect and a FREE_POP removes its extent, whose data is lost.
+A crossing whose request the core has not seen is dropped. Commands are not
+affected.
+
+After either reset the AHB slave accepts an address phase in its first cycle.
+It waits until its synchronizers hold the core's state and the crossing
+handshake is idle before it starts a crossing or ends a core-register access
+with ERROR, and an access offered meanwhile is extended with wait states. A
+core-register access in progress when ``rst_n`` is asserted completes with
+OKAY if the core acknowledged it before the reset, and ends with ERROR
+otherwise.

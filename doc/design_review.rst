@@ -1,0 +1,155 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+===========================
+Poblano-KVT Design Review
+===========================
+
+1. Plan Review
+==============
+
+The plan was reviewed against the requirements before design work began. Each
+finding was shown with a failing case worked through the plan. The findings
+are listed below with their severity, the fix that the Poblano-KVT Block
+Specification now carries, and the test or run that covers it.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Fix, or reason for none           Covered by
+====  ================================  ========  ================================  ====================
+R1    After the reset sweep every row   Serious   The 8-bit tag field holds a       Bench run
+      reads as tag 0 with empty slots.            valid bit and a 7-bit tag, and    both_resets, bench
+      A key in a bucket whose tag is 0            bucket numbers are 17 bits. The   run review, case R1
+      is then reported missing, and a             sweep clears the valid bit.
+      store into that bucket writes
+      the empty row over the drive's
+      entries.
+R2    A delete and a displacement read  Serious   Every row change goes through     Model kvt_pipeline,
+      one row and write it back in                one row-update path as a          bench run displace
+      turn, so one change is lost, or             read-modify-write in the update
+      a deleted key returns with a                slot.
+      freed extent.
+R3    A retrieve two cycles behind a    Serious   New rows stand in a table of      Model kvt_pipeline,
+      delete of its key reads the bank            pending row writes from the read  bench run review,
+      after the delete's read and                 to the bank write, and each       case R3
+      before its write, outside any               lookup checks it in R2.
+      forwarding, and returns the
+      freed extent.
+R4    The in-flight check in R1 sees    Serious   The displacement register is      Model kvt_pipeline,
+      the displacement register one               checked in R2 together with the   bench run review,
+      slot before the moved row is                pending row writes.               case R4
+      forwarded, so a key moved in
+      that slot is found nowhere.
+R5    A retrieve or a second store of   Serious   The command table keeps b0 and    Model kvt_messages,
+      a key overtakes an unfinished               the fingerprint of unfinished     bench runs same_key
+      store of that key. It answers               commands and parks later          and review, case R5
+      NOT_FOUND or inserts a duplicate            commands with the same pair
+      and leaks an extent.                        behind stores and deletes. A
+                                                  store or delete also waits for
+                                                  earlier retrieves of its key, a
+                                                  rule that model checking added.
+R6    At the eighth move with a full    Serious   The path is found and its rows    Model kvt_pipeline,
+      stash the victim is lost, and a             locked before any change,         bench runs displace
+      core reset during a refill wait             INDEX_FULL ends the insert        and core_reset
+      loses the held victim and the               before a row changes, and
+      whole stash.                                entries move from the free end
+                                                  backwards. The stash is written
+                                                  through and reloaded after a
+                                                  core reset.
+R7    The value-cache tag held 31 of    Serious   Extent starts are 31 bits and     Bench runs
+      36 extent bits, so a freed                  the tag holds all of them. Every  delete_list and
+      extent reused at the same index             store writes its line's tag, and  review, case R7
+      by an uncached value hit the old            freeing an extent invalidates a
+      line.                                       line that holds it.
+R8    A cached store's value had no     Serious   A store takes its extent at       Bench runs refill
+      path to the drive, and a store              ingress. A value of 64 bytes or   and random, with
+      parked on a miss lost its value.            less goes to its cache line and   every VALUE_WRITE
+                                                  to the drive as a VALUE_WRITE of  checked against the
+                                                  up to four data beats.            model
+R9    A core reset drops queued bucket  Serious   A response leaves only after its  Bench run core_reset
+      writes after their store has                command's writes are accepted on
+      been answered, and cuts                     ``bio_``. rst_n is shared with
+      multi-beat transfers.                       both neighbours, so a cut
+                                                  message is dropped whole on both
+                                                  sides.
+R10   A one-cycle fabric reset after a  Serious   Each reset has a minimum length   Bench run
+      crossing leaves the core's                  that covers the far side of the   fabric_reset
+      acknowledge high, and the next              handshake, and the fabric side
+      access completes on stale data.             waits for an idle handshake
+                                                  before a crossing.
+R11   A one-beat key that waits for a   Minor     Two station cycles are held, not  Bench run workload,
+      lookup slot takes 10 cycles, and            three.                            figure
+      would take 13 with three station                                              hit_latency_cycles
+      cycles.
+R12   The south macro row, from x =     Serious   The row starts at x = 40 um with  Floorplan check
+      60 um with 12 um channels, ended            10 um channels and 2 um halos     script
+      past the 332 um core.                       and ends near 310 um. The
+                                                  outline is widened at RTL freeze
+                                                  if the first synthesis needs it.
+R13   The north-row macros were to      Serious   The north macros stand in (MY,    Floorplan check
+      face south, but every macro pin             R0) pairs around a channel that   script, orientation
+      is on a vertical edge in M4.                opens south.
+R14   The top's IR analysis appeared    Serious   The top's sign-off takes each     Top sign-off ir
+      to give the tiles no current.               tile's power from the tile's own  check, with the
+                                                  run, and the current enters       tile's power named
+                                                  through the tile's M6 supply      in its run record
+                                                  pins.
+====  ================================  ========  ================================  ====================
+
+2. Second Review
+================
+
+A second review worked further cases through the bucket cache, the drive
+ordering and the free lists. Its findings are listed below in the same form.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Fix, or reason for none           Covered by
+====  ================================  ========  ================================  ====================
+S1    Lookups compare fingerprints,     Serious   None. Comparing keys needs the    Bench run review,
+      not keys. Two keys with equal b0            full key beside every value,      case S1
+      and fingerprint are one entry,              which the memories do not hold.
+      so a command on one acts on the             The specification states it as a
+      other's data. A full index holds            known limitation.
+      about 16 such pairs.
+S2    While V moves from A to B, a      Serious   Stores and deletes whose buckets  Model kvt_pipeline,
+      delete of V clears A, a store               lie on the running insert's       bench runs review,
+      then fills A, and V survives in             chain wait for it to end and are  case S2, and
+      B. A core reset between the                 looked up again. A delete clears  core_reset
+      writes of B and A leaves two                every copy with the same
+      copies on the drive.                        fingerprint and extent, and an
+                                                  overwrite clears the copies it
+                                                  does not rewrite.
+S3    An insert's row locks block the   Serious   A chain bucket whose row the      Model kvt_pipeline,
+      refill it waits for when two                chain already holds ends that     bench run review,
+      chain buckets share a row                   path. A refill for a locked row   case S3
+      (0x00005 and 0x00405 of table               is accepted and dropped, and its
+      0), and a row locked by an                  commands read the bucket again
+      insert holds ``rfl_ready`` low              after the insert.
+      against another command's
+      refill.
+S4    Nothing ordered drive accesses    Serious   The host-queue block completes    Model kvt_messages,
+      to one block, so a write of P is            accesses to one bucket or extent  bench run review,
+      accepted, P is replaced, and a              in ``bio_`` acceptance order,     case S4
+      later read of P served first                and the egress sends all
+      returns the old bucket.                     ``bio_`` messages in one order.
+S5    A pending row is dropped at its   Serious   A pending row stays after its     Model kvt_pipeline,
+      bank write, one cycle before a              bank write until every lookup     bench run review,
+      lookup that read the bank                   that read the bank before the     case S5
+      earlier reaches R2, which then              write has passed R2.
+      uses the old row.
+S6    Deletes return extents to lists   Serious   Firmware pops extents (FREE_POP)  Bench runs ahb and
+      of 1,024 in all against 524,288             and reads the counts              review, case S6
+      keys, and firmware could only               (FREE_COUNT), and a return to a
+      add, so the lists overflow and              full list waits for space and
+      extents are lost.                           never drops the extent.
+====  ================================  ========  ================================  ====================
+
+3. Test Names
+=============
+
+Tests are named as follows. A bench run is a run of the testbench selected by
+``+test=NAME``, and a case is a directed case inside the run ``review``. A
+model is one of the Murphi models run by ``make model``. The floorplan check
+script holds the placed design to the floorplan and scan targets in CI, and
+the top sign-off ir check is the static IR drop check of the top's sign-off
+run.

@@ -1,0 +1,830 @@
+.. ============================================================================
+.. spec.rst : kvt block specification, floorplan and clocking
+.. ============================================================================
+
+===============================
+Poblano-KVT Block Specification
+===============================
+
+1. Design
+=========
+
+The block ``kvt`` is the key-value command translator of an Ethernet KV-SSD
+bridge. It takes store, retrieve, delete and list commands from the
+network-side parser on its west edge, looks each key up in a two-table cuckoo
+index whose buckets are cached on chip, and sends block I/O commands and
+responses to the SSD host-queue block on its east edge. Value payloads bypass
+the block, except values of 64 bytes or less, which are cached. Firmware fills
+the extent free lists and reads the counters over AHB-Lite on the north edge.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100
+C). It sustains one retrieve every two cycles, which is 500 million retrieves
+per second, and a retrieve hit leaves the east edge at most 12 cycles after
+its last key beat is accepted on the west edge. Data flows from west to east.
+The design has about 50,000 standard cells and 17 SRAM macros in two levels,
+the top ``kvt`` and the bucket table tile ``kvt_table``, which is hardened
+once and placed twice.
+
+What is seen at the ports (signals, message formats, command outcomes,
+registers and reset behaviour) is specified in the Poblano-KVT Interface
+Specification and is not repeated here.
+
+2. Units
+========
+
+The units are listed below in data-flow order. Each is one module in a file of
+the same name.
+
+==============  ================================================  ==============
+Module          Function                                          Storage
+==============  ================================================  ==============
+kvt_ingress     Accepts command beats, assigns a command tag (0   Two 64x256
+                to 63), takes a store's extent and writes the     SRAMs
+                key into the parked-key store
+kvt_hasher      Runs both CRCs over 32 key bytes a cycle and      Flops
+                derives b0, b1, the fingerprint and the
+                value-cache index
+kvt_cmd_table   Holds the 64 commands in flight, parks commands   Flops
+                on bucket misses and behind unfinished stores
+                and deletes of the same key, and replays them
+                from the parked key
+kvt_probe       Issues lookups to both tiles, searches the        Stash flops
+                stash, merges the results with the pending row
+                writes and the displacement register, and
+                selects the slot
+kvt_displace    Runs one insert at a time with at most eight      Flops
+                cuckoo moves, and owns the row-update path and
+                its pending row writes
+kvt_table       Bucket table tile with four banks, bank select,   Four 256x128
+                and tag and fingerprint compare                   SRAMs
+kvt_alloc       Four size-class free lists of extent starts,      Two 256x64
+                refilled by firmware, deletes and overwrites      SRAMs
+kvt_vcache      Value cache of 256 lines of 64 bytes, direct      Four 256x128
+                mapped on the value-cache index                   SRAMs, one
+                                                                  256x32 SRAM
+kvt_egress      Formats block I/O commands, bucket reads and      Flops
+                writes, and responses, with one ordered output
+                for each port
+kvt_csr         AHB-Lite slave, fabric registers and the          Flops
+                crossing to the core clock
+==============  ================================================  ==============
+
+Four wrappers stand between the units and the library. The SRAM wrappers
+(``kvt_sram_256x128``, ``kvt_sram_256x64``, ``kvt_sram_256x32`` and
+``kvt_sram_64x256``) hold the macros, ``kvt_sync`` is the two-register
+synchronizer and ``kvt_clock_gate`` holds the ASAP7 ICG cell. No other module
+names a macro, a synchronizer cell or a clock gate. The package ``kvt_pkg``
+holds the widths, field positions and codes of the interface.
+
+2.1 Index
+---------
+
+The index uses partial-key cuckoo hashing over two tables. Bucket number b0
+(17 bits) comes from CRC A and the fingerprint (16 bits) from CRC B. The
+alternate bucket b1 is b0 XOR a hash of the fingerprint, so an entry can be
+moved between its two buckets without its key. A fingerprint of 0 is replaced
+by 1, so the hash term is not 0 and b1 differs from b0. Table 0 holds bucket
+b0 and table 1 holds bucket b1 of each key. A table has 131,072 buckets of two
+slots, and the index holds 524,288 entries plus the stash. A slot holds the
+fingerprint, the extent start block (31 bits) and the value length (13 bits),
+and a fingerprint of 0 marks an empty slot.
+
+Each table's bucket cache is one tile of four banks of 256 rows, 1,024 rows in
+all, direct mapped. Bits 1:0 of the bucket number select the bank and bits 9:2
+the row. The row's 8-bit tag field holds a valid bit and bits 16:10 of the
+bucket number, so 128 buckets share each row. The valid bit lets the reset
+sweep mark all rows empty without a spare encoding in the slots.
+
+3. Retrieve Pipeline
+====================
+
+A retrieve hit passes the stages listed below. Cycle 0 is the cycle in which
+the last key beat is accepted on ``cmd_``.
+
+=====  =====  =========  ============================================================
+Cycle  Stage  Place      Work
+=====  =====  =========  ============================================================
+1      H1     West       Both CRCs over the beat, combined with the state of a first
+                         beat
+2      H2     West       b0, b1, fingerprint and value-cache index registered
+3      S1     Wire       Station to the input registers of both tiles and to the
+                         value-cache address register
+4      R0     Tiles      Input registers drive the bank and value-cache addresses
+5      R1     Tiles      Read data 218 ps into the cycle, bank select, tag and
+                         fingerprint compare, tile output register, stash search in
+                         the top
+6      R2     Centre     Merge of both tiles, the stash, the pending row writes and
+                         the displacement register, slot select
+7      S2     Wire       Station to the east, value-cache tag compared with the
+                         extent of the slot
+8      E1     East       VALUE_READ command or first value beat formatted
+9      E2     East edge  Output register drives ``bio_`` or ``rsp_``
+=====  =====  =========  ============================================================
+
+The value cache is read at the value-cache index in parallel with the bucket
+tables, and its tag is compared with the extent of the selected slot in S2.
+The latency runs from cycle 0 to the cycle in which the VALUE_READ command
+beat (value not cached) or the first value beat (value cached) is valid on the
+east edge. A two-beat key has its first beat in H1 one cycle earlier, and the
+second beat is combined with that state.
+
+The banks are shared by lookups and row changes in alternate cycles. Lookups,
+replays and list reads use the lookup slot. The row-update path and the chain
+reads of the displacement engine use the update slot. A lookup that reaches
+the tiles in an update slot waits one cycle in S1, so a hit takes 9 cycles or
+10. The bound is 12 cycles, and the 2 cycles between are held for station
+registers that layout may need on S1 and S2. They are not spent on logic.
+
+One lookup slot every two cycles carries one retrieve every two cycles. The
+ports keep up with that rate. A two-beat key holds ``cmd_`` for two cycles, a
+cached hit sends two beats on ``rsp_``, and an uncached hit sends one beat on
+``bio_`` and one on ``rsp_``. Cached hits use the response port fully, so any
+backpressure on ``rsp_`` lowers the rate.
+
+4. Bucket Cache
+===============
+
+4.1 Misses, parking and replay
+------------------------------
+
+The bucket cache is write-through. Each row change is sent to the drive as a
+BUCKET_WRITE when it is made, so a row can be replaced at any time without a
+write-back. A lookup misses when its row is invalid or holds the tag of
+another bucket. The command is then parked in the command table and a
+BUCKET_READ is issued. When the refill has been written into the row, the
+command is replayed from its parked key through the hasher and the lookup
+slot. A command whose bucket already has a read outstanding is parked behind
+that read and issues no second read. Refills may arrive in any order.
+
+4.2 Order on one key
+--------------------
+
+The command table keeps b0 and the fingerprint of each unfinished command. A
+later store or delete with the same pair is parked until all earlier commands
+with that pair have completed, retrieves included. A later retrieve is parked
+behind earlier unfinished stores and deletes with that pair. Each command
+therefore sees the effect of every earlier store and delete of its key and of
+none that came after it. Two retrieves of one key with no store or delete
+between them may complete in either order, because they return the same entry.
+Commands on different keys may complete in any order.
+
+The wait of a store or delete behind an earlier retrieve is needed when the
+retrieve is parked on a refill. Without it, a delete that arrives behind the
+retrieve hits once the refill is written, completes first, and the retrieve's
+replay then answers NOT_FOUND.
+
+4.3 Row-update path
+-------------------
+
+Every row change (insert, move, overwrite, delete and refill) goes through one
+row-update path as a read-modify-write in the update slot, so changes to one
+row are applied one after another and none is lost. From its read until its
+bank write, the new row stands in the table of pending row writes. The update
+read itself takes the newest pending row of its bucket, so that back-to-back
+changes to one row build on each other.
+
+The update read also compares the row's tag with the bucket of the change. A
+refill can replace the row between the lookup hit of a store or delete and its
+update read, and the change is then not made. The command goes back to the
+lookup slot, misses, and issues or joins the BUCKET_READ of its bucket. Only
+the rows of a displacement chain are locked against replacement.
+
+Each lookup compares the rows it read with the pending row writes and with the
+displacement register in R2, and the newer row is used. A lookup therefore
+cannot return a row older than a change already made. A pending row stays in
+the table after its bank write until all lookups that read the bank before the
+write have passed R2. A write presented to a tile in cycle w is read by
+lookups presented from cycle w+1 on, and the last lookup presented before it
+is in R2 in cycle w+2. The pending row is therefore kept until the end of
+cycle w+2. Dropping it at the bank write would let a lookup that read the bank
+one cycle earlier reach R2 with the old row.
+
+4.4 Inserts and displacement
+----------------------------
+
+The displacement engine runs one insert at a time while lookups continue in
+the lookup slot. It first reads the chain of alternate buckets, paging in any
+that are not cached, until it finds a free slot within eight moves or a free
+stash entry. The rows on the chain are locked against replacement until the
+insert ends. If neither is found, the insert ends with INDEX_FULL before any
+row has changed, and the store's extent returns to its free list.
+
+Otherwise the entries are moved from the free end of the chain backwards. Each
+entry is written to its new bucket before its old slot is overwritten, and the
+displacement register holds it between its read and that write. A stored key
+is therefore always in a bank, in the pending row writes, in the displacement
+register or in the stash, and a lookup finds it.
+
+A chain bucket whose row is already held by the same chain ends that path,
+because paging it in would replace a locked row. Buckets 0x00005 and 0x00405
+of one table are an example, since both map to bank 1, row 1. The engine then
+tries the other victim or the stash. A refill for a locked row is accepted and
+dropped, so ``rfl_ready`` does not wait for an insert to end, and the commands
+waiting for that bucket read it again after the insert ends.
+
+A store or delete whose bucket b0 or b1 lies on the chain of the running
+insert waits until the insert ends and is then looked up again. It therefore
+does not act on a slot that a move is about to empty or fill.
+
+A core reset between the two writes of a move can leave the moved entry in
+both of its buckets on the drive. Both copies hold the same fingerprint and
+extent, so a lookup returns the same result from either. A delete clears all
+copies with the key's fingerprint and extent in both buckets and in the stash.
+A store that replaces an entry rewrites the copy it selects and clears the
+others, so that no index entry is left holding a freed extent.
+
+4.5 Stash
+---------
+
+The stash holds the entries of inserts that found no free slot within eight
+moves. It is a set of flop entries, 16 in this design, each holding the
+entry's b0 and its slot. Each lookup searches the whole stash in R1, matching
+both b0 and the fingerprint, so the stash adds no cycle and the throughput
+does not depend on its size. Each stash change is written through to the drive
+as a BUCKET_WRITE of the stash space, one page per entry. After the sweep that
+follows a core reset, the core reads all stash pages back and loads the
+entries marked in use before it accepts a command.
+
+4.6 Value cache and extents
+---------------------------
+
+A store takes its extent from the free list of its size class at ingress. A
+value of 64 bytes or less is written to its value-cache line and sent to the
+drive as a VALUE_WRITE with up to four data beats, so a store parked on a miss
+keeps only its extent. The value cache holds 256 lines of 64 bytes, direct
+mapped on the value-cache index, and a line is one word of each of its four
+data banks. The tag holds a valid bit and the whole 31-bit extent start. Each
+store writes the tag of its line, valid only when its value is cached. When an
+extent is freed by a delete or an overwrite, the line at the owning key's
+index is invalidated if its tag holds that extent. A freed extent can be given
+to a later store only after the freeing command's response.
+
+The four free lists are FIFOs of 256 extents each. Two lists share each 256x64
+macro, with two extents in a word. Stores take extents, and deletes,
+overwrites and refused stores return them after their response. Firmware
+pushes, pops and counts them over AHB. A return to a full list waits until
+firmware makes space and never drops the extent. A firmware push to a full
+list ends with an ERROR response.
+
+4.7 Order at the drive
+----------------------
+
+The egress sends all block I/O messages on ``bio_`` in one order, the order in
+which its sources hand them in, without reordering between queues. The
+host-queue block must complete accesses to one bucket or extent in the order
+in which their commands were accepted on ``bio_``. Without that rule a refill
+could return a bucket older than a write already sent, for example when a
+write of bucket P is accepted, P is replaced in the cache, and a later read of
+P is served before the write. A store's or delete's response is sent only
+after all of its BUCKET_WRITE and VALUE_WRITE messages have been accepted on
+``bio_``.
+
+4.8 Known limitation
+--------------------
+
+A lookup compares 16-bit fingerprints, not keys, so two keys with the same b0
+and fingerprint are one entry of the index. A store of the second key replaces
+the first key's extent, and a retrieve or delete of either acts on that shared
+entry. With 524,288 keys there are about 2^37 key pairs against 2^33 values of
+b0 and fingerprint, so a full index holds about 16 such pairs. Telling them
+apart needs the full key beside each value on the drive and in the value
+cache, which the memories of this design do not hold. The limitation is not
+fixed, and the testbench shows the behaviour with two such keys.
+
+4.9 Model checking
+------------------
+
+The rules of sections 4.1 to 4.7 are checked by two Murphi models before their
+RTL is final. The model ``kvt_messages`` covers the messages exchanged with
+the host-queue block, with parking, replay, refills out of order and same-key
+order. The model ``kvt_pipeline`` covers the probe and displacement pipeline
+cycle by cycle, with the pending row writes, the displacement register, the
+stash, the chain locks and the backward moves. Each counterexample they find
+becomes a testbench case.
+
+The message model found two faults in the rules as first planned, both fixed
+in sections 4.2 and 4.3. A store or delete could overtake an earlier retrieve
+of its key that was parked on a refill, and a refill could replace a row
+between a lookup hit and its row update, so that the update wrote one bucket's
+entries under another bucket's number. The model also showed that the
+host-queue block must complete accesses to one bucket in ``bio_`` order, and
+it passes with these rules.
+
+5. Memories
+===========
+
+The 17 SRAM macros are listed below. Their total area is 21,722 um2.
+
+===============  =============  ==========  =====  ================================  =========
+Macro            Size (um)      Area (um2)  Count  Use                               Level
+===============  =============  ==========  =====  ================================  =========
+fakeram_256x128  16.72 x 84.00  1,404.5     8      Bucket banks, four in each tile   kvt_table
+fakeram_256x128  16.72 x 84.00  1,404.5     4      Value-cache data, one 16-byte     kvt
+                                                   word of each in a line
+fakeram7_256x32  8.36 x 42.00   351.1       1      Value-cache tags                  kvt
+fakeram_256x64   16.72 x 42.00  702.2       2      Extent free lists, two lists in   kvt
+                                                   each
+fakeram7_64x256  33.25 x 46.80  1,556.1     2      Parked keys, one 32-byte half in  kvt
+                                                   each
+===============  =============  ==========  =====  ================================  =========
+
+Each wrapper has the ports ``clk``, ``enable``, ``write``, ``address``,
+``write_data`` and ``read_data``. Read data is valid in the cycle after the
+enable, and the read data of a write cycle is the old word and is not used.
+The project keeps behavioural models of the four macros, because the kit ships
+none for ``fakeram7_64x256``.
+
+All pins of these macros are on the left edge in M4. Read data appears 218 ps
+after the clock, and address, data and enables need 50 ps of setup and 50 ps
+of hold. The macros' Liberty has a typical view only, so all timing figures
+through a macro are estimates and carry a 10% derate on the macro, beside the
+5% on-chip variation of the other cells.
+
+6. Clocks and Modes
+===================
+
+The clocks are listed below with their setup and hold uncertainty. SDC clock
+names equal their port names.
+
+======  ================  ==============  ======  ======  ======================
+Clock   Port              Period          Setup   Hold    Use
+======  ================  ==============  ======  ======  ======================
+Core    clk               1.000 ns        30 ps   10 ps   Core logic, SRAMs and
+                                                          tiles
+Fabric  ahb_hclk          2.500 ns,       75 ps   10 ps   AHB slave and fabric
+                          asynchronous                    registers
+Shift   clk and ahb_hclk  10.000 ns       300 ps  10 ps   Both clocks in mode
+                                                          shift
+======  ================  ==============  ======  ======  ======================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 10 ps. The
+modes are ``func`` and ``shift``. ``scan_en`` is held at 0 by case analysis in
+``func`` and at 1 in ``shift``, where both clocks run at 100 MHz.
+
+The core and fabric clocks are asynchronous. Signals cross only through
+``kvt_sync``, in a four-phase request and acknowledge handshake. The address
+and data of a crossing are held stable from before the request rises until the
+acknowledge returns, so they need no synchronizer. Each path between the
+clocks has a maximum delay of one core period (1.0 ns), counted without clock
+latency, and no hold check. Held data thus settles at the far side before the
+request or acknowledge that qualifies it has passed the two registers of its
+synchronizer.
+
+Clock gates are ASAP7 ICG cells behind ``kvt_clock_gate``, with the test
+enable on ``scan_en``. They gate large register banks with a common enable,
+such as the stash and the command table entries.
+
+The SRAM clock pins hang on the register tree and are clocked about 40 ps
+ahead of the registers that drive them, with the lead set at the fast corner.
+The lead covers most of the 50 ps hold of the macro inputs, so few hold
+buffers are needed, and the read paths keep the rest of the cycle. The top's
+tree balances the clock pin of each tile by the latency given in the tile's
+timing view.
+
+Timing is closed with LVT cells. SLVT cells are used only where repair needs
+them, up to 32% of the cells.
+
+7. Resets
+=========
+
+Both resets are synchronous and active low, and each clears only its domain.
+Every register that holds a valid bit, a state or a count takes its domain's
+reset directly, so one edge clears the logic. Registers behind a clock gate
+hold data only, or their gate is enabled while the reset is low. Data
+registers qualified by a valid bit carry no reset.
+
+7.1 Core reset
+--------------
+
+``rst_n`` clears the core domain and both tiles. It is shared with the parser
+and the host-queue block, so a transfer in progress on ``cmd_``, ``bio_``,
+``rsp_`` or ``rfl_`` is dropped on both sides, and no beat transfers at an
+edge at which ``rst_n`` is low. A core reset alone has these effects:
+
+* Commands in flight are dropped without a response. Their messages accepted
+  on ``bio_`` before the reset stand, and the others are not sent, so each key
+  that they touched holds its old entry or its new one.
+* The sweep after the reset marks all bucket rows and value-cache tags
+  invalid, and the stash is reloaded from the drive. The free lists are empty
+  and the counters read 0.
+* The fabric domain keeps running, and its registers keep their values. STATUS
+  bit 0 follows the core-ready flag through a synchronizer and reads 0 while
+  the core is in reset or in its sweep. A core-register access in that time
+  ends with an ERROR response.
+* A core-register access in progress at the reset completes with OKAY if the
+  core's acknowledge reached the fabric before the reset, and ends with ERROR
+  otherwise. The free lists and counters are cleared either way, so a cut
+  access leaves nothing behind.
+
+While the core is in reset or in its sweep, it neither acts on nor
+acknowledges a request from the fabric side.
+
+7.2 Fabric reset
+----------------
+
+``ahb_hresetn`` clears the AHB slave, the fabric registers (SCRATCH reads 0)
+and the fabric side of the crossing. The core domain keeps running, and
+commands are not affected. The fabric's request falls at the first edge of the
+reset. If the core has already seen the request, it completes the access, so a
+FREE_PUSH takes effect and a FREE_POP removes its extent, whose read data is
+then lost. If it has not, the access is dropped. The core clears its
+acknowledge register in the cycle after its synchronizer shows the request
+low, whatever the state of the access. Firmware reads FREE_COUNT after a
+fabric reset to learn whether a cut push or pop took effect.
+
+After either reset, the fabric side waits until its synchronizers hold the
+core's state and the handshake is idle before it starts a crossing or answers
+a core-register access with ERROR. An access offered meanwhile is extended
+with wait states.
+
+7.3 Both resets
+---------------
+
+When both resets are low together, each domain clears as above and the
+handshake starts idle on both sides. The core runs its sweep after ``rst_n``
+rises. The two resets may be asserted and released in any order and may
+overlap by any amount.
+
+7.4 Minimum lengths
+-------------------
+
+Each reset must last long enough for every clock, pipeline and handshake that
+it clears. The minimum lengths are listed below, and both clocks must run
+while either reset is low, because each derivation counts edges of the other
+clock.
+
+============  =========  ===================  ======================================
+Reset         Clock      Minimum              Set by
+============  =========  ===================  ======================================
+rst_n         clk        8 cycles (8.0 ns)    The fabric side seeing the core-ready
+                                              flag fall through its synchronizer
+ahb_hresetn   ahb_hclk   4 cycles (10.0 ns)   The core dropping its acknowledge and
+                                              the fabric synchronizer holding the
+                                              idle level
+============  =========  ===================  ======================================
+
+The pipelines need one edge, since the registers that hold a valid bit or a
+state take the reset directly. The port handshakes on ``cmd_``, ``bio_``,
+``rsp_`` and ``rfl_`` clear at the same edge, because the neighbours share
+``rst_n``. What sets each minimum is the handshake between the domains.
+
+For ``rst_n``, the fabric side must see the core reset through the
+two-register synchronizer of the core-ready flag, so that a crossing in flight
+ends with ERROR and is not left waiting for an acknowledge that the reset has
+cleared. The flag falls at the first edge of the reset. The first fabric edge
+after it comes up to 2.5 ns later and may resolve to the old value. The next
+fabric edge then captures the new value, and the second register takes it one
+fabric cycle after that, 7.5 ns after the reset began in the worst case. Eight
+core cycles (8.0 ns) cover this with 0.5 ns to spare. The sweep that follows
+keeps the flag low for at least 256 more cycles, but the minimum does not rely
+on it.
+
+For ``ahb_hresetn``, the core must see the fabric's request fall and drop its
+acknowledge, and the fabric's acknowledge synchronizer must hold the dropped
+value before the fabric logic leaves reset. Otherwise a short fabric reset
+leaves the acknowledge of an earlier crossing high, and the next access
+completes on stale data. The request falls at fabric edge 0. The core's first
+synchronizer register captures the fall within two core cycles, counting one
+cycle for a capture that resolves to the old value. The second register takes
+it one cycle later and the acknowledge register one cycle after that, at most
+4.0 ns after edge 0. Fabric edge 2 (5.0 ns) is the first edge certain to
+capture the low acknowledge, and edge 3 moves it to the second register. A
+reset held at edges 0 to 3, which is 4 fabric cycles, leaves the handshake
+idle in the first fabric cycle after the reset, whether or not the
+synchronizer registers are reset.
+
+7.5 Sweep and stash reload
+--------------------------
+
+After ``rst_n`` rises, the core marks all bucket rows and value-cache tags
+invalid, one row a cycle for 256 cycles. During the sweep all cycles are
+update slots. Both tiles write row r of all four banks at once (``upd_sweep``)
+and the value cache writes tag r in the same cycle. The core then issues one
+BUCKET_READ of the stash space for each stash entry and loads the pages marked
+in use. The sweep ends when the last stash page is loaded.
+
+While the sweep lasts, ``cmd_ready`` is low, ``rfl_ready`` is high only for
+the stash refills, and STATUS bit 0 is 0. The free lists are empty after the
+reset, so stores end with NO_EXTENT until firmware has filled them.
+
+What the first cycle after each reset accepts is listed below.
+
+==================  ==========================================================
+Reset               First cycle after release
+==================  ==========================================================
+rst_n alone         No command and no refill is accepted, and the sweep
+                    starts. A command offered then waits with cmd_valid high
+                    until cmd_ready rises at the end of the sweep. A
+                    core-register access ends with ERROR and a fabric-register
+                    access completes with OKAY.
+ahb_hresetn alone   An AHB address phase is accepted. A fabric-register access
+                    completes with OKAY and no wait states. A core-register
+                    access completes after its crossing, with wait states
+                    while the synchronizers refill. The core ports are not
+                    affected.
+Both                As for rst_n alone on the core ports, and as for
+                    ahb_hresetn alone on the AHB side, where a core-register
+                    access ends with ERROR.
+==================  ==========================================================
+
+8. Scan
+=======
+
+Every flop is a scan flop, and the RTL has no latches and no asynchronous
+resets. The top has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain
+7 is on ``ahb_hclk`` and chains 0 to 6 are on ``clk``. No chain mixes clocks,
+so no lockup latch is needed, and no chain ends on the first register of a
+synchronizer. Each tile has one chain on its ``scan_in`` and ``scan_out``, and
+the top stitches it into a core chain. The scan ports are declared in the RTL
+with the outputs tied to 0, and the flow stitches the chains by location after
+the first global placement. In ``shift`` both clocks run at 10 ns and the
+clock gates are held open by ``scan_en``.
+
+9. Levels
+=========
+
+The block has two levels, each with its configuration and sign-off run. They
+are listed below.
+
+==========  ======================  ==================================  =============
+Level       Instances               Contents                            Planned cells
+==========  ======================  ==================================  =============
+kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,500 each
+            u_table1 (table 1)      output registers, bank select, tag
+                                    and fingerprint compare, write
+                                    path
+kvt         Top                     All other units and 9 macros        47,000
+==========  ======================  ==================================  =============
+
+The tile exists twice, so it is hardened once and placed twice, and its
+compare logic sits next to its banks. Only the hit flags and one 128-bit row
+leave a tile, not four rows. The top's sign-off counts each tile with the
+timing view, layout and power of the tile's run.
+
+The sign-off limits carry planned sizes of 94,000 cells for the top and 3,000
+for the tile, twice the figures above. This specification follows the
+requirement of about 50,000 cells as placed over both levels, and the figures
+of the limits are not taken as the plan.
+
+9.1 Tile ports
+--------------
+
+The ports of ``kvt_table`` are listed below. The floorplan and the top rely on
+them.
+
+===========  ====  ======  ====================================================
+Port         Dir   Width   Function
+===========  ====  ======  ====================================================
+clk          in    1       Core clock
+rst_n        in    1       Core reset, synchronous, active low
+scan_en      in    1       Scan shift enable
+scan_in      in    1       Tile scan chain input
+scan_out     out   1       Tile scan chain output, tied to 0 in the RTL
+lkp_valid    in    1       Lookup slot request
+lkp_bucket   in    17      Bucket number, bank in bits 1:0, row in 9:2, tag in
+                           16:10
+lkp_fp       in    16      Fingerprint to compare
+upd_valid    in    1       Update slot request
+upd_write    in    1       1 writes upd_row, 0 reads the row
+upd_sweep    in    1       With upd_write, writes row 9:2 of the bucket in all
+                           four banks
+upd_bucket   in    17      Bucket number of the update
+upd_row      in    128     Row to write
+res_valid    out   1       Result of a lookup or an update read
+res_update   out   1       1 when the result answers an update read
+res_hit      out   1       Row valid and its tag equal to the request's
+res_match    out   2       For each slot, row hit and slot fingerprint equal to
+                           a nonzero lkp_fp
+res_row      out   128     Row of the selected bank
+===========  ====  ======  ====================================================
+
+9.2 Tile timing
+---------------
+
+All tile inputs and outputs are registered inside the tile. A request
+presented in cycle c is captured at the end of c, drives the banks in c+1, is
+compared and selected in c+2, and its result is on ``res_*`` in c+3. At most
+one of ``lkp_valid`` and ``upd_valid`` is high in a cycle. The top guarantees
+it and the tile checks it with an assertion. A write presented in cycle c is
+read by requests presented from cycle c+1 on. While ``res_valid`` is low the
+other ``res_*`` outputs carry no meaning, but they always come from registers.
+The tile routes signals on M1 to M5 and carries its supply pins on M6, which
+leaves M6 and M7 above it to the top.
+
+10. Port Budgets
+================
+
+The port budgets are listed below. They are the specification's locked
+figures. A budget is the external part of the path, counted from the mean
+clock arrival at the port registers. Each input is driven by a
+``BUFx4_ASAP7_75t_L`` and each output carries the load shown. The minimum
+external delay is 0 ns, so all ports keep a hold check. The inside column is
+what remains for the path between pin and port register, after the budget and
+the setup uncertainty.
+
+======  ======================  =========  ========  ========  ======  =========
+Mode    Ports                   Clock      Input     Output    Load    Inside
+======  ======================  =========  ========  ========  ======  =========
+func    cmd_*                   clk        0.40 ns   0.40 ns   2 fF    570 ps
+func    bio_*, rsp_*, rfl_*     clk        0.50 ns   0.50 ns   8 fF    470 ps
+func    ahb_*, with             ahb_hclk   1.25 ns   1.25 ns   4 fF    1,175 ps
+        ahb_hresetn
+func    rst_n, scan_en,         clk        0.50 ns   0.50 ns   4 fF    470 ps
+        scan_in, scan_out
+shift   All ports               Both       4.00 ns   4.00 ns   4 fF    5,700 ps
+======  ======================  =========  ========  ========  ======  =========
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a rectangle twice as wide as tall at a starting utilization of
+52%, counting macros and standard cells over the core. With 21,722 um2 of SRAM
+and an estimated 7,000 um2 of cells (about 50,000 cells at 0.14 um2 each), the
+core area is (21,722 + 7,000) / 0.52 = 55,235 um2. At 2:1 that is about 332 x
+166 um. The first synthesis replaces the cell estimate, and the outline is
+frozen with the RTL.
+
+11.2 Macros
+-----------
+
+All macros have their pins on a vertical edge, so macros are placed in
+back-to-back pairs (MY, R0) whose pins face a shared 10 um channel that opens
+towards the logic band. Macros keep a 2 um halo. The regions of the core are
+listed below.
+
+==============================  ==================================  ======================
+Region                          Contents                            Orientation
+==============================  ==================================  ======================
+South row, from x = 40 um       u_table0, u_table1, then the four   Tiles R0, banks as two
+                                value-cache banks                   (MY, R0) pairs
+North row, west                 Two parked-key SRAMs, above the     One (MY, R0) pair
+                                hasher
+North row, centre               Two free-list SRAMs, next to the    One (MY, R0) pair
+                                AHB pins
+North row, east                 Value-cache tag SRAM, above the     MY, pins on a channel
+                                egress
+West column, x below 40 um      Ingress and hasher
+East strip, last 20 um          Egress output registers
+Band between the rows           Command table, probe, stash,
+                                displacement engine, egress queues
+==============================  ==================================  ======================
+
+A bank pair is 2 x 16.72 + 10 = 43.44 um wide and a tile of two pairs about 91
+um. Starting at x = 40 um, the two tiles and two value-cache pairs end near x
+= 310 um and leave the east strip free. In height, 166 um less the 84 um
+banks, the 46.8 um north macros and their halos leaves about 27 um, which the
+register band of the tiles above their banks and the logic band between the
+rows share. Inside a tile the four banks form two pairs, the logic sits in the
+channels and in a band above the banks, and the pins are on the north edge,
+facing the probe. Station registers of the long buses are placed in the band
+between the macro rows.
+
+11.3 Pins
+---------
+
+The pins are placed by edge as listed below. Pins on the west and east edges
+are on M4 and pins on the north edge on M5. The west and east pin order is
+kept with the floorplan in one file for each neighbour, which pin placement
+reads.
+
+======  =======  ====================================================  =====
+Edge    Length   Ports                                                 Pins
+======  =======  ====================================================  =====
+West    166 um   ``cmd_`` (290)                                        290
+East    166 um   ``bio_`` (130), ``rsp_`` (290), ``rfl_`` (162)        582
+North   332 um   ``ahb_`` (88, with ahb_hclk and ahb_hresetn), clk,    107
+                 rst_n, scan_en, scan_in, scan_out
+======  =======  ====================================================  =====
+
+The east edge is the densest, with one pin every 0.29 um on average against
+the 48 nm track pitch of M4.
+
+11.4 Long buses
+---------------
+
+The buses longer than a third of the core width (about 110 um) are listed
+below with the stage that carries them. Their bits are counted without valid
+and status flags. The bus plan kept with the floorplan adds, for each, the
+routed length, the station registers, the layers and the worst stage slack
+from the routed database.
+
+================  =====  =================  ===================  ======================
+Bus               Bits   From               To                   Stage
+================  =====  =================  ===================  ======================
+Lookup            76     Hasher, west       Both tiles and the   S1 station, cycle 3
+                                            value-cache address
+Selected slot     44     Probe, centre      Value-cache tag      S2 station, cycle 7
+                         band               compare and egress,
+                                            east
+Cached value      256    Ingress, west      Value-cache banks,   Registers of the
+                                            east                 store's own path, off
+                                                                 the retrieve path
+Refill            160    ``rfl_`` pins,     Row-update path,     Refill input
+                         east               centre band          registers, off the
+                                                                 retrieve path
+Block I/O writes  128    Row-update path,   Egress, east         Egress queue
+                         centre band                             registers, off the
+                                                                 retrieve path
+================  =====  =================  ===================  ======================
+
+11.5 Power grid and IR drop
+---------------------------
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps,
+and an M8 and M9 mesh that carries power only. Each rail is fed at points on
+its M9 straps that stand for the chip's bumps over the block, one for each
+rail every 50 um in each direction. The macros' M4 rails are joined from the
+M5 straps, and each tile is joined at its M6 supply pins.
+
+The static IR drop limit of 3% of the supply on each rail is shared out as
+1.0% for the tile and 2.0% for the top, because the drops of the two levels
+add. For the analysis the macros draw the estimated powers listed below. At
+the top each tile draws the power of its sign-off run, 12 mW of macros and its
+logic, through its M6 supply pins.
+
+================  =======  ======  ====================  =======
+Macro             Each     Count   Level                 Total
+================  =======  ======  ====================  =======
+fakeram_256x128   3 mW     8       kvt_table, 4 in each  24 mW
+fakeram_256x128   3 mW     4       kvt                   12 mW
+fakeram_256x64    2 mW     2       kvt                   4 mW
+fakeram7_64x256   2 mW     2       kvt                   4 mW
+fakeram7_256x32   1 mW     1       kvt                   1 mW
+All macros                 17                            45 mW
+================  =======  ======  ====================  =======
+
+12. Sizes and Margins
+=====================
+
+The main sizes and margins are derived below. Cell counts and all timing
+figures through an SRAM are estimates, because the macros have a typical view
+only and carry the 10% derate.
+
+==================  ==========================================  ======================
+Item                Derivation                                  Figure
+==================  ==========================================  ======================
+Hit latency         9 stages from cycle 0, 1 more when the      9 or 10 of 12 cycles
+                    lookup waits for a lookup slot, 2 held for
+                    stations
+Throughput          One lookup slot every two cycles at         500 M retrieves/s
+                    1.0 GHz
+After an SRAM read  1000 ps less 30 ps uncertainty and 240 ps   730 ps, less wire
+                    read (218 ps with the 10% derate)
+SRAM input hold     50 ps hold and 10 ps uncertainty, against   Few hold buffers
+                    the 40 ps clock lead and the
+                    clock-to-output of the driving register
+Stash               16 entries planned, 8 to 32 accepted,       The sizing parameter
+                    78 bits each
+Parked keys         64 tags of 64 bytes                         Two 64x256 macros
+Free lists          Two macros of 256 words, two extents a      1,024 extents, 256 a
+                    word                                        class
+Core                (21,722 + 7,000) um2 / 0.52, at 2:1         About 332 x 166 um
+Cells               47,000 in the top and 1,500 in each tile    About 50,000
+IR drop             3% on each rail, shared between the levels  Tile 1.0%, top 2.0%
+SLVT share          LVT first, SLVT only for repair             At most 32% of cells
+==================  ==========================================  ======================
+
+The 730 ps after an SRAM read hold R1 in the tile, where the bank select, the
+tag and fingerprint compare and the output register sit next to the banks. The
+40 ps clock lead of the SRAMs adds about 40 ps to it. The tile's result then
+has a full cycle to reach the merge in R2, which is why only the hit flags and
+one row leave a tile.
+
+The stash is the parameter that moves the size most. Each entry holds 78 bits
+(b0, fingerprint, extent, length and an in-use bit) with its compare against
+the lookup, so 16 entries hold 1,248 bits, 8 entries 624 and 32 entries 2,496.
+The stash size sets how many failed inserts are absorbed before INDEX_FULL,
+and it does not change the throughput.
+
+The parked-key store holds a key of up to 64 bytes for each of the 64 command
+tags, 64 x 64 bytes in two 64x256 macros with one 32-byte half each. A command
+holds its tag from acceptance to response. At one command every two cycles, 64
+tags cover 128 cycles of that time, so a stream of misses runs at the full
+rate while the refill round trip and the command's pipeline cycles stay within
+128 cycles. A slower drive lowers the rate through ``cmd_ready``.
+
+The free lists hold 2 x 256 x 64 bits, two 31-bit extents to a word, which is
+1,024 extents or 256 in each size class. That is small against 524,288 keys,
+so deletes can fill a list, and firmware pops extents when a list nears full.
+A firmware push passes the synchronizers four times (request and acknowledge,
+rising and falling), at least 2 x (2 core + 2 fabric cycles) = 14 ns, so
+firmware adds at most about 70 million extents per second against up to 500
+million commands per second. A long burst of stores can therefore empty a list
+faster than firmware refills it, and those stores end with NO_EXTENT.
+
+13. Verification
+================
+
+The self-checking testbench is written from this specification and the
+Interface Specification, with a SystemVerilog reference model as its
+scoreboard. Its run ``+test=workload`` sustains retrieve hits and prints
+``FIGURE retrieve_rate R`` (retrieves per cycle over the measured window) and
+``FIGURE hit_latency_cycles N`` (the longest hit of the run), which sign-off
+holds to at least 0.5 and at most 12. The other runs cover displacement and
+stash overflow, misses with refills out of order, deletes and lists, commands
+on one key, backpressure, firmware access, each reset alone and both together,
+the review cases and mixed random traffic. The models of section 4.9 run
+outside CI.
