@@ -9,3 +9,23 @@ design  = "designs/kvt_table.json"
 [[macro]]
 name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
+
+# Port budgets, functional mode
+# Inputs come from the top's station registers, and results feed the merge in R2,
+# which needs most of the cycle, so outputs leave 300 ps inside the tile.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# Port budgets in scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0

@@ -1,0 +1,13 @@
+# ============================================================================
+# Makefile : synthesis, layout and models of Poblano-KVT
+# ============================================================================
+
+.PHONY: all model
+
+all: place-ci
+
+include tools/tools.mk
+include flow/flow.mk
+
+model:
+	$(MAKE) -C model/murphi

@@ -1,0 +1,68 @@
+# ============================================================================
+# kvt_table.func.sdc : bucket table tile, functional mode
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# Scan shift is off in functional mode, so the scan muxes pass data
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The bank Liberty is a typical view used at every corner, so it carries 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+# The tile's timing views are written without drivers, because a driver on
+# the clock port would be counted into every arc of the view
+if {![info exists ::abstract_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ============================================================================
+# Requests from the probe
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Every request comes from a probe register in the top, so it arrives at
+# least one clock-to-output (20 ps at FF) after the mean clock arrival
+set requests [get_ports {lkp_* upd_* rst_n}]
+set_input_delay {*}$core -max 500 $requests
+set_input_delay {*}$core -min 20  $requests
+
+# ============================================================================
+# Results to the probe
+# ============================================================================
+
+set results [get_ports res_*]
+set_output_delay {*}$core -max 500 $results
+set_output_delay {*}$core -min 0   $results
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set_input_delay  {*}$core -max 500 [get_ports {scan_en scan_in}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in}]
+set_output_delay {*}$core -max 500 [get_ports scan_out]
+set_output_delay {*}$core -min 0   [get_ports scan_out]

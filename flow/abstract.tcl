@@ -1,0 +1,42 @@
+# ============================================================================
+# abstract.tcl : tile LEF and Liberty view of one corner
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 4_clock
+
+# The views are written without port drivers, and each session loads one
+# corner, so every view keeps its own clock-to-output and tree latency
+set ::abstract_views 1
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set views $build/abstract
+file mkdir $views
+write_timing_model -library_name kvt_table_$corner $views/kvt_table_$corner.lib
+
+# The tile blocks every layer that it uses up to its M6 supply pins
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/kvt_table.lef
+}
+
+# Cell and SRAM areas, which set the top's outline
+if {$corner eq "SS"} {
+  set cells 0.0
+  set srams 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {[$master isBlock]} {
+      set srams [expr {$srams + $area}]
+    } elseif {![string match TAPCELL* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set figures [open $views/kvt_table.area w]
+  puts $figures "cells [format %.1f $cells]"
+  puts $figures "srams [format %.1f $srams]"
+  close $figures
+}

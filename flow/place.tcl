@@ -1,0 +1,105 @@
+# ============================================================================
+# place.tcl : timing-driven placement, repair and placed timing
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 2_stitch
+read_constraints func
+set_dont_use $barred
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+set density [expr {$level eq "kvt" ? 0.70 : 0.60}]
+global_placement -timing_driven -routability_driven -density $density
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+# scan_en is held by case analysis in this mode, yet it reaches every scan
+# flop, so its net is buffered too
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+global_connect
+
+save_stage 3_place
+write_verilog $build/3_place.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+report_design_area > $reports/place_area.rpt
+
+# Congestion of a trial route, for the channel mouths and the tile pin rows
+set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+
+# Cells by unit, named by the first level of their instance path
+set cells 0
+set slvt 0
+set units [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  set path [split [$inst getName] .]
+  dict incr units [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
+}
+set listing [open $reports/place_units.txt w]
+foreach unit [lsort [dict keys $units]] {
+  puts $listing [format "%-24s %7d" $unit [dict get $units $unit]]
+}
+close $listing
+
+# ============================================================================
+# Checks that stop the flow
+# ============================================================================
+
+if {[file size $reports/place_check_setup.rpt] > 0} {
+  error "placed design has unconstrained endpoints or clock faults"
+}
+
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set summary [open $reports/place_summary.txt w]
+puts $summary "level      $level"
+puts $summary "wns_ps     [format %.1f [sta::worst_slack -max]]"
+puts $summary "tns_ps     [format %.1f [sta::total_negative_slack -max]]"
+puts $summary "hold_ps    [format %.1f [sta::worst_slack -min]]"
+puts $summary "cells      $cells"
+puts $summary "slvt_pct   [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]"
+puts $summary "routable   $routable"
+puts $summary "[string trim [exec cat $reports/place_area.rpt]]"
+close $summary
+puts [exec cat $reports/place_summary.txt]

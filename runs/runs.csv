@@ -1,0 +1,15 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,commit or note
+kvt_table-1,2026-12-23,kvt_table,place,369.1,0.0,-13.4,0.099,-,5855,scan twins left off the supply nets; no routing layer limit
+kvt_table-2,2026-12-23,kvt_table,place (failed),-,-,-,-,-,-,supply check stopped the run: every tile supply pin dropped
+kvt_table-3,2026-12-23,kvt_table,place,196.8,0.0,-12.8,0.099,-,5885,M6 supply pins only; signals M2 to M5
+kvt_table-4,2026-12-23,kvt_table,clock,287.2,0.0,5.8,0.099,-,5885,tree of 30 buffers; hold at SS only
+kvt_table-5,2026-12-23,kvt_table,clock,299.1,0.0,-29.2,0.099,-,-,SS and FF in one session; hold buffer limit reached
+kvt_table-6,2026-12-23,kvt_table,clock,308.5,0.0,-22.0 (FF),0.099,-,-,bank clocks on the root net; taken back
+kvt_table-7,2026-12-23,kvt_table,clock,290.0,0.0,5.4 (FF),0.100,-,5878,FF hold in its own session; views from this stage
+kvt_table-8,2026-12-23,kvt_table,clock,296.6,0.0,6.6 (FF),0.100,-,5878,banks clocked ahead by own buffers; request inputs min 20 ps; views from this stage
+kvt_table-9,2026-12-23,kvt_table,place,196.8,0.0,-12.8,16083 trial route violations,-,5885,M5 straps over the bank pin edges
+kvt_table-10,2026-12-23,kvt_table,place,221.7,0.0,-12.6,1740 trial route violations,-,5874,M5 strap offset 2.08 um
+kvt_table-11,2026-12-23,kvt_table,place,282.8,0.0,-12.5,715 trial route violations,-,5880,routability driven placement; kept
+kvt_table-12,2026-12-23,kvt_table,place,163.8,0.0,-12.7,4578 trial route violations,-,5883,channels at half density; taken back
+kvt_table-13,2026-12-23,kvt_table,place,312.3,0.0,-13.4,1775 trial route violations,-,5868,channels of 12 um; taken back
+kvt_table-14,2026-12-23,kvt_table,place,314.2,0.0,-12.9,4056 trial route violations,-,5871,band of 14 um; taken back
