@@ -8,6 +8,8 @@ all: place-ci
 
 include tools/tools.mk
 include flow/flow.mk
+include ci.mk
+include scripts/checks.mk
 
 model:
 	$(MAKE) -C model/murphi

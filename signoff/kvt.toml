@@ -21,3 +21,32 @@ model = ["model/macros/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["model/macros/fakeram7_64x256.sv"]
+
+# Hardened tile, placed twice
+[[macro]]
+name = "kvt_table"
+lef  = "build/flow/kvt_table/abstract/kvt_table.lef"
+gds  = "build/flow/kvt_table/6_final.gds"
+lib  = { slow = "build/flow/kvt_table/abstract/kvt_table_SS.lib", typical = "build/flow/kvt_table/abstract/kvt_table_TT.lib", fast = "build/flow/kvt_table/abstract/kvt_table_FF.lib" }
+
+# Layout
+[files]
+synth = "build/flow/kvt/synth/kvt.v"
+def   = "build/flow/kvt/6_final.def"
+gds   = "build/flow/kvt/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kvt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kvt.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"

@@ -29,3 +29,25 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
+
+# Layout
+[files]
+synth = "build/flow/kvt_table/synth/kvt_table.v"
+def   = "build/flow/kvt_table/6_final.def"
+gds   = "build/flow/kvt_table/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kvt_table.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kvt_table.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chain is stitched after the first placement"

@@ -1,0 +1,106 @@
+# ============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ============================================================================
+
+CHECKS        = build/checks
+CHECK_THREADS ?= 4
+SIM_HOOK      = tools/simulate.sh
+
+# Targets that the checks judge
+SLVT_LIMIT_PCT   = 32
+# Block registers against the top's mean arrival, as port registers are held
+# on ASAP7
+CLOCK_OFFSET_PS  = 30
+
+CHECK_TARGETS = scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
+                targets targets-bad bus-plan bus-plan-bad checks checks-bad \
+                $(CHECKS)/flat/run.log
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
+        targets targets-bad bus-plan bus-plan-bad checks checks-bad checks-always
+$(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
+
+# Every check, and every bad case refused; run with -k to see them all
+checks:     scan-shift reset-x flat-timing targets bus-plan
+checks-bad: scan-shift-bad reset-x-bad flat-timing-bad targets-bad bus-plan-bad
+
+checks-always: ;
+
+# Arguments: log, expected line, target name
+define expect_failure
+	@status=$$(cat $(1).status); grep -E "$(2)" $(1) \
+	  || { echo "$(3): failed for another reason"; cat $(1); exit 1; }; \
+	if [ "$$status" -eq 0 ]; then echo "$(3): the bad case passed"; exit 1; fi
+	@echo "$(3): refused as expected"
+endef
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+scan-shift:
+	python3 scripts/scan_shift.py --top kvt_table --chains clk=1 --work $(CHECKS)/scan/kvt_table --simulator $(SIM_HOOK)
+	python3 scripts/scan_shift.py --top kvt --chains clk=7,ahb_hclk=1 --work $(CHECKS)/scan/kvt --simulator $(SIM_HOOK)
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS)/scan/bad
+	python3 scripts/scan_shift.py --top scan_case --netlist tests/cases/scan_enable_low.v --clocks clk \
+	  --chains clk=1 --work $(CHECKS)/scan/bad --simulator $(SIM_HOOK) > $(CHECKS)/scan/bad/check.log 2>&1; \
+	  echo $$? > $(CHECKS)/scan/bad/check.log.status
+	$(call expect_failure,$(CHECKS)/scan/bad/check.log,FAIL chain scan_in -> scan_out: 4 registers on clk.*pattern not seen,scan-shift-bad)
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
+
+reset-x:
+	python3 scripts/reset_x.py --work $(CHECKS)/reset_x --simulator $(SIM_HOOK)
+
+reset-x-bad:
+	@mkdir -p $(CHECKS)/reset_x_bad
+	python3 scripts/reset_x.py --work $(CHECKS)/reset_x_bad --simulator $(SIM_HOOK) \
+	  --replace rtl/kvt.sv=tests/cases/reset_x_unreset_ready.sv > $(CHECKS)/reset_x_bad/check.log 2>&1; \
+	  echo $$? > $(CHECKS)/reset_x_bad/check.log.status
+	$(call expect_failure,$(CHECKS)/reset_x_bad/check.log,unknown core output at cycle [0-9]+: cmd_ready x,reset-x-bad)
+
+# ============================================================================
+# Flat timing and the targets it measures
+# ============================================================================
+
+# One run serves both targets; its status is kept beside its log
+$(CHECKS)/flat/run.log: checks-always
+	@mkdir -p $(@D)
+	python3 scripts/flat_timing.py --work $(@D) --pnr "$(call PNR_RUN,)" > $@ 2>&1; echo $$? > $@.status
+
+flat-timing: $(CHECKS)/flat/run.log
+	@cat $<
+	@exit $$(cat $<.status)
+
+flat-timing-bad:
+	@mkdir -p $(CHECKS)/flat_bad
+	python3 scripts/flat_timing.py --work $(CHECKS)/flat_bad --pnr "$(call PNR_RUN,)" --modes func --corners SS \
+	  --case tests/cases/flat_timing_late_clock.sdc > $(CHECKS)/flat_bad/check.log 2>&1; \
+	  echo $$? > $(CHECKS)/flat_bad/check.log.status
+	$(call expect_failure,$(CHECKS)/flat_bad/check.log,miss func_SS: setup -,flat-timing-bad)
+
+targets: $(CHECKS)/flat/run.log
+	python3 scripts/targets.py --flat $(CHECKS)/flat --slvt-limit $(SLVT_LIMIT_PCT) --offset-limit $(CLOCK_OFFSET_PS)
+
+targets-bad: $(CHECKS)/flat/run.log
+	python3 scripts/targets.py --flat $(CHECKS)/flat --slvt-limit $(SLVT_LIMIT_PCT) --offset-limit $(CLOCK_OFFSET_PS) \
+	  --census kvt=tests/cases/targets_slvt_heavy.census > $(CHECKS)/flat/targets_bad.log 2>&1; \
+	  echo $$? > $(CHECKS)/flat/targets_bad.log.status
+	$(call expect_failure,$(CHECKS)/flat/targets_bad.log,FAIL SLVT share,targets-bad)
+
+# ============================================================================
+# Bus plan
+# ============================================================================
+
+bus-plan:
+	python3 scripts/bus_plan.py --work $(CHECKS)/bus_plan --pnr "$(call PNR_RUN,)" --document doc/bus_plan.rst
+
+bus-plan-bad:
+	@mkdir -p $(CHECKS)/bus_plan_bad
+	python3 scripts/bus_plan.py --work $(CHECKS)/bus_plan_bad --pnr "$(call PNR_RUN,)" \
+	  --case tests/cases/flat_timing_late_clock.sdc > $(CHECKS)/bus_plan_bad/check.log 2>&1; \
+	  echo $$? > $(CHECKS)/bus_plan_bad/check.log.status
+	$(call expect_failure,$(CHECKS)/bus_plan_bad/check.log,miss [a-z_0-9]+ stage slack -,bus-plan-bad)
