@@ -8,8 +8,9 @@ export THREADS ?= 6
 # Synthesis
 # ============================================================================
 
-# Arguments: level name, output folder
-SYNTH_RUN = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2)
+# Arguments: level name, output folder; the equivalence reference is written
+# from the same sources right after
+SYNTH_RUN = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) && tools/reference.sh $(1) $(2)
 
 # ============================================================================
 # Place and route
