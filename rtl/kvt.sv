@@ -4,7 +4,10 @@
 
 module kvt
   import kvt_pkg::*;
-(
+#(
+  // Stash entries, 8 to 32
+  parameter int STASH_ENTRIES = 8
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     ahb_hclk,
@@ -236,7 +239,9 @@ module kvt
   logic [1:0]              done_op;
   logic [2:0]              done_status;
   logic [HOST_ID_WIDTH-1:0] done_host_id;
-  logic [RSP_WIDTH-1:0]    done_data;
+  logic [SLOT_EXTENT_MSB:0] done_data;
+  logic                    list_valid;
+  logic [RSP_WIDTH-1:0]    list_rows;
   logic                    done_value_read;
   logic                    done_cached;
   logic                    done_list;
@@ -347,8 +352,7 @@ module kvt
   logic                          arrive_valid;
   logic [TAG_WIDTH-1:0]          arrive_tag;
   logic                          arrive_key_valid;
-  logic [BUCKET_WIDTH-1:0]       arrive_b0;
-  logic [FP_WIDTH-1:0]           arrive_fp;
+  logic [FP_WIDTH-1:0]           arrive_signature;
   logic [2:0]                    detail_status;
   logic [VALUE_LEN_WIDTH-1:0]    detail_value_len;
   logic [HOST_ID_WIDTH-1:0]      detail_host_id;
@@ -356,6 +360,7 @@ module kvt
   logic [TAG_WIDTH-1:0]          pred_tag;
   logic                          pred_busy;
   logic                          writer_busy;
+  logic                          repeat_miss;
   logic                          decision_valid;
   logic [TAG_WIDTH-1:0]          decision_tag;
   action_t                       decision_action;
@@ -369,14 +374,12 @@ module kvt
   logic [EXTENT_WIDTH-1:0]       decision_extent;
   logic [VALUE_LEN_WIDTH-1:0]    decision_value_len;
   logic [HOST_ID_WIDTH-1:0]      decision_host_id;
-  logic                          finish_valid;
-  logic [TAG_WIDTH-1:0]          finish_tag;
   logic                          count_hit;
   logic                          count_full;
   logic                          engine_idle;
   logic                          engine_locked;
-  logic                          engine_abort_valid;
-  logic [TAG_WIDTH-1:0]          engine_abort_tag;
+  logic                          engine_return_valid;
+  logic [TAG_WIDTH-1:0]          engine_return_tag;
   logic                          engine_miss_valid;
   logic                          engine_miss_ready;
   logic [TAG_WIDTH-1:0]          engine_miss_tag;
@@ -429,65 +432,65 @@ module kvt
   logic [BIO_WIDTH-1:0]          engine_bio_data;
 
   kvt_cmd_table u_cmd_table (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .desc_valid         (desc_valid),
-    .desc_tag           (desc_tag),
-    .desc_op            (desc_op),
-    .desc_key_len       (desc_key_len),
-    .desc_value_len     (desc_value_len),
-    .desc_host_id       (desc_host_id),
-    .desc_extent        (desc_extent),
-    .desc_status        (desc_status),
-    .arrive_valid       (arrive_valid),
-    .arrive_tag         (arrive_tag),
-    .arrive_key_valid   (arrive_key_valid),
-    .arrive_b0          (arrive_b0),
-    .arrive_fp          (arrive_fp),
-    .detail_status      (detail_status),
-    .detail_value_len   (detail_value_len),
-    .detail_host_id     (detail_host_id),
-    .detail_extent      (detail_extent),
-    .pred_tag           (pred_tag),
-    .pred_busy          (pred_busy),
-    .writer_busy        (writer_busy),
-    .decision_valid     (decision_valid),
-    .decision_tag       (decision_tag),
-    .decision_action    (decision_action),
-    .decision_space     (decision_space),
-    .decision_bucket    (decision_bucket),
-    .finish_valid       (finish_valid),
-    .finish_tag         (finish_tag),
-    .engine_idle        (engine_idle),
-    .engine_locked      (engine_locked),
-    .engine_abort_valid (engine_abort_valid),
-    .engine_abort_tag   (engine_abort_tag),
-    .engine_miss_valid  (engine_miss_valid),
-    .engine_miss_ready  (engine_miss_ready),
-    .engine_miss_tag    (engine_miss_tag),
-    .engine_miss_space  (engine_miss_space),
-    .engine_miss_bucket (engine_miss_bucket),
-    .reserved_valid     (reserved_valid),
-    .reserved_tag       (reserved_tag),
-    .waiters_any        (waiters_any),
-    .refill_valid       (refill_valid),
-    .refill_tag         (refill_tag),
-    .refill_space       (refill_space),
-    .refill_locked      (refill_locked),
-    .read_valid         (read_valid),
-    .read_ready         (read_ready),
-    .read_tag           (read_tag),
-    .read_space         (read_space),
-    .read_bucket        (read_bucket),
-    .replay_valid       (replay_valid),
-    .replay_ready       (replay_ready),
-    .replay_tag         (replay_tag),
-    .replay_op          (replay_op),
-    .replay_key_len     (replay_key_len)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .desc_valid          (desc_valid),
+    .desc_tag            (desc_tag),
+    .desc_op             (desc_op),
+    .desc_key_len        (desc_key_len),
+    .desc_value_len      (desc_value_len),
+    .desc_host_id        (desc_host_id),
+    .desc_extent         (desc_extent),
+    .desc_status         (desc_status),
+    .arrive_valid        (arrive_valid),
+    .arrive_tag          (arrive_tag),
+    .arrive_key_valid    (arrive_key_valid),
+    .arrive_signature    (arrive_signature),
+    .detail_status       (detail_status),
+    .detail_value_len    (detail_value_len),
+    .detail_host_id      (detail_host_id),
+    .detail_extent       (detail_extent),
+    .pred_tag            (pred_tag),
+    .pred_busy           (pred_busy),
+    .writer_busy         (writer_busy),
+    .repeat_miss         (repeat_miss),
+    .decision_valid      (decision_valid),
+    .decision_tag        (decision_tag),
+    .decision_action     (decision_action),
+    .decision_space      (decision_space),
+    .decision_bucket     (decision_bucket),
+    .finish_valid        (done_valid),
+    .finish_tag          (done_tag),
+    .engine_idle         (engine_idle),
+    .engine_locked       (engine_locked),
+    .engine_return_valid (engine_return_valid),
+    .engine_return_tag   (engine_return_tag),
+    .engine_miss_valid   (engine_miss_valid),
+    .engine_miss_ready   (engine_miss_ready),
+    .engine_miss_tag     (engine_miss_tag),
+    .engine_miss_space   (engine_miss_space),
+    .engine_miss_bucket  (engine_miss_bucket),
+    .reserved_valid      (reserved_valid),
+    .reserved_tag        (reserved_tag),
+    .waiters_any         (waiters_any),
+    .refill_valid        (refill_valid),
+    .refill_tag          (refill_tag),
+    .refill_space        (refill_space),
+    .refill_locked       (refill_locked),
+    .read_valid          (read_valid),
+    .read_ready          (read_ready),
+    .read_tag            (read_tag),
+    .read_space          (read_space),
+    .read_bucket         (read_bucket),
+    .replay_valid        (replay_valid),
+    .replay_ready        (replay_ready),
+    .replay_tag          (replay_tag),
+    .replay_op           (replay_op),
+    .replay_key_len      (replay_key_len)
   );
 
-  kvt_probe u_probe (
+  kvt_probe #(.STASH(STASH_ENTRIES)) u_probe (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
@@ -501,8 +504,7 @@ module kvt
     .arrive_valid            (arrive_valid),
     .arrive_tag              (arrive_tag),
     .arrive_key_valid        (arrive_key_valid),
-    .arrive_b0               (arrive_b0),
-    .arrive_fp               (arrive_fp),
+    .arrive_signature        (arrive_signature),
     .detail_status           (detail_status),
     .detail_value_len        (detail_value_len),
     .detail_host_id          (detail_host_id),
@@ -527,6 +529,7 @@ module kvt
     .pred_tag                (pred_tag),
     .pred_busy               (pred_busy),
     .writer_busy             (writer_busy),
+    .repeat_miss             (repeat_miss),
     .engine_idle             (engine_idle),
     .reserved_valid          (reserved_valid),
     .reserved_tag            (reserved_tag),
@@ -564,7 +567,7 @@ module kvt
     .engine_done_free_valid  (engine_done_free_valid),
     .engine_done_free_extent (engine_done_free_extent),
     .engine_done_free_class  (engine_done_free_class),
-    .vc_compare_extent       (cache_compare_extent),
+    .cache_compare_extent    (cache_compare_extent),
     .done_valid              (done_valid),
     .done_tag                (done_tag),
     .done_op                 (done_op),
@@ -577,13 +580,13 @@ module kvt
     .done_free_valid         (done_free_valid),
     .done_free_extent        (done_free_extent),
     .done_free_class         (done_free_class),
-    .finish_valid            (finish_valid),
-    .finish_tag              (finish_tag),
+    .list_valid              (list_valid),
+    .list_rows               (list_rows),
     .count_hit               (count_hit),
     .count_full              (count_full)
   );
 
-  kvt_displace u_displace (
+  kvt_displace #(.STASH(STASH_ENTRIES)) u_displace (
     .clk               (clk),
     .rst_n             (rst_n),
     .update_next       (~slot_update),
@@ -624,10 +627,12 @@ module kvt
     .start_extent      (decision_extent),
     .start_value_len   (decision_value_len),
     .start_host_id     (decision_host_id),
+    .decision_valid    (decision_valid),
+    .decision_tag      (decision_tag),
     .engine_idle       (engine_idle),
     .engine_locked     (engine_locked),
-    .abort_valid       (engine_abort_valid),
-    .abort_tag         (engine_abort_tag),
+    .return_valid      (engine_return_valid),
+    .return_tag        (engine_return_tag),
     .miss_valid        (engine_miss_valid),
     .miss_ready        (engine_miss_ready),
     .miss_tag          (engine_miss_tag),
@@ -666,10 +671,10 @@ module kvt
     .done_free_valid   (engine_done_free_valid),
     .done_free_extent  (engine_done_free_extent),
     .done_free_class   (engine_done_free_class),
-    .vc_free_valid     (cache_free_valid),
-    .vc_free_ready     (cache_free_ready),
-    .vc_free_index     (cache_free_index),
-    .vc_free_extent    (cache_free_extent)
+    .cache_free_valid  (cache_free_valid),
+    .cache_free_ready  (cache_free_ready),
+    .cache_free_index  (cache_free_index),
+    .cache_free_extent (cache_free_extent)
   );
 
   // ==========================================================================
@@ -807,7 +812,8 @@ module kvt
     .done_value_read   (done_value_read),
     .done_cached       (done_cached),
     .done_list         (done_list),
-    .done_rows         (done_data),
+    .list_valid        (list_valid),
+    .list_rows         (list_rows),
     .done_free_valid   (done_free_valid),
     .done_free_extent  (done_free_extent),
     .done_free_class   (done_free_class),
@@ -902,12 +908,12 @@ module kvt
     .core_read_data  (core_read_data)
   );
 
-  kvt_counters u_counters (
+  kvt_counters #(.STASH(STASH_ENTRIES)) u_counters (
     .clk            (clk),
     .rst_n          (rst_n),
     .count_command  (desc_valid),
     .count_hit      (count_hit),
-    .count_miss     (read_valid & read_ready),
+    .count_miss     (core_bio_valid & core_bio_ready & (core_bio_command[BIO_KIND_MSB:BIO_KIND_LSB] == KIND_BUCKET_READ)),
     .count_full     (count_full),
     .stash_used     (stash_used),
     .core_request   (core_request),

@@ -23,13 +23,13 @@ module kvt_cmd_table
   input  logic                       arrive_valid,
   input  logic [TAG_WIDTH-1:0]       arrive_tag,
   input  logic                       arrive_key_valid,
-  input  logic [BUCKET_WIDTH-1:0]    arrive_b0,
-  input  logic [FP_WIDTH-1:0]        arrive_fp,
+  input  logic [FP_WIDTH-1:0]        arrive_signature,
 
   // Predecessor check and descriptor read in R2
   input  logic [TAG_WIDTH-1:0]       pred_tag,
   output logic                       pred_busy,
   output logic                       writer_busy,
+  output logic                       repeat_miss,
   output logic [2:0]                 detail_status,
   output logic [VALUE_LEN_WIDTH-1:0] detail_value_len,
   output logic [HOST_ID_WIDTH-1:0]   detail_host_id,
@@ -42,15 +42,15 @@ module kvt_cmd_table
   input  logic                       decision_space,
   input  logic [BUCKET_WIDTH-1:0]    decision_bucket,
 
-  // Completion loaded into the response stage
+  // Completion in the response stage, one cycle after it left R2
   input  logic                       finish_valid,
   input  logic [TAG_WIDTH-1:0]       finish_tag,
 
   // Displacement engine
   input  logic                       engine_idle,
   input  logic                       engine_locked,
-  input  logic                       engine_abort_valid,
-  input  logic [TAG_WIDTH-1:0]       engine_abort_tag,
+  input  logic                       engine_return_valid,
+  input  logic [TAG_WIDTH-1:0]       engine_return_tag,
   input  logic                       engine_miss_valid,
   output logic                       engine_miss_ready,
   input  logic [TAG_WIDTH-1:0]       engine_miss_tag,
@@ -82,21 +82,20 @@ module kvt_cmd_table
 );
 
   localparam int READS           = 16;
-  localparam int SIGNATURE_WIDTH = 20;
+  localparam int SIGNATURE_WIDTH = FP_WIDTH;
   localparam int READ_INDEX      = $clog2(READS);
 
   // ==========================================================================
   // Codes
   // ==========================================================================
 
-  localparam logic [2:0] ST_FREE        = 3'd0;
-  localparam logic [2:0] ST_ACTIVE      = 3'd1;
-  localparam logic [2:0] ST_WAIT_PRED   = 3'd2;
-  localparam logic [2:0] ST_WAIT_READ   = 3'd3;
-  localparam logic [2:0] ST_WAIT_LOCK   = 3'd4;
-  localparam logic [2:0] ST_WAIT_ENGINE = 3'd5;
-  localparam logic [2:0] ST_READY       = 3'd6;
-
+  localparam logic [2:0] STATE_FREE        = 3'd0;
+  localparam logic [2:0] STATE_ACTIVE      = 3'd1;
+  localparam logic [2:0] STATE_WAIT_PRED   = 3'd2;
+  localparam logic [2:0] STATE_WAIT_READ   = 3'd3;
+  localparam logic [2:0] STATE_WAIT_LOCK   = 3'd4;
+  localparam logic [2:0] STATE_WAIT_ENGINE = 3'd5;
+  localparam logic [2:0] STATE_READY       = 3'd6;
 
   // ==========================================================================
   // Descriptor and key banks
@@ -110,12 +109,6 @@ module kvt_cmd_table
   logic [2:0]                 entry_status    [TAGS];
   logic                       entry_key_valid [TAGS];
   logic [SIGNATURE_WIDTH-1:0] entry_signature [TAGS];
-  logic [SIGNATURE_WIDTH-1:0] arrive_signature;
-
-  // Keys are compared by a 20-bit signature of b0 and the fingerprint. Two
-  // keys with equal signatures are ordered as one key, which costs latency
-  // but never correctness, since a command only waits on older ones.
-  assign arrive_signature = {arrive_fp, 4'b0000} ^ {3'b000, arrive_b0};
 
   for (genvar i = 0; i < TAGS; i++) begin : g_bank
     logic                       desc_clk;
@@ -183,10 +176,12 @@ module kvt_cmd_table
   logic                  writer_valid [TAGS];
   logic [TAG_WIDTH-1:0]  writer       [TAGS];
   logic [TAGS-1:0]       is_writer;
+  logic                  missed       [TAGS];
   logic [READ_INDEX-1:0] wait_read  [TAGS];
 
   assign pred_busy   = pred_valid[pred_tag];
   assign writer_busy = writer_valid[pred_tag];
+  assign repeat_miss = missed[pred_tag];
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
@@ -217,28 +212,46 @@ module kvt_cmd_table
   logic [TAG_WIDTH-1:0] key_found_tag;
   logic                 key_writer_valid;
   logic [TAG_WIDTH-1:0] key_writer;
-  logic                 base_writer_valid;
-  logic [TAG_WIDTH-1:0] base_writer;
+
+  // Every field of the matched entry is taken by a one-hot select, with the
+  // finishing tests done per entry beforehand, to keep this off a long chain
+  logic                 select_finishing;
+  logic                 select_pred_valid;
+  logic [TAG_WIDTH-1:0] select_pred;
+  logic                 select_is_writer;
+  logic                 select_writer_valid;
+  logic [TAG_WIDTH-1:0] select_writer;
 
   always_comb begin
-    match_tag = '0;
+    match_tag           = '0;
+    select_finishing    = 1'b0;
+    select_pred_valid   = 1'b0;
+    select_pred         = '0;
+    select_is_writer    = 1'b0;
+    select_writer_valid = 1'b0;
+    select_writer       = '0;
     for (int i = 0; i < TAGS; i++) begin
       key_match[i] = arrive_key_valid
-                   & (state[i] != ST_FREE)
+                   & (state[i] != STATE_FREE)
                    & entry_key_valid[i]
                    & tail[i]
                    & (entry_signature[i] == arrive_signature)
                    & (arrive_tag != TAG_WIDTH'(i));
-      match_tag = match_tag | (key_match[i] ? TAG_WIDTH'(i) : '0);
+      match_tag           = match_tag | (key_match[i] ? TAG_WIDTH'(i) : '0);
+      select_finishing    = select_finishing | (key_match[i] & finish_valid & (finish_tag == TAG_WIDTH'(i)));
+      select_pred_valid   = select_pred_valid | (key_match[i] & pred_valid[i]);
+      select_pred         = select_pred | (key_match[i] ? pred[i] : '0);
+      select_is_writer    = select_is_writer | (key_match[i] & is_writer[i]);
+      select_writer_valid = select_writer_valid
+                          | (key_match[i] & writer_valid[i] & ~(finish_valid & (writer[i] == finish_tag)));
+      select_writer       = select_writer | (key_match[i] ? writer[i] : '0);
     end
-    match_found       = |key_match;
-    match_finishing   = finish_valid & (match_tag == finish_tag);
-    key_found         = match_finishing ? pred_valid[match_tag] : match_found;
-    key_found_tag     = match_finishing ? pred[match_tag] : match_tag;
-    base_writer_valid = is_writer[match_tag] | writer_valid[match_tag];
-    base_writer       = is_writer[match_tag] ? match_tag : writer[match_tag];
-    key_writer_valid  = match_found & base_writer_valid & ~(finish_valid & (base_writer == finish_tag));
-    key_writer        = base_writer;
+    match_found      = |key_match;
+    match_finishing  = select_finishing;
+    key_found        = match_finishing ? select_pred_valid : match_found;
+    key_found_tag    = match_finishing ? select_pred : match_tag;
+    key_writer_valid = match_found & (select_is_writer ? ~match_finishing : select_writer_valid);
+    key_writer       = select_is_writer ? match_tag : select_writer;
   end
 
   logic                 handoff_valid;
@@ -347,6 +360,32 @@ module kvt_cmd_table
     end
   end
 
+  // The miss of a decision is searched and its read issued at once; the
+  // command parks on the result in the next cycle, which keeps the search
+  // off the entry updates
+  logic                  park_valid;
+  logic [TAG_WIDTH-1:0]  park_tag;
+  logic [READ_INDEX-1:0] park_index;
+  logic                  park_retry;
+  logic                  park_released;
+  logic                  park_locked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= decision_valid & (decision_action == ACT_MISS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_tag      <= decision_tag;
+    park_index    <= out_found ? out_index : slot_index;
+    park_retry    <= ~out_found & ~issue_free;
+    park_released <= out_found & refill_hits_found;
+    park_locked   <= refill_locked;
+  end
+
   // ==========================================================================
   // Engine reservation
   // ==========================================================================
@@ -360,7 +399,7 @@ module kvt_cmd_table
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      engine_wait_mask[i] = (state[i] == ST_WAIT_ENGINE);
+      engine_wait_mask[i] = (state[i] == STATE_WAIT_ENGINE);
     end
   end
 
@@ -407,7 +446,7 @@ module kvt_cmd_table
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      ready_mask[i] = (state[i] == ST_READY) & ~(replay_valid & (replay_tag == TAG_WIDTH'(i)));
+      ready_mask[i] = (state[i] == STATE_READY);
     end
   end
 
@@ -418,7 +457,9 @@ module kvt_cmd_table
     .grant   (replay_pick_tag)
   );
 
-  assign replay_load = replay_pick_valid & (~replay_valid | replay_ready);
+  // A new pick waits for the cycle after an accept, when the accepted
+  // entry has left the ready state
+  assign replay_load = replay_pick_valid & ~replay_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,7 +468,7 @@ module kvt_cmd_table
     end else if (replay_load) begin
       replay_valid   <= 1'b1;
       replay_pointer <= replay_pick_tag + 1'b1;
-    end else if (replay_ready) begin
+    end else if (replay_accept) begin
       replay_valid   <= 1'b0;
     end
   end
@@ -447,10 +488,11 @@ module kvt_cmd_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < TAGS; i++) begin
-        state[i]        <= ST_FREE;
+        state[i]        <= STATE_FREE;
         tail[i]         <= 1'b0;
         pred_valid[i]   <= 1'b0;
         writer_valid[i] <= 1'b0;
+        missed[i]       <= 1'b0;
       end
     end else begin
       for (int i = 0; i < TAGS; i++) begin
@@ -458,16 +500,16 @@ module kvt_cmd_table
         tag = TAG_WIDTH'(i);
 
         // Released by level
-        if ((state[i] == ST_WAIT_PRED) & ~(is_writer[i] ? pred_valid[i] : writer_valid[i])) begin
-          state[i] <= ST_READY;
+        if ((state[i] == STATE_WAIT_PRED) & ~(is_writer[i] ? pred_valid[i] : writer_valid[i])) begin
+          state[i] <= STATE_READY;
         end
-        if ((state[i] == ST_WAIT_LOCK) & ~engine_locked) begin
-          state[i] <= ST_READY;
+        if ((state[i] == STATE_WAIT_LOCK) & ~engine_locked) begin
+          state[i] <= STATE_READY;
         end
 
         // Released by a refill
-        if (refill_done & (state[i] == ST_WAIT_READ) & (wait_read[i] == refill_index)) begin
-          state[i] <= refill_locked ? ST_WAIT_LOCK : ST_READY;
+        if (refill_done & (state[i] == STATE_WAIT_READ) & (wait_read[i] == refill_index)) begin
+          state[i] <= refill_locked ? STATE_WAIT_LOCK : STATE_READY;
         end
 
         // Predecessor finished
@@ -489,42 +531,40 @@ module kvt_cmd_table
 
         // Reservation for the engine
         if (reserve_now & (engine_pick_tag == tag)) begin
-          state[i] <= ST_READY;
+          state[i] <= STATE_READY;
         end
 
-        // Engine gave the command back
-        if (engine_abort_valid & (engine_abort_tag == tag)) begin
-          state[i] <= ST_READY;
+        // Engine hands the command back for a lookup
+        if (engine_return_valid & (engine_return_tag == tag)) begin
+          state[i] <= STATE_READY;
         end
 
         // Replay accepted
         if (replay_accept & (replay_tag == tag)) begin
-          state[i] <= ST_ACTIVE;
+          state[i] <= STATE_ACTIVE;
         end
 
         // Decision from R2
         if (decision_valid & (decision_tag == tag)) begin
           case (decision_action)
-            ACT_ENGINE_WAIT: state[i] <= ST_WAIT_ENGINE;
-            ACT_PRED:        state[i] <= ST_WAIT_PRED;
-            ACT_RETRY:       state[i] <= ST_READY;
-            ACT_MISS: begin
-              if (out_found) begin
-                if (refill_hits_found) begin
-                  state[i] <= refill_locked ? ST_WAIT_LOCK : ST_READY;
-                end else begin
-                  state[i]     <= ST_WAIT_READ;
-                  wait_read[i] <= out_index;
-                end
-              end else if (issue_free) begin
-                state[i]     <= ST_WAIT_READ;
-                wait_read[i] <= slot_index;
-              end else begin
-                state[i] <= ST_READY;
-              end
-            end
+            ACT_ENGINE_WAIT: state[i] <= STATE_WAIT_ENGINE;
+            ACT_PRED:        state[i] <= STATE_WAIT_PRED;
+            ACT_RETRY:       state[i] <= STATE_READY;
             default: ;
           endcase
+        end
+
+        // Miss parked one cycle after its search
+        if (park_valid & (park_tag == tag)) begin
+          missed[i] <= 1'b1;
+          if (park_retry) begin
+            state[i] <= STATE_READY;
+          end else if (park_released | (refill_done & (refill_index == park_index))) begin
+            state[i] <= (park_released ? park_locked : refill_locked) ? STATE_WAIT_LOCK : STATE_READY;
+          end else begin
+            state[i]     <= STATE_WAIT_READ;
+            wait_read[i] <= park_index;
+          end
         end
 
         // First lookup
@@ -538,16 +578,17 @@ module kvt_cmd_table
 
         // Completion
         if (finish_valid & (finish_tag == tag)) begin
-          state[i] <= ST_FREE;
+          state[i] <= STATE_FREE;
           tail[i]  <= 1'b0;
         end
 
         // New command
         if (desc_valid & (desc_tag == tag)) begin
-          state[i]        <= ST_ACTIVE;
+          state[i]        <= STATE_ACTIVE;
           tail[i]         <= 1'b0;
           pred_valid[i]   <= 1'b0;
           writer_valid[i] <= 1'b0;
+          missed[i]       <= 1'b0;
         end
       end
     end

@@ -5,7 +5,7 @@
 module kvt_counters
   import kvt_pkg::*;
 #(
-  parameter int STASH = STASH_ENTRIES
+  parameter int STASH = STASH_MIN
 ) (
   input  logic             clk,
   input  logic             rst_n,

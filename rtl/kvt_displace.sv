@@ -5,7 +5,7 @@
 module kvt_displace
   import kvt_pkg::*;
 #(
-  parameter int STASH       = STASH_ENTRIES,
+  parameter int STASH       = STASH_MIN,
   parameter int STASH_INDEX = $clog2(STASH)
 ) (
   input  logic                          clk,
@@ -56,10 +56,12 @@ module kvt_displace
   input  logic [EXTENT_WIDTH-1:0]       start_extent,
   input  logic [VALUE_LEN_WIDTH-1:0]    start_value_len,
   input  logic [HOST_ID_WIDTH-1:0]      start_host_id,
+  input  logic                          decision_valid,
+  input  logic [TAG_WIDTH-1:0]          decision_tag,
   output logic                          engine_idle,
   output logic                          engine_locked,
-  output logic                          abort_valid,
-  output logic [TAG_WIDTH-1:0]          abort_tag,
+  output logic                          return_valid,
+  output logic [TAG_WIDTH-1:0]          return_tag,
 
   // Chain bucket not cached
   output logic                          miss_valid,
@@ -110,10 +112,10 @@ module kvt_displace
   output logic [CLASS_WIDTH-1:0]        done_free_class,
 
   // Value-cache line release
-  output logic                          vc_free_valid,
-  input  logic                          vc_free_ready,
-  output logic [VINDEX_WIDTH-1:0]       vc_free_index,
-  output logic [EXTENT_WIDTH-1:0]       vc_free_extent
+  output logic                          cache_free_valid,
+  input  logic                          cache_free_ready,
+  output logic [VINDEX_WIDTH-1:0]       cache_free_index,
+  output logic [EXTENT_WIDTH-1:0]       cache_free_extent
 );
 
   localparam int LOCKS = CHAIN_MOVES + 2;
@@ -303,8 +305,13 @@ module kvt_displace
   assign refill_turn       = refill_request & (~engine_request_valid | refill_priority);
   assign row_request_valid = refill_turn | engine_request_valid;
 
+  // While an operation runs the fields of its owner stay on the request
+  logic refill_fields;
+
+  assign refill_fields = row_request_ready ? refill_turn : refill_owner;
+
   always_comb begin
-    if (refill_turn) begin
+    if (refill_fields) begin
       row_request_read        = head_space[0] ? 2'b10 : 2'b01;
       row_request_bucket0     = head_bucket;
       row_request_bucket1     = head_bucket;
@@ -449,23 +456,24 @@ module kvt_displace
   // ==========================================================================
 
   typedef enum logic [4:0] {
-    E_IDLE,
-    E_HOME_READ,
-    E_HOME_DECIDE,
-    E_ROWS,
-    E_STASH_UPDATE,
-    E_INSERT,
-    E_CHAIN_PICK,
-    E_CHAIN_READ,
-    E_CHAIN_CHECK,
-    E_CHAIN_MISS,
-    E_CHAIN_WAIT,
-    E_STASH_INSERT,
-    E_MOVE,
-    E_FINAL,
-    E_INVALIDATE,
-    E_COMPLETE,
-    E_ABORT
+    ENGINE_IDLE,
+    ENGINE_HOME_READ,
+    ENGINE_HOME_DECIDE,
+    ENGINE_ROWS,
+    ENGINE_STASH_UPDATE,
+    ENGINE_INSERT,
+    ENGINE_CHAIN_PICK,
+    ENGINE_CHAIN_CHOOSE,
+    ENGINE_CHAIN_READ,
+    ENGINE_CHAIN_CHECK,
+    ENGINE_CHAIN_MISS,
+    ENGINE_CHAIN_WAIT,
+    ENGINE_STASH_INSERT,
+    ENGINE_MOVE,
+    ENGINE_FINAL,
+    ENGINE_INVALIDATE,
+    ENGINE_COMPLETE,
+    ENGINE_HOLD
   } engine_state_t;
 
   engine_state_t            engine_state;
@@ -477,7 +485,7 @@ module kvt_displace
   slot_t                    engine_entry;
 
   logic [BUCKET_WIDTH-1:0]  chain        [CHAIN_MOVES+1];
-  logic [CHAIN_MOVES:0]     chain_slot;
+  logic [CHAIN_MOVES-1:0]   chain_slot;
   logic [CHAIN_MOVES:0]     chain_lock;
   logic [3:0]               level;
   logic [3:0]               chain_length;
@@ -485,6 +493,7 @@ module kvt_displace
   logic                     pick;
   logic                     row_issued;
   logic                     refill_seen;
+  logic                     home_miss;
   logic                     insert_table;
   logic [STASH-1:0]         stash_todo;
 
@@ -508,16 +517,18 @@ module kvt_displace
     chain_back = chain[0];
     slot_here  = chain_slot[0];
     slot_back  = chain_slot[0];
+    // The bucket at the free end takes its entry in a free slot, so no
+    // victim slot is kept for the last level
     for (int i = 1; i <= CHAIN_MOVES; i++) begin
       if (level == 4'(i)) begin
         chain_here = chain[i];
         chain_back = chain[i-1];
-        slot_here  = chain_slot[i];
+        slot_here  = (i < CHAIN_MOVES) ? chain_slot[i % CHAIN_MOVES] : 1'b0;
         slot_back  = chain_slot[i-1];
       end
     end
   end
-  assign engine_idle  = (engine_state == E_IDLE);
+  assign engine_idle  = (engine_state == ENGINE_IDLE);
 
   // Locks: home rows, then the chain
   always_comb begin
@@ -543,9 +554,16 @@ module kvt_displace
   row_t             home_row [2];
   logic [1:0]       match_row [2];
   logic [STASH-1:0] match_stash;
+  logic [STASH-1:0] match_stash_q;
   logic             any_match;
   logic [1:0]       home_free;
   logic [SLOT_EXTENT_MSB:0] found_slot;
+  logic [1:0]               found_place;
+  logic                     found_row_slot;
+  logic [STASH_INDEX-1:0]   found_stash;
+  logic [1:0]               keep_place;
+  logic                     keep_row_slot;
+  logic [STASH_INDEX-1:0]   keep_stash;
   logic [STASH-1:0] match_stash_extent;
   slot_t            stash_entry [STASH];
   logic [BUCKET_WIDTH-1:0] stash_entry_b0 [STASH];
@@ -569,28 +587,45 @@ module kvt_displace
     for (int i = 0; i < STASH; i++) begin
       match_stash[i] = stash_used[i] & (stash_entry_b0[i] == chain[0]) & (stash_entry[i].fp == engine_fp);
     end
-    any_match   = (|match_row[0]) | (|match_row[1]) | (|match_stash);
-    found_slot = '0;
+    any_match   = (|match_row[0]) | (|match_row[1]) | (|match_stash_q);
+    found_slot     = '0;
+    found_place    = 2'd2;
+    found_row_slot = 1'b0;
+    found_stash    = '0;
     for (int i = STASH - 1; i >= 0; i--) begin
-      if (match_stash[i]) begin
-        found_slot = stash_entry[i][SLOT_EXTENT_MSB:0];
+      if (match_stash_q[i]) begin
+        found_slot  = stash_entry[i][SLOT_EXTENT_MSB:0];
+        found_stash = STASH_INDEX'(i);
       end
     end
     if (match_row[1][1]) begin
-      found_slot = home_row[1].slot1[SLOT_EXTENT_MSB:0];
+      found_slot     = home_row[1].slot1[SLOT_EXTENT_MSB:0];
+      found_place    = 2'd1;
+      found_row_slot = 1'b1;
     end
     if (match_row[1][0]) begin
-      found_slot = home_row[1].slot0[SLOT_EXTENT_MSB:0];
+      found_slot     = home_row[1].slot0[SLOT_EXTENT_MSB:0];
+      found_place    = 2'd1;
+      found_row_slot = 1'b0;
     end
     if (match_row[0][1]) begin
-      found_slot = home_row[0].slot1[SLOT_EXTENT_MSB:0];
+      found_slot     = home_row[0].slot1[SLOT_EXTENT_MSB:0];
+      found_place    = 2'd0;
+      found_row_slot = 1'b1;
     end
     if (match_row[0][0]) begin
-      found_slot = home_row[0].slot0[SLOT_EXTENT_MSB:0];
+      found_slot     = home_row[0].slot0[SLOT_EXTENT_MSB:0];
+      found_place    = 2'd0;
+      found_row_slot = 1'b0;
     end
     for (int i = 0; i < STASH; i++) begin
-      match_stash_extent[i] = match_stash[i] & (stash_entry[i].extent == found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB]);
+      match_stash_extent[i] = match_stash_q[i] & (stash_entry[i].extent == match_extent);
     end
+  end
+
+  // The key and the stash stay fixed while the home rows are read
+  always_ff @(posedge clk) begin
+    match_stash_q <= match_stash;
   end
 
   // ==========================================================================
@@ -600,6 +635,8 @@ module kvt_displace
   logic                    chain_table;
   logic [BUCKET_WIDTH-1:0] candidate [2];
   logic [1:0]              candidate_held;
+  logic [BUCKET_WIDTH-1:0] candidate_q [2];
+  logic [1:0]              candidate_held_q;
   logic                    chosen_slot;
   logic                    chain_blocked;
   logic [FP_WIDTH-1:0]     chain_fp [2];
@@ -619,8 +656,15 @@ module kvt_displace
         end
       end
     end
-    chosen_slot   = candidate_held[pick] ? ~pick : pick;
-    chain_blocked = &candidate_held;
+    chosen_slot   = candidate_held_q[pick] ? ~pick : pick;
+    chain_blocked = &candidate_held_q;
+  end
+
+  // Candidates are taken one cycle after they are formed
+  always_ff @(posedge clk) begin
+    candidate_q[0]   <= candidate[0];
+    candidate_q[1]   <= candidate[1];
+    candidate_held_q <= candidate_held;
   end
 
   assign chain_fp[0] = chain_table ? home_row[1].slot0.fp : home_row[0].slot0.fp;
@@ -676,27 +720,30 @@ module kvt_displace
     engine_request_move        = 1'b0;
     engine_request_entry       = engine_entry;
     case (engine_state)
-      E_HOME_READ: begin
+      ENGINE_HOME_READ: begin
         engine_request_valid = ~row_issued;
       end
-      E_ROWS: begin
+      ENGINE_ROWS: begin
+        // A store keeps its first copy and clears the others, a delete clears all
         engine_request_valid = ~row_issued;
-        engine_request_kind0 = (engine_op == OP_DELETE) ? MODIFY_DELETE : MODIFY_OVERWRITE;
-        engine_request_kind1 = (engine_op == OP_DELETE) ? MODIFY_DELETE : MODIFY_OVERWRITE;
+        engine_request_kind0 = ((engine_op == OP_STORE) & (keep_place == 2'd0)) ? MODIFY_OVERWRITE : MODIFY_DELETE;
+        engine_request_kind1 = ((engine_op == OP_STORE) & (keep_place == 2'd1)) ? MODIFY_OVERWRITE : MODIFY_DELETE;
+        engine_request_slot0 = keep_row_slot;
+        engine_request_slot1 = keep_row_slot;
       end
-      E_INSERT: begin
+      ENGINE_INSERT: begin
         engine_request_valid = ~row_issued;
         engine_request_read  = insert_table ? 2'b10 : 2'b01;
         engine_request_kind0 = insert_table ? MODIFY_NONE : MODIFY_INSERT;
         engine_request_kind1 = insert_table ? MODIFY_INSERT : MODIFY_NONE;
       end
-      E_CHAIN_READ: begin
+      ENGINE_CHAIN_READ: begin
         engine_request_valid   = ~row_issued;
         engine_request_read    = chain_table ? 2'b10 : 2'b01;
         engine_request_bucket0 = chain_here;
         engine_request_bucket1 = chain_here;
       end
-      E_MOVE: begin
+      ENGINE_MOVE: begin
         // Entry of chain bucket level-1 goes into chain bucket level
         engine_request_valid       = ~row_issued;
         engine_request_bucket0     = move_table ? chain_back : chain_here;
@@ -710,7 +757,7 @@ module kvt_displace
         engine_request_other_slot  = slot_back;
         engine_request_move        = 1'b1;
       end
-      E_FINAL: begin
+      ENGINE_FINAL: begin
         engine_request_valid = ~row_issued;
         engine_request_read  = 2'b01;
         engine_request_kind0 = MODIFY_REPLACE;
@@ -728,22 +775,22 @@ module kvt_displace
   logic stash_bio_accept;
   logic chain_refill;
 
-  assign stash_bio        = ((engine_state == E_STASH_UPDATE) & (stash_todo != '0))
-                          | ((engine_state == E_STASH_INSERT) & stash_free_found);
+  assign stash_bio        = ((engine_state == ENGINE_STASH_UPDATE) & (stash_todo != '0))
+                          | ((engine_state == ENGINE_STASH_INSERT) & stash_free_found);
   assign stash_bio_accept = stash_bio & bio_ready & ~row_bio_valid;
-  assign chain_refill     = refill_done_valid & (refill_done_space == chain_table) & (refill_done_bucket == chain_here);
+  assign chain_refill     = refill_done_valid & (refill_done_space == miss_space) & (refill_done_bucket == miss_bucket);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_state <= E_IDLE;
+      engine_state <= ENGINE_IDLE;
       chain_lock   <= '0;
       row_issued   <= 1'b0;
-      abort_valid  <= 1'b0;
+      return_valid  <= 1'b0;
       pick         <= 1'b0;
       stash_todo   <= '0;
       refill_seen  <= 1'b0;
     end else begin
-      abort_valid <= 1'b0;
+      return_valid <= 1'b0;
       if (engine_request_valid & row_request_ready & ~refill_turn) begin
         row_issued <= 1'b1;
       end
@@ -751,53 +798,60 @@ module kvt_displace
         row_issued <= 1'b0;
       end
       case (engine_state)
-        E_IDLE: begin
+        ENGINE_IDLE: begin
           if (start_valid) begin
-            engine_state  <= E_HOME_READ;
+            engine_state  <= ENGINE_HOME_READ;
             chain_lock[0] <= 1'b1;
           end
         end
-        E_HOME_READ: begin
+        ENGINE_HOME_READ: begin
           if (engine_owner_done) begin
-            engine_state <= E_HOME_DECIDE;
+            engine_state <= ENGINE_HOME_DECIDE;
           end
         end
-        E_HOME_DECIDE: begin
+        ENGINE_HOME_DECIDE: begin
+          refill_seen <= 1'b0;
           if (!(&row_done_hit)) begin
-            engine_state <= E_ABORT;
+            engine_state <= ENGINE_CHAIN_MISS;
+          end else if ((engine_op == OP_RETRIEVE) | (engine_op == OP_LIST)) begin
+            engine_state <= ENGINE_HOLD;
+            return_valid  <= 1'b1;
           end else if (any_match) begin
-            engine_state <= E_ROWS;
-            stash_todo   <= match_stash_extent;
+            engine_state <= ENGINE_ROWS;
           end else if (engine_op == OP_DELETE) begin
-            engine_state <= E_COMPLETE;
+            engine_state <= ENGINE_COMPLETE;
           end else if (|home_free) begin
-            engine_state <= E_INSERT;
+            engine_state <= ENGINE_INSERT;
           end else begin
-            engine_state <= E_CHAIN_PICK;
+            engine_state <= ENGINE_CHAIN_PICK;
           end
         end
-        E_ROWS: begin
+        ENGINE_ROWS: begin
+          stash_todo <= match_stash_extent;
           if (engine_owner_done) begin
-            engine_state <= E_STASH_UPDATE;
+            engine_state <= ENGINE_STASH_UPDATE;
           end
         end
-        E_STASH_UPDATE: begin
+        ENGINE_STASH_UPDATE: begin
           if (stash_todo == '0) begin
-            engine_state <= E_INVALIDATE;
+            engine_state <= ENGINE_INVALIDATE;
           end else if (stash_bio_accept) begin
             stash_todo[stash_todo_index] <= 1'b0;
           end
         end
-        E_INSERT: begin
+        ENGINE_INSERT: begin
           if (engine_owner_done) begin
-            engine_state <= E_COMPLETE;
+            engine_state <= ENGINE_COMPLETE;
           end
         end
-        E_CHAIN_PICK: begin
+        ENGINE_CHAIN_PICK: begin
+          engine_state <= ENGINE_CHAIN_CHOOSE;
+        end
+        ENGINE_CHAIN_CHOOSE: begin
           if (chain_blocked) begin
-            engine_state <= E_STASH_INSERT;
+            engine_state <= ENGINE_STASH_INSERT;
           end else begin
-            engine_state              <= E_CHAIN_READ;
+            engine_state              <= ENGINE_CHAIN_READ;
             pick                      <= ~pick;
             for (int i = 1; i <= CHAIN_MOVES; i++) begin
               if (level == 4'(i)) begin
@@ -807,73 +861,78 @@ module kvt_displace
             end
           end
         end
-        E_CHAIN_READ: begin
+        ENGINE_CHAIN_READ: begin
           if (engine_owner_done) begin
-            engine_state <= E_CHAIN_CHECK;
+            engine_state <= ENGINE_CHAIN_CHECK;
           end
         end
-        E_CHAIN_CHECK: begin
+        ENGINE_CHAIN_CHECK: begin
           refill_seen <= 1'b0;
           if (!chain_hit) begin
-            engine_state <= E_CHAIN_MISS;
+            engine_state <= ENGINE_CHAIN_MISS;
           end else if (chain_free) begin
-            engine_state <= E_MOVE;
+            engine_state <= ENGINE_MOVE;
           end else if (level == 4'(CHAIN_MOVES)) begin
-            engine_state <= E_STASH_INSERT;
+            engine_state <= ENGINE_STASH_INSERT;
           end else begin
-            engine_state <= E_CHAIN_PICK;
+            engine_state <= ENGINE_CHAIN_PICK;
           end
         end
-        E_CHAIN_MISS: begin
+        ENGINE_CHAIN_MISS: begin
           if (chain_refill) begin
             refill_seen <= 1'b1;
           end
           if (miss_ready) begin
-            engine_state <= (refill_seen | chain_refill) ? E_CHAIN_READ : E_CHAIN_WAIT;
-          end
-        end
-        E_CHAIN_WAIT: begin
-          if (chain_refill) begin
-            engine_state <= E_CHAIN_READ;
-          end
-        end
-        E_STASH_INSERT: begin
-          if (!stash_free_found) begin
-            engine_state <= E_INVALIDATE;
-          end else if (stash_bio_accept) begin
-            engine_state <= E_COMPLETE;
-          end
-        end
-        E_MOVE: begin
-          if (engine_owner_done) begin
-            if (level == 4'd1) begin
-              engine_state <= E_FINAL;
+            if (refill_seen | chain_refill) begin
+              engine_state <= home_miss ? ENGINE_HOME_READ : ENGINE_CHAIN_READ;
+            end else begin
+              engine_state <= ENGINE_CHAIN_WAIT;
             end
           end
         end
-        E_FINAL: begin
+        ENGINE_CHAIN_WAIT: begin
+          if (chain_refill) begin
+            engine_state <= home_miss ? ENGINE_HOME_READ : ENGINE_CHAIN_READ;
+          end
+        end
+        ENGINE_STASH_INSERT: begin
+          if (!stash_free_found) begin
+            engine_state <= ENGINE_INVALIDATE;
+          end else if (stash_bio_accept) begin
+            engine_state <= ENGINE_COMPLETE;
+          end
+        end
+        ENGINE_MOVE: begin
           if (engine_owner_done) begin
-            engine_state <= E_COMPLETE;
+            if (level == 4'd1) begin
+              engine_state <= ENGINE_FINAL;
+            end
           end
         end
-        E_INVALIDATE: begin
-          if (vc_free_ready) begin
-            engine_state <= E_COMPLETE;
+        ENGINE_FINAL: begin
+          if (engine_owner_done) begin
+            engine_state <= ENGINE_COMPLETE;
           end
         end
-        E_COMPLETE: begin
+        ENGINE_INVALIDATE: begin
+          if (cache_free_ready) begin
+            engine_state <= ENGINE_COMPLETE;
+          end
+        end
+        ENGINE_COMPLETE: begin
           if (done_ready) begin
-            engine_state <= E_IDLE;
+            engine_state <= ENGINE_IDLE;
             chain_lock   <= '0;
           end
         end
-        E_ABORT: begin
-          engine_state <= E_IDLE;
-          chain_lock   <= '0;
-          abort_valid  <= 1'b1;
+        ENGINE_HOLD: begin
+          if (decision_valid & (decision_tag == engine_tag)) begin
+            engine_state <= ENGINE_IDLE;
+            chain_lock   <= '0;
+          end
         end
         default: begin
-          engine_state <= E_IDLE;
+          engine_state <= ENGINE_IDLE;
         end
       endcase
     end
@@ -882,23 +941,23 @@ module kvt_displace
   // Chain position
   always_ff @(posedge clk) begin
     case (engine_state)
-      E_IDLE: begin
+      ENGINE_IDLE: begin
         level    <= 4'd1;
         chain[0] <= start_b0;
       end
-      E_HOME_DECIDE: begin
+      ENGINE_HOME_DECIDE: begin
         current_fp[0] <= home_row[0].slot0.fp;
         current_fp[1] <= home_row[0].slot1.fp;
         insert_table  <= ~home_free[0];
       end
-      E_CHAIN_PICK: begin
+      ENGINE_CHAIN_CHOOSE: begin
         for (int i = 1; i <= CHAIN_MOVES; i++) begin
           if (!chain_blocked & (level == 4'(i))) begin
-            chain[i] <= candidate[chosen_slot];
+            chain[i] <= candidate_q[chosen_slot];
           end
         end
       end
-      E_CHAIN_CHECK: begin
+      ENGINE_CHAIN_CHECK: begin
         current_fp[0] <= chain_fp[0];
         current_fp[1] <= chain_fp[1];
         if (chain_hit & chain_free) begin
@@ -907,7 +966,7 @@ module kvt_displace
           level <= level + 4'd1;
         end
       end
-      E_MOVE: begin
+      ENGINE_MOVE: begin
         if (engine_owner_done) begin
           level <= level - 4'd1;
         end
@@ -931,8 +990,11 @@ module kvt_displace
       result_extent    <= start_extent;
       result_length    <= start_value_len;
       result_free      <= 1'b0;
-    end else if (engine_state == E_HOME_DECIDE) begin
-      match_extent <= found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
+    end else if ((engine_state == ENGINE_HOME_DECIDE) & (&row_done_hit)) begin
+      keep_place    <= found_place;
+      keep_row_slot <= found_row_slot;
+      keep_stash    <= found_stash;
+      match_extent  <= found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
       free_extent  <= found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
       free_length  <= found_slot[SLOT_LENGTH_MSB:0];
       if (any_match) begin
@@ -946,7 +1008,7 @@ module kvt_displace
         result_extent <= '0;
         result_length <= '0;
       end
-    end else if ((engine_state == E_STASH_INSERT) & ~stash_free_found) begin
+    end else if ((engine_state == ENGINE_STASH_INSERT) & ~stash_free_found) begin
       result_status <= STATUS_INDEX_FULL;
       result_extent <= '0;
       result_length <= '0;
@@ -960,17 +1022,30 @@ module kvt_displace
   // Engine outputs
   // ==========================================================================
 
-  assign abort_tag        = engine_tag;
-  assign miss_valid       = (engine_state == E_CHAIN_MISS);
+  assign return_tag        = engine_tag;
+  assign miss_valid       = (engine_state == ENGINE_CHAIN_MISS);
   assign miss_tag         = engine_tag;
-  assign miss_space       = chain_table;
-  assign miss_bucket      = chain_here;
 
-  assign vc_free_valid    = (engine_state == E_INVALIDATE) & result_free;
-  assign vc_free_index    = engine_vindex;
-  assign vc_free_extent   = free_extent;
+  // The miss goes out from registers, since it meets the read search. A
+  // home row that is not cached is paged in like a chain bucket.
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_CHAIN_CHECK) begin
+      miss_space  <= chain_table;
+      miss_bucket <= chain_here;
+      home_miss   <= 1'b0;
+    end
+    if (engine_state == ENGINE_HOME_DECIDE) begin
+      miss_space  <= row_done_hit[0];
+      miss_bucket <= row_done_hit[0] ? engine_b1 : chain[0];
+      home_miss   <= 1'b1;
+    end
+  end
 
-  assign done_valid       = (engine_state == E_COMPLETE);
+  assign cache_free_valid    = (engine_state == ENGINE_INVALIDATE) & result_free;
+  assign cache_free_index    = engine_vindex;
+  assign cache_free_extent   = free_extent;
+
+  assign done_valid       = (engine_state == ENGINE_COMPLETE);
   assign done_tag         = engine_tag;
   assign done_op          = engine_op;
   assign done_status      = result_status;
@@ -991,9 +1066,9 @@ module kvt_displace
   always_comb begin
     stash_new_used = 1'b1;
     stash_new_slot = engine_entry;
-    if (engine_state == E_STASH_UPDATE) begin
-      stash_new_used = (engine_op != OP_DELETE);
-      if (engine_op == OP_DELETE) begin
+    if (engine_state == ENGINE_STASH_UPDATE) begin
+      stash_new_used = (engine_op == OP_STORE) & (keep_place == 2'd2) & (stash_todo_index == keep_stash);
+      if (!stash_new_used) begin
         stash_new_slot = '0;
       end
     end
@@ -1008,7 +1083,7 @@ module kvt_displace
       stash_write_slot  = head_data[SLOT_WIDTH-1:0];
     end else begin
       stash_write_valid = stash_bio_accept;
-      stash_write_index = (engine_state == E_STASH_UPDATE) ? stash_todo_index : stash_free_index;
+      stash_write_index = (engine_state == ENGINE_STASH_UPDATE) ? stash_todo_index : stash_free_index;
       stash_write_used  = stash_new_used;
       stash_write_b0    = stash_new_used ? chain[0] : '0;
       stash_write_slot  = stash_new_slot;
@@ -1060,7 +1135,7 @@ module kvt_displace
     if (rst_n & start_valid) begin
       assert (engine_idle);
     end
-    if (rst_n & engine_owner_done & ((engine_state == E_INSERT) | (engine_state == E_FINAL) | (engine_state == E_MOVE))) begin
+    if (rst_n & engine_owner_done & ((engine_state == ENGINE_INSERT) | (engine_state == ENGINE_FINAL) | (engine_state == ENGINE_MOVE))) begin
       assert (row_done_wrote != 2'b00);
     end
   end

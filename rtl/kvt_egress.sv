@@ -43,7 +43,8 @@ module kvt_egress
   input  logic                               done_value_read,
   input  logic                               done_cached,
   input  logic                               done_list,
-  input  logic [RSP_WIDTH-1:0]               done_rows,
+  input  logic                               list_valid,
+  input  logic [RSP_WIDTH-1:0]               list_rows,
   input  logic                               done_free_valid,
   input  logic [EXTENT_WIDTH-1:0]            done_free_extent,
   input  logic [CLASS_WIDTH-1:0]             done_free_class,
@@ -82,7 +83,6 @@ module kvt_egress
 
   localparam int BIO_DEPTH    = 4;
   localparam int RSP_DEPTH    = LOCKS;
-  localparam int LIST_DEPTH   = 2;
   localparam int ROOM         = 3;
   localparam int SOURCES      = 3;
   localparam int HIGH_WIDTH   = BIO_WIDTH - BIO_BEATS_LSB;
@@ -190,10 +190,8 @@ module kvt_egress
   logic [2:0]               queue_write_q;
   logic [2:0]               queue_head_q;
 
-  logic [RSP_WIDTH-1:0]     list_data_q [LIST_DEPTH];
-  logic                     list_write_q;
-  logic                     list_read_q;
-  logic [1:0]               list_count_q;
+  logic [RSP_WIDTH-1:0]     list_data_q;
+  logic                     list_full_q;
 
   logic                     head_incoming;
   logic                     head_present;
@@ -206,6 +204,7 @@ module kvt_egress
   logic                     head_take;
   logic                     push_valid_q;
   logic                     read_accept;
+  logic                     arrive_read;
 
   function automatic logic [2:0] next_slot(input logic [2:0] slot);
     if (slot == 3'(RSP_DEPTH - 1)) begin
@@ -220,28 +219,49 @@ module kvt_egress
   // side wait for rsp_ready.
   assign head_incoming  = (rsp_count_q == '0) && done_valid;
   assign head_present   = (rsp_count_q != '0) || done_valid;
-  assign head           = head_incoming ? incoming : queue_q[queue_head_q];
-  assign head_read_done = !head_incoming && queue_read_done_q[queue_head_q];
-  assign head_passed    = !head_incoming && queue_passed_q[queue_head_q];
+  entry_t queue_head_entry;
+  logic   queue_head_read_done;
+  logic   queue_head_passed;
 
-  // Head of the queue: its VALUE_READ, then its turn on the port. A second
-  // read of a line starts only while the output register is empty, which
-  // keeps rsp_ready off the value cache's memory inputs.
   always_comb begin
-    head_read_now = head_present && head.read && !head_read_done;
+    queue_head_entry     = queue_q[0];
+    queue_head_read_done = queue_read_done_q[0];
+    queue_head_passed    = queue_passed_q[0];
+    for (int i = 1; i < RSP_DEPTH; i++) begin
+      if (queue_head_q == 3'(i)) begin
+        queue_head_entry     = queue_q[i];
+        queue_head_read_done = queue_read_done_q[i];
+        queue_head_passed    = queue_passed_q[i];
+      end
+    end
+  end
+
+  assign head           = head_incoming ? incoming : queue_head_entry;
+  assign head_read_done = !head_incoming && queue_head_read_done;
+  assign head_passed    = !head_incoming && queue_head_passed;
+
+  // Head of the queue: its turn on the port, once its VALUE_READ has gone
+  // out. A cached value that was not taken straight from the lookup is read
+  // again while the port still holds the previous response, and the line is
+  // loaded only if the port frees in that cycle; otherwise the read repeats.
+  logic reread_load;
+
+  always_comb begin
+    head_read_now = head_present && head.read && !head_read_done && !head_incoming;
     head_ready    = head_present
                     && !reread_busy_q
                     && (!head.read || head_read_done)
                     && (!head.fenced || head_passed)
                     && !(head.op == OP_STORE && pending_valid && pending_tag == head.tag)
                     && (!head.free || (!push_valid_q && !(rsp_valid_q && out_free_valid_q)));
-    head_reread   = head_ready && !rsp_valid_q && (head.form == FORM_CACHED) && !head_incoming;
+    head_reread   = head_ready && (head.form == FORM_CACHED) && !head_incoming;
     head_load     = head_ready && out_free && ((head.form != FORM_CACHED) || head_incoming);
   end
 
   assign reread_valid = head_reread;
   assign reread_index = head.index;
-  assign head_take    = head_load || reread_busy_q;
+  assign reread_load  = reread_busy_q && out_free;
+  assign head_take    = head_load || reread_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,6 +301,9 @@ module kvt_egress
       queue_read_done_q[queue_write_q] <= 1'b0;
       queue_passed_q[queue_write_q]    <= 1'b0;
       queue_fence_q[queue_write_q]     <= bio_in_next;
+    end
+    if (arrive_read) begin
+      queue_read_done_q[queue_write_q] <= 1'b1;
     end
     if (head_read_now && read_accept) begin
       queue_read_done_q[queue_head_q] <= 1'b1;
@@ -328,63 +351,53 @@ module kvt_egress
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(done_valid && rsp_count_q == 3'(RSP_DEPTH)));
-      assert (!(list_push && list_count_q == 2'(LIST_DEPTH)));
+      assert (!(list_push && list_full_q && !list_pop));
     end
   end
 
-  // List rows wait in their own queue
+  // List rows arrive one cycle ahead of their completion, from the core's
+  // R2 register, and wait in one register; no second list is started while
+  // it is in use
   logic list_push;
   logic list_pop;
+  logic list_clk;
 
-  assign list_push = done_valid && done_list;
+  assign list_push = list_valid;
   assign list_pop  = head_load && (head.form == FORM_LIST);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_write_q <= '0;
-      list_read_q  <= '0;
-      list_count_q <= '0;
-    end else begin
-      if (list_push) begin
-        list_write_q <= !list_write_q;
-      end
-      if (list_pop) begin
-        list_read_q <= !list_read_q;
-      end
-      list_count_q <= list_count_q + {1'b0, list_push} - {1'b0, list_pop};
+      list_full_q <= 1'b0;
+    end else if (list_push) begin
+      list_full_q <= 1'b1;
+    end else if (list_pop) begin
+      list_full_q <= 1'b0;
     end
   end
 
-  for (genvar i = 0; i < LIST_DEPTH; i++) begin : g_list
-    logic                 entry_clk;
-    logic [RSP_WIDTH-1:0] entry_q;
+  kvt_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_push),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
 
-    kvt_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (list_push && list_write_q == 1'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= done_rows;
-    end
-
-    assign list_data_q[i] = entry_q;
+  always_ff @(posedge list_clk) begin
+    list_data_q <= list_rows;
   end
 
   // Room for three more completions of any kind
   logic [2:0] rsp_count_next;
-  logic [1:0] list_count_next;
+  logic       list_full_next;
 
   assign rsp_count_next  = rsp_count_q + {2'd0, done_valid} - {2'd0, head_take};
-  assign list_count_next = list_count_q + {1'b0, list_push} - {1'b0, list_pop};
+  assign list_full_next  = list_push || (list_full_q && !list_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_room <= 1'b0;
     end else begin
-      done_room <= (rsp_count_next <= 3'(RSP_DEPTH - ROOM)) && (list_count_next == '0);
+      done_room <= (rsp_count_next <= 3'(RSP_DEPTH - ROOM)) && !list_full_next;
     end
   end
 
@@ -425,7 +438,7 @@ module kvt_egress
   always_comb begin
     case (head.form)
       FORM_CACHED: head_data = cache_line[RSP_WIDTH-1:0];
-      FORM_LIST:   head_data = head_incoming ? done_rows : list_data_q[list_read_q];
+      FORM_LIST:   head_data = list_data_q;
       default:     head_data = slot_data(head.extent, head.length);
     endcase
   end
@@ -436,9 +449,9 @@ module kvt_egress
       second_valid_q   <= 1'b0;
       out_free_valid_q <= 1'b0;
     end else begin
-      if (head_load || reread_busy_q) begin
+      if (head_load || reread_load) begin
         rsp_valid_q      <= 1'b1;
-        second_valid_q   <= head_cached_now || reread_busy_q;
+        second_valid_q   <= head_cached_now || reread_load;
         out_free_valid_q <= head.free;
       end else if (rsp_accept) begin
         if (second_valid_q) begin
@@ -452,8 +465,8 @@ module kvt_egress
   end
 
   always_ff @(posedge clk) begin
-    if (head_load || reread_busy_q) begin
-      rsp_header_q      <= header(head.op, head.status, !(head_cached_now || reread_busy_q), head.tag, head.host_id);
+    if (head_load || reread_load) begin
+      rsp_header_q      <= header(head.op, head.status, !(head_cached_now || reread_load), head.tag, head.host_id);
       rsp_data_q        <= head_data;
       out_free_class_q  <= head.free_class;
       out_free_extent_q <= head.free_extent;
@@ -467,7 +480,7 @@ module kvt_egress
 
   kvt_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      ((head_load && head_cached_now) || reread_busy_q),
+    .enable      ((head_load && head_cached_now) || reread_load),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -554,14 +567,17 @@ module kvt_egress
   assign core_bio_ready = bio_count_q < 3'(BIO_DEPTH - 1);
   assign value_ready    = bio_count_q < 3'(BIO_DEPTH - 2);
 
-  assign read_tag    = head.tag;
-  assign read_extent = head.extent;
-  assign read_length = head.length;
+  // A completion's VALUE_READ is handed in as it arrives; one whose read
+  // found the queue full sends it when it reaches the head
+  assign arrive_read = done_valid && done_needs_read && read_accept && !head_read_now;
+  assign read_tag    = head_read_now ? head.tag : done_tag;
+  assign read_extent = head_read_now ? head.extent : done_extent;
+  assign read_length = head_read_now ? head.length : done_length;
 
   assign value_beats = 3'((value_length + LENGTH_WIDTH'(15)) >> 4);
 
   always_comb begin
-    source_fire[0]  = head_read_now && read_accept;
+    source_fire[0]  = (head_read_now || (done_valid && done_needs_read)) && read_accept;
     source_high[0]  = {KIND_VALUE_READ, read_tag, 19'd0, 3'd0};
     source_low[0]   = {read_extent, read_length};
     source_beats[0] = 3'd0;

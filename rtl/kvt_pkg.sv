@@ -11,7 +11,6 @@ package kvt_pkg;
 
   localparam int TAGS            = 64;
   localparam int TAG_WIDTH       = 6;
-  localparam int STASH_ENTRIES   = 16;
   localparam int STASH_MIN       = 8;
   localparam int STASH_MAX       = 32;
   localparam int CHAIN_MOVES     = 8;

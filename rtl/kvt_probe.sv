@@ -5,7 +5,7 @@
 module kvt_probe
   import kvt_pkg::*;
 #(
-  parameter int STASH       = STASH_ENTRIES,
+  parameter int STASH       = STASH_MIN,
   parameter int STASH_INDEX = $clog2(STASH)
 ) (
   input  logic                          clk,
@@ -21,12 +21,11 @@ module kvt_probe
   input  logic [FP_WIDTH-1:0]           issue_fp,
   input  logic [VINDEX_WIDTH-1:0]       issue_vindex,
 
-  // First lookup and descriptor read (R0)
+  // First lookup of a command (R0)
   output logic                          arrive_valid,
   output logic [TAG_WIDTH-1:0]          arrive_tag,
   output logic                          arrive_key_valid,
-  output logic [BUCKET_WIDTH-1:0]       arrive_b0,
-  output logic [FP_WIDTH-1:0]           arrive_fp,
+  output logic [FP_WIDTH-1:0]           arrive_signature,
 
   // Tile results (R2)
   input  logic                          table0_valid,
@@ -53,6 +52,7 @@ module kvt_probe
   output logic [TAG_WIDTH-1:0]          pred_tag,
   input  logic                          pred_busy,
   input  logic                          writer_busy,
+  input  logic                          repeat_miss,
   input  logic [2:0]                    detail_status,
   input  logic [VALUE_LEN_WIDTH-1:0]    detail_value_len,
   input  logic [HOST_ID_WIDTH-1:0]      detail_host_id,
@@ -102,7 +102,11 @@ module kvt_probe
   input  logic [CLASS_WIDTH-1:0]        engine_done_free_class,
 
   // Extent for the value-cache tag compare (S2)
-  output logic [EXTENT_WIDTH-1:0]       vc_compare_extent,
+  output logic [EXTENT_WIDTH-1:0]       cache_compare_extent,
+
+  // List rows to egress, one cycle ahead of their completion
+  output logic                          list_valid,
+  output logic [RSP_WIDTH-1:0]          list_rows,
 
   // Completion to egress (S2 register)
   output logic                          done_valid,
@@ -110,7 +114,7 @@ module kvt_probe
   output logic [1:0]                    done_op,
   output logic [2:0]                    done_status,
   output logic [HOST_ID_WIDTH-1:0]      done_host_id,
-  output logic [RSP_WIDTH-1:0]          done_data,
+  output logic [SLOT_EXTENT_MSB:0]      done_data,
   output logic                          done_value_read,
   output logic                          done_cached,
   output logic                          done_list,
@@ -118,74 +122,76 @@ module kvt_probe
   output logic [EXTENT_WIDTH-1:0]       done_free_extent,
   output logic [CLASS_WIDTH-1:0]        done_free_class,
 
-  // Command finished, counter events
-  output logic                          finish_valid,
-  output logic [TAG_WIDTH-1:0]          finish_tag,
+  // Counter events
   output logic                          count_hit,
   output logic                          count_full
 );
 
   // ==========================================================================
-  // S1 to R0
+  // Issue registers (R0)
   // ==========================================================================
 
-  logic                    p1_valid;
-  logic [TAG_WIDTH-1:0]    p1_tag;
-  logic                    p1_replay;
-  logic [1:0]              p1_op;
-  logic [BUCKET_WIDTH-1:0] p1_b0;
-  logic [FP_WIDTH-1:0]     p1_fp;
-  logic [VINDEX_WIDTH-1:0] p1_vindex;
+  logic                    r0_valid;
+  logic [TAG_WIDTH-1:0]    r0_tag;
+  logic                    r0_replay;
+  logic [1:0]              r0_op;
+  logic [BUCKET_WIDTH-1:0] r0_b0;
+  logic [FP_WIDTH-1:0]     r0_fp;
+  logic [VINDEX_WIDTH-1:0] r0_vindex;
+  logic [FP_WIDTH-1:0]     r0_signature;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
+      r0_valid <= 1'b0;
     end else begin
-      p1_valid <= issue_valid;
+      r0_valid <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    p1_tag    <= issue_tag;
-    p1_replay <= issue_replay;
-    p1_op     <= issue_op;
-    p1_b0     <= issue_b0;
-    p1_fp     <= issue_fp;
-    p1_vindex <= issue_vindex;
+    r0_tag       <= issue_tag;
+    r0_replay    <= issue_replay;
+    r0_op        <= issue_op;
+    r0_b0        <= issue_b0;
+    r0_fp        <= issue_fp;
+    r0_vindex    <= issue_vindex;
+    r0_signature <= issue_fp ^ issue_b0[FP_WIDTH-1:0] ^ {issue_b0[BUCKET_WIDTH-1], {(FP_WIDTH-1){1'b0}}};
   end
 
-  // First pass records the key
-  assign arrive_valid     = p1_valid & ~p1_replay;
-  assign arrive_tag       = p1_tag;
-  assign arrive_key_valid = (p1_op != OP_LIST);
-  assign arrive_b0        = p1_b0;
-  assign arrive_fp        = p1_fp;
+  // First pass records the key. Keys are compared by a signature of b0 and
+  // the fingerprint; two keys with equal signatures are ordered as one key,
+  // which costs latency but never correctness, since a command only waits
+  // on older ones.
+  assign arrive_valid     = r0_valid & ~r0_replay;
+  assign arrive_tag       = r0_tag;
+  assign arrive_key_valid = (r0_op != OP_LIST);
+  assign arrive_signature = r0_signature;
 
   // ==========================================================================
-  // R0 to R1
+  // R1 registers
   // ==========================================================================
 
-  logic                       p2_valid;
-  logic [TAG_WIDTH-1:0]       p2_tag;
-  logic [1:0]                 p2_op;
-  logic [BUCKET_WIDTH-1:0]    p2_b0;
-  logic [FP_WIDTH-1:0]        p2_fp;
-  logic [VINDEX_WIDTH-1:0]    p2_vindex;
+  logic                       r1_valid;
+  logic [TAG_WIDTH-1:0]       r1_tag;
+  logic [1:0]                 r1_op;
+  logic [BUCKET_WIDTH-1:0]    r1_b0;
+  logic [FP_WIDTH-1:0]        r1_fp;
+  logic [VINDEX_WIDTH-1:0]    r1_vindex;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p2_valid <= 1'b0;
+      r1_valid <= 1'b0;
     end else begin
-      p2_valid <= p1_valid;
+      r1_valid <= r0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    p2_tag       <= p1_tag;
-    p2_op        <= p1_op;
-    p2_b0        <= p1_b0;
-    p2_fp        <= p1_fp;
-    p2_vindex    <= p1_vindex;
+    r1_tag       <= r0_tag;
+    r1_op        <= r0_op;
+    r1_b0        <= r0_b0;
+    r1_fp        <= r0_fp;
+    r1_vindex    <= r0_vindex;
   end
 
   // ==========================================================================
@@ -240,39 +246,39 @@ module kvt_probe
     stash_found      = 1'b0;
     stash_found_slot = '0;
     for (int i = STASH - 1; i >= 0; i--) begin
-      if (stash_used[i] & (stash_entry_b0[i] == p2_b0) & (stash_entry_slot[i].fp == p2_fp)) begin
+      if (stash_used[i] & (stash_entry_b0[i] == r1_b0) & (stash_entry_slot[i].fp == r1_fp)) begin
         stash_found      = 1'b1;
         stash_found_slot = stash_entry_slot[i][SLOT_EXTENT_MSB:0];
       end
     end
   end
 
-  logic                       p3_valid;
-  logic [TAG_WIDTH-1:0]       p3_tag;
-  logic [1:0]                 p3_op;
-  logic [BUCKET_WIDTH-1:0]    p3_b0;
-  logic [BUCKET_WIDTH-1:0]    p3_b1;
-  logic [FP_WIDTH-1:0]        p3_fp;
-  logic [VINDEX_WIDTH-1:0]    p3_vindex;
-  logic                       p3_stash_found;
-  logic [SLOT_EXTENT_MSB:0]   p3_stash_slot;
+  logic                       r2_valid;
+  logic [TAG_WIDTH-1:0]       r2_tag;
+  logic [1:0]                 r2_op;
+  logic [BUCKET_WIDTH-1:0]    r2_b0;
+  logic [BUCKET_WIDTH-1:0]    r2_b1;
+  logic [FP_WIDTH-1:0]        r2_fp;
+  logic [VINDEX_WIDTH-1:0]    r2_vindex;
+  logic                       r2_stash_found;
+  logic [SLOT_EXTENT_MSB:0]   r2_stash_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p3_valid <= 1'b0;
+      r2_valid <= 1'b0;
     end else begin
-      p3_valid <= p2_valid;
+      r2_valid <= r1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    p3_tag         <= p2_tag;
-    p3_op          <= p2_op;
-    p3_b0          <= p2_b0;
-    p3_fp          <= p2_fp;
-    p3_vindex      <= p2_vindex;
-    p3_stash_found <= stash_found;
-    p3_stash_slot  <= stash_found_slot;
+    r2_tag         <= r1_tag;
+    r2_op          <= r1_op;
+    r2_b0          <= r1_b0;
+    r2_fp          <= r1_fp;
+    r2_vindex      <= r1_vindex;
+    r2_stash_found <= stash_found;
+    r2_stash_slot  <= stash_found_slot;
   end
 
   // ==========================================================================
@@ -280,7 +286,7 @@ module kvt_probe
   // ==========================================================================
 
   // A list carries a fingerprint of 0, so its partner bucket is its own
-  assign p3_b1 = partner_bucket(p3_b0, p3_fp);
+  assign r2_b1 = partner_bucket(r2_b0, r2_fp);
 
   // Pending rows take the place of the tile's row
   row_t       row0;
@@ -298,17 +304,17 @@ module kvt_probe
 
   assign pending_row0 = row_t'(pending0_row);
   assign pending_row1 = row_t'(pending1_row);
-  assign use_pending0 = pending0_valid & (pending0_address == p3_b0[9:0]);
-  assign use_pending1 = pending1_valid & (pending1_address == p3_b1[9:0]);
-  assign pending_hit0 = pending_row0.valid & (pending_row0.tag == p3_b0[16:10]);
-  assign pending_hit1 = pending_row1.valid & (pending_row1.tag == p3_b1[16:10]);
+  assign use_pending0 = pending0_valid & (pending0_address == r2_b0[9:0]);
+  assign use_pending1 = pending1_valid & (pending1_address == r2_b1[9:0]);
+  assign pending_hit0 = pending_row0.valid & (pending_row0.tag == r2_b0[16:10]);
+  assign pending_hit1 = pending_row1.valid & (pending_row1.tag == r2_b1[16:10]);
 
   always_comb begin
     if (use_pending0) begin
       row0      = pending_row0;
       hit0      = pending_hit0;
-      match0[0] = pending_hit0 & (pending_row0.slot0.fp == p3_fp) & (p3_fp != '0);
-      match0[1] = pending_hit0 & (pending_row0.slot1.fp == p3_fp) & (p3_fp != '0);
+      match0[0] = pending_hit0 & (pending_row0.slot0.fp == r2_fp) & (r2_fp != '0);
+      match0[1] = pending_hit0 & (pending_row0.slot1.fp == r2_fp) & (r2_fp != '0);
     end else begin
       row0   = row_t'(table0_row);
       hit0   = table0_hit;
@@ -317,8 +323,8 @@ module kvt_probe
     if (use_pending1) begin
       row1      = pending_row1;
       hit1      = pending_hit1;
-      match1[0] = pending_hit1 & (pending_row1.slot0.fp == p3_fp) & (p3_fp != '0);
-      match1[1] = pending_hit1 & (pending_row1.slot1.fp == p3_fp) & (p3_fp != '0);
+      match1[0] = pending_hit1 & (pending_row1.slot0.fp == r2_fp) & (r2_fp != '0);
+      match1[1] = pending_hit1 & (pending_row1.slot1.fp == r2_fp) & (r2_fp != '0);
     end else begin
       row1   = row_t'(table1_row);
       hit1   = table1_hit;
@@ -331,7 +337,7 @@ module kvt_probe
   logic  displace_found;
 
   assign displace_entry = slot_t'(displace_slot);
-  assign displace_found = displace_valid & (displace_b0 == p3_b0) & (displace_entry.fp == p3_fp) & (p3_fp != '0);
+  assign displace_found = displace_valid & (displace_b0 == r2_b0) & (displace_entry.fp == r2_fp) & (r2_fp != '0);
 
   // Slot select
   // Extent and length of the first match
@@ -349,8 +355,8 @@ module kvt_probe
       selected = row1.slot0[SLOT_EXTENT_MSB:0];
     end else if (match1[1]) begin
       selected = row1.slot1[SLOT_EXTENT_MSB:0];
-    end else if (p3_stash_found) begin
-      selected = p3_stash_slot;
+    end else if (r2_stash_found) begin
+      selected = r2_stash_slot;
     end else if (displace_found) begin
       selected = displace_entry[SLOT_EXTENT_MSB:0];
     end else begin
@@ -375,16 +381,16 @@ module kvt_probe
   row_t                    drive_row0;
   row_t                    drive_row1;
 
-  assign pred_tag    = p3_tag;
+  assign pred_tag    = r2_tag;
   assign both_hit    = hit0 & hit1;
-  assign is_list     = (p3_op == OP_LIST);
-  assign is_retrieve = (p3_op == OP_RETRIEVE);
+  assign is_list     = (r2_op == OP_LIST);
+  assign is_retrieve = (r2_op == OP_RETRIEVE);
   assign miss_space  = hit0;
-  assign miss_bucket = hit0 ? p3_b1 : p3_b0;
+  assign miss_bucket = hit0 ? r2_b1 : r2_b0;
 
   assign engine_ok = engine_idle
                    & ~(decision_valid & (decision_action == ACT_ENGINE))
-                   & (reserved_valid ? (reserved_tag == p3_tag) : ~waiters_any);
+                   & (reserved_valid ? (reserved_tag == r2_tag) : ~waiters_any);
 
   // Rows go out as the drive holds them
   always_comb begin
@@ -426,6 +432,12 @@ module kvt_probe
     end else begin
       action = ACT_ENGINE_WAIT;
     end
+    // A command that misses again after its refill has its rows paged in
+    // and held by the engine, so a row shared by many buckets cannot keep
+    // it out
+    if ((action == ACT_MISS) & repeat_miss) begin
+      action = engine_ok ? ACT_ENGINE : ACT_ENGINE_WAIT;
+    end
     if ((action == ACT_COMPLETE) & ~done_room) begin
       action = ACT_RETRY;
     end
@@ -439,20 +451,20 @@ module kvt_probe
     if (!rst_n) begin
       decision_valid <= 1'b0;
     end else begin
-      decision_valid <= p3_valid;
+      decision_valid <= r2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    decision_tag       <= p3_tag;
+    decision_tag       <= r2_tag;
     decision_action    <= action;
     decision_space     <= miss_space;
     decision_bucket    <= miss_bucket;
-    decision_op        <= p3_op;
-    decision_b0        <= p3_b0;
-    decision_b1        <= p3_b1;
-    decision_fp        <= p3_fp;
-    decision_vindex    <= p3_vindex;
+    decision_op        <= r2_op;
+    decision_b0        <= r2_b0;
+    decision_b1        <= r2_b1;
+    decision_fp        <= r2_fp;
+    decision_vindex    <= r2_vindex;
     decision_extent    <= detail_extent;
     decision_value_len <= detail_value_len;
     decision_host_id   <= detail_host_id;
@@ -467,14 +479,16 @@ module kvt_probe
 
   logic lookup_done;
   logic engine_load;
+  logic finish_valid;
 
   assign lookup_done       = decision_valid & (decision_action == ACT_COMPLETE);
   assign engine_done_ready = ~lookup_done & done_room;
   assign engine_load       = engine_done_valid & engine_done_ready;
-  assign vc_compare_extent = decision_data[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
+  assign cache_compare_extent = decision_data[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
+  assign list_valid           = lookup_done & (decision_op == OP_LIST);
+  assign list_rows            = decision_data;
 
   assign finish_valid = lookup_done | engine_load;
-  assign finish_tag   = lookup_done ? decision_tag : engine_done_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,7 +508,7 @@ module kvt_probe
       done_op          <= decision_op;
       done_status      <= decision_status;
       done_host_id     <= decision_host_id;
-      done_data        <= decision_data;
+      done_data        <= decision_data[SLOT_EXTENT_MSB:0];
       done_value_read  <= (decision_op == OP_RETRIEVE) & (decision_status == STATUS_OK) & ~decision_cache;
       done_cached      <= decision_cache;
       done_list        <= (decision_op == OP_LIST);
@@ -506,7 +520,7 @@ module kvt_probe
       done_op          <= engine_done_op;
       done_status      <= engine_done_status;
       done_host_id     <= engine_done_host_id;
-      done_data        <= {{(RSP_WIDTH-SLOT_EXTENT_MSB-1){1'b0}}, engine_done_extent, engine_done_length};
+      done_data        <= {engine_done_extent, engine_done_length};
       done_value_read  <= 1'b0;
       done_cached      <= 1'b0;
       done_list        <= 1'b0;
@@ -521,7 +535,7 @@ module kvt_probe
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n & p3_valid) begin
+    if (rst_n & r2_valid) begin
       assert (table0_valid & table1_valid);
     end
   end

@@ -91,61 +91,40 @@ module kvt_row_update
   // ==========================================================================
 
   typedef enum logic [2:0] {
-    RU_IDLE,
-    RU_READ,
-    RU_WAIT,
-    RU_BIO0,
-    RU_BIO1,
-    RU_WRITE,
-    RU_DONE
-  } ru_state_t;
+    UPDATE_IDLE,
+    UPDATE_READ,
+    UPDATE_WAIT,
+    UPDATE_BIO0,
+    UPDATE_BIO1,
+    UPDATE_WRITE,
+    UPDATE_DONE
+  } update_state_t;
 
-  ru_state_t state;
+  update_state_t state;
 
   // ==========================================================================
-  // Request registers
+  // Request
   // ==========================================================================
 
+  // The requester holds every field steady from the accept to the end of
+  // the operation, so none is copied here
   logic [1:0]              op_read;
   logic [BUCKET_WIDTH-1:0] op_bucket [2];
   modify_t                 op_kind   [2];
   logic                    op_slot   [2];
-  logic                    op_from_other;
-  logic                    op_other_table;
-  logic                    op_other_slot;
-  logic                    op_move;
   slot_t                   op_entry;
-  logic [FP_WIDTH-1:0]     op_fp;
-  logic [EXTENT_WIDTH-1:0] op_match_extent;
-  logic [EXTENT_WIDTH-1:0] op_new_extent;
-  logic [LENGTH_WIDTH-1:0] op_new_length;
-  logic [2*SLOT_WIDTH-1:0] op_refill_slots;
   logic                    accept;
 
-  assign request_ready = (state == RU_IDLE) & ~sweep_valid;
+  assign request_ready = (state == UPDATE_IDLE) & ~sweep_valid;
   assign accept        = request_valid & request_ready;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      op_read         <= request_read;
-      op_bucket[0]    <= request_bucket0;
-      op_bucket[1]    <= request_bucket1;
-      op_kind[0]      <= request_kind0;
-      op_kind[1]      <= request_kind1;
-      op_slot[0]      <= request_slot0;
-      op_slot[1]      <= request_slot1;
-      op_from_other   <= request_from_other;
-      op_other_table  <= request_other_table;
-      op_other_slot   <= request_other_slot;
-      op_move         <= request_move;
-      op_entry        <= slot_t'(request_entry);
-      op_fp           <= request_fp;
-      op_match_extent <= request_match_extent;
-      op_new_extent   <= request_new_extent;
-      op_new_length   <= request_new_length;
-      op_refill_slots <= request_refill_slots;
-    end
-  end
+  assign op_read       = request_read;
+  assign op_bucket[0]  = request_bucket0;
+  assign op_bucket[1]  = request_bucket1;
+  assign op_kind[0]    = request_kind0;
+  assign op_kind[1]    = request_kind1;
+  assign op_slot[0]    = request_slot0;
+  assign op_slot[1]    = request_slot1;
+  assign op_entry      = slot_t'(request_entry);
 
   // ==========================================================================
   // Modify
@@ -163,19 +142,19 @@ module kvt_row_update
 
   assign read_row[0] = row_t'(table0_res_row);
   assign read_row[1] = row_t'(table1_res_row);
-  assign results     = (state == RU_WAIT)
+  assign results     = (state == UPDATE_WAIT)
                      & ((table0_res_valid & table0_res_update) | (table1_res_valid & table1_res_update));
 
   // Entry taken from the other table's row, or the request's own
   always_comb begin
     slot_t source [2];
-    source[0] = op_other_table ? read_row[1].slot0 : read_row[0].slot0;
-    source[1] = op_other_table ? read_row[1].slot1 : read_row[0].slot1;
+    source[0] = request_other_table ? read_row[1].slot0 : read_row[0].slot0;
+    source[1] = request_other_table ? read_row[1].slot1 : read_row[0].slot1;
     moving    = op_entry;
-    if (op_from_other) begin
-      moving = source[op_other_slot];
+    if (request_from_other) begin
+      moving = source[request_other_slot];
     end
-    moving_b0 = op_other_table ? partner_bucket(op_bucket[1], moving.fp) : op_bucket[0];
+    moving_b0 = request_other_table ? partner_bucket(op_bucket[1], moving.fp) : op_bucket[0];
   end
 
   always_comb begin
@@ -199,26 +178,36 @@ module kvt_row_update
           refill_kept[t]   = row.valid & (row.tag == op_bucket[t][16:10]);
           refill_locked[t] = |held;
           write_row[t]     = ~refill_kept[t] & ~refill_locked[t];
-          new_row[t]       = row_t'({1'b1, op_bucket[t][16:10], op_refill_slots});
+          new_row[t]       = row_t'({1'b1, op_bucket[t][16:10], request_refill_slots});
         end
         MODIFY_OVERWRITE: begin
-          if ((row.slot0.fp == op_fp) & (row.slot0.extent == op_match_extent)) begin
-            new_row[t].slot0.extent = op_new_extent;
-            new_row[t].slot0.length = op_new_length;
-            write_row[t]            = 1'b1;
+          // The requested slot takes the new extent, and any other copy of the
+          // entry in the row is cleared
+          if ((row.slot0.fp == request_fp) & (row.slot0.extent == request_match_extent)) begin
+            if (op_slot[t]) begin
+              new_row[t].slot0 = '0;
+            end else begin
+              new_row[t].slot0.extent = request_new_extent;
+              new_row[t].slot0.length = request_new_length;
+            end
+            write_row[t] = 1'b1;
           end
-          if ((row.slot1.fp == op_fp) & (row.slot1.extent == op_match_extent)) begin
-            new_row[t].slot1.extent = op_new_extent;
-            new_row[t].slot1.length = op_new_length;
-            write_row[t]            = 1'b1;
+          if ((row.slot1.fp == request_fp) & (row.slot1.extent == request_match_extent)) begin
+            if (op_slot[t]) begin
+              new_row[t].slot1.extent = request_new_extent;
+              new_row[t].slot1.length = request_new_length;
+            end else begin
+              new_row[t].slot1 = '0;
+            end
+            write_row[t] = 1'b1;
           end
         end
         MODIFY_DELETE: begin
-          if ((row.slot0.fp == op_fp) & (row.slot0.extent == op_match_extent)) begin
+          if ((row.slot0.fp == request_fp) & (row.slot0.extent == request_match_extent)) begin
             new_row[t].slot0 = '0;
             write_row[t]     = 1'b1;
           end
-          if ((row.slot1.fp == op_fp) & (row.slot1.extent == op_match_extent)) begin
+          if ((row.slot1.fp == request_fp) & (row.slot1.extent == request_match_extent)) begin
             new_row[t].slot1 = '0;
             write_row[t]     = 1'b1;
           end
@@ -252,53 +241,53 @@ module kvt_row_update
   logic [1:0] wrote;
   logic       write_now;
 
-  assign write_now = (state == RU_WRITE) & update_next;
+  assign write_now = (state == UPDATE_WRITE) & update_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= RU_IDLE;
+      state <= UPDATE_IDLE;
     end else begin
       case (state)
-        RU_IDLE: begin
+        UPDATE_IDLE: begin
           if (accept) begin
-            state <= RU_READ;
+            state <= UPDATE_READ;
           end
         end
-        RU_READ: begin
+        UPDATE_READ: begin
           if (update_next) begin
-            state <= RU_WAIT;
+            state <= UPDATE_WAIT;
           end
         end
-        RU_WAIT: begin
+        UPDATE_WAIT: begin
           if (results) begin
             if (op_read[0] & write_row[0] & ~refill_row[0]) begin
-              state <= RU_BIO0;
+              state <= UPDATE_BIO0;
             end else if (op_read[1] & write_row[1] & ~refill_row[1]) begin
-              state <= RU_BIO1;
+              state <= UPDATE_BIO1;
             end else if (|(op_read & write_row)) begin
-              state <= RU_WRITE;
+              state <= UPDATE_WRITE;
             end else begin
-              state <= RU_DONE;
+              state <= UPDATE_DONE;
             end
           end
         end
-        RU_BIO0: begin
+        UPDATE_BIO0: begin
           if (bio_ready) begin
-            state <= (wrote[1] & ~refill_row[1]) ? RU_BIO1 : RU_WRITE;
+            state <= (wrote[1] & ~refill_row[1]) ? UPDATE_BIO1 : UPDATE_WRITE;
           end
         end
-        RU_BIO1: begin
+        UPDATE_BIO1: begin
           if (bio_ready) begin
-            state <= RU_WRITE;
+            state <= UPDATE_WRITE;
           end
         end
-        RU_WRITE: begin
+        UPDATE_WRITE: begin
           if (update_next) begin
-            state <= RU_DONE;
+            state <= UPDATE_DONE;
           end
         end
         default: begin
-          state <= RU_IDLE;
+          state <= UPDATE_IDLE;
         end
       endcase
     end
@@ -326,7 +315,7 @@ module kvt_row_update
     end else if (results) begin
       pending0_valid <= op_read[0] & write_row[0];
       pending1_valid <= op_read[1] & write_row[1];
-      displace_valid <= op_move;
+      displace_valid <= request_move;
       wrote          <= op_read & write_row;
       done_hit[0]    <= table0_res_hit;
       done_hit[1]    <= table1_res_hit;
@@ -360,7 +349,7 @@ module kvt_row_update
     end
   end
 
-  assign done = (state == RU_DONE);
+  assign done = (state == UPDATE_DONE);
 
   assign done_wrote = wrote;
 
@@ -368,12 +357,12 @@ module kvt_row_update
   // Bucket writes
   // ==========================================================================
 
-  assign bio_valid  = (state == RU_BIO0) | (state == RU_BIO1);
-  assign bio_space  = (state == RU_BIO1);
-  assign bio_bucket = (state == RU_BIO1) ? op_bucket[1] : op_bucket[0];
+  assign bio_valid  = (state == UPDATE_BIO0) | (state == UPDATE_BIO1);
+  assign bio_space  = (state == UPDATE_BIO1);
+  assign bio_bucket = (state == UPDATE_BIO1) ? op_bucket[1] : op_bucket[0];
   // The drive keeps no valid bit or tag
   always_comb begin
-    bio_row                          = (state == RU_BIO1) ? pending1_row : pending0_row;
+    bio_row                          = (state == UPDATE_BIO1) ? pending1_row : pending0_row;
     bio_row[ROW_VALID_BIT:ROW_TAG_LSB] = '0;
   end
 
@@ -398,7 +387,7 @@ module kvt_row_update
       port_valid <= 2'b11;
       port_write <= 1'b1;
       port_sweep <= 1'b1;
-    end else if ((state == RU_READ) & update_next) begin
+    end else if ((state == UPDATE_READ) & update_next) begin
       port_valid <= op_read;
       port_write <= 1'b0;
       port_sweep <= 1'b0;
