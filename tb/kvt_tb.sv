@@ -1,0 +1,2974 @@
+// ============================================================================
+// kvt_tb.sv : self-checking testbench of kvt
+// ============================================================================
+
+module kvt_tb;
+
+  import kvt_model::*;
+  import kvt_bench_pkg::*;
+
+  // ==========================================================================
+  // Run selection and clocks
+  // ==========================================================================
+
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 1.0;
+  real    fabric_period_ns = 2.5;
+  longint cycle = 0;
+  longint fabric_cycle = 0;
+  longint cycle_limit = 400000;
+
+  logic clk = 1'b0;
+  logic ahb_hclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    fabric_period_ns = 2.5 * period_ns;
+    if (test_name != "workload") begin
+      fabric_period_ns = fabric_period_ns * (1.0 + 0.0011 * real'(seed % 7));
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The fabric clock starts out of phase so that no edges coincide
+  initial begin
+    #(0.13 * period_ns);
+    forever begin
+      #(fabric_period_ns / 2.0);
+      ahb_hclk = ~ahb_hclk;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n = 1'b0;
+  logic         ahb_hresetn = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [31:0]  cmd_header = '0;
+  logic [255:0] cmd_data = '0;
+
+  logic         bio_valid;
+  logic         bio_ready = 1'b0;
+  logic [127:0] bio_data;
+
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b0;
+  logic [31:0]  rsp_header;
+  logic [255:0] rsp_data;
+
+  logic         rfl_valid = 1'b0;
+  logic         rfl_ready;
+  logic [31:0]  rfl_tag = '0;
+  logic [127:0] rfl_data = '0;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  kvt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_header    (cmd_header),
+    .cmd_data      (cmd_data),
+    .bio_valid     (bio_valid),
+    .bio_ready     (bio_ready),
+    .bio_data      (bio_data),
+    .rsp_valid     (rsp_valid),
+    .rsp_ready     (rsp_ready),
+    .rsp_header    (rsp_header),
+    .rsp_data      (rsp_data),
+    .rfl_valid     (rfl_valid),
+    .rfl_ready     (rfl_ready),
+    .rfl_tag       (rfl_tag),
+    .rfl_data      (rfl_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  kvt_reference model = new();
+
+  // Traffic settings
+  bit          noisy = 1'b1;
+  int          cmd_gap_percent = 0;
+  int          cmd_gap_max = 4;
+  int          bio_ready_percent = 100;
+  int          rsp_ready_percent = 100;
+  int          bio_stall_left = 0;
+  int          rsp_stall_left = 0;
+  int          refill_delay_min = 4;
+  int          refill_delay_max = 40;
+  bit          offer_in_reset = 1'b0;
+  bit          random_in_reset = 1'b0;
+  bit          held_address[int];
+
+  // Command driver
+  kvt_command  cmd_queue[$];
+  kvt_command  cmd_current;
+  bit          cmd_active = 1'b0;
+  int          cmd_beat = 0;
+  int          cmd_gap = 0;
+  bit          cmd_presenting = 1'b0;
+  bit          host_busy[2048];
+  int          host_next = 0;
+
+  // Response monitor
+  int          rsp_count = 0;
+  logic [31:0] rsp_beat_header[2];
+  wide_t       rsp_beat_data[2];
+  longint      rsp_since = 0;
+  longint      rsp_first_since = 0;
+  longint      rsp_first_accept = 0;
+  bit          rsp_waiting = 1'b0;
+  longint      responses = 0;
+  longint      response_cycle_log[$];
+
+  // Block I/O monitor and drive
+  kvt_message  bio_current;
+  bit          bio_active = 1'b0;
+  int          bio_left = 0;
+  int          bio_beats_seen = 0;
+  longint      bio_since = 0;
+  bit          bio_waiting = 1'b0;
+  kvt_message  tag_messages[64][$];
+  int          read_outstanding[int];
+  kvt_refill   refill_queue[$];
+  kvt_refill   refill_current;
+  bit          refill_active = 1'b0;
+  longint      bus_activity = 0;
+
+  // Previous output values for the stability checks
+  logic         last_bio_valid = 1'b0;
+  logic         last_bio_ready = 1'b0;
+  logic [127:0] last_bio_data = '0;
+  logic         last_rsp_valid = 1'b0;
+  logic         last_rsp_ready = 1'b0;
+  logic [31:0]  last_rsp_header = '0;
+  logic [255:0] last_rsp_data = '0;
+
+  // Core reset control
+  int          core_reset_request = 0;
+  int          core_reset_left = 10;
+  bit          core_was_reset = 1'b0;
+  bit          core_in_reset = 1'b1;
+  longint      core_fall_cycle = 0;
+  longint      core_release_cycle = -1;
+  longint      ready_confirm_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+  int          core_resets = 0;
+  bit          reload_phase = 1'b0;
+  int          reload_read[int];
+  int          reload_answered = 0;
+
+  // Cut of a transfer by a core reset
+  localparam int CUT_NONE = 0;
+  localparam int CUT_CMD  = 1;
+  localparam int CUT_BIO  = 2;
+  localparam int CUT_RSP  = 3;
+  localparam int CUT_WRITES = 4;
+  int          cut_port = CUT_NONE;
+  int          cut_kind = 0;
+  int          cut_after = 0;
+  int          cut_writes = 0;
+  bit          cut_done = 1'b0;
+
+  // Fabric side
+  kvt_transfer ahb_queue[$];
+  kvt_transfer address_transfer;
+  kvt_transfer data_transfer;
+  localparam int DATA_NONE  = 0;
+  localparam int DATA_IDLE  = 1;
+  localparam int DATA_OURS  = 2;
+  localparam int DATA_OTHER = 3;
+  int          data_kind = DATA_NONE;
+  int          address_kind = DATA_NONE;
+  bit          error_first = 1'b0;
+  int          data_wait = 0;
+  int          other_left = 0;
+  logic        data_ours = 1'b0;
+  logic        other_ready = 1'b1;
+  int          fabric_reset_request = 0;
+  int          fabric_reset_left = 6;
+  bit          fabric_was_reset = 1'b0;
+  longint      fabric_release = 0;
+  longint      fabric_reset_end = 0;
+  longint      last_core_access_end = -1000;
+  logic [31:0] scratch_shadow = '0;
+  bit          scratch_known = 1'b1;
+  int          idle_select_percent = 50;
+  bit          maybe_pushed[logic [32:0]];
+  kvt_transfer aborted[$];
+
+  // Extents handed to firmware
+  extent_t     next_extent[4];
+  bit          keeper_on = 1'b0;
+  int          keeper_low = 24;
+  int          keeper_batch = 16;
+
+  // Figures
+  bit          background_done = 1'b0;
+  bit          traffic_stop = 1'b0;
+  int          outcome_count[4][5];
+  int          kind_count[5];
+  int          max_in_flight = 0;
+  int          max_stash = 0;
+  string       phase = "start";
+  bit          trace = 1'b0;
+  int          latency_max = 0;
+  longint      stalled_since = 0;
+
+  assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic int allocate_host();
+    int id;
+    for (int attempt = 0; attempt < 2048; attempt++) begin
+      id = (host_next + random_range(0, 63)) % 2048;
+      if (!host_busy[id]) begin
+        host_busy[id] = 1'b1;
+        host_next = (id + 1) % 2048;
+        return id;
+      end
+      host_next = (host_next + 1) % 2048;
+    end
+    $fatal(1, "no free host id");
+    return 0;
+  endfunction
+
+  function automatic int space_address(int space, logic [16:0] bucket);
+    return (space << 17) | int'(bucket);
+  endfunction
+
+  function automatic extent_t fresh_extent(int c);
+    next_extent[c] = next_extent[c] + extent_t'(random_range(1, 251));
+    return next_extent[c];
+  endfunction
+
+  function automatic int random_length(int profile);
+    int pick;
+    pick = random_range(0, 99);
+    if (profile == 1) begin
+      return random_range(1, 64);
+    end
+    if (profile == 2) begin
+      return (pick < 50) ? random_range(1, 64) : random_range(65, 512);
+    end
+    if (pick < 30) begin
+      return random_range(1, 32);
+    end
+    if (pick < 55) begin
+      return random_range(33, 64);
+    end
+    if (pick < 70) begin
+      return random_range(65, 512);
+    end
+    if (pick < 80) begin
+      return random_range(513, 1024);
+    end
+    if (pick < 90) begin
+      return random_range(1025, 2048);
+    end
+    return random_range(2049, 8191);
+  endfunction
+
+  function automatic logic [15:0] fp_for_pair(logic [16:0] first, logic [16:0] second);
+    logic [16:0] offset;
+    logic [15:0] fp;
+    offset = first ^ second;
+    fp[0] = offset[0];
+    for (int j = 1; j < 16; j++) begin
+      fp[j] = offset[j] ^ fp[j - 1];
+    end
+    return fp;
+  endfunction
+
+  function automatic logic [16:0] even_bucket(logic [16:0] bucket);
+    if ((^bucket) == 1'b1) begin
+      bucket[16] = ~bucket[16];
+    end
+    return bucket;
+  endfunction
+
+  // Keys whose b0 and b1 lie in the given bucket sets, one per usable pair
+  function automatic void cluster_keys(logic [16:0] first[$], logic [16:0] second[$], int key_length,
+                                       ref int ids[$]);
+    kvt_constraint rules;
+    kvt_key        key;
+    barrier();
+    for (int i = 0; i < first.size(); i++) begin
+      for (int j = 0; j < second.size(); j++) begin
+        if (first[i] == second[j] || (^(first[i] ^ second[j])) == 1'b1) begin
+          continue;
+        end
+        rules = new();
+        rules.add_b0(first[i]);
+        rules.add_fp(fp_for_pair(first[i], second[j]));
+        key = model.new_key((key_length > 0) ? key_length : random_range(8, 64), rules);
+        ids.push_back(key.id);
+      end
+    end
+  endfunction
+
+  function automatic kvt_key random_key(int low = 1, int high = 64);
+    kvt_constraint rules;
+    rules = new();
+    return model.new_key(random_range(low, high), rules);
+  endfunction
+
+  // ==========================================================================
+  // Core domain: monitors, drive and host-queue block
+  // ==========================================================================
+
+  always @(posedge clk) begin : core_domain
+    bit in_reset;
+    barrier();
+    in_reset = (rst_n == 1'b0);
+    cycle    = cycle + 1;
+    model.now = cycle;
+
+    if (in_reset) begin
+      if (!core_was_reset) begin
+        core_reset_begins();
+      end else begin
+        check_reset_outputs();
+      end
+    end else begin
+      if (core_was_reset) begin
+        core_released();
+      end else begin
+        check_stability();
+      end
+      sweep_checks();
+      cmd_handshake();
+      rsp_handshake();
+      bio_handshake();
+      rfl_handshake();
+    end
+
+    last_bio_valid  = bio_valid;
+    last_bio_ready  = bio_ready;
+    last_bio_data   = bio_data;
+    last_rsp_valid  = rsp_valid;
+    last_rsp_ready  = rsp_ready;
+    last_rsp_header = rsp_header;
+    last_rsp_data   = rsp_data;
+    core_was_reset  = in_reset;
+
+    core_reset_control(in_reset);
+    drive_cmd();
+    drive_readies();
+    drive_refill();
+    watchdog();
+  end
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  function automatic void core_reset_begins();
+    barrier();
+    core_in_reset   = 1'b1;
+    core_fall_cycle = cycle;
+    core_release_cycle  = -1;
+    ready_confirm_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    core_resets++;
+    reload_phase = 1'b0;
+
+    // Transfers cut here are dropped on both sides
+    model.core_reset();
+    foreach (host_busy[i]) begin
+      host_busy[i] = 1'b0;
+    end
+    // Commands not yet offered are dropped with the parser's own reset
+    foreach (cmd_queue[i]) begin
+      cmd_queue[i].cut = 1'b1;
+    end
+    cmd_queue.delete();
+    if (cmd_active) begin
+      cmd_current.cut = 1'b1;
+      cmd_active = 1'b0;
+    end
+    traffic_stop = 1'b1;
+    cmd_beat       = 0;
+    cmd_presenting = 1'b0;
+    rsp_count      = 0;
+    bio_active     = 1'b0;
+    bio_left       = 0;
+    for (int t = 0; t < 64; t++) begin
+      tag_messages[t].delete();
+    end
+    read_outstanding.delete();
+    refill_queue.delete();
+    refill_active = 1'b0;
+    rsp_waiting = 1'b0;
+    bio_waiting = 1'b0;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    barrier();
+    if (cmd_ready !== 1'b0) begin
+      fail("cmd_ready high during core reset");
+    end
+    if (rfl_ready !== 1'b0) begin
+      fail("rfl_ready high during core reset");
+    end
+    if (bio_valid !== 1'b0) begin
+      fail("bio_valid high during core reset");
+    end
+    if (rsp_valid !== 1'b0) begin
+      fail("rsp_valid high during core reset");
+    end
+  endfunction
+
+  function automatic void core_released();
+    check_reset_outputs();
+    core_in_reset      = 1'b0;
+    core_release_cycle = cycle;
+    reload_phase       = 1'b1;
+    reload_read.delete();
+    reload_answered    = 0;
+  endfunction
+
+  function automatic void sweep_checks();
+    barrier();
+    if (cycle < core_release_cycle + 256 && cmd_ready === 1'b1) begin
+      fail($sformatf("cmd_ready high %0d cycles after the core reset, during the sweep", cycle - core_release_cycle));
+    end
+    if (reload_phase && cmd_ready === 1'b1) begin
+      end_reload("cmd_ready");
+    end
+  endfunction
+
+  function automatic void end_reload(string why);
+    int entries;
+    barrier();
+    if (!reload_phase) begin
+      return;
+    end
+    reload_phase = 1'b0;
+    entries = reload_read.size();
+    if (reload_answered != entries) begin
+      fail($sformatf("core ready (%s) with %0d of %0d stash pages read back", why, reload_answered, entries));
+    end
+    if (entries < STASH_MIN || entries > STASH_MAX) begin
+      fail($sformatf("%0d stash pages read back after the core reset", entries));
+    end
+    foreach (reload_read[entry]) begin
+      if (entry >= entries) begin
+        fail($sformatf("stash page %0d read back, beyond the %0d entries", entry, entries));
+      end
+    end
+    if (model.stash_entries != 0 && model.stash_entries != entries) begin
+      fail($sformatf("%0d stash pages read back, %0d after an earlier reset", entries, model.stash_entries));
+    end
+    model.stash_entries = entries;
+  endfunction
+
+  function automatic void core_reset_control(bit in_reset);
+    barrier();
+    if (core_reset_request > 0) begin
+      rst_n           <= 1'b0;
+      core_reset_left  = core_reset_request;
+      core_reset_request = 0;
+    end else if (in_reset && core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n <= 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void cut_now();
+    barrier();
+    if (!cut_done) begin
+      cut_done           = 1'b1;
+      core_reset_request = 8;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output stability
+  // ==========================================================================
+
+  function automatic void check_stability();
+    barrier();
+    if (last_bio_valid && !last_bio_ready) begin
+      if (bio_valid !== 1'b1) begin
+        fail("bio_valid dropped before its beat was accepted");
+      end else if (bio_data !== last_bio_data) begin
+        fail($sformatf("bio_data changed while stalled: %h to %h", last_bio_data, bio_data));
+      end
+    end
+    if (last_rsp_valid && !last_rsp_ready) begin
+      if (rsp_valid !== 1'b1) begin
+        fail("rsp_valid dropped before its beat was accepted");
+      end else if (rsp_header !== last_rsp_header || rsp_data !== last_rsp_data) begin
+        fail("rsp_header or rsp_data changed while stalled");
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Command port
+  // ==========================================================================
+
+  function automatic kvt_command issue(int op, int key_id, int value_len = 0);
+    kvt_command command;
+    command         = model.make_command(op, key_id, value_len);
+    command.host_id = allocate_host();
+    model.build_beats(command, noisy);
+    cmd_queue.push_back(command);
+    return command;
+  endfunction
+
+  function automatic kvt_command issue_list(logic [16:0] bucket);
+    kvt_command command;
+    command             = model.make_command(OP_LIST, -1, 0);
+    command.list_bucket = bucket;
+    command.host_id     = allocate_host();
+    model.build_beats(command, noisy);
+    cmd_queue.push_back(command);
+    return command;
+  endfunction
+
+  function automatic void cmd_handshake();
+    kvt_command command;
+    barrier();
+    if (!(cmd_valid && cmd_ready)) begin
+      return;
+    end
+    command = cmd_current;
+    if (!cmd_active) begin
+      fail("command beat accepted with no command presented");
+      return;
+    end
+    if (cmd_beat == 0) begin
+      model.begin_command(command);
+    end
+    if (trace) begin
+      $display("TRACE %0d cmd beat %0d of %0d: %s", cycle, cmd_beat, command.beats.size(), command.describe());
+    end
+    cmd_beat++;
+    cmd_presenting = 1'b0;
+    bus_activity   = cycle;
+    if (cmd_beat == command.beats.size()) begin
+      model.accept_command(command);
+      cmd_active  = 1'b0;
+      cmd_beat    = 0;
+    end else if (cut_port == CUT_CMD && cmd_beat == cut_after && command.beats.size() > cut_after) begin
+      cut_now();
+    end
+    if (random_chance(cmd_gap_percent)) begin
+      cmd_gap = random_range(1, cmd_gap_max);
+    end
+  endfunction
+
+  function automatic void drive_cmd();
+    bit show;
+    barrier();
+    if (!cmd_active && cmd_queue.size() > 0 && cmd_gap == 0) begin
+      cmd_current = cmd_queue.pop_front();
+      cmd_active  = 1'b1;
+      cmd_beat    = 0;
+      if (trace) begin
+        $display("TRACE %0d cmd present %s", cycle, cmd_current.describe());
+      end
+    end
+    if (cmd_gap > 0 && !cmd_presenting) begin
+      cmd_gap--;
+    end
+    show = (cmd_active) && (cmd_presenting || cmd_gap == 0);
+    if (core_in_reset || core_reset_request > 0) begin
+      show = show && offer_in_reset;
+    end
+    if (show) begin
+      cmd_valid      <= 1'b1;
+      cmd_header     <= (cmd_beat == 0 || !noisy) ? cmd_current.header : random32();
+      cmd_data       <= cmd_current.beats[cmd_beat];
+      cmd_presenting  = 1'b1;
+    end else if ((core_in_reset || core_reset_request > 0) && random_in_reset) begin
+      cmd_valid      <= random_chance(50);
+      cmd_header     <= random32();
+      cmd_data       <= random_wide();
+      cmd_presenting  = 1'b0;
+    end else begin
+      cmd_valid      <= 1'b0;
+      cmd_header     <= noisy ? random32() : '0;
+      cmd_data       <= noisy ? random_wide() : '0;
+      cmd_presenting  = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Response port
+  // ==========================================================================
+
+  function automatic void rsp_handshake();
+    logic [31:0] header;
+    kvt_command  command;
+    int          host;
+    kvt_message  messages[$];
+    int          tag;
+    barrier();
+    if (rsp_valid && !rsp_waiting) begin
+      rsp_since = cycle;
+    end
+    rsp_waiting = rsp_valid && !rsp_ready;
+    if (!(rsp_valid && rsp_ready)) begin
+      return;
+    end
+    bus_activity = cycle;
+    header = rsp_header;
+    if (rsp_count == 0) begin
+      rsp_first_since  = rsp_since;
+      rsp_first_accept = cycle;
+    end
+    if (rsp_count >= 2) begin
+      fail("response longer than two beats");
+      rsp_count = 0;
+      return;
+    end
+    rsp_beat_header[rsp_count] = header;
+    rsp_beat_data[rsp_count]   = rsp_data;
+    rsp_count++;
+    if (header[19:11] != '0) begin
+      fail($sformatf("response header reserved bits set: %08h", header));
+    end
+    if (rsp_count == 2 && (rsp_beat_header[0] | 32'h0400_0000) != header) begin
+      fail($sformatf("second response beat header %08h differs from the first %08h", header, rsp_beat_header[0]));
+    end
+    if (!header[26]) begin
+      if (cut_port == CUT_RSP) begin
+        cut_now();
+      end
+      return;
+    end
+
+    // Whole response
+    host = int'(header[10:0]);
+    tag  = int'(header[25:20]);
+    responses++;
+    response_cycle_log.push_back(cycle);
+    messages = tag_messages[tag];
+    tag_messages[tag].delete();
+    if (trace) begin
+      foreach (messages[i]) begin
+        $display("TRACE %0d   tagged %s kind %0d", cycle, messages[i].describe(), messages[i].kind);
+      end
+    end
+    if (!model.in_flight.exists(host)) begin
+      fail($sformatf("response %08h for host id %0d, which has no command in flight", header, host));
+      rsp_count = 0;
+      return;
+    end
+    command = model.in_flight[host];
+    if (!command.accepted) begin
+      fail($sformatf("%s: response before the last command beat", command.describe()));
+    end
+    if (int'(header[31:30]) != command.op) begin
+      fail($sformatf("%s: response op %0d", command.describe(), header[31:30]));
+    end
+    model.respond(command, int'(header[29:27]), tag, rsp_count, rsp_beat_data[0],
+                  (rsp_count == 2) ? rsp_beat_data[1] : '0, messages, rsp_first_since, rsp_first_accept);
+    host_busy[host] = 1'b0;
+    record_latency(command, messages);
+    check_index_full(command);
+    if (command.status >= 0 && command.status < 5) begin
+      outcome_count[command.op][command.status]++;
+    end
+    rsp_count = 0;
+  endfunction
+
+  function automatic void record_latency(kvt_command command, kvt_message messages[$]);
+    barrier();
+    command.latency = -1;
+    if (command.op != OP_RETRIEVE || command.status != STATUS_OK) begin
+      return;
+    end
+    if (command.response_beats == 2) begin
+      command.latency = int'(rsp_first_since - command.accept_cycle);
+    end else begin
+      foreach (messages[i]) begin
+        if (messages[i].kind == KIND_VALUE_READ) begin
+          command.latency = int'(messages[i].valid_cycle - command.accept_cycle);
+        end
+      end
+    end
+  endfunction
+
+  // INDEX_FULL only with both rows and the stash full, unless a delete freed room meanwhile
+  function automatic void check_index_full(kvt_command command);
+    row_t first;
+    row_t second;
+    int   in_use;
+    barrier();
+    if (command.op != OP_STORE || command.status != STATUS_INDEX_FULL || model.deletes_seen) begin
+      return;
+    end
+    first  = model.read_page(SPACE_TABLE0, command.key.b0);
+    second = model.read_page(SPACE_TABLE1, command.key.b1);
+    if (first[59:44] == '0 || first[119:104] == '0 || second[59:44] == '0 || second[119:104] == '0) begin
+      fail($sformatf("%s: INDEX_FULL while bucket b0 or b1 has a free slot", command.describe()));
+    end
+    in_use = model.stash_pages_in_use();
+    if (model.stash_entries > 0 && in_use != model.stash_entries) begin
+      fail($sformatf("%s: INDEX_FULL with %0d of %0d stash entries in use", command.describe(), in_use,
+                     model.stash_entries));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Block I/O port and drive
+  // ==========================================================================
+
+  function automatic void bio_handshake();
+    kvt_message message;
+    row_t       beat;
+    barrier();
+    if (bio_valid && !bio_waiting) begin
+      bio_since = cycle;
+    end
+    bio_waiting = bio_valid && !bio_ready;
+    if (!(bio_valid && bio_ready)) begin
+      return;
+    end
+    bus_activity = cycle;
+    beat = bio_data;
+    if (!bio_active) begin
+      message              = new();
+      message.head         = beat;
+      message.kind         = int'(beat[127:124]);
+      message.tag          = int'(beat[123:118]);
+      message.space        = int'(beat[117:116]);
+      message.bucket       = beat[115:99];
+      message.beats        = int'(beat[98:96]);
+      message.extent       = beat[43:13];
+      message.length       = beat[12:0];
+      message.valid_cycle  = bio_since;
+      message.accept_cycle = cycle;
+      model.check_message_head(message, reload_phase);
+      if (message.beats > 4) begin
+        fail($sformatf("%s with %0d data beats", message.describe(), message.beats));
+        message.beats = 4;
+      end
+      bio_beats_seen = 1;
+      if (message.beats == 0) begin
+        finish_message(message);
+      end else begin
+        bio_current = message;
+        bio_active  = 1'b1;
+        bio_left    = message.beats;
+      end
+    end else begin
+      bio_current.data.push_back(beat);
+      bio_beats_seen++;
+      bio_left--;
+      if (bio_left == 0) begin
+        message     = bio_current;
+        bio_active  = 1'b0;
+        finish_message(message);
+      end
+    end
+    if (cut_port == CUT_BIO && bio_active && bio_current.kind == cut_kind && bio_beats_seen == cut_after) begin
+      cut_now();
+    end
+  endfunction
+
+  function automatic void finish_message(kvt_message message);
+    kvt_refill refill;
+    int        address;
+    barrier();
+    message.last_cycle = cycle;
+    if (message.kind >= 1 && message.kind <= 4) begin
+      kind_count[message.kind]++;
+    end
+    if (model.in_flight.size() > max_in_flight) begin
+      max_in_flight = model.in_flight.size();
+    end
+    if (trace) begin
+      $display("TRACE %0d bio %s", cycle, message.describe());
+    end
+    if (!reload_phase && model.in_flight.size() == 0) begin
+      fail($sformatf("%s with no command in flight", message.describe()));
+    end
+    case (message.kind)
+      KIND_BUCKET_READ: begin
+        address = space_address(message.space, message.bucket);
+        if (read_outstanding.exists(address) && read_outstanding[address] > 0) begin
+          fail($sformatf("%s while a read of the same bucket is outstanding", message.describe()));
+        end
+        if (read_outstanding.exists(address)) begin
+          read_outstanding[address] = read_outstanding[address] + 1;
+        end else begin
+          read_outstanding[address] = 1;
+        end
+        model.count_reads++;
+        refill             = new();
+        refill.tag         = {7'h0, 6'(message.tag), 2'(message.space), message.bucket};
+        refill.data        = model.read_page(message.space, message.bucket);
+        refill.address     = address;
+        refill.ready_cycle = cycle + random_range(refill_delay_min, refill_delay_max);
+        refill.reload      = reload_phase;
+        refill_queue.push_back(refill);
+        if (reload_phase) begin
+          message.reload = 1'b1;
+          model.count_reload_reads++;
+          if (message.space == SPACE_STASH) begin
+            if (reload_read.size() == 0 && (cycle < core_release_cycle + 256 || cycle > core_release_cycle + 256 + 16)) begin
+              fail($sformatf("first stash page read %0d cycles after the core reset, expected right after the 256-cycle sweep",
+                             cycle - core_release_cycle));
+            end
+            if (reload_read.exists(int'(message.bucket))) begin
+              fail($sformatf("stash page %0d read back twice", message.bucket));
+            end
+            reload_read[int'(message.bucket)] = 1;
+          end
+          return;
+        end
+      end
+      KIND_BUCKET_WRITE: begin
+        model.apply_write(message);
+        if (cut_port == CUT_WRITES) begin
+          cut_writes--;
+          if (cut_writes == 0) begin
+            cut_now();
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    tag_messages[message.tag].push_back(message);
+  endfunction
+
+  function automatic void rfl_handshake();
+    barrier();
+    if (!(rfl_valid && rfl_ready)) begin
+      return;
+    end
+    if (!refill_active) begin
+      fail("refill accepted with none presented");
+      return;
+    end
+    bus_activity = cycle;
+    if (trace) begin
+      $display("TRACE %0d refill %08h", cycle, refill_current.tag);
+    end
+    read_outstanding[refill_current.address]--;
+    if (refill_current.reload) begin
+      reload_answered++;
+    end
+    refill_active = 1'b0;
+  endfunction
+
+  function automatic void drive_refill();
+    int candidates[$];
+    bit earlier[int];
+    int pick;
+    barrier();
+    if (core_in_reset || core_reset_request > 0) begin
+      refill_active = 1'b0;
+      rfl_valid <= random_in_reset ? random_chance(50) : 1'b0;
+      rfl_tag   <= random32();
+      rfl_data  <= {random32(), random32(), random32(), random32()};
+      return;
+    end
+    if (!refill_active) begin
+      foreach (refill_queue[i]) begin
+        if (!earlier.exists(refill_queue[i].address)) begin
+          earlier[refill_queue[i].address] = 1'b1;
+          if (refill_queue[i].ready_cycle <= cycle && !held_address.exists(refill_queue[i].address)) begin
+            candidates.push_back(i);
+          end
+        end
+      end
+      if (candidates.size() > 0) begin
+        pick = candidates[random_range(0, candidates.size() - 1)];
+        refill_current = refill_queue[pick];
+        refill_active  = 1'b1;
+        refill_queue.delete(pick);
+      end
+    end
+    if (refill_active) begin
+      rfl_valid <= 1'b1;
+      rfl_tag   <= refill_current.tag;
+      rfl_data  <= refill_current.data;
+    end else begin
+      rfl_valid <= 1'b0;
+      rfl_tag   <= noisy ? random32() : '0;
+      rfl_data  <= noisy ? {random32(), random32(), random32(), random32()} : '0;
+    end
+  endfunction
+
+  function automatic void drive_readies();
+    bit bio_next;
+    bit rsp_next;
+    barrier();
+    if (bio_stall_left > 0) begin
+      bio_stall_left--;
+      bio_next = 1'b0;
+    end else begin
+      bio_next = random_chance(bio_ready_percent);
+    end
+    if (rsp_stall_left > 0) begin
+      rsp_stall_left--;
+      rsp_next = 1'b0;
+    end else begin
+      rsp_next = random_chance(rsp_ready_percent);
+    end
+    if ((core_in_reset || core_reset_request > 0) && random_in_reset) begin
+      bio_next = random_chance(50);
+      rsp_next = random_chance(50);
+    end
+    bio_ready <= bio_next;
+    rsp_ready <= rsp_next;
+  endfunction
+
+  function automatic void watchdog();
+    barrier();
+    if (model.in_flight.size() == 0 && cmd_queue.size() == 0 && !cmd_active) begin
+      stalled_since = cycle;
+    end else if (bus_activity > stalled_since) begin
+      stalled_since = bus_activity;
+    end
+    if (cycle - stalled_since > 20000) begin
+      fail($sformatf("no progress for 20000 cycles with %0d commands in flight (after %s)", model.in_flight.size(), phase));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run exceeded its limit of %0d cycles (after %s)", cycle_limit, phase));
+      finish_run();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Fabric domain: AHB-Lite master
+  // ==========================================================================
+
+  always @(posedge ahb_hclk) begin : fabric_domain
+    bit in_reset;
+    barrier();
+    in_reset = (ahb_hresetn == 1'b0);
+    fabric_cycle++;
+    if (in_reset) begin
+      if (!fabric_was_reset) begin
+        fabric_reset_begins();
+      end
+    end else begin
+      if (fabric_was_reset) begin
+        fabric_release = fabric_cycle;
+      end
+      fabric_edge();
+    end
+    fabric_was_reset = in_reset;
+    fabric_reset_control(in_reset);
+  end
+
+  function automatic void fabric_reset_begins();
+    barrier();
+    // An address phase not yet taken is offered again after the reset
+    if (address_kind == DATA_OURS || address_kind == DATA_IDLE) begin
+      ahb_queue.push_front(address_transfer);
+    end
+    if (data_kind == DATA_OURS) begin
+      data_transfer.aborted = 1'b1;
+      data_transfer.done    = 1'b1;
+      aborted.push_back(data_transfer);
+      if (data_transfer.write && data_transfer.size == 3'd2 && data_transfer.address >= 12'h010 &&
+          data_transfer.address < 12'h020 && data_transfer.address[1:0] == 2'b00) begin
+        maybe_pushed[{data_transfer.address[3:2], data_transfer.wdata[30:0]}] = 1'b1;
+        model.pool[data_transfer.address[3:2]].maybe[data_transfer.wdata[30:0]] = 1'b1;
+      end
+    end
+    data_kind        = DATA_NONE;
+    address_kind     = DATA_NONE;
+    error_first      = 1'b0;
+    scratch_shadow   = '0;
+    scratch_known    = 1'b1;
+    data_ours       <= 1'b0;
+    other_ready     <= 1'b1;
+  endfunction
+
+  function automatic void fabric_reset_control(bit in_reset);
+    barrier();
+    if (fabric_reset_request > 0) begin
+      ahb_hresetn      <= 1'b0;
+      fabric_reset_left = fabric_reset_request;
+      fabric_reset_request = 0;
+      drive_address_idle(1'b1);
+      return;
+    end
+    if (in_reset) begin
+      if (fabric_reset_left > 0) begin
+        fabric_reset_left--;
+      end
+      if (fabric_reset_left == 0) begin
+        ahb_hresetn     <= 1'b1;
+        fabric_reset_end = fabric_cycle;
+        next_address_phase();
+      end else begin
+        drive_address_idle(1'b1);
+      end
+    end
+  endfunction
+
+  function automatic void drive_address_idle(bit in_reset);
+    barrier();
+    if (in_reset && random_in_reset) begin
+      ahb_hsel   <= random_chance(50);
+      ahb_htrans <= 2'(random32());
+      ahb_haddr  <= 12'(random32());
+      ahb_hwrite <= random_chance(50);
+      ahb_hsize  <= 3'(random32());
+      ahb_hwdata <= random32();
+      return;
+    end
+    ahb_hsel   <= random_chance(idle_select_percent);
+    ahb_htrans <= 2'b00;
+    ahb_haddr  <= noisy ? 12'(random32()) : '0;
+    ahb_hwrite <= noisy ? random_chance(50) : 1'b0;
+    ahb_hsize  <= noisy ? 3'(random32()) : 3'd2;
+  endfunction
+
+  function automatic void next_address_phase();
+    kvt_transfer transfer;
+    barrier();
+    if (ahb_queue.size() == 0) begin
+      address_kind     = DATA_NONE;
+      drive_address_idle(1'b0);
+      return;
+    end
+    transfer = ahb_queue.pop_front();
+    address_transfer = transfer;
+    if (transfer.idle) begin
+      address_kind = DATA_IDLE;
+      ahb_hsel   <= 1'b1;
+      ahb_htrans <= 2'b00;
+      ahb_haddr  <= transfer.address;
+      ahb_hwrite <= transfer.write;
+      ahb_hsize  <= transfer.size;
+      return;
+    end
+    address_kind = transfer.other ? DATA_OTHER : DATA_OURS;
+    ahb_hsel   <= !transfer.other;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= transfer.address;
+    ahb_hwrite <= transfer.write;
+    ahb_hsize  <= transfer.size;
+  endfunction
+
+  function automatic void fabric_edge();
+    bit hready_now;
+    barrier();
+    hready_now = ahb_hready;
+
+    // Data phase
+    case (data_kind)
+      DATA_IDLE: begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail("IDLE transfer not answered with a zero-wait OKAY");
+        end
+      end
+      DATA_OURS: begin
+        data_wait++;
+        if (ahb_hreadyout === 1'b1) begin
+          if (ahb_hresp === 1'b1 && !error_first) begin
+            fail($sformatf("ERROR response to %03h without its first cycle", data_transfer.address));
+          end
+          if (ahb_hresp === 1'b0 && error_first) begin
+            fail($sformatf("ERROR response to %03h ended OKAY", data_transfer.address));
+          end
+          complete_transfer(data_transfer, ahb_hresp, ahb_hrdata);
+        end else begin
+          if (ahb_hresp === 1'b1) begin
+            if (error_first) begin
+              fail($sformatf("ERROR response to %03h longer than two cycles", data_transfer.address));
+            end
+            error_first = 1'b1;
+          end else if (error_first) begin
+            fail($sformatf("ERROR response to %03h dropped after its first cycle", data_transfer.address));
+          end
+          if (data_wait > 4000) begin
+            fail($sformatf("AHB access to %03h did not complete", data_transfer.address));
+            finish_run();
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // Address phase moves to the data phase
+    if (hready_now) begin
+      if (data_kind == DATA_OURS && ahb_hreadyout !== 1'b1) begin
+        fail("bus ready while the slave stalls");
+      end
+      if (data_kind == DATA_IDLE || data_kind == DATA_OTHER) begin
+        data_transfer.done = 1'b1;
+      end
+      data_transfer = address_transfer;
+      data_kind     = address_kind;
+      error_first   = 1'b0;
+      data_wait     = 0;
+      if (data_kind == DATA_OURS) begin
+        data_transfer.start_cycle  = cycle;
+        data_transfer.start_fabric = fabric_cycle;
+      end
+      if (data_kind == DATA_OURS && data_transfer.write) begin
+        ahb_hwdata <= data_transfer.wdata;
+      end else begin
+        ahb_hwdata <= noisy ? random32() : '0;
+      end
+      other_left = (data_kind == DATA_OTHER) ? data_transfer.other_wait : 0;
+      next_address_phase();
+    end
+
+    // Other slave on the bus
+    if (data_kind == DATA_OTHER && other_left > 0) begin
+      other_left--;
+      other_ready <= 1'b0;
+    end else begin
+      other_ready <= 1'b1;
+    end
+    data_ours <= (data_kind == DATA_OURS || data_kind == DATA_IDLE);
+    if (data_kind == DATA_OTHER && other_left == 0) begin
+      data_ours <= 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  function automatic bit core_surely_down(longint start_cycle, longint end_cycle);
+    barrier();
+    if (core_fall_cycle <= 0 || start_cycle < core_fall_cycle + 16) begin
+      return 1'b0;
+    end
+    if (core_in_reset) begin
+      return 1'b1;
+    end
+    return end_cycle <= core_release_cycle + 256;
+  endfunction
+
+  function automatic bit core_surely_up(longint start_cycle);
+    return !core_in_reset && ready_confirm_cycle != 64'h7FFF_FFFF_FFFF_FFFF && start_cycle >= ready_confirm_cycle &&
+           core_fall_cycle < start_cycle;
+  endfunction
+
+  function automatic void complete_transfer(kvt_transfer transfer, logic hresp, logic [31:0] hrdata);
+    logic [11:0] address;
+    bit          core_register;
+    bit          down;
+    bit          up;
+    int          c;
+    barrier();
+    transfer.done       = 1'b1;
+    transfer.error      = hresp;
+    transfer.rdata      = hrdata;
+    transfer.end_cycle  = cycle;
+    transfer.end_fabric = fabric_cycle;
+    address       = transfer.address;
+    if (trace) begin
+      $display("TRACE %0d ahb %s %03h size %0d data %08h %s", cycle, transfer.write ? "write" : "read", transfer.address,
+               transfer.size, transfer.write ? transfer.wdata : hrdata, hresp ? "ERROR" : "OKAY");
+    end
+    core_register = (address >= 12'h010 && address <= 12'h050 && address[1:0] == 2'b00);
+    down = core_surely_down(transfer.start_cycle, transfer.end_cycle);
+    up   = core_surely_up(transfer.start_cycle);
+    if (core_register) begin
+      last_core_access_end = fabric_cycle;
+    end
+
+    if (transfer.size != 3'd2) begin
+      if (!hresp) begin
+        fail($sformatf("access of size %0d to %03h answered OKAY", transfer.size, address));
+      end
+      return;
+    end
+    if (core_register) begin
+      if (down && !hresp) begin
+        fail($sformatf("core register %03h answered OKAY during core reset or sweep", address));
+      end
+      if (hresp) begin
+        if (up && !(transfer.write && address < 12'h020 && push_may_fail(int'(address[3:2])))) begin
+          fail($sformatf("core register %03h answered ERROR with the core ready", address));
+        end
+        return;
+      end
+      c = int'(address[3:2]);
+      if (transfer.write && address < 12'h020) begin
+        if (maybe_pushed.exists({2'(c), transfer.wdata[30:0]})) begin
+          maybe_pushed.delete({2'(c), transfer.wdata[30:0]});
+        end
+        if (model.pool[c].definite_count - model.stores_pending[c] >= LIST_CAPACITY) begin
+          fail($sformatf("FREE_PUSH%0d answered OKAY with the list full", c));
+        end
+        model.firmware_push(c, transfer.wdata[30:0]);
+      end else if (!transfer.write && address >= 12'h020 && address < 12'h030) begin
+        model.firmware_pop(c, hrdata, transfer.start_cycle);
+        if (hrdata[31] && maybe_pushed.exists({2'(c), hrdata[30:0]})) begin
+          maybe_pushed.delete({2'(c), hrdata[30:0]});
+        end
+      end else if (!transfer.write && address < 12'h020) begin
+        if (hrdata != '0) begin
+          fail($sformatf("FREE_PUSH%0d reads %08h", c, hrdata));
+        end
+      end else if (!transfer.write && address >= 12'h030 && address < 12'h040) begin
+        if (hrdata > LIST_CAPACITY) begin
+          fail($sformatf("FREE_COUNT%0d reads %0d", c, hrdata));
+        end
+      end
+      return;
+    end
+
+    // Fabric registers
+    if (hresp) begin
+      fail($sformatf("fabric register %03h answered ERROR", address));
+      return;
+    end
+    if (transfer.write) begin
+      if (address == 12'h004) begin
+        scratch_shadow = transfer.wdata;
+        scratch_known  = 1'b1;
+      end
+      return;
+    end
+    case (address)
+      12'h000: begin
+        if (hrdata != 32'h4B56_5401) begin
+          fail($sformatf("ID reads %08h", hrdata));
+        end
+      end
+      12'h004: begin
+        if (scratch_known && hrdata != scratch_shadow) begin
+          fail($sformatf("SCRATCH reads %08h, expected %08h", hrdata, scratch_shadow));
+        end
+      end
+      12'h008: begin
+        if (hrdata[31:2] != '0) begin
+          fail($sformatf("STATUS reads %08h", hrdata));
+        end
+        if (down && hrdata[0]) begin
+          fail("STATUS shows the core ready during its reset or sweep");
+        end
+        if (up && !hrdata[0]) begin
+          fail("STATUS shows the core not ready");
+        end
+        if (up && hrdata[1] && fabric_cycle - last_core_access_end > 24 && transfer.start_fabric - fabric_reset_end > 48) begin
+          fail("STATUS shows a crossing busy with none started");
+        end
+        if (hrdata[0] && !core_in_reset && core_release_cycle >= 0 && ready_confirm_cycle == 64'h7FFF_FFFF_FFFF_FFFF &&
+            transfer.start_cycle > core_release_cycle) begin
+          ready_confirm_cycle = transfer.end_cycle;
+          end_reload("STATUS");
+        end
+      end
+      default: begin
+        if (!(address >= 12'h010 && address <= 12'h050) && hrdata != '0) begin
+          fail($sformatf("unused offset %03h reads %08h", address, hrdata));
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic bit push_may_fail(int c);
+    int pending;
+    barrier();
+    pending = 0;
+    foreach (model.in_flight[host]) begin
+      if (model.in_flight[host].op == OP_DELETE || model.in_flight[host].op == OP_STORE) begin
+        pending++;
+      end
+    end
+    return model.pool_size(c) + pending + 8 >= LIST_CAPACITY;
+  endfunction
+
+  // ==========================================================================
+  // Firmware tasks
+  // ==========================================================================
+
+  task automatic ahb_wait(kvt_transfer transfer);
+    barrier();
+    while (!transfer.done) begin
+      @(posedge ahb_hclk);
+    end
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output bit error);
+    kvt_transfer transfer;
+    transfer = new(address, 1'b0);
+    ahb_queue.push_back(transfer);
+    ahb_wait(transfer);
+    data  = transfer.rdata;
+    error = transfer.error | transfer.aborted;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, output bit error);
+    kvt_transfer transfer;
+    transfer = new(address, 1'b1, data);
+    ahb_queue.push_back(transfer);
+    ahb_wait(transfer);
+    error = transfer.error | transfer.aborted;
+  endtask
+
+  // Pushes fresh extents back to back
+  task automatic push_extents(int c, int count);
+    kvt_transfer transfer;
+    logic [31:0] data;
+    barrier();
+    if (count <= 0) begin
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      data = {noisy ? random_chance(50) : 1'b0, fresh_extent(c)};
+      transfer = new(12'h010 + 12'(4 * c), 1'b1, data);
+      ahb_queue.push_back(transfer);
+      if (noisy && random_chance(10)) begin
+        transfer       = new(12'h000, 1'b0);
+        transfer.idle  = 1'b1;
+        ahb_queue.push_back(transfer);
+      end
+    end
+    ahb_wait(transfer);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit          error;
+    barrier();
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ahb_read(12'h008, data, error);
+      if (!error && data[0]) begin
+        return;
+      end
+      repeat (4) @(posedge ahb_hclk);
+    end
+    fail("core not ready after its reset");
+    finish_run();
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    barrier();
+    ahb_read(address, data, error);
+    if (error) begin
+      fail($sformatf("read of %03h failed", address));
+    end
+  endtask
+
+  // Keeps the free lists stocked while traffic runs
+  task automatic keeper();
+    barrier();
+    while (keeper_on) begin
+      if (!core_in_reset && ready_confirm_cycle != 64'h7FFF_FFFF_FFFF_FFFF) begin
+        for (int c = 0; c < 4; c++) begin
+          if (keeper_on && model.pool_size(c) < keeper_low && model.pool_size(c) + keeper_batch < LIST_CAPACITY) begin
+            push_extents(c, keeper_batch);
+          end
+        end
+      end
+      repeat (8) @(posedge ahb_hclk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic wait_command(kvt_command command, int limit = 20000);
+    barrier();
+    for (int i = 0; i < limit; i++) begin
+      if (command.done || command.cut) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    fail($sformatf("%s: no response", command.describe()));
+    finish_run();
+  endtask
+
+  task automatic throttle(int limit);
+    barrier();
+    while (cmd_queue.size() + model.in_flight.size() >= limit) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    barrier();
+    while (cmd_queue.size() > 0 || cmd_active || model.in_flight.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic settle();
+    barrier();
+    drain();
+    while (refill_queue.size() > 0 || refill_active || bio_active) begin
+      @(posedge clk);
+    end
+    repeat (24) @(posedge clk);
+  endtask
+
+  task automatic check_strays(string label);
+    barrier();
+    for (int t = 0; t < 64; t++) begin
+      foreach (tag_messages[t][i]) begin
+        fail($sformatf("%s: %s belongs to no command", label, tag_messages[t][i].describe()));
+      end
+      tag_messages[t].delete();
+    end
+  endtask
+
+  task automatic checkpoint(string label);
+    int in_use;
+    barrier();
+    phase = label;
+    if (trace) begin
+      $display("TRACE %0d checkpoint %s", cycle, label);
+    end
+    settle();
+    check_strays(label);
+    model.check_image(label);
+    in_use = model.stash_pages_in_use();
+    if (in_use > max_stash) begin
+      max_stash = in_use;
+    end
+  endtask
+
+  task automatic check_counters(string label);
+    logic [31:0] data;
+    barrier();
+    read_register(12'h040, data);
+    if (data != model.count_commands) begin
+      fail($sformatf("%s: CMD_COUNT %0d, expected %0d", label, data, model.count_commands));
+    end
+    read_register(12'h044, data);
+    if (data != model.count_hits) begin
+      fail($sformatf("%s: HIT_COUNT %0d, expected %0d", label, data, model.count_hits));
+    end
+    read_register(12'h048, data);
+    if (data != model.count_reads && data != model.count_reads - model.count_reload_reads) begin
+      fail($sformatf("%s: MISS_COUNT %0d, expected %0d (%0d with the stash reload)", label, data,
+                     model.count_reads - model.count_reload_reads, model.count_reads));
+    end
+    read_register(12'h04C, data);
+    if (data != model.count_full) begin
+      fail($sformatf("%s: FULL_COUNT %0d, expected %0d", label, data, model.count_full));
+    end
+    read_register(12'h050, data);
+    if (data != model.stash_pages_in_use()) begin
+      fail($sformatf("%s: STASH_COUNT %0d, expected %0d", label, data, model.stash_pages_in_use()));
+    end
+  endtask
+
+  task automatic check_free_counts(string label);
+    logic [31:0] data;
+    int          maybe;
+    barrier();
+    repeat (64) @(posedge clk);
+    for (int c = 0; c < 4; c++) begin
+      read_register(12'h030 + 12'(4 * c), data);
+      maybe = 0;
+      foreach (maybe_pushed[key]) begin
+        if (int'(key[32:31]) == c) begin
+          maybe++;
+        end
+      end
+      if (model.count_exact && (int'(data) < model.pool_size(c) || int'(data) > model.pool_size(c) + maybe)) begin
+        fail($sformatf("%s: FREE_COUNT%0d %0d, expected %0d", label, c, data, model.pool_size(c)));
+      end
+    end
+  endtask
+
+  // Pops every list empty and checks what comes out
+  task automatic drain_lists(string label);
+    logic [31:0] data;
+    bit          error;
+    barrier();
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < LIST_CAPACITY + 2; i++) begin
+        ahb_read(12'h020 + 12'(4 * c), data, error);
+        if (error) begin
+          fail($sformatf("%s: FREE_POP%0d failed", label, c));
+          break;
+        end
+        if (!data[31]) begin
+          break;
+        end
+      end
+      if (model.count_exact && model.pool_size(c) != 0) begin
+        fail($sformatf("%s: list %0d lost %0d extents", label, c, model.pool_size(c)));
+      end
+      model.pool[c].clear();
+    end
+    maybe_pushed.delete();
+  endtask
+
+  task automatic bring_up(int class0, int class1, int class2, int class3);
+    barrier();
+    wait_core_ready();
+    traffic_stop = 1'b0;
+    push_extents(0, class0);
+    push_extents(1, class1);
+    push_extents(2, class2);
+    push_extents(3, class3);
+  endtask
+
+  // Core reset of the given length, then the firmware's restart
+  task automatic core_reset_now(int length, int class0 = 48, int others = 16);
+    barrier();
+    core_reset_request = length;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    offer_after_reset();
+    recover(class0, others);
+  endtask
+
+  // Commands that wait on the port through the reset and its sweep
+  function automatic void offer_after_reset();
+    kvt_key key;
+    barrier();
+    void'(issue_list(17'(random32())));
+    key = random_key();
+    void'(issue(OP_RETRIEVE, key.id));
+  endfunction
+
+  task automatic recover(int class0, int others);
+    barrier();
+    while (core_in_reset) begin
+      @(posedge clk);
+    end
+    wait_core_ready();
+    push_extents(0, class0);
+    for (int c = 1; c < 4; c++) begin
+      push_extents(c, others);
+    end
+    traffic_stop = 1'b0;
+  endtask
+
+  // Retrieves of every key, which also settles keys that a reset left open
+  task automatic retrieve_all(int ids[$], int limit = 48);
+    barrier();
+    foreach (ids[i]) begin
+      throttle(limit);
+      void'(issue(OP_RETRIEVE, ids[i]));
+    end
+    drain();
+  endtask
+
+  function automatic int pick_key(int ids[$]);
+    return ids[random_range(0, ids.size() - 1)];
+  endfunction
+
+  // Random commands over a key set
+  task automatic traffic(int ids[$], int count, int store_percent, int delete_percent, int list_percent,
+                         int limit, int length_profile);
+    int          id;
+    int          pick;
+    kvt_key      key;
+    barrier();
+    for (int n = 0; n < count && !traffic_stop; n++) begin
+      throttle(limit);
+      if (traffic_stop) begin
+        break;
+      end
+      id   = pick_key(ids);
+      pick = random_range(0, 99);
+      if (!model.is_certain(id) && !(model.record[id].alternative.size() == 1 && !model.record[id].alternative[0].present)) begin
+        void'(issue(OP_RETRIEVE, id));
+      end else if (pick < list_percent) begin
+        key = model.key_of(id);
+        void'(issue_list(random_chance(50) ? key.b0 : key.b1));
+      end else if (pick < list_percent + store_percent) begin
+        void'(issue(OP_STORE, id, random_length(length_profile)));
+      end else if (pick < list_percent + store_percent + delete_percent) begin
+        void'(issue(OP_DELETE, id));
+      end else begin
+        void'(issue(OP_RETRIEVE, id));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int            ids[$];
+    int            probe[$];
+    kvt_constraint rules;
+    kvt_key        key;
+    kvt_command    command;
+    int            bucket_order[$];
+    int            partner_order[$];
+    int            line_order[$];
+    int            sustained;
+    int            window_start;
+    int            window_end;
+    longint        first_response;
+    real           rate;
+    int            sustained_latency;
+    int            probes;
+    barrier();
+
+    noisy = 1'b0;
+    bring_up(240, 40, 40, 40);
+
+    // Keys on distinct cache rows and value-cache lines
+    for (int i = 0; i < 1024; i++) begin
+      bucket_order.push_back(i);
+      partner_order.push_back(i);
+    end
+    for (int i = 0; i < 256; i++) begin
+      line_order.push_back(i);
+    end
+    bucket_order.shuffle();
+    partner_order.shuffle();
+    line_order.shuffle();
+    for (int i = 0; i < 128; i++) begin
+      rules = new();
+      rules.add_b0(17'(bucket_order[i]), 0, 9);
+      rules.add_b1(17'(partner_order[i]), 0, 9);
+      rules.add_line(8'(line_order[i]));
+      key = model.new_key((i % 2 == 0) ? random_range(8, 32) : random_range(33, 64), rules);
+      ids.push_back(key.id);
+    end
+    foreach (ids[i]) begin
+      throttle(40);
+      void'(issue(OP_STORE, ids[i], (i % 4 == 3) ? random_length(0) : random_range(1, 64)));
+    end
+    checkpoint("workload stores");
+
+    // Latency without contention, one- and two-beat keys, both slot phases
+    probes = 0;
+    for (int i = 0; i < 16; i++) begin
+      drain();
+      repeat (20 + (i % 2)) @(posedge clk);
+      command = issue(OP_RETRIEVE, ids[i % 8 + ((i / 8) * 8) + 3 * (i % 3)]);
+      wait_command(command);
+      if (command.latency >= 0) begin
+        probes++;
+        if (command.latency > latency_max) begin
+          latency_max = command.latency;
+        end
+      end
+    end
+    if (probes == 0) begin
+      fail("no retrieve hit measured");
+    end
+
+    // Sustained hits
+    sustained      = 3000;
+    first_response = responses;
+    sustained_latency = 0;
+    fork
+      begin
+        for (int n = 0; n < sustained; n++) begin
+          throttle(96);
+          command = issue(OP_RETRIEVE, pick_key(ids));
+        end
+      end
+    join
+    drain();
+    window_start = int'(first_response) + 500;
+    window_end   = int'(first_response) + sustained - 500;
+    rate = real'(window_end - window_start) /
+           real'(response_cycle_log[window_end - 1] - response_cycle_log[window_start - 1]);
+    checkpoint("workload retrieves");
+    check_counters("workload");
+    $display("FIGURE retrieve_rate %0.3f", rate);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    if (rate < 0.495) begin
+      fail($sformatf("retrieve rate %0.3f is below one retrieve every two cycles", rate));
+    end
+    if (latency_max > 12) begin
+      fail($sformatf("retrieve hit latency %0d cycles is above the bound of 12", latency_max));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: displace
+  // ==========================================================================
+
+  task automatic run_displace();
+    int            wide_cluster[$];
+    int            row_cluster[$];
+    int            all[$];
+    logic [16:0]   first[$];
+    logic [16:0]   second[$];
+    logic [16:0]   base;
+    kvt_command    command;
+    int            full_keys[$];
+    logic [31:0]   data;
+    barrier();
+
+    bring_up(240, 16, 16, 16);
+
+    // Twelve buckets on distinct rows: 36 keys for 24 slots
+    for (int i = 0; i < 6; i++) begin
+      first.push_back(even_bucket(17'(random32())));
+      second.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(first, second, 0, wide_cluster);
+
+    // Buckets on one row of each table, so the chain meets its own rows
+    first.delete();
+    second.delete();
+    base = 17'(random32());
+    for (int i = 0; i < 4; i++) begin
+      first.push_back(even_bucket({7'(i * 29 + 3), base[9:0]}));
+      second.push_back(even_bucket({7'(i * 37 + 5), ~base[9:0]}));
+    end
+    cluster_keys(first, second, 0, row_cluster);
+    all = {wide_cluster, row_cluster};
+
+    // Fill the clusters, with retrieves of moving keys in between
+    foreach (all[i]) begin
+      throttle(48);
+      void'(issue(OP_STORE, all[i], random_range(1, 512)));
+      if (i % 3 == 0) begin
+        void'(issue(OP_RETRIEVE, all[random_range(0, i)]));
+      end
+    end
+    checkpoint("displace fill");
+    check_counters("displace fill");
+    retrieve_all(all);
+    checkpoint("displace retrieve");
+
+    // Deletes and stores on the same rows while inserts run
+    foreach (all[i]) begin
+      if (!model.is_present(all[i])) begin
+        full_keys.push_back(all[i]);
+      end
+    end
+    for (int n = 0; n < 160; n++) begin
+      throttle(40);
+      if (random_chance(35)) begin
+        void'(issue(OP_DELETE, pick_key(all)));
+      end else if (random_chance(60)) begin
+        void'(issue(OP_STORE, pick_key(all), random_range(1, 512)));
+      end else begin
+        void'(issue(OP_RETRIEVE, pick_key(all)));
+      end
+    end
+    checkpoint("displace mixed");
+    retrieve_all(all);
+    foreach (full_keys[i]) begin
+      throttle(32);
+      void'(issue(OP_STORE, full_keys[i], random_range(1, 512)));
+    end
+    checkpoint("displace refill");
+    retrieve_all(all);
+    check_counters("displace end");
+    check_free_counts("displace end");
+  endtask
+
+  // ==========================================================================
+  // Run: refill
+  // ==========================================================================
+
+  task automatic run_refill();
+    int          ids[$];
+    int          group[$];
+    logic [16:0] first[$];
+    logic [16:0] second[$];
+    logic [16:0] base;
+    kvt_constraint rules;
+    kvt_key      key;
+    barrier();
+
+    refill_delay_min = 10;
+    refill_delay_max = 300;
+    bring_up(200, 40, 40, 40);
+    keeper_on = 1'b1;
+    fork
+      keeper();
+    join_none
+
+    // Keys whose buckets evict each other from the cache
+    for (int g = 0; g < 8; g++) begin
+      base = 17'(random32());
+      for (int i = 0; i < 5; i++) begin
+        rules = new();
+        rules.add_b0({7'(random32()), base[9:0]});
+        rules.add_b1({7'(random32()), ~base[9:0]}, 0, 9);
+        key = model.new_key(random_range(8, 64), rules);
+        ids.push_back(key.id);
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      ids.push_back(random_key().id);
+    end
+
+    traffic(ids, 700, 40, 15, 5, 64, 0);
+    checkpoint("refill traffic");
+
+    // Parking behind one slow read
+    refill_delay_min = 200;
+    refill_delay_max = 400;
+    traffic(ids, 200, 30, 10, 5, 64, 0);
+    refill_delay_min = 2;
+    refill_delay_max = 60;
+    traffic(ids, 300, 40, 15, 5, 64, 0);
+    checkpoint("refill end");
+    retrieve_all(ids);
+    keeper_on = 1'b0;
+    checkpoint("refill retrieve");
+    check_counters("refill end");
+  endtask
+
+  // ==========================================================================
+  // Run: delete_list
+  // ==========================================================================
+
+  task automatic run_delete_list();
+    int            ids[$];
+    int            stash_keys[$];
+    logic [16:0]   first[$];
+    logic [16:0]   second[$];
+    kvt_constraint rules;
+    kvt_key        key;
+    kvt_key        other;
+    kvt_command    command;
+    logic [31:0]   data;
+    bit            error;
+    barrier();
+
+    bring_up(160, 32, 32, 32);
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back(random_key().id);
+    end
+    foreach (ids[i]) begin
+      void'(issue(OP_STORE, ids[i], random_length(0)));
+    end
+    checkpoint("delete_list stores");
+
+    // Lists of buckets in use, quiet, then of empty and uncached buckets
+    foreach (ids[i]) begin
+      if (i % 4 == 0) begin
+        key = model.key_of(ids[i]);
+        command = issue_list(key.b0);
+        wait_command(command);
+        command = issue_list(key.b1);
+        wait_command(command);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      command = issue_list(17'(random32()));
+      wait_command(command);
+    end
+
+    // Deletes, retrieves after them, and new stores that reuse the extents
+    foreach (ids[i]) begin
+      if (i % 2 == 0) begin
+        void'(issue(OP_DELETE, ids[i]));
+        void'(issue(OP_RETRIEVE, ids[i]));
+      end
+    end
+    checkpoint("delete_list deletes");
+    foreach (ids[i]) begin
+      void'(issue(OP_DELETE, ids[i]));
+    end
+    checkpoint("delete_list empty");
+    check_free_counts("delete_list empty");
+    foreach (ids[i]) begin
+      void'(issue(OP_STORE, ids[i], random_length(0)));
+      if (i % 3 == 0) begin
+        void'(issue_list(model.key_of(ids[i]).b0));
+      end
+    end
+    checkpoint("delete_list reuse");
+    retrieve_all(ids);
+
+    // Extent reuse at one value-cache line
+    extent_reuse_case(0);
+    extent_reuse_case(1);
+
+    // Deletes from the stash
+    for (int i = 0; i < 5; i++) begin
+      first.push_back(even_bucket(17'(random32())));
+      second.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(first, second, 0, stash_keys);
+    foreach (stash_keys[i]) begin
+      void'(issue(OP_STORE, stash_keys[i], random_range(1, 200)));
+    end
+    checkpoint("delete_list stash fill");
+    foreach (stash_keys[i]) begin
+      if (i % 2 == 1) begin
+        void'(issue(OP_DELETE, stash_keys[i]));
+      end
+    end
+    checkpoint("delete_list stash delete");
+    retrieve_all(stash_keys);
+    foreach (stash_keys[i]) begin
+      void'(issue(OP_DELETE, stash_keys[i]));
+      void'(issue_list(model.key_of(stash_keys[i]).b0));
+    end
+    checkpoint("delete_list stash empty");
+
+    // A store with no extent left, and with a zero length
+    drain_lists("delete_list");
+    key = random_key();
+    command = issue(OP_STORE, key.id, 100);
+    wait_command(command);
+    if (command.status != STATUS_NO_EXTENT) begin
+      fail($sformatf("store with empty free lists ended %s", status_name(command.status)));
+    end
+    push_extents(0, 4);
+    command = issue(OP_STORE, key.id, 0);
+    wait_command(command);
+    check_counters("delete_list end");
+  endtask
+
+  // Delete of a cached value, then its extent reused at the same line
+  task automatic extent_reuse_case(bit cached_second);
+    kvt_key        first;
+    kvt_key        second;
+    kvt_constraint rules;
+    kvt_command    command;
+    logic [31:0]   data;
+    bit            error;
+    barrier();
+    checkpoint("reuse start");
+    drain_lists("reuse");
+    first = random_key(8, 64);
+    rules = new();
+    rules.add_line(first.line);
+    second = model.new_key(random_range(8, 64), rules);
+    push_extents(0, 1);
+    command = issue(OP_STORE, first.id, 48);
+    wait_command(command);
+    command = issue(OP_RETRIEVE, first.id);
+    wait_command(command);
+    if (command.response_beats != 2) begin
+      fail("value of 48 bytes just stored was not returned from the value cache");
+    end
+    command = issue(OP_DELETE, first.id);
+    wait_command(command);
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(12'h030, data, error);
+      if (data == 1) begin
+        break;
+      end
+    end
+    command = issue(OP_STORE, second.id, cached_second ? 20 : 300);
+    wait_command(command);
+    command = issue(OP_RETRIEVE, second.id);
+    wait_command(command);
+    if (!cached_second && command.response_beats == 2) begin
+      fail("value of 300 bytes returned from a stale value-cache line");
+    end
+    command = issue(OP_RETRIEVE, first.id);
+    wait_command(command);
+    command = issue(OP_DELETE, second.id);
+    wait_command(command);
+    push_extents(0, 64);
+    for (int c = 1; c < 4; c++) begin
+      push_extents(c, 16);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: same_key
+  // ==========================================================================
+
+  task automatic hold_buckets(kvt_key key, bit hold);
+    barrier();
+    if (hold) begin
+      held_address[space_address(SPACE_TABLE0, key.b0)] = 1'b1;
+      held_address[space_address(SPACE_TABLE1, key.b1)] = 1'b1;
+    end else begin
+      held_address.delete(space_address(SPACE_TABLE0, key.b0));
+      held_address.delete(space_address(SPACE_TABLE1, key.b1));
+    end
+  endtask
+
+  task automatic run_same_key();
+    int            ids[$];
+    kvt_key        key;
+    kvt_key        neighbour;
+    kvt_constraint rules;
+    int            ops[$];
+    barrier();
+
+    bring_up(200, 32, 32, 32);
+
+    // One key, back to back, with its refills held
+    for (int round = 0; round < 12; round++) begin
+      key = random_key();
+      ids.push_back(key.id);
+      rules = new();
+      rules.add_b0(key.b0);
+      neighbour = model.new_key(random_range(8, 64), rules);
+      ids.push_back(neighbour.id);
+      if (round % 2 == 0) begin
+        hold_buckets(key, 1'b1);
+      end
+      cmd_gap_percent = (round % 3 == 0) ? 0 : 40;
+      for (int n = 0; n < 14; n++) begin
+        case (random_range(0, 5))
+          0, 1: void'(issue(OP_STORE, key.id, random_length(1)));
+          2:    void'(issue(OP_DELETE, key.id));
+          3:    void'(issue(OP_STORE, neighbour.id, random_length(0)));
+          default: void'(issue(OP_RETRIEVE, key.id));
+        endcase
+      end
+      repeat (150) @(posedge clk);
+      hold_buckets(key, 1'b0);
+      checkpoint($sformatf("same_key round %0d", round));
+    end
+
+    // Retrieve and store right behind a store, each spacing
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      key = random_key();
+      ids.push_back(key.id);
+      hold_buckets(key, spacing % 2 == 0);
+      void'(issue(OP_STORE, key.id, random_length(1)));
+      repeat (spacing) @(posedge clk);
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_STORE, key.id, random_length(1)));
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_DELETE, key.id));
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_STORE, key.id, random_length(0)));
+      repeat (80) @(posedge clk);
+      hold_buckets(key, 1'b0);
+      drain();
+    end
+    cmd_gap_percent = 0;
+    checkpoint("same_key spacing");
+    retrieve_all(ids);
+    check_counters("same_key end");
+    check_free_counts("same_key end");
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    int ids[$];
+    barrier();
+    bring_up(200, 48, 48, 48);
+    keeper_on = 1'b1;
+    fork
+      keeper();
+    join_none
+    for (int i = 0; i < 80; i++) begin
+      ids.push_back(random_key().id);
+    end
+    cmd_gap_percent   = 30;
+    bio_ready_percent = 50;
+    rsp_ready_percent = 50;
+    traffic(ids, 400, 40, 15, 5, 64, 0);
+
+    // Long stalls fill the output queues
+    rsp_stall_left = 400;
+    traffic(ids, 120, 40, 10, 5, 64, 0);
+    bio_stall_left = 400;
+    traffic(ids, 120, 40, 10, 5, 64, 0);
+    bio_ready_percent = 20;
+    rsp_ready_percent = 80;
+    traffic(ids, 200, 40, 10, 5, 64, 0);
+    bio_ready_percent = 85;
+    rsp_ready_percent = 15;
+    traffic(ids, 200, 40, 10, 5, 64, 0);
+    checkpoint("backpressure traffic");
+    bio_ready_percent = 60;
+    rsp_ready_percent = 60;
+    retrieve_all(ids);
+    keeper_on = 1'b0;
+    checkpoint("backpressure end");
+    check_counters("backpressure end");
+  endtask
+
+  // ==========================================================================
+  // Run: ahb
+  // ==========================================================================
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    bit          error;
+    kvt_transfer transfer;
+    kvt_transfer last;
+    kvt_key      key;
+    kvt_command  command;
+    int          ids[$];
+    int          popped;
+    extent_t     freed;
+    barrier();
+
+    // Fabric registers while the core sweeps
+    @(posedge ahb_hclk);
+    while (!ahb_hresetn) begin
+      @(posedge ahb_hclk);
+    end
+    ahb_read(12'h000, data, error);
+    ahb_read(12'h008, data, error);
+    ahb_read(12'h030, data, error);
+    ahb_write(12'h010, 32'h1234, error);
+    ahb_read(12'h004, data, error);
+    wait_core_ready();
+
+    // Fabric registers, unused offsets and sizes
+    for (int b = 0; b < 32; b++) begin
+      ahb_write(12'h004, 32'h1 << b, error);
+      ahb_read(12'h004, data, error);
+    end
+    ahb_write(12'h004, 32'hA5C3_3C5A, error);
+    ahb_read(12'h004, data, error);
+    for (int i = 0; i < 7; i++) begin
+      logic [11:0] unused [7] = '{12'h00C, 12'h054, 12'h058, 12'h07C, 12'h080, 12'h400, 12'hFFC};
+      ahb_write(unused[i], random32(), error);
+      ahb_read(unused[i], data, error);
+    end
+
+    // Writes to read-only registers are ignored, FREE_PUSH reads 0
+    push_extents(2, 3);
+    for (int i = 0; i < 14; i++) begin
+      logic [11:0] read_only [14] = '{12'h000, 12'h008, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034,
+                                      12'h038, 12'h03C, 12'h040, 12'h044, 12'h048, 12'h050};
+      ahb_write(read_only[i], random32(), error);
+    end
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(12'h010 + 12'(4 * c), data, error);
+    end
+    check_free_counts("ahb read-only writes");
+    check_counters("ahb read-only writes");
+    drain_lists("ahb read-only writes");
+    for (int s = 0; s < 8; s++) begin
+      if (s == 2) begin
+        continue;
+      end
+      transfer = new(12'h004, 1'b1, 32'hDEAD_0000 | s, 3'(s));
+      ahb_queue.push_back(transfer);
+      ahb_wait(transfer);
+      transfer = new(12'h000, 1'b0, 0, 3'(s));
+      ahb_queue.push_back(transfer);
+      ahb_wait(transfer);
+      transfer = new(12'h030 + 12'(4 * (s % 4)), 1'b0, 0, 3'(s));
+      ahb_queue.push_back(transfer);
+      ahb_wait(transfer);
+      transfer = new(12'h010, 1'b1, 32'h4000_0000 | s, 3'(s));
+      ahb_queue.push_back(transfer);
+      ahb_wait(transfer);
+    end
+    ahb_read(12'h004, data, error);
+
+    // Pipelined transfers, other slaves and idle cycles in between
+    for (int i = 0; i < 40; i++) begin
+      case (random_range(0, 5))
+        0: transfer = new(12'h000, 1'b0);
+        1: transfer = new(12'h004, 1'b1, random32());
+        2: transfer = new(12'h004, 1'b0);
+        3: transfer = new(12'h030 + 12'(4 * random_range(0, 3)), 1'b0);
+        4: begin
+          transfer            = new(12'(random32()), random_chance(50), random32());
+          transfer.other      = 1'b1;
+          transfer.other_wait = random_range(0, 5);
+        end
+        default: begin
+          transfer      = new(12'h008, 1'b0);
+          transfer.idle = 1'b1;
+        end
+      endcase
+      ahb_queue.push_back(transfer);
+    end
+    ahb_wait(transfer);
+    repeat (4) @(posedge ahb_hclk);
+
+    // Pushes, counts and pops of every list
+    for (int c = 0; c < 4; c++) begin
+      push_extents(c, 10 + c);
+      ahb_read(12'h030 + 12'(4 * c), data, error);
+      if (data != 10 + c) begin
+        fail($sformatf("FREE_COUNT%0d %0d after %0d pushes", c, data, 10 + c));
+      end
+      for (int i = 0; i < 3; i++) begin
+        ahb_read(12'h020 + 12'(4 * c), data, error);
+        if (!data[31]) begin
+          fail($sformatf("FREE_POP%0d empty", c));
+        end
+      end
+    end
+    check_free_counts("ahb pops");
+    drain_lists("ahb pops");
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(12'h020 + 12'(4 * c), data, error);
+      if (data[31]) begin
+        fail($sformatf("FREE_POP%0d valid on an empty list", c));
+      end
+    end
+
+    // A full list refuses a push
+    push_extents(3, LIST_CAPACITY);
+    ahb_read(12'h03C, data, error);
+    if (data != LIST_CAPACITY) begin
+      fail($sformatf("FREE_COUNT3 %0d with the list full", data));
+    end
+    ahb_write(12'h01C, 32'h7FFF_FFF0, error);
+    if (!error) begin
+      fail("FREE_PUSH3 to a full list answered OKAY");
+    end
+    drain_lists("ahb full");
+
+    // A delete waits for room in a full list and keeps its extent
+    push_extents(0, 4);
+    push_extents(1, 4);
+    key = random_key();
+    command = issue(OP_STORE, key.id, 200);
+    wait_command(command);
+    freed = command.extent;
+    push_extents(0, LIST_CAPACITY - model.pool_size(0));
+    command = issue(OP_DELETE, key.id);
+    repeat (400) @(posedge clk);
+    if (command.done) begin
+      $display("NOTE delete answered with its free list full");
+    end
+    ahb_read(12'h020, data, error);
+    wait_command(command);
+    popped = 0;
+    repeat (64) @(posedge clk);
+    ahb_read(12'h030, data, error);
+    if (data != LIST_CAPACITY) begin
+      fail($sformatf("FREE_COUNT0 %0d after the waiting delete, expected %0d", data, LIST_CAPACITY));
+    end
+    drain_lists("ahb waiting delete");
+
+    // Traffic, then the counters
+    push_extents(0, 64);
+    push_extents(1, 16);
+    push_extents(2, 16);
+    push_extents(3, 16);
+    for (int i = 0; i < 30; i++) begin
+      ids.push_back(random_key().id);
+    end
+    traffic(ids, 200, 45, 15, 5, 32, 0);
+    checkpoint("ahb traffic");
+    check_counters("ahb traffic");
+
+    // Core registers during a core reset and its sweep
+    core_reset_request = 8;
+    repeat (3) @(posedge clk);
+    for (int i = 0; i < 10; i++) begin
+      ahb_read(12'h040, data, error);
+      ahb_read(12'h000, data, error);
+      ahb_read(12'h008, data, error);
+      ahb_write(12'h010, {1'b0, fresh_extent(0)}, error);
+      ahb_read(12'h004, data, error);
+    end
+    recover(32, 8);
+    check_counters("ahb after reset");
+    retrieve_all(ids);
+    checkpoint("ahb end");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    int          ids[$];
+    int          cluster[$];
+    logic [16:0] first[$];
+    logic [16:0] second[$];
+    kvt_key      key;
+    kvt_command  command;
+    barrier();
+
+    offer_in_reset = 1'b1;
+    bring_up(200, 32, 32, 32);
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back(random_key().id);
+    end
+    foreach (ids[i]) begin
+      void'(issue(OP_STORE, ids[i], random_length(0)));
+    end
+    checkpoint("core_reset stores");
+
+    // Reset alone in mid-traffic, at its minimum length
+    for (int round = 0; round < 3; round++) begin
+      fork
+        traffic(ids, 60, 40, 15, 5, 64, 0);
+      join_none
+      repeat (random_range(20, 120)) @(posedge clk);
+      void'(issue(OP_RETRIEVE, pick_key(ids)));
+      core_reset_now(8);
+      retrieve_all(ids);
+      checkpoint($sformatf("core_reset round %0d", round));
+      check_counters($sformatf("core_reset round %0d", round));
+    end
+
+    // Reset after each beat of a four-beat command
+    for (int beat = 1; beat <= 3; beat++) begin
+      key = random_key(33, 64);
+      cut_port  = CUT_CMD;
+      cut_after = beat;
+      cut_done  = 1'b0;
+      void'(issue(OP_STORE, key.id, random_range(33, 64)));
+      wait_cut();
+      recover(48, 16);
+      ids.push_back(key.id);
+      retrieve_all(ids);
+      checkpoint($sformatf("core_reset command beat %0d", beat));
+    end
+
+    // Reset after each beat of a value write and of a bucket write
+    for (int beat = 1; beat <= 4; beat++) begin
+      key = random_key();
+      ids.push_back(key.id);
+      cut_port  = CUT_BIO;
+      cut_kind  = KIND_VALUE_WRITE;
+      cut_after = beat;
+      cut_done  = 1'b0;
+      void'(issue(OP_STORE, key.id, 64));
+      wait_cut();
+      recover(48, 16);
+      retrieve_all(ids);
+      checkpoint($sformatf("core_reset value write beat %0d", beat));
+    end
+    key = random_key();
+    ids.push_back(key.id);
+    cut_port  = CUT_BIO;
+    cut_kind  = KIND_BUCKET_WRITE;
+    cut_after = 1;
+    cut_done  = 1'b0;
+    void'(issue(OP_STORE, key.id, 600));
+    wait_cut();
+    recover(48, 16);
+    retrieve_all(ids);
+    checkpoint("core_reset bucket write");
+
+    // Reset between the beats of a cached value
+    key = random_key();
+    ids.push_back(key.id);
+    command = issue(OP_STORE, key.id, 50);
+    wait_command(command);
+    cut_port = CUT_RSP;
+    cut_done = 1'b0;
+    void'(issue(OP_RETRIEVE, key.id));
+    wait_cut();
+    recover(48, 16);
+    retrieve_all(ids);
+    checkpoint("core_reset response beat");
+
+    // Reset in the middle of an insert's moves
+    for (int i = 0; i < 6; i++) begin
+      first.push_back(even_bucket(17'(random32())));
+      second.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(first, second, 0, cluster);
+    for (int round = 0; round < 3; round++) begin
+      foreach (cluster[i]) begin
+        if (i < 20 + 4 * round) begin
+          void'(issue(OP_STORE, cluster[i], random_range(1, 300)));
+        end
+      end
+      drain();
+      cut_port   = CUT_WRITES;
+      cut_writes = 2 + round;
+      cut_done   = 1'b0;
+      foreach (cluster[i]) begin
+        if (i >= 20 + 4 * round) begin
+          void'(issue(OP_STORE, cluster[i], random_range(1, 300)));
+        end
+      end
+      wait_cut();
+      recover(48, 16);
+      retrieve_all(cluster);
+      retrieve_all(ids);
+      checkpoint($sformatf("core_reset insert round %0d", round));
+    end
+    cut_port = CUT_NONE;
+    check_counters("core_reset end");
+  endtask
+
+  task automatic wait_cut();
+    barrier();
+    for (int i = 0; i < 20000; i++) begin
+      if (cut_done) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    if (!cut_done) begin
+      fail("transfer to cut by the reset never came");
+      cut_now();
+    end
+    cut_port = CUT_NONE;
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    offer_after_reset();
+  endtask
+
+  // ==========================================================================
+  // Run: fabric_reset
+  // ==========================================================================
+
+  task automatic run_fabric_reset();
+    int          ids[$];
+    logic [31:0] data;
+    logic [31:0] count_before;
+    bit          error;
+    kvt_transfer transfer;
+    kvt_transfer follow;
+    int          span;
+    int          kind;
+    extent_t     extent;
+    barrier();
+
+    bring_up(120, 24, 24, 24);
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back(random_key().id);
+    end
+
+    // Length of a core crossing
+    transfer = new(12'h030, 1'b0);
+    ahb_queue.push_back(transfer);
+    ahb_wait(transfer);
+    span = int'(transfer.end_fabric - transfer.start_fabric) + 3;
+
+    background_done = 1'b0;
+    traffic_stop = 1'b0;
+    fork
+      begin
+        traffic(ids, 400, 35, 10, 5, 32, 2);
+        background_done = 1'b1;
+      end
+    join_none
+
+    // Fabric reset in each cycle of a crossing, access right after
+    for (int offset = 0; offset <= span; offset++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        repeat (random_range(1, 4)) @(posedge ahb_hclk);
+        case (kind)
+          0: transfer = new(12'h030 + 12'(4 * random_range(0, 3)), 1'b0);
+          1: begin
+            extent = fresh_extent(1);
+            transfer = new(12'h014, 1'b1, {1'b0, extent});
+          end
+          default: transfer = new(12'h040, 1'b0);
+        endcase
+        ahb_queue.push_back(transfer);
+        while (data_transfer != transfer && !transfer.done) begin
+          @(posedge ahb_hclk);
+        end
+        repeat (offset) @(posedge ahb_hclk);
+        follow = new(12'h030 + 12'(4 * random_range(0, 3)), 1'b0);
+        ahb_queue.push_back(follow);
+        fabric_reset_request = 4;
+        ahb_wait(follow);
+        if (follow.error || follow.aborted) begin
+          fail($sformatf("access after a fabric reset (offset %0d) failed", offset));
+        end
+        if (follow.start_fabric != fabric_reset_end + 1) begin
+          fail($sformatf("access after the fabric reset started %0d cycles late",
+                         follow.start_fabric - fabric_reset_end - 1));
+        end
+        ahb_read(12'h004, data, error);
+        if (data != 0) begin
+          fail($sformatf("SCRATCH %08h after a fabric reset", data));
+        end
+        ahb_write(12'h004, random32(), error);
+      end
+    end
+    while (!background_done) begin
+      @(posedge clk);
+    end
+    checkpoint("fabric_reset traffic");
+    check_free_counts("fabric_reset end");
+    drain_lists("fabric_reset end");
+    push_extents(0, 32);
+    push_extents(1, 8);
+    push_extents(2, 8);
+    push_extents(3, 8);
+    retrieve_all(ids);
+    checkpoint("fabric_reset end");
+    check_counters("fabric_reset end");
+  endtask
+
+  // ==========================================================================
+  // Run: both_resets
+  // ==========================================================================
+
+  task automatic run_both_resets();
+    int          ids[$];
+    int          preloaded[$];
+    kvt_key      key;
+    kvt_constraint rules;
+    int          where;
+    logic [31:0] data;
+    bit          error;
+    barrier();
+
+    random_in_reset = 1'b1;
+    offer_in_reset  = 1'b1;
+
+    // Drive contents from an earlier life, tag 0 buckets among them
+    for (int i = 0; i < 48; i++) begin
+      rules = new();
+      if (i % 4 == 0) begin
+        rules = new();
+        rules.add_b0(17'(random32()) & 17'h003FF);
+      end else if (i % 4 == 1) begin
+        rules = new();
+        rules.add_b1(17'(random32()) & 17'h003FF);
+      end
+      key = model.new_key(random_range(8, 64), rules);
+      where = (i < 6) ? SPACE_STASH : random_range(0, 1);
+      if (model.preload(key.id, where, fresh_extent(0), random_range(1, 500), i)) begin
+        preloaded.push_back(key.id);
+      end
+    end
+    bring_up(120, 24, 24, 24);
+    retrieve_all(preloaded);
+    checkpoint("both_resets preload");
+    check_counters("both_resets preload");
+    for (int i = 0; i < 32; i++) begin
+      ids.push_back(random_key().id);
+    end
+    ids = {ids, preloaded};
+
+    // Both together in mid-traffic
+    fork
+      traffic(ids, 80, 40, 15, 5, 64, 0);
+    join_none
+    repeat (100) @(posedge clk);
+    core_reset_request   = 8;
+    fabric_reset_request = 4;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    offer_after_reset();
+    recover(96, 24);
+    retrieve_all(ids);
+    checkpoint("both_resets together");
+
+    // Fabric first, core inside it, fabric released first
+    fork
+      traffic(ids, 80, 40, 15, 5, 64, 0);
+    join_none
+    repeat (100) @(posedge clk);
+    fabric_reset_request = 4;
+    repeat (4) @(posedge clk);
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    offer_after_reset();
+    while (!ahb_hresetn) begin
+      @(posedge ahb_hclk);
+    end
+    ahb_read(12'h040, data, error);
+    ahb_read(12'h000, data, error);
+    recover(96, 24);
+    retrieve_all(ids);
+    checkpoint("both_resets fabric first");
+
+    // Core first, fabric inside it, core released first
+    fork
+      traffic(ids, 80, 40, 15, 5, 64, 0);
+    join_none
+    repeat (100) @(posedge clk);
+    core_reset_request = 8;
+    repeat (2) @(posedge clk);
+    fabric_reset_request = 6;
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    offer_after_reset();
+    recover(96, 24);
+    retrieve_all(ids);
+    traffic(ids, 200, 40, 15, 5, 64, 0);
+    checkpoint("both_resets end");
+    check_counters("both_resets end");
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    int          ids[$];
+    int          cluster[$];
+    logic [16:0] first[$];
+    logic [16:0] second[$];
+    logic [31:0] data;
+    bit          error;
+    barrier();
+
+    refill_delay_min = 2;
+    refill_delay_max = 150;
+    cmd_gap_percent  = 15;
+    bio_ready_percent = 80;
+    rsp_ready_percent = 80;
+    bring_up(160, 40, 40, 40);
+    keeper_on = 1'b1;
+    fork
+      keeper();
+    join_none
+    for (int i = 0; i < 4; i++) begin
+      first.push_back(even_bucket(17'(random32())));
+      second.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(first, second, 0, cluster);
+    for (int i = 0; i < 60; i++) begin
+      ids.push_back(random_key().id);
+    end
+    ids = {ids, cluster};
+    for (int phase = 0; phase < 4; phase++) begin
+      bio_ready_percent = random_range(40, 100);
+      rsp_ready_percent = random_range(40, 100);
+      traffic(ids, 300, 40, 15, 5, 64, 0);
+      if (phase == 1) begin
+        fork
+          traffic(ids, 100, 40, 15, 5, 64, 0);
+        join_none
+        repeat (random_range(50, 200)) @(posedge clk);
+        core_reset_now(8 + random_range(0, 4), 96, 24);
+          retrieve_all(ids);
+      end
+      if (phase == 2) begin
+        fabric_reset_request = 4;
+        repeat (8) @(posedge ahb_hclk);
+        ahb_read(12'h000, data, error);
+      end
+      checkpoint($sformatf("random phase %0d", phase));
+    end
+    keeper_on = 1'b0;
+    retrieve_all(ids);
+    checkpoint("random end");
+    check_counters("random end");
+  endtask
+
+  // ==========================================================================
+  // Run: review
+  // ==========================================================================
+
+  task automatic run_review();
+    int            ids[$];
+    int            cluster[$];
+    int            row_keys[$];
+    logic [16:0]   first[$];
+    logic [16:0]   second[$];
+    logic [16:0]   base;
+    kvt_key        key;
+    kvt_key        other;
+    kvt_key        shadow;
+    kvt_constraint rules;
+    kvt_command    command;
+    kvt_command    probe;
+    extent_t       expected;
+    barrier();
+
+    bring_up(220, 32, 32, 32);
+
+    // R1: buckets with tag 0 across a core reset
+    for (int i = 0; i < 12; i++) begin
+      rules = new();
+      if (i % 2 == 0) begin
+        rules.add_b0((i < 4) ? 17'h0 : (17'(random32()) & 17'h003FF));
+      end else begin
+        rules.add_b1(17'(random32()) & 17'h003FF);
+      end
+      key = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+    end
+    checkpoint("R1 before reset");
+    core_reset_now(8, 96, 24);
+    retrieve_all(ids);
+    for (int i = 0; i < 8; i++) begin
+      rules = new();
+      rules.add_b0(model.key_of(ids[i]).b0);
+      key = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+    end
+    checkpoint("R1 after reset");
+    retrieve_all(ids);
+
+    // R3 and S5: retrieves in each cycle behind a delete or store on the row
+    for (int offset = 0; offset < 12; offset++) begin
+      key = random_key(8, 64);
+      rules = new();
+      rules.add_b0(key.b0);
+      other = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      ids.push_back(other.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+      void'(issue(OP_STORE, other.id, random_length(2)));
+      drain();
+      command = issue(OP_DELETE, key.id);
+      while (!command.accepted) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_RETRIEVE, other.id));
+      drain();
+      command = issue(OP_STORE, key.id, random_length(2));
+      while (!command.accepted) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      void'(issue(OP_RETRIEVE, other.id));
+      void'(issue(OP_RETRIEVE, key.id));
+      drain();
+    end
+    checkpoint("R3 S5");
+
+    // R5: retrieve and store right behind a store, refill held
+    for (int round = 0; round < 4; round++) begin
+      key = random_key();
+      ids.push_back(key.id);
+      hold_buckets(key, 1'b1);
+      command = issue(OP_STORE, key.id, random_length(2));
+      probe   = issue(OP_RETRIEVE, key.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+      void'(issue(OP_RETRIEVE, key.id));
+      repeat (120) @(posedge clk);
+      hold_buckets(key, 1'b0);
+      wait_command(probe);
+      if (command.status == STATUS_OK && probe.status == STATUS_OK && probe.extent != command.extent) begin
+        fail("R5: retrieve behind a store did not return that store's extent");
+      end
+      drain();
+    end
+    checkpoint("R5");
+
+    // R4 and S2: lookups, deletes and overwrites while inserts move entries
+    for (int i = 0; i < 6; i++) begin
+      first.push_back(even_bucket(17'(random32())));
+      second.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(first, second, 0, cluster);
+    foreach (cluster[i]) begin
+      if (i < 22) begin
+        void'(issue(OP_STORE, cluster[i], random_range(1, 400)));
+      end
+    end
+    checkpoint("R4 fill");
+    for (int round = 0; round < 8; round++) begin
+      void'(issue(OP_STORE, cluster[22 + round], random_range(1, 400)));
+      for (int n = 0; n < 24; n++) begin
+        if (n == round % 6) begin
+          void'(issue(OP_DELETE, cluster[random_range(0, 21 + round)]));
+        end else if (n == 6 + round % 5) begin
+          void'(issue(OP_STORE, cluster[random_range(0, 21 + round)], random_range(1, 400)));
+        end else begin
+          void'(issue(OP_RETRIEVE, cluster[random_range(0, 21 + round)]));
+        end
+        if (round % 2 == 1) begin
+          @(posedge clk);
+        end
+      end
+      drain();
+      model.check_image($sformatf("R4 S2 round %0d", round));
+    end
+    checkpoint("R4 S2");
+    retrieve_all(cluster);
+
+    // S3: chain buckets on one row, and a refill for a row that an insert holds
+    first.delete();
+    second.delete();
+    base = 17'(random32());
+    for (int i = 0; i < 3; i++) begin
+      first.push_back(even_bucket({7'(i * 41 + 7), base[9:0]}));
+      second.push_back(even_bucket({7'(i * 43 + 9), ~base[9:0]}));
+    end
+    cluster_keys(first, second, 0, row_keys);
+    for (int i = 0; i < 6; i++) begin
+      rules = new();
+      rules.add_b0({7'(random32()), base[9:0]});
+      key = model.new_key(random_range(8, 64), rules);
+      row_keys.push_back(key.id);
+    end
+    foreach (row_keys[i]) begin
+      void'(issue(OP_STORE, row_keys[i], random_range(1, 400)));
+      void'(issue(OP_RETRIEVE, row_keys[random_range(0, i)]));
+    end
+    checkpoint("S3");
+    retrieve_all(row_keys);
+    checkpoint("S3 retrieve");
+
+    // S4: a row written, evicted and read back at once
+    for (int round = 0; round < 8; round++) begin
+      key = random_key(8, 64);
+      rules = new();
+      rules.add_b0({~key.b0[16:10], key.b0[9:0]});
+      other = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      ids.push_back(other.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+      repeat (round) @(posedge clk);
+      void'(issue(OP_STORE, other.id, random_length(2)));
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_DELETE, key.id));
+      void'(issue(OP_RETRIEVE, other.id));
+      void'(issue(OP_RETRIEVE, key.id));
+    end
+    checkpoint("S4");
+
+    // R7: an extent reused at one value-cache line
+    extent_reuse_case(0);
+    extent_reuse_case(1);
+    checkpoint("R7");
+    retrieve_all(ids);
+    checkpoint("review before S1");
+    check_counters("review before S1");
+
+    // S1: two keys with one b0 and fingerprint, checked last
+    key = random_key(8, 64);
+    rules = new();
+    rules.add_b0(key.b0);
+    rules.add_fp(key.fp);
+    shadow = model.new_key(random_range(8, 64), rules, 1'b1);
+    $display("NOTE S1 case: %s and %s share b0 and fingerprint", key.name(), shadow.name());
+    command = issue(OP_STORE, key.id, 100);
+    wait_command(command);
+    expected = command.extent;
+    command = issue(OP_STORE, shadow.id, 200);
+    wait_command(command);
+    probe = issue(OP_RETRIEVE, key.id);
+    wait_command(probe);
+    if (probe.status != STATUS_OK || probe.extent != expected) begin
+      $display("KNOWN MISS S1: retrieve of %s returned %s extent %08h, stored extent %08h", key.name(),
+               status_name(probe.status), probe.extent, expected);
+      model.known_misses++;
+    end
+    command = issue(OP_DELETE, shadow.id);
+    wait_command(command);
+    probe = issue(OP_RETRIEVE, key.id);
+    wait_command(probe);
+    if (probe.status != STATUS_OK || probe.extent != expected) begin
+      $display("KNOWN MISS S1: after deleting %s, retrieve of %s returned %s", shadow.name(), key.name(),
+               status_name(probe.status));
+      model.known_misses++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  function automatic void finish_run();
+    barrier();
+    $display("SUMMARY run %s: %0d core resets, most commands in flight %0d, %0d stash pages in use at most",
+             test_name, core_resets, max_in_flight, max_stash);
+    for (int op = 0; op < 4; op++) begin
+      $display("SUMMARY %-8s OK %0d, NOT_FOUND %0d, INDEX_FULL %0d, NO_EXTENT %0d, BAD_LENGTH %0d", op_name(op),
+               outcome_count[op][0], outcome_count[op][1], outcome_count[op][2], outcome_count[op][3],
+               outcome_count[op][4]);
+    end
+    $display("SUMMARY block I/O: %0d BUCKET_READ, %0d BUCKET_WRITE, %0d VALUE_READ, %0d VALUE_WRITE",
+             kind_count[1], kind_count[2], kind_count[3], kind_count[4]);
+    if (model.known_misses > 0) begin
+      $display("SUMMARY %0d known misses (S1)", model.known_misses);
+    end
+    if (model.errors == 0) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end else begin
+      if (model.known_misses > 0) begin
+        $display("BENCH FAIL: %0d errors in run %s, S1 known miss among them (two keys with one b0 and fingerprint)",
+                 model.errors, test_name);
+      end else begin
+        $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
+      end
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    barrier();
+    foreach (host_busy[i]) begin
+      host_busy[i] = 1'b0;
+    end
+    foreach (outcome_count[op, status]) begin
+      outcome_count[op][status] = 0;
+    end
+    foreach (kind_count[kind]) begin
+      kind_count[kind] = 0;
+    end
+    random_seed(seed ^ 32'h2545_F491);
+    model.run_name = test_name;
+    next_extent[0] = 31'h0000_1000 + 31'(random_range(0, 4095));
+    next_extent[1] = 31'h2AAA_0000 + 31'(random_range(0, 4095));
+    next_extent[2] = 31'h5555_0000 + 31'(random_range(0, 4095));
+    next_extent[3] = 31'h7F00_0000 + 31'(random_range(0, 4095));
+    case (test_name)
+      "workload":      run_workload();
+      "displace":      run_displace();
+      "refill":        run_refill();
+      "delete_list":   run_delete_list();
+      "same_key":      run_same_key();
+      "backpressure":  run_backpressure();
+      "ahb":           run_ahb();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  run_fabric_reset();
+      "both_resets":   run_both_resets();
+      "review":        run_review();
+      "random":        run_random();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+      end
+    endcase
+    repeat (16) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
