@@ -44,18 +44,18 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every request comes from a probe register in the top, so it arrives at
-# least one clock-to-output (20 ps at FF) after the mean clock arrival
 set requests [get_ports {lkp_* upd_* rst_n}]
 set_input_delay {*}$core -max 500 $requests
-set_input_delay {*}$core -min 20  $requests
+set_input_delay {*}$core -min 0   $requests
 
 # ============================================================================
 # Results to the probe
 # ============================================================================
 
+# The merge in R2 takes most of the cycle, so results leave 300 ps inside
+# the tile
 set results [get_ports res_*]
-set_output_delay {*}$core -max 500 $results
+set_output_delay {*}$core -max 700 $results
 set_output_delay {*}$core -min 0   $results
 
 # ============================================================================
@@ -64,5 +64,5 @@ set_output_delay {*}$core -min 0   $results
 
 set_input_delay  {*}$core -max 500 [get_ports {scan_en scan_in}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max 500 [get_ports scan_out]
+set_output_delay {*}$core -max 700 [get_ports scan_out]
 set_output_delay {*}$core -min 0   [get_ports scan_out]

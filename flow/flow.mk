@@ -35,12 +35,12 @@ SETUP = flow/setup.tcl
 # ============================================================================
 
 $(TILE)/synth.inputs: rtl/kvt_pkg.sv rtl/kvt_table.sv rtl/kvt_sram_256x128.sv \
-                      constraints/kvt_table.func.sdc tools/synth.tcl FORCE
+                      constraints/kvt_table.func.sdc tools/synth.tcl tools/reference.sh FORCE
 	$(stamp)
 
 $(TILE)/synth/kvt_table.v: $(TILE)/synth.inputs
 	@mkdir -p $(@D)
-	$(call SYNTH_RUN,kvt_table,$(@D)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt_table,$(@D)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Tile: layout stages
@@ -92,12 +92,12 @@ $(TILE)/abstract/kvt_table.lef: $(TILE)/abstract.inputs
 # Top: synthesis with the tile as a hardened block
 # ============================================================================
 
-$(TOP)/synth.inputs: $(RTL) constraints/kvt.func.sdc tools/synth.tcl $(TILE)/abstract/kvt_table.lef FORCE
+$(TOP)/synth.inputs: $(RTL) constraints/kvt.func.sdc tools/synth.tcl tools/reference.sh $(TILE)/abstract/kvt_table.lef FORCE
 	$(stamp)
 
 $(TOP)/synth/kvt.v: $(TOP)/synth.inputs
 	@mkdir -p $(@D)
-	$(call SYNTH_RUN,kvt,$(@D)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt,$(@D)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Top: layout stages

@@ -69,10 +69,12 @@ proc macros_of {master} {
   return [lsort -dictionary $names]
 }
 
+# place_macro moves each macro by less than a track pitch, so that its pins
+# lie on the routing tracks of their layers
 proc place_row {names x y orientations step} {
   foreach name $names orientation $orientations {
     set master [[[ord::get_db_block] findInst $name] getMaster]
-    place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
+    place_macro -macro_name $name -location "$x $y" -orientation $orientation
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     set x [expr {$x + [$master getWidth] / 1000.0 + [lindex $step 0]}]
     set step [lrange $step 1 end]
@@ -110,6 +112,35 @@ place_row $lists $list_x [expr {$height - $list_height}] {MY R0} [list $channel 
 
 # The tag bank faces its pins east, towards the egress strip
 place_row $tags [expr {$width - 20.0 - $tag_width}] [expr {$height - $tag_height}] {MY} {0}
+
+# ============================================================================
+# Channel mouths
+# ============================================================================
+
+# The congestion map of the first top placement showed the parked-key
+# channel over capacity where it opens onto the band, with 512 data pins
+# leaving through 10 um. Soft blockages keep global placement out of each
+# pair's channel and 5 um of its mouth, so the pin wires keep their tracks.
+proc channel_mouth {west east opens} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left  [[$block findInst $west] getBBox]
+  set right [[$block findInst $east] getBBox]
+  set x1 [expr {[$left xMax] / double($dbu)}]
+  set x2 [expr {[$right xMin] / double($dbu)}]
+  set y1 [expr {[$left yMin] / double($dbu)}]
+  set y2 [expr {[$left yMax] / double($dbu)}]
+  if {$opens eq "south"} {
+    set y1 [expr {$y1 - 5.0}]
+  } else {
+    set y2 [expr {$y2 + 5.0}]
+  }
+  create_blockage -region "$x1 $y1 $x2 $y2" -soft
+}
+channel_mouth {*}$keys south
+channel_mouth {*}$lists south
+channel_mouth {*}[lrange $values 0 1] north
+channel_mouth {*}[lrange $values 2 3] north
 
 # ============================================================================
 # Pins

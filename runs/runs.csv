@@ -13,3 +13,10 @@ kvt_table-11,2026-12-23,kvt_table,place,282.8,0.0,-12.5,715 trial route violatio
 kvt_table-12,2026-12-23,kvt_table,place,163.8,0.0,-12.7,4578 trial route violations,-,5883,channels at half density; taken back
 kvt_table-13,2026-12-23,kvt_table,place,312.3,0.0,-13.4,1775 trial route violations,-,5868,channels of 12 um; taken back
 kvt_table-14,2026-12-23,kvt_table,place,314.2,0.0,-12.9,4056 trial route violations,-,5871,band of 14 um; taken back
+kvt-1,2026-12-23,kvt,place,62.8,0.0,-11.6,trial route passes,-,41258,first top placement; north row on tracks by chance
+kvt-2,2026-12-23,kvt,place,69.2,0.0,-12.6,2031 block pins off track,-,40748,macros placed exactly; trial route refused
+kvt-3,2026-12-23,kvt,place,48.0,0.0,-13.5,166 tracks over 115%,-,40380,macros snapped to their pin tracks; clean snapshot run
+kvt-4,2026-12-23,kvt,place,63.0,0.0,-7.2,257 tracks over 115%,-,40432,soft blockages over SRAM channel mouths
+kvt-eq-1,2026-12-23,kvt,equivalence,-,-,-,-,-,-,placed netlist: inconclusive at 900 s (no register relation found)
+kvt-eq-2,2026-12-23,kvt,equivalence,-,-,-,-,-,-,synthesized netlist: inconclusive at 300 s
+kvt-eq-3,2026-12-23,kvt,equivalence,-,-,-,-,-,-,clean snapshot placed netlist with crossings best effort: inconclusive at 900 s
