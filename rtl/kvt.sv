@@ -681,8 +681,8 @@ module kvt
   // Block I/O merge
   // ==========================================================================
 
-  // Bucket reads and the engine's messages share the egress input; each
-  // message is passed whole and in the order granted
+  // Bucket reads and the engine's messages share the egress input. Each
+  // message is passed whole, in the order granted.
   logic                 bio_engine_turn;
   logic                 bio_prefer_engine;
   logic [BIO_WIDTH-1:0] read_command;

@@ -264,8 +264,9 @@ module kvt_cmd_table
   // Outstanding bucket reads
   // ==========================================================================
 
-  // One entry per bucket read on its way to the drive; a second command
-  // that misses on the same bucket waits on the entry instead of reading again
+  // One entry per bucket read on its way to the drive. A second command
+  // that misses on the same bucket waits on the entry instead of reading
+  // again.
   logic                    read_busy   [READS];
   logic                    read_space_q [READS];
   logic [BUCKET_WIDTH-1:0] read_bucket_q [READS];
@@ -360,9 +361,9 @@ module kvt_cmd_table
     end
   end
 
-  // The miss of a decision is searched and its read issued at once; the
-  // command parks on the result in the next cycle, which keeps the search
-  // off the entry updates
+  // The miss of a decision is searched and its read issued at once, and the
+  // command parks on the result in the next cycle. This keeps the search off
+  // the entry updates.
   logic                  park_valid;
   logic [TAG_WIDTH-1:0]  park_tag;
   logic [READ_INDEX-1:0] park_index;
@@ -410,8 +411,25 @@ module kvt_cmd_table
     .grant   (engine_pick_tag)
   );
 
+  // The pick is registered. An entry leaves the engine wait only through a
+  // reservation, so the registered pick is still waiting when it is used.
+  logic                 engine_pick_valid_q;
+  logic [TAG_WIDTH-1:0] engine_pick_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_pick_valid_q <= 1'b0;
+    end else begin
+      engine_pick_valid_q <= engine_pick_valid & ~reserve_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    engine_pick_tag_q <= engine_pick_tag;
+  end
+
   assign engine_starting = decision_valid & (decision_action == ACT_ENGINE);
-  assign reserve_now     = ~reserved_valid & engine_idle & ~engine_starting & engine_pick_valid;
+  assign reserve_now     = ~reserved_valid & engine_idle & ~engine_starting & engine_pick_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,8 +442,8 @@ module kvt_cmd_table
         reserved_valid <= 1'b0;
       end else if (reserve_now) begin
         reserved_valid <= 1'b1;
-        reserved_tag   <= engine_pick_tag;
-        engine_pointer <= engine_pick_tag + 1'b1;
+        reserved_tag   <= engine_pick_tag_q;
+        engine_pointer <= engine_pick_tag_q + 1'b1;
       end
       waiters_any <= |engine_wait_mask;
     end
@@ -530,7 +548,7 @@ module kvt_cmd_table
         end
 
         // Reservation for the engine
-        if (reserve_now & (engine_pick_tag == tag)) begin
+        if (reserve_now & (engine_pick_tag_q == tag)) begin
           state[i] <= STATE_READY;
         end
 

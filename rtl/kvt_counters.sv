@@ -84,7 +84,7 @@ module kvt_counters
   assign free_range   = (core_address >= REG_FREE_PUSH) & (core_address < REG_CMD_COUNT);
   assign free_request = core_request & free_range;
 
-  // Counters answer one cycle after the request; writes to them are ignored
+  // Counters answer one cycle after the request and ignore writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_done <= 1'b0;

@@ -353,8 +353,8 @@ module kvt_displace
   assign refill_owner_done = row_done & refill_owner;
   assign engine_owner_done = row_done & ~refill_owner;
 
-  // The queue head is popped once applied; stash pages load straight into
-  // the stash and anything else outside normal operation is dropped
+  // The queue head is popped once applied. Stash pages load straight into
+  // the stash, and anything else outside normal operation is dropped.
   assign queue_pop = head_stash
                    | (head_valid & (head_space == 2'd3))
                    | (head_table & (mode != MODE_RUN))

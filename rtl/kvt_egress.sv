@@ -243,7 +243,7 @@ module kvt_egress
   // Head of the queue: its turn on the port, once its VALUE_READ has gone
   // out. A cached value that was not taken straight from the lookup is read
   // again while the port still holds the previous response, and the line is
-  // loaded only if the port frees in that cycle; otherwise the read repeats.
+  // loaded only if the port frees in that cycle, else the read repeats.
   logic reread_load;
 
   always_comb begin
@@ -356,8 +356,8 @@ module kvt_egress
   end
 
   // List rows arrive one cycle ahead of their completion, from the core's
-  // R2 register, and wait in one register; no second list is started while
-  // it is in use
+  // R2 register, and wait in one register. No second list is started while
+  // it is in use.
   logic list_push;
   logic list_pop;
   logic list_clk;
@@ -567,8 +567,8 @@ module kvt_egress
   assign core_bio_ready = bio_count_q < 3'(BIO_DEPTH - 1);
   assign value_ready    = bio_count_q < 3'(BIO_DEPTH - 2);
 
-  // A completion's VALUE_READ is handed in as it arrives; one whose read
-  // found the queue full sends it when it reaches the head
+  // A completion's VALUE_READ is handed in as it arrives. One that found the
+  // queue full is sent when its completion reaches the head.
   assign arrive_read = done_valid && done_needs_read && read_accept && !head_read_now;
   assign read_tag    = head_read_now ? head.tag : done_tag;
   assign read_extent = head_read_now ? head.extent : done_extent;

@@ -159,9 +159,9 @@ module kvt_probe
   end
 
   // First pass records the key. Keys are compared by a signature of b0 and
-  // the fingerprint; two keys with equal signatures are ordered as one key,
-  // which costs latency but never correctness, since a command only waits
-  // on older ones.
+  // the fingerprint, and two keys with equal signatures are ordered as one
+  // key. That costs latency but never correctness, since a command only
+  // waits on older ones.
   assign arrive_valid     = r0_valid & ~r0_replay;
   assign arrive_tag       = r0_tag;
   assign arrive_key_valid = (r0_op != OP_LIST);
