@@ -300,8 +300,9 @@ Bits       Field        Meaning
 10:0       host_id      From the command header
 =========  ===========  =====================================================
 
-In a one-beat response ``rsp_data`` bits 43:0 hold the extent and length, as in a
-slot, and the other bits are 0, except in a list response. A two-beat response
+In a one-beat response with status OK ``rsp_data`` bits 43:0 hold the extent
+and length, as in a slot, and the other bits are 0, except in a list response.
+A response with any other status carries ``rsp_data`` of 0. A two-beat response
 holds value bytes 0 to 31 in the first beat and 32 to 63 in the second, as they
 were received with the store.
 
@@ -329,7 +330,7 @@ Offset     Name            Acc.  Domain  Function
 0x030      FREE_COUNT0-3   RO    core    Entries in list c (0 to 256)
 0x040      CMD_COUNT       RO    core    Commands accepted since core reset
 0x044      HIT_COUNT       RO    core    Retrieves found
-0x048      MISS_COUNT      RO    core    BUCKET_READs issued
+0x048      MISS_COUNT      RO    core    BUCKET_READs issued, stash reads included
 0x04C      FULL_COUNT      RO    core    INDEX_FULL responses
 0x050      STASH_COUNT     RO    core    Stash entries in use
 =========  ==============  ====  ======  ============================================
@@ -355,10 +356,12 @@ a response.
 
 After ``rst_n`` is released the core runs its reset sweep. It invalidates every
 bucket row and value-cache tag in 256 cycles and then reads back the stash
-pages, with one BUCKET_READ of space 2 for each stash entry. The sweep ends
+pages, with one BUCKET_READ of space 2 and command tag 0 for each stash
+entry. The sweep ends
 when the last stash page is loaded. During the sweep ``rfl_ready`` is high
 only for the stash refills, ``cmd_ready`` is low and STATUS bit 0 is 0. After
-a core reset the free lists are empty and the counters read 0. The fabric
+a core reset the free lists are empty and the counters read 0, except
+MISS_COUNT, which counts the stash reads. The fabric
 registers are not affected.
 
 A reset of the fabric domain alone clears the AHB slave, the fabric registers
