@@ -76,5 +76,14 @@ passes on every target, utilization at 57.5% after scan swap and repair.
 
 Hold is repaired only behind the clock tree, which the top does not have yet.
 Nothing was routed in detail. The proof of the placed netlist against the RTL
-ended without a verdict in each try (runs kvt-eq-1 to 3 in the table), so the
-flow's last netlist is not proved.
+ended without a verdict in each try (runs kvt-eq-1 to 5 in the table). With
+free registers no relation was found within 900 s. With registers paired by
+name the job ends in six minutes, but 600 registers of the reference, which
+the reference names only by number (such as ``_25214_[0]``), find no partner,
+and the tile inputs that rest on them are not compared. The flow's last
+netlist is therefore not proved.
+
+A clean copy of the repository ran ``make place-ci`` in 7 min 36 s: both
+levels synthesized and placed, the tile's views written, both floorplan checks
+and the expected failure of the bad case, and the proof (6 minutes of it). The
+early sign-off run passed on both placed DEFs in 3 minutes.

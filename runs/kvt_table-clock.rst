@@ -76,6 +76,11 @@ The latency report of run kvt_table-8 reads::
 ==============
 
 182 of the 240 hold buffers still sit on the request inputs at SS, where the
-port registers clocked after the mean arrival lose their hold margin. The lead
+port registers clocked after the mean arrival lose their hold margin. The
+20 ps input floor was then taken back (run kvt_table-15), because the tile's
+sign-off configuration bounds every input's ``-min`` at 0. The same run moved
+the results' output delay to 700 ps, as that configuration asks. The tile then
+closes at 152.9 ps of setup slack at SS and 5.1 ps of hold at FF, with 659
+hold buffers. The lead
 of the banks was set at SS, not tuned at FF. Figures rest on placement wires
 and a typical-only SRAM model, so they are estimates.

@@ -20,3 +20,8 @@ kvt-4,2026-12-23,kvt,place,63.0,0.0,-7.2,257 tracks over 115%,-,40432,soft block
 kvt-eq-1,2026-12-23,kvt,equivalence,-,-,-,-,-,-,placed netlist: inconclusive at 900 s (no register relation found)
 kvt-eq-2,2026-12-23,kvt,equivalence,-,-,-,-,-,-,synthesized netlist: inconclusive at 300 s
 kvt-eq-3,2026-12-23,kvt,equivalence,-,-,-,-,-,-,clean snapshot placed netlist with crossings best effort: inconclusive at 900 s
+kvt-eq-4,2026-12-23,kvt,equivalence,-,-,-,-,-,-,synthesized netlist with registers paired: 802 reference registers without partner
+kvt-5,2026-12-23,kvt,place,55.9,0.0,-12.3,trial route passes,-,40497,clean snapshot of place-ci in 7 min 36 s; early sign-off passes both levels
+kvt-eq-5,2026-12-23,kvt,equivalence,-,-,-,-,-,-,placed netlist with registers paired: 600 reference registers without partner
+kvt_table-15,2026-12-23,kvt_table,clock,152.9,0.0,5.1 (FF),trial route passes,-,5880,port budgets of the sign-off configuration: inputs min 0; results 700 ps; 659 hold buffers
+kvt-6,2026-12-23,kvt,place,71.3,0.0,-13.4,trial route passes,-,40154,current RTL; 56214 cells synthesized; core 346.7 x 173.3 um at 52.0%

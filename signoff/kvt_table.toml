@@ -11,12 +11,13 @@ name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
 
 # Port budgets, functional mode
-# Inputs come from the top's station registers, and results feed the merge in R2,
-# which needs most of the cycle, so outputs leave 300 ps inside the tile.
+# Inputs come from the top's station registers, whose clock-to-output and wire
+# give at least 20 ps, and results feed the merge in R2, which needs most of the
+# cycle, so outputs leave 300 ps inside the tile.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.02, 0.5]
 output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
