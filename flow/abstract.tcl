@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-open_stage 4_clock
+open_stage 6_final
 
 # The views are written without port drivers, and each session loads one
 # corner, so every view keeps its own clock-to-output and tree latency
@@ -11,15 +11,17 @@ set ::abstract_views 1
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 set views $build/abstract
 file mkdir $views
 write_timing_model -library_name kvt_table_$corner $views/kvt_table_$corner.lib
 
-# The tile blocks every layer that it uses up to its M6 supply pins
+# The tile's inside is closed on each layer that it uses, and its shapes are
+# kept within 2 um of the edge. A fully closed layer covers the pins at the
+# north edge, which the top can then reach only by breaking spacing.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/kvt_table.lef
+  write_abstract_lef -bloat_factor 1 -edge_detail 2 $views/kvt_table.lef
 }
 
 # Cell and SRAM areas, which set the top's outline

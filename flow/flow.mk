@@ -31,6 +31,25 @@ endef
 SETUP = flow/setup.tcl
 
 # ============================================================================
+# GDS merge
+# ============================================================================
+
+PLATFORM  = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef
+TOP_LEFS  = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+            $(PLATFORM)/lef/fakeram7_64x256.lef $(TILE)/abstract/kvt_table.lef
+CELL_GDS  = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The SRAM views have no layout and stay empty cells in the GDS
+# Arguments: DEF, LEF files, layout files
+define stream
+	klayout -zz -rd def_file=$(1) -rd gds_file=$@ -rd lefs="$(2)" -rd layouts="$(3)" \
+	  -rd allow_empty="fakeram*" -r flow/gds.py > $(@:.gds=_gds.log) 2>&1 \
+	  || (tail -20 $(@:.gds=_gds.log); exit 1)
+endef
+
+# ============================================================================
 # Tile: synthesis
 # ============================================================================
 
@@ -73,11 +92,36 @@ $(TILE)/4_clock.odb: $(TILE)/clock.inputs
 	$(call layout_stage,kvt_table,clock,4_clock)
 	$(call layout_stage,kvt_table,hold,4_clock_hold,FF)
 
+$(TILE)/global.inputs: $(TILE)/4_clock.odb $(SETUP) flow/global_route.tcl constraints/kvt_table.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/5_1_global.odb: $(TILE)/global.inputs
+	$(call layout_stage,kvt_table,global_route,5_1_global)
+	$(call layout_stage,kvt_table,global_route,5_1_global_hold,FF)
+
+$(TILE)/route.inputs: $(TILE)/5_1_global.odb $(SETUP) flow/detail_route.tcl FORCE
+	$(stamp)
+
+$(TILE)/5_2_route.odb: $(TILE)/route.inputs
+	$(call layout_stage,kvt_table,detail_route,5_2_route)
+
+$(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/report.tcl \
+                      constraints/kvt_table.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/6_final.odb: $(TILE)/final.inputs
+	$(call layout_stage,kvt_table,final,6_final)
+	$(call layout_stage,kvt_table,report,6_report)
+	$(call layout_stage,kvt_table,report,6_report_hold,FF)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb flow/gds.py
+	$(call stream,$(TILE)/6_final.def,$(CELL_LEFS),$(CELL_GDS))
+
 # ============================================================================
 # Tile: abstract for the top, one corner a session
 # ============================================================================
 
-$(TILE)/abstract.inputs: $(TILE)/4_clock.odb $(SETUP) flow/abstract.tcl \
+$(TILE)/abstract.inputs: $(TILE)/6_final.odb $(SETUP) flow/abstract.tcl \
                          constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
@@ -123,6 +167,46 @@ $(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl constraints/kvt
 $(TOP)/3_place.odb: $(TOP)/place.inputs
 	$(call layout_stage,kvt,place,3_place)
 
+# Tile views that the top's tree and timing read
+TILE_VIEWS = $(TILE)/abstract/kvt_table_SS.lib $(TILE)/abstract/kvt_table_TT.lib $(TILE)/abstract/kvt_table_FF.lib
+
+$(TILE_VIEWS): $(TILE)/abstract/kvt_table.lef ;
+
+# Trees at SS, SRAM clock pins hung on them at FF, then setup at SS and hold at FF
+$(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
+                     flow/hold.tcl constraints/kvt.func.sdc $(TILE_VIEWS) FORCE
+	$(stamp)
+
+$(TOP)/4_clock.odb: $(TOP)/clock.inputs
+	$(call layout_stage,kvt,kvt.tree,4_1_tree)
+	$(call layout_stage,kvt,kvt.sram_clock,4_1_tree_srams,FF)
+	$(call layout_stage,kvt,clock_repair,4_clock)
+	$(call layout_stage,kvt,hold,4_clock_hold,FF)
+
+$(TOP)/global.inputs: $(TOP)/4_clock.odb $(SETUP) flow/global_route.tcl constraints/kvt.func.sdc FORCE
+	$(stamp)
+
+$(TOP)/5_1_global.odb: $(TOP)/global.inputs
+	$(call layout_stage,kvt,global_route,5_1_global)
+	$(call layout_stage,kvt,global_route,5_1_global_hold,FF)
+
+$(TOP)/route.inputs: $(TOP)/5_1_global.odb $(SETUP) flow/detail_route.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_2_route.odb: $(TOP)/route.inputs
+	$(call layout_stage,kvt,detail_route,5_2_route)
+
+$(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/report.tcl constraints/kvt.func.sdc FORCE
+	$(stamp)
+
+$(TOP)/6_final.odb: $(TOP)/final.inputs
+	$(call layout_stage,kvt,final,6_final)
+	$(call layout_stage,kvt,report,6_report)
+	$(call layout_stage,kvt,report,6_report_hold,FF)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds flow/gds.py
+	$(call stream,$(TOP)/6_final.def,$(TOP_LEFS),$(CELL_GDS) $(TILE)/6_final.gds)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -146,7 +230,8 @@ $(TOP)/equiv.ok: $(TOP)/3_place.odb tools/equiv.sh
 # Targets
 # ============================================================================
 
-.PHONY: synth-tile floorplan-tile stitch-tile place-tile clock-tile abstract synth floorplan stitch place \
+.PHONY: synth-tile floorplan-tile stitch-tile place-tile clock-tile route-tile abstract synth floorplan stitch place \
+        clock global-route route \
         check-floorplan-tile check-floorplan check-floorplan-bad equiv-tile equiv early-tile early \
         place-ci
 
@@ -155,11 +240,15 @@ floorplan-tile: $(TILE)/1_floorplan.odb
 stitch-tile:    $(TILE)/2_stitch.odb
 place-tile:     $(TILE)/3_place.odb
 clock-tile:     $(TILE)/4_clock.odb
+route-tile:     $(TILE)/6_final.gds
 abstract:       $(TILE)/abstract/kvt_table.lef
 synth:          $(TOP)/synth/kvt.v
 floorplan:      $(TOP)/1_floorplan.odb
 stitch:         $(TOP)/2_stitch.odb
 place:          $(TOP)/3_place.odb
+clock:          $(TOP)/4_clock.odb
+global-route:   $(TOP)/5_1_global.odb
+route:          $(TOP)/6_final.gds
 equiv-tile:     $(TILE)/equiv.ok
 equiv:          $(TOP)/equiv.ok
 
@@ -194,13 +283,14 @@ place-ci: place check-floorplan check-floorplan-bad equiv
 # Pictures
 # ============================================================================
 
-# Arguments: level, stage
+# Arguments: level, stage, picture for the documents (optional)
 define picture
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_STAGE=$(2) $(if $(3),FLOW_IMAGE=$(3)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1
 endef
 
 .PHONY: pictures
-pictures: $(TILE)/4_clock.odb $(TOP)/3_place.odb
-	$(call picture,kvt_table,4_clock)
-	$(call picture,kvt,3_place)
+pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
+	@mkdir -p doc/images
+	$(call picture,kvt_table,6_final,doc/images/kvt_table.png)
+	$(call picture,kvt,6_final,doc/images/kvt.png)

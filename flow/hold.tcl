@@ -12,6 +12,11 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_dont_use $barred
 
+# Hold repair may use the LVT delay cells, which the general bar leaves out,
+# because one of them replaces two or three buffers on a scan path
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement

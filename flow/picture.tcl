@@ -23,3 +23,11 @@ save_image -resolution 0.1 $build/$stage.png
 # Congestion estimated from the pin spread of each net
 save_image -resolution 0.2 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   $build/${stage}_congestion.png
+
+# Small picture of the final layout for the documents, without supply
+# stripes, tracks and fill
+if {[info exists ::env(FLOW_IMAGE)]} {
+  save_image -width 600 -display_option {{Tracks/Pref} false} -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(FLOW_IMAGE)
+}

@@ -1,0 +1,146 @@
+# ============================================================================
+# kvt.sram_clock.tcl : SRAM clock pins on the register tree, fast corner
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 4_1_tree
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM is clocked about 40 ps ahead of the registers that drive it, at
+# FF, which covers its 50 ps hold with few buffers. The lead is taken from a
+# tree net upstream of every clock gate, through one buffer at the SRAM pin.
+set lead            40.0
+set buffer_delay    10.0
+set block           [ord::get_db_block]
+set dbu             [$block getDbUnitsPerMicron]
+set buffer_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_root      [$block findNet clk]
+set reports         $build/reports
+file mkdir $reports
+set listing [open $reports/sram_clock.txt w]
+puts $listing [format "%-40s %10s %10s %10s  %s" sram registers_ps target_ps sram_ps net]
+
+set index 0
+foreach sram [get_cells * -filter "ref_name =~ fakeram*"] {
+  set inputs [get_pins -of_objects $sram -filter "direction == input"]
+
+  # Registers that drive the SRAM and their mean clock arrival
+  set sum 0.0
+  set count 0
+  set clock_pins {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set master [get_property $cell ref_name]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+    lappend clock_pins $pin
+  }
+  set mean [expr {$sum / max($count, 1)}]
+  set target [expr {$mean - $lead - $buffer_delay}]
+
+  # Tree nets above the clock gates of those registers, with their arrival
+  set candidates [dict create]
+  foreach pin $clock_pins {
+    set path {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 0} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set gate [string match ICG* [get_property $cell ref_name]]
+      if {$gate} {
+        set path {}
+      } else {
+        lappend path [list [get_full_name $net] [get_property $driver arrival_max_rise]]
+      }
+      set filter [expr {$gate ? "direction == input && is_clock" : "direction == input"}]
+      set input [get_pins -of_objects $cell -filter $filter]
+      if {[llength $input] != 1} {
+        break
+      }
+      set net [get_nets -of_objects $input]
+    }
+    foreach entry $path {
+      dict set candidates {*}$entry
+    }
+  }
+
+  # Closest arrival to the target, an earlier one on a tie
+  set best ""
+  set best_error 1e9
+  dict for {name arrival} $candidates {
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $name
+      set best_error $error
+    }
+  }
+  set source_net [expr {$best eq "" ? $clock_root : [$block findNet $best]}]
+
+  # Buffer at the SRAM clock pin
+  set inst [sta::sta_to_db_inst $sram]
+  set clock_pin [$inst findITerm clk]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set box [$inst getBBox]
+  set pin_box [$clock_pin getBBox]
+  set x [expr {[$pin_box xMin] < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(3 * $dbu) : [$box xMax] + round(1 * $dbu)}]
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend placed [list [get_full_name $sram] [get_pins -of_objects $sram -filter "is_clock"] $mean $best $buffer $candidates]
+  incr index
+}
+
+detailed_placement
+check_placement
+global_connect
+
+# The wire from a tree net to its SRAM adds to the estimate, so each pin is
+# moved to the net whose arrival makes up the measured error, twice
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set refined {}
+  foreach entry $placed {
+    lassign $entry name pin mean net buffer candidates
+    set error [expr {[get_property $pin arrival_max_rise] - ($mean - $lead)}]
+    if {abs($error) > 5.0 && $net ne "" && [dict size $candidates] > 1} {
+      set wanted [expr {[dict get $candidates $net] - $error}]
+      set best_error 1e9
+      dict for {candidate arrival} $candidates {
+        if {abs($arrival - $wanted) < $best_error} {
+          set best_error [expr {abs($arrival - $wanted)}]
+          set net $candidate
+        }
+      }
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [$block findNet $net]
+    }
+    lappend refined [list $name $pin $mean $net $buffer $candidates]
+  }
+  set placed $refined
+}
+
+# Arrivals after the hook-up
+estimate_parasitics -placement
+foreach entry $placed {
+  lassign $entry name pin mean net
+  set arrival [get_property $pin arrival_max_rise]
+  puts $listing [format "%-40s %10.1f %10.1f %10.1f  %s" $name $mean [expr {$mean - $lead}] $arrival $net]
+}
+close $listing
+puts [exec cat $reports/sram_clock.txt]
+
+save_stage 4_1_tree
