@@ -10,6 +10,19 @@ design  = "designs/kvt_table.json"
 name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
 
+# Macros of the top, for the bench in which the tile is tested
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.sv"]
+
 # Port budgets, functional mode
 # Inputs come from the top's station registers, whose clock-to-output and wire
 # give at least 20 ps, and results feed the merge in R2, which needs most of the
