@@ -69,6 +69,18 @@ module kvt
 
   assign core_ready = index_ready & cache_ready;
 
+  // The register block synchronizes readiness into the fabric domain, so it
+  // gets one flop rather than the gate that joins the two sweeps
+  logic register_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_ready <= 1'b0;
+    end else begin
+      register_ready <= core_ready;
+    end
+  end
+
   // ==========================================================================
   // Ingress and hasher
   // ==========================================================================
@@ -898,7 +910,7 @@ module kvt
     .ahb_hresp       (ahb_hresp),
     .clk             (clk),
     .rst_n           (rst_n),
-    .core_ready      (core_ready),
+    .core_ready      (register_ready),
     .core_request    (core_request),
     .core_address    (core_address),
     .core_write      (core_write),

@@ -50,3 +50,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# Clock-domain crossings of the register block
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.cross_request_q", "u_csr.acknowledge_q", "register_ready"]
+reason = "the crossing's request and acknowledge and the core's readiness are levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.cross_address_q", "u_csr.cross_write_q", "u_csr.cross_write_data_q"]
+reason = "held by the fabric side from the request until the acknowledge returns, and sampled by the core only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.answer_data_q", "u_csr.answer_error_q"]
+reason = "held by the core from its acknowledge until the request falls, and sampled by the fabric side only after its acknowledge synchronizer"
