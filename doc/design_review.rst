@@ -105,8 +105,8 @@ ordering and the free lists. Its findings are listed below in the same form.
 ====  ================================  ========  ================================  ====================
 Id    Failing case                      Severity  Fix, or reason for none           Covered by
 ====  ================================  ========  ================================  ====================
-S1    Lookups compare fingerprints,     Serious   None. Comparing keys needs the    Bench run review,
-      not keys. Two keys with equal b0            full key beside every value,      case S1
+S1    Lookups compare fingerprints,     Serious   None. Comparing keys needs the    Bench run s1, a
+      not keys. Two keys with equal b0            full key beside every value,      listed known miss
       and fingerprint are one entry,              which the memories do not hold.
       so a command on one acts on the             The specification states it as a
       other's data. A full index holds            known limitation.
