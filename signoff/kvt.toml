@@ -2,7 +2,7 @@
 # kvt.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/kvt.limits.toml"
+include = ["signoff/kvt.limits.toml", "signoff/kvt.power.toml"]
 design  = "design.json"
 
 # Macros
@@ -47,7 +47,7 @@ sdc  = ["constraints/kvt.shift.sdc"]
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_table0/scan_in", "u_table1/scan_in"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
 
