@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include ci.mk
 include scripts/checks.mk
+include signoff.mk
 
 model:
 	$(MAKE) -C model/murphi

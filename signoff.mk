@@ -1,0 +1,26 @@
+# ============================================================================
+# signoff.mk : every level to GDS, then sign-off and the own checks
+# ============================================================================
+
+.PHONY: signoff signoff-tile signoff-top power-sources
+
+signoff: signoff-tile signoff-top checks
+
+# ============================================================================
+# Feed points for the top's IR analysis, from the routed grid
+# ============================================================================
+
+signoff/kvt.power.toml: $(TOP)/6_final.gds scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP)/6_final.def --output $@
+
+power-sources: signoff/kvt.power.toml
+
+# ============================================================================
+# Whole runs, the tile first since the top's levels check reads its run
+# ============================================================================
+
+signoff-tile: route-tile abstract
+	signoff run signoff/kvt_table.toml
+
+signoff-top: signoff-tile route power-sources
+	signoff run signoff/kvt.toml
