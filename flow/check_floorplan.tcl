@@ -137,7 +137,7 @@ verdict "keep_out" [expr {$intruders == 0}] "$intruders cells within $halo um of
 # A tile counts by its own cells and banks, as the outline was planned
 set tile_content 0.0
 if {$level eq "kvt"} {
-  set figures [open build/flow/kvt_table/abstract/kvt_table.area]
+  set figures [open [file dirname $build]/kvt_table/abstract/kvt_table.area]
   set tile [dict create {*}[read $figures]]
   close $figures
   set tile_content [expr {[dict get $tile cells] + [dict get $tile srams]}]

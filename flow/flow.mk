@@ -105,12 +105,15 @@ $(TILE)/route.inputs: $(TILE)/5_1_global.odb $(SETUP) flow/detail_route.tcl FORC
 $(TILE)/5_2_route.odb: $(TILE)/route.inputs
 	$(call layout_stage,kvt_table,detail_route,5_2_route)
 
-$(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/report.tcl \
+$(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl flow/report.tcl \
                       constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
 $(TILE)/6_final.odb: $(TILE)/final.inputs
 	$(call layout_stage,kvt_table,final,6_final)
+	$(call layout_stage,kvt_table,eco,6_eco)
+	$(call layout_stage,kvt_table,eco,6_eco_hold,FF)
+	$(call layout_stage,kvt_table,eco,6_eco_setup)
 	$(call layout_stage,kvt_table,report,6_report)
 	$(call layout_stage,kvt_table,report,6_report_hold,FF)
 
@@ -196,11 +199,15 @@ $(TOP)/route.inputs: $(TOP)/5_1_global.odb $(SETUP) flow/detail_route.tcl FORCE
 $(TOP)/5_2_route.odb: $(TOP)/route.inputs
 	$(call layout_stage,kvt,detail_route,5_2_route)
 
-$(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/report.tcl constraints/kvt.func.sdc FORCE
+$(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl flow/report.tcl \
+                     constraints/kvt.func.sdc FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,final,6_final)
+	$(call layout_stage,kvt,eco,6_eco)
+	$(call layout_stage,kvt,eco,6_eco_hold,FF)
+	$(call layout_stage,kvt,eco,6_eco_setup)
 	$(call layout_stage,kvt,report,6_report)
 	$(call layout_stage,kvt,report,6_report_hold,FF)
 

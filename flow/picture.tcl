@@ -14,7 +14,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "kvt"} {
-  read_lef build/flow/kvt_table/abstract/kvt_table.lef
+  read_lef [file dirname $build]/kvt_table/abstract/kvt_table.lef
 }
 read_def $build/$stage.def
 

@@ -45,8 +45,12 @@ report_checks -path_delay min -group_path_count 10 > $reports/place_hold.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
 report_design_area > $reports/place_area.rpt
 
-# Congestion of a trial route, for the channel mouths and the tile pin rows
-set routable [check_routability -allow_congestion -report_file $reports/place_congestion.rpt]
+# Congestion of a trial global route, for the channel mouths and the tile pin
+# rows. The stage is saved above, so the trial wires stay out of it.
+set congestion $reports/place_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set routable [expr {![file exists $congestion] || [regexp -all {violation type} [exec cat $congestion]] == 0}]
 
 # Cells by unit, named by the first level of their instance path
 set cells 0

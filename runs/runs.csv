@@ -25,3 +25,18 @@ kvt-5,2026-12-23,kvt,place,55.9,0.0,-12.3,trial route passes,-,40497,clean snaps
 kvt-eq-5,2026-12-23,kvt,equivalence,-,-,-,-,-,-,placed netlist with registers paired: 600 reference registers without partner
 kvt_table-15,2026-12-23,kvt_table,clock,152.9,0.0,5.1 (FF),trial route passes,-,5880,port budgets of the sign-off configuration: inputs min 0; results 700 ps; 659 hold buffers
 kvt-6,2026-12-23,kvt,place,71.3,0.0,-13.4,trial route passes,-,40154,current RTL; 56214 cells synthesized; core 346.7 x 173.3 um at 52.0%
+kvt_table-16,2026-12-23,kvt_table,final,151.4,0.0,6.8 (FF),3232,0,5932,first route; 3 router markers at the east channel mouth cleared by a second call
+kvt_table-17,2026-12-23,kvt_table,final,151.4,0.0,6.0 (FF),3232,0,-,LVT delay cells freed for hold repair; 168 hold buffers at the clock stage (659 before)
+kvt_table-18,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),1099,0,5912,global route reserve 30% on M2 and M3 and 10% above; detailed route closed in one call
+kvt_table-19,2026-12-23,kvt_table,abstract,-,-,-,-,-,-,views from the routed database; LEF closed inside with 2 um of edge detail over the north pins
+kvt-7,2026-12-23,kvt,clock,33.6,0.0,5.1 (FF),-,-,-,first top tree; SRAMs clocked 7 ps after their registers; 11862 hold buffers
+kvt-8,2026-12-23,kvt,global route,33.9,0.0,5.6 (FF),8246,-,-,SRAM hook-up corrected by measured arrival; delay cells for hold; overflow above u_table1
+kvt-9,2026-12-23,kvt,detailed route (stopped),33.9,0.0,5.4 (FF),0,2533,-,reserve 30% on M2 and M3 and 10% above; markers on M6 at the tiles' north pins
+kvt-10,2026-12-23,kvt,final,32.5,0.0,4.4 (FF),0,0,41539,tile view open at its edge; rebuilt from synthesis; SS hold 11.4; 12674 hold buffers
+kvt-11,2026-12-23,kvt,final,-19.9,-59.6,4.8 (FF),0,0,41471,SRAM hook-up tries every early tree net: leads 32 to 44 ps; skew between loaded branches; not kept
+kvt-12,2026-12-23,kvt,final,17.2,0.0,-2.8 (FF),0,0,-,second setup repair at SS after FF hold; ECO at FF then 4.7 ps hold but -17.0 ps setup; not kept
+kvt-13,2026-12-23,kvt,clock,-,-,-,-,-,-,SRAM buffers beside the tree net drivers: leads -24 to 52 ps; dropped
+kvt-14,2026-12-23,kvt,final,-31.4,-450.3,2.9 (FF),0,0,41598,every port buffered at placement; rsp_ready enable fans out to 256 registers; not kept
+kvt-15,2026-12-23,kvt,final,1.8,0.0,7.0 (FF),0,0,41884,new RTL; ECO stage buffers 66 ports that meet logic and repairs SS setup then FF hold then SS setup
+kvt_table-20,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),1099,0,5913,ECO stage buffers lkp_valid upd_valid and scan_out; views rewritten
+kvt-16,2026-12-23,kvt,final,18.8,0.0,3.5 (FF),0,0,41651,rebuilt from synthesis on the tile's new views; SS hold 18.2; no repair needed after the port buffers

@@ -1,0 +1,161 @@
+# ============================================================================
+# eco.tcl : port buffers, setup and hold on the routed database
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 6_final
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+set_dont_use $barred
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# One corner a session: the SS session adds port buffers and repairs setup,
+# the FF session repairs hold
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "eco: $corner setup before [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+set repair [expr {$corner eq "FF" ? $hold_before < 0 : $setup_before < 0}]
+
+# ============================================================================
+# Ports that meet logic
+# ============================================================================
+
+# Synthesis and repair leave some ports wired straight to logic or to a
+# register, which the port rules forbid. Each gets a BUFx4 beside its pin.
+# Buffers, delay cells and inverters already serve as port buffers.
+set bare {}
+foreach port [expr {$corner eq "FF" ? {} : [$block getBTerms]}] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    set cell [$master getName]
+    if {![$master isBlock] && ![string match BUF* $cell] && ![string match HB* $cell] && ![string match INV* $cell]} {
+      lappend bare $port
+      break
+    }
+  }
+}
+puts "eco: [llength $bare] ports meet logic"
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+if {[llength $bare] > 0 || $repair} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach port $bare {
+  while {[$block findInst "port_buffer_$index"] ne "NULL" || [$block findNet "port_net_$index"] ne "NULL"} {
+    incr index
+  }
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$index"]
+  if {[$port getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    set inner [odb::dbNet_create $block "port_net_$index"]
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    # The port keeps a net of its own name, as the netlist writer expects
+    set name [$net getName]
+    $net rename "port_net_$index"
+    set inner [odb::dbNet_create $block $name]
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$port getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 2 * $dbu), [$die xMax] - 3 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 2 * $dbu), [$die yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Kept out of later repairs, which would otherwise remove it again
+  $buffer setDoNotTouch 1
+  incr index
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The repairs at global routing each see one corner, so the last few ends
+# that miss at SS or FF on the final wires are mended here
+if {[llength $bare] > 0 || $repair} {
+  # Repair works on the extracted wires where no net has changed yet. Port
+  # buffers bring new nets without them, so setup repair then works on
+  # placement estimates and aims at a wider margin.
+  set setup_margin 2
+  if {[llength $bare] > 0} {
+    estimate_parasitics -placement
+    set setup_margin 10
+  }
+  if {$corner eq "FF" && $hold_before < 0} {
+    repair_timing -hold -hold_margin 2
+  }
+  if {$corner ne "FF" && $setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  detailed_placement
+
+  # Nets of new and moved cells lose their wires and are routed again
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "eco: $touched nets routed again"
+  global_route -end_incremental
+
+  set top_layer [expr {$level eq "kvt" ? "M7" : "M5"}]
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+    set markers [regexp -all {violation type} [exec cat $reports/eco_drc.rpt]]
+    puts "eco: routing call $call leaves $markers markers"
+    if {$markers == 0} {
+      break
+    }
+  }
+
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement
+  global_connect
+
+  save_stage 6_final
+  write_verilog $build/6_final.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_final.spef
+  read_spef $build/6_final.spef
+}
+
+puts "eco: $corner setup after [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
