@@ -46,10 +46,10 @@ sdc  = ["constraints/kvt.shift.sdc"]
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_table0/scan_in", "u_table1/scan_in"]
+hold   = { scan_en = 0, "u_table0/scan_in" = 0, "u_table1/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and the chains, the tiles' scan inputs among them, are stitched after the first placement"
 
 # Clock-domain crossings of the register block
 [[crossing]]
