@@ -109,6 +109,7 @@ $(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl
                       constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
+# Fill and extraction, the ECO at SS, FF and SS again, then each corner's report
 $(TILE)/6_final.odb: $(TILE)/final.inputs
 	$(call layout_stage,kvt_table,final,6_final)
 	$(call layout_stage,kvt_table,eco,6_eco)
@@ -203,6 +204,7 @@ $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl f
                      constraints/kvt.func.sdc FORCE
 	$(stamp)
 
+# Fill and extraction, the ECO at SS, FF and SS again, then each corner's report
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,final,6_final)
 	$(call layout_stage,kvt,eco,6_eco)

@@ -21,11 +21,9 @@ setup at SS.
 ========
 
 The second placement (run kvt-2) met timing, but its trial route failed
-before any congestion was judged::
-
-    [WARNING GRT-9042] The design will not route: DRT-0073 No access point for
-    u_table0/scan_out (kvt_table). 2031 pins have none ... 2031 pins of blocks
-    lie on no track of their layer (place_macro puts them on tracks)
+before any congestion was judged. The router found no access point for 2031
+block pins, ``u_table0/scan_out`` the first of them, because those pins lay on
+no track of their layer.
 
 The macros were placed at their computed places exactly. The south row stands
 on y = 0, where the SRAM pins meet the M4 tracks, but the north row hangs from

@@ -43,17 +43,17 @@ overflowed by 8246 tracks, mostly on M2, M4 and M6 between the north edge of
 east and west.
 
 With 30% of M2 and M3 and 10% of the upper layers in reserve (run kvt-9) no
-gcell edge was short of tracks::
-
-    [INFO GRT-9010] 54 gcell edges exceed the adjusted capacity by 54 tracks;
-    all have free tracks.
+gcell edge was short of tracks. Only 54 edges went past the adjusted capacity,
+each by one track that the reserve still held.
 
 Detailed routing of that run stopped after three calls with 2533 markers, all
-on M6 and V6 along y = 96 um, the tiles' north edge::
+on M6 and V6 along y = 96 um, the tiles' north edge. The report held 768
+end-of-line keep-out markers, 693 shorts, 332 end-of-line spacing and 332
+metal spacing markers on M6, and 204 cut spacing markers on V6, for example::
 
-    Violations left: 768 Lef58EolKeepOut on M6, 693 Short on M6,
-    332 Lef58SpacingEndOfLine on M6, 332 Metal Spacing on M6,
-    204 Cut Spacing on V6, 154 Lef58EolKeepOut on M4, ...
+    violation type: Cut Spacing
+      srcs: net:net34007 net:net35529
+      bbox = (56.9920, 96.0640) - (57.0240, 96.0960) on Layer V6
 
 The tile's abstract closed every layer that the tile uses over its whole
 outline, M5 and M6 included, and that outline covered the tiles' signal pins
@@ -171,9 +171,17 @@ In run kvt-16 the four value-cache banks lead their registers by -3 to 2 ps
 at FF and the other SRAMs by 29 to 54 ps, because the hook-up chooses among
 existing tree nets only. Their hold is met by buffers. The top carries 12,748
 hold buffers, most of them on scan paths that the functional mode times, and
-733,000 filler cells, which make its DEF 170 MB. The first sign-off run also
-failed the router's fresh check at the tiles' pins (102 end-of-line markers on
-M5, run kvt-10), the grid's V6 spacing (3517 markers) and M7 width (7), and
-static IR drop (VDD 14.7%, VSS 47.0%). None of these was rerun on run kvt-16.
+733,000 filler cells, which make its DEF 170 MB. A partial sign-off run on run kvt-16
+(routing, electrical, slack) passed electrical and slack at every corner and
+mode, but the router's fresh check still finds 104 end-of-line keep-out
+markers on M5 where top wires end on the tiles' north pins, against the tiles'
+own shapes just below the pins (102 in run kvt-10)::
+
+    rules/Lef58EolKeepOut/M5: 104 ... _015441_ and inst:u_table0 at
+    84.576 96.036 um ...
+
+The first whole sign-off run (run kvt-10) also failed the grid's V6 spacing
+(3517 markers) and M7 width (7 markers), and static IR drop (VDD 14.7%, VSS
+47.0%). DRC, LVS and IR were not run again on run kvt-16.
 Every figure rests on typical-only SRAM models and the tiles' views, so it is
 an estimate.

@@ -11,12 +11,9 @@ Runs kvt_table-9 to 14: Pin Channels
 
 A trial route of the placed tile (run kvt_table-9) found the design
 unroutable, with the worst crowding right at the pin edge of the fourth
-bank::
-
-    [WARNING GRT-9042] The design will not route. A first detailed routing
-    leaves 16083 violations among 2020 nets ... The tightest area,
-    (74.1, 71.8) (76.4, 74.1) um, asks for 197% of what detailed routing
-    fills with ease
+bank. A first detailed routing would leave 16083 violations among 2020 nets,
+and the tightest area, from (74.1, 71.8) to (76.4, 74.1) um, asked for 197% of
+the tracks that detailed routing fills without trouble.
 
 The M5 straps, at a 4.32 um pitch from 0.9 um, put a strap pair at 26.82 um
 and at 74.34 um, over the pin edges of both R0 banks (26.72 um and 74.16 um).

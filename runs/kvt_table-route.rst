@@ -30,7 +30,6 @@ there::
     violation type: Short
       srcs: net:_0641_ net:net1363
       bbox = (64.2960, 84.0430) - (64.3140, 84.2210) on Layer M3
-    [WARNING DRT-9910] 3 violations are left after 8 rounds
 
 A second call of ``detailed_route`` on the same wires cleared them in one
 minute, so the stage now calls it again while markers remain, up to three
