@@ -40,3 +40,5 @@ kvt-14,2026-12-23,kvt,final,-31.4,-450.3,2.9 (FF),0,0,41598,every port buffered 
 kvt-15,2026-12-23,kvt,final,1.8,0.0,7.0 (FF),0,0,41884,new RTL; ECO stage buffers 66 ports that meet logic and repairs SS setup then FF hold then SS setup
 kvt_table-20,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),1099,0,5913,ECO stage buffers lkp_valid upd_valid and scan_out; views rewritten
 kvt-16,2026-12-23,kvt,final,18.8,0.0,3.5 (FF),0,0,41651,rebuilt from synthesis on the tile's new views; SS hold 18.2; no repair needed after the port buffers
+signoff-1,2026-12-23,kvt,signoff (routed b48edb9),37.6,0.0,4.1 (FF),0,2990,66637,whole run: drc IR routing levels mutants gatesim open
+signoff-1,2026-12-23,kvt_table,signoff (routed b48edb9),162.7,0.0,6.3 (FF),-,0,8741,whole run: gatesim both_resets and mutants open
