@@ -36,7 +36,9 @@ def main():
             if original not in files:
                 raise ValueError(f'{original} is not an RTL file of design.json')
             files[files.index(original)] = case
-        models = [f'model/macros/{name}.sv' for name in design.get('macros') or []]
+        # A hardened block among the macros is simulated as its RTL
+        models = [f'model/macros/{name}.sv' for name in design.get('macros') or []
+                  if os.path.exists(f'model/macros/{name}.sv')]
         for path in models + files + [arguments.bench]:
             if not os.path.exists(path):
                 raise ValueError(f'missing file {path}')
