@@ -2,9 +2,9 @@
 .. signoff-first.rst : first whole sign-off runs on routed layouts
 .. ============================================================================
 
-==============================================
+================================================
 Run signoff-1: first whole sign-off, both levels
-==============================================
+================================================
 
 Both levels were taken through a whole sign-off run on the routed layouts of
 commit ``b48edb9``, the tile first. The tile's run was repeated with the
