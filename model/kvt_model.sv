@@ -35,6 +35,12 @@ package kvt_model;
   localparam int STASH_MAX = 32;
   localparam int LIST_CAPACITY = 256;
 
+  // Placement an insert is held to
+  localparam int PLACE_FREE = 0;
+  localparam int PLACE_B0   = 1;
+  localparam int PLACE_B1   = 2;
+  localparam int PLACE_MOVE = 3;
+
   // A store may take its extent a few cycles after its last beat
   localparam int INGRESS_SLACK = 8;
 
@@ -447,7 +453,6 @@ package kvt_model;
     longint       first_cycle = '0;
     longint       accept_cycle = '0;
     longint       response_cycle = '0;
-    bit           begun = '0;
     bit           accepted = '0;
     bit           done = '0;
     bit           cut = '0;
@@ -457,10 +462,10 @@ package kvt_model;
     longint       definite_since = '0;
     longint       pop_epoch = '0;
     int           line_epoch = '0;
+    int           placement = '0;
     bit           line_quiet = '0;
     int           mutation_epoch = '0;
     bit           mutation_quiet = '0;
-    bit           measure_latency = '0;
 
     // Results
     int           status = '0;
@@ -547,7 +552,6 @@ package kvt_model;
     int          errors = '0;
     int          printed = '0;
     int          known_misses = '0;
-    string       run_name;
 
     kvt_record   record[$];
     int          pair_owner[logic [32:0]];
@@ -584,12 +588,9 @@ package kvt_model;
 
     // Stash size, learnt from the reload
     int          stash_entries = '0;
-    int          index_full_seen = '0;
     bit          deletes_seen = '0;
 
     // Figures
-    int          latency_max = '0;
-    int          latency_count = '0;
 
     function new();
       barrier();
@@ -612,9 +613,6 @@ package kvt_model;
       mutating       = 0;
       mutation_epoch = 0;
       stash_entries  = 0;
-      latency_max    = 0;
-      latency_count  = 0;
-      index_full_seen = 0;
       deletes_seen   = 1'b0;
       for (int c = 0; c < 4; c++) begin
         stores_pending[c] = 0;
@@ -749,8 +747,11 @@ package kvt_model;
       key = record[id].key;
       if (where == SPACE_STASH) begin
         address = (SPACE_STASH << 17) | stash_index;
-        if (page.exists(address) && page[address][127]) begin
-          return 1'b0;
+        if (page.exists(address)) begin
+          row = page[address];
+          if (row[127]) begin
+            return 1'b0;
+          end
         end
         row          = '0;
         row[127]     = 1'b1;
@@ -850,7 +851,6 @@ package kvt_model;
     function void begin_command(kvt_command command);
       int c;
       barrier();
-      command.begun       = 1'b1;
       command.first_cycle = now;
       command.arrival    = arrival++;
       in_flight[command.host_id] = command;
@@ -860,9 +860,14 @@ package kvt_model;
         return;
       end
       record[command.key_id].pending.push_back(command);
+      command.placement = PLACE_FREE;
+      if (command.op == OP_STORE && mutating == 0 && record[command.key_id].pending.size() == 1) begin
+        command.placement = expected_placement(command.key);
+      end
       if (command.op == OP_STORE || command.op == OP_DELETE) begin
         mutating++;
         mutation_epoch++;
+        command.mutation_epoch = mutation_epoch;
         touch_line(command.key.line, 1'b1);
       end
       if (command.op == OP_DELETE) begin
@@ -881,6 +886,108 @@ package kvt_model;
         command.line_epoch = line_epoch[command.key.line];
         command.line_quiet = (line_touches[command.key.line] == 0);
       end
+    endfunction
+
+    // Where an insert must go, judged on the drive image before it starts.
+    // PLACE_MOVE means that every entry of both buckets has a free alternate on
+    // a row the chain does not hold, so the first move of any chain succeeds.
+    function int expected_placement(kvt_key key);
+      row_t        home[2];
+      row_t        other;
+      logic [16:0] bucket[2];
+      logic [16:0] alternate;
+      logic [15:0] fp;
+      bit          every;
+      barrier();
+      bucket[0] = key.b0;
+      bucket[1] = key.b1;
+      home[0]   = read_page(SPACE_TABLE0, key.b0);
+      home[1]   = read_page(SPACE_TABLE1, key.b1);
+      for (int t = 0; t < 2; t++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (home[t][60 * slot + 44 +: 16] == key.fp) begin
+            return PLACE_FREE;
+          end
+        end
+      end
+      foreach (page[address]) begin
+        if ((address >> 17) == SPACE_STASH && page[address][127] && page[address][76:60] == key.b0 &&
+            page[address][59:44] == key.fp) begin
+          return PLACE_FREE;
+        end
+      end
+      if (home[0][59:44] == '0 || home[0][119:104] == '0) begin
+        return PLACE_B0;
+      end
+      if (home[1][59:44] == '0 || home[1][119:104] == '0) begin
+        return PLACE_B1;
+      end
+      every = 1'b1;
+      for (int t = 0; t < 2; t++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          fp        = home[t][60 * slot + 44 +: 16];
+          alternate = bucket[t] ^ partner_offset(fp);
+          if (alternate[9:0] == bucket[1 - t][9:0]) begin
+            every = 1'b0;
+          end else begin
+            other = read_page(1 - t, alternate);
+            if (other[59:44] != '0 && other[119:104] != '0) begin
+              every = 1'b0;
+            end
+          end
+        end
+      end
+      return every ? PLACE_MOVE : PLACE_FREE;
+    endfunction
+
+    function void check_placement(kvt_command command, int status, kvt_message messages[$]);
+      bit    in_stash;
+      bit    in_b0;
+      bit    in_b1;
+      row_t  row;
+      string name;
+      barrier();
+      if (command.placement == PLACE_FREE || mutation_epoch != command.mutation_epoch + 1) begin
+        return;
+      end
+      name     = command.describe();
+      in_stash = 1'b0;
+      in_b0    = 1'b0;
+      in_b1    = 1'b0;
+      foreach (messages[i]) begin
+        if (messages[i].kind == KIND_BUCKET_WRITE) begin
+          row = messages[i].data[0];
+          if (messages[i].space == SPACE_STASH && row[127] && row[76:60] == command.key.b0 &&
+              row[59:44] == command.key.fp) begin
+            in_stash = 1'b1;
+          end
+          if (messages[i].space == SPACE_TABLE0 && messages[i].bucket == command.key.b0 &&
+              (row[59:44] == command.key.fp || row[119:104] == command.key.fp)) begin
+            in_b0 = 1'b1;
+          end
+          if (messages[i].space == SPACE_TABLE1 && messages[i].bucket == command.key.b1 &&
+              (row[59:44] == command.key.fp || row[119:104] == command.key.fp)) begin
+            in_b1 = 1'b1;
+          end
+        end
+      end
+      if (status == STATUS_INDEX_FULL) begin
+        fail($sformatf("%s: INDEX_FULL although %s", name, placement_name(command.placement)));
+      end else if (status == STATUS_OK && in_stash) begin
+        fail($sformatf("%s: put in the stash although %s", name, placement_name(command.placement)));
+      end else if (status == STATUS_OK && command.placement == PLACE_B0 && !in_b0) begin
+        fail($sformatf("%s: not put in bucket b0 although it had a free slot", name));
+      end else if (status == STATUS_OK && command.placement == PLACE_B1 && !in_b1) begin
+        fail($sformatf("%s: not put in bucket b1 although b0 was full and b1 had a free slot", name));
+      end
+    endfunction
+
+    function string placement_name(int placement);
+      case (placement)
+        PLACE_B0: return "bucket b0 had a free slot";
+        PLACE_B1: return "bucket b1 had a free slot";
+        default:  return "every entry of both buckets could move in one step";
+      endcase
     endfunction
 
     // Last beat accepted
@@ -1321,9 +1428,9 @@ package kvt_model;
               fail($sformatf("%s: VALUE_WRITE for a store that ended %s", name, status_name(status)));
             end
           end
+          check_placement(command, status, messages);
           if (status == STATUS_INDEX_FULL) begin
             count_full++;
-            index_full_seen++;
             if (changed != 0) begin
               fail($sformatf("%s: INDEX_FULL changed %0d rows", name, changed));
             end
@@ -1676,6 +1783,7 @@ package kvt_model;
       end
       mutating = 0;
       mutation_epoch++;
+      count_exact = 1'b1;
       clear_counters();
     endfunction
 
@@ -1695,8 +1803,11 @@ package kvt_model;
     // Firmware
     // ========================================================================
 
-    function void firmware_push(int c, extent_t extent);
+    // A push can land in the core before its AHB transfer completes
+    function void firmware_push(int c, extent_t extent, longint started);
+      barrier();
       pool[c].add(extent, 1'b1, now);
+      pool[c].since[extent] = started;
     endfunction
 
     function void firmware_pop(int c, logic [31:0] data, longint started);

@@ -228,17 +228,15 @@ module kvt_tb;
   int          fabric_reset_request = 0;
   int          fabric_reset_left = 6;
   bit          fabric_was_reset = 1'b0;
-  longint      fabric_release = 0;
   longint      fabric_reset_end = 0;
   longint      last_core_access_end = -1000;
   logic [31:0] scratch_shadow = '0;
   bit          scratch_known = 1'b1;
   int          idle_select_percent = 50;
   bit          maybe_pushed[logic [32:0]];
-  kvt_transfer aborted[$];
 
   // Extents handed to firmware
-  extent_t     next_extent[4];
+  bit          used_extent[extent_t];
   bit          keeper_on = 1'b0;
   int          keeper_low = 24;
   int          keeper_batch = 16;
@@ -284,9 +282,18 @@ module kvt_tb;
     return (space << 17) | int'(bucket);
   endfunction
 
+  // Extents spread over all 31 bits, each handed out once
   function automatic extent_t fresh_extent(int c);
-    next_extent[c] = next_extent[c] + extent_t'(random_range(1, 251));
-    return next_extent[c];
+    extent_t extent;
+    barrier();
+    extent = extent_t'(random32());
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      if (extent == '0 || used_extent.exists(extent)) begin
+        extent = extent_t'(random32());
+      end
+    end
+    used_extent[extent] = 1'b1;
+    return extent;
   endfunction
 
   function automatic int random_length(int profile);
@@ -1001,7 +1008,6 @@ module kvt_tb;
       end
     end else begin
       if (fabric_was_reset) begin
-        fabric_release = fabric_cycle;
       end
       fabric_edge();
     end
@@ -1018,7 +1024,6 @@ module kvt_tb;
     if (data_kind == DATA_OURS) begin
       data_transfer.aborted = 1'b1;
       data_transfer.done    = 1'b1;
-      aborted.push_back(data_transfer);
       if (data_transfer.write && data_transfer.size == 3'd2 && data_transfer.address >= 12'h010 &&
           data_transfer.address < 12'h020 && data_transfer.address[1:0] == 2'b00) begin
         maybe_pushed[{data_transfer.address[3:2], data_transfer.wdata[30:0]}] = 1'b1;
@@ -1224,6 +1229,10 @@ module kvt_tb;
     if (core_register) begin
       last_core_access_end = fabric_cycle;
     end
+    if (core_register && !hresp && (core_in_reset || core_fall_cycle >= transfer.start_cycle)) begin
+      // The reset emptied the lists after the access took effect
+      return;
+    end
 
     if (transfer.size != 3'd2) begin
       if (!hresp) begin
@@ -1249,7 +1258,7 @@ module kvt_tb;
         if (model.pool[c].definite_count - model.stores_pending[c] >= LIST_CAPACITY) begin
           fail($sformatf("FREE_PUSH%0d answered OKAY with the list full", c));
         end
-        model.firmware_push(c, transfer.wdata[30:0]);
+        model.firmware_push(c, transfer.wdata[30:0], transfer.start_cycle);
       end else if (!transfer.write && address >= 12'h020 && address < 12'h030) begin
         model.firmware_pop(c, hrdata, transfer.start_cycle);
         if (hrdata[31] && maybe_pushed.exists({2'(c), hrdata[30:0]})) begin
@@ -1588,6 +1597,9 @@ module kvt_tb;
       @(posedge clk);
     end
     wait_core_ready();
+    drain();
+    check_free_counts("after a core reset");
+    check_counters("after a core reset");
     push_extents(0, class0);
     for (int c = 1; c < 4; c++) begin
       push_extents(c, others);
@@ -1638,6 +1650,180 @@ module kvt_tb;
     end
   endtask
 
+  // Keys on other tags of the given rows push those rows out of the cache
+  task automatic evict_rows(logic [16:0] first[$], logic [16:0] second[$], inout int ids[$]);
+    kvt_constraint rules;
+    kvt_key        key;
+    barrier();
+    foreach (first[i]) begin
+      rules = new();
+      rules.add_b0(row_mate(first[i], i + 13));
+      key = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      void'(issue(OP_RETRIEVE, key.id));
+    end
+    foreach (second[i]) begin
+      rules = new();
+      rules.add_b1(row_mate(second[i], i + 17));
+      key = model.new_key(random_range(8, 64), rules);
+      ids.push_back(key.id);
+      void'(issue(OP_RETRIEVE, key.id));
+    end
+    drain();
+  endtask
+
+  task automatic line_reuse_case(int round);
+    kvt_key        first;
+    kvt_key        second;
+    kvt_constraint rules;
+    kvt_command    command;
+    barrier();
+    first = random_key(8, 64);
+    rules = new();
+    rules.add_line(first.line);
+    second = model.new_key(random_range(8, 64), rules);
+    command = issue(OP_STORE, first.id, random_range(33, 64));
+    wait_command(command);
+    drain();
+    if (round < 10) begin
+      rsp_stall_left = 40 + 8 * round;
+    end
+    if (round < 20) begin
+      void'(issue(OP_RETRIEVE, first.id));
+      repeat (round % 10) @(posedge clk);
+      void'(issue(OP_STORE, second.id, random_range(1, 64)));
+    end else begin
+      void'(issue(OP_STORE, second.id, random_range(1, 64)));
+      repeat (round % 10) @(posedge clk);
+      void'(issue(OP_RETRIEVE, first.id));
+    end
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_RETRIEVE, first.id));
+    drain();
+  endtask
+
+  // Stores against a list that is nearly empty while firmware trickles extents in
+  task automatic starved_list_case(int ids[$]);
+    barrier();
+    drain_lists("starved list");
+    push_extents(2, 2);
+    background_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 24; i++) begin
+          repeat (random_range(2, 30)) @(posedge ahb_hclk);
+          push_extents(2, random_range(1, 3));
+        end
+        background_done = 1'b1;
+      end
+    join_none
+    for (int n = 0; n < 80; n++) begin
+      throttle(random_range(2, 16));
+      repeat (random_range(0, 6)) @(posedge clk);
+      void'(issue(OP_STORE, pick_key(ids), random_range(1025, 2048)));
+      if (n % 4 == 0) begin
+        void'(issue(OP_DELETE, pick_key(ids)));
+      end
+    end
+    while (!background_done) begin
+      @(posedge clk);
+    end
+    drain();
+    push_extents(0, 64);
+    push_extents(1, 16);
+    push_extents(2, 16);
+    push_extents(3, 16);
+  endtask
+
+  // A core reset at each cycle of a register crossing
+  task automatic crossing_reset_case();
+    kvt_transfer transfer;
+    int          span;
+    int          resets_before;
+    extent_t     extent;
+    barrier();
+    transfer = new(12'h030, 1'b0);
+    ahb_queue.push_back(transfer);
+    ahb_wait(transfer);
+    span = int'(transfer.end_cycle - transfer.start_cycle) + 4;
+    for (int offset = 0; offset <= span; offset += 2) begin
+      resets_before = core_resets;
+      extent = fresh_extent(0);
+      if (offset % 4 == 0) begin
+        transfer = new(12'h030 + 12'(4 * ((offset / 2) % 4)), 1'b0);
+      end else begin
+        transfer = new(12'h010 + 12'(4 * ((offset / 2) % 4)), 1'b1, {1'b0, extent});
+      end
+      ahb_queue.push_back(transfer);
+      while (data_transfer != transfer && !transfer.done) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      core_reset_request = 8;
+      ahb_wait(transfer);
+      while (core_resets == resets_before) begin
+        @(posedge clk);
+      end
+      offer_after_reset();
+      recover(8, 2);
+    end
+    checkpoint("core_reset crossings");
+    push_extents(0, 160);
+    for (int c = 1; c < 4; c++) begin
+      push_extents(c, 16);
+    end
+  endtask
+
+  // Moves must come before the stash: both buckets full, every entry free to move
+  task automatic move_first_case(int round);
+    logic [16:0] home;
+    logic [16:0] partner;
+    logic [16:0] spare[2];
+    kvt_key      victims[$];
+    kvt_key      fillers[$];
+    kvt_key      movers[$];
+    kvt_key      key;
+    barrier();
+    home     = even_bucket(17'(random32()));
+    partner  = even_bucket(17'(random32()));
+    spare[0] = even_bucket(17'(random32()));
+    spare[1] = even_bucket(17'(random32()));
+    for (int i = 0; i < 2; i++) begin
+      victims.push_back(pair_key(home, even_bucket(17'(random32()))));
+      fillers.push_back(pair_key(spare[i], even_bucket(17'(random32()))));
+      fillers.push_back(pair_key(spare[i], even_bucket(17'(random32()))));
+      movers.push_back(pair_key(spare[i], partner));
+    end
+    foreach (victims[i]) begin
+      void'(issue(OP_STORE, victims[i].id, random_range(1, 400)));
+    end
+    foreach (fillers[i]) begin
+      void'(issue(OP_STORE, fillers[i].id, random_range(1, 400)));
+    end
+    drain();
+    foreach (movers[i]) begin
+      void'(issue(OP_STORE, movers[i].id, random_range(1, 400)));
+    end
+    drain();
+    foreach (fillers[i]) begin
+      if (i % 2 == round % 2) begin
+        void'(issue(OP_DELETE, fillers[i].id));
+      end
+    end
+    drain();
+    key = pair_key(home, partner);
+    void'(issue(OP_STORE, key.id, random_range(1, 400)));
+    drain();
+    void'(issue(OP_RETRIEVE, key.id));
+    foreach (victims[i]) begin
+      void'(issue(OP_RETRIEVE, victims[i].id));
+    end
+    foreach (movers[i]) begin
+      void'(issue(OP_RETRIEVE, movers[i].id));
+    end
+    drain();
+  endtask
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -1656,7 +1842,6 @@ module kvt_tb;
     int            window_end;
     longint        first_response;
     real           rate;
-    int            sustained_latency;
     int            probes;
     barrier();
 
@@ -1709,7 +1894,6 @@ module kvt_tb;
     // Sustained hits
     sustained      = 3000;
     first_response = responses;
-    sustained_latency = 0;
     fork
       begin
         for (int n = 0; n < sustained; n++) begin
@@ -1748,6 +1932,9 @@ module kvt_tb;
     logic [16:0]   base;
     kvt_command    command;
     int            full_keys[$];
+    int            evicted[$];
+    logic [16:0]   wide_first[$];
+    logic [16:0]   wide_second[$];
     logic [31:0]   data;
     barrier();
 
@@ -1759,6 +1946,8 @@ module kvt_tb;
       second.push_back(even_bucket(17'(random32())));
     end
     cluster_keys(first, second, 0, wide_cluster);
+    wide_first  = first;
+    wide_second = second;
 
     // Buckets on one row of each table, so the chain meets its own rows
     first.delete();
@@ -1784,6 +1973,15 @@ module kvt_tb;
     retrieve_all(all);
     checkpoint("displace retrieve");
 
+    // Chains through buckets that have left the cache
+    evict_rows({wide_first, first}, {wide_second, second}, evicted);
+    foreach (all[i]) begin
+      if (!model.is_present(all[i]) && i % 2 == 0) begin
+        void'(issue(OP_STORE, all[i], random_range(1, 512)));
+      end
+    end
+    checkpoint("displace cold chains");
+
     // Deletes and stores on the same rows while inserts run
     foreach (all[i]) begin
       if (!model.is_present(all[i])) begin
@@ -1807,6 +2005,12 @@ module kvt_tb;
       void'(issue(OP_STORE, full_keys[i], random_range(1, 512)));
     end
     checkpoint("displace refill");
+
+    // Moves before the stash
+    for (int round = 0; round < 4; round++) begin
+      move_first_case(round);
+    end
+    checkpoint("displace moves first");
     retrieve_all(all);
     check_counters("displace end");
     check_free_counts("displace end");
@@ -1818,7 +2022,6 @@ module kvt_tb;
 
   task automatic run_refill();
     int          ids[$];
-    int          group[$];
     logic [16:0] first[$];
     logic [16:0] second[$];
     logic [16:0] base;
@@ -1956,6 +2159,10 @@ module kvt_tb;
     end
     checkpoint("delete_list stash empty");
 
+    // Stores while the class list runs dry
+    starved_list_case(ids);
+    checkpoint("delete_list starved list");
+
     // A store with no extent left, and with a zero length
     drain_lists("delete_list");
     key = random_key();
@@ -2038,7 +2245,6 @@ module kvt_tb;
     kvt_key        key;
     kvt_key        neighbour;
     kvt_constraint rules;
-    int            ops[$];
     barrier();
 
     bring_up(200, 32, 32, 32);
@@ -2069,7 +2275,7 @@ module kvt_tb;
     end
 
     // Retrieve and store right behind a store, each spacing
-    for (int spacing = 0; spacing < 8; spacing++) begin
+    for (int spacing = 0; spacing < 24; spacing++) begin
       key = random_key();
       ids.push_back(key.id);
       hold_buckets(key, spacing % 2 == 0);
@@ -2087,6 +2293,25 @@ module kvt_tb;
     end
     cmd_gap_percent = 0;
     checkpoint("same_key spacing");
+
+    // Two hot keys in one bucket with random gaps, so that arrivals meet every
+    // stage of an earlier command's finish
+    key = random_key(8, 64);
+    rules = new();
+    rules.add_b0(key.b0);
+    neighbour = model.new_key(random_range(8, 64), rules);
+    ids.push_back(key.id);
+    ids.push_back(neighbour.id);
+    for (int n = 0; n < 320; n++) begin
+      throttle(24);
+      case (random_range(0, 9))
+        0, 1, 2: void'(issue(OP_STORE, random_chance(80) ? key.id : neighbour.id, random_length(1)));
+        3, 4:    void'(issue(OP_DELETE, random_chance(80) ? key.id : neighbour.id));
+        default: void'(issue(OP_RETRIEVE, random_chance(80) ? key.id : neighbour.id));
+      endcase
+      repeat (random_range(0, 12)) @(posedge clk);
+    end
+    checkpoint("same_key hot keys");
     retrieve_all(ids);
     check_counters("same_key end");
     check_free_counts("same_key end");
@@ -2117,6 +2342,13 @@ module kvt_tb;
     traffic(ids, 120, 40, 10, 5, 64, 0);
     bio_stall_left = 400;
     traffic(ids, 120, 40, 10, 5, 64, 0);
+    bio_stall_left = 1200;
+    traffic(ids, 160, 70, 10, 0, 64, 0);
+
+    // A cached value waits on a stalled port while its line is written again
+    for (int round = 0; round < 30; round++) begin
+      line_reuse_case(round);
+    end
     bio_ready_percent = 20;
     rsp_ready_percent = 80;
     traffic(ids, 200, 40, 10, 5, 64, 0);
@@ -2144,7 +2376,6 @@ module kvt_tb;
     kvt_key      key;
     kvt_command  command;
     int          ids[$];
-    int          popped;
     extent_t     freed;
     barrier();
 
@@ -2277,7 +2508,6 @@ module kvt_tb;
     end
     ahb_read(12'h020, data, error);
     wait_command(command);
-    popped = 0;
     repeat (64) @(posedge clk);
     ahb_read(12'h030, data, error);
     if (data != LIST_CAPACITY) begin
@@ -2402,6 +2632,9 @@ module kvt_tb;
     retrieve_all(ids);
     checkpoint("core_reset response beat");
 
+    // Reset in each cycle of a crossing
+    crossing_reset_case();
+
     // Reset in the middle of an insert's moves
     for (int i = 0; i < 6; i++) begin
       first.push_back(even_bucket(17'(random32())));
@@ -2459,7 +2692,6 @@ module kvt_tb;
   task automatic run_fabric_reset();
     int          ids[$];
     logic [31:0] data;
-    logic [31:0] count_before;
     bit          error;
     kvt_transfer transfer;
     kvt_transfer follow;
@@ -2695,6 +2927,214 @@ module kvt_tb;
   endtask
 
   // ==========================================================================
+  // Review cases from the protocol and pipeline models
+  // ==========================================================================
+
+  function automatic kvt_key pair_key(logic [16:0] first, logic [16:0] second);
+    kvt_constraint rules;
+    barrier();
+    rules = new();
+    rules.add_b0(first);
+    rules.add_fp(fp_for_pair(first, second));
+    return model.new_key(random_range(8, 64), rules);
+  endfunction
+
+  // Same row and bank, another tag
+  function automatic logic [16:0] row_mate(logic [16:0] bucket, int step);
+    logic [16:0] mate;
+    barrier();
+    mate = {bucket[16:10] ^ 7'(step * 37 + 1), bucket[9:0]};
+    return even_bucket(mate);
+  endfunction
+
+  task automatic wait_read(int space, logic [16:0] bucket);
+    int address;
+    barrier();
+    address = space_address(space, bucket);
+    for (int i = 0; i < 400; i++) begin
+      if (read_outstanding.exists(address) && read_outstanding[address] > 0) begin
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_model_cases(inout int ids[$]);
+    kvt_key      key;
+    kvt_key      other;
+    kvt_key      evict0;
+    kvt_key      evict1;
+    kvt_key      victims[$];
+    kvt_key      fillers[$];
+    kvt_key      chain[$];
+    kvt_key      late;
+    kvt_command  first;
+    kvt_command  second;
+    logic [16:0] home;
+    logic [16:0] partner;
+    logic [16:0] mate;
+    logic [16:0] side[2];
+    int          cluster[$];
+    logic [16:0] buckets0[$];
+    logic [16:0] buckets1[$];
+    int          victim;
+    barrier();
+
+    // M1: a delete or store right behind a parked retrieve of its key
+    for (int round = 0; round < 6; round++) begin
+      key = pair_key(even_bucket(17'(random32())), even_bucket(17'(random32())));
+      evict0 = pair_key(row_mate(key.b0, round), even_bucket(17'(random32())));
+      evict1 = pair_key(even_bucket(17'(random32())), row_mate(key.b1, round));
+      ids.push_back(key.id);
+      ids.push_back(evict0.id);
+      ids.push_back(evict1.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+      drain();
+      void'(issue(OP_STORE, evict0.id, random_length(2)));
+      void'(issue(OP_STORE, evict1.id, random_length(2)));
+      drain();
+      hold_buckets(key, 1'b1);
+      void'(issue(OP_RETRIEVE, key.id));
+      for (int n = 0; n < round % 3; n++) begin
+        void'(issue(OP_RETRIEVE, evict0.id));
+      end
+      if (round < 3) begin
+        void'(issue(OP_DELETE, key.id));
+      end else begin
+        void'(issue(OP_STORE, key.id, random_length(2)));
+      end
+      void'(issue(OP_RETRIEVE, key.id));
+      repeat (120) @(posedge clk);
+      hold_buckets(key, 1'b0);
+      drain();
+    end
+    checkpoint("M1");
+
+    // M2 and P1: a refill replaces the row of a store between its lookup and its update
+    for (int offset = 0; offset < 14; offset++) begin
+      other = pair_key(even_bucket(17'(random32())), even_bucket(17'(random32())));
+      key   = pair_key(row_mate(other.b0, offset), even_bucket(17'(random32())));
+      late  = pair_key(other.b0, even_bucket(17'(random32())));
+      ids.push_back(key.id);
+      ids.push_back(other.id);
+      ids.push_back(late.id);
+      void'(issue(OP_STORE, key.id, random_length(2)));
+      drain();
+      void'(issue(OP_STORE, other.id, random_length(2)));
+      drain();
+      held_address[space_address(SPACE_TABLE0, key.b0)] = 1'b1;
+      void'(issue(OP_RETRIEVE, key.id));
+      wait_read(SPACE_TABLE0, key.b0);
+      if (offset % 2 == 0) begin
+        void'(issue(OP_STORE, other.id, random_length(2)));
+      end else begin
+        void'(issue(OP_STORE, late.id, random_length(2)));
+      end
+      repeat (offset / 2) @(posedge clk);
+      held_address.delete(space_address(SPACE_TABLE0, key.b0));
+      drain();
+      void'(issue(OP_RETRIEVE, key.id));
+      void'(issue(OP_RETRIEVE, other.id));
+      void'(issue(OP_RETRIEVE, late.id));
+      drain();
+    end
+    checkpoint("M2 P1");
+
+    // P2: a delete of a likely victim in each cycle after an insert that must move
+    for (int i = 0; i < 6; i++) begin
+      buckets0.push_back(even_bucket(17'(random32())));
+      buckets1.push_back(even_bucket(17'(random32())));
+    end
+    cluster_keys(buckets0, buckets1, 0, cluster);
+    foreach (cluster[i]) begin
+      if (i < 22) begin
+        void'(issue(OP_STORE, cluster[i], random_range(1, 400)));
+      end
+    end
+    checkpoint("P2 fill");
+    for (int offset = 0; offset < 9; offset++) begin
+      victim = cluster[random_range(0, 21)];
+      first = issue(OP_STORE, cluster[22 + offset], random_range(1, 400));
+      while (!first.accepted) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      void'(issue(OP_DELETE, victim));
+      drain();
+      model.check_image($sformatf("P2 offset %0d", offset));
+      void'(issue(OP_RETRIEVE, victim));
+      void'(issue(OP_RETRIEVE, cluster[22 + offset]));
+      void'(issue(OP_STORE, victim, random_range(1, 400)));
+      drain();
+    end
+    checkpoint("P2");
+    foreach (cluster[i]) begin
+      ids.push_back(cluster[i]);
+    end
+
+    // P3: the chain meets a row that it already holds
+    home    = even_bucket(17'(random32()));
+    partner = even_bucket(17'(random32()));
+    mate    = row_mate(partner, 3);
+    side[0] = even_bucket(17'(random32()));
+    side[1] = even_bucket(17'(random32()));
+    victims.delete();
+    fillers.delete();
+    chain.delete();
+    for (int i = 0; i < 2; i++) begin
+      victims.push_back(pair_key(home, row_mate(partner, 5 + i)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      fillers.push_back(pair_key(side[i / 2], even_bucket(17'(random32()))));
+    end
+    for (int i = 0; i < 2; i++) begin
+      chain.push_back(pair_key(side[i], partner));
+    end
+    key = pair_key(home, partner);
+    foreach (victims[i]) begin
+      ids.push_back(victims[i].id);
+      void'(issue(OP_STORE, victims[i].id, random_range(1, 400)));
+    end
+    foreach (fillers[i]) begin
+      ids.push_back(fillers[i].id);
+      void'(issue(OP_STORE, fillers[i].id, random_range(1, 400)));
+    end
+    drain();
+    foreach (chain[i]) begin
+      ids.push_back(chain[i].id);
+      void'(issue(OP_STORE, chain[i].id, random_range(1, 400)));
+    end
+    drain();
+    ids.push_back(key.id);
+    void'(issue(OP_STORE, key.id, random_range(1, 400)));
+    drain();
+    checkpoint("P3");
+
+    // P4: a refill for a held row returns before the insert's own refill
+    evict0 = pair_key(row_mate(side[0], 9), even_bucket(17'(random32())));
+    other  = pair_key(side[0], mate);
+    late   = pair_key(home, row_mate(partner, 11));
+    ids.push_back(evict0.id);
+    ids.push_back(other.id);
+    ids.push_back(late.id);
+    void'(issue(OP_STORE, evict0.id, random_range(1, 400)));
+    drain();
+    held_address[space_address(SPACE_TABLE0, side[0])] = 1'b1;
+    held_address[space_address(SPACE_TABLE1, mate)] = 1'b1;
+    held_address[space_address(SPACE_TABLE1, late.b1)] = 1'b1;
+    void'(issue(OP_RETRIEVE, other.id));
+    void'(issue(OP_STORE, late.id, random_range(1, 400)));
+    repeat (60) @(posedge clk);
+    held_address.delete(space_address(SPACE_TABLE1, mate));
+    repeat (30) @(posedge clk);
+    held_address.delete(space_address(SPACE_TABLE1, late.b1));
+    repeat (30) @(posedge clk);
+    held_address.delete(space_address(SPACE_TABLE0, side[0]));
+    drain();
+    checkpoint("P4");
+  endtask
+
+  // ==========================================================================
   // Run: review
   // ==========================================================================
 
@@ -2870,6 +3310,15 @@ module kvt_tb;
     retrieve_all(ids);
     checkpoint("review before S1");
     check_counters("review before S1");
+
+    keeper_on = 1'b1;
+    fork
+      keeper();
+    join_none
+    run_model_cases(ids);
+    retrieve_all(ids);
+    keeper_on = 1'b0;
+    checkpoint("review model cases");
   endtask
 
   // S1: two keys with one b0 and fingerprint. A known miss of the design, so
@@ -2895,6 +3344,9 @@ module kvt_tb;
     command = issue(OP_STORE, key.id, 100);
     wait_command(command);
     expected = command.extent;
+    if (command.status != STATUS_OK) begin
+      fail($sformatf("S1 case: store of %s ended %s", key.name(), status_name(command.status)));
+    end
     command = issue(OP_STORE, shadow.id, 200);
     wait_command(command);
     probe = issue(OP_RETRIEVE, key.id);
@@ -2933,7 +3385,7 @@ module kvt_tb;
     if (model.known_misses > 0) begin
       $display("SUMMARY %0d known misses (S1)", model.known_misses);
     end
-    if (model.errors == 0) begin
+    if (model.errors == 0 && model.known_misses == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end else begin
@@ -2959,11 +3411,6 @@ module kvt_tb;
       kind_count[kind] = 0;
     end
     random_seed(seed ^ 32'h2545_F491);
-    model.run_name = test_name;
-    next_extent[0] = 31'h0000_1000 + 31'(random_range(0, 4095));
-    next_extent[1] = 31'h2AAA_0000 + 31'(random_range(0, 4095));
-    next_extent[2] = 31'h5555_0000 + 31'(random_range(0, 4095));
-    next_extent[3] = 31'h7F00_0000 + 31'(random_range(0, 4095));
     case (test_name)
       "workload":      run_workload();
       "displace":      run_displace();
@@ -2976,7 +3423,6 @@ module kvt_tb;
       "fabric_reset":  run_fabric_reset();
       "both_resets":   run_both_resets();
       "review":        run_review();
-      "s1":            run_s1();
       "s1":            run_s1();
       "random":        run_random();
       default: begin
