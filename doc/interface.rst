@@ -102,7 +102,7 @@ list       One beat, bucket number in bits 16:0, other bits ignored
 =========  ========================================================================
 
 A store whose value is longer than 64 bytes carries no value beats, because its
-payload bypasses the block and reaches the drive through the host-queue block.
+payload bypasses the block and reaches the drive through the host-queue block, and the block issues no VALUE_WRITE for it.
 
 3.3 Hash and placement
 ----------------------
@@ -304,7 +304,7 @@ In a one-beat response with status OK ``rsp_data`` bits 43:0 hold the extent
 and length, as in a slot, and the other bits are 0, except in a list response.
 A response with any other status carries ``rsp_data`` of 0. A two-beat response
 holds value bytes 0 to 31 in the first beat and 32 to 63 in the second, as they
-were received with the store.
+were received with the store. For a value of 32 bytes or less the second beat is 0.
 
 A store's or delete's response is sent only after all of its BUCKET_WRITE and
 VALUE_WRITE messages have been accepted on ``bio_``.
@@ -334,6 +334,10 @@ Offset     Name            Acc.  Domain  Function
 0x04C      FULL_COUNT      RO    core    INDEX_FULL responses
 0x050      STASH_COUNT     RO    core    Stash entries in use
 =========  ==============  ====  ======  ============================================
+
+Each free list is first in, first out. Stores and FREE_POP take extents from
+its head in the order in which FREE_PUSH and the returns of freed extents
+appended them.
 
 Other offsets read 0 and ignore writes with an OKAY response. Outside the
 reset and the sweep, writes to a read-only register are ignored and reads of
