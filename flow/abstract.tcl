@@ -17,11 +17,12 @@ set views $build/abstract
 file mkdir $views
 write_timing_model -library_name kvt_table_$corner $views/kvt_table_$corner.lib
 
-# The tile's inside is closed on each layer that it uses, and its shapes are
-# kept within 2 um of the edge. A fully closed layer covers the pins at the
-# north edge, which the top can then reach only by breaking spacing.
+# The tile's inside is closed on each layer that it uses, and its shapes
+# within 2 um of the edge are written as drawn. Merged shapes would cover the
+# pins at the north edge, which the top can then reach only by breaking
+# spacing.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_factor 1 -edge_detail 2 $views/kvt_table.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 2 $views/kvt_table.lef
 }
 
 # Cell and SRAM areas, which set the top's outline

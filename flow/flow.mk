@@ -125,7 +125,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/gds.py
 # Tile: abstract for the top, one corner a session
 # ============================================================================
 
-$(TILE)/abstract.inputs: $(TILE)/6_final.odb $(SETUP) flow/abstract.tcl \
+$(TILE)/abstract.inputs: $(TILE)/6_final.odb $(SETUP) flow/abstract.tcl flow/abstract_pins.py \
                          constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
@@ -135,6 +135,7 @@ $(TILE)/abstract/kvt_table.lef: $(TILE)/abstract.inputs
 	  FLOW_CORNER=$$corner FLOW_LEVEL=kvt_table FLOW_BUILD=$(TILE) $(call PNR_RUN,flow/abstract.tcl) \
 	    > $(TILE)/abstract_$$corner.log 2>&1 || (tail -20 $(TILE)/abstract_$$corner.log; exit 1); \
 	done
+	python3 flow/abstract_pins.py $@ M5
 
 # ============================================================================
 # Top: synthesis with the tile as a hardened block

@@ -42,3 +42,4 @@ kvt_table-20,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),1099,0,5913,ECO stage
 kvt-16,2026-12-23,kvt,final,18.8,0.0,3.5 (FF),0,0,41651,rebuilt from synthesis on the tile's new views; SS hold 18.2; no repair needed after the port buffers
 signoff-1,2026-12-23,kvt,signoff (routed b48edb9),37.6,0.0,4.1 (FF),0,2990,66637,whole run: drc IR routing levels mutants gatesim open
 signoff-1,2026-12-23,kvt_table,signoff (routed b48edb9),162.7,0.0,6.3 (FF),-,0,8741,whole run: gatesim both_resets and mutants open
+kvt-17,2026-12-23,kvt,final,16.5,0.0,6.5 (FF),2,0,41463,M7 straps join the M6 and M8 straps; tile abstract drawn as is with its wires under each north pin made pin shapes; 8212 hold buffers at the clock stage
