@@ -12,7 +12,7 @@ ci: ci-function known-misses place-ci ci-early
 # Sign-off function checks on both levels
 # ============================================================================
 
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 # Arguments: pending row, command. A failure passes only while its row is
 # listed in signoff/pending, and is printed as a listed miss.

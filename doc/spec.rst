@@ -666,9 +666,26 @@ shift   All ports               Both       4.00 ns   4.00 ns   4 fF    5,700 ps
 The outline is a rectangle twice as wide as tall at a starting utilization of
 52%, counting macros and standard cells over the core. The plan estimated
 21,722 um2 of SRAM and 7,000 um2 of cells, a core of (21,722 + 7,000) / 0.52 =
-55,235 um2, about 332 x 166 um. The first synthesis replaces the estimate with
-31,235 um2 of cells, tiles and SRAMs, so the core is 31,235 / 0.52 = 60,068
-um2, which at 2:1 is 346.7 x 173.3 um. The outline is frozen with the RTL.
+55,235 um2, about 332 x 166 um. The outline is set from the frozen RTL, with
+the areas listed below. Each tile counts with its four banks and with the
+standard-cell area of its routed outline, filler included, because no top cell
+can be placed there.
+
+==========================================  =============
+Content                                     Area (um2)
+==========================================  =============
+Top standard cells (57,552, synthesized)    9,090.4
+Top SRAMs (9 macros)                        10,485.7
+u_table0 (banks 5,617.9, cells 1,890.6)     7,508.5
+u_table1                                    7,508.5
+Total                                       34,593.1
+==========================================  =============
+
+The core is 34,593.1 / 0.52 = 66,525 um2. At 2:1, rounded up to whole rows of
+0.27 um and sites of 0.054 um, it is 365.09 x 182.52 um (66,637 um2, 51.9%),
+and the die equals the core. The south row needs 40 + 2 x (90.94 + 4) + 2 x
+(43.44 + 4) + 20 = 344.8 um of width, which the outline holds. The outline is
+frozen with the RTL.
 
 11.2 Macros
 -----------
@@ -804,7 +821,7 @@ Stash               16 entries planned, 8 to 32 accepted,       The sizing param
 Parked keys         64 tags of 64 bytes                         Two 64x256 macros
 Free lists          Two macros of 256 words, two extents a      1,024 extents, 256 a
                     word                                        class
-Core                31,235 um2 / 0.52, at 2:1                   346.7 x 173.3 um
+Core                34,593 um2 / 0.52, at 2:1                   365.1 x 182.5 um
 Cells               56,214 in the top and 976 in each tile      About 58,000
 IR drop             3% on each rail, shared between the levels  Tile 1.0%, top 2.0%
 SLVT share          LVT first, SLVT only for repair             At most 32% of cells
