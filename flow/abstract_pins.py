@@ -7,6 +7,10 @@
 # end-of-line keep-out, although both are one net. Each obstruction on the
 # pin's layer and track that touches the pin, directly or through another
 # such obstruction, is the same metal, so it moves into the pin's port.
+#
+# The abstract holds no cuts, so a top via that lands on a pin beside one of
+# the tile's own vias breaks cut spacing. The layers below the pins are
+# closed over the whole outline, and top wires reach the pins from above.
 
 import re
 import sys
@@ -51,7 +55,7 @@ def touches(a, b):
     return a[0] == b[0] and a[2] == b[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def main(path, layer):
+def main(path, layer, closed):
     with open(path) as source:
         lines = source.read().split("\n")
     pins, obstructions = parse(lines)
@@ -81,10 +85,20 @@ def main(path, layer):
 
     for index in moved:
         lines[obstructions[index]["line"]] = None
+
+    size = next(line.split() for line in lines if line and line.split()[0] == "SIZE")
+    width, height = size[1], size[3]
+    opening = next(number for number, line in enumerate(lines) if line and line.split() == ["OBS"])
+    cover = []
+    for name in closed.split(","):
+        cover.append(f"      LAYER {name} ;")
+        cover.append(f"        RECT 0 0 {width} {height} ;")
+    lines[opening + 1:opening + 1] = cover
     with open(path, "w") as target:
         target.write("\n".join(line for line in lines if line is not None))
-    print(f"abstract_pins: {grown} of {len(pins)} pin shapes grown, {len(moved)} obstructions moved")
+    print(f"abstract_pins: {grown} of {len(pins)} pin shapes grown, {len(moved)} obstructions moved, "
+          f"{closed} closed over {width} x {height} um")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3])

@@ -20,7 +20,10 @@ set dbu [$block getDbUnitsPerMicron]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts "eco: $corner setup before [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
-set repair [expr {$corner eq "FF" ? $hold_before < 0 : $setup_before < 0}]
+# Sign-off's extraction has read up to 20 ps below the flow's on port paths,
+# so setup is repaired to that margin
+set setup_target 20
+set repair [expr {$hold_before < 0 || ($corner ne "FF" && $setup_before < $setup_target)}]
 
 # ============================================================================
 # Ports that meet logic
@@ -104,17 +107,17 @@ foreach port $bare {
 if {[llength $bare] > 0 || $repair} {
   # Repair works on the extracted wires where no net has changed yet. Port
   # buffers bring new nets without them, so setup repair then works on
-  # placement estimates and aims at a wider margin.
-  set setup_margin 2
+  # placement estimates.
+  set setup_margin $setup_target
   if {[llength $bare] > 0} {
     estimate_parasitics -placement
-    set setup_margin 10
   }
-  if {$corner eq "FF" && $hold_before < 0} {
-    repair_timing -hold -hold_margin 2
-  }
-  if {$corner ne "FF" && $setup_before < 0} {
+  if {$corner ne "FF" && $setup_before < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
+  }
+  # Setup repair at SS can shorten paths below hold there as well
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 2
   }
   detailed_placement
 

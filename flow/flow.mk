@@ -135,7 +135,7 @@ $(TILE)/abstract/kvt_table.lef: $(TILE)/abstract.inputs
 	  FLOW_CORNER=$$corner FLOW_LEVEL=kvt_table FLOW_BUILD=$(TILE) $(call PNR_RUN,flow/abstract.tcl) \
 	    > $(TILE)/abstract_$$corner.log 2>&1 || (tail -20 $(TILE)/abstract_$$corner.log; exit 1); \
 	done
-	python3 flow/abstract_pins.py $@ M5
+	python3 flow/abstract_pins.py $@ M5 M1,M2,M3,M4
 
 # ============================================================================
 # Top: synthesis with the tile as a hardened block

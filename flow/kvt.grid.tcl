@@ -12,15 +12,17 @@ set_voltage_domain -power VDD -ground VSS
 # Rails, M5 and M6 straps, M8 and M9 mesh
 # ============================================================================
 
-# M6 and M8 both run east-west, so M7 straps join them. The cut pitches hold
+# The M8 offset centres the rows of bumps, one every 50 um on every second
+# strap, on the die's height. M6 and M8 both run east-west, so M7 straps join
+# them. The cut pitches hold
 # the V6 and V8 spacing rules, and the M7 width stays under its 640 nm limit.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.9
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 13.86
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
