@@ -590,6 +590,10 @@ package kvt_model;
     int          stash_entries = '0;
     bit          deletes_seen = '0;
 
+    // Buckets refilled since the last core reset, and stash entries then
+    bit          refilled[int];
+    bit          stash_at_reset[logic [32:0]];
+
     // Figures
 
     function new();
@@ -1385,6 +1389,8 @@ package kvt_model;
         end
       end
 
+      check_cache_source(command, status);
+
       // List
       if (command.op == OP_LIST) begin
         count_commands_list(command, status, data0, changed, value_reads, value_writes);
@@ -1730,6 +1736,93 @@ package kvt_model;
     endfunction
 
     // ========================================================================
+    // Bucket cache after a core reset
+    // ========================================================================
+
+    function void note_refill(int address);
+      refilled[address] = 1'b1;
+    endfunction
+
+    function bit was_refilled(int space, logic [16:0] bucket);
+      return refilled.exists((space << 17) | int'(bucket));
+    endfunction
+
+    // The sweep leaves every row invalid, so an answer that needs a bucket
+    // must follow a refill of it accepted since the reset
+    function void check_cache_source(kvt_command command, int status);
+      bit    first;
+      bit    second;
+      string name;
+      barrier();
+      name = command.describe();
+      if (command.op == OP_LIST) begin
+        if (!was_refilled(SPACE_TABLE0, command.list_bucket) || !was_refilled(SPACE_TABLE1, command.list_bucket)) begin
+          fail($sformatf("%s: answered without a refill of both rows since the core reset", name));
+        end
+        return;
+      end
+      first  = was_refilled(SPACE_TABLE0, command.key.b0);
+      second = was_refilled(SPACE_TABLE1, command.key.b1);
+      if (status == STATUS_NOT_FOUND || status == STATUS_INDEX_FULL) begin
+        if (!first || !second) begin
+          fail($sformatf("%s: %s without a refill of %s since the core reset", name, status_name(status),
+                         first ? "b1" : "b0"));
+        end
+      end else if (status == STATUS_OK && !first && !second && !stash_at_reset.exists(command.key.pair())) begin
+        fail($sformatf("%s: found with neither bucket refilled since the core reset", name));
+      end
+    endfunction
+
+    // Changes a key's entry on the drive while the core is in reset
+    function bit edit_entry(int id, bit remove, extent_t extent, int length);
+      kvt_key      key;
+      kvt_state    state;
+      int          address;
+      int          copies;
+      row_t        row;
+      logic [16:0] bucket;
+      barrier();
+      key = record[id].key;
+      if (!is_present(id) || !is_certain(id) || record[id].pending.size() != 0 ||
+          stash_at_reset.exists(key.pair())) begin
+        return 1'b0;
+      end
+      copies = 0;
+      for (int t = 0; t < 2; t++) begin
+        bucket  = (t == SPACE_TABLE0) ? key.b0 : key.b1;
+        address = (t << 17) | int'(bucket);
+        if (!page.exists(address)) begin
+          continue;
+        end
+        row = page[address];
+        for (int s = 0; s < 2; s++) begin
+          if (row[60*s + 44 +: 16] == key.fp) begin
+            row[60*s +: 60] = remove ? 60'h0 : make_slot(key.fp, extent, 13'(length));
+            copies++;
+          end
+        end
+        page[address] = row;
+      end
+      if (copies == 0) begin
+        return 1'b0;
+      end
+      owner.delete(record[id].alternative[0].extent);
+      state              = new();
+      state.present      = !remove;
+      state.extent_known = 1'b1;
+      state.extent       = remove ? extent_t'(0) : extent;
+      state.length       = remove ? 13'h0 : 13'(length);
+      state.value        = '0;
+      state.value_beats  = 0;
+      record[id].alternative.delete();
+      record[id].alternative.push_back(state);
+      if (!remove) begin
+        owner[extent] = id;
+      end
+      return 1'b1;
+    endfunction
+
+    // ========================================================================
     // Core reset
     // ========================================================================
 
@@ -1737,6 +1830,13 @@ package kvt_model;
       kvt_state state;
       kvt_command command;
       barrier();
+      refilled.delete();
+      stash_at_reset.delete();
+      foreach (page[address]) begin
+        if ((address >> 17) == SPACE_STASH && page[address][127]) begin
+          stash_at_reset[{page[address][76:60], page[address][59:44]}] = 1'b1;
+        end
+      end
       foreach (pool[c]) begin
         foreach (pool[c].since[extent]) begin
           reset_candidate[extent] = 1'b1;

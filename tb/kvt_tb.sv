@@ -907,6 +907,7 @@ module kvt_tb;
       $display("TRACE %0d refill %08h", cycle, refill_current.tag);
     end
     read_outstanding[refill_current.address]--;
+    model.note_refill(refill_current.address);
     if (refill_current.reload) begin
       reload_answered++;
     end
@@ -3135,6 +3136,272 @@ module kvt_tb;
   endtask
 
   // ==========================================================================
+  // Tile cases
+  // ==========================================================================
+
+  // Full buckets of table 0, two of each parity, send later keys to b1
+  logic [16:0] home_bucket[4];
+
+  task automatic fill_homes(inout int ids[$]);
+    kvt_constraint rules;
+    kvt_key        key;
+    barrier();
+    home_bucket[0] = even_bucket(17'(random32()));
+    home_bucket[1] = home_bucket[0] ^ 17'h10000;
+    home_bucket[2] = even_bucket(17'(random32()));
+    home_bucket[3] = home_bucket[2] ^ 17'h10000;
+    for (int h = 0; h < 4; h++) begin
+      for (int i = 0; i < 2; i++) begin
+        rules = new();
+        rules.add_b0(home_bucket[h]);
+        key = model.new_key(random_range(8, 64), rules);
+        ids.push_back(key.id);
+        void'(issue(OP_STORE, key.id, random_range(65, 512)));
+      end
+    end
+    drain();
+  endtask
+
+  function automatic kvt_key table0_key(logic [16:0] bucket);
+    kvt_constraint rules;
+    barrier();
+    rules = new();
+    rules.add_b0(bucket);
+    return model.new_key(random_range(8, 64), rules);
+  endfunction
+
+  // Bucket b0 is a full home, so the insert takes b1
+  function automatic kvt_key table1_key(logic [16:0] bucket);
+    return pair_key(home_bucket[^(home_bucket[0] ^ bucket)], bucket);
+  endfunction
+
+  task automatic retrieve_keys(kvt_key keys[$]);
+    barrier();
+    foreach (keys[i]) begin
+      void'(issue(OP_RETRIEVE, keys[i].id));
+    end
+    drain();
+  endtask
+
+  task automatic store_one(kvt_key key);
+    kvt_command command;
+    barrier();
+    command = issue(OP_STORE, key.id, random_length(2));
+    wait_command(command);
+  endtask
+
+  // Buckets that differ only in the bank bits share a row address in every
+  // bank, so a write that also lands in a neighbour bank replaces its row
+  task automatic neighbour_bank_case(inout int ids[$]);
+    kvt_key      group[$];
+    kvt_key      table0[$];
+    kvt_key      table1[$];
+    logic [16:0] base[2];
+    kvt_command  command;
+    barrier();
+    base[0] = 17'(random32());
+    base[1] = 17'(random32());
+    for (int b = 0; b < 4; b++) begin
+      table0.push_back(table0_key({base[0][16:2], 2'(b)}));
+      table1.push_back(table1_key({base[1][16:2], 2'(b)}));
+    end
+    group = {table0, table1};
+    foreach (group[i]) begin
+      ids.push_back(group[i].id);
+    end
+
+    // Interleaved stores, then one write at a time upwards and downwards
+    for (int b = 0; b < 4; b++) begin
+      void'(issue(OP_STORE, table0[b].id, random_length(2)));
+      void'(issue(OP_STORE, table1[b].id, random_length(2)));
+    end
+    drain();
+    retrieve_keys(group);
+    for (int b = 0; b < 4; b++) begin
+      store_one(table0[b]);
+      store_one(table1[b]);
+      retrieve_keys(group);
+    end
+    for (int b = 3; b >= 0; b--) begin
+      store_one(table0[b]);
+      store_one(table1[b]);
+      retrieve_keys(group);
+    end
+
+    // Deletes, lists of all eight buckets, deletes of the rest
+    for (int b = 0; b < 4; b += 2) begin
+      command = issue(OP_DELETE, table0[b].id);
+      wait_command(command);
+      command = issue(OP_DELETE, table1[b + 1].id);
+      wait_command(command);
+      retrieve_keys(group);
+    end
+    for (int b = 0; b < 4; b++) begin
+      command = issue_list(table0[b].b0);
+      wait_command(command);
+      command = issue_list(table1[b].b1);
+      wait_command(command);
+    end
+    foreach (group[i]) begin
+      void'(issue(OP_DELETE, group[i].id));
+    end
+    drain();
+    retrieve_keys(group);
+    checkpoint("neighbour banks");
+  endtask
+
+  // Every fingerprint with a single bit set, in each slot. A companion key in
+  // the same bucket is stored first or last, so that the key takes slot 1 in
+  // table 0 and slot 0 in table 1 for even bits, and the other way round for
+  // odd bits.
+  task automatic one_hot_case(inout int ids[$]);
+    kvt_constraint rules;
+    kvt_key        keys[$];
+    kvt_key        companions[$];
+    kvt_key        key;
+    kvt_key        companion;
+    kvt_key        first[$];
+    kvt_key        second[$];
+    barrier();
+    for (int k = 0; k < 16; k++) begin
+      for (int t = 0; t < 2; t++) begin
+        rules = new();
+        if (t == 0) begin
+          rules.add_fp(16'h1 << k);
+          key = model.new_key(random_range(8, 64), rules);
+          companion = table0_key(key.b0);
+        end else begin
+          rules.add_b0(home_bucket[2 + k % 2]);
+          rules.add_fp(16'h1 << k);
+          key = model.new_key(random_range(8, 64), rules);
+          companion = table1_key(key.b1);
+        end
+        keys.push_back(key);
+        companions.push_back(companion);
+        if ((k + t) % 2 == 0) begin
+          first.push_back(companion);
+          second.push_back(key);
+        end else begin
+          first.push_back(key);
+          second.push_back(companion);
+        end
+      end
+    end
+    foreach (keys[i]) begin
+      ids.push_back(keys[i].id);
+      ids.push_back(companions[i].id);
+    end
+    foreach (first[i]) begin
+      void'(issue(OP_STORE, first[i].id, random_length(2)));
+    end
+    drain();
+    foreach (second[i]) begin
+      void'(issue(OP_STORE, second[i].id, random_length(2)));
+    end
+    drain();
+    retrieve_keys(keys);
+    foreach (keys[i]) begin
+      void'(issue(OP_STORE, keys[i].id, random_length(2)));
+    end
+    drain();
+    retrieve_keys(keys);
+    foreach (keys[i]) begin
+      void'(issue(OP_DELETE, keys[i].id));
+    end
+    drain();
+    retrieve_keys(keys);
+    foreach (companions[i]) begin
+      void'(issue(OP_DELETE, companions[i].id));
+    end
+    drain();
+    checkpoint("one-hot fingerprints");
+  endtask
+
+  // Rows cached before a core reset must not be used after it. The drive
+  // changes while the core is in reset, so a row that the sweep missed gives
+  // a wrong outcome as well as a hit without a refill.
+  task automatic stale_row_case(inout int ids[$]);
+    kvt_key keys[$];
+    int     edited;
+    barrier();
+    for (int b = 0; b < 8; b++) begin
+      keys.push_back(table0_key({15'(random32()), 2'(b)}));
+      keys.push_back(table1_key({15'(random32()), 2'(b)}));
+    end
+    foreach (keys[i]) begin
+      ids.push_back(keys[i].id);
+      void'(issue(OP_STORE, keys[i].id, random_length(2)));
+    end
+    drain();
+    retrieve_keys(keys);
+
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    edited = 0;
+    foreach (keys[i]) begin
+      if (model.edit_entry(keys[i].id, i < 8, fresh_extent(1), random_range(65, 512))) begin
+        edited++;
+      end
+    end
+    if (edited != keys.size()) begin
+      fail($sformatf("stale rows: %0d of %0d entries found on the drive to change", edited, keys.size()));
+    end
+    offer_after_reset();
+    recover(96, 24);
+    retrieve_keys(keys);
+    foreach (keys[i]) begin
+      void'(issue(OP_STORE, keys[i].id, random_length(2)));
+    end
+    drain();
+    retrieve_keys(keys);
+    checkpoint("stale rows");
+  endtask
+
+  // Refills back to back while stores change cached rows in both tables
+  task automatic refill_burst_case(inout int ids[$]);
+    kvt_key resident[$];
+    kvt_key incoming[$];
+    barrier();
+    for (int i = 0; i < 8; i++) begin
+      resident.push_back(table0_key(17'(random32())));
+      resident.push_back(table1_key(17'(random32())));
+    end
+    foreach (resident[i]) begin
+      ids.push_back(resident[i].id);
+      void'(issue(OP_STORE, resident[i].id, random_length(2)));
+    end
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      incoming.delete();
+      for (int i = 0; i < 6; i++) begin
+        incoming.push_back(random_key(8, 64));
+        ids.push_back(incoming[i].id);
+        hold_buckets(incoming[i], 1'b1);
+        void'(issue((i % 2 == 0) ? OP_STORE : OP_RETRIEVE, incoming[i].id, random_length(2)));
+      end
+      repeat (40) @(posedge clk);
+      foreach (resident[i]) begin
+        if (i % 3 == round % 3) begin
+          void'(issue(OP_STORE, resident[i].id, random_length(2)));
+        end else begin
+          void'(issue(OP_RETRIEVE, resident[i].id));
+        end
+      end
+      repeat (round) @(posedge clk);
+      foreach (incoming[i]) begin
+        hold_buckets(incoming[i], 1'b0);
+      end
+      drain();
+      retrieve_keys(resident);
+    end
+    retrieve_keys(incoming);
+    checkpoint("refill bursts");
+  endtask
+
+  // ==========================================================================
   // Run: review
   // ==========================================================================
 
@@ -3307,6 +3574,14 @@ module kvt_tb;
     extent_reuse_case(0);
     extent_reuse_case(1);
     checkpoint("R7");
+
+    // Tile cases
+    push_extents(0, 150);
+    fill_homes(ids);
+    neighbour_bank_case(ids);
+    one_hot_case(ids);
+    stale_row_case(ids);
+    refill_burst_case(ids);
     retrieve_all(ids);
     checkpoint("review before S1");
     check_counters("review before S1");
