@@ -45,3 +45,5 @@ signoff-1,2026-12-23,kvt_table,signoff (routed b48edb9),162.7,0.0,6.3 (FF),-,0,8
 kvt-17,2026-12-23,kvt,final,16.5,0.0,6.5 (FF),2,0,41463,M7 straps join the M6 and M8 straps; tile abstract drawn as is with its wires under each north pin made pin shapes; 8212 hold buffers at the clock stage
 kvt-18,2026-12-23,kvt,final,4.0,0.0,6.0 (FF),1,0,-,M7 straps every 10.8 um; tile abstract closed on M1 to M4 over its outline; sign-off: SS setup -13.1 ps on rst_n
 kvt-19,2026-12-23,kvt,final,26.1,0.0,5.6 (FF),1,0,-,M8 offset centres the bump rows; ECO repairs SS setup to 20 ps and hold at the corner it runs; SS hold 19.3
+signoff-2,2026-12-23,kvt_table,signoff (9fb308e),162.7,0.0,6.3 (FF),-,0,8741,whole run: SIGNOFF PASS
+signoff-2,2026-12-23,kvt,signoff (9fb308e),21.5,0.0,5.5 (FF),0,0,66637,whole run: record failed on the cell area moved by the new grid; repeated with --record: SIGNOFF PASS

@@ -2,19 +2,19 @@ name,figure,value
 kvt,bench_cycles,24499
 kvt,bench_hit_latency_cycles,10
 kvt,bench_retrieve_rate,0.5
-kvt,cell_area_um2,13471.4
+kvt,cell_area_um2,13127.5
 kvt,core_area_um2,66637
 kvt,die_area_um2,66637
 kvt,excepted_endpoints,332
 kvt,exceptions,10
-kvt,hold_slack_ns,0.004126
+kvt,hold_slack_ns,0.005499
 kvt,max_delays_ns,11
 kvt,period_ns,1
-kvt,power_mw,111.235
-kvt,setup_slack_ns,0.037557
+kvt,power_mw,111.3
+kvt,setup_slack_ns,0.021502
 kvt,synth_cells,57552
 kvt,timed_endpoints,66154
-kvt,wire_length_um,858462
+kvt,wire_length_um,865870
 kvt_table,bench_cycles,24499
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_retrieve_rate,0.5
