@@ -2,7 +2,7 @@
 # tools.mk : commands of the synthesis, layout and proof tools
 # ============================================================================
 
-export THREADS ?= 6
+export THREADS ?= 8
 
 # ============================================================================
 # Synthesis
