@@ -47,3 +47,4 @@ kvt-18,2026-12-23,kvt,final,4.0,0.0,6.0 (FF),1,0,-,M7 straps every 10.8 um; tile
 kvt-19,2026-12-23,kvt,final,26.1,0.0,5.6 (FF),1,0,-,M8 offset centres the bump rows; ECO repairs SS setup to 20 ps and hold at the corner it runs; SS hold 19.3
 signoff-2,2026-12-23,kvt_table,signoff (9fb308e),162.7,0.0,6.3 (FF),-,0,8741,whole run: SIGNOFF PASS
 signoff-2,2026-12-23,kvt,signoff (9fb308e),21.5,0.0,5.5 (FF),0,0,66637,whole run: record failed on the cell area moved by the new grid; repeated with --record: SIGNOFF PASS
+clean-1,2026-12-23,both,make signoff from a clean checkout (d8be37e),-,-,-,-,0,-,6 threads; SIGNOFF PASS on kvt_table (28 checks) and kvt (30 checks, record within 2%); own checks pass; 34 min
