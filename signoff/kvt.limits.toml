@@ -84,3 +84,8 @@ min = 0.5
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze by 52% starting utilization: 365.09 x 182.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 66640
