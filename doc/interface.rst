@@ -123,7 +123,7 @@ Field               Derivation
 b0 (17 bits)        CRC A bits 16:0
 fingerprint (16)    CRC B bits 15:0, replaced by 1 when it is 0
 b1 (17 bits)        b0 XOR ({1'b0, fingerprint} XOR {fingerprint, 1'b0})
-value index (8)     CRC A bits 31:24
+value index (7)     CRC A bits 31:25
 bank (2)            bits 1:0 of the bucket number
 row (8)             bits 9:2 of the bucket number
 row tag (7)         bits 16:10 of the bucket number
@@ -132,8 +132,9 @@ row tag (7)         bits 16:10 of the bucket number
 Table 0 holds bucket b0 and table 1 holds bucket b1 of every key. The partner
 of a slot held in bucket b of table t is bucket ``b XOR h(fingerprint)`` in the
 other table, where h is the XOR term above, so an entry can be moved without its
-key. Size class c of a length L is 0 for L up to 512 bytes, 1 up to 1024, 2 up
-to 2048 and 3 above.
+key. The size class c of a store is chosen from its extent size, which is the
+key record (80 bytes, section 3.5) plus the value length L: c is 0 for
+L + 80 up to 512 bytes, 1 up to 1024, 2 up to 2048 and 3 above.
 
 3.4 Row and slot format
 -----------------------
@@ -162,6 +163,27 @@ A stash entry is kept on the drive as one page of the stash space, with the
 entry's b0 in bits 76:60, its slot in bits 59:0 and bit 127 set while the entry
 is in use.
 
+3.5 Extent layout and key record
+--------------------------------
+
+Every extent begins with a key record of 80 bytes, five 16-byte beats, that
+names the key whose index entry holds the extent. The value follows at byte
+offset 80 of the extent. The record is laid out as below.
+
+=========  ==========  ========================================================
+Beat       Bits        Contents
+=========  ==========  ========================================================
+0          5:0         key_len, as in the command header (key length minus one)
+0          127:6       0
+1 to 4     127:0       Key bytes 16(k-1) to 16(k-1)+15 in beat k, byte i of a
+                       beat on bits 8i+7 to 8i, 0 past the key length
+=========  ==========  ========================================================
+
+Each store that ends OK has written the record of its new extent with a
+RECORD_WRITE, so a record is rewritten whenever an extent is given to a new
+store. The host-queue block places a bypassed payload at offset 80, and a
+VALUE_WRITE's data beats also start there.
+
 4. Command outcomes
 ===================
 
@@ -174,28 +196,30 @@ of each command is listed below.
 =========  =================================================================================
 Op         Outcome
 =========  =================================================================================
-store      Takes an extent of the value's size class at ingress. If the key is found, the
-           slot's extent and length are replaced and the old extent is returned to its free
-           list. Otherwise the entry is inserted in a free slot of b0, then b1, else through
-           at most eight cuckoo moves, else into the stash. Every changed row is written to
-           the drive, and a value of 64 bytes or less is written to the extent with a
-           VALUE_WRITE. Status OK with the new extent. INDEX_FULL when no place is found,
-           with no row changed and the extent returned. NO_EXTENT when the class list is
-           empty. BAD_LENGTH when value_len is 0.
-retrieve   Status OK with the slot's extent and length when found. A value of 64 bytes or
-           less whose value-cache line holds the extent is returned in two response beats.
-           Otherwise a VALUE_READ is issued on ``bio_`` before the response. NOT_FOUND
-           otherwise.
-delete     Clears the slot, writes the row to the drive, invalidates the value-cache line if
-           its tag holds the extent, and returns the extent to its free list. Status OK with
-           the freed extent, or NOT_FOUND.
+store      Takes an extent of its size class at ingress. If the key is found (section 4.2),
+           that entry's extent and length are replaced and the old extent is returned to its
+           free list. Otherwise the entry is inserted in a free slot of b0, then b1, else
+           through at most eight cuckoo moves, else into the stash. Every changed row is
+           written to the drive, the key record with a RECORD_WRITE, and a value of 64
+           bytes or less with a VALUE_WRITE. Status OK with the new extent. INDEX_FULL when
+           no place is found, with no row changed and the extent returned. NO_EXTENT when
+           the class list is empty. BAD_LENGTH when value_len is 0.
+retrieve   Status OK with the entry's extent and length when found. A value of 64 bytes or
+           less whose value-cache line holds the key and the extent is returned in two
+           response beats. Otherwise a VALUE_READ is issued on ``bio_`` before the
+           response, which is marked unconfirmed when the block has not compared the key
+           (section 4.2). NOT_FOUND otherwise.
+delete     Clears the entry and its copies, writes the rows to the drive, invalidates the
+           value-cache line if its tag holds the extent, and returns the extent to its free
+           list. Status OK with the freed extent, or NOT_FOUND.
 list       Status OK with the rows of bucket n of table 0 (bits 127:0) and table 1 (bits
            255:128), read through the bucket cache. Bits 127:120 of each row are 0, as on
            the drive.
 =========  =================================================================================
 
-A key is found when an entry with its fingerprint is in bucket b0 of table 0,
-in bucket b1 of table 1, or in the stash with its b0.
+An entry matches a key when it holds the key's fingerprint and is in bucket
+b0 of table 0, in bucket b1 of table 1, or in the stash with the key's b0. A
+key is found when a matching entry's key record holds the key (section 4.2).
 
 A bucket that is not in the bucket cache is read from the drive with a
 BUCKET_READ and the command waits for its refill. A second command that needs
@@ -206,7 +230,72 @@ retrieves of one key with no store or delete between them may complete in
 either order. Commands on different keys may complete in any order, and each
 response carries the host_id of its command.
 
-4.2 Ordering rules
+4.2 Key check
+-------------
+
+Two keys can share b0 and the fingerprint, and each is then an entry of its
+own. A fingerprint match is therefore confirmed against the key before a
+command acts on it. Matching entries are counted once per fingerprint and
+extent, so the two copies that a core reset can leave during a cuckoo move
+(Poblano-KVT Block Specification, section 4.4) are one match.
+
+A match is confirmed in one of two ways. The value-cache line at the key's
+value index holds the key and value of the store that wrote it, tagged with
+its extent. When the line's tag holds the match's extent, the line's key
+decides, for a retrieve only. Otherwise the block reads the extent's key
+record with a RECORD_READ and compares the key length and all 64 key bytes
+with the command's key. A command reads the record of one extent at most once.
+
+The outcome of each op is listed below.
+
+=========  =================================================================================
+Op         Key check and outcome
+=========  =================================================================================
+store      Reads the record of every match. It replaces the entry whose record holds its
+           key, and inserts a new entry only when none does, so no key is stored twice.
+           A store without a match reads no record.
+delete     Reads the record of every match, and clears the entry whose record holds its key
+           together with its copies, or ends NOT_FOUND. A delete without a match reads no
+           record and ends NOT_FOUND.
+retrieve   With a match whose extent the line's tag holds and whose key the line holds, the
+           cached value is returned, confirmed. Otherwise, with exactly one match left that
+           the line did not rule out, a VALUE_READ is issued at once and the response is
+           marked unconfirmed. With two or more such matches, their records are read and
+           a VALUE_READ is issued only for the match whose record holds the key, with the
+           response marked confirmed, or the retrieve ends NOT_FOUND. A match ruled out by
+           the line and no other match ends NOT_FOUND without a read.
+=========  =================================================================================
+
+The network side compares the key record at the head of an unconfirmed
+retrieve's extent with the request's key, and reports the key as not found on
+a mismatch. A retrieve hit that needs no record read keeps the 12-cycle bound.
+A record read makes the command wait for the drive, so the bound does not hold
+for it.
+
+A store or delete acts on the confirmed entry by its fingerprint and extent.
+When a cuckoo move or a refill has changed the slot since the lookup, the
+command looks itself up again and acts on the entry that holds the confirmed
+extent, without a second record read. A command that waits for a record
+counts as unfinished for the ordering rules on its key (section 4.3), so
+commands on two keys that share b0 and the fingerprint are ordered as
+commands on one key.
+
+The outcomes for two keys K and J with one b0 and fingerprint are listed below,
+with J stored first.
+
+===============================  ==============================================================
+Command on K                     Outcome
+===============================  ==============================================================
+Store, K not stored              J's record read, K inserted as a second entry
+Store, K stored                  Both records read, K's entry replaced, J's kept
+Retrieve, K not stored           NOT_FOUND if J's line rules J out, else an unconfirmed
+                                 VALUE_READ of J's extent that the network side refuses
+Retrieve, K stored               K's cached value, or both records read and K's extent read
+Delete, K not stored             J's record read, NOT_FOUND, J kept
+Delete, K stored                 Both records read, K's entry cleared, J kept
+===============================  ==============================================================
+
+4.3 Ordering rules
 ------------------
 
 The outcome where requests meet on one resource is given below.
@@ -230,6 +319,19 @@ Refill and a row change        A store or delete whose row a refill replaces aft
                                refill and the change is free
 Stash                          Every lookup searches the stash. An insert into the stash and a
                                lookup of the same key are ordered as commands on one key
+Two keys, same b0 and          Ordered as commands on one key. Each store or delete acts only on
+fingerprint                    the entry whose record holds its key
+Record read and a cuckoo move  The move may come first. The command then acts on the entry
+                               that holds the confirmed extent, wherever the move put it
+Record reads of one command    Replies may arrive in any order and between bucket refills. Each
+                               reply names the match it confirms
+Record read and extent reuse   An extent is reused only after the freeing command's response,
+                               and the host-queue block completes accesses to one extent in
+                               ``bio_`` order, so a record read returns the record of the entry
+                               that was looked up, and a VALUE_READ ahead of a reused extent's
+                               RECORD_WRITE returns the old record and value
+Record reply and core reset    A reply to a read sent before a core reset is accepted and
+                               dropped, during the sweep or after it
 Extent freed and reused        A freed extent can be given to a later store only after the
                                freeing delete's or store's response
 Extent freed to a full list    The return waits until the list has space, and the extent is
@@ -251,20 +353,48 @@ requires. The command beat's fields are listed below.
 Bits       Field        Meaning
 =========  ===========  =====================================================
 127:124    kind         1 BUCKET_READ, 2 BUCKET_WRITE, 3 VALUE_READ,
-                        4 VALUE_WRITE
+                        4 VALUE_WRITE, 5 RECORD_WRITE, 6 RECORD_READ
 123:118    cmd_tag      Command tag (0 to 63) of the command that caused it
-117:116    space        0 table 0, 1 table 1, 2 stash (bucket kinds)
+117:116    space        0 table 0, 1 table 1, 2 stash (bucket kinds and
+                        RECORD_READ)
 115:99     bucket       Bucket number or stash entry (bucket kinds)
-98:96      beats        Data beats that follow (0 to 4)
-43:13      extent       Extent start block (value kinds)
-12:0       length       Value length in bytes (value kinds)
+103:99     entry        Slot (0 or 1) of a table space, or stash entry
+                        (RECORD_READ)
+98:96      beats        Data beats that follow (0 to 5)
+95         epoch        Reset epoch (RECORD_READ)
+43:13      extent       Extent start block (value and record kinds)
+12:0       length       Value length in bytes (value kinds and RECORD_WRITE)
 =========  ===========  =====================================================
 
 Unused bits are 0. A BUCKET_WRITE is followed by one data beat holding the row.
 A VALUE_WRITE of a value of 64 bytes or less is followed by ``(length + 15) / 16``
-data beats holding value bytes 16k to 16k+15 in beat k. The host-queue block
-must complete accesses to one bucket or extent in the order in which their
-commands were accepted on ``bio_``. A message cut by ``rst_n`` is dropped whole
+data beats holding value bytes 16k to 16k+15 in beat k, which the host-queue
+block writes from byte 80 of the extent on. A RECORD_WRITE is followed by the
+five beats of the key record (section 3.5), written from byte 0 of the extent.
+A VALUE_READ reads the record and the value of the extent for the network
+side. A RECORD_READ has no data beats and asks for the extent's key record on
+``rfl_``. The host-queue block must complete accesses to one bucket or extent
+in the order in which their commands were accepted on ``bio_``.
+
+The messages of each op are listed below, with their beats on ``bio_``. A
+store sends its RECORD_WRITE and, for a cached value, its VALUE_WRITE once
+its outcome is known, and both are accepted before its response.
+
+=========================  =======================================================  ==========
+Command                    Messages                                                 Beats
+=========================  =======================================================  ==========
+Store, value over 64 B     RECORD_WRITE, a RECORD_READ per match, a BUCKET_WRITE    6 + 1 per
+                           per changed row                                          match + 2
+                                                                                    per row
+Store, value up to 64 B    As above, and a VALUE_WRITE of 1 + (L + 15) / 16 beats   up to 5
+                                                                                    more
+Retrieve, uncached hit     VALUE_READ, and a RECORD_READ per match when two or      1 + 1 per
+                           more match                                               match
+Delete                     A RECORD_READ per match, a BUCKET_WRITE per changed row  1 per
+                                                                                    match + 2
+                                                                                    per row
+Any op, bucket miss        A BUCKET_READ per bucket not cached                      1 each
+=========================  =======================================================  ========== A message cut by ``rst_n`` is dropped whole
 on both sides, and a message whose last beat was accepted before the reset is
 completed.
 
@@ -282,6 +412,27 @@ Bits       Field        Meaning
 
 Other bits of ``rfl_tag`` are ignored. Refills may arrive in any order.
 
+A record reply answers one RECORD_READ with the five beats of the extent's
+key record, in beat order and with no other ``rfl_`` beat between them.
+``rfl_valid`` may fall between the beats. Its tag fields are listed below.
+
+=========  ===========  =====================================================
+Bits       Field        Meaning
+=========  ===========  =====================================================
+31         record       1 for a record reply, 0 for a refill
+30:28      beat         Record beat carried in ``rfl_data`` (0 to 4)
+27         epoch        As in the read
+24:19      cmd_tag      As in the read
+18:17      space        As in the read
+4:0        entry        As in the read
+=========  ===========  =====================================================
+
+Record replies and refills may arrive in any order, and so may the replies to
+one command's reads. The epoch of every RECORD_READ sent between two core
+resets is the same, and it differs from the epoch of the reads sent before the
+last core reset. A reply whose epoch differs from the current one is accepted
+and dropped.
+
 6. Responses
 ============
 
@@ -296,7 +447,9 @@ Bits       Field        Meaning
                         4 BAD_LENGTH
 26         last         Last beat of the response
 25:20      cmd_tag      Command tag
-19:11      reserved     0
+19         unconfirmed  1 in an OK retrieve response whose VALUE_READ was
+                        issued without a key check
+18:11      reserved     0
 10:0       host_id      From the command header
 =========  ===========  =====================================================
 
@@ -352,18 +505,28 @@ least 8 cycles of ``clk`` and ``ahb_hresetn`` for at least 4 cycles of
 ``ahb_hclk``, with both clocks running. The two resets may be asserted alone,
 together or overlapping, in any order.
 
-``rst_n`` is shared with the parser and the host-queue block. No beat transfers
-at an edge of ``clk`` at which ``rst_n`` is low, and from the first such edge
-until the reset ends ``cmd_ready``, ``rfl_ready``, ``bio_valid`` and
-``rsp_valid`` are low. Commands in flight at a core reset are dropped without
-a response.
+``rst_n`` is shared with the parser and the host-queue block. The block
+registers ``rst_n`` before it acts on it, so its core reset starts one cycle
+after the first edge of ``clk`` at which ``rst_n`` is low and ends one cycle
+after the first edge at which it is high again. No beat transfers at an edge
+at which ``rst_n`` is low. In the cycle after the first such edge (the added
+cycle) the ports still run as in normal operation and may show valid or ready
+high, and a beat offered there is dropped by both sides: the block drops an
+inbound beat with its reset, and the neighbours do not count an outbound beat.
+From the second edge at which ``rst_n`` is low until the reset ends
+``cmd_ready``, ``rfl_ready``, ``bio_valid`` and ``rsp_valid`` are low.
+Commands in flight at a core reset are dropped without a response.
 
 After ``rst_n`` is released the core runs its reset sweep. It invalidates every
 bucket row and value-cache tag in 256 cycles and then reads back the stash
 pages, with one BUCKET_READ of space 2 and command tag 0 for each stash
 entry. The sweep ends
-when the last stash page is loaded. During the sweep ``rfl_ready`` is high
-only for the stash refills, ``cmd_ready`` is low and STATUS bit 0 is 0. After
+when the last stash page is loaded. During the 256 cycles of invalidation
+``rfl_ready`` is low. While the stash pages are read back, ``rfl_ready`` is
+high, and every ``rfl_`` message other than a stash refill (a refill or record
+reply to a read sent before the reset) is accepted and dropped. During the
+whole sweep ``cmd_ready`` is low and STATUS bit 0 is 0. A core reset flips the
+epoch of the record reads (section 5). After
 a core reset the free lists are empty and the counters read 0, except
 MISS_COUNT, which counts the stash reads. The fabric
 registers are not affected.
