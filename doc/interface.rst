@@ -331,7 +331,8 @@ Record read and extent reuse   An extent is reused only after the freeing comman
                                that was looked up, and a VALUE_READ ahead of a reused extent's
                                RECORD_WRITE returns the old record and value
 Record reply and core reset    A reply to a read sent before a core reset is accepted and
-                               dropped, during the sweep or after it
+                               dropped, during the sweep or after it. A read accepted before
+                               the previous core reset is never answered
 Extent freed and reused        A freed extent can be given to a later store only after the
                                freeing delete's or store's response
 Extent freed to a full list    The return waits until the list has space, and the extent is
@@ -378,7 +379,10 @@ in the order in which their commands were accepted on ``bio_``.
 
 The messages of each op are listed below, with their beats on ``bio_``. A
 store sends its RECORD_WRITE and, for a cached value, its VALUE_WRITE once
-its outcome is known, and both are accepted before its response.
+its outcome is known, ahead of its first BUCKET_WRITE, so a core reset
+between them leaves no entry whose record names another key. A store that
+ends INDEX_FULL may also have written the record of its extent, which is then
+free.
 
 =========================  =======================================================  ==========
 Command                    Messages                                                 Beats
@@ -394,9 +398,10 @@ Delete                     A RECORD_READ per match, a BUCKET_WRITE per changed r
                                                                                     match + 2
                                                                                     per row
 Any op, bucket miss        A BUCKET_READ per bucket not cached                      1 each
-=========================  =======================================================  ========== A message cut by ``rst_n`` is dropped whole
-on both sides, and a message whose last beat was accepted before the reset is
-completed.
+=========================  =======================================================  ==========
+
+A message cut by ``rst_n`` is dropped whole on both sides, and a message whose
+last beat was accepted before the reset is completed.
 
 A refill answers one BUCKET_READ. Its tag fields are listed below, and
 ``rfl_data`` carries the row as last written to the drive (all zeros for a
@@ -431,7 +436,11 @@ Record replies and refills may arrive in any order, and so may the replies to
 one command's reads. The epoch of every RECORD_READ sent between two core
 resets is the same, and it differs from the epoch of the reads sent before the
 last core reset. A reply whose epoch differs from the current one is accepted
-and dropped.
+and dropped. The epoch has one bit, so the host-queue block answers a
+RECORD_READ before the second core reset after the read was accepted, or
+never. A command's response is sent only after the replies to all of its
+record reads have been accepted, so a late reply never meets a later command
+with the same tag.
 
 6. Responses
 ============
