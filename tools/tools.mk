@@ -19,6 +19,9 @@ SYNTH_RUN = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) && tool
 # Argument: script; the design and stage come from the environment
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -no_init -exit $(1)
 
+# Settings of the top's layout stages beyond OpenROAD's commands
+export FLOW_TOP_SETTINGS = tools/layout_top.tcl
+
 # ============================================================================
 # Simulation
 # ============================================================================
