@@ -11,6 +11,12 @@ read_spef $build/6_final.spef
 set_dont_use $barred
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+# Settings of the layout tool beyond OpenROAD's commands
+set hold_repair_options {}
+if {$level eq "kvt" && [info exists ::env(FLOW_TOP_SETTINGS)]} {
+  source $::env(FLOW_TOP_SETTINGS)
+}
+
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -23,7 +29,26 @@ puts "eco: $corner setup before [format %.1f $setup_before] ps, hold [format %.1
 # Sign-off's extraction has read up to 20 ps below the flow's on port paths,
 # so setup is repaired to that margin
 set setup_target 20
-set repair [expr {$hold_before < 0 || ($corner ne "FF" && $setup_before < $setup_target)}]
+# At the top's FF session hold is repaired to a 10 ps margin, because port
+# paths into the skid registers read 3 ps lower at sign-off and 6 ps lower
+# in flat timing with the tiles than on the flow's extraction
+set top_fast [expr {$level eq "kvt" && $corner eq "FF"}]
+set hold_target [expr {$top_fast ? 10 : 0}]
+set hold_margin [expr {$top_fast ? 10 : 2}]
+set repair [expr {$hold_before < $hold_target || ($corner ne "FF" && $setup_before < $setup_target)}]
+
+# Hold repair at FF can leave a delay cell that misses the slew limit at SS.
+# The limits are read with the scan enable's case removed, as sign-off reads
+# them, since a constant net is timed from an ideal edge.
+set slew_misses 0
+if {$level eq "kvt" && $corner ne "FF"} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_$corner.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  set slew_misses [regexp -all {VIOLATED} [exec cat $reports/eco_electrical_$corner.rpt]]
+  puts "eco: $slew_misses slew and load misses"
+  set repair [expr {$repair || $slew_misses > 0}]
+}
 
 # ============================================================================
 # Ports that meet logic
@@ -112,12 +137,17 @@ if {[llength $bare] > 0 || $repair} {
   if {[llength $bare] > 0} {
     estimate_parasitics -placement
   }
+  if {$slew_misses > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$corner ne "FF" && $setup_before < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
   }
   # Setup repair at SS can shorten paths below hold there as well
-  if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 2
+  if {[sta::worst_slack -min] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   }
   detailed_placement
 

@@ -166,7 +166,7 @@ $(TOP)/stitch.inputs: $(TOP)/1_floorplan.odb $(SETUP) flow/stitch.tcl flow/scan_
 $(TOP)/2_stitch.odb: $(TOP)/stitch.inputs
 	$(call layout_stage,kvt,stitch,2_stitch)
 
-$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl constraints/kvt.func.sdc FORCE
+$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/place.inputs
@@ -178,8 +178,8 @@ TILE_VIEWS = $(TILE)/abstract/kvt_table_SS.lib $(TILE)/abstract/kvt_table_TT.lib
 $(TILE_VIEWS): $(TILE)/abstract/kvt_table.lef ;
 
 # Trees at SS, SRAM clock pins hung on them at FF, then setup at SS and hold at FF
-$(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
-                     flow/hold.tcl constraints/kvt.func.sdc $(TILE_VIEWS) FORCE
+$(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/scan_stitch.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
+                     flow/hold.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc $(TILE_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/4_clock.odb: $(TOP)/clock.inputs
@@ -188,7 +188,7 @@ $(TOP)/4_clock.odb: $(TOP)/clock.inputs
 	$(call layout_stage,kvt,clock_repair,4_clock)
 	$(call layout_stage,kvt,hold,4_clock_hold,FF)
 
-$(TOP)/global.inputs: $(TOP)/4_clock.odb $(SETUP) flow/global_route.tcl constraints/kvt.func.sdc FORCE
+$(TOP)/global.inputs: $(TOP)/4_clock.odb $(SETUP) flow/global_route.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
 	$(stamp)
 
 $(TOP)/5_1_global.odb: $(TOP)/global.inputs
@@ -202,7 +202,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.inputs
 	$(call layout_stage,kvt,detail_route,5_2_route)
 
 $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl flow/report.tcl \
-                     constraints/kvt.func.sdc FORCE
+                     $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
 	$(stamp)
 
 # Fill and extraction, the ECO at SS, FF and SS again, then each corner's report

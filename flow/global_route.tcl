@@ -10,6 +10,12 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_dont_use $barred
 
+# Settings of the layout tool beyond OpenROAD's commands
+set hold_repair_options {}
+if {$level eq "kvt" && [info exists ::env(FLOW_TOP_SETTINGS)]} {
+  source $::env(FLOW_TOP_SETTINGS)
+}
+
 # ============================================================================
 # Layers
 # ============================================================================
@@ -43,9 +49,18 @@ puts "global_route: before repair at $corner setup [format %.1f [sta::worst_slac
 global_route -start_incremental
 if {$corner eq "FF"} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 } else {
+  # Under case analysis the scan enable's net is timed from an ideal edge,
+  # which read its slew at the top's far clock gates at half of sign-off's
+  # 358 ps. Its tree is repaired with the case removed.
+  if {$level eq "kvt"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_design
+  if {$level eq "kvt"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   repair_timing -setup -setup_margin 0
 }
 detailed_placement

@@ -17,8 +17,14 @@ set_dont_use $barred
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 
+# Settings of the layout tool beyond OpenROAD's commands
+set hold_repair_options {}
+if {$level eq "kvt" && [info exists ::env(FLOW_TOP_SETTINGS)]} {
+  source $::env(FLOW_TOP_SETTINGS)
+}
+
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_connect

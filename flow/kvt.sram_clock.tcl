@@ -11,15 +11,31 @@ estimate_parasitics -placement
 
 # Each SRAM is clocked about 40 ps ahead of the registers that drive it, at
 # FF, which covers its 50 ps hold with few buffers. The lead is taken from a
-# tree net upstream of every clock gate, through one buffer at the SRAM pin.
+# tree net upstream of every clock gate, through a tap buffer beside that
+# net's driver and a buffer at the SRAM pin. Without the tap buffer the
+# tree net carries up to 170 um of wire to the SRAM, which the tree was not
+# balanced for, and the registers below it come 15 to 40 ps late at FF.
 set lead            40.0
-set buffer_delay    10.0
+set buffer_delay    22.0
 set block           [ord::get_db_block]
 set dbu             [$block getDbUnitsPerMicron]
+set tap_master      [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set clock_root      [$block findNet clk]
 set reports         $build/reports
 file mkdir $reports
+
+# Location of a tree net's driver, the clock port for the root
+proc tap_location {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[$pin getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
 set listing [open $reports/sram_clock.txt w]
 puts $listing [format "%-40s %10s %10s %10s  %s" sram registers_ps target_ps sram_ps net]
 
@@ -85,27 +101,30 @@ foreach sram [get_cells * -filter "ref_name =~ fakeram*"] {
   }
   set source_net [expr {$best eq "" ? $clock_root : [$block findNet $best]}]
 
-  # Buffer at the SRAM clock pin
+  # Tap buffer beside the tree net's driver, buffer at the SRAM clock pin
   set inst [sta::sta_to_db_inst $sram]
   set clock_pin [$inst findITerm clk]
+  set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
+  $tap_net setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
+  [$tap findITerm A] connect $source_net
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
+  $tap setLocation {*}[tap_location $source_net]
+  $tap setPlacementStatus PLACED
   set box [$inst getBBox]
   set pin_box [$clock_pin getBBox]
   set x [expr {[$pin_box xMin] < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(3 * $dbu) : [$box xMax] + round(1 * $dbu)}]
   $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  lappend placed [list [get_full_name $sram] [get_pins -of_objects $sram -filter "is_clock"] $mean $best $buffer $candidates]
+  lappend placed [list [get_full_name $sram] [get_pins -of_objects $sram -filter "is_clock"] $mean $best $tap $candidates]
   incr index
 }
-
-detailed_placement
-check_placement
-global_connect
 
 # The wire from a tree net to its SRAM adds to the estimate, so each pin is
 # moved to the net whose arrival makes up the measured error, twice
@@ -113,7 +132,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   set refined {}
   foreach entry $placed {
-    lassign $entry name pin mean net buffer candidates
+    lassign $entry name pin mean net tap candidates
     set error [expr {[get_property $pin arrival_max_rise] - ($mean - $lead)}]
     if {abs($error) > 5.0 && $net ne "" && [dict size $candidates] > 1} {
       set wanted [expr {[dict get $candidates $net] - $error}]
@@ -124,14 +143,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
           set net $candidate
         }
       }
-      set input [$buffer findITerm A]
+      set input [$tap findITerm A]
       $input disconnect
       $input connect [$block findNet $net]
+      $tap setLocation {*}[tap_location [$block findNet $net]]
     }
-    lappend refined [list $name $pin $mean $net $buffer $candidates]
+    lappend refined [list $name $pin $mean $net $tap $candidates]
   }
   set placed $refined
 }
+
+detailed_placement
+check_placement
+global_connect
 
 # Arrivals after the hook-up
 estimate_parasitics -placement

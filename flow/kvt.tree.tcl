@@ -33,6 +33,30 @@ close $held
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25
+
+# ============================================================================
+# Chains in tree order
+# ============================================================================
+
+# The chains were stitched by location before the tree existed. They are
+# stitched again in tree order, cut into the same eight chains, so that
+# nearly every shift hop stays under one leaf or one clock gate.
+source flow/scan_stitch.tcl
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [tree_order [dict get $members clk] [port_location "scan_in\[0\]"]]
+set length [expr {([llength $core] + 6) / 7}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * $length}]
+  stitch [lrange $core $first [expr {$first + $length - 1}]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+stitch [tree_order [dict get $members ahb_hclk] [port_location "scan_in\[7\]"]] "scan_in\[7\]" "scan_out\[7\]"
+puts "scan: [remove_unloaded_buffers] buffers of the former chain order removed"
+
 detailed_placement
 check_placement
 global_connect

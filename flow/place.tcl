@@ -7,12 +7,23 @@ open_stage 2_stitch
 read_constraints func
 set_dont_use $barred
 
+# Settings of the layout tool beyond OpenROAD's commands
+set hold_repair_options {}
+if {$level eq "kvt" && [info exists ::env(FLOW_TOP_SETTINGS)]} {
+  source $::env(FLOW_TOP_SETTINGS)
+}
+
 # ============================================================================
 # Global placement
 # ============================================================================
 
+# The placer's own repair passes buffer nets while the cells are still
+# half spread (overflow 0.3 and 0.18), where wires read twice their final
+# length. At the top they left 16,000 buffers that placed timing never
+# needed, so they are turned off and repair follows the final placement.
 set density [expr {$level eq "kvt" ? 0.70 : 0.60}]
-global_placement -timing_driven -routability_driven -density $density
+set placer_repair [expr {$level eq "kvt" ? {-keep_resize_below_overflow 0} : {}}]
+global_placement -timing_driven -routability_driven -density $density {*}$placer_repair
 
 # ============================================================================
 # Repair and legalization

@@ -14,7 +14,6 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/final_setup_$corner.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/final_hold_$corner.rpt
 report_clock_skew > $reports/final_skew_$corner.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$corner.rpt
 report_design_area > $reports/final_area.rpt
 
 set summary [open $reports/final_summary_$corner.txt w]
@@ -26,3 +25,8 @@ puts $summary "hold_ps    [format %.1f [sta::worst_slack -min]]"
 puts $summary "[string trim [exec cat $reports/final_area.rpt]]"
 close $summary
 puts [exec cat $reports/final_summary_$corner.txt]
+
+# The limits are read with the scan enable's case removed, as sign-off reads
+# them, since a constant net is timed from an ideal edge
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical_$corner.rpt

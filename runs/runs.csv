@@ -48,3 +48,9 @@ kvt-19,2026-12-23,kvt,final,26.1,0.0,5.6 (FF),1,0,-,M8 offset centres the bump r
 signoff-2,2026-12-23,kvt_table,signoff (9fb308e),162.7,0.0,6.3 (FF),-,0,8741,whole run: SIGNOFF PASS
 signoff-2,2026-12-23,kvt,signoff (9fb308e),21.5,0.0,5.5 (FF),0,0,66637,whole run: record failed on the cell area moved by the new grid; repeated with --record: SIGNOFF PASS
 clean-1,2026-12-23,both,make signoff from a clean checkout (d8be37e),-,-,-,-,0,-,6 threads; SIGNOFF PASS on kvt_table (28 checks) and kvt (30 checks, record within 2%); own checks pass; 34 min
+kvt-20,2026-12-23,kvt,global route,36.2,0.0,6.1 (FF),-,-,-,chains stitched again in clock tree order after the tree; 1167 hold buffers at the clock stage (8022 in kvt-19) and 1323 at global routing
+kvt-21,2026-12-23,kvt,global route,25.5,0.0,6.2 (FF),-,-,-,SRAM clocks through a tap buffer beside the tree net's driver; FF register arrivals 164.9 to 182.7 ps (170.9 to 218.6 before); 737 hold buffers at the clock stage and 1222 at global routing
+kvt-22,2026-12-23,kvt,final,20.0,0.0,6.2 (FF),-,0,-,placer repair passes and crosstalk cures off; hold repair only below its margin before routing; 1747 hold buffers; placed 1.118 x synthesized; sign-off slack passes and electrical fails on 3 clock gate SE pins (358 ps)
+kvt-23,2026-12-23,kvt,final,21.4,0.0,2.2 (FF),4,0,-,scan enable tree repaired with its case removed; ECO repairs slew at SS and hold below its 2 ps margin only; 1089 hold buffers; sign-off FF hold -0.5 ps on cmd_data[37]
+kvt-24,2026-12-23,kvt,final,21.4,0.0,5.0 (FF),4,0,-,ECO hold margin 5 ps at FF; 1143 hold buffers; sign-off slack and electrical pass; flat timing FF hold -1.1 ps
+kvt-25,2026-12-23,kvt,final,21.4,0.0,10.1 (FF),4,0,39256,ECO hold margin 10 ps at FF; 1382 hold buffers; placed 64029 = 1.112 x synthesized; sign-off slack (+27.6 ps setup and +1.5 ps hold at SS) and electrical pass; flat timing and targets pass
