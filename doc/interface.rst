@@ -217,6 +217,18 @@ list       Status OK with the rows of bucket n of table 0 (bits 127:0) and table
            the drive.
 =========  =================================================================================
 
+A store that inserts and finds both b0 and b1 full follows one path of cuckoo
+moves, which starts at b0 in table 0. At move i (1 to 8) the victim is slot
+(i - 1) mod 2 of the path's current bucket, or the other slot when the
+victim's alternate bucket lies on a row that the insert already holds. The
+insert holds the rows of b0 in table 0, of b1 in table 1 and of every bucket
+on its path, a row being the bank and row bits 9:0 of a bucket in one table.
+The path ends at the first alternate bucket with a free slot. When both
+victims' alternates lie on held rows, or eight moves find no free slot, the
+entry goes to the stash, and with the stash full the store ends INDEX_FULL.
+The stash is therefore used only when this path holds no free slot within
+eight moves.
+
 An entry matches a key when it holds the key's fingerprint and is in bucket
 b0 of table 0, in bucket b1 of table 1, or in the stash with the key's b0. A
 key is found when a matching entry's key record holds the key (section 4.2).
