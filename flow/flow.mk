@@ -304,3 +304,4 @@ pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	@mkdir -p doc/images
 	$(call picture,kvt_table,6_final,doc/images/kvt_table.png)
 	$(call picture,kvt,6_final,doc/images/kvt.png)
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd lefs="$(TOP_LEFS)" -rd png_file=doc/images/kvt_floorplan.png -r flow/floorplan_picture.py > $(TOP)/floorplan_picture.log 2>&1 || (tail -20 $(TOP)/floorplan_picture.log; exit 1)
