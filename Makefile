@@ -11,6 +11,7 @@ include flow/flow.mk
 include ci.mk
 include scripts/checks.mk
 include signoff.mk
+include handoff.mk
 
 model:
 	$(MAKE) -C model/murphi

@@ -25,50 +25,85 @@ may rely on.
 2. Hand-off Views
 =================
 
-The views handed to chip integration are listed below. The Makefile builds all
-of them from a clean checkout, from the routed databases of both levels, and
-none of them is kept in the repository.
+The views handed to chip integration are built by ``make handoff`` into
+``build/handoff/``, from the routed databases of both levels. The target
+depends on the flow's final stages, so a clean checkout builds the layouts
+first, and nothing is built again while they are current. None of the views
+is kept in the repository. ``MANIFEST.txt`` gives the commit they were built
+from and the SHA-256 of each file. The files are listed below.
 
-==========  ============================================  ========================
-View        Contents                                      Use
-==========  ============================================  ========================
-GDS         Full layout of kvt with both tiles and all    Chip assembly, DRC and
-            macros merged                                 LVS
-LEF         Abstract of kvt with outline, pins and        Chip floorplan and
-            layers, routing obstructions on M1 to M7,     routing
-            and supply pins on the M9 straps
-Liberty     Timing view of kvt for each corner (SS, TT    Chip timing
-            and FF)
-Netlist     Verilog netlists of kvt and kvt_table, with   Chip timing, simulation
-            the tiles as instances u_table0 and u_table1  and LVS
-SPEF        Extracted parasitics of kvt and of kvt_table  Flat timing across the
-            for each corner, the tile's applied to each   levels
-            instance by its path
-SDC         Constraints of kvt in modes func and shift    Chip timing and the flat
-                                                          check
-Pin order   West and east pin order files                 The parser and the
-                                                          host-queue block
-Bus plan    Routed length, station registers, layers and  Chip timing review
-            worst stage slack of each long bus
-==========  ============================================  ========================
+==========================  ==========================================  ========================
+File                        Contents                                    Use
+==========================  ==========================================  ========================
+kvt.gds                     Full layout of kvt with both tiles merged.  Chip assembly, DRC and
+                            The SRAMs are the empty cells that the kit  LVS
+                            gives
+kvt.lef                     Outline and signal pins (west and east on   Chip floorplan and
+                            M4, north on M5). M1 to M7 closed except    routing
+                            for a channel in front of each pin. VDD
+                            and VSS pins on the M8 and M9 straps
+kvt_CORNER.lib              Timing model of mode func at the corner     Chip timing
+kvt.v, kvt_table.v          Netlists, with the tiles as instances       Chip timing, simulation
+                            ``u_table0`` and ``u_table1``, fill and     and LVS
+                            tap cells included
+kvt_CORNER.spef             Extracted parasitics of the top at the      Flat timing across the
+                            corner                                      levels
+kvt_table_CORNER.spef       Extracted parasitics of the tile at the     Flat timing across the
+                            corner, applied to each instance by its     levels
+                            path
+kvt.MODE.sdc                Constraints of mode func or shift, written  Chip timing and the flat
+                            by the timer from the routed top            check
+pins_west.txt               Pin order of the west edge                  The parser
+pins_east.txt               Pin order of the east edge                  The host-queue block
+bus_plan.rst                Routed length, station registers, layers    Chip timing review
+                            and worst stage slack of each long bus
+==========================  ==========================================  ========================
 
-The timing views are written one corner at a time, from constraints without a
-driving cell on the clock ports, so that the chip's own clock tree sets the
-insertion delay. Figures through the SRAMs in every view are estimates,
-because the macros have a typical timing view only and carry a 10% derate.
+CORNER stands for SS, TT or FF.
 
-3. Pin Order
-============
+The timing models are written one corner at a time, from the functional
+constraints without their driving cells, so that the chip's own drivers set
+the slew at each input. Their arcs hold the block's clock insertion delay but
+no derate, so the chip must apply the derates of the block's constraints
+(5% on cells and wires, 10% on the SRAMs) where it reads a model. Figures
+through the SRAMs in every view are estimates, because the macros have a
+typical timing view only. Only mode func has a model. The path exceptions
+between ``clk`` and ``ahb_hclk`` are not in it, since they apply only between
+registers inside the block.
 
-The pin order of the west edge, for the parser, and of the east edge, for the
-host-queue block, is kept with the floorplan as one file for each neighbour.
-Pin placement reads these files, so the LEF follows them. A neighbour places
-its own pins in the same order, so that the parser abuts on matching tracks
-and the channel to the host-queue block is routed without crossings. A change
-of order is made in the file and taken by both sides. The pin counts of each
-edge are given in the Block Specification, section 11.3.
+The kit has a single RC model, so the three SPEF files of a level hold the
+same extraction, and the corners differ only in the cell libraries. The
+constraint files name, for each port budget, the register clock pin that it
+counts from, so they read without any script of the project.
 
-4. Clocks and Resets
+Each view has a check of its own, and each check refuses a bad input. The
+results on the current layouts (run handoff-1, and run drc-full-1 for the
+GDS) are listed below.
+
+=====================  =====================================================
+Target                 Result
+=====================  =====================================================
+handoff-lef-check      Each of the 979 signal ports has one pin of one shape,
+                       on the die edge and on a track of its layer. The west
+                       and east pins follow the pin order files, and no
+                       obstruction lies within 24 nm of a pin
+handoff-liberty-check  Setup, hold and clock-to-output of 960 ports at SS, TT
+                       and FF lie within 10 ps or 3% of flat timing of both
+                       netlists with their SPEF. The worst gap is 8.1 ps
+                       (setup of ``cmd_valid`` at SS, the model optimistic)
+handoff-netlist-check  Every instance and signal connection of both netlists
+                       equals its routed database, and every net that joins
+                       two pins or more is named in each corner's SPEF
+drc-full               The flow's DRC deck over the whole merged die finds no
+                       marker in a rule that sign-off judges. The 341,095
+                       markers of the rules that stock blocks break too are
+                       not judged
+=====================  =====================================================
+
+The figures of these checks and the bad cases are given in the run records
+Hand-off Views and Whole-Die DRC.
+
+3. Clocks and Resets
 ====================
 
 The clocks and resets at the boundary are listed below.
@@ -94,62 +129,320 @@ their arcs.
 
 The resets are asserted and released synchronously to their own clocks, and
 each is held low for at least its minimum length with both clocks running
-(Interface Specification, section 8). They may be asserted alone, together or
-overlapping. ``rst_n`` is shared with the parser and the host-queue block, and
-all three must see the same edges. In mode ``shift`` the chip's test
+(Poblano-KVT Interface Specification, section 8). They may be asserted alone,
+together or overlapping. ``rst_n`` is shared with the parser and the
+host-queue block, and all three must see the same edges. The block registers
+``rst_n`` before it acts on it, so its core reset starts and ends one cycle
+after the edges at which ``rst_n`` falls and rises. Sections 4 and 5 give what
+each neighbour sees in that added cycle. In mode ``shift`` the chip's test
 controller drives both clocks at 10 ns and holds ``scan_en`` high. In mode
 ``func`` ``scan_en`` is low.
+
+4. Parser
+=========
+
+4.1 Pins
+--------
+
+The parser abuts the west edge with no channel between the two blocks. The
+290 ``cmd_`` pins are on M4 in the order of ``flow/pins_west.txt``, which the
+block's pin placement reads, so the LEF follows it. The order from south to
+north is listed below.
+
+=====  ================================  =====
+Order  Pins                              Count
+=====  ================================  =====
+1      cmd_data[0] to cmd_data[255]      256
+2      cmd_header[0] to cmd_header[31]   32
+3      cmd_valid                         1
+4      cmd_ready                         1
+=====  ================================  =====
+
+The parser places each of its pins at the height of the matching pin in the
+LEF, so that every net joins on one M4 track. A change of order is made in the
+pin order file and taken by both blocks.
+
+4.2 Timing
+----------
+
+Both blocks are timed on ``clk``. The budgets of the west edge are listed
+below (Poblano-KVT Block Specification, section 10). Each counts from the mean
+clock arrival at the block's port registers.
+
+====================================  =========  ======================================
+Ports                                 Direction  Parser's share of the 1 ns cycle
+====================================  =========  ======================================
+cmd_valid, cmd_header, cmd_data       In         400 ps from the clock edge to the
+                                                 block's pin
+cmd_ready                             Out        400 ps from the block's pin to the
+                                                 parser's registers
+====================================  =========  ======================================
+
+The block is timed with each input driven by a BUFx4_ASAP7_75t_L and with
+2 fF of load on ``cmd_ready``. The minimum external delay is 0 ns, so the
+parser must not change an input before the clock edge reaches the block's
+port registers. ``cmd_ready`` does
+not depend on ``cmd_valid`` in the same cycle, so the handshake has no
+combinational loop through the abutment.
+
+4.3 Reset and readiness
+-----------------------
+
+What the parser sees on ``cmd_`` around a core reset is listed below. Edge 0 is
+the first edge of ``clk`` at which ``rst_n`` is low, edge 1 the next one, and
+edge R the first edge at which ``rst_n`` is high again.
+
+==================================  ==============================================
+Time                                West edge
+==================================  ==============================================
+Edge 0                              No beat transfers
+Cycle after edge 0 (added cycle)    ``cmd_ready`` may still be high. A beat
+                                    offered there is dropped, and the parser does
+                                    not count it
+From edge 1 to one cycle after      ``cmd_ready`` is low
+edge R
+Reset sweep                         ``cmd_ready`` stays low for 256 cycles and
+                                    then until the host-queue block has answered
+                                    the 16 stash reads
+End of the sweep                    ``cmd_ready`` rises, and STATUS bit 0 reads 1
+==================================  ==============================================
+
+A command may be offered during the sweep and waits with ``cmd_valid`` high
+until ``cmd_ready`` rises. Commands without a response at the reset are
+dropped, and a store or delete among them may or may not have taken effect,
+so its key holds its old entry or its new one.
 
 5. Host-Queue Block
 ===================
 
-The host-queue block must meet the following obligations:
+5.1 Pins and channel
+--------------------
 
-* Complete accesses to one bucket (space and bucket number) or to one extent
-  in the order in which their command beats were accepted on ``bio_``. Without
-  this, a refill can return a bucket older than a write that the block has
-  already sent.
-* Answer each BUCKET_READ with exactly one refill, returning the command tag,
-  space and bucket unchanged, and the row as last written (all zeros for a
-  bucket never written). Refills may come in any order.
-* Hold 2 x 131,072 bucket rows of 16 bytes (4 MiB) for the two tables and one
-  page for each stash entry in space 2.
+The host-queue block sits across a routing channel from the east edge. The
+582 pins of ``rsp_``, ``bio_`` and ``rfl_`` are on M4 in the order of
+``flow/pins_east.txt``, listed below from south to north. The host-queue block
+places its pins in the same order, so the channel is routed without crossings.
+
+=====  ================================  =====
+Order  Pins                              Count
+=====  ================================  =====
+1      rsp_data[0] to rsp_data[255]      256
+2      rsp_header[0] to rsp_header[31]   32
+3      rsp_valid, rsp_ready              2
+4      bio_data[0] to bio_data[127]      128
+5      bio_valid, bio_ready              2
+6      rfl_data[0] to rfl_data[127]      128
+7      rfl_tag[0] to rfl_tag[31]         32
+8      rfl_valid, rfl_ready              2
+=====  ================================  =====
+
+Every east port has a budget of 500 ps outside the block, which holds the
+channel's wires, with 8 fF of load on each output (Poblano-KVT Block
+Specification, section 10). ``rfl_ready`` does not depend on ``rfl_valid`` in
+the same cycle. ``bio_ready`` and ``rsp_ready`` may depend on valid.
+
+5.2 Drive contents
+------------------
+
+The drive holds 2 x 131,072 bucket rows of 16 bytes (4 MiB) for the two
+tables and one 16-byte page for each of the 16 stash entries in space 2.
+Every extent that firmware hands to the block begins with an 80-byte key
+record (Poblano-KVT Interface Specification, section 3.5), and its value
+starts at byte 80. The extent sizes of each class are given in section 7.
+
+5.3 Messages
+------------
+
+The host-queue block answers each message kind as listed below. Fields and
+beat layouts are given in the Poblano-KVT Interface Specification, section 5.
+
+=============  ===========  ==========================================================
+Kind           Data beats   Host-queue block
+=============  ===========  ==========================================================
+BUCKET_READ    0            Answers with one refill on ``rfl_``, with the command tag,
+                            space and bucket unchanged and the row as last written
+                            (all zeros for a row never written)
+BUCKET_WRITE   1            Writes the row to the bucket or stash page
+VALUE_READ     0            Reads the record and the value of the extent for the
+                            network side
+VALUE_WRITE    1 to 4       Writes the value bytes from byte 80 of the extent
+RECORD_WRITE   5            Writes the key record to bytes 0 to 79 of the extent
+RECORD_READ    0            Answers with a record reply of five beats on ``rfl_``
+=============  ===========  ==========================================================
+
+A record reply carries beats 0 to 4 of the record in order, with ``rfl_tag``
+bit 31 set, the beat number in bits 30:28, and the epoch, command tag, space
+and entry of the read. No other ``rfl_`` beat may come between the five beats,
+but ``rfl_valid`` may fall between them. Refills and record replies may arrive
+in any order, and so may the replies to the reads of one command.
+
+5.4 Order
+---------
+
+The host-queue block must complete accesses to one bucket (space and bucket
+number) or to one extent in the order in which their command beats were
+accepted on ``bio_``. Without this, a refill can return a row older than a
+write that the block has already sent, and a record read or a VALUE_READ can
+return the record of a store that reused the extent after it.
+
+A RECORD_READ must be answered before the second core reset after it was
+accepted, or not at all. The epoch in the read is one bit, so a reply held
+across two core resets carries the current epoch again and would be taken for
+the reply to a newer read with the same tag and slot. At each core reset the
+host-queue block therefore discards every RECORD_READ that it accepted before
+the previous core reset and has not answered.
+
+5.5 Bypassed payloads
+---------------------
+
+A value longer than 64 bytes never passes through the block. After an OK
+store response, the network side sends the payload to the host-queue block
+for the extent in the response (``rsp_data`` bits 43:13), and the host-queue
+block writes it from byte 80 of the extent, leaving the key record in bytes 0
+to 79 unchanged. A store that ends with another status has taken no extent,
+and its payload is dropped. The payload write is an access to the extent and
+must complete before the host-queue block serves any VALUE_READ of the extent
+accepted after the store's response.
+
+5.6 Reset
+---------
+
+At a core reset the host-queue block must do the following:
+
 * Drop a message cut by ``rst_n`` whole, and complete every message whose last
   beat was accepted before the reset. Stores and deletes are answered once
   their writes are accepted, so an accepted write that is lost at a reset
   breaks the index on the drive.
-* Answer the stash reads that the block issues after each core reset. The
-  block accepts no command until they are answered.
+* Count no beat on ``bio_``, ``rsp_`` or ``rfl_`` in the added cycle after the
+  first edge at which ``rst_n`` is low. Valid and ready may both be high
+  there, but no beat transfers at an edge at which ``rst_n`` is low.
+* Answer the 16 stash reads (BUCKET_READ of space 2, command tag 0) that the
+  block issues after its 256 cycles of invalidation. ``rfl_ready`` is low
+  during those cycles and high while the stash pages are read back, when every
+  refill or record reply to a read sent before the reset is accepted and
+  dropped. The block accepts no command until the stash reads are answered.
 
-Values longer than 64 bytes never pass through the block. The network side
-writes them to the extent returned in the store's response, and the chip must
-complete that write before it serves a VALUE_READ of the same extent.
+6. Network Side
+===============
 
-6. Firmware
+6.1 Retrieve responses
+----------------------
+
+The network side receives the block's responses and the data that the
+host-queue block reads for each VALUE_READ. A VALUE_READ and the response of
+its retrieve carry the same command tag, and the VALUE_READ is accepted on
+``bio_`` before the response is sent. What the network side does with each
+OK retrieve response is listed below, by its beats and by header bit 19
+(unconfirmed). The formats are given in the Poblano-KVT Interface
+Specification, section 6.
+
+=====  ======  ================================================================
+Beats  Bit 19  Network side
+=====  ======  ================================================================
+2      0       Returns the cached value from ``rsp_data``, bytes 0 to 31 in
+               the first beat and 32 to 63 in the second. The block has
+               compared the key
+1      0       Returns the value that the VALUE_READ reads from byte 80 of the
+               extent. The block has compared the key through the record
+1      1       Compares the key record that the VALUE_READ reads from bytes 0
+               to 79 of the extent with the request's key, and returns the
+               value only when they are equal. Otherwise it answers that the
+               key is not found
+=====  ======  ================================================================
+
+The compare takes the key length field of record beat 0 (bits 5:0) and all
+64 key bytes of beats 1 to 4, and checks them against the request's
+``key_len`` and its key bytes, with bytes past the key length taken as 0. A
+mismatch is the normal outcome when the requested key is absent and a stored
+key shares its b0 and fingerprint.
+
+The 12-cycle bound from the last key beat to the first value beat or the
+VALUE_READ holds for every hit that needs no record read, cached or
+unconfirmed. A retrieve that the block confirms through record reads waits
+for the drive.
+
+6.2 Stores and resets
+---------------------
+
+A store whose value is longer than 64 bytes carries no value beats. After its
+OK response the network side sends the payload to the host-queue block for the
+extent in ``rsp_data`` bits 43:13, to be written from byte 80 of the extent
+(section 5.5). After any other status it drops the payload.
+
+Commands without a response at a core reset are lost. A store or delete among
+them may or may not have taken effect, and the network side can learn which by
+a retrieve of the key once ``cmd_ready`` has risen.
+
+7. Firmware
 ===========
+
+7.1 Free lists
+--------------
+
+Each of the four free lists holds up to 256 extent starts of one size class,
+first in, first out. The extent of a store holds the 80-byte key record and
+the value, so the extents that firmware pushes must be at least as large as
+listed below.
+
+=====  ======================  ================
+Class  Value length L (bytes)  Extent size
+=====  ======================  ================
+0      1 to 432                512 bytes
+1      433 to 944              1,024 bytes
+2      945 to 1,968            2,048 bytes
+3      1,969 to 8,191          8,271 bytes
+=====  ======================  ================
 
 Firmware must do the following:
 
 * Wait for STATUS bit 0 before it accesses a core register. Until the core has
   left its reset and sweep, a core-register access ends with ERROR.
-* Fill each size-class free list with FREE_PUSH after every core reset, with
-  extents that no live key holds. The lists are empty after the reset, and
-  stores end with NO_EXTENT until they are filled.
-* Read FREE_COUNT and pop extents with FREE_POP before a list fills. Deletes,
-  overwrites and refused stores return extents to their list, and a return to
-  a full list waits for space, so a full list stalls the returns and, once
-  they back up, the commands behind them. A FREE_PUSH to a full list ends with
-  ERROR.
+* Fill each list with FREE_PUSH (offset 0x010 + 4c, extent in bits 30:0)
+  after every core reset, with extents that no live key holds. The lists are
+  empty after the reset, and stores end with NO_EXTENT until they are filled.
+* Hold back the extents of stores, overwrites and deletes that had no
+  response at a core reset. Each may still be held by an index entry on the
+  drive, and it is pushed again only once the key's entry is known.
+* Read FREE_COUNT and remove extents with FREE_POP before a list fills. A
+  FREE_POP returns the head of the list with bit 31 set, and bit 31 clear
+  when the list is empty. Deletes, overwrites and refused stores return
+  extents to their list, and a return to a full list waits for space, so a
+  full list stalls the returns and, once they back up, the commands behind
+  them. A FREE_PUSH to a full list ends with ERROR.
 * Read FREE_COUNT after a fabric reset, because a FREE_PUSH or FREE_POP cut by
-  the reset may have taken effect. The data of a cut FREE_POP is lost.
+  the reset may have taken effect. The extent of a cut FREE_POP is lost from
+  the list.
 * Use 32-bit accesses only.
 
-A firmware push takes at least 14 ns to cross the clocks (Block Specification,
-section 12), so firmware adds at most about 70 million extents per second,
-well below the command rate. A long burst of stores can empty a list faster
-than firmware refills it.
+A firmware push takes at least 14 ns to cross the clocks (Poblano-KVT Block
+Specification, section 12), so firmware adds at most about 70 million extents
+per second, well below the command rate. A long burst of stores can empty a
+list faster than firmware refills it.
 
-7. Power
+7.2 Counters and resets
+-----------------------
+
+The counters are read as core registers and are listed below.
+
+===========  ======  =========================================================
+Register     Offset  Counts
+===========  ======  =========================================================
+CMD_COUNT    0x040   Commands accepted
+HIT_COUNT    0x044   Retrieves found
+MISS_COUNT   0x048   BUCKET_READs issued, the stash reads of the sweep included
+FULL_COUNT   0x04C   INDEX_FULL responses
+STASH_COUNT  0x050   Stash entries in use
+===========  ======  =========================================================
+
+After a core reset the free lists are empty and the counters read 0, except
+MISS_COUNT, which counts the stash reads of the sweep. A fabric reset clears
+the AHB slave and the fabric registers (SCRATCH reads 0) and leaves the core
+registers as they are. Core-register accesses end with ERROR while the core
+is in reset or in its sweep, and a core-register access in progress at a core
+reset completes with OKAY only if the core acknowledged it before the reset
+(Poblano-KVT Interface Specification, section 8).
+
+8. Power
 ========
 
 The block has one supply pair, VDD and VSS, with no power domains and no

@@ -1,0 +1,109 @@
+.. ============================================================================
+.. drc-full.rst : the flow's DRC deck over the whole merged die
+.. ============================================================================
+
+=============================
+Run drc-full-1: Whole-Die DRC
+=============================
+
+1. Design
+=========
+
+``make drc-full`` runs the flow's KLayout deck for ASAP7, read from its
+installed place under the platform, over the top's final GDS with both tiles
+merged. Sign-off runs the same deck on a sample of 10 um windows. This run
+covers the whole die. The die is cut into 45 windows of 40.6 by 36.5 um, each
+with 2 um of the layout around it, and each window is checked flat in a
+session of its own, four sessions at a time. A marker counts in the window
+that holds its centre, so the cut edges, which break shapes inside the halo,
+add nothing, and no marker counts twice.
+
+Markers are counted in the rules that sign-off judges. The rules that stock
+ASAP7 blocks break as well (the kit's cells, their abutment, the vias onto
+their pins, the router's wire rules that the technology LEF does not give,
+and the supply grid's via arrays) are counted apart and not judged. The run
+read the layouts that run signoff-2 signed off (commit 9fb308e, top GDS
+SHA-256 beginning 7d7b2e9e), with the repository at commit d1536cc.
+
+2. Result
+=========
+
+The deck ran its 258 rules on all 45 windows in 6730 s of wall time on 4
+threads, while the machine also carried other work. No marker lies in a
+judged rule. The 341,095 markers of the stock rules are listed below, against
+the 100,173 that sign-off found on its 141 windows of the same layout.
+
+=====================  ==========
+Stock rule             Markers
+=====================  ==========
+GATE.S.1               66
+LIG.LISD.S.7           216
+LIG.S.4-5              15,950
+M1.S.2                 16,709
+M4.S.3                 142
+M4.S.4                 86
+M4.S.5                 8,010
+M5.S.5                 2,226
+V0.S.1                 207
+V2.M3.AUX.2            27,957
+V4.M5.AUX.2            79,683
+V5.M6.AUX.2            52,559
+V6.M7.AUX.2            67,312
+V7.M8.AUX.2            69,972
+=====================  ==========
+
+The check's closing line reads::
+
+    PASS drc-full: 0 markers in 0 judged rules, 341095 in 14 stock rules; 258 rules ran on 45 windows
+
+3. Cause and Fix
+================
+
+The deck itself runs the whole die hierarchically on 8 threads. Run that way
+on the top, held to 4 cores, it reached only the fin rules in 1092 s, because
+the top holds about 850,000 instances, 758,011 of them fill and tap cells::
+
+    "space" in: asap7.lydrc:150
+    Elapsed: 119.700s
+
+A second run with the hierarchy off and tiles of 40 um on 4 threads was no
+faster, with 103 operations done after 699 s, and both were stopped. The
+windows, checked flat one to a session, need no change to any rule line of
+the deck. The run-time copy under ``build/drc_full/`` differs from the
+installed deck only in its engine lines (no hierarchical mode, one thread).
+
+The first reading of the window reports failed on 16,709 markers under a
+rule with no name::
+
+    rule : 16709 markers
+    FAIL drc-full: 16709 markers in 1 judged rules, 324386 in 13 stock rules; 258 rules ran on 45 windows in 6730 s
+
+The deck writes its M1.S.2 markers (M1 spacing, a stock rule)
+under a blank category name, with the rule given in the description only::
+
+    <name>'  '</name>
+    <description>M1.S.2 : Min. spacing between two M1' edges, when one edge is > 36 nm : 25nm</description>
+
+The check now takes a rule's name from its description where the name is
+blank, and the finished window reports were read again (``--reuse``). The
+figures before and after are listed below.
+
+===========================  ===============  ===============
+Figure                       First reading    Second reading
+===========================  ===============  ===============
+Judged markers               16,709           0
+Stock markers                324,386          341,095
+Stock rules with markers     13               14
+Verdict                      FAIL             PASS
+===========================  ===============  ===============
+
+4. Not Checked
+==============
+
+The deck reads drawing datatype 0 only, so the pin shapes, which the stream
+writes on datatype 251, are not checked as metal. The SRAMs are empty cells,
+as the kit gives them, so only the metal around them is checked. The
+latch-up rule ACTIVE.LUP.1 looks 30 um around each device, further than the
+2 um halo, and a window can therefore miss a tap beyond its edge. No
+ACTIVE.LUP.1 marker was found in any window. After this run the top was
+routed again from newer RTL, and its GDS was not checked.
