@@ -229,6 +229,15 @@ entry goes to the stash, and with the stash full the store ends INDEX_FULL.
 The stash is therefore used only when this path holds no free slot within
 eight moves.
 
+A store takes its extent, or ends NO_EXTENT, as it leaves ingress. Ingress
+passes commands on in their order of arrival, and the value cache holds one
+store at a time, so a store that takes an extent leaves ingress only once the
+store before it that took one has handed its RECORD_WRITE and VALUE_WRITE to
+``bio_``. That is at most 8 cycles after the later of its own last beat and
+the acceptance of the earlier store's last such beat on ``bio_``. The class
+list is read when the store leaves, and NO_EXTENT is given when it is empty
+then.
+
 An entry matches a key when it holds the key's fingerprint and is in bucket
 b0 of table 0, in bucket b1 of table 1, or in the stash with the key's b0. A
 key is found when a matching entry's key record holds the key (section 4.2).
