@@ -33,6 +33,7 @@
       "rtl/kvt_row_update.sv",
       "rtl/kvt_probe.sv",
       "rtl/kvt_displace.sv",
+      "rtl/kvt_confirm.sv",
       "rtl/kvt_alloc.sv",
       "rtl/kvt_vcache.sv",
       "rtl/kvt_egress.sv",
@@ -56,7 +57,7 @@
       "+test=backpressure",
       "+test=ahb",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=collision",
       "+test=both_resets",
       "+test=review",
       "+test=random +seed=7"

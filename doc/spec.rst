@@ -13,8 +13,11 @@ The block ``kvt`` is the key-value command translator of an Ethernet KV-SSD
 bridge. It takes store, retrieve, delete and list commands from the
 network-side parser on its west edge, looks each key up in a two-table cuckoo
 index whose buckets are cached on chip, and sends block I/O commands and
-responses to the SSD host-queue block on its east edge. Value payloads bypass
-the block, except values of 64 bytes or less, which are cached. Firmware fills
+responses to the SSD host-queue block on its east edge. An index entry holds a
+fingerprint of its key, and the whole key is kept in a record at the head of
+the entry's extent on the drive, against which the block checks a fingerprint
+match before it acts on it. Value payloads bypass the block, except values of
+64 bytes or less, which are cached together with their key. Firmware fills
 the extent free lists and reads the counters over AHB-Lite on the north edge.
 
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100
@@ -40,11 +43,13 @@ the same name.
 Module          Function                                          Storage
 ==============  ================================================  ==============
 kvt_ingress     Accepts command beats, assigns a command tag (0   Two 64x256
-                to 63), takes a store's extent and writes the     SRAMs
-                key into the parked-key store
-kvt_hasher      Runs both CRCs over 32 key bytes a cycle and      Flops
+                to 63), takes a store's extent, writes the key    SRAMs
+                into the parked-key store and compares record
+                beats with it
+kvt_hasher      Runs both CRCs over 32 key bytes a cycle,         Flops
                 derives b0, b1, the fingerprint and the
-                value-cache index
+                value-cache index, and passes key and value
+                beats on to the value cache
 kvt_cmd_table   Holds the 64 commands in flight, parks commands   Flops
                 on bucket misses and behind unfinished stores
                 and deletes of the same key, and replays them
@@ -52,17 +57,22 @@ kvt_cmd_table   Holds the 64 commands in flight, parks commands   Flops
 kvt_probe       Issues lookups to both tiles, searches the        Stash flops
                 stash, merges the results with the pending row
                 writes and the displacement register, and
-                selects the slot
-kvt_displace    Runs one insert at a time with at most eight      Flops
-                cuckoo moves, and owns the row-update path and
-                its pending row writes
+                checks the matches against the value-cache
+                line
+kvt_displace    Runs one store or delete at a time, confirms      Flops
+                its matches by their key records, inserts with
+                at most eight cuckoo moves, and owns the
+                row-update path and its pending row writes
+kvt_confirm     Sends RECORD_READs, compares each record reply    Flops
+                with the command's key, and holds a retrieve
+                left with two or more matches
 kvt_table       Bucket table tile with four banks, bank select,   Four 256x128
                 and tag and fingerprint compare                   SRAMs
 kvt_alloc       Four size-class free lists of extent starts,      Two 256x64
                 refilled by firmware, deletes and overwrites      SRAMs
-kvt_vcache      Value cache of 256 lines of 64 bytes, direct      Four 256x128
-                mapped on the value-cache index                   SRAMs, one
-                                                                  256x32 SRAM
+kvt_vcache      Value cache of 128 lines of a 64-byte key and a   Four 256x128
+                64-byte value, direct mapped on the value-cache   SRAMs, one
+                index, with the key entries of the line compare   256x32 SRAM
 kvt_egress      Formats block I/O commands, bucket reads and      Flops
                 writes, and responses, with one ordered output
                 for each port
@@ -96,6 +106,16 @@ the row. The row's 8-bit tag field holds a valid bit and bits 16:10 of the
 bucket number, so 128 buckets share each row. The valid bit lets the reset
 sweep mark all rows empty without a spare encoding in the slots.
 
+A fingerprint match is not a key match. A full index of 524,288 keys holds
+about 2^37 pairs of keys against 2^33 values of b0 and fingerprint, so about
+16 pairs share both, and a lookup of an absent key matches another key's slot
+about once in 16,384 lookups. Two such keys are two entries of the index. The
+entries that match a key are every slot with its fingerprint in b0 of table 0
+and b1 of table 1 and every stash entry with its b0 and fingerprint, counted
+once per extent. A match is confirmed against the value-cache line or against
+the key record at the head of its extent before a command acts on it (section
+4.8).
+
 3. Retrieve Pipeline
 ====================
 
@@ -106,28 +126,51 @@ the last key beat is accepted on ``cmd_``.
 Cycle  Stage  Place      Work
 =====  =====  =========  ============================================================
 1      H1     West       Both CRCs over the beat, combined with the state of a first
-                         beat
+                         beat, and the beat sent on to its key entry
 2      H2     West       b0, b1, fingerprint and value-cache index registered
 3      S1     Wire       Station to the input registers of both tiles and to the
                          value-cache address register
-4      R0     Tiles      Input registers drive the bank and value-cache addresses
+4      R0     Tiles      Input registers drive the bank addresses. The value cache
+                         reads the key half of the line and its key-length word
 5      R1     Tiles      Read data 218 ps into the cycle, bank select, tag and
                          fingerprint compare, tile output register, stash search in
-                         the top
+                         the top. The value cache compares the line's key and key
+                         length with the key entry and reads the line's tag
 6      R2     Centre     Merge of both tiles, the stash, the pending row writes and
-                         the displacement register, slot select
-7      S2     Wire       Station to the east, value-cache tag compared with the
-                         extent of the slot
+                         the displacement register, all matches collected
+7      S2     Wire       Station to the east. The line's tag is compared with every
+                         distinct match, which settles the outcome, and the value
+                         half is read when the tag is valid
 8      E1     East       VALUE_READ command or first value beat formatted
 9      E2     East edge  Output register drives ``bio_`` or ``rsp_``
 =====  =====  =========  ============================================================
 
-The value cache is read at the value-cache index in parallel with the bucket
-tables, and its tag is compared with the extent of the selected slot in S2.
 The latency runs from cycle 0 to the cycle in which the VALUE_READ command
 beat (value not cached) or the first value beat (value cached) is valid on the
 east edge. A two-beat key has its first beat in H1 one cycle earlier, and the
 second beat is combined with that state.
+
+The command's key reaches the line compare in a key entry. Every key beat of a
+retrieve that the hasher takes, from ingress or from a replay, is registered
+in H1 and carried on the 256-bit lane from the hasher to the value cache,
+where it is written into one of three key entries of 512 bits and a key
+length. The entry is taken with the first key beat and given back when the
+lookup is issued in S1, because a new key reaches the entry only two cycles
+later, after the compare in R1. The line's key half is read in R0, so the
+compare of 64 bytes and the key length follows the read data in R1 next to the
+banks, and its one-bit result is carried to S2 with the line's tag. The key
+does not travel with the lookup, and the parked-key macros are not read for
+it.
+
+In S2 the tag of the line is compared with the extent of each distinct match.
+A match whose extent the tag holds is confirmed by an equal key and ruled out
+by a different one. A confirmed match returns the cached value. With exactly
+one match left the VALUE_READ is sent at once and the response is marked
+unconfirmed. With none left the retrieve ends NOT_FOUND, and with two or more
+it waits for their key records (section 4.8), outside the latency bound. A
+retrieve is answered only when both of its rows are in the bucket cache,
+because a match in one row does not show that the other row holds no entry of
+its own key.
 
 The banks are shared by lookups and row changes in alternate cycles. Lookups,
 replays and list reads use the lookup slot. The row-update path and the chain
@@ -140,7 +183,12 @@ One lookup slot every two cycles carries one retrieve every two cycles. The
 ports keep up with that rate. A two-beat key holds ``cmd_`` for two cycles, a
 cached hit sends two beats on ``rsp_``, and an uncached hit sends one beat on
 ``bio_`` and one on ``rsp_``. Cached hits use the response port fully, so any
-backpressure on ``rsp_`` lowers the rate.
+backpressure on ``rsp_`` lowers the rate. Each retrieve reads both halves of
+its line and both of its tag words, so at the full rate the value-cache banks
+and the tag macro are busy in every cycle. Line writes of stores and
+invalidations therefore hold new retrieve lookups while they wait, and a cached
+value whose response cannot leave at once is kept in a line buffer in the
+egress rather than read a second time.
 
 4. Bucket Cache
 ===============
@@ -229,10 +277,13 @@ does not act on a slot that a move is about to empty or fill.
 
 A core reset between the two writes of a move can leave the moved entry in
 both of its buckets on the drive. Both copies hold the same fingerprint and
-extent, so a lookup returns the same result from either. A delete clears all
-copies with the key's fingerprint and extent in both buckets and in the stash.
-A store that replaces an entry rewrites the copy it selects and clears the
-others, so that no index entry is left holding a freed extent.
+extent, so a lookup returns the same result from either, and they count as
+one match. A delete clears all copies with the key's fingerprint and extent in
+both buckets and in the stash. A store that replaces an entry rewrites the
+copy it selects and clears the others, so that no index entry is left holding
+a freed extent. The clears are sent to the drive before the rewrite, so a core
+reset between the writes leaves either the old entry whole or the new one, and
+never the new extent beside the old.
 
 4.5 Stash
 ---------
@@ -249,16 +300,79 @@ entries marked in use before it accepts a command.
 4.6 Value cache and extents
 ---------------------------
 
-A store takes its extent from the free list of its size class at ingress. A
-value of 64 bytes or less is written to its value-cache line and sent to the
-drive as a VALUE_WRITE with up to four data beats, so a store parked on a miss
-keeps only its extent. The value cache holds 256 lines of 64 bytes, direct
-mapped on the value-cache index, and a line is one word of each of its four
-data banks. The tag holds a valid bit and the whole 31-bit extent start. Each
-store writes the tag of its line, valid only when its value is cached. When an
-extent is freed by a delete or an overwrite, the line at the owning key's
-index is invalidated if its tag holds that extent. A freed extent can be given
-to a later store only after the freeing command's response.
+A store takes its extent from the free list of its size class at ingress. The
+class is chosen from the value length plus the 80 bytes of the key record,
+because the record heads the extent. Values of up to 432, 944 and 1,968 bytes
+therefore take classes 0, 1 and 2, and longer values class 3.
+
+The value cache holds 128 lines, direct mapped on the 7-bit value-cache index.
+A line holds the 64-byte key and the value of up to 64 bytes of the store that
+wrote it, tagged with that store's extent. The key half of line i is word 2i
+of each of the four data banks and the value half is word 2i+1. The tag macro
+holds two words for each line, the valid bit and the whole 31-bit extent start
+at word 2i and the key length at word 2i+1. The tag is valid only when the
+store's value is cached. Bytes past the key length and the value length are 0.
+
+The accesses of each user of the value cache are listed below.
+
+============  ========================================  =======================
+User          Data banks                                Tag macro
+============  ========================================  =======================
+Retrieve      Key half in R0, value half in S2 when     Key-length word in R0,
+              the tag is valid                          extent word in R1
+Store         Key half, then value half (cached value)  Key-length word, then
+                                                        extent word
+Invalidate    None                                      Extent word read, then
+                                                        written when it holds
+                                                        the freed extent
+Second read   Value half                                None
+Reset sweep   None                                      All 256 words cleared
+============  ========================================  =======================
+
+The value cache takes one store at a time, and ingress holds the first beat of
+the next store that needs an extent until the store before it has written its
+line and sent its writes. A store's key beats and value beats reach the value
+cache on the lane from the hasher and fill a 512-bit key buffer and a 512-bit
+value buffer, whose upper halves stay 0 for a key or value of 32 bytes or
+less. Once both are complete and the store's first lookup has given the line
+index, the line is written in the order key half, value half, key-length
+word, extent word. A lookup whose R0 falls between the first data write and
+the extent write is forced to show no line, and a data write waits while a
+lookup of the line is in flight or a waiting response holds it. The
+RECORD_WRITE and the VALUE_WRITE are formed from the same buffers when the
+engine knows the store's outcome (section 4.8).
+
+At the full rate the retrieves take every bank cycle and every tag cycle. While
+a line write or an invalidation waits, the value cache therefore holds new
+retrieve lookups in S1, and the other lookups go on. A cached value whose
+response cannot be loaded in E1, because earlier responses still hold the
+port, is copied into a 512-bit line buffer in the egress. The value is read a
+second time, in a bank cycle that no lookup uses, only when the buffer is
+already in use.
+
+When an extent is freed by a delete or an overwrite, or returned by a store
+that ends INDEX_FULL, the line at the owning key's index is invalidated if its
+tag holds that extent. A freed extent can be given to a later store only after
+the freeing command's response.
+
+The line compare costs the items listed below. The figures are counts of the
+RTL, and their cells are part of the totals in section 9.
+
+=================  ==========================================================
+Item               Size
+=================  ==========================================================
+Key entries        Three entries of 512 key bits and a 6-bit key length, in
+                   flops beside the data banks
+Lane               A 256-bit beat and 12 bits of control, registered in H1 at
+                   the hasher, one cycle of flight to the value cache on the
+                   route of the former cached-value bus
+Compare            A three-way select of 518 bits, 518 exclusive-OR gates and
+                   an AND tree, in R1 after the bank read data
+Line result        Valid bit, 31-bit extent and the equal bit, 33 wires from
+                   the value cache to the probe in S2
+Macro ports        One key-half read and one key-length read per retrieve, no
+                   read of the parked-key macros
+=================  ==========================================================
 
 The four free lists are FIFOs of 256 extents each. Two lists share each 256x64
 macro, with two extents in a word. Stores take extents, and deletes,
@@ -276,32 +390,131 @@ host-queue block must complete accesses to one bucket or extent in the order
 in which their commands were accepted on ``bio_``. Without that rule a refill
 could return a bucket older than a write already sent, for example when a
 write of bucket P is accepted, P is replaced in the cache, and a later read of
-P is served before the write. A store's or delete's response is sent only
-after all of its BUCKET_WRITE and VALUE_WRITE messages have been accepted on
-``bio_``.
+P is served before the write. In the same way a record read could return the
+record of an extent's next owner.
 
-4.8 Known limitation
---------------------
+The messages of one command keep the order below.
 
-A lookup compares 16-bit fingerprints, not keys, so two keys with the same b0
-and fingerprint are one entry of the index. A store of the second key replaces
-the first key's extent, and a retrieve or delete of either acts on that shared
-entry. With 524,288 keys there are about 2^37 key pairs against 2^33 values of
-b0 and fingerprint, so a full index holds about 16 such pairs. Telling them
-apart needs the full key beside each value on the drive and in the value
-cache, which the memories of this design do not hold. The limitation is not
-fixed, and the testbench shows the behaviour with two such keys.
+* A store or delete sends its RECORD_READs before any of its writes, and a
+  retrieve that waits for records sends its VALUE_READ after the replies.
+* A store hands in its RECORD_WRITE, then its VALUE_WRITE, before its first
+  BUCKET_WRITE. A lookup that finds the new extent therefore reads it on the
+  drive only after its record, whether by a VALUE_READ or by a record read of a
+  colliding command, and a core reset between them leaves no index entry whose
+  extent lacks its record.
+* A store's or delete's response is sent only after all of its BUCKET_WRITE,
+  RECORD_WRITE and VALUE_WRITE messages have been accepted on ``bio_``.
+
+The egress takes messages from four sources: completions (VALUE_READs), the
+value cache (RECORD_WRITEs and VALUE_WRITEs), the displacement engine
+(BUCKET_WRITEs of rows and stash pages, and the stash reads after a reset) and
+the command path (BUCKET_READs of the command table and RECORD_READs of the
+confirm unit). The engine and the command path share one input. While both
+have a message waiting they alternate message by message, so neither waits for
+more than one message of the other. Bucket reads and record reads alternate in
+the same way within the command path. Behind the turn the egress queue holds at most
+four messages, so a message that wins the turn reaches ``bio_`` after at most
+four others, however long ``bio_ready`` is held low.
+
+4.8 Full-key check
+------------------
+
+Every extent begins with the key record of the key whose entry holds it, and
+each store writes the record of its new extent. The block confirms a
+fingerprint match against that record, or against the value-cache line, before
+it acts on the match. The outcomes are those of the Interface Specification,
+section 4.2. The records are read by RECORD_READ, and the replies return on
+``rfl_`` between the refills.
+
+Stores and deletes are confirmed in the displacement engine, which runs one
+store or delete at a time. It reads both home rows through the row-update path
+and holds them against replacement until it ends. It collects every slot of
+the two rows with the key's fingerprint and every stash entry with the key's
+b0 and fingerprint, and sends one RECORD_READ for each distinct extent among
+them, naming the table and slot, or the stash entry, where it found it. It
+then waits for every reply. The first match whose record holds the key is the
+confirmed entry. A store or delete without a match reads no record.
+
+The engine then reads its rows again and acts only on the slots that hold the
+fingerprint and the confirmed extent. This compare-and-change finds the entry
+wherever a cuckoo move or a refill had put it before the engine started, and
+it needs no second record read. While the engine waits no slot of the key can
+change, because it runs no move of its own, its rows are held, and stash
+entries change only under the engine. A store with a confirmed entry replaces
+it as in section 4.4, and a store without one inserts a new entry, which may
+share its buckets with the other key's entry. A delete clears the confirmed
+entry and its copies, or ends NOT_FOUND. The engine spends a drive round trip
+on every store or delete that has a match, and the other engine work waits
+meanwhile. Retrieves do not use the engine and go on.
+
+A command that waits for records is unfinished in the command table, so a
+later command with the same b0 and fingerprint waits for it as for one on the
+same key (section 4.2). Since the command table compares signatures of b0 and
+the fingerprint, two keys that share both are ordered as one key.
+
+A retrieve is settled in S2 against its line (section 3). One that is left
+with two or more matches is handed to the retrieve entry of the confirm unit
+(``kvt_confirm``). The entry keeps the command tag, the host id, the key
+length, the extents and lengths of the four table slots and a mask of the
+stash entries to read. The stash entries need no copy, because entries with
+the key's b0 and fingerprint change only under a store or delete of that pair,
+which waits for the retrieve. The entry sends one RECORD_READ per remaining
+match, waits for every reply, and completes with a VALUE_READ of the first
+match whose record holds the key, marked confirmed, or with NOT_FOUND. A
+retrieve with two or more matches in R2 that finds the entry busy is looked up
+again. So is a retrieve whose match is seen only in the displacement
+register, so that every record read names a slot.
+
+The refill queue hands record beats to the confirm unit. Beat 0 is compared
+there with the command's key length in bits 5:0 and zeros above. Beats 1 to 4
+are compared with the parked key. The confirm unit hands each beat to a check
+port in ingress, which reads the parked-key macro that holds those 16 bytes
+and compares them in the next cycle. The read takes a macro only when no
+replay holds it and goes ahead of new key beats, so the check is never
+starved. Beats 3 and 4 of a one-beat key are compared with zeros, because the
+upper half of its parked key is not written. One reply is compared at a time,
+and its result (tag, table or stash, slot, equal) goes to the engine or to the
+retrieve entry, whichever waits under that tag. A command keeps its tag until
+every reply to its reads has arrived.
+
+The confirm unit keeps a reset epoch bit, which every RECORD_READ carries. The
+bit takes no reset and flips in the first cycle after each core reset. A reply
+whose epoch differs, or whose tag no waiting command holds, is accepted and
+dropped, and so is every record reply during the stash reload.
+
+The block I/O load of each kind of store is listed below in beats on ``bio_``.
+L is the value length, m the number of distinct matches and r the number of
+changed rows and stash pages, which is 1 for a free slot or a replaced entry,
+1 more for a cleared copy, and one per row on the chain of a cuckoo insert.
+
+=================================  ======================================  ======================
+Store                              Messages                                Beats
+=================================  ======================================  ======================
+Value over 64 bytes                RECORD_WRITE, a BUCKET_WRITE per        6 + m + 2r
+                                   change, a RECORD_READ per match
+Value of 64 bytes or less          As above, and a VALUE_WRITE             7 + ceil(L / 16)
+                                                                           + m + 2r
+Refused, INDEX_FULL                RECORD_WRITE, VALUE_WRITE for a         6 + m, or
+                                   cached value, a RECORD_READ per match   7 + ceil(L / 16) + m
+=================================  ======================================  ======================
+
+A store of a new key of up to 64 bytes into a free slot thus takes 9 to 13
+beats against 3 to 7 before the key record, and ``bio_`` carries one beat a
+cycle.
 
 4.9 Model checking
 ------------------
 
-The rules of sections 4.1 to 4.7 are checked by two Murphi models before their
-RTL is final. The model ``kvt_messages`` covers the messages exchanged with
-the host-queue block, with parking, replay, refills out of order and same-key
-order. The model ``kvt_pipeline`` covers the probe and displacement pipeline
-cycle by cycle, with the pending row writes, the displacement register, the
-stash, the chain locks and the backward moves. Each counterexample they find
-becomes a testbench case.
+The rules of sections 4.1 to 4.8 are checked by three Murphi models before
+their RTL is final. The model ``kvt_messages`` covers the messages exchanged
+with the host-queue block, with parking, replay, refills out of order and
+same-key order. The model ``kvt_pipeline`` covers the probe and displacement
+pipeline cycle by cycle, with the pending row writes, the displacement
+register, the stash, the chain locks and the backward moves. The model
+``kvt_keycheck`` covers the full-key check against the drive, with two keys
+that share b0 and the fingerprint, record reads and writes, cuckoo moves
+during a key check, extents freed and reused, and core resets during record
+reads. Each counterexample they find becomes a testbench case.
 
 The message model found two faults in the rules as first planned, both fixed
 in sections 4.2 and 4.3. A store or delete could overtake an earlier retrieve
@@ -310,6 +523,18 @@ between a lookup hit and its row update, so that the update wrote one bucket's
 entries under another bucket's number. The model also showed that the
 host-queue block must complete accesses to one bucket in ``bio_`` order, and
 it passes with these rules.
+
+The key-check model found one fault in the interface and settled three rules
+of the block. A record read answered only after two core resets carries the
+current epoch again, so the host-queue block must answer a RECORD_READ before
+the second core reset after it was accepted, or never. A store sends its
+RECORD_WRITE ahead of its first BUCKET_WRITE, and a store that replaces an
+entry left in two slots clears the other copy before it rewrites the one it
+selects. Otherwise a core reset between the writes leaves an entry whose
+record names another key, or a key with two extents. A command keeps its tag
+until every record reply has arrived, so that a late reply cannot reach the
+next command on that tag. The counterexamples and the fault runs that undo
+each rule are given in the Poblano-KVT Model Checking document, section 5.
 
 5. Memories
 ===========
@@ -320,13 +545,16 @@ The 17 SRAM macros are listed below. Their total area is 21,722 um2.
 Macro            Size (um)      Area (um2)  Count  Use                               Level
 ===============  =============  ==========  =====  ================================  =========
 fakeram_256x128  16.72 x 84.00  1,404.5     8      Bucket banks, four in each tile   kvt_table
-fakeram_256x128  16.72 x 84.00  1,404.5     4      Value-cache data, one 16-byte     kvt
-                                                   word of each in a line
-fakeram7_256x32  8.36 x 42.00   351.1       1      Value-cache tags                  kvt
+fakeram_256x128  16.72 x 84.00  1,404.5     4      Value-cache data, two 16-byte     kvt
+                                                   words of each in a line, one of
+                                                   the key and one of the value
+fakeram7_256x32  8.36 x 42.00   351.1       1      Value-cache tags, two words a     kvt
+                                                   line (extent, key length)
 fakeram_256x64   16.72 x 42.00  702.2       2      Extent free lists, two lists in   kvt
                                                    each
 fakeram7_64x256  33.25 x 46.80  1,556.1     2      Parked keys, one 32-byte half in  kvt
-                                                   each
+                                                   each, read by replays and record
+                                                   checks
 ===============  =============  ==========  =====  ================================  =========
 
 Each wrapper has the ports ``clk``, ``enable``, ``write``, ``address``,
@@ -400,7 +628,21 @@ registers qualified by a valid bit carry no reset.
 ``rst_n`` clears the core domain and both tiles. It is shared with the parser
 and the host-queue block, so a transfer in progress on ``cmd_``, ``bio_``,
 ``rsp_`` or ``rfl_`` is dropped on both sides, and no beat transfers at an
-edge at which ``rst_n`` is low. A core reset alone has these effects:
+edge at which ``rst_n`` is low.
+
+The block registers ``rst_n`` before it uses it, in one register for each
+region that it resets: the west (ingress and hasher), the centre (command
+table, probe, displacement engine, confirm unit and the block I/O merge), the
+east (value cache and egress), the north (allocator, counters and the core side
+of the register block) and each tile. The copies take no reset of their own.
+The core reset therefore starts one cycle after the first edge at which
+``rst_n`` is low and ends one cycle after the first edge at which it is high
+again, and it lasts as many cycles as ``rst_n``. No path from the ``rst_n``
+pin reaches the logic, and each copy drives only its own region. In the added
+cycle at the start the ports still run, and a beat offered there is dropped by
+both sides. An inbound beat is taken and cleared by the reset, and the
+neighbours do not count an outbound one. A core reset alone has these
+effects:
 
 * Commands in flight are dropped without a response. Their messages accepted
   on ``bio_`` before the reset stand, and the others are not sent, so each key
@@ -408,6 +650,8 @@ edge at which ``rst_n`` is low. A core reset alone has these effects:
 * The sweep after the reset marks all bucket rows and value-cache tags
   invalid, and the stash is reloaded from the drive. The free lists are empty
   and the counters read 0.
+* The reset epoch of the record reads flips, so replies to reads sent before
+  the reset are accepted and dropped, during the stash reload or after it.
 * The fabric domain keeps running, and its registers keep their values. STATUS
   bit 0 follows the core-ready flag through a synchronizer and reads 0 while
   the core is in reset or in its sweep. A core-register access in that time
@@ -464,19 +708,22 @@ ahb_hresetn   ahb_hclk   4 cycles (10.0 ns)   The core dropping its acknowledge 
                                               idle level
 ============  =========  ===================  ======================================
 
-The pipelines need one edge, since the registers that hold a valid bit or a
-state take the reset directly. The port handshakes on ``cmd_``, ``bio_``,
-``rsp_`` and ``rfl_`` clear at the same edge, because the neighbours share
-``rst_n``. What sets each minimum is the handshake between the domains.
+The pipelines need one edge of the core reset, since the registers that hold a
+valid bit or a state take the reset directly. The neighbours clear their side
+of the handshakes on ``cmd_``, ``bio_``, ``rsp_`` and ``rfl_`` at the first
+edge at which ``rst_n`` is low and the block its side one edge later, and a
+beat offered in the cycle between is dropped by both (section 7.1). What sets each minimum is the handshake between the domains.
 
 For ``rst_n``, the fabric side must see the core reset through the
 two-register synchronizer of the core-ready flag, so that a crossing in flight
 ends with ERROR and is not left waiting for an acknowledge that the reset has
-cleared. The flag falls at the first edge of the reset. The first fabric edge
-after it comes up to 2.5 ns later and may resolve to the old value. The next
-fabric edge then captures the new value, and the second register takes it one
-fabric cycle after that, 7.5 ns after the reset began in the worst case. Eight
-core cycles (8.0 ns) cover this with 0.5 ns to spare. The sweep that follows
+cleared. The flag falls at the first edge of the core reset, one cycle after
+``rst_n`` falls, and the core reset lasts as many cycles as ``rst_n`` is low,
+so the figures count from that edge. The first fabric edge after it comes up
+to 2.5 ns later and may resolve to the old value. The next fabric edge then
+captures the new value, and the second register takes it one fabric cycle
+after that, 7.5 ns after the core reset began in the worst case. Eight core
+cycles (8.0 ns) cover this with 0.5 ns to spare. The sweep that follows
 keeps the flag low for at least 256 more cycles, but the minimum does not rely
 on it.
 
@@ -500,12 +747,15 @@ synchronizer registers are reset.
 After ``rst_n`` rises, the core marks all bucket rows and value-cache tags
 invalid, one row a cycle for 256 cycles. During the sweep all cycles are
 update slots. Both tiles write row r of all four banks at once (``upd_sweep``)
-and the value cache writes tag r in the same cycle. The core then issues one
+and the value cache writes tag word r in the same cycle. The core then issues one
 BUCKET_READ of the stash space for each stash entry and loads the pages marked
 in use. The sweep ends when the last stash page is loaded.
 
-While the sweep lasts, ``cmd_ready`` is low, ``rfl_ready`` is high only for
-the stash refills, and STATUS bit 0 is 0. The free lists are empty after the
+While the sweep lasts, ``cmd_ready`` is low and STATUS bit 0 is 0. During the
+256 cycles of invalidation ``rfl_ready`` is low. While the stash pages are
+read back it is high, the stash refills are loaded, and every other ``rfl_``
+message, a refill or a record reply to a read sent before the reset, is
+accepted and dropped. The free lists are empty after the
 reset, so stores end with NO_EXTENT until firmware has filled them.
 
 What the first cycle after each reset accepts is listed below.
@@ -756,12 +1006,12 @@ Bus               Bits   From               To                   Stage
 ================  =====  =================  ===================  ======================
 Lookup            76     Hasher, west       Both tiles and the   S1 station, cycle 3
                                             value-cache address
-Selected slot     44     Probe, centre      Value-cache tag      S2 station, cycle 7
-                         band               compare and egress,
+Line tag          33     Value-cache tag,   Probe line check,    S2 station, cycle 7
+                         east               centre band
+Key and value     256    Hasher, west       Key entries and      Lane register in H1,
+lane                                        store buffers of     key entries written
+                                            the value cache,     in cycle 2
                                             east
-Cached value      256    Ingress, west      Value-cache banks,   Registers of the
-                                            east                 store's own path, off
-                                                                 the retrieve path
 Refill            160    ``rfl_`` pins,     Row-update path,     Refill input
                          east               centre band          registers, off the
                                                                  retrieve path

@@ -34,9 +34,7 @@ module kvt
   output logic [RSP_WIDTH-1:0]     rsp_data,
   input  logic                     rfl_valid,
   output logic                     rfl_ready,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [RFL_TAG_WIDTH-1:0] rfl_tag,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [ROW_WIDTH-1:0]     rfl_data,
 
   // North: AHB-Lite
@@ -58,6 +56,28 @@ module kvt
   assign scan_out = '0;
 
   // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // rst_n is registered once for each region, so the core reset starts and
+  // ends one cycle after the port and no port path runs into the logic
+  logic reset_west_n;
+  logic reset_centre_n;
+  logic reset_east_n;
+  logic reset_north_n;
+  logic reset_table0_n;
+  logic reset_table1_n;
+
+  always_ff @(posedge clk) begin
+    reset_west_n   <= rst_n;
+    reset_centre_n <= rst_n;
+    reset_east_n   <= rst_n;
+    reset_north_n  <= rst_n;
+    reset_table0_n <= rst_n;
+    reset_table1_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Core readiness
   // ==========================================================================
 
@@ -74,7 +94,7 @@ module kvt
   logic register_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_north_n) begin
       register_ready <= 1'b0;
     end else begin
       register_ready <= core_ready;
@@ -119,6 +139,23 @@ module kvt
   logic                                 value_second;
   logic [BEAT_WIDTH-1:0]                value_data;
   logic                                 store_done;
+  logic                                 lane_busy;
+  logic                                 lane_valid;
+  logic                                 lane_key;
+  logic                                 lane_store;
+  logic [KEY_ENTRY_WIDTH-1:0]           lane_entry;
+  logic                                 lane_second;
+  logic                                 lane_single;
+  logic [KEY_LEN_WIDTH-1:0]             lane_len;
+  logic [BEAT_WIDTH-1:0]                lane_data;
+  logic                                 check_valid;
+  logic                                 check_ready;
+  logic [TAG_WIDTH-1:0]                 check_tag;
+  logic [1:0]                           check_part;
+  logic                                 check_zero;
+  logic [BIO_WIDTH-1:0]                 check_data;
+  logic                                 check_done;
+  logic                                 check_equal;
   logic                                 replay_valid;
   logic                                 replay_ready;
   logic [TAG_WIDTH-1:0]                 replay_tag;
@@ -145,10 +182,12 @@ module kvt
   logic [BUCKET_WIDTH-1:0]              hash_b1;
   logic [FP_WIDTH-1:0]                  hash_fp;
   logic [VINDEX_WIDTH-1:0]              hash_vindex;
+  logic [KEY_ENTRY_WIDTH-1:0]           hash_entry;
+  logic [KEY_LEN_WIDTH-1:0]             hash_key_len;
 
   kvt_ingress u_ingress (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_west_n),
     .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
@@ -188,7 +227,16 @@ module kvt
     .value_valid       (value_valid),
     .value_second      (value_second),
     .value_data        (value_data),
+    .lane_busy         (lane_busy),
     .store_done        (store_done),
+    .check_valid       (check_valid),
+    .check_ready       (check_ready),
+    .check_tag         (check_tag),
+    .check_part        (check_part),
+    .check_zero        (check_zero),
+    .check_data        (check_data),
+    .check_done        (check_done),
+    .check_equal       (check_equal),
     .replay_valid      (replay_valid),
     .replay_ready      (replay_ready),
     .replay_tag        (replay_tag),
@@ -206,7 +254,7 @@ module kvt
 
   kvt_hasher u_hasher (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_west_n),
     .key_valid    (key_valid),
     .key_ready    (key_ready),
     .key_first    (key_first),
@@ -224,6 +272,18 @@ module kvt
     .replay_len   (replay_beat_len),
     .replay_tag   (replay_beat_tag),
     .replay_data  (replay_beat_data),
+    .value_valid  (value_valid),
+    .value_second (value_second),
+    .value_data   (value_data),
+    .lane_busy    (lane_busy),
+    .lane_valid   (lane_valid),
+    .lane_key     (lane_key),
+    .lane_store   (lane_store),
+    .lane_entry   (lane_entry),
+    .lane_second  (lane_second),
+    .lane_single  (lane_single),
+    .lane_len     (lane_len),
+    .lane_data    (lane_data),
     .hash_valid   (hash_valid),
     .hash_ready   (hash_ready),
     .hash_tag     (hash_tag),
@@ -233,7 +293,9 @@ module kvt
     .hash_b0      (hash_b0),
     .hash_b1      (hash_b1),
     .hash_fp      (hash_fp),
-    .hash_vindex  (hash_vindex)
+    .hash_vindex  (hash_vindex),
+    .hash_entry   (hash_entry),
+    .hash_key_len (hash_key_len)
   );
 
   // ==========================================================================
@@ -255,12 +317,16 @@ module kvt
   logic                    list_valid;
   logic [RSP_WIDTH-1:0]    list_rows;
   logic                    done_value_read;
+  logic                    done_unconfirmed;
   logic                    done_cached;
   logic                    done_list;
   logic                    done_free_valid;
   logic [EXTENT_WIDTH-1:0] done_free_extent;
   logic [CLASS_WIDTH-1:0]  done_free_class;
-  logic [EXTENT_WIDTH-1:0] cache_compare_extent;
+  logic                    cache_hold;
+  logic                    line_valid;
+  logic [EXTENT_WIDTH-1:0] line_extent;
+  logic                    line_key_equal;
   logic                    cache_free_valid;
   logic                    cache_free_ready;
   logic [VINDEX_WIDTH-1:0] cache_free_index;
@@ -274,7 +340,7 @@ module kvt
   logic lookup_fire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_centre_n) begin
       slot_update <= 1'b0;
     end else begin
       slot_update <= ~slot_update;
@@ -282,8 +348,9 @@ module kvt
   end
 
   // Lookups are held while egress has little room, so completions are
-  // rarely turned back in R2 and lookup slots are not spent on replays
-  assign hash_ready  = ~slot_update & core_ready & done_room;
+  // rarely turned back in R2 and lookup slots are not spent on replays.
+  // Retrieves also give way while the value cache has line work waiting.
+  assign hash_ready  = ~slot_update & core_ready & done_room & ~(cache_hold & (hash_op == OP_RETRIEVE));
   assign lookup_fire = hash_valid & hash_ready;
 
   // ==========================================================================
@@ -317,7 +384,7 @@ module kvt
 
   kvt_table u_table0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_table0_n),
     .scan_en    (scan_en),
     .scan_in    (1'b0),
     .scan_out   (table0_scan_out),
@@ -338,7 +405,7 @@ module kvt
 
   kvt_table u_table1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_table1_n),
     .scan_en    (scan_en),
     .scan_in    (1'b0),
     .scan_out   (table1_scan_out),
@@ -386,6 +453,7 @@ module kvt
   logic [EXTENT_WIDTH-1:0]       decision_extent;
   logic [VALUE_LEN_WIDTH-1:0]    decision_value_len;
   logic [HOST_ID_WIDTH-1:0]      decision_host_id;
+  logic [KEY_LEN_WIDTH-1:0]      decision_key_len;
   logic                          count_hit;
   logic                          count_full;
   logic                          engine_idle;
@@ -443,9 +511,49 @@ module kvt
   logic                          engine_bio_has_data;
   logic [BIO_WIDTH-1:0]          engine_bio_data;
 
+  logic                    record_beat_valid;
+  logic                    record_beat_ready;
+  logic [TAG_WIDTH-1:0]    record_beat_tag;
+  logic [1:0]              record_beat_space;
+  logic [4:0]              record_beat_entry;
+  logic [2:0]              record_beat_number;
+  logic                    record_beat_epoch;
+  logic [ROW_WIDTH-1:0]    record_beat_data;
+  logic                    engine_read_valid;
+  logic                    engine_read_ready;
+  logic [1:0]              engine_read_space;
+  logic [4:0]              engine_read_entry;
+  logic [EXTENT_WIDTH-1:0] engine_read_extent;
+  logic                    engine_waiting;
+  logic [KEY_LEN_WIDTH-1:0] engine_key_len;
+  logic                    reply_valid;
+  logic [TAG_WIDTH-1:0]    reply_tag;
+  logic [1:0]              reply_space;
+  logic [4:0]              reply_entry;
+  logic                    reply_equal;
+  logic                    write_go;
+  logic                    write_handed;
+  logic                    confirm_busy;
+  logic                    confirm_start;
+  logic [TAG_WIDTH-1:0]    confirm_tag;
+  logic [HOST_ID_WIDTH-1:0] confirm_host_id;
+  logic [KEY_LEN_WIDTH-1:0] confirm_key_len;
+  logic [CONFIRM_PLACES-1:0] confirm_places;
+  logic [CONFIRM_PLACES*(SLOT_EXTENT_MSB+1)-1:0] confirm_slots;
+  logic [STASH_ENTRIES-1:0] confirm_stash;
+  logic                    confirm_done_valid;
+  logic                    confirm_done_ready;
+  logic [TAG_WIDTH-1:0]    confirm_done_tag;
+  logic [2:0]              confirm_done_status;
+  logic [HOST_ID_WIDTH-1:0] confirm_done_host_id;
+  logic [SLOT_EXTENT_MSB:0] confirm_done_slot;
+  logic                    record_read_valid;
+  logic                    record_read_ready;
+  logic [BIO_WIDTH-1:0]    record_read_command;
+
   kvt_cmd_table u_cmd_table (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_centre_n),
     .scan_en             (scan_en),
     .desc_valid          (desc_valid),
     .desc_tag            (desc_tag),
@@ -504,7 +612,7 @@ module kvt
 
   kvt_probe #(.STASH(STASH_ENTRIES)) u_probe (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (reset_centre_n),
     .scan_en                 (scan_en),
     .issue_valid             (lookup_fire),
     .issue_tag               (hash_tag),
@@ -513,6 +621,7 @@ module kvt
     .issue_b0                (hash_b0),
     .issue_fp                (hash_fp),
     .issue_vindex            (hash_vindex),
+    .issue_key_len           (hash_key_len),
     .arrive_valid            (arrive_valid),
     .arrive_tag              (arrive_tag),
     .arrive_key_valid        (arrive_key_valid),
@@ -560,6 +669,7 @@ module kvt
     .decision_extent         (decision_extent),
     .decision_value_len      (decision_value_len),
     .decision_host_id        (decision_host_id),
+    .decision_key_len        (decision_key_len),
     .stash_write_valid       (stash_write_valid),
     .stash_write_index       (stash_write_index),
     .stash_write_used        (stash_write_used),
@@ -579,7 +689,23 @@ module kvt
     .engine_done_free_valid  (engine_done_free_valid),
     .engine_done_free_extent (engine_done_free_extent),
     .engine_done_free_class  (engine_done_free_class),
-    .cache_compare_extent    (cache_compare_extent),
+    .line_valid              (line_valid),
+    .line_extent             (line_extent),
+    .line_key_equal          (line_key_equal),
+    .confirm_busy            (confirm_busy),
+    .confirm_start           (confirm_start),
+    .confirm_tag             (confirm_tag),
+    .confirm_host_id         (confirm_host_id),
+    .confirm_key_len         (confirm_key_len),
+    .confirm_places          (confirm_places),
+    .confirm_slots           (confirm_slots),
+    .confirm_stash           (confirm_stash),
+    .confirm_done_valid      (confirm_done_valid),
+    .confirm_done_ready      (confirm_done_ready),
+    .confirm_done_tag        (confirm_done_tag),
+    .confirm_done_status     (confirm_done_status),
+    .confirm_done_host_id    (confirm_done_host_id),
+    .confirm_done_slot       (confirm_done_slot),
     .done_valid              (done_valid),
     .done_tag                (done_tag),
     .done_op                 (done_op),
@@ -587,6 +713,7 @@ module kvt
     .done_host_id            (done_host_id),
     .done_data               (done_data),
     .done_value_read         (done_value_read),
+    .done_unconfirmed        (done_unconfirmed),
     .done_cached             (done_cached),
     .done_list               (done_list),
     .done_free_valid         (done_free_valid),
@@ -600,7 +727,7 @@ module kvt
 
   kvt_displace #(.STASH(STASH_ENTRIES)) u_displace (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_centre_n),
     .update_next       (~slot_update),
     .core_ready        (index_ready),
     .table0_upd_valid  (table0_upd_valid),
@@ -623,8 +750,30 @@ module kvt
     .table1_res_row    (table1_res_row),
     .rfl_valid         (rfl_valid),
     .rfl_ready         (rfl_ready),
-    .rfl_tag           (rfl_tag[RFL_TAG_MSB:0]),
+    .rfl_tag           (rfl_tag),
     .rfl_data          (rfl_data),
+    .record_beat_valid  (record_beat_valid),
+    .record_beat_ready  (record_beat_ready),
+    .record_beat_tag    (record_beat_tag),
+    .record_beat_space  (record_beat_space),
+    .record_beat_entry  (record_beat_entry),
+    .record_beat_number (record_beat_number),
+    .record_beat_epoch  (record_beat_epoch),
+    .record_beat_data   (record_beat_data),
+    .record_read_valid  (engine_read_valid),
+    .record_read_ready  (engine_read_ready),
+    .record_read_space  (engine_read_space),
+    .record_read_entry  (engine_read_entry),
+    .record_read_extent (engine_read_extent),
+    .record_waiting     (engine_waiting),
+    .record_key_len     (engine_key_len),
+    .reply_valid        (reply_valid),
+    .reply_tag          (reply_tag),
+    .reply_space        (reply_space),
+    .reply_entry        (reply_entry),
+    .reply_equal        (reply_equal),
+    .write_go           (write_go),
+    .write_handed       (write_handed),
     .refill_valid      (refill_valid),
     .refill_tag        (refill_tag),
     .refill_space      (refill_space),
@@ -639,6 +788,7 @@ module kvt
     .start_extent      (decision_extent),
     .start_value_len   (decision_value_len),
     .start_host_id     (decision_host_id),
+    .start_key_len     (decision_key_len),
     .decision_valid    (decision_valid),
     .decision_tag      (decision_tag),
     .engine_idle       (engine_idle),
@@ -690,13 +840,75 @@ module kvt
   );
 
   // ==========================================================================
+  // Record reads and their replies
+  // ==========================================================================
+
+  kvt_confirm #(.STASH(STASH_ENTRIES)) u_confirm (
+    .clk                (clk),
+    .rst_n              (reset_centre_n),
+    .start_valid        (confirm_start),
+    .start_tag          (confirm_tag),
+    .start_host_id      (confirm_host_id),
+    .start_key_len      (confirm_key_len),
+    .start_places       (confirm_places),
+    .start_slots        (confirm_slots),
+    .start_stash        (confirm_stash),
+    .busy               (confirm_busy),
+    .stash_slot         (stash_slot),
+    .done_valid         (confirm_done_valid),
+    .done_ready         (confirm_done_ready),
+    .done_tag           (confirm_done_tag),
+    .done_status        (confirm_done_status),
+    .done_host_id       (confirm_done_host_id),
+    .done_slot          (confirm_done_slot),
+    .engine_read_valid  (engine_read_valid),
+    .engine_read_ready  (engine_read_ready),
+    .engine_read_space  (engine_read_space),
+    .engine_read_entry  (engine_read_entry),
+    .engine_read_extent (engine_read_extent),
+    .engine_waiting     (engine_waiting),
+    .engine_tag         (engine_done_tag),
+    .engine_key_len     (engine_key_len),
+    .reply_valid        (reply_valid),
+    .reply_tag          (reply_tag),
+    .reply_space        (reply_space),
+    .reply_entry        (reply_entry),
+    .reply_equal        (reply_equal),
+    .beat_valid         (record_beat_valid),
+    .beat_ready         (record_beat_ready),
+    .beat_tag           (record_beat_tag),
+    .beat_space         (record_beat_space),
+    .beat_entry         (record_beat_entry),
+    .beat_number        (record_beat_number),
+    .beat_epoch         (record_beat_epoch),
+    .beat_data          (record_beat_data),
+    .check_valid        (check_valid),
+    .check_ready        (check_ready),
+    .check_tag          (check_tag),
+    .check_part         (check_part),
+    .check_zero         (check_zero),
+    .check_data         (check_data),
+    .check_done         (check_done),
+    .check_equal        (check_equal),
+    .read_valid         (record_read_valid),
+    .read_ready         (record_read_ready),
+    .read_command       (record_read_command)
+  );
+
+  // ==========================================================================
   // Block I/O merge
   // ==========================================================================
 
-  // Bucket reads and the engine's messages share the egress input. Each
-  // message is passed whole, in the order granted.
+  // The command path (bucket reads and record reads) and the engine's
+  // messages share the egress input. Each message is passed whole, and
+  // while both sides wait they alternate message by message, as do the
+  // two kinds of read within the command path.
   logic                 bio_engine_turn;
   logic                 bio_prefer_engine;
+  logic                 read_prefer_record;
+  logic                 read_pick_record;
+  logic                 path_valid;
+  logic [BIO_WIDTH-1:0] path_command;
   logic [BIO_WIDTH-1:0] read_command;
 
   always_comb begin
@@ -707,28 +919,35 @@ module kvt
     read_command[BIO_BUCKET_MSB:BIO_BUCKET_LSB] = read_bucket;
   end
 
-  assign bio_engine_turn   = engine_bio_valid & (~read_valid | bio_prefer_engine);
-  assign core_bio_valid    = read_valid | engine_bio_valid;
-  assign core_bio_command  = bio_engine_turn ? engine_bio_command : read_command;
+  assign read_pick_record  = record_read_valid & (~read_valid | read_prefer_record);
+  assign path_valid        = read_valid | record_read_valid;
+  assign path_command      = read_pick_record ? record_read_command : read_command;
+
+  assign bio_engine_turn   = engine_bio_valid & (~path_valid | bio_prefer_engine);
+  assign core_bio_valid    = path_valid | engine_bio_valid;
+  assign core_bio_command  = bio_engine_turn ? engine_bio_command : path_command;
   assign core_bio_has_data = bio_engine_turn & engine_bio_has_data;
   assign core_bio_data     = engine_bio_data;
-  assign read_ready        = core_bio_ready & ~bio_engine_turn;
+  assign read_ready        = core_bio_ready & ~bio_engine_turn & ~read_pick_record;
+  assign record_read_ready = core_bio_ready & ~bio_engine_turn & read_pick_record;
   assign engine_bio_ready  = core_bio_ready & bio_engine_turn;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bio_prefer_engine <= 1'b0;
+    if (!reset_centre_n) begin
+      bio_prefer_engine  <= 1'b0;
+      read_prefer_record <= 1'b0;
     end else if (core_bio_valid & core_bio_ready) begin
       bio_prefer_engine <= ~bio_engine_turn;
+      if (~bio_engine_turn) begin
+        read_prefer_record <= ~read_pick_record;
+      end
     end
   end
-
 
   // ==========================================================================
   // Value cache
   // ==========================================================================
 
-  logic                                  cache_hit;
   logic [VINDEX_WIDTH-1:0]               cache_hit_index;
   logic [4*ROW_WIDTH-1:0]                cache_line;
   logic                                  reread_valid;
@@ -738,9 +957,12 @@ module kvt
   logic [VC_LOCKS-1:0][VINDEX_WIDTH-1:0] line_lock_index;
   logic                                  value_write_valid;
   logic                                  value_write_ready;
+  logic                                  value_write_record;
   logic [TAG_WIDTH-1:0]                  value_write_tag;
   logic [EXTENT_WIDTH-1:0]               value_write_extent;
   logic [LENGTH_WIDTH-1:0]               value_write_length;
+  logic [KEY_LEN_WIDTH-1:0]              value_write_key_len;
+  logic [4*ROW_WIDTH-1:0]                value_write_key;
   logic [4*ROW_WIDTH-1:0]                value_write_data;
   logic                                  value_write_sent;
   logic                                  value_pending_valid;
@@ -748,13 +970,16 @@ module kvt
 
   kvt_vcache #(.LOCKS(VC_LOCKS)) u_vcache (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_east_n),
     .scan_en        (scan_en),
     .sweep_done     (cache_ready),
+    .hold           (cache_hold),
     .lookup_valid   (lookup_fire & (hash_op == OP_RETRIEVE)),
     .lookup_index   (hash_vindex),
-    .compare_extent (cache_compare_extent),
-    .hit            (cache_hit),
+    .lookup_entry   (hash_entry),
+    .line_valid     (line_valid),
+    .line_extent    (line_extent),
+    .line_key_equal (line_key_equal),
     .hit_index      (cache_hit_index),
     .line_data      (cache_line),
     .reread_valid   (reread_valid),
@@ -762,22 +987,32 @@ module kvt
     .reread_index   (reread_index),
     .lock_valid     (line_lock_valid),
     .lock_index     (line_lock_index),
+    .lane_valid     (lane_valid),
+    .lane_key       (lane_key),
+    .lane_store     (lane_store),
+    .lane_entry     (lane_entry),
+    .lane_second    (lane_second),
+    .lane_single    (lane_single),
+    .lane_len       (lane_len),
+    .lane_data      (lane_data),
     .record_valid   (record_valid),
     .record_tag     (record_tag),
     .record_extent  (record_extent),
     .record_length  (record_length),
     .record_cached  (record_cached),
-    .value_valid    (value_valid),
-    .value_second   (value_second),
-    .value_data     (value_data),
     .index_valid    (lookup_fire & hash_store & ~hash_replay),
     .index          (hash_vindex),
     .store_done     (store_done),
+    .write_go       (write_go),
+    .write_handed   (write_handed),
     .write_valid    (value_write_valid),
     .write_ready    (value_write_ready),
+    .write_record   (value_write_record),
     .write_tag      (value_write_tag),
     .write_extent   (value_write_extent),
     .write_length   (value_write_length),
+    .write_key_len  (value_write_key_len),
+    .write_key      (value_write_key),
     .write_data     (value_write_data),
     .write_sent     (value_write_sent),
     .pending_valid  (value_pending_valid),
@@ -799,7 +1034,7 @@ module kvt
 
   kvt_egress #(.LOCKS(VC_LOCKS)) u_egress (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_east_n),
     .scan_en           (scan_en),
     .bio_valid         (bio_valid),
     .bio_ready         (bio_ready),
@@ -822,6 +1057,7 @@ module kvt
     .done_extent       (done_data[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB]),
     .done_length       (done_data[SLOT_LENGTH_MSB:SLOT_LENGTH_LSB]),
     .done_value_read   (done_value_read),
+    .done_unconfirmed  (done_unconfirmed),
     .done_cached       (done_cached),
     .done_list         (done_list),
     .list_valid        (list_valid),
@@ -829,7 +1065,6 @@ module kvt
     .done_free_valid   (done_free_valid),
     .done_free_extent  (done_free_extent),
     .done_free_class   (done_free_class),
-    .cache_hit         (cache_hit),
     .cache_index       (cache_hit_index),
     .cache_line        (cache_line),
     .reread_valid      (reread_valid),
@@ -839,9 +1074,12 @@ module kvt
     .lock_index        (line_lock_index),
     .value_valid       (value_write_valid),
     .value_ready       (value_write_ready),
+    .value_record      (value_write_record),
     .value_tag         (value_write_tag),
     .value_extent      (value_write_extent),
     .value_length      (value_write_length),
+    .value_key_len     (value_write_key_len),
+    .value_key         (value_write_key),
     .value_data        (value_write_data),
     .value_sent        (value_write_sent),
     .pending_valid     (value_pending_valid),
@@ -872,7 +1110,7 @@ module kvt
 
   kvt_alloc u_alloc (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_north_n),
     .take_valid    (take_valid),
     .take_class    (take_class),
     .class_ready   (class_ready),
@@ -909,7 +1147,7 @@ module kvt
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_north_n),
     .core_ready      (register_ready),
     .core_request    (core_request),
     .core_address    (core_address),
@@ -922,7 +1160,7 @@ module kvt
 
   kvt_counters #(.STASH(STASH_ENTRIES)) u_counters (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_north_n),
     .count_command  (desc_valid),
     .count_hit      (count_hit),
     .count_miss     (core_bio_valid & core_bio_ready & (core_bio_command[BIO_KIND_MSB:BIO_KIND_LSB] == KIND_BUCKET_READ)),

@@ -112,10 +112,12 @@ module kvt_csr
   assign status_wait   = (settle_q > 2'd1) && (ahb_haddr[11:2] == REG_STATUS[11:2]);
 
   // Fabric registers
+  // A read right behind a write of SCRATCH takes the write data from the
+  // bus, since the register only loads it at the end of that cycle.
   always_comb begin
     case (ahb_haddr[11:2])
       REG_ID[11:2]:      fabric_data = ID_VALUE;
-      REG_SCRATCH[11:2]: fabric_data = scratch_q;
+      REG_SCRATCH[11:2]: fabric_data = scratch_write_q ? ahb_hwdata : scratch_q;
       REG_STATUS[11:2]:  fabric_data = {30'd0, crossing_busy, core_ready_sync};
       default:           fabric_data = 32'd0;
     endcase

@@ -36,8 +36,40 @@ module kvt_displace
   // Bucket refills from the drive
   input  logic                          rfl_valid,
   output logic                          rfl_ready,
-  input  logic [RFL_TAG_MSB:0]          rfl_tag,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [RFL_TAG_WIDTH-1:0]      rfl_tag,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [ROW_WIDTH-1:0]          rfl_data,
+
+  // Record beats to the record compare
+  output logic                          record_beat_valid,
+  input  logic                          record_beat_ready,
+  output logic [TAG_WIDTH-1:0]          record_beat_tag,
+  output logic [1:0]                    record_beat_space,
+  output logic [4:0]                    record_beat_entry,
+  output logic [2:0]                    record_beat_number,
+  output logic                          record_beat_epoch,
+  output logic [ROW_WIDTH-1:0]          record_beat_data,
+
+  // Record reads of a store or delete and their outcomes
+  output logic                          record_read_valid,
+  input  logic                          record_read_ready,
+  output logic [1:0]                    record_read_space,
+  output logic [4:0]                    record_read_entry,
+  output logic [EXTENT_WIDTH-1:0]       record_read_extent,
+  output logic                          record_waiting,
+  output logic [KEY_LEN_WIDTH-1:0]      record_key_len,
+  input  logic                          reply_valid,
+  input  logic [TAG_WIDTH-1:0]          reply_tag,
+  input  logic [1:0]                    reply_space,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [4:0]                    reply_entry,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                          reply_equal,
+
+  // RECORD_WRITE and VALUE_WRITE of the store
+  output logic                          write_go,
+  input  logic                          write_handed,
 
   // Refill outcome to the command table
   output logic                          refill_valid,
@@ -56,6 +88,7 @@ module kvt_displace
   input  logic [EXTENT_WIDTH-1:0]       start_extent,
   input  logic [VALUE_LEN_WIDTH-1:0]    start_value_len,
   input  logic [HOST_ID_WIDTH-1:0]      start_host_id,
+  input  logic [KEY_LEN_WIDTH-1:0]      start_key_len,
   input  logic                          decision_valid,
   input  logic [TAG_WIDTH-1:0]          decision_tag,
   output logic                          engine_idle,
@@ -189,6 +222,9 @@ module kvt_displace
   logic [1:0]              queue_space  [REFILL_DEPTH];
   logic [BUCKET_WIDTH-1:0] queue_bucket [REFILL_DEPTH];
   logic [ROW_WIDTH-1:0]    queue_data   [REFILL_DEPTH];
+  logic                    queue_record [REFILL_DEPTH];
+  logic [2:0]              queue_beat   [REFILL_DEPTH];
+  logic                    queue_epoch  [REFILL_DEPTH];
   logic [1:0]              queue_count;
   logic                    queue_head;
   logic                    queue_tail;
@@ -223,6 +259,9 @@ module kvt_displace
       queue_space[queue_tail]  <= rfl_tag[RFL_SPACE_MSB:RFL_SPACE_LSB];
       queue_bucket[queue_tail] <= rfl_tag[RFL_BUCKET_MSB:RFL_BUCKET_LSB];
       queue_data[queue_tail]   <= rfl_data;
+      queue_record[queue_tail] <= rfl_tag[RFL_RECORD_BIT];
+      queue_beat[queue_tail]   <= rfl_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
+      queue_epoch[queue_tail]  <= rfl_tag[RFL_EPOCH_BIT];
     end
   end
 
@@ -233,14 +272,25 @@ module kvt_displace
   logic [ROW_WIDTH-1:0]    head_data;
   logic                    head_stash;
   logic                    head_table;
+  logic                    head_record;
 
   assign head_valid  = (queue_count != '0);
   assign head_tag    = queue_tag[queue_head];
   assign head_space  = queue_space[queue_head];
   assign head_bucket = queue_bucket[queue_head];
   assign head_data   = queue_data[queue_head];
-  assign head_stash  = head_valid & (head_space == SPACE_STASH);
-  assign head_table  = head_valid & ~head_space[1];
+  assign head_record = head_valid & queue_record[queue_head];
+  assign head_stash  = head_valid & ~queue_record[queue_head] & (head_space == SPACE_STASH);
+  assign head_table  = head_valid & ~queue_record[queue_head] & ~head_space[1];
+
+  // Record replies are compared in normal operation and dropped otherwise
+  assign record_beat_valid  = head_record & (mode == MODE_RUN);
+  assign record_beat_tag    = head_tag;
+  assign record_beat_space  = head_space;
+  assign record_beat_entry  = head_bucket[4:0];
+  assign record_beat_number = queue_beat[queue_head];
+  assign record_beat_epoch  = queue_epoch[queue_head];
+  assign record_beat_data   = head_data;
 
   assign reload_load = head_stash & (mode != MODE_RUN);
 
@@ -356,8 +406,9 @@ module kvt_displace
   // The queue head is popped once applied. Stash pages load straight into
   // the stash, and anything else outside normal operation is dropped.
   assign queue_pop = head_stash
-                   | (head_valid & (head_space == 2'd3))
+                   | (head_valid & ~head_record & (head_space == 2'd3))
                    | (head_table & (mode != MODE_RUN))
+                   | (head_record & ((mode != MODE_RUN) | record_beat_ready))
                    | refill_owner_done;
 
   kvt_row_update #(.LOCKS(LOCKS)) u_row_update (
@@ -473,7 +524,9 @@ module kvt_displace
     ENGINE_FINAL,
     ENGINE_INVALIDATE,
     ENGINE_COMPLETE,
-    ENGINE_HOLD
+    ENGINE_HOLD,
+    ENGINE_RECORD_ISSUE,
+    ENGINE_RECORD_WAIT
   } engine_state_t;
 
   engine_state_t            engine_state;
@@ -482,6 +535,7 @@ module kvt_displace
   logic [BUCKET_WIDTH-1:0]  engine_b1;
   logic [VINDEX_WIDTH-1:0]  engine_vindex;
   logic [HOST_ID_WIDTH-1:0] engine_host_id;
+  logic [KEY_LEN_WIDTH-1:0] engine_key_len;
   slot_t                    engine_entry;
 
   logic [BUCKET_WIDTH-1:0]  chain        [CHAIN_MOVES+1];
@@ -578,10 +632,21 @@ module kvt_displace
     end
   end
 
+  // Before its record reads a store or delete sees every slot with its
+  // fingerprint. Afterwards it acts only on the copies of the confirmed
+  // extent, wherever a move has put them.
+  logic [1:0]       fp_row [2];
+  logic [STASH-1:0] fp_stash_q;
+  logic             checked;
+  logic             confirmed;
+  logic [EXTENT_WIDTH-1:0] confirmed_extent;
+
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      match_row[t][0] = (home_row[t].slot0.fp == engine_fp);
-      match_row[t][1] = (home_row[t].slot1.fp == engine_fp);
+      fp_row[t][0]    = (home_row[t].slot0.fp == engine_fp);
+      fp_row[t][1]    = (home_row[t].slot1.fp == engine_fp);
+      match_row[t][0] = fp_row[t][0] & confirmed & (home_row[t].slot0.extent == confirmed_extent);
+      match_row[t][1] = fp_row[t][1] & confirmed & (home_row[t].slot1.extent == confirmed_extent);
       home_free[t]    = (home_row[t].slot0.fp == '0) | (home_row[t].slot1.fp == '0);
     end
     for (int i = 0; i < STASH; i++) begin
@@ -625,7 +690,174 @@ module kvt_displace
 
   // The key and the stash stay fixed while the home rows are read
   always_ff @(posedge clk) begin
-    match_stash_q <= match_stash;
+    fp_stash_q <= match_stash;
+  end
+
+  always_comb begin
+    for (int i = 0; i < STASH; i++) begin
+      match_stash_q[i] = fp_stash_q[i] & confirmed & (stash_entry[i].extent == confirmed_extent);
+    end
+  end
+
+  // ==========================================================================
+  // Record reads
+  // ==========================================================================
+
+  // One read goes out for each distinct extent among the slots and stash
+  // entries with the fingerprint. Copies arise only between the two rows,
+  // since no move involves the stash, so only the slots are compared. The home rows are locked meanwhile, and
+  // the rows are read again once every reply is in.
+  logic [CONFIRM_PLACES-1:0]   place_issue;
+  logic [CONFIRM_PLACES-1:0]   place_wait;
+  logic [CONFIRM_PLACES-1:0]   place_equal;
+  logic [STASH-1:0]            stash_issue;
+  logic [STASH-1:0]            stash_wait;
+  logic [STASH-1:0]            stash_equal;
+  logic [EXTENT_WIDTH-1:0]     place_extent [CONFIRM_PLACES];
+  logic [CONFIRM_PLACES-1:0]   fp_places;
+  logic                        pick_stash;
+  logic [1:0]                  pick_place;
+  logic [STASH_INDEX-1:0]      pick_index;
+  logic [EXTENT_WIDTH-1:0]     pick_extent;
+  logic [CONFIRM_PLACES-1:0]   same_places;
+  logic                        reply_mine;
+  logic                        equal_place;
+  logic [1:0]                  equal_place_index;
+  logic                        equal_stash;
+  logic [STASH_INDEX-1:0]      equal_stash_index;
+
+  assign fp_places = {fp_row[1][1], fp_row[1][0], fp_row[0][1], fp_row[0][0]};
+
+  always_comb begin
+    pick_stash  = 1'b0;
+    pick_place  = '0;
+    pick_index  = '0;
+    pick_extent = '0;
+    for (int i = STASH - 1; i >= 0; i--) begin
+      if (stash_issue[i]) begin
+        pick_stash  = 1'b1;
+        pick_index  = STASH_INDEX'(i);
+        pick_extent = stash_entry[i].extent;
+      end
+    end
+    for (int p = CONFIRM_PLACES - 1; p >= 0; p--) begin
+      if (place_issue[p]) begin
+        pick_stash  = 1'b0;
+        pick_place  = 2'(p);
+        pick_extent = place_extent[p];
+      end
+    end
+    for (int p = 0; p < CONFIRM_PLACES; p++) begin
+      same_places[p] = ~pick_stash & (place_extent[p] == pick_extent);
+    end
+    equal_place       = 1'b0;
+    equal_place_index = '0;
+    equal_stash       = 1'b0;
+    equal_stash_index = '0;
+    for (int i = STASH - 1; i >= 0; i--) begin
+      if (stash_equal[i]) begin
+        equal_stash       = 1'b1;
+        equal_stash_index = STASH_INDEX'(i);
+      end
+    end
+    for (int p = CONFIRM_PLACES - 1; p >= 0; p--) begin
+      if (place_equal[p]) begin
+        equal_place       = 1'b1;
+        equal_place_index = 2'(p);
+      end
+    end
+  end
+
+  assign record_read_valid  = (engine_state == ENGINE_RECORD_ISSUE) & ((place_issue != '0) | (stash_issue != '0));
+  assign record_read_space  = pick_stash ? SPACE_STASH : {1'b0, pick_place[1]};
+  assign record_read_entry  = pick_stash ? 5'(pick_index) : {4'd0, pick_place[0]};
+  assign record_read_extent = pick_extent;
+  assign record_waiting     = (engine_state == ENGINE_RECORD_ISSUE) | (engine_state == ENGINE_RECORD_WAIT);
+  assign record_key_len     = engine_key_len;
+  assign reply_mine         = reply_valid & record_waiting & (reply_tag == engine_tag);
+
+  always_ff @(posedge clk) begin
+    if ((engine_state == ENGINE_HOME_DECIDE) & ~checked) begin
+      place_issue <= fp_places;
+      place_wait  <= '0;
+      place_equal <= '0;
+      stash_issue <= fp_stash_q;
+      stash_wait  <= '0;
+      stash_equal <= '0;
+      place_extent[0] <= home_row[0].slot0.extent;
+      place_extent[1] <= home_row[0].slot1.extent;
+      place_extent[2] <= home_row[1].slot0.extent;
+      place_extent[3] <= home_row[1].slot1.extent;
+    end else begin
+      if (record_read_valid & record_read_ready) begin
+        place_issue <= place_issue & ~same_places;
+        if (pick_stash) begin
+          stash_issue[pick_index] <= 1'b0;
+          stash_wait[pick_index]  <= 1'b1;
+        end else begin
+          place_wait[pick_place] <= 1'b1;
+        end
+      end
+      if (reply_mine & (reply_space == SPACE_STASH)) begin
+        stash_wait[reply_entry[STASH_INDEX-1:0]]  <= 1'b0;
+        stash_equal[reply_entry[STASH_INDEX-1:0]] <= reply_equal;
+      end
+      if (reply_mine & (reply_space != SPACE_STASH)) begin
+        place_wait[{reply_space[0], reply_entry[0]}]  <= 1'b0;
+        place_equal[{reply_space[0], reply_entry[0]}] <= reply_equal;
+      end
+    end
+  end
+
+  // The first record that holds the key decides
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked   <= 1'b0;
+      confirmed <= 1'b0;
+    end else if (engine_idle) begin
+      checked   <= 1'b0;
+      confirmed <= 1'b0;
+    end else if ((engine_state == ENGINE_HOME_DECIDE) & (&row_done_hit) & ~checked
+                 & (fp_places == '0) & (fp_stash_q == '0)) begin
+      checked <= 1'b1;
+    end else if ((engine_state == ENGINE_RECORD_WAIT) & (place_wait == '0) & (stash_wait == '0)) begin
+      checked          <= 1'b1;
+      confirmed        <= equal_place | equal_stash;
+      confirmed_extent <= equal_place ? place_extent[equal_place_index] : stash_entry[equal_stash_index].extent;
+    end
+  end
+
+  // ==========================================================================
+  // Store writes
+  // ==========================================================================
+
+  // A store hands in its RECORD_WRITE and VALUE_WRITE once its outcome is
+  // known and before its first row change, so a lookup that finds the new
+  // extent always reads it after them on the drive
+  logic writes_done;
+  logic write_wait;
+
+  always_comb begin
+    write_wait = 1'b0;
+    if ((engine_op == OP_STORE) & ~writes_done) begin
+      case (engine_state)
+        ENGINE_ROWS, ENGINE_INSERT, ENGINE_MOVE, ENGINE_STASH_INSERT,
+        ENGINE_INVALIDATE, ENGINE_COMPLETE: write_wait = 1'b1;
+        default: ;
+      endcase
+    end
+  end
+
+  assign write_go = write_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_done <= 1'b0;
+    end else if (engine_idle) begin
+      writes_done <= 1'b0;
+    end else if (write_wait & write_handed) begin
+      writes_done <= 1'b1;
+    end
   end
 
   // ==========================================================================
@@ -725,14 +957,14 @@ module kvt_displace
       end
       ENGINE_ROWS: begin
         // A store keeps its first copy and clears the others, a delete clears all
-        engine_request_valid = ~row_issued;
+        engine_request_valid = ~row_issued & ~write_wait;
         engine_request_kind0 = ((engine_op == OP_STORE) & (keep_place == 2'd0)) ? MODIFY_OVERWRITE : MODIFY_DELETE;
         engine_request_kind1 = ((engine_op == OP_STORE) & (keep_place == 2'd1)) ? MODIFY_OVERWRITE : MODIFY_DELETE;
         engine_request_slot0 = keep_row_slot;
         engine_request_slot1 = keep_row_slot;
       end
       ENGINE_INSERT: begin
-        engine_request_valid = ~row_issued;
+        engine_request_valid = ~row_issued & ~write_wait;
         engine_request_read  = insert_table ? 2'b10 : 2'b01;
         engine_request_kind0 = insert_table ? MODIFY_NONE : MODIFY_INSERT;
         engine_request_kind1 = insert_table ? MODIFY_INSERT : MODIFY_NONE;
@@ -745,7 +977,7 @@ module kvt_displace
       end
       ENGINE_MOVE: begin
         // Entry of chain bucket level-1 goes into chain bucket level
-        engine_request_valid       = ~row_issued;
+        engine_request_valid       = ~row_issued & ~write_wait;
         engine_request_bucket0     = move_table ? chain_back : chain_here;
         engine_request_bucket1     = move_table ? chain_here : chain_back;
         engine_request_kind0       = move_table ? MODIFY_NONE : (last_move ? MODIFY_INSERT : MODIFY_REPLACE);
@@ -776,7 +1008,7 @@ module kvt_displace
   logic chain_refill;
 
   assign stash_bio        = ((engine_state == ENGINE_STASH_UPDATE) & (stash_todo != '0))
-                          | ((engine_state == ENGINE_STASH_INSERT) & stash_free_found);
+                          | ((engine_state == ENGINE_STASH_INSERT) & stash_free_found & ~write_wait);
   assign stash_bio_accept = stash_bio & bio_ready & ~row_bio_valid;
   assign chain_refill     = refill_done_valid & (refill_done_space == miss_space) & (refill_done_bucket == miss_bucket);
 
@@ -802,6 +1034,7 @@ module kvt_displace
           if (start_valid) begin
             engine_state  <= ENGINE_HOME_READ;
             chain_lock[0] <= 1'b1;
+            pick          <= 1'b0;
           end
         end
         ENGINE_HOME_READ: begin
@@ -816,6 +1049,8 @@ module kvt_displace
           end else if ((engine_op == OP_RETRIEVE) | (engine_op == OP_LIST)) begin
             engine_state <= ENGINE_HOLD;
             return_valid  <= 1'b1;
+          end else if (~checked & ((fp_places != '0) | (fp_stash_q != '0))) begin
+            engine_state <= ENGINE_RECORD_ISSUE;
           end else if (any_match) begin
             engine_state <= ENGINE_ROWS;
           end else if (engine_op == OP_DELETE) begin
@@ -914,13 +1149,23 @@ module kvt_displace
             engine_state <= ENGINE_COMPLETE;
           end
         end
+        ENGINE_RECORD_ISSUE: begin
+          if (!record_read_valid) begin
+            engine_state <= ENGINE_RECORD_WAIT;
+          end
+        end
+        ENGINE_RECORD_WAIT: begin
+          if ((place_wait == '0) & (stash_wait == '0)) begin
+            engine_state <= ENGINE_HOME_READ;
+          end
+        end
         ENGINE_INVALIDATE: begin
-          if (cache_free_ready) begin
+          if (cache_free_ready & ~write_wait) begin
             engine_state <= ENGINE_COMPLETE;
           end
         end
         ENGINE_COMPLETE: begin
-          if (done_ready) begin
+          if (done_ready & ~write_wait) begin
             engine_state <= ENGINE_IDLE;
             chain_lock   <= '0;
           end
@@ -986,6 +1231,7 @@ module kvt_displace
       engine_extent    <= start_extent;
       engine_value_len <= start_value_len;
       engine_host_id   <= start_host_id;
+      engine_key_len   <= start_key_len;
       result_status    <= STATUS_OK;
       result_extent    <= start_extent;
       result_length    <= start_value_len;
@@ -998,7 +1244,8 @@ module kvt_displace
       free_extent  <= found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
       free_length  <= found_slot[SLOT_LENGTH_MSB:0];
       if (any_match) begin
-        result_free <= 1'b1;
+        result_free   <= 1'b1;
+        result_status <= STATUS_OK;
         if (engine_op == OP_DELETE) begin
           result_extent <= found_slot[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
           result_length <= found_slot[SLOT_LENGTH_MSB:0];
@@ -1041,11 +1288,11 @@ module kvt_displace
     end
   end
 
-  assign cache_free_valid    = (engine_state == ENGINE_INVALIDATE) & result_free;
+  assign cache_free_valid    = (engine_state == ENGINE_INVALIDATE) & result_free & ~write_wait;
   assign cache_free_index    = engine_vindex;
   assign cache_free_extent   = free_extent;
 
-  assign done_valid       = (engine_state == ENGINE_COMPLETE);
+  assign done_valid       = (engine_state == ENGINE_COMPLETE) & ~write_wait;
   assign done_tag         = engine_tag;
   assign done_op          = engine_op;
   assign done_status      = result_status;

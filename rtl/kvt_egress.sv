@@ -41,6 +41,7 @@ module kvt_egress
   input  logic [EXTENT_WIDTH-1:0]            done_extent,
   input  logic [LENGTH_WIDTH-1:0]            done_length,
   input  logic                               done_value_read,
+  input  logic                               done_unconfirmed,
   input  logic                               done_cached,
   input  logic                               done_list,
   input  logic                               list_valid,
@@ -49,8 +50,7 @@ module kvt_egress
   input  logic [EXTENT_WIDTH-1:0]            done_free_extent,
   input  logic [CLASS_WIDTH-1:0]             done_free_class,
 
-  // Value cache result and second read
-  input  logic                               cache_hit,
+  // Value cache line and second read
   input  logic [VINDEX_WIDTH-1:0]            cache_index,
   input  logic [2*RSP_WIDTH-1:0]             cache_line,
   output logic                               reread_valid,
@@ -59,12 +59,15 @@ module kvt_egress
   output logic [LOCKS-1:0]                   lock_valid,
   output logic [LOCKS-1:0][VINDEX_WIDTH-1:0] lock_index,
 
-  // VALUE_WRITE of a cached store
+  // RECORD_WRITE and VALUE_WRITE of a store
   input  logic                               value_valid,
   output logic                               value_ready,
+  input  logic                               value_record,
   input  logic [TAG_WIDTH-1:0]               value_tag,
   input  logic [EXTENT_WIDTH-1:0]            value_extent,
   input  logic [LENGTH_WIDTH-1:0]            value_length,
+  input  logic [KEY_LEN_WIDTH-1:0]           value_key_len,
+  input  logic [2*RSP_WIDTH-1:0]             value_key,
   input  logic [2*RSP_WIDTH-1:0]             value_data,
   output logic                               value_sent,
   input  logic                               pending_valid,
@@ -85,7 +88,7 @@ module kvt_egress
   localparam int RSP_DEPTH    = LOCKS;
   localparam int ROOM         = 3;
   localparam int SOURCES      = 3;
-  localparam int HIGH_WIDTH   = BIO_WIDTH - BIO_BEATS_LSB;
+  localparam int HIGH_WIDTH   = BIO_WIDTH - BIO_EPOCH_BIT;
   localparam int LOW_WIDTH    = BIO_EXTENT_MSB + 1;
   localparam int COUNT_WIDTH  = 4;
   localparam int MAX_CACHED   = 64;
@@ -95,6 +98,12 @@ module kvt_egress
     FORM_CACHED,
     FORM_LIST
   } form_t;
+
+  typedef enum logic [1:0] {
+    DATA_ROW,
+    DATA_VALUE,
+    DATA_RECORD
+  } data_t;
 
   // ==========================================================================
   // Response output register
@@ -146,7 +155,7 @@ module kvt_egress
   logic [2:0] rsp_count_q;
   logic       reread_busy_q;
 
-  assign done_is_cached  = done_cached && cache_hit && (done_length <= LENGTH_WIDTH'(MAX_CACHED));
+  assign done_is_cached  = done_cached && (done_length <= LENGTH_WIDTH'(MAX_CACHED));
   assign done_needs_read = done_value_read || (done_cached && !done_is_cached);
   assign done_fenced     = done_needs_read || (done_op == OP_STORE) || (done_op == OP_DELETE);
 
@@ -174,6 +183,8 @@ module kvt_egress
     form_t                    form;
     logic [VINDEX_WIDTH-1:0]  index;
     logic                     read;
+    logic                     buffered;
+    logic                     unconfirmed;
     logic                     fenced;
     logic                     free;
     logic [EXTENT_WIDTH-1:0]  free_extent;
@@ -182,7 +193,9 @@ module kvt_egress
 
   entry_t                   queue_q [RSP_DEPTH];
   entry_t                   incoming;
+  // verilator lint_off UNUSEDSIGNAL
   entry_t                   head;
+  // verilator lint_on UNUSEDSIGNAL
   logic [RSP_DEPTH-1:0]     queue_valid_q;
   logic [RSP_DEPTH-1:0]     queue_read_done_q;
   logic [RSP_DEPTH-1:0]     queue_passed_q;
@@ -201,6 +214,7 @@ module kvt_egress
   logic                     head_ready;
   logic                     head_load;
   logic                     head_reread;
+  logic                     head_buffered;
   logic                     head_take;
   logic                     push_valid_q;
   logic                     read_accept;
@@ -238,6 +252,7 @@ module kvt_egress
 
   assign head           = head_incoming ? incoming : queue_head_entry;
   assign head_read_done = !head_incoming && queue_head_read_done;
+  assign head_buffered  = !head_incoming && queue_head_entry.buffered;
   assign head_passed    = !head_incoming && queue_head_passed;
 
   // Head of the queue: its turn on the port, once its VALUE_READ has gone
@@ -254,14 +269,46 @@ module kvt_egress
                     && (!head.fenced || head_passed)
                     && !(head.op == OP_STORE && pending_valid && pending_tag == head.tag)
                     && (!head.free || (!push_valid_q && !(rsp_valid_q && out_free_valid_q)));
-    head_reread   = head_ready && (head.form == FORM_CACHED) && !head_incoming;
-    head_load     = head_ready && out_free && ((head.form != FORM_CACHED) || head_incoming);
+    head_reread   = head_ready && (head.form == FORM_CACHED) && !head_incoming && !head_buffered;
+    head_load     = head_ready && out_free && ((head.form != FORM_CACHED) || head_incoming || head_buffered);
   end
 
   assign reread_valid = head_reread;
   assign reread_index = head.index;
   assign reread_load  = reread_busy_q && out_free;
   assign head_take    = head_load || reread_load;
+
+  // A cached value that cannot go out at once is kept in one line buffer,
+  // since a second read of its line finds few free bank cycles while
+  // retrieves stream. Only when the buffer is in use does it wait for one.
+  logic                   buffer_take;
+  logic                   buffer_full_q;
+  logic                   buffer_clk;
+  logic [2*RSP_WIDTH-1:0] buffer_q;
+
+  assign buffer_take = done_valid && done_is_cached && !(head_incoming && head_load)
+                       && (!buffer_full_q || (head_load && head_buffered));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_full_q <= 1'b0;
+    end else if (buffer_take) begin
+      buffer_full_q <= 1'b1;
+    end else if (head_load && head_buffered) begin
+      buffer_full_q <= 1'b0;
+    end
+  end
+
+  kvt_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_take),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_q <= cache_line;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,6 +370,8 @@ module kvt_egress
     incoming.form        = done_form;
     incoming.index       = cache_index;
     incoming.read        = done_needs_read;
+    incoming.buffered    = buffer_take;
+    incoming.unconfirmed = done_unconfirmed;
     incoming.fenced      = done_fenced;
     incoming.free        = done_free_valid;
     incoming.free_extent = done_free_extent;
@@ -404,7 +453,7 @@ module kvt_egress
   // Lines held for a second read
   always_comb begin
     for (int i = 0; i < LOCKS; i++) begin
-      lock_valid[i] = queue_valid_q[i] && (queue_q[i].form == FORM_CACHED);
+      lock_valid[i] = queue_valid_q[i] && (queue_q[i].form == FORM_CACHED) && !queue_q[i].buffered;
       lock_index[i] = queue_q[i].index;
     end
   end
@@ -418,9 +467,10 @@ module kvt_egress
     input logic [2:0]               status,
     input logic                     last,
     input logic [TAG_WIDTH-1:0]     tag,
+    input logic                     unconfirmed,
     input logic [HOST_ID_WIDTH-1:0] host_id
   );
-    header = {op, status, last, tag, 9'd0, host_id};
+    header = {op, status, last, tag, unconfirmed, 8'd0, host_id};
   endfunction
 
   function automatic logic [RSP_WIDTH-1:0] slot_data(
@@ -430,14 +480,16 @@ module kvt_egress
     slot_data = {{(RSP_WIDTH - EXTENT_WIDTH - LENGTH_WIDTH){1'b0}}, extent, length};
   endfunction
 
-  logic head_cached_now;
-  logic [RSP_WIDTH-1:0] head_data;
+  logic                   head_cached_now;
+  logic [RSP_WIDTH-1:0]   head_data;
+  logic [2*RSP_WIDTH-1:0] head_line;
 
-  assign head_cached_now = head_incoming && (head.form == FORM_CACHED);
+  assign head_cached_now = (head_incoming || head_buffered) && (head.form == FORM_CACHED);
+  assign head_line       = head_buffered ? buffer_q : cache_line;
 
   always_comb begin
     case (head.form)
-      FORM_CACHED: head_data = cache_line[RSP_WIDTH-1:0];
+      FORM_CACHED: head_data = head_line[RSP_WIDTH-1:0];
       FORM_LIST:   head_data = list_data_q;
       default:     head_data = slot_data(head.extent, head.length);
     endcase
@@ -466,7 +518,8 @@ module kvt_egress
 
   always_ff @(posedge clk) begin
     if (head_load || reread_load) begin
-      rsp_header_q      <= header(head.op, head.status, !(head_cached_now || reread_load), head.tag, head.host_id);
+      rsp_header_q      <= header(head.op, head.status, !(head_cached_now || reread_load), head.tag,
+                                  head.unconfirmed, head.host_id);
       rsp_data_q        <= head_data;
       out_free_class_q  <= head.free_class;
       out_free_extent_q <= head.free_extent;
@@ -486,7 +539,7 @@ module kvt_egress
   );
 
   always_ff @(posedge second_clk) begin
-    second_data_q <= cache_line[2*RSP_WIDTH-1:RSP_WIDTH];
+    second_data_q <= head_line[2*RSP_WIDTH-1:RSP_WIDTH];
   end
 
   // Accepted responses
@@ -531,7 +584,7 @@ module kvt_egress
     logic [HIGH_WIDTH-1:0] high;
     logic [LOW_WIDTH-1:0]  low;
     logic [2:0]            beats;
-    logic                  value;
+    data_t                 source;
     logic [BIO_WIDTH-1:0]  row;
   } message_t;
 
@@ -541,14 +594,14 @@ module kvt_egress
   logic                     bio_valid_q;
   logic [BIO_WIDTH-1:0]     bio_data_q;
   logic                     bio_last_q;
-  logic                     bio_last_value_q;
+  logic                     bio_last_write_q;
   logic                     bio_load_ready;
 
   logic [SOURCES-1:0]       source_fire;
   logic [HIGH_WIDTH-1:0]    source_high  [SOURCES];
   logic [LOW_WIDTH-1:0]     source_low   [SOURCES];
   logic [2:0]               source_beats [SOURCES];
-  logic [SOURCES-1:0]       source_value;
+  data_t                    source_data  [SOURCES];
   logic [BIO_WIDTH-1:0]     source_row   [SOURCES];
   logic [1:0]               source_slot  [SOURCES];
   logic [1:0]               appended;
@@ -574,28 +627,28 @@ module kvt_egress
   assign read_extent = head_read_now ? head.extent : done_extent;
   assign read_length = head_read_now ? head.length : done_length;
 
-  assign value_beats = 3'((value_length + LENGTH_WIDTH'(15)) >> 4);
+  assign value_beats = value_record ? 3'(RECORD_BEATS) : 3'((value_length + LENGTH_WIDTH'(15)) >> 4);
 
   always_comb begin
     source_fire[0]  = (head_read_now || (done_valid && done_needs_read)) && read_accept;
-    source_high[0]  = {KIND_VALUE_READ, read_tag, 19'd0, 3'd0};
+    source_high[0]  = {KIND_VALUE_READ, read_tag, 19'd0, 3'd0, 1'b0};
     source_low[0]   = {read_extent, read_length};
     source_beats[0] = 3'd0;
-    source_value[0] = 1'b0;
+    source_data[0]  = DATA_ROW;
     source_row[0]   = '0;
 
     source_fire[1]  = core_bio_valid && core_bio_ready;
-    source_high[1]  = core_bio_command[BIO_WIDTH-1:BIO_BEATS_LSB];
+    source_high[1]  = core_bio_command[BIO_WIDTH-1:BIO_EPOCH_BIT];
     source_low[1]   = core_bio_command[LOW_WIDTH-1:0];
     source_beats[1] = {2'd0, core_bio_has_data};
-    source_value[1] = 1'b0;
+    source_data[1]  = DATA_ROW;
     source_row[1]   = core_bio_data;
 
     source_fire[2]  = value_valid && value_ready;
-    source_high[2]  = {KIND_VALUE_WRITE, value_tag, 19'd0, value_beats};
+    source_high[2]  = {value_record ? KIND_RECORD_WRITE : KIND_VALUE_WRITE, value_tag, 19'd0, value_beats, 1'b0};
     source_low[2]   = {value_extent, value_length};
     source_beats[2] = value_beats;
-    source_value[2] = 1'b1;
+    source_data[2]  = value_record ? DATA_RECORD : DATA_VALUE;
     source_row[2]   = '0;
   end
 
@@ -607,11 +660,11 @@ module kvt_egress
     slot          = bio_write_q;
     appended      = '0;
     incoming_any  = 1'b0;
-    incoming_head = '{source_high[0], source_low[0], source_beats[0], source_value[0], source_row[0]};
+    incoming_head = '{source_high[0], source_low[0], source_beats[0], source_data[0], source_row[0]};
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (source_fire[s]) begin
         incoming_any  = 1'b1;
-        incoming_head = '{source_high[s], source_low[s], source_beats[s], source_value[s], source_row[s]};
+        incoming_head = '{source_high[s], source_low[s], source_beats[s], source_data[s], source_row[s]};
       end
     end
     for (int s = 0; s < SOURCES; s++) begin
@@ -632,11 +685,14 @@ module kvt_egress
   logic [BIO_WIDTH-1:0]   message_beat;
   logic [2:0]             message_beats;
 
-  logic [BIO_WIDTH-1:0]   value_beat [4];
+  logic [BIO_WIDTH-1:0]   value_beat  [4];
+  logic [BIO_WIDTH-1:0]   record_beat [RECORD_BEATS];
 
   always_comb begin
+    record_beat[0] = BIO_WIDTH'(value_key_len);
     for (int k = 0; k < 4; k++) begin
-      value_beat[k] = value_data[k*BIO_WIDTH +: BIO_WIDTH];
+      value_beat[k]    = value_data[k*BIO_WIDTH +: BIO_WIDTH];
+      record_beat[k+1] = value_key[k*BIO_WIDTH +: BIO_WIDTH];
     end
   end
 
@@ -647,9 +703,11 @@ module kvt_egress
 
   always_comb begin
     if (bio_beat_q == '0) begin
-      message_beat = {bio_head.high, {(BIO_BEATS_LSB - LOW_WIDTH){1'b0}}, bio_head.low};
-    end else if (bio_head.value) begin
+      message_beat = {bio_head.high, {(BIO_EPOCH_BIT - LOW_WIDTH){1'b0}}, bio_head.low};
+    end else if (bio_head.source == DATA_VALUE) begin
       message_beat = value_beat[bio_beat_q[1:0] - 2'd1];
+    end else if (bio_head.source == DATA_RECORD) begin
+      message_beat = record_beat[bio_beat_q - 3'd1];
     end else begin
       message_beat = bio_head.row;
     end
@@ -690,11 +748,11 @@ module kvt_egress
 
     always_comb begin
       entry_write = 1'b0;
-      entry       = '{source_high[0], source_low[0], source_beats[0], source_value[0], source_row[0]};
+      entry       = '{source_high[0], source_low[0], source_beats[0], source_data[0], source_row[0]};
       for (int s = 0; s < SOURCES; s++) begin
         if (source_fire[s] && source_slot[s] == 2'(i)) begin
           entry_write = 1'b1;
-          entry       = '{source_high[s], source_low[s], source_beats[s], source_value[s], source_row[s]};
+          entry       = '{source_high[s], source_low[s], source_beats[s], source_data[s], source_row[s]};
         end
       end
     end
@@ -722,11 +780,11 @@ module kvt_egress
     if (!rst_n) begin
       bio_valid_q      <= 1'b0;
       bio_last_q       <= 1'b0;
-      bio_last_value_q <= 1'b0;
+      bio_last_write_q <= 1'b0;
     end else if (message_send) begin
       bio_valid_q      <= 1'b1;
       bio_last_q       <= message_last_beat;
-      bio_last_value_q <= message_last_beat && bio_head.value;
+      bio_last_write_q <= message_last_beat && (bio_head.source != DATA_ROW);
     end else if (bio_ready) begin
       bio_valid_q <= 1'b0;
     end
@@ -742,7 +800,7 @@ module kvt_egress
     if (!rst_n) begin
       value_sent <= 1'b0;
     end else begin
-      value_sent <= bio_message_done && bio_last_value_q;
+      value_sent <= bio_message_done && bio_last_write_q;
     end
   end
 

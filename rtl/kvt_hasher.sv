@@ -29,6 +29,22 @@ module kvt_hasher
   input  logic [TAG_WIDTH-1:0]     replay_tag,
   input  logic [BEAT_WIDTH-1:0]    replay_data,
 
+  // Value beats of a store from ingress
+  input  logic                     value_valid,
+  input  logic                     value_second,
+  input  logic [BEAT_WIDTH-1:0]    value_data,
+  output logic                     lane_busy,
+
+  // Key and value beats to the value cache, one register stage
+  output logic                     lane_valid,
+  output logic                     lane_key,
+  output logic                     lane_store,
+  output logic [KEY_ENTRY_WIDTH-1:0] lane_entry,
+  output logic                     lane_second,
+  output logic                     lane_single,
+  output logic [KEY_LEN_WIDTH-1:0] lane_len,
+  output logic [BEAT_WIDTH-1:0]    lane_data,
+
   // Lookup issue register
   output logic                     hash_valid,
   input  logic                     hash_ready,
@@ -39,7 +55,9 @@ module kvt_hasher
   output logic [BUCKET_WIDTH-1:0]  hash_b0,
   output logic [BUCKET_WIDTH-1:0]  hash_b1,
   output logic [FP_WIDTH-1:0]      hash_fp,
-  output logic [VINDEX_WIDTH-1:0]  hash_vindex
+  output logic [VINDEX_WIDTH-1:0]  hash_vindex,
+  output logic [KEY_ENTRY_WIDTH-1:0] hash_entry,
+  output logic [KEY_LEN_WIDTH-1:0] hash_key_len
 );
 
   localparam int CRC_WIDTH = 32;
@@ -139,11 +157,75 @@ module kvt_hasher
     end
   end
 
+  // Key entries
+  // The first beat of a retrieve takes a key entry for the line compare
+  // and waits while none is free. The entry is free again once its lookup
+  // is issued, because a new key reaches the entry two cycles later, after
+  // the compare in R1 has read it.
+  logic [KEY_ENTRIES-1:0]     entry_free_q;
+  logic                       entry_any;
+  logic [KEY_ENTRY_WIDTH-1:0] entry_next;
+  logic [KEY_ENTRY_WIDTH-1:0] key_entry_q;
+  logic [KEY_ENTRY_WIDTH-1:0] replay_entry_q;
+  logic [KEY_ENTRY_WIDTH-1:0] beat_entry;
+  logic                       key_entry_ok;
+  logic                       replay_entry_ok;
+  logic                       beat_takes_entry;
+
+  always_comb begin
+    entry_any  = |entry_free_q;
+    entry_next = '0;
+    for (int e = KEY_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_free_q[e]) begin
+        entry_next = KEY_ENTRY_WIDTH'(e);
+      end
+    end
+  end
+
+  assign key_entry_ok     = !(key_first && key_op == OP_RETRIEVE) || entry_any;
+  assign replay_entry_ok  = !(replay_first && replay_op == OP_RETRIEVE) || entry_any;
+  assign beat_takes_entry = beat_first && beat_op == OP_RETRIEVE;
+
+  always_comb begin
+    if (beat_first) begin
+      beat_entry = entry_next;
+    end else if (select_replay) begin
+      beat_entry = replay_entry_q;
+    end else begin
+      beat_entry = key_entry_q;
+    end
+  end
+
   assign h2_space     = !h2_valid_q || hash_ready;
   assign h1_space     = !h1_valid_q || h2_space;
-  assign beat_accept  = beat_valid && (!beat_last || h1_space);
-  assign key_ready    = !select_replay && (!key_last || h1_space);
-  assign replay_ready = select_replay && (!replay_last || h1_space);
+  assign beat_accept  = beat_valid && (!beat_last || h1_space)
+                        && (select_replay ? replay_entry_ok : key_entry_ok);
+  assign key_ready    = !select_replay && (!key_last || h1_space) && key_entry_ok;
+  assign replay_ready = select_replay && (!replay_last || h1_space) && replay_entry_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free_q <= '1;
+    end else begin
+      for (int e = 0; e < KEY_ENTRIES; e++) begin
+        if (hash_valid && hash_ready && hash_op == OP_RETRIEVE && hash_entry == KEY_ENTRY_WIDTH'(e)) begin
+          entry_free_q[e] <= 1'b1;
+        end
+        if (beat_accept && beat_takes_entry && entry_next == KEY_ENTRY_WIDTH'(e)) begin
+          entry_free_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_accept && !beat_last && !select_replay) begin
+      key_entry_q <= beat_entry;
+    end
+    if (beat_accept && !beat_last && select_replay) begin
+      replay_entry_q <= beat_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,6 +288,8 @@ module kvt_hasher
   logic                    h1_replay_q;
   logic                    h1_store_q;
   logic [1:0]              h1_op_q;
+  logic [KEY_ENTRY_WIDTH-1:0] h1_entry_q;
+  logic [KEY_LEN_WIDTH-1:0]   h1_len_q;
   logic                    h1_load;
 
   assign h1_load = beat_accept && beat_last;
@@ -234,6 +318,8 @@ module kvt_hasher
       h1_replay_q <= select_replay;
       h1_store_q  <= beat_store;
       h1_op_q     <= beat_op;
+      h1_entry_q  <= beat_entry;
+      h1_len_q    <= beat_len;
     end
   end
 
@@ -283,9 +369,43 @@ module kvt_hasher
       hash_b1     <= b1;
       hash_fp     <= fp;
       hash_vindex <= vindex;
+      hash_entry  <= h1_entry_q;
+      hash_key_len <= h1_len_q;
     end
   end
 
   assign hash_valid = h2_valid_q;
+
+  // ==========================================================================
+  // Key and value lane
+  // ==========================================================================
+
+  // Retrieve keys fill their key entry and a new store's key fills the
+  // store buffer. A value beat waits while a replayed retrieve beat holds
+  // the lane, which is the only beat that can meet it.
+  logic key_take;
+
+  assign key_take  = beat_accept && ((beat_op == OP_RETRIEVE) || beat_store);
+  assign lane_busy = beat_accept && select_replay && (beat_op == OP_RETRIEVE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= key_take || value_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_take || value_valid) begin
+      lane_key    <= key_take;
+      lane_store  <= key_take ? beat_store : 1'b1;
+      lane_entry  <= beat_entry;
+      lane_second <= key_take ? !beat_first : value_second;
+      lane_single <= key_take && beat_first && beat_last;
+      lane_len    <= beat_len;
+      lane_data   <= key_take ? beat_data : value_data;
+    end
+  end
 
 endmodule

@@ -58,7 +58,18 @@ module kvt_ingress
   output logic                                 value_valid,
   output logic                                 value_second,
   output logic [BEAT_WIDTH-1:0]                value_data,
+  input  logic                                 lane_busy,
   input  logic                                 store_done,
+
+  // Record beat compared with a parked key
+  input  logic                                 check_valid,
+  output logic                                 check_ready,
+  input  logic [TAG_WIDTH-1:0]                 check_tag,
+  input  logic [1:0]                           check_part,
+  input  logic                                 check_zero,
+  input  logic [BIO_WIDTH-1:0]                 check_data,
+  output logic                                 check_done,
+  output logic                                 check_equal,
 
   // Replay of a parked key
   input  logic                                 replay_valid,
@@ -310,6 +321,8 @@ module kvt_ingress
   logic                   first_ok;
   logic                   part_a_busy;
   logic                   part_b_busy;
+  logic                   check_read_a;
+  logic                   check_read_b;
   logic                   pop_first;
   logic                   pop_key;
 
@@ -324,7 +337,7 @@ module kvt_ingress
 
   // A store that takes an extent also waits for the value cache's single
   // store slot and for the extent to be at the head of its list
-  assign first_ok = next_valid_q && !part_a_busy
+  assign first_ok = next_valid_q && !part_a_busy && !check_read_a
                     && (!have_extent || (class_ready[head.size] && !store_open_q));
 
   always_comb begin
@@ -338,7 +351,7 @@ module kvt_ingress
     if (head_first) begin
       key_valid = first_ok;
     end else if (head_key) begin
-      key_valid = !part_b_busy;
+      key_valid = !part_b_busy && !check_read_b;
       key_first = 1'b0;
       key_last  = 1'b1;
       key_op    = current_op_q;
@@ -351,13 +364,13 @@ module kvt_ingress
   assign key_data     = head.data;
   assign pop_key      = key_valid && key_ready;
   assign pop_first    = pop_key && head_first;
-  assign pop          = pop_key || head_value;
+  assign pop          = pop_key || (head_value && !lane_busy);
   assign allocate     = pop_first;
   assign take_valid   = pop_first && have_extent;
   assign take_class   = head.size;
 
   // Value beats of a store without an extent are dropped
-  assign value_valid  = head_value && current_store_q;
+  assign value_valid  = head_value && current_store_q && !lane_busy;
   assign value_second = head.second_value;
   assign value_data   = head.data;
 
@@ -427,6 +440,21 @@ module kvt_ingress
   // ==========================================================================
   // Parked keys
   // ==========================================================================
+
+  // Record check state
+  typedef enum logic [1:0] {
+    CHECK_IDLE,
+    CHECK_READ,
+    CHECK_COMPARE
+  } check_state_t;
+
+  check_state_t          check_state_q;
+  logic [TAG_WIDTH-1:0]  check_tag_q;
+  logic [1:0]            check_part_q;
+  logic                  check_zero_q;
+  logic [BIO_WIDTH-1:0]  check_data_q;
+  logic                  check_granted;
+  logic [BIO_WIDTH-1:0]  check_word;
 
   // Replay reads have the memories first, and a replay holds a memory from
   // its read until the hasher has taken the beat on that memory's output.
@@ -510,12 +538,72 @@ module kvt_ingress
       part_b_write   = 1'b0;
       part_b_address = replay_tag_q;
     end else begin
-      part_a_enable  = head_first && key_valid;
-      part_a_write   = 1'b1;
-      part_a_address = next_tag_q;
-      part_b_enable  = head_key && key_valid;
-      part_b_write   = 1'b1;
-      part_b_address = current_tag_q;
+      part_a_enable  = check_read_a || (head_first && key_valid);
+      part_a_write   = !check_read_a;
+      part_a_address = check_read_a ? check_tag_q : next_tag_q;
+      part_b_enable  = check_read_b || (head_key && key_valid);
+      part_b_write   = !check_read_b;
+      part_b_address = check_read_b ? check_tag_q : current_tag_q;
+    end
+  end
+
+  // ==========================================================================
+  // Record check
+  // ==========================================================================
+
+  // A record beat is compared with 16 bytes of the parked key. The read
+  // takes a memory only when no replay holds it, and it goes ahead of a new
+  // key beat, so the check cannot starve.
+
+  assign check_ready   = check_state_q == CHECK_IDLE;
+  assign check_granted = check_state_q == CHECK_READ
+                         && (check_zero_q || (check_part_q[1] ? !part_b_busy : !part_a_busy));
+  assign check_read_a  = check_granted && !check_zero_q && !check_part_q[1];
+  assign check_read_b  = check_granted && !check_zero_q && check_part_q[1];
+
+  always_comb begin
+    case ({check_zero_q, check_part_q})
+      3'b000:  check_word = part_a_data[BIO_WIDTH-1:0];
+      3'b001:  check_word = part_a_data[2*BIO_WIDTH-1:BIO_WIDTH];
+      3'b010:  check_word = part_b_data[BIO_WIDTH-1:0];
+      3'b011:  check_word = part_b_data[2*BIO_WIDTH-1:BIO_WIDTH];
+      default: check_word = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_state_q <= CHECK_IDLE;
+      check_done    <= 1'b0;
+    end else begin
+      check_done <= check_state_q == CHECK_COMPARE;
+      case (check_state_q)
+        CHECK_IDLE: begin
+          if (check_valid) begin
+            check_state_q <= CHECK_READ;
+          end
+        end
+        CHECK_READ: begin
+          if (check_granted) begin
+            check_state_q <= CHECK_COMPARE;
+          end
+        end
+        default: begin
+          check_state_q <= CHECK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid && check_ready) begin
+      check_tag_q  <= check_tag;
+      check_part_q <= check_part;
+      check_zero_q <= check_zero;
+      check_data_q <= check_data;
+    end
+    if (check_state_q == CHECK_COMPARE) begin
+      check_equal <= check_word == check_data_q;
     end
   end
 

@@ -31,12 +31,17 @@ package kvt_pkg;
   localparam int ROW_TAG_WIDTH   = 7;
   localparam int BANK_WIDTH      = 2;
   localparam int ROW_ADDR_WIDTH  = 8;
-  localparam int VINDEX_WIDTH    = 8;
+  localparam int VINDEX_WIDTH    = 7;
   localparam int KEY_LEN_WIDTH   = 6;
   localparam int VALUE_LEN_WIDTH = 13;
   localparam int HOST_ID_WIDTH   = 11;
   localparam int CLASS_WIDTH     = 2;
   localparam int CLASSES         = 4;
+  localparam int RECORD_BYTES    = 80;
+  localparam int RECORD_BEATS    = 5;
+  localparam int KEY_ENTRIES     = 3;
+  localparam int KEY_ENTRY_WIDTH = 2;
+  localparam int CONFIRM_PLACES  = 4;
 
   // ==========================================================================
   // Command header fields
@@ -121,8 +126,11 @@ package kvt_pkg;
   localparam int BIO_SPACE_LSB   = 116;
   localparam int BIO_BUCKET_MSB  = 115;
   localparam int BIO_BUCKET_LSB  = 99;
+  localparam int BIO_ENTRY_MSB   = 103;
+  localparam int BIO_ENTRY_LSB   = 99;
   localparam int BIO_BEATS_MSB   = 98;
   localparam int BIO_BEATS_LSB   = 96;
+  localparam int BIO_EPOCH_BIT   = 95;
   localparam int BIO_EXTENT_MSB  = 43;
   localparam int BIO_EXTENT_LSB  = 13;
   localparam int BIO_LENGTH_MSB  = 12;
@@ -132,7 +140,9 @@ package kvt_pkg;
     KIND_BUCKET_READ  = 4'd1,
     KIND_BUCKET_WRITE = 4'd2,
     KIND_VALUE_READ   = 4'd3,
-    KIND_VALUE_WRITE  = 4'd4
+    KIND_VALUE_WRITE  = 4'd4,
+    KIND_RECORD_WRITE = 4'd5,
+    KIND_RECORD_READ  = 4'd6
   } kind_t;
 
   typedef enum logic [1:0] {
@@ -151,6 +161,12 @@ package kvt_pkg;
   localparam int RFL_SPACE_LSB  = 17;
   localparam int RFL_BUCKET_MSB = 16;
   localparam int RFL_BUCKET_LSB = 0;
+  localparam int RFL_RECORD_BIT = 31;
+  localparam int RFL_BEAT_MSB   = 30;
+  localparam int RFL_BEAT_LSB   = 28;
+  localparam int RFL_EPOCH_BIT  = 27;
+  localparam int RFL_ENTRY_MSB  = 4;
+  localparam int RFL_ENTRY_LSB  = 0;
 
   // ==========================================================================
   // Response header
@@ -163,6 +179,7 @@ package kvt_pkg;
   localparam int RSP_LAST_BIT    = 26;
   localparam int RSP_TAG_MSB     = 25;
   localparam int RSP_TAG_LSB     = 20;
+  localparam int RSP_UNCONFIRMED = 19;
   localparam int RSP_HOST_ID_MSB = 10;
   localparam int RSP_HOST_ID_LSB = 0;
 
@@ -220,14 +237,16 @@ package kvt_pkg;
     partner_bucket = bucket ^ ({1'b0, fp} ^ {fp, 1'b0});
   endfunction
 
+  // The extent holds the key record ahead of the value, so the limits of
+  // 512, 1024 and 2048 bytes apply to the length plus 80
   function automatic logic [CLASS_WIDTH-1:0] size_class(
     input logic [LENGTH_WIDTH-1:0] length
   );
-    if (length <= 13'd512) begin
+    if (length <= LENGTH_WIDTH'(512 - RECORD_BYTES)) begin
       size_class = 2'd0;
-    end else if (length <= 13'd1024) begin
+    end else if (length <= LENGTH_WIDTH'(1024 - RECORD_BYTES)) begin
       size_class = 2'd1;
-    end else if (length <= 13'd2048) begin
+    end else if (length <= LENGTH_WIDTH'(2048 - RECORD_BYTES)) begin
       size_class = 2'd2;
     end else begin
       size_class = 2'd3;

@@ -20,6 +20,7 @@ module kvt_probe
   input  logic [BUCKET_WIDTH-1:0]       issue_b0,
   input  logic [FP_WIDTH-1:0]           issue_fp,
   input  logic [VINDEX_WIDTH-1:0]       issue_vindex,
+  input  logic [KEY_LEN_WIDTH-1:0]      issue_key_len,
 
   // First lookup of a command (R0)
   output logic                          arrive_valid,
@@ -77,6 +78,7 @@ module kvt_probe
   output logic [EXTENT_WIDTH-1:0]       decision_extent,
   output logic [VALUE_LEN_WIDTH-1:0]    decision_value_len,
   output logic [HOST_ID_WIDTH-1:0]      decision_host_id,
+  output logic [KEY_LEN_WIDTH-1:0]      decision_key_len,
 
   // Stash
   input  logic                          stash_write_valid,
@@ -101,8 +103,28 @@ module kvt_probe
   input  logic [EXTENT_WIDTH-1:0]       engine_done_free_extent,
   input  logic [CLASS_WIDTH-1:0]        engine_done_free_class,
 
-  // Extent for the value-cache tag compare (S2)
-  output logic [EXTENT_WIDTH-1:0]       cache_compare_extent,
+  // Value-cache line of the lookup (S2)
+  input  logic                          line_valid,
+  input  logic [EXTENT_WIDTH-1:0]       line_extent,
+  input  logic                          line_key_equal,
+
+  // Retrieve left with two or more matches, handed to the record reads
+  input  logic                          confirm_busy,
+  output logic                          confirm_start,
+  output logic [TAG_WIDTH-1:0]          confirm_tag,
+  output logic [HOST_ID_WIDTH-1:0]      confirm_host_id,
+  output logic [KEY_LEN_WIDTH-1:0]      confirm_key_len,
+  output logic [CONFIRM_PLACES-1:0]     confirm_places,
+  output logic [CONFIRM_PLACES*(SLOT_EXTENT_MSB+1)-1:0] confirm_slots,
+  output logic [STASH-1:0]              confirm_stash,
+
+  // Completion of a retrieve after its record reads
+  input  logic                          confirm_done_valid,
+  output logic                          confirm_done_ready,
+  input  logic [TAG_WIDTH-1:0]          confirm_done_tag,
+  input  logic [2:0]                    confirm_done_status,
+  input  logic [HOST_ID_WIDTH-1:0]      confirm_done_host_id,
+  input  logic [SLOT_EXTENT_MSB:0]      confirm_done_slot,
 
   // List rows to egress, one cycle ahead of their completion
   output logic                          list_valid,
@@ -116,6 +138,7 @@ module kvt_probe
   output logic [HOST_ID_WIDTH-1:0]      done_host_id,
   output logic [SLOT_EXTENT_MSB:0]      done_data,
   output logic                          done_value_read,
+  output logic                          done_unconfirmed,
   output logic                          done_cached,
   output logic                          done_list,
   output logic                          done_free_valid,
@@ -139,6 +162,7 @@ module kvt_probe
   logic [FP_WIDTH-1:0]     r0_fp;
   logic [VINDEX_WIDTH-1:0] r0_vindex;
   logic [FP_WIDTH-1:0]     r0_signature;
+  logic [KEY_LEN_WIDTH-1:0] r0_key_len;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,6 +179,7 @@ module kvt_probe
     r0_b0        <= issue_b0;
     r0_fp        <= issue_fp;
     r0_vindex    <= issue_vindex;
+    r0_key_len   <= issue_key_len;
     r0_signature <= issue_fp ^ issue_b0[FP_WIDTH-1:0] ^ {issue_b0[BUCKET_WIDTH-1], {(FP_WIDTH-1){1'b0}}};
   end
 
@@ -177,6 +202,7 @@ module kvt_probe
   logic [BUCKET_WIDTH-1:0]    r1_b0;
   logic [FP_WIDTH-1:0]        r1_fp;
   logic [VINDEX_WIDTH-1:0]    r1_vindex;
+  logic [KEY_LEN_WIDTH-1:0]   r1_key_len;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,6 +218,7 @@ module kvt_probe
     r1_b0        <= r0_b0;
     r1_fp        <= r0_fp;
     r1_vindex    <= r0_vindex;
+    r1_key_len   <= r0_key_len;
   end
 
   // ==========================================================================
@@ -239,17 +266,11 @@ module kvt_probe
   // R1 stash search
   // ==========================================================================
 
-  logic                     stash_found;
-  logic [SLOT_EXTENT_MSB:0] stash_found_slot;
+  logic [STASH-1:0] stash_match;
 
   always_comb begin
-    stash_found      = 1'b0;
-    stash_found_slot = '0;
-    for (int i = STASH - 1; i >= 0; i--) begin
-      if (stash_used[i] & (stash_entry_b0[i] == r1_b0) & (stash_entry_slot[i].fp == r1_fp)) begin
-        stash_found      = 1'b1;
-        stash_found_slot = stash_entry_slot[i][SLOT_EXTENT_MSB:0];
-      end
+    for (int i = 0; i < STASH; i++) begin
+      stash_match[i] = stash_used[i] & (stash_entry_b0[i] == r1_b0) & (stash_entry_slot[i].fp == r1_fp);
     end
   end
 
@@ -260,8 +281,8 @@ module kvt_probe
   logic [BUCKET_WIDTH-1:0]    r2_b1;
   logic [FP_WIDTH-1:0]        r2_fp;
   logic [VINDEX_WIDTH-1:0]    r2_vindex;
-  logic                       r2_stash_found;
-  logic [SLOT_EXTENT_MSB:0]   r2_stash_slot;
+  logic [KEY_LEN_WIDTH-1:0]   r2_key_len;
+  logic [STASH-1:0]           r2_stash_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,8 +298,8 @@ module kvt_probe
     r2_b0          <= r1_b0;
     r2_fp          <= r1_fp;
     r2_vindex      <= r1_vindex;
-    r2_stash_found <= stash_found;
-    r2_stash_slot  <= stash_found_slot;
+    r2_key_len     <= r1_key_len;
+    r2_stash_match <= stash_match;
   end
 
   // ==========================================================================
@@ -333,36 +354,45 @@ module kvt_probe
   end
 
   // Entry being moved
+  // verilator lint_off UNUSEDSIGNAL
   slot_t displace_entry;
+  // verilator lint_on UNUSEDSIGNAL
   logic  displace_found;
+  logic  displace_alone;
 
   assign displace_entry = slot_t'(displace_slot);
   assign displace_found = displace_valid & (displace_b0 == r2_b0) & (displace_entry.fp == r2_fp) & (r2_fp != '0);
 
-  // Slot select
-  // Extent and length of the first match
-  logic                   found;
-  logic [SLOT_EXTENT_MSB:0] selected;
+  // Matches in the two rows, table 0 slots first
+  slot_t                     place_slot [CONFIRM_PLACES];
+  logic [CONFIRM_PLACES-1:0] place_match;
+  logic                      stash_any;
+  logic                      stash_many;
+  logic                      places_many;
+  logic                      many_matches;
 
+  assign place_slot[0] = row0.slot0;
+  assign place_slot[1] = row0.slot1;
+  assign place_slot[2] = row1.slot0;
+  assign place_slot[3] = row1.slot1;
+  assign place_match   = {match1[1], match1[0], match0[1], match0[0]};
+
+  // A moving entry is nearly always seen in one of its rows as well. One
+  // seen only in the displacement register sends its retrieve round again,
+  // so that every match has a slot to name in a record read.
   always_comb begin
-    found    = 1'b1;
-    selected = '0;
-    if (match0[0]) begin
-      selected = row0.slot0[SLOT_EXTENT_MSB:0];
-    end else if (match0[1]) begin
-      selected = row0.slot1[SLOT_EXTENT_MSB:0];
-    end else if (match1[0]) begin
-      selected = row1.slot0[SLOT_EXTENT_MSB:0];
-    end else if (match1[1]) begin
-      selected = row1.slot1[SLOT_EXTENT_MSB:0];
-    end else if (r2_stash_found) begin
-      selected = r2_stash_slot;
-    end else if (displace_found) begin
-      selected = displace_entry[SLOT_EXTENT_MSB:0];
-    end else begin
-      found = 1'b0;
+    displace_alone = displace_found;
+    for (int p = 0; p < CONFIRM_PLACES; p++) begin
+      if (place_match[p] & (place_slot[p].extent == displace_entry.extent)) begin
+        displace_alone = 1'b0;
+      end
     end
   end
+
+  assign stash_any    = |r2_stash_match;
+  assign stash_many   = (r2_stash_match & (r2_stash_match - 1'b1)) != '0;
+  assign places_many  = (place_match & (place_match - 1'b1)) != '0;
+  assign many_matches = places_many | stash_many | (stash_any & (place_match != '0));
 
   // ==========================================================================
   // R2 decision
@@ -375,7 +405,6 @@ module kvt_probe
   action_t                 action;
   logic [2:0]              status;
   logic [RSP_WIDTH-1:0]    data;
-  logic                    cache_candidate;
   logic                    miss_space;
   logic [BUCKET_WIDTH-1:0] miss_bucket;
   row_t                    drive_row0;
@@ -402,11 +431,12 @@ module kvt_probe
     drive_row1.tag   = '0;
   end
 
+  // A retrieve needs both rows, since a match in a row that is not cached
+  // could be its own. Its outcome is settled in S2 against the line.
   always_comb begin
-    action          = ACT_COMPLETE;
-    status          = STATUS_OK;
-    data            = '0;
-    cache_candidate = 1'b0;
+    action = ACT_COMPLETE;
+    status = STATUS_OK;
+    data   = '0;
     if (is_list) begin
       data = {drive_row1, drive_row0};
       if (!both_hit) begin
@@ -417,13 +447,13 @@ module kvt_probe
     end else if (detail_status != STATUS_OK) begin
       status = detail_status;
     end else if (is_retrieve) begin
-      if (found) begin
-        data[SLOT_EXTENT_MSB:0] = selected;
-        cache_candidate         = (selected[SLOT_LENGTH_MSB:0] <= LENGTH_WIDTH'(64));
-      end else if (both_hit) begin
-        status = STATUS_NOT_FOUND;
-      end else begin
+      for (int p = 0; p < CONFIRM_PLACES; p++) begin
+        data[p*(SLOT_EXTENT_MSB+1) +: SLOT_EXTENT_MSB+1] = place_slot[p][SLOT_EXTENT_MSB:0];
+      end
+      if (!both_hit) begin
         action = ACT_MISS;
+      end else if (displace_alone | (many_matches & confirm_busy)) begin
+        action = ACT_RETRY;
       end
     end else if (!both_hit) begin
       action = ACT_MISS;
@@ -443,9 +473,10 @@ module kvt_probe
     end
   end
 
-  logic                 decision_cache;
-  logic [2:0]           decision_status;
-  logic [RSP_WIDTH-1:0] decision_data;
+  logic [2:0]                decision_status;
+  logic [RSP_WIDTH-1:0]      decision_data;
+  logic [CONFIRM_PLACES-1:0] decision_places;
+  logic [STASH-1:0]          decision_stash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,9 +499,69 @@ module kvt_probe
     decision_extent    <= detail_extent;
     decision_value_len <= detail_value_len;
     decision_host_id   <= detail_host_id;
+    decision_key_len   <= r2_key_len;
     decision_status    <= status;
     decision_data      <= data;
-    decision_cache     <= cache_candidate;
+    decision_places    <= place_match;
+    decision_stash     <= r2_stash_match;
+  end
+
+  // ==========================================================================
+  // S2 line check
+  // ==========================================================================
+
+  // Copies of one entry count once. The line can hold at most one of the
+  // distinct matches, and it confirms it or rules it out by its key.
+  logic [SLOT_EXTENT_MSB:0]  s2_slot [CONFIRM_PLACES];
+  logic [CONFIRM_PLACES-1:0] place_copy;
+  logic [CONFIRM_PLACES-1:0] place_distinct;
+  logic [CONFIRM_PLACES-1:0] place_line;
+  logic [CONFIRM_PLACES-1:0] place_left;
+  logic [STASH-1:0]          stash_line;
+  logic [STASH-1:0]          stash_left;
+  logic                      line_holds;
+  logic                      line_confirms;
+  logic                      left_any;
+  logic                      left_many;
+  logic [SLOT_EXTENT_MSB:0]  held_slot;
+  logic [SLOT_EXTENT_MSB:0]  left_slot;
+
+  always_comb begin
+    for (int p = 0; p < CONFIRM_PLACES; p++) begin
+      s2_slot[p]    = decision_data[p*(SLOT_EXTENT_MSB+1) +: SLOT_EXTENT_MSB+1];
+      place_copy[p] = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        if (decision_places[q] & (s2_slot[q][SLOT_EXTENT_MSB:SLOT_EXTENT_LSB] == s2_slot[p][SLOT_EXTENT_MSB:SLOT_EXTENT_LSB])) begin
+          place_copy[p] = 1'b1;
+        end
+      end
+    end
+    place_distinct = decision_places & ~place_copy;
+    held_slot      = '0;
+    left_slot      = '0;
+    for (int p = 0; p < CONFIRM_PLACES; p++) begin
+      place_line[p] = place_distinct[p] & line_valid
+                    & (s2_slot[p][SLOT_EXTENT_MSB:SLOT_EXTENT_LSB] == line_extent);
+      held_slot     = held_slot | (place_line[p] ? s2_slot[p] : '0);
+    end
+    for (int i = 0; i < STASH; i++) begin
+      stash_line[i] = decision_stash[i] & line_valid & (stash_entry_slot[i].extent == line_extent);
+      held_slot     = held_slot | (stash_line[i] ? stash_entry_slot[i][SLOT_EXTENT_MSB:0] : '0);
+    end
+    place_left = place_distinct & ~place_line;
+    stash_left = decision_stash & ~stash_line;
+    for (int p = 0; p < CONFIRM_PLACES; p++) begin
+      left_slot = left_slot | (place_left[p] ? s2_slot[p] : '0);
+    end
+    for (int i = 0; i < STASH; i++) begin
+      left_slot = left_slot | (stash_left[i] ? stash_entry_slot[i][SLOT_EXTENT_MSB:0] : '0);
+    end
+    line_holds    = (place_line != '0) | (stash_line != '0);
+    line_confirms = line_holds & line_key_equal;
+    left_any      = (place_left != '0) | (stash_left != '0);
+    left_many     = ((place_left & (place_left - 1'b1)) != '0)
+                  | ((stash_left & (stash_left - 1'b1)) != '0)
+                  | ((place_left != '0) & (stash_left != '0));
   end
 
   // ==========================================================================
@@ -478,17 +569,34 @@ module kvt_probe
   // ==========================================================================
 
   logic lookup_done;
+  logic retrieve_lookup;
+  logic lookup_finish;
+  logic confirm_load;
   logic engine_load;
   logic finish_valid;
+  logic found_now;
 
-  assign lookup_done       = decision_valid & (decision_action == ACT_COMPLETE);
-  assign engine_done_ready = ~lookup_done & done_room;
-  assign engine_load       = engine_done_valid & engine_done_ready;
-  assign cache_compare_extent = decision_data[SLOT_EXTENT_MSB:SLOT_EXTENT_LSB];
-  assign list_valid           = lookup_done & (decision_op == OP_LIST);
-  assign list_rows            = decision_data;
+  assign lookup_done     = decision_valid & (decision_action == ACT_COMPLETE);
+  assign retrieve_lookup = lookup_done & (decision_op == OP_RETRIEVE) & (decision_status == STATUS_OK);
+  assign found_now       = line_confirms | (left_any & ~left_many);
+  assign confirm_start   = retrieve_lookup & ~line_confirms & left_many;
+  assign lookup_finish   = lookup_done & ~confirm_start;
 
-  assign finish_valid = lookup_done | engine_load;
+  assign confirm_done_ready = ~lookup_done & done_room;
+  assign confirm_load       = confirm_done_valid & confirm_done_ready;
+  assign engine_done_ready  = ~lookup_done & ~confirm_done_valid & done_room;
+  assign engine_load        = engine_done_valid & engine_done_ready;
+  assign list_valid         = lookup_done & (decision_op == OP_LIST);
+  assign list_rows          = decision_data;
+
+  assign confirm_tag     = decision_tag;
+  assign confirm_host_id = decision_host_id;
+  assign confirm_key_len = decision_key_len;
+  assign confirm_places  = place_left;
+  assign confirm_slots   = decision_data[CONFIRM_PLACES*(SLOT_EXTENT_MSB+1)-1:0];
+  assign confirm_stash   = stash_left;
+
+  assign finish_valid = lookup_finish | confirm_load | engine_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,7 +605,8 @@ module kvt_probe
       count_full <= 1'b0;
     end else begin
       done_valid <= finish_valid;
-      count_hit  <= lookup_done & (decision_op == OP_RETRIEVE) & (decision_status == STATUS_OK);
+      count_hit  <= (lookup_finish & retrieve_lookup & found_now)
+                  | (confirm_load & (confirm_done_status == STATUS_OK));
       count_full <= engine_load & (engine_done_status == STATUS_INDEX_FULL);
     end
   end
@@ -506,12 +615,46 @@ module kvt_probe
     if (lookup_done) begin
       done_tag         <= decision_tag;
       done_op          <= decision_op;
-      done_status      <= decision_status;
       done_host_id     <= decision_host_id;
-      done_data        <= decision_data[SLOT_EXTENT_MSB:0];
-      done_value_read  <= (decision_op == OP_RETRIEVE) & (decision_status == STATUS_OK) & ~decision_cache;
-      done_cached      <= decision_cache;
       done_list        <= (decision_op == OP_LIST);
+      done_free_valid  <= 1'b0;
+      done_free_extent <= '0;
+      done_free_class  <= '0;
+      if (!retrieve_lookup) begin
+        done_status      <= decision_status;
+        done_data        <= '0;
+        done_value_read  <= 1'b0;
+        done_unconfirmed <= 1'b0;
+        done_cached      <= 1'b0;
+      end else if (line_confirms) begin
+        done_status      <= STATUS_OK;
+        done_data        <= held_slot;
+        done_value_read  <= 1'b0;
+        done_unconfirmed <= 1'b0;
+        done_cached      <= 1'b1;
+      end else if (left_any) begin
+        done_status      <= STATUS_OK;
+        done_data        <= left_slot;
+        done_value_read  <= 1'b1;
+        done_unconfirmed <= 1'b1;
+        done_cached      <= 1'b0;
+      end else begin
+        done_status      <= STATUS_NOT_FOUND;
+        done_data        <= '0;
+        done_value_read  <= 1'b0;
+        done_unconfirmed <= 1'b0;
+        done_cached      <= 1'b0;
+      end
+    end else if (confirm_done_valid) begin
+      done_tag         <= confirm_done_tag;
+      done_op          <= OP_RETRIEVE;
+      done_status      <= confirm_done_status;
+      done_host_id     <= confirm_done_host_id;
+      done_data        <= confirm_done_slot;
+      done_value_read  <= confirm_done_status == STATUS_OK;
+      done_unconfirmed <= 1'b0;
+      done_cached      <= 1'b0;
+      done_list        <= 1'b0;
       done_free_valid  <= 1'b0;
       done_free_extent <= '0;
       done_free_class  <= '0;
@@ -522,6 +665,7 @@ module kvt_probe
       done_host_id     <= engine_done_host_id;
       done_data        <= {engine_done_extent, engine_done_length};
       done_value_read  <= 1'b0;
+      done_unconfirmed <= 1'b0;
       done_cached      <= 1'b0;
       done_list        <= 1'b0;
       done_free_valid  <= engine_done_free_valid;
@@ -537,6 +681,9 @@ module kvt_probe
   always_ff @(posedge clk) begin
     if (rst_n & r2_valid) begin
       assert (table0_valid & table1_valid);
+    end
+    if (rst_n & confirm_start) begin
+      assert (!confirm_busy);
     end
   end
 

@@ -240,6 +240,14 @@ module kvt_row_update
 
   logic [1:0] wrote;
   logic       write_now;
+  logic       clear_first;
+  logic       cleared_first;
+
+  // A store that keeps its copy in table 0 sends the clear of its table 1
+  // copy first, so a core reset between the two writes never leaves the
+  // new extent beside the old one on the drive
+  assign clear_first = (op_kind[0] == MODIFY_OVERWRITE) & op_read[0] & write_row[0]
+                     & (op_kind[1] == MODIFY_DELETE) & op_read[1] & write_row[1];
 
   assign write_now = (state == UPDATE_WRITE) & update_next;
 
@@ -260,7 +268,9 @@ module kvt_row_update
         end
         UPDATE_WAIT: begin
           if (results) begin
-            if (op_read[0] & write_row[0] & ~refill_row[0]) begin
+            if (clear_first) begin
+              state <= UPDATE_BIO1;
+            end else if (op_read[0] & write_row[0] & ~refill_row[0]) begin
               state <= UPDATE_BIO0;
             end else if (op_read[1] & write_row[1] & ~refill_row[1]) begin
               state <= UPDATE_BIO1;
@@ -273,12 +283,12 @@ module kvt_row_update
         end
         UPDATE_BIO0: begin
           if (bio_ready) begin
-            state <= (wrote[1] & ~refill_row[1]) ? UPDATE_BIO1 : UPDATE_WRITE;
+            state <= (wrote[1] & ~refill_row[1] & ~cleared_first) ? UPDATE_BIO1 : UPDATE_WRITE;
           end
         end
         UPDATE_BIO1: begin
           if (bio_ready) begin
-            state <= UPDATE_WRITE;
+            state <= (wrote[0] & cleared_first) ? UPDATE_BIO0 : UPDATE_WRITE;
           end
         end
         UPDATE_WRITE: begin
@@ -310,6 +320,7 @@ module kvt_row_update
       pending_armed  <= 1'b0;
       pending_count  <= '0;
       wrote          <= '0;
+      cleared_first  <= 1'b0;
       done_hit       <= '0;
       done_locked    <= 1'b0;
     end else if (results) begin
@@ -317,6 +328,7 @@ module kvt_row_update
       pending1_valid <= op_read[1] & write_row[1];
       displace_valid <= request_move;
       wrote          <= op_read & write_row;
+      cleared_first  <= clear_first;
       done_hit[0]    <= table0_res_hit;
       done_hit[1]    <= table1_res_hit;
       done_locked    <= |refill_locked;
