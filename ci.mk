@@ -6,22 +6,13 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function known-misses place-ci ci-early
+ci: ci-function place-ci ci-early
 
 # ============================================================================
 # Sign-off function checks on both levels
 # ============================================================================
 
 CI_CHECKS = lock,design,bench,coverage,mutants
-
-# Arguments: pending row, command. A failure passes only while its row is
-# listed in signoff/pending, and is printed as a listed miss.
-define listed_miss
-	@if $(2); then echo "$(1): passed; remove its row from signoff/pending"; \
-	  ! grep -q "^$(1) " signoff/pending; \
-	else grep -q "^$(1) " signoff/pending \
-	  && echo "LISTED MISS $(1): failed, and is listed in signoff/pending"; fi
-endef
 
 ci-function:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
@@ -32,12 +23,3 @@ ci-function:
 # ============================================================================
 
 ci-early: early-tile early
-
-# ============================================================================
-# Known misses, each listed in signoff/pending
-# ============================================================================
-
-.PHONY: known-misses
-
-known-misses:
-	python3 scripts/known_miss.py --work $(CI_OUT)/known_s1 --run "+test=s1" --row kvt_s1_fingerprint_collision

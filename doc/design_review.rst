@@ -72,8 +72,8 @@ R9    A core reset drops queued bucket  Serious   A response leaves only after i
       multi-beat transfers.                       both neighbours, so a cut
                                                   message is dropped whole on both
                                                   sides.
-R10   A one-cycle fabric reset after a  Serious   Each reset has a minimum length   Bench run
-      crossing leaves the core's                  that covers the far side of the   fabric_reset
+R10   A one-cycle fabric reset after a  Serious   Each reset has a minimum length   Bench run ahb,
+      crossing leaves the core's                  that covers the far side of the   fabric-reset cases
       acknowledge high, and the next              handshake, and the fabric side
       access completes on stale data.             waits for an idle handshake
                                                   before a crossing.
@@ -105,12 +105,12 @@ ordering and the free lists. Its findings are listed below in the same form.
 ====  ================================  ========  ================================  ====================
 Id    Failing case                      Severity  Fix, or reason for none           Covered by
 ====  ================================  ========  ================================  ====================
-S1    Lookups compare fingerprints,     Serious   None. Comparing keys needs the    Bench run s1, a
-      not keys. Two keys with equal b0            full key beside every value,      listed known miss
-      and fingerprint are one entry,              which the memories do not hold.
-      so a command on one acts on the             The specification states it as a
-      other's data. A full index holds            known limitation.
-      about 16 such pairs.
+S1    Lookups compare fingerprints,     Serious   Every extent begins with a key    Bench run
+      not keys. Two keys with equal b0            record, and a fingerprint match   collision, case S1
+      and fingerprint are one entry,              is confirmed against it or the
+      so a command on one acts on the             value-cache line's key before a
+      other's data. A full index holds            command acts on it. Section 3
+      about 16 such pairs.                        reviews the change.
 S2    While V moves from A to B, a      Serious   Stores and deletes whose buckets  Model kvt_pipeline,
       delete of V clears A, a store               lie on the running insert's       bench runs review,
       then fills A, and V survives in             chain wait for it to end and are  case S2, and
@@ -144,12 +144,70 @@ S6    Deletes return extents to lists   Serious   Firmware pops extents (FREE_PO
       extents are lost.                           never drops the extent.
 ====  ================================  ========  ================================  ====================
 
-3. Test Names
+3. Review of the Full-Key Check
+===============================
+
+The full-key check was reviewed against the rest of the plan, the
+specification and the interface. Its findings are listed below in the same
+form. K1 to K4 work on two keys K and J that share b0 and the fingerprint.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Fix, or reason for none           Covered by
+====  ================================  ========  ================================  ====================
+K1    A second store of K checks only   Serious   A store reads the record of       Bench run
+      the first matching slot, finds              every distinct match and inserts  collision, cases K1
+      J's record and inserts K again.             only when none holds its key, so  and orders
+      K then holds two extents, one               no key is stored twice.
+      leaked, and a retrieve may
+      return the old value.
+K2    A delete of K waits for its       Serious   The change is a compare-and-      Model kvt_keycheck,
+      records while an insert moves K             change on the fingerprint and     bench run
+      to its other bucket and writes J            the confirmed extent. A changed   collision, case K2
+      into K's old slot. The delete               slot makes the command look
+      then clears J.                              itself up again and act on the
+                                                  confirmed extent without a
+                                                  second record read.
+K3    A retrieve with two matches       Serious   Each record read and its reply    Bench run
+      sends two record reads under one            carry the slot they confirm.      collision, case K3
+      tag, the replies return in the                                                and traffic
+      other order, and the wrong
+      extent is read.
+K4    A record reply from before a      Serious   Reads carry a reset epoch bit.    Model kvt_keycheck,
+      core reset arrives during the               Replies of another epoch, and     bench run
+      sweep, which hangs, or after it             every ``rfl_`` message other      collision, case K4
+      under a reused command tag,                 than a stash refill during the
+      which gives a wrong outcome and             sweep, are accepted and dropped.
+      leaks an extent.
+K5    The size class ignores the        Serious   The class is chosen from the      Bench run
+      record, so a payload at the                 value length plus the 80-byte     collision, case K5,
+      class size runs past its extent             record, and the interface gives   and the drive
+      into the next record.                       the record size and the payload   model's bound in
+                                                  offset.                           every run
+K6    An entry seen in two places       Minor     Matches are counted once per      Bench run
+      during a move counts as two                 fingerprint and extent.           collision, case K6,
+      matches and sends a hit down the                                              figure
+      slow path.                                                                    moving_key_latency
+                                                                                    _cycles
+K7    A store that writes its line      Minor     A store confirms an older entry   Bench run
+      first cannot confirm the old                through its record.               collision, case K7
+      entry from it, and reading the
+      line first takes three accesses.
+K8    A 65-byte record does not fit     Minor     The interface gives an 80-byte    Every bench run,
+      the beat count field, and the               record in five beats, the beats   each ``bio_``
+      ``bio_`` load of each store kind            of every message and the          message against the
+      was not stated.                             framing of a record reply.        model
+K9    The key path of the 512-bit       Minor     The specification chooses the     Bench run workload,
+      compare of a cached retrieve was            path and budgets its cells,       cached hits of
+      not budgeted.                               wires and macro ports.            two-beat keys
+====  ================================  ========  ================================  ====================
+
+4. Test Names
 =============
 
 Tests are named as follows. A bench run is a run of the testbench selected by
-``+test=NAME``, and a case is a directed case inside the run ``review``. A
-model is one of the Murphi models run by ``make model``. The floorplan check
+``+test=NAME``, and a case is a directed case inside the run ``review`` or,
+for the findings of section 3, inside the run ``collision``. A model is one of
+the Murphi models run by ``make model``. The floorplan check
 script holds the placed design to the floorplan and scan targets in CI, and
 the top sign-off ir check is the static IR drop check of the top's sign-off
 run.

@@ -23,6 +23,8 @@ package kvt_model;
   localparam int KIND_BUCKET_WRITE = 2;
   localparam int KIND_VALUE_READ   = 3;
   localparam int KIND_VALUE_WRITE  = 4;
+  localparam int KIND_RECORD_WRITE = 5;
+  localparam int KIND_RECORD_READ  = 6;
 
   localparam int SPACE_TABLE0 = 0;
   localparam int SPACE_TABLE1 = 1;
@@ -34,6 +36,11 @@ package kvt_model;
   localparam int STASH_MIN = 8;
   localparam int STASH_MAX = 32;
   localparam int LIST_CAPACITY = 256;
+  localparam int LINES = 128;
+
+  // Key record at the head of every extent
+  localparam int RECORD_BYTES = 80;
+  localparam int RECORD_BEATS = 5;
 
   // Placement an insert is held to
   localparam int PLACE_FREE = 0;
@@ -41,12 +48,20 @@ package kvt_model;
   localparam int PLACE_B1   = 2;
   localparam int PLACE_MOVE = 3;
 
+  // Moves of an insert's path, when known
+  localparam int PATH_STASH   = -1;
+  localparam int PATH_UNKNOWN = -2;
+
   // A store may take its extent a few cycles after its last beat
   localparam int INGRESS_SLACK = 8;
+
+  // A freed extent reaches its list within this many cycles of the response
+  localparam int RETURN_SLACK = 200;
 
   typedef logic [255:0] wide_t;
   typedef logic [127:0] row_t;
   typedef logic [30:0]  extent_t;
+  typedef logic [639:0] record_t;
 
   // ==========================================================================
   // Liveness barrier
@@ -139,17 +154,29 @@ package kvt_model;
     return {1'b0, fp} ^ {fp, 1'b0};
   endfunction
 
+  // The class counts the key record ahead of the value
   function automatic int size_class(int length);
-    if (length <= 512) begin
+    int extent_bytes;
+    extent_bytes = length + RECORD_BYTES;
+    if (extent_bytes <= 512) begin
       return 0;
     end
-    if (length <= 1024) begin
+    if (extent_bytes <= 1024) begin
       return 1;
     end
-    if (length <= 2048) begin
+    if (extent_bytes <= 2048) begin
       return 2;
     end
     return 3;
+  endfunction
+
+  function automatic int class_capacity(int c);
+    case (c)
+      0:       return 512;
+      1:       return 1024;
+      2:       return 2048;
+      default: return RECORD_BYTES + 8191;
+    endcase
   endfunction
 
   function automatic logic [59:0] make_slot(logic [15:0] fp, extent_t extent, logic [12:0] length);
@@ -189,7 +216,7 @@ package kvt_model;
     logic [16:0]  b0 = '0;
     logic [16:0]  b1 = '0;
     logic [15:0]  fp = '0;
-    logic [7:0]   line = '0;
+    logic [6:0]   line = '0;
     bit           shares_pair = '0;
 
     function void derive();
@@ -197,7 +224,12 @@ package kvt_model;
       b0   = crc_a[16:0];
       fp   = (crc_b[15:0] == 16'h0) ? 16'h1 : crc_b[15:0];
       b1   = b0 ^ partner_offset(fp);
-      line = crc_a[31:24];
+      line = crc_a[31:25];
+    endfunction
+
+    // Beat 0 holds key_len, beats 1 to 4 the key bytes
+    function record_t record();
+      return {bytes, 122'h0, 6'(length - 1)};
     endfunction
 
     function logic [32:0] pair();
@@ -257,10 +289,10 @@ package kvt_model;
       end
     endfunction
 
-    function void add_line(logic [7:0] line);
+    function void add_line(logic [6:0] line);
       barrier();
-      for (int j = 0; j < 8; j++) begin
-        add_bit(64'h1 << (24 + j), line[j]);
+      for (int j = 0; j < 7; j++) begin
+        add_bit(64'h1 << (25 + j), line[j]);
       end
     endfunction
 
@@ -418,6 +450,8 @@ package kvt_model;
     int          beats = '0;
     extent_t     extent = '0;
     logic [12:0] length = '0;
+    int          entry = '0;
+    bit          epoch = '0;
     row_t        head = '0;
     row_t        data[$];
     longint      valid_cycle = '0;
@@ -426,12 +460,24 @@ package kvt_model;
     bit          changed = '0;
     bit          reload = '0;
 
+    // Drive state when the message was accepted, and the record reply
+    row_t        old_row = '0;
+    record_t     record = '0;
+    bit          record_known = '0;
+    longint      reply_cycle = '0;
+    bit          replied = '0;
+    int          bio_beats_before = '0;
+
     function string describe();
       case (kind)
         KIND_BUCKET_READ:  return $sformatf("BUCKET_READ tag %0d space %0d bucket %05h", tag, space, bucket);
         KIND_BUCKET_WRITE: return $sformatf("BUCKET_WRITE tag %0d space %0d bucket %05h", tag, space, bucket);
         KIND_VALUE_READ:   return $sformatf("VALUE_READ tag %0d extent %08h length %0d", tag, extent, length);
-        default:           return $sformatf("VALUE_WRITE tag %0d extent %08h length %0d beats %0d", tag, extent, length, beats);
+        KIND_VALUE_WRITE:  return $sformatf("VALUE_WRITE tag %0d extent %08h length %0d beats %0d", tag, extent, length, beats);
+        KIND_RECORD_WRITE: return $sformatf("RECORD_WRITE tag %0d extent %08h length %0d beats %0d", tag, extent, length, beats);
+        KIND_RECORD_READ:  return $sformatf("RECORD_READ tag %0d space %0d entry %0d epoch %0d extent %08h", tag, space, entry,
+                                            epoch, extent);
+        default:           return $sformatf("kind %0d tag %0d", kind, tag);
       endcase
     endfunction
   endclass
@@ -460,21 +506,28 @@ package kvt_model;
     // Snapshots for the checks
     int           definite_snapshot = '0;
     longint       definite_since = '0;
+    longint       leave_bound = '0;
     longint       pop_epoch = '0;
     int           line_epoch = '0;
     int           placement = '0;
+    int           path_moves = '0;
+    int           path[$];
     bit           line_quiet = '0;
     int           mutation_epoch = '0;
     bit           mutation_quiet = '0;
 
     // Results
     int           status = '0;
+    bit           unconfirmed = '0;
+    bit           refused = '0;
     extent_t      extent = '0;
     logic [12:0]  length = '0;
     int           cmd_tag = '0;
     int           response_beats = '0;
     wide_t        response_data[2];
     int           latency = '0;
+    int           accept_bio_beats = '0;
+    int           bio_contention = '0;
 
     function string describe();
       if (op == OP_LIST) begin
@@ -487,20 +540,39 @@ package kvt_model;
     endfunction
   endclass
 
+  // Keys that share b0 and the fingerprint, ordered as one key
+  class kvt_group;
+    kvt_command pending[$];
+    int         members[$];
+  endclass
+
   class kvt_record;
     kvt_key     key;
     kvt_state   alternative[$];
-    kvt_command pending[$];
+    kvt_group   group;
     bit         duplicates_allowed = '0;
+  endclass
+
+  // One extent leaving a free list, with the windows in which it was
+  // appended and taken
+  class kvt_take;
+    extent_t extent = '0;
+    longint  append_low = '0;
+    longint  append_high = '0;
+    longint  take_low = '0;
+    longint  take_high = '0;
+    string   what = "";
   endclass
 
   class kvt_pool;
     longint since[extent_t];
+    longint appended_by[extent_t];
     bit     definite[extent_t];
     bit     maybe[extent_t];
     int     definite_count = '0;
     longint definite_since = '0;
     longint pop_activity = '0;
+    kvt_take taken[$];
 
     function new();
       definite_count = 0;
@@ -511,6 +583,7 @@ package kvt_model;
     function void add(extent_t extent, bit is_definite, longint now);
       barrier();
       since[extent]    = now;
+      appended_by[extent]    = now;
       definite[extent] = is_definite;
       if (is_definite) begin
         if (definite_count == 0) begin
@@ -529,11 +602,14 @@ package kvt_model;
         end
       end
       since.delete(extent);
+      appended_by.delete(extent);
       definite.delete(extent);
     endfunction
 
     function void clear();
       since.delete();
+      appended_by.delete();
+      taken.delete();
       definite.delete();
       definite_count = 0;
       definite_since = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -551,15 +627,17 @@ package kvt_model;
     longint      now = '0;
     int          errors = '0;
     int          printed = '0;
-    int          known_misses = '0;
 
     kvt_record   record[$];
-    int          pair_owner[logic [32:0]];
+    kvt_group    group_of_pair[logic [32:0]];
+    kvt_group    groups[$];
     kvt_command  in_flight[int];
     int          arrival = '0;
 
-    // Drive image of the host-queue block
+    // Drive image of the host-queue block: bucket pages and key records
     row_t        page[int];
+    record_t     record_image[extent_t];
+    int          extent_class[extent_t];
 
     // Free lists and live extents
     kvt_pool     pool[4];
@@ -569,11 +647,12 @@ package kvt_model;
     int          stores_pending[4];
 
     // Value cache
-    line_state_t line_state[256];
-    extent_t     line_extent[256];
-    int          line_touches[256];
-    int          line_epoch[256];
-    bit          line_poisoned[256];
+    line_state_t line_state[LINES];
+    extent_t     line_extent[LINES];
+    int          line_key[LINES];
+    int          line_touches[LINES];
+    int          line_epoch[LINES];
+    bit          line_poisoned[LINES];
 
     // Store and delete activity, for list checks
     int          mutating = '0;
@@ -582,6 +661,8 @@ package kvt_model;
     // Counters since the last core reset
     int          count_commands = '0;
     int          count_hits = '0;
+    int          count_refused = '0;
+    int          refused_total = '0;
     int          count_reads = '0;
     int          count_reload_reads = '0;
     int          count_full = '0;
@@ -601,9 +682,10 @@ package kvt_model;
       for (int c = 0; c < 4; c++) begin
         pool[c] = new();
       end
-      for (int i = 0; i < 256; i++) begin
+      for (int i = 0; i < LINES; i++) begin
         line_state[i]    = LINE_INVALID;
         line_extent[i]   = '0;
+        line_key[i]      = -1;
         line_touches[i]  = 0;
         line_epoch[i]    = 0;
         line_poisoned[i] = 1'b0;
@@ -611,7 +693,6 @@ package kvt_model;
       now            = 0;
       errors         = 0;
       printed        = 0;
-      known_misses   = 0;
       arrival       = 0;
       count_exact    = 1'b1;
       mutating       = 0;
@@ -643,6 +724,7 @@ package kvt_model;
     function void clear_counters();
       count_commands     = 0;
       count_hits         = 0;
+      count_refused      = 0;
       count_reads        = 0;
       count_reload_reads = 0;
       count_full         = 0;
@@ -658,6 +740,7 @@ package kvt_model;
       kvt_key    key;
       kvt_record entry;
       kvt_state  state;
+      kvt_group  group;
       bit        solved;
       logic [511:0] solution;
       barrier();
@@ -683,21 +766,28 @@ package kvt_model;
         if (!check_rules(key, rules)) begin
           continue;
         end
-        if (pair_owner.exists(key.pair()) && !share_pair) begin
+        if (group_of_pair.exists(key.pair()) != share_pair) begin
           continue;
         end
-        if (share_pair && !pair_owner.exists(key.pair())) begin
+        if (share_pair && same_key_exists(key)) begin
           continue;
         end
         key.id = record.size();
-        if (pair_owner.exists(key.pair())) begin
+        if (group_of_pair.exists(key.pair())) begin
+          group = group_of_pair[key.pair()];
           key.shares_pair = 1'b1;
-          record[pair_owner[key.pair()]].key.shares_pair = 1'b1;
+          foreach (group.members[i]) begin
+            record[group.members[i]].key.shares_pair = 1'b1;
+          end
         end else begin
-          pair_owner[key.pair()] = key.id;
+          group = new();
+          group_of_pair[key.pair()] = group;
+          groups.push_back(group);
         end
+        group.members.push_back(key.id);
         entry               = new();
         entry.key           = key;
+        entry.group         = group;
         state               = new();
         state.present       = 1'b0;
         state.extent_known  = 1'b1;
@@ -705,8 +795,20 @@ package kvt_model;
         record.push_back(entry);
         return key;
       end
-      $fatal(1, "no key found for the constraints");
+      $fatal(1, $sformatf("no key of %0d bytes found for %0d constraints%s", length, rules.size(), share_pair ? " sharing a pair" : ""));
       return null;
+    endfunction
+
+    function bit same_key_exists(kvt_key key);
+      kvt_group group;
+      barrier();
+      group = group_of_pair[key.pair()];
+      foreach (group.members[i]) begin
+        if (record[group.members[i]].key.length == key.length && record[group.members[i]].key.bytes == key.bytes) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit check_rules(kvt_key key, kvt_constraint rules);
@@ -738,7 +840,86 @@ package kvt_model;
     endfunction
 
     function int pending_count(int id);
-      return record[id].pending.size();
+      return record[id].group.pending.size();
+    endfunction
+
+    function bit is_absent(int id);
+      return record[id].alternative.size() == 1 && !record[id].alternative[0].present;
+    endfunction
+
+    // Extents of the entries that match a key: those of every stored key of its group
+    function void group_extents(int id, output extent_t definite[$], output extent_t possible[$], output bit certain);
+      kvt_group group;
+      int       member;
+      barrier();
+      definite.delete();
+      possible.delete();
+      certain = 1'b1;
+      group   = record[id].group;
+      foreach (group.members[i]) begin
+        member = group.members[i];
+        if (record[member].alternative.size() != 1) begin
+          certain = 1'b0;
+        end
+        foreach (record[member].alternative[a]) begin
+          if (!record[member].alternative[a].present) begin
+            continue;
+          end
+          if (!record[member].alternative[a].extent_known) begin
+            certain = 1'b0;
+            continue;
+          end
+          if (record[member].alternative.size() == 1) begin
+            definite.push_back(record[member].alternative[a].extent);
+          end
+          possible.push_back(record[member].alternative[a].extent);
+        end
+      end
+    endfunction
+
+    function bit group_unknown_extent(int id);
+      kvt_group group;
+      barrier();
+      group = record[id].group;
+      foreach (group.members[i]) begin
+        foreach (record[group.members[i]].alternative[a]) begin
+          if (record[group.members[i]].alternative[a].present && !record[group.members[i]].alternative[a].extent_known) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Key record on the drive
+    function record_t read_record(extent_t extent);
+      if (record_image.exists(extent)) begin
+        return record_image[extent];
+      end
+      return '0;
+    endfunction
+
+    function void check_extent_bound(string where, extent_t extent, int length);
+      barrier();
+      if (extent_class.exists(extent) && RECORD_BYTES + length > class_capacity(extent_class[extent])) begin
+        fail($sformatf("%s: record and value (%0d bytes) overrun extent %08h of class %0d (%0d bytes)", where,
+                       RECORD_BYTES + length, extent, extent_class[extent], class_capacity(extent_class[extent])));
+      end
+    endfunction
+
+    // A record write was accepted with its last data beat
+    function void apply_record_write(kvt_message message);
+      record_t written;
+      barrier();
+      written = '0;
+      foreach (message.data[k]) begin
+        written[128*k +: 128] = message.data[k];
+      end
+      if (written[127:6] != '0) begin
+        fail($sformatf("%s: record beat 0 bits 127:6 set (%h)", message.describe(), written[127:0]));
+      end
+      check_extent_bound(message.describe(), message.extent, int'(message.length));
+      record_image[message.extent] = written;
     endfunction
 
     // Places a key on the drive before a reset, as an existing entry
@@ -787,6 +968,8 @@ package kvt_model;
       record[id].alternative.delete();
       record[id].alternative.push_back(state);
       owner[extent] = id;
+      record_image[extent] = key.record();
+      extent_class[extent] = size_class(length);
       return 1'b1;
     endfunction
 
@@ -863,10 +1046,13 @@ package kvt_model;
         command.mutation_epoch = mutation_epoch;
         return;
       end
-      record[command.key_id].pending.push_back(command);
+      record[command.key_id].group.pending.push_back(command);
       command.placement = PLACE_FREE;
-      if (command.op == OP_STORE && mutating == 0 && record[command.key_id].pending.size() == 1) begin
+      command.path_moves = PATH_UNKNOWN;
+      if (command.op == OP_STORE && mutating == 0 && record[command.key_id].group.pending.size() == 1 &&
+          is_absent(command.key_id)) begin
         command.placement = expected_placement(command.key);
+        command.path_moves = insert_path(command.key, command.path);
       end
       if (command.op == OP_STORE || command.op == OP_DELETE) begin
         mutating++;
@@ -907,19 +1093,6 @@ package kvt_model;
       bucket[1] = key.b1;
       home[0]   = read_page(SPACE_TABLE0, key.b0);
       home[1]   = read_page(SPACE_TABLE1, key.b1);
-      for (int t = 0; t < 2; t++) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          if (home[t][60 * slot + 44 +: 16] == key.fp) begin
-            return PLACE_FREE;
-          end
-        end
-      end
-      foreach (page[address]) begin
-        if ((address >> 17) == SPACE_STASH && page[address][127] && page[address][76:60] == key.b0 &&
-            page[address][59:44] == key.fp) begin
-          return PLACE_FREE;
-        end
-      end
       if (home[0][59:44] == '0 || home[0][119:104] == '0) begin
         return PLACE_B0;
       end
@@ -944,14 +1117,75 @@ package kvt_model;
       return every ? PLACE_MOVE : PLACE_FREE;
     endfunction
 
-    function void check_placement(kvt_command command, int status, kvt_message messages[$]);
+    // Moves of the one path that an insert follows: from b0 in table 0, the
+    // victim at move i is slot (i - 1) mod 2, or the other slot when the
+    // victim's alternate lies on a held row. Held are the rows of b0 in table
+    // 0, of b1 in table 1 and of every bucket on the path. Returns the move
+    // that reaches a free slot, 0 when a home has one, and PATH_STASH when the
+    // entry goes to the stash.
+    function int insert_path(kvt_key key, ref int path[$]);
+      row_t        row;
+      logic [16:0] bucket;
+      logic [16:0] alternate;
+      int          table_index;
+      int          victim;
+      int          held[$];
+      barrier();
+      row = read_page(SPACE_TABLE0, key.b0);
+      if (row[59:44] == '0 || row[119:104] == '0) begin
+        return 0;
+      end
+      row = read_page(SPACE_TABLE1, key.b1);
+      if (row[59:44] == '0 || row[119:104] == '0) begin
+        return 0;
+      end
+      held.push_back({1'b0, key.b0[9:0]});
+      held.push_back({1'b1, key.b1[9:0]});
+      table_index = SPACE_TABLE0;
+      bucket      = key.b0;
+      path.delete();
+      path.push_back((SPACE_TABLE0 << 17) | int'(key.b0));
+      for (int move = 1; move <= 8; move++) begin
+        row       = read_page(table_index, bucket);
+        victim    = (move - 1) % 2;
+        alternate = bucket ^ partner_offset(row[60 * victim + 44 +: 16]);
+        if (row_held(held, 1 - table_index, alternate)) begin
+          victim    = 1 - victim;
+          alternate = bucket ^ partner_offset(row[60 * victim + 44 +: 16]);
+          if (row_held(held, 1 - table_index, alternate)) begin
+            return PATH_STASH;
+          end
+        end
+        table_index = 1 - table_index;
+        bucket      = alternate;
+        held.push_back({table_index[0], bucket[9:0]});
+        path.push_back((table_index << 17) | int'(bucket));
+        row = read_page(table_index, bucket);
+        if (row[59:44] == '0 || row[119:104] == '0) begin
+          return move;
+        end
+      end
+      return PATH_STASH;
+    endfunction
+
+    function bit row_held(int held[$], int table_index, logic [16:0] bucket);
+      foreach (held[i]) begin
+        if (held[i] == {table_index[0], bucket[9:0]}) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void check_placement(kvt_command command, int status, kvt_message messages[$], extent_t extent);
       bit    in_stash;
       bit    in_b0;
       bit    in_b1;
       row_t  row;
       string name;
       barrier();
-      if (command.placement == PLACE_FREE || mutation_epoch != command.mutation_epoch + 1) begin
+      if (mutation_epoch != command.mutation_epoch + 1 || command.path_moves == PATH_UNKNOWN ||
+          (command.placement == PLACE_FREE && command.path_moves == 0)) begin
         return;
       end
       name     = command.describe();
@@ -962,18 +1196,33 @@ package kvt_model;
         if (messages[i].kind == KIND_BUCKET_WRITE) begin
           row = messages[i].data[0];
           if (messages[i].space == SPACE_STASH && row[127] && row[76:60] == command.key.b0 &&
-              row[59:44] == command.key.fp) begin
+              row[59:0] == make_slot(command.key.fp, extent, 13'(command.value_len))) begin
             in_stash = 1'b1;
           end
           if (messages[i].space == SPACE_TABLE0 && messages[i].bucket == command.key.b0 &&
-              (row[59:44] == command.key.fp || row[119:104] == command.key.fp)) begin
+              (row[59:0] == make_slot(command.key.fp, extent, 13'(command.value_len)) ||
+               row[119:60] == make_slot(command.key.fp, extent, 13'(command.value_len)))) begin
             in_b0 = 1'b1;
           end
           if (messages[i].space == SPACE_TABLE1 && messages[i].bucket == command.key.b1 &&
-              (row[59:44] == command.key.fp || row[119:104] == command.key.fp)) begin
+              (row[59:0] == make_slot(command.key.fp, extent, 13'(command.value_len)) ||
+               row[119:60] == make_slot(command.key.fp, extent, 13'(command.value_len)))) begin
             in_b1 = 1'b1;
           end
         end
+      end
+      if (command.path_moves > 0 && (status == STATUS_INDEX_FULL || (status == STATUS_OK && in_stash))) begin
+        fail($sformatf("%s: %s although its path reaches a free slot at move %0d", name,
+                       (status == STATUS_INDEX_FULL) ? "INDEX_FULL" : "put in the stash", command.path_moves));
+      end
+      if (command.path_moves == PATH_STASH && status == STATUS_OK && table_rows_changed(messages)) begin
+        fail($sformatf("%s: cuckoo moves made although its path holds no free slot within eight moves", name));
+      end
+      if (command.path_moves > 0 && status == STATUS_OK && !in_stash) begin
+        check_path_writes(command, messages);
+      end
+      if (command.placement == PLACE_FREE) begin
+        return;
       end
       if (status == STATUS_INDEX_FULL) begin
         fail($sformatf("%s: INDEX_FULL although %s", name, placement_name(command.placement)));
@@ -984,6 +1233,49 @@ package kvt_model;
       end else if (status == STATUS_OK && command.placement == PLACE_B1 && !in_b1) begin
         fail($sformatf("%s: not put in bucket b1 although b0 was full and b1 had a free slot", name));
       end
+    endfunction
+
+    // The moves write exactly the rows of the path's buckets
+    function void check_path_writes(kvt_command command, kvt_message messages[$]);
+      bit written[int];
+      int address;
+      barrier();
+      foreach (messages[i]) begin
+        if (messages[i].kind != KIND_BUCKET_WRITE || messages[i].space == SPACE_STASH) begin
+          continue;
+        end
+        address = (messages[i].space << 17) | int'(messages[i].bucket);
+        written[address] = 1'b1;
+        if (find_int(command.path, address) < 0) begin
+          fail($sformatf("%s: %s lies off its path of %0d moves", command.describe(), messages[i].describe(),
+                         command.path_moves));
+        end
+      end
+      foreach (command.path[i]) begin
+        if (!written.exists(command.path[i])) begin
+          fail($sformatf("%s: no BUCKET_WRITE of space %0d bucket %05h on its path of %0d moves", command.describe(),
+                         command.path[i] >> 17, 17'(command.path[i]), command.path_moves));
+        end
+      end
+    endfunction
+
+    function int find_int(int values[$], int value);
+      foreach (values[i]) begin
+        if (values[i] == value) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit table_rows_changed(kvt_message messages[$]);
+      barrier();
+      foreach (messages[i]) begin
+        if (messages[i].kind == KIND_BUCKET_WRITE && messages[i].space != SPACE_STASH && messages[i].changed) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function string placement_name(int placement);
@@ -998,7 +1290,26 @@ package kvt_model;
     function void accept_command(kvt_command command);
       command.accepted     = 1'b1;
       command.accept_cycle = now;
+      command.leave_bound  = now + INGRESS_SLACK;
       count_commands++;
+    endfunction
+
+    // A store that takes an extent leaves ingress behind the record and value
+    // writes of the store before it, so its extent may be taken up to
+    // INGRESS_SLACK cycles after the last such write that ended before its own
+    longint store_writes_done[$];
+
+    function void note_store_write(longint cycle);
+      store_writes_done.push_back(cycle);
+    endfunction
+
+    function longint store_write_before(longint cycle);
+      for (int i = store_writes_done.size() - 1; i >= 0; i--) begin
+        if (store_writes_done[i] < cycle) begin
+          return store_writes_done[i];
+        end
+      end
+      return '0;
     endfunction
 
     function void touch_line(int index, bit start);
@@ -1041,67 +1352,116 @@ package kvt_model;
       return '0;
     endfunction
 
-    // Checks a command beat's fixed fields
+    // Checks a command beat's fixed fields and its beat count
     function void check_message_head(kvt_message message, bit reload_phase);
-      row_t head;
+      row_t  head;
+      string name;
       barrier();
       head = message.head;
+      name = message.describe();
       case (message.kind)
         KIND_BUCKET_READ, KIND_BUCKET_WRITE: begin
           if (message.space > 2) begin
-            fail($sformatf("%s: space %0d", message.describe(), message.space));
+            fail($sformatf("%s: space %0d", name, message.space));
           end
           if (message.space == SPACE_STASH && message.bucket >= STASH_MAX) begin
-            fail($sformatf("%s: stash entry out of range", message.describe()));
+            fail($sformatf("%s: stash entry out of range", name));
           end
           if (head[95:0] != '0) begin
-            fail($sformatf("%s: unused bits 95:0 = %h", message.describe(), head[95:0]));
+            fail($sformatf("%s: unused bits 95:0 = %h", name, head[95:0]));
           end
           if (message.kind == KIND_BUCKET_READ && message.beats != 0) begin
-            fail($sformatf("%s: beats %0d", message.describe(), message.beats));
+            fail($sformatf("%s: beats %0d, expected 0", name, message.beats));
           end
           if (message.kind == KIND_BUCKET_WRITE && message.beats != 1) begin
-            fail($sformatf("%s: beats %0d", message.describe(), message.beats));
+            fail($sformatf("%s: beats %0d, expected 1", name, message.beats));
           end
         end
         KIND_VALUE_READ, KIND_VALUE_WRITE: begin
           if (head[117:99] != '0 || head[95:44] != '0) begin
-            fail($sformatf("%s: unused bits set in %h", message.describe(), head));
+            fail($sformatf("%s: unused bits set in %h", name, head));
+          end
+          if (message.length == 0) begin
+            fail($sformatf("%s: length 0", name));
           end
           if (message.kind == KIND_VALUE_READ && message.beats != 0) begin
-            fail($sformatf("%s: beats %0d", message.describe(), message.beats));
+            fail($sformatf("%s: beats %0d, expected 0", name, message.beats));
           end
           if (message.kind == KIND_VALUE_WRITE) begin
-            if (message.length <= 64 && message.beats != (int'(message.length) + 15) / 16) begin
-              fail($sformatf("%s: expected %0d data beats", message.describe(), (int'(message.length) + 15) / 16));
+            if (message.length > 64) begin
+              fail($sformatf("%s: VALUE_WRITE for a value longer than 64 bytes", name));
+            end else if (message.beats != (int'(message.length) + 15) / 16) begin
+              fail($sformatf("%s: expected %0d data beats", name, (int'(message.length) + 15) / 16));
             end
-            if (message.length > 64 && message.beats != 0) begin
-              fail($sformatf("%s: data beats for a value longer than 64 bytes", message.describe()));
-            end
+          end
+        end
+        KIND_RECORD_WRITE: begin
+          if (head[117:99] != '0 || head[95:44] != '0) begin
+            fail($sformatf("%s: unused bits set in %h", name, head));
+          end
+          if (message.beats != RECORD_BEATS) begin
+            fail($sformatf("%s: beats %0d, expected %0d", name, message.beats, RECORD_BEATS));
+          end
+          if (message.length == 0) begin
+            fail($sformatf("%s: length 0", name));
+          end
+        end
+        KIND_RECORD_READ: begin
+          if (message.space > 2) begin
+            fail($sformatf("%s: space %0d", name, message.space));
+          end
+          if (message.space != SPACE_STASH && message.entry > 1) begin
+            fail($sformatf("%s: slot %0d of a table space", name, message.entry));
+          end
+          if (message.space == SPACE_STASH && (message.entry >= STASH_MAX ||
+              (stash_entries > 0 && message.entry >= stash_entries))) begin
+            fail($sformatf("%s: stash entry out of range", name));
+          end
+          if (head[115:104] != '0 || head[94:44] != '0 || head[12:0] != '0) begin
+            fail($sformatf("%s: unused bits set in %h", name, head));
+          end
+          if (message.beats != 0) begin
+            fail($sformatf("%s: beats %0d, expected 0", name, message.beats));
           end
         end
         default: begin
           fail($sformatf("block I/O command beat with kind %0d: %h", message.kind, head));
         end
       endcase
-      if (reload_phase && message.kind != KIND_BUCKET_READ) begin
-        fail($sformatf("%s during the reset sweep or stash reload", message.describe()));
-      end
-      if (reload_phase && message.kind == KIND_BUCKET_READ && message.space != SPACE_STASH) begin
-        fail($sformatf("%s during the reset sweep or stash reload", message.describe()));
+      if (reload_phase && !(message.kind == KIND_BUCKET_READ && message.space == SPACE_STASH)) begin
+        fail($sformatf("%s during the reset sweep or stash reload", name));
       end
     endfunction
 
     // Finds the key that a slot at a drive location stands for
     function int slot_owner(int space, logic [16:0] bucket, logic [59:0] slot, output logic [16:0] b0);
       logic [15:0] fp;
+      kvt_group    group;
       barrier();
       fp = slot[59:44];
       b0 = (space == SPACE_TABLE1) ? (bucket ^ partner_offset(fp)) : bucket;
-      if (!pair_owner.exists({b0, fp})) begin
+      if (!group_of_pair.exists({b0, fp})) begin
         return -1;
       end
-      return pair_owner[{b0, fp}];
+      group = group_of_pair[{b0, fp}];
+      if (owner.exists(slot[43:13])) begin
+        foreach (group.members[i]) begin
+          if (group.members[i] == owner[slot[43:13]]) begin
+            return owner[slot[43:13]];
+          end
+        end
+      end
+      foreach (group.members[i]) begin
+        if (find_alternative(group.members[i], 1'b1, slot[43:13], slot[12:0]) >= 0) begin
+          return group.members[i];
+        end
+      end
+      foreach (group.members[i]) begin
+        if (slot_plausible(group.members[i], slot)) begin
+          return group.members[i];
+        end
+      end
+      return group.members[0];
     endfunction
 
     // The slot may show the key's state or that of a store in flight
@@ -1114,8 +1474,9 @@ package kvt_model;
           end
         end
       end
-      foreach (record[id].pending[i]) begin
-        if (record[id].pending[i].op == OP_STORE && record[id].pending[i].value_len == int'(slot[12:0])) begin
+      foreach (record[id].group.pending[i]) begin
+        if (record[id].group.pending[i].key_id == id && record[id].group.pending[i].op == OP_STORE &&
+            record[id].group.pending[i].value_len == int'(slot[12:0])) begin
           return 1'b1;
         end
       end
@@ -1140,7 +1501,7 @@ package kvt_model;
       if (!slot_plausible(id, slot)) begin
         fail($sformatf("%s: slot extent %08h length %0d does not match %s (%s)%s",
                        where, slot[43:13], slot[12:0], record[id].key.name(), record[id].alternative[0].describe(),
-                       record[id].key.shares_pair ? ", S1: another key shares its b0 and fingerprint" : ""));
+                       record[id].key.shares_pair ? ", another key shares its b0 and fingerprint" : ""));
       end
     endfunction
 
@@ -1177,6 +1538,7 @@ package kvt_model;
         old = page[address];
       end
       message.changed = (old != row);
+      message.old_row = old;
       page[address]   = row;
     endfunction
 
@@ -1192,12 +1554,12 @@ package kvt_model;
       return later.op != OP_RETRIEVE;
     endfunction
 
-    // Order among commands on one key
+    // Order among commands on one key, or on keys that share b0 and the fingerprint
     function void check_order(kvt_command command);
-      kvt_record entry;
+      kvt_group  entry;
       int        position;
       barrier();
-      entry    = record[command.key_id];
+      entry    = record[command.key_id].group;
       position = -1;
       foreach (entry.pending[i]) begin
         if (entry.pending[i] == command) begin
@@ -1211,8 +1573,9 @@ package kvt_model;
       end
       for (int i = 0; i < position; i++) begin
         if (first_waits_for(entry.pending[i], command)) begin
-          fail($sformatf("%s completed before the earlier %s on the same key", command.describe(),
-                         entry.pending[i].describe()));
+          fail($sformatf("%s completed before the earlier %s on the %s", command.describe(),
+                         entry.pending[i].describe(), (entry.pending[i].key_id == command.key_id) ? "same key" :
+                         "same b0 and fingerprint"));
         end
       end
       entry.pending.delete(position);
@@ -1237,7 +1600,9 @@ package kvt_model;
             end
           end
           KIND_VALUE_READ:   value_reads++;
-          default:           value_writes++;
+          KIND_VALUE_WRITE:  value_writes++;
+          default: begin
+          end
         endcase
       end
     endfunction
@@ -1278,19 +1643,37 @@ package kvt_model;
         fail($sformatf("%s: %s extent %08h was never pushed or freed", command.describe(), what, extent));
         return;
       end
-      if (pool[c].since[extent] > command.accept_cycle + INGRESS_SLACK) begin
-        fail($sformatf("%s: %s extent %08h given at ingress (cycle %0d) before it was freed or pushed (cycle %0d)",
-                       command.describe(), what, extent, command.accept_cycle, pool[c].since[extent]));
+      if (pool[c].since[extent] > command.leave_bound) begin
+        fail($sformatf("%s: %s extent %08h given at ingress (by cycle %0d) before it was freed or pushed (cycle %0d)",
+                       command.describe(), what, extent, command.leave_bound, pool[c].since[extent]));
       end
+      check_fifo(c, extent, command.first_cycle, command.leave_bound, command.describe());
       pool[c].remove(extent);
     endfunction
 
+    // A store that ends INDEX_FULL returns an extent that its response does
+    // not name, so every extent of the list may now stand behind it
+    function void returned_unknown(int c);
+      barrier();
+      foreach (pool[c].appended_by[extent]) begin
+        pool[c].appended_by[extent] = 64'h3FFF_FFFF_FFFF_FFFF;
+      end
+    endfunction
+
+    // A return is appended some time after the freeing response, and waits
+    // while the list is full
     function void free_extent(extent_t extent, int length);
+      int c;
       barrier();
       if (owner.exists(extent)) begin
         owner.delete(extent);
       end
-      pool[size_class(length)].add(extent, 1'b0, now);
+      c = size_class(length);
+      pool[c].add(extent, 1'b0, now);
+      pool[c].appended_by[extent] = now + RETURN_SLACK;
+      if (pool[c].since.size() + 16 >= LIST_CAPACITY) begin
+        pool[c].appended_by[extent] = 64'h3FFF_FFFF_FFFF_FFFF;
+      end
     endfunction
 
     // Line knowledge after a store or delete has finished
@@ -1304,6 +1687,7 @@ package kvt_model;
       end else if (command.op == OP_STORE) begin
         line_state[index]  = (command.value_len <= 64) ? LINE_HOLDS : LINE_INVALID;
         line_extent[index] = command.extent;
+        line_key[index]    = command.key_id;
       end else if (command.op == OP_DELETE) begin
         if (line_state[index] == LINE_HOLDS && line_extent[index] == command.extent) begin
           line_state[index] = LINE_INVALID;
@@ -1336,25 +1720,37 @@ package kvt_model;
 
     // Checks one response against the model and the messages tagged with it
     function void respond(kvt_command command, int status, int tag, int beats, wide_t data0, wide_t data1,
-                          kvt_message messages[$], longint response_valid, longint response_accept);
-      int       reads;
-      int       writes;
-      int       changed;
-      int       value_reads;
-      int       value_writes;
-      int       id;
-      int       index;
-      int       c;
-      kvt_state state;
-      kvt_state current;
-      extent_t  extent;
+                          bit unconfirmed, kvt_message messages[$], longint response_valid, longint response_accept);
+      int          reads;
+      int          writes;
+      int          changed;
+      int          value_reads;
+      int          value_writes;
+      int          id;
+      int          index;
+      int          c;
+      kvt_state    state;
+      kvt_state    current;
+      extent_t     extent;
       logic [12:0] length;
-      string    name;
-      bit       certain;
+      string       name;
+      bit          certain;
+      kvt_message  record_reads[$];
+      kvt_message  record_writes[$];
+      kvt_message  value_read;
+      extent_t     definite[$];
+      extent_t     possible[$];
+      extent_t     left[$];
+      bit          group_certain;
+      bit          any_extent;
+      bit          line_known;
+      bit          cached_expected;
+      int          line;
       barrier();
 
       command.done           = 1'b1;
       command.status         = status;
+      command.unconfirmed    = unconfirmed;
       command.cmd_tag        = tag;
       command.response_beats = beats;
       command.response_cycle = response_accept;
@@ -1366,19 +1762,37 @@ package kvt_model;
       in_flight.delete(command.host_id);
 
       // Messages of this command
+      value_read = null;
       foreach (messages[i]) begin
         if (messages[i].accept_cycle < command.first_cycle) begin
           fail($sformatf("%s: %s (cycle %0d) was sent before the command arrived", name, messages[i].describe(),
                          messages[i].accept_cycle));
         end
-        if ((messages[i].kind == KIND_BUCKET_WRITE || messages[i].kind == KIND_VALUE_WRITE ||
-             messages[i].kind == KIND_VALUE_READ) && messages[i].last_cycle > response_accept) begin
+        if (messages[i].kind != KIND_BUCKET_READ && messages[i].last_cycle > response_accept) begin
           fail($sformatf("%s: %s accepted after the response", name, messages[i].describe()));
+        end
+        if (messages[i].kind == KIND_RECORD_READ) begin
+          record_reads.push_back(messages[i]);
+          if (!messages[i].replied || messages[i].reply_cycle > response_accept) begin
+            fail($sformatf("%s: response before the reply to %s", name, messages[i].describe()));
+          end
+        end
+        if (messages[i].kind == KIND_RECORD_WRITE) begin
+          record_writes.push_back(messages[i]);
+          if (store_write_before(messages[i].accept_cycle) + INGRESS_SLACK > command.leave_bound) begin
+            command.leave_bound = store_write_before(messages[i].accept_cycle) + INGRESS_SLACK;
+          end
+        end
+        if (messages[i].kind == KIND_VALUE_READ) begin
+          value_read = messages[i];
         end
       end
       count_messages(messages, reads, writes, changed, value_reads, value_writes);
       if (beats == 2 && !(command.op == OP_RETRIEVE && status == STATUS_OK)) begin
         fail($sformatf("%s: two-beat response with status %s", name, status_name(status)));
+      end
+      if (unconfirmed && !(command.op == OP_RETRIEVE && status == STATUS_OK && beats == 1)) begin
+        fail($sformatf("%s: unconfirmed bit set in a %0d-beat %s response", name, beats, status_name(status)));
       end
       if (beats == 1 && command.op != OP_LIST && data0[255:44] != '0) begin
         fail($sformatf("%s: response data bits 255:44 not zero (%h)", name, data0[255:44]));
@@ -1393,6 +1807,9 @@ package kvt_model;
 
       // List
       if (command.op == OP_LIST) begin
+        if (record_reads.size() != 0 || record_writes.size() != 0) begin
+          fail($sformatf("%s: record messages for a list", name));
+        end
         count_commands_list(command, status, data0, changed, value_reads, value_writes);
         return;
       end
@@ -1400,8 +1817,11 @@ package kvt_model;
       check_order(command);
       end_mutation(command);
       id      = command.key_id;
-      certain = is_certain(id) || (record[id].alternative.size() == 1 && !record[id].alternative[0].present);
+      certain = is_certain(id) || is_absent(id);
       current = record[id].alternative[0];
+      group_extents(id, definite, possible, group_certain);
+      any_extent = group_unknown_extent(id);
+      check_replies_first(command, record_reads, messages);
 
       case (command.op)
 
@@ -1430,13 +1850,17 @@ package kvt_model;
             fail($sformatf("%s: %0d rows changed by a store that ended %s", name, changed, status_name(status)));
           end
           if (status == STATUS_NO_EXTENT || status == STATUS_BAD_LENGTH) begin
-            if (value_writes != 0) begin
-              fail($sformatf("%s: VALUE_WRITE for a store that ended %s", name, status_name(status)));
+            if (value_writes != 0 || record_writes.size() != 0) begin
+              fail($sformatf("%s: VALUE_WRITE or RECORD_WRITE for a store that ended %s", name, status_name(status)));
+            end
+            if (record_reads.size() != 0) begin
+              check_record_reads(command, record_reads, definite, group_certain, possible, any_extent);
             end
           end
-          check_placement(command, status, messages);
+          check_placement(command, status, messages, extent);
           if (status == STATUS_INDEX_FULL) begin
             count_full++;
+            returned_unknown(c);
             if (changed != 0) begin
               fail($sformatf("%s: INDEX_FULL changed %0d rows", name, changed));
             end
@@ -1445,6 +1869,8 @@ package kvt_model;
                 fail($sformatf("%s: INDEX_FULL for a key that is present", name));
               end
             end
+            check_record_reads(command, record_reads, definite, group_certain, possible, any_extent);
+            check_record_write(command, record_writes, '0, 1'b0, 1'b1);
             check_value_writes(command, messages, 1'b1, '0);
           end
           if (status == STATUS_OK) begin
@@ -1457,6 +1883,8 @@ package kvt_model;
             if (changed == 0) begin
               fail($sformatf("%s: OK without a changed bucket row on the drive", name));
             end
+            check_record_reads(command, record_reads, definite, group_certain, possible, any_extent);
+            check_record_write(command, record_writes, extent, 1'b1, 1'b0);
             check_value_writes(command, messages, 1'b0, extent);
 
             // Old extent returns to its list
@@ -1488,10 +1916,88 @@ package kvt_model;
 
         // ====================================================================
         OP_RETRIEVE: begin
-          if (value_writes != 0 || changed != 0) begin
-            fail($sformatf("%s: a retrieve changed the drive (%0d value writes, %0d rows)", name, value_writes, changed));
+          if (value_writes != 0 || changed != 0 || record_writes.size() != 0) begin
+            fail($sformatf("%s: a retrieve changed the drive (%0d value writes, %0d record writes, %0d rows)", name,
+                           value_writes, record_writes.size(), changed));
           end
-          if (status == STATUS_NOT_FOUND) begin
+
+          // Matches left after the value-cache line
+          line       = command.key.line;
+          line_known = command.line_quiet && line_epoch[line] == command.line_epoch && line_state[line] != LINE_UNKNOWN;
+          cached_expected = 1'b0;
+          foreach (definite[i]) begin
+            if (line_known && line_state[line] == LINE_HOLDS && line_extent[line] == definite[i]) begin
+              if (line_key[line] == id) begin
+                cached_expected = 1'b1;
+              end
+              continue;
+            end
+            left.push_back(definite[i]);
+          end
+
+          if (beats == 2) begin
+            if (record_reads.size() != 0 || value_reads != 0) begin
+              fail($sformatf("%s: cached value returned after %0d record reads and %0d value reads", name,
+                             record_reads.size(), value_reads));
+            end
+            count_hits++;
+            index = find_alternative_value(id);
+            if (index < 0) begin
+              fail($sformatf("%s: cached value returned, expected %s", name, current.describe()));
+            end else begin
+              check_cached_value(command, record[id].alternative[index], data0, data1, value_reads);
+              command.extent = record[id].alternative[index].extent;
+              command.length = record[id].alternative[index].length;
+            end
+          end else if (status == STATUS_OK && unconfirmed) begin
+            count_hits++;
+            if (record_reads.size() != 0) begin
+              fail($sformatf("%s: unconfirmed response after %0d record reads", name, record_reads.size()));
+            end
+            if (group_certain && line_known && left.size() != 1) begin
+              fail($sformatf("%s: unconfirmed VALUE_READ with %0d matches left after the value-cache line", name,
+                             left.size()));
+            end
+            if (group_certain && !line_known && definite.size() > 2) begin
+              fail($sformatf("%s: unconfirmed VALUE_READ with %0d matches", name, definite.size()));
+            end
+            check_value_read(command, messages, extent, length, value_reads);
+
+            // Network side: the record at the head of the extent against the key
+            if (value_read != null && value_read.record_known && value_read.record != command.key.record()) begin
+              command.refused = 1'b1;
+              count_refused++;
+              refused_total++;
+              if (!any_extent && find_value(possible, extent) < 0) begin
+                fail($sformatf("%s: unconfirmed read of extent %08h, which no key sharing its b0 and fingerprint holds",
+                               name, extent));
+              end
+              if (find_alternative(id, 1'b0, '0, '0) < 0) begin
+                fail($sformatf("%s: the record of extent %08h names another key, so the network side reports not found, expected %s",
+                               name, extent, current.describe()));
+              end else begin
+                resolve(id, 1'b0, '0, '0);
+              end
+            end else begin
+              check_found(command, extent, length);
+            end
+          end else if (status == STATUS_OK) begin
+            count_hits++;
+            if (group_certain && line_known) begin
+              if (left.size() < 2) begin
+                fail($sformatf("%s: confirmed uncached response with %0d matches left, expected an unconfirmed read", name,
+                               left.size()));
+              end
+              check_record_reads(command, record_reads, left, 1'b1, possible, any_extent);
+            end else begin
+              check_record_reads(command, record_reads, left, 1'b0, possible, any_extent);
+              if (record_reads.size() < 2) begin
+                fail($sformatf("%s: confirmed uncached response after %0d record reads", name, record_reads.size()));
+              end
+            end
+            check_value_read(command, messages, extent, length, value_reads);
+            check_found(command, extent, length);
+          end else if (status == STATUS_NOT_FOUND) begin
             if (find_alternative(id, 1'b0, '0, '0) < 0) begin
               fail($sformatf("%s: NOT_FOUND, expected %s", name, current.describe()));
             end else begin
@@ -1500,37 +2006,16 @@ package kvt_model;
             if (value_reads != 0) begin
               fail($sformatf("%s: VALUE_READ for NOT_FOUND", name));
             end
-          end else if (status == STATUS_OK) begin
-            count_hits++;
-            if (beats == 2) begin
-              index = find_alternative_value(id);
-              if (index < 0) begin
-                fail($sformatf("%s: cached value returned, expected %s", name, current.describe()));
-              end else begin
-                check_cached_value(command, record[id].alternative[index], data0, data1, value_reads);
-                command.extent = record[id].alternative[index].extent;
-                command.length = record[id].alternative[index].length;
+            if (group_certain && line_known) begin
+              if (left.size() == 1) begin
+                fail($sformatf("%s: NOT_FOUND with one match left, expected an unconfirmed read", name));
+              end
+              check_record_reads(command, record_reads, left, 1'b1, possible, any_extent);
+              if (left.size() < 2 && record_reads.size() != 0) begin
+                fail($sformatf("%s: NOT_FOUND after record reads with %0d matches left", name, left.size()));
               end
             end else begin
-              command.extent = extent;
-              command.length = length;
-              index = find_alternative(id, 1'b1, extent, length);
-              if (index < 0) begin
-                fail($sformatf("%s: OK with extent %08h length %0d, expected %s%s", name, extent, length,
-                               current.describe(), record[id].key.shares_pair ? " , S1: another key shares its b0 and fingerprint" : ""));
-              end else begin
-                state = record[id].alternative[index];
-                if (!state.extent_known) begin
-                  check_reset_extent(command, extent, length);
-                end
-                if (state.length <= 64 && command.line_quiet && line_epoch[command.key.line] == command.line_epoch &&
-                    line_state[command.key.line] == LINE_HOLDS && line_extent[command.key.line] == extent) begin
-                  fail($sformatf("%s: value-cache line %02h holds extent %08h, but no value was returned", name,
-                                 command.key.line, extent));
-                end
-                resolve(id, 1'b1, extent, length);
-              end
-              check_value_read(command, messages, extent, length, value_reads);
+              check_record_reads(command, record_reads, left, 1'b0, possible, any_extent);
             end
           end else begin
             fail($sformatf("%s: status %s", name, status_name(status)));
@@ -1539,9 +2024,10 @@ package kvt_model;
 
         // ====================================================================
         OP_DELETE: begin
-          if (value_writes != 0 || value_reads != 0) begin
-            fail($sformatf("%s: value messages for a delete", name));
+          if (value_writes != 0 || value_reads != 0 || record_writes.size() != 0) begin
+            fail($sformatf("%s: value or record writes for a delete", name));
           end
+          check_record_reads(command, record_reads, definite, group_certain, possible, any_extent);
           if (status == STATUS_NOT_FOUND) begin
             if (find_alternative(id, 1'b0, '0, '0) < 0) begin
               fail($sformatf("%s: NOT_FOUND, expected %s", name, current.describe()));
@@ -1555,7 +2041,7 @@ package kvt_model;
             index = find_alternative(id, 1'b1, extent, length);
             if (index < 0) begin
               fail($sformatf("%s: OK with extent %08h length %0d, expected %s%s", name, extent, length,
-                             current.describe(), record[id].key.shares_pair ? " , S1: another key shares its b0 and fingerprint" : ""));
+                             current.describe(), record[id].key.shares_pair ? ", another key shares its b0 and fingerprint" : ""));
             end else begin
               if (!record[id].alternative[index].extent_known) begin
                 check_reset_extent(command, extent, length);
@@ -1583,6 +2069,157 @@ package kvt_model;
         default: begin
         end
       endcase
+    endfunction
+
+    function int find_value(extent_t values[$], extent_t value);
+      foreach (values[i]) begin
+        if (values[i] == value) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // An OK retrieve with the extent and length of the key's entry
+    function void check_found(kvt_command command, extent_t extent, logic [12:0] length);
+      int       id;
+      int       index;
+      kvt_state state;
+      string    name;
+      barrier();
+      id   = command.key_id;
+      name = command.describe();
+      command.extent = extent;
+      command.length = length;
+      index = find_alternative(id, 1'b1, extent, length);
+      if (index < 0) begin
+        fail($sformatf("%s: OK with extent %08h length %0d, expected %s%s", name, extent, length,
+                       record[id].alternative[0].describe(),
+                       record[id].key.shares_pair ? ", another key shares its b0 and fingerprint" : ""));
+        return;
+      end
+      state = record[id].alternative[index];
+      if (!state.extent_known) begin
+        check_reset_extent(command, extent, length);
+      end
+      if (state.length <= 64 && command.line_quiet && line_epoch[command.key.line] == command.line_epoch &&
+          line_state[command.key.line] == LINE_HOLDS && line_extent[command.key.line] == extent &&
+          line_key[command.key.line] == id) begin
+        fail($sformatf("%s: value-cache line %02h holds the key and extent %08h, but no value was returned", name,
+                       command.key.line, extent));
+      end
+      resolve(id, 1'b1, extent, length);
+    endfunction
+
+    // Record reads: one per distinct match, each extent at most once
+    function void check_record_reads(kvt_command command, kvt_message reads[$], extent_t expected[$], bit exact,
+                                     extent_t possible[$], bit any_extent);
+      bit    seen[extent_t];
+      string name;
+      barrier();
+      name = command.describe();
+      foreach (reads[i]) begin
+        if (seen.exists(reads[i].extent)) begin
+          fail($sformatf("%s: record of extent %08h read twice", name, reads[i].extent));
+        end
+        seen[reads[i].extent] = 1'b1;
+        if (!any_extent && find_value(possible, reads[i].extent) < 0) begin
+          fail($sformatf("%s: %s, an extent that no key sharing its b0 and fingerprint holds", name, reads[i].describe()));
+        end
+      end
+      if (!exact) begin
+        return;
+      end
+      foreach (expected[i]) begin
+        if (!seen.exists(expected[i])) begin
+          fail($sformatf("%s: no RECORD_READ of matching extent %08h (%0d reads, %0d matches)", name, expected[i],
+                         reads.size(), expected.size()));
+        end
+      end
+      if (reads.size() != expected.size()) begin
+        fail($sformatf("%s: %0d RECORD_READs for %0d matches", name, reads.size(), expected.size()));
+      end
+    endfunction
+
+    function void check_record_write(kvt_command command, kvt_message writes[$], extent_t extent, bit required,
+                                     bit any_extent);
+      string   name;
+      record_t expected;
+      barrier();
+      name     = command.describe();
+      expected = command.key.record();
+      if (writes.size() > 1) begin
+        fail($sformatf("%s: %0d RECORD_WRITEs", name, writes.size()));
+      end
+      if (required && writes.size() == 0) begin
+        fail($sformatf("%s: no RECORD_WRITE", name));
+      end
+      foreach (writes[i]) begin
+        if (!any_extent && writes[i].extent != extent) begin
+          fail($sformatf("%s: %s, expected extent %08h", name, writes[i].describe(), extent));
+        end
+        if (writes[i].length != 13'(command.value_len)) begin
+          fail($sformatf("%s: %s, expected length %0d", name, writes[i].describe(), command.value_len));
+        end
+        if (writes[i].data.size() == RECORD_BEATS) begin
+          for (int k = 0; k < RECORD_BEATS; k++) begin
+            if (writes[i].data[k] != expected[128*k +: 128]) begin
+              fail($sformatf("%s: %s beat %0d is %h, expected %h", name, writes[i].describe(), k, writes[i].data[k],
+                             expected[128*k +: 128]));
+            end
+          end
+        end
+      end
+    endfunction
+
+    // A store's RECORD_WRITE and VALUE_WRITE go ahead of its first
+    // BUCKET_WRITE, so a core reset between them leaves no entry whose record
+    // names another key
+    function void check_record_first(kvt_command command, kvt_message messages[$]);
+      longint written_cycle;
+      string  written;
+      barrier();
+      written_cycle = 0;
+      foreach (messages[i]) begin
+        if ((messages[i].kind == KIND_RECORD_WRITE || messages[i].kind == KIND_VALUE_WRITE) &&
+            messages[i].last_cycle > written_cycle) begin
+          written_cycle = messages[i].last_cycle;
+          written       = messages[i].describe();
+        end
+      end
+      if (written_cycle == 0) begin
+        return;
+      end
+      foreach (messages[i]) begin
+        if (messages[i].kind == KIND_BUCKET_WRITE && messages[i].accept_cycle <= written_cycle) begin
+          fail($sformatf("%s: %s accepted before the %s", command.describe(), messages[i].describe(), written));
+          break;
+        end
+      end
+    endfunction
+
+    // A command acts only after its record replies are in
+    function void check_replies_first(kvt_command command, kvt_message reads[$], kvt_message messages[$]);
+      longint last_reply;
+      barrier();
+      last_reply = 0;
+      foreach (reads[i]) begin
+        if (reads[i].replied && reads[i].reply_cycle > last_reply) begin
+          last_reply = reads[i].reply_cycle;
+        end
+      end
+      check_record_first(command, messages);
+      if (last_reply == 0) begin
+        return;
+      end
+      foreach (messages[i]) begin
+        if ((messages[i].kind == KIND_BUCKET_WRITE || messages[i].kind == KIND_RECORD_WRITE ||
+             messages[i].kind == KIND_VALUE_WRITE || messages[i].kind == KIND_VALUE_READ) &&
+            messages[i].accept_cycle <= last_reply) begin
+          fail($sformatf("%s: %s accepted before the last record reply (cycle %0d)", command.describe(),
+                         messages[i].describe(), last_reply));
+        end
+      end
     endfunction
 
     function int find_alternative_value(int id);
@@ -1636,8 +2273,9 @@ package kvt_model;
       if (data0 != state.value[255:0]) begin
         fail($sformatf("%s: cached value beat 0 is %h, expected %h", name, data0, state.value[255:0]));
       end
-      if (state.value_beats == 2 && data1 != state.value[511:256]) begin
-        fail($sformatf("%s: cached value beat 1 is %h, expected %h", name, data1, state.value[511:256]));
+      if (data1 != state.value[511:256]) begin
+        fail($sformatf("%s: cached value beat 1 is %h, expected %h%s", name, data1, state.value[511:256],
+                       (state.length <= 32) ? " (0 for a value of 32 bytes or less)" : ""));
       end
       if (value_reads != 0) begin
         fail($sformatf("%s: VALUE_READ sent as well as the cached value", name));
@@ -1651,6 +2289,11 @@ package kvt_model;
           line_state[command.key.line] == LINE_HOLDS && line_extent[command.key.line] != state.extent) begin
         fail($sformatf("%s: value returned from line %02h, which holds extent %08h", name, command.key.line,
                        line_extent[command.key.line]));
+      end
+      if (command.line_quiet && line_epoch[command.key.line] == command.line_epoch &&
+          line_state[command.key.line] == LINE_HOLDS && line_key[command.key.line] != command.key_id) begin
+        fail($sformatf("%s: value returned from line %02h, which holds the value of another key", name,
+                       command.key.line));
       end
     endfunction
 
@@ -1698,6 +2341,10 @@ package kvt_model;
       end
       if (count == 0 && command.value_len <= 64 && !any_extent) begin
         fail($sformatf("%s: no VALUE_WRITE for a value of %0d bytes", command.describe(), command.value_len));
+      end
+      if (count > 0 && command.value_len > 64) begin
+        fail($sformatf("%s: VALUE_WRITE for a value of %0d bytes, which bypasses the block", command.describe(),
+                       command.value_len));
       end
     endfunction
 
@@ -1773,6 +2420,21 @@ package kvt_model;
       end
     endfunction
 
+    // Swaps the two slots of a bucket page while the core is in reset, which
+    // keeps every entry in its bucket
+    function bit swap_slots(int space, logic [16:0] bucket);
+      int   address;
+      row_t row;
+      barrier();
+      address = (space << 17) | int'(bucket);
+      if (!page.exists(address)) begin
+        return 1'b0;
+      end
+      row           = page[address];
+      page[address] = {row[127:120], row[59:0], row[119:60]};
+      return 1'b1;
+    endfunction
+
     // Changes a key's entry on the drive while the core is in reset
     function bit edit_entry(int id, bit remove, extent_t extent, int length);
       kvt_key      key;
@@ -1783,7 +2445,7 @@ package kvt_model;
       logic [16:0] bucket;
       barrier();
       key = record[id].key;
-      if (!is_present(id) || !is_certain(id) || record[id].pending.size() != 0 ||
+      if (!is_present(id) || !is_certain(id) || record[id].group.pending.size() != 0 ||
           stash_at_reset.exists(key.pair())) begin
         return 1'b0;
       end
@@ -1796,7 +2458,7 @@ package kvt_model;
         end
         row = page[address];
         for (int s = 0; s < 2; s++) begin
-          if (row[60*s + 44 +: 16] == key.fp) begin
+          if (row[60*s + 44 +: 16] == key.fp && row[60*s + 13 +: 31] == record[id].alternative[0].extent) begin
             row[60*s +: 60] = remove ? 60'h0 : make_slot(key.fp, extent, 13'(length));
             copies++;
           end
@@ -1817,7 +2479,9 @@ package kvt_model;
       record[id].alternative.delete();
       record[id].alternative.push_back(state);
       if (!remove) begin
-        owner[extent] = id;
+        owner[extent]        = id;
+        record_image[extent] = key.record();
+        extent_class[extent] = size_class(length);
       end
       return 1'b1;
     endfunction
@@ -1829,6 +2493,7 @@ package kvt_model;
     function void core_reset();
       kvt_state state;
       kvt_command command;
+      int       id;
       barrier();
       refilled.delete();
       stash_at_reset.delete();
@@ -1848,8 +2513,11 @@ package kvt_model;
         if (record[id].alternative.size() == 1 && record[id].alternative[0].present) begin
           record[id].duplicates_allowed = 1'b1;
         end
-        foreach (record[id].pending[i]) begin
-          command = record[id].pending[i];
+      end
+      foreach (groups[g]) begin
+        foreach (groups[g].pending[i]) begin
+          command = groups[g].pending[i];
+          id      = command.key_id;
           command.cut = 1'b1;
           if (command.op == OP_STORE && command.value_len != 0) begin
             state              = new();
@@ -1869,13 +2537,13 @@ package kvt_model;
             record[id].alternative.push_back(state);
           end
         end
-        record[id].pending.delete();
+        groups[g].pending.delete();
       end
       foreach (in_flight[host]) begin
         in_flight[host].cut = 1'b1;
       end
       in_flight.delete();
-      for (int i = 0; i < 256; i++) begin
+      for (int i = 0; i < LINES; i++) begin
         line_state[i]    = LINE_INVALID;
         line_touches[i]  = 0;
         line_poisoned[i] = 1'b0;
@@ -1908,6 +2576,53 @@ package kvt_model;
       barrier();
       pool[c].add(extent, 1'b1, now);
       pool[c].since[extent] = started;
+      extent_class[extent]  = c;
+    endfunction
+
+    // Each list is first in, first out. A take that overtakes an extent
+    // appended before it, and already in the list when it was taken, fails.
+    function void check_fifo(int c, extent_t extent, longint take_low, longint take_high, string what);
+      kvt_take  take;
+      kvt_take  other;
+      barrier();
+      if (!pool[c].since.exists(extent)) begin
+        return;
+      end
+      take             = new();
+      take.extent      = extent;
+      take.append_low  = pool[c].since[extent];
+      take.append_high = pool[c].appended_by[extent];
+      take.take_low    = take_low;
+      take.take_high   = take_high;
+      take.what        = what;
+      foreach (pool[c].taken[i]) begin
+        other = pool[c].taken[i];
+        if (overtakes(take, other)) begin
+          report_overtake(c, take, other);
+          break;
+        end
+        if (overtakes(other, take)) begin
+          report_overtake(c, other, take);
+          break;
+        end
+      end
+      pool[c].taken.push_back(take);
+      if (pool[c].taken.size() > 256) begin
+        void'(pool[c].taken.pop_front());
+      end
+    endfunction
+
+    function void report_overtake(int c, kvt_take late, kvt_take early);
+      fail($sformatf("list %0d is not first in, first out: %s took extent %08h (appended in cycles %0d to %0d) in cycles %0d to %0d, ahead of extent %08h (appended in cycles %0d to %0d), which %s took in cycles %0d to %0d",
+                     c, late.what, late.extent, late.append_low, late.append_high, late.take_low, late.take_high,
+                     early.extent, early.append_low, early.append_high, early.what, early.take_low, early.take_high));
+    endfunction
+
+    // True when late was appended after early, was taken before it, and early
+    // was in the list by then
+    function bit overtakes(kvt_take late, kvt_take early);
+      return early.append_high < late.append_low && late.take_high < early.take_low &&
+             early.append_high < late.take_low;
     endfunction
 
     function void firmware_pop(int c, logic [31:0] data, longint started);
@@ -1934,6 +2649,7 @@ package kvt_model;
         fail($sformatf("FREE_POP%0d returned extent %08h, which is not in the list", c, extent));
         return;
       end
+      check_fifo(c, extent, started, now, $sformatf("FREE_POP%0d", c));
       pool[c].remove(extent);
     endfunction
 
@@ -1995,6 +2711,10 @@ package kvt_model;
             fail($sformatf("%s holds extent %08h length %0d of %s, expected %s", where, slot[43:13], slot[12:0],
                            record[id].key.name(), record[id].alternative[0].describe()));
             continue;
+          end
+          if (read_record(slot[43:13]) != record[id].key.record()) begin
+            fail($sformatf("%s holds extent %08h of %s, whose key record names another key", where, slot[43:13],
+                           record[id].key.name()));
           end
           if (copies.exists(id)) begin
             copies[id]++;

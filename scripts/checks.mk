@@ -104,3 +104,20 @@ bus-plan-bad:
 	  --case tests/cases/flat_timing_late_clock.sdc > $(CHECKS)/bus_plan_bad/check.log 2>&1; \
 	  echo $$? > $(CHECKS)/bus_plan_bad/check.log.status
 	$(call expect_failure,$(CHECKS)/bus_plan_bad/check.log,miss [a-z_0-9]+ stage slack -,bus-plan-bad)
+
+# ============================================================================
+# Testbench checks refused on planted RTL faults
+# ============================================================================
+
+# Case and the run that must fail on it
+BENCH_BAD_CASES = class_without_record:collision free_list_newer_first:ahb line_lock_ignored:backpressure \
+                  path_other_victim:displace record_epoch_ignored:collision turn_held:backpressure \
+                  unconfirmed_bit_dropped:collision
+
+.PHONY: bench-bad
+bench-bad:
+	@status=0; for pair in $(BENCH_BAD_CASES); do \
+	  case=$${pair%%:*}; run=$${pair##*:}; \
+	  python3 scripts/bench_bad.py --case tests/cases/bench_$$case.sed --run $$run \
+	    --work $(CHECKS)/bench_bad/$$case --simulator $(SIM_HOOK) || status=1; \
+	done; exit $$status

@@ -37,13 +37,21 @@ package kvt_bench_pkg;
     endfunction
   endclass
 
-  // One bucket refill waiting on the drive
+  // One bucket refill or record reply waiting on the drive
   class kvt_refill;
     logic [31:0]  tag = '0;
     logic [127:0] data = '0;
     longint       ready_cycle = '0;
     int           address = '0;
     bit           reload = '0;
+
+    // A record reply carries five beats and answers one read
+    bit           record = '0;
+    logic [127:0] beats[5];
+    int           read_id = '0;
+    bit           stale = '0;
+    bit           late = '0;
+    longint       order = '0;
   endclass
 
 endpackage

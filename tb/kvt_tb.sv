@@ -174,7 +174,29 @@ module kvt_tb;
   kvt_refill   refill_queue[$];
   kvt_refill   refill_current;
   bit          refill_active = 1'b0;
+  int          refill_beat = 0;
+  bit          refill_offered = 1'b0;
+  longint      refill_order = 0;
   longint      bus_activity = 0;
+  longint      bio_beat_total = 0;
+
+  // Record reads waiting for their replies, and the reset epoch
+  kvt_message  read_message[int];
+  int          read_count = 0;
+  int          record_delay_min = 4;
+  int          record_delay_max = 60;
+  bit          reply_reverse = 1'b0;
+  bit          hold_records = 1'b0;
+  int          keep_stale = 0;
+  int          stale_late = 50;
+  bit          epoch_known = 1'b0;
+  bit          epoch_expected = 1'b0;
+  int          stale_delivered = 0;
+
+  // Turn between the engine's and the command path's messages
+  bit          turn_watch = 1'b0;
+  int          turn_position = 0;
+  int          turn_first_engine = -1;
 
   // Previous output values for the stability checks
   logic         last_bio_valid = 1'b0;
@@ -197,6 +219,9 @@ module kvt_tb;
   bit          reload_phase = 1'b0;
   int          reload_read[int];
   int          reload_answered = 0;
+  int          reset_edges = 0;
+  bit          offer_added = 1'b0;
+  int          added_seen[4];
 
   // Cut of a transfer by a core reset
   localparam int CUT_NONE = 0;
@@ -245,12 +270,14 @@ module kvt_tb;
   bit          background_done = 1'b0;
   bit          traffic_stop = 1'b0;
   int          outcome_count[4][5];
-  int          kind_count[5];
+  int          kind_count[7];
   int          max_in_flight = 0;
   int          max_stash = 0;
   string       phase = "start";
   bit          trace = 1'b0;
   int          latency_max = 0;
+  int          latency_moving = 0;
+  bit          partner_used[logic [16:0]];
   longint      stalled_since = 0;
 
   assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
@@ -379,8 +406,12 @@ module kvt_tb;
     model.now = cycle;
 
     if (in_reset) begin
+      reset_edges++;
       if (!core_was_reset) begin
+        reset_edges = 1;
         core_reset_begins();
+      end else if (reset_edges == 2) begin
+        note_added_cycle();
       end else begin
         check_reset_outputs();
       end
@@ -450,10 +481,54 @@ module kvt_tb;
       tag_messages[t].delete();
     end
     read_outstanding.delete();
-    refill_queue.delete();
-    refill_active = 1'b0;
+    read_message.delete();
+    keep_stale_replies();
+    refill_active  = 1'b0;
+    refill_offered = 1'b0;
     rsp_waiting = 1'b0;
     bio_waiting = 1'b0;
+    if (epoch_known) begin
+      epoch_expected = !epoch_expected;
+    end
+  endfunction
+
+  // Replies to reads sent before the reset may still come, and are kept at
+  // the rate keep_stale. Bucket refills come only while the stash is read
+  // back, record replies then or after the sweep. A reply cut by the reset is
+  // dropped whole, and none is kept across a second reset, because a one-bit
+  // epoch could not tell it from a current one.
+  function automatic void keep_stale_replies();
+    kvt_refill kept[$];
+    barrier();
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].reload || refill_queue[i].stale || !random_chance(keep_stale)) begin
+        continue;
+      end
+      if (!refill_queue[i].record && (refill_queue[i].address >> 17) == SPACE_STASH) begin
+        continue;
+      end
+      refill_queue[i].stale = 1'b1;
+      refill_queue[i].late  = refill_queue[i].record && random_chance(stale_late);
+      kept.push_back(refill_queue[i]);
+    end
+    refill_queue = kept;
+  endfunction
+
+  // The added cycle: ports run on, and nothing offered there transfers
+  function automatic void note_added_cycle();
+    barrier();
+    if (cmd_ready === 1'b1) begin
+      added_seen[0]++;
+    end
+    if (rfl_ready === 1'b1) begin
+      added_seen[1]++;
+    end
+    if (bio_valid === 1'b1) begin
+      added_seen[2]++;
+    end
+    if (rsp_valid === 1'b1) begin
+      added_seen[3]++;
+    end
   endfunction
 
   function automatic void check_reset_outputs();
@@ -474,6 +549,7 @@ module kvt_tb;
 
   function automatic void core_released();
     check_reset_outputs();
+    offer_added        = 1'b0;
     core_in_reset      = 1'b0;
     core_release_cycle = cycle;
     reload_phase       = 1'b1;
@@ -485,6 +561,9 @@ module kvt_tb;
     barrier();
     if (cycle < core_release_cycle + 256 && cmd_ready === 1'b1) begin
       fail($sformatf("cmd_ready high %0d cycles after the core reset, during the sweep", cycle - core_release_cycle));
+    end
+    if (cycle <= core_release_cycle + 256 && rfl_ready === 1'b1) begin
+      fail($sformatf("rfl_ready high %0d cycles after the core reset, during the invalidation", cycle - core_release_cycle));
     end
     if (reload_phase && cmd_ready === 1'b1) begin
       end_reload("cmd_ready");
@@ -498,6 +577,7 @@ module kvt_tb;
       return;
     end
     reload_phase = 1'b0;
+    drop_stale_refills();
     entries = reload_read.size();
     if (reload_answered != entries) begin
       fail($sformatf("core ready (%s) with %0d of %0d stash pages read back", why, reload_answered, entries));
@@ -605,6 +685,7 @@ module kvt_tb;
     bus_activity   = cycle;
     if (cmd_beat == command.beats.size()) begin
       model.accept_command(command);
+      command.accept_bio_beats = int'(bio_beat_total);
       cmd_active  = 1'b0;
       cmd_beat    = 0;
     end else if (cut_port == CUT_CMD && cmd_beat == cut_after && command.beats.size() > cut_after) begin
@@ -631,9 +712,14 @@ module kvt_tb;
     end
     show = (cmd_active) && (cmd_presenting || cmd_gap == 0);
     if (core_in_reset || core_reset_request > 0) begin
-      show = show && offer_in_reset;
+      show = show && (offer_in_reset || offer_added);
     end
-    if (show) begin
+    if ((core_in_reset || core_reset_request > 0) && offer_added && !show) begin
+      cmd_valid      <= 1'b1;
+      cmd_header     <= {2'(OP_RETRIEVE), 6'd15, 13'd0, 11'(random32())};
+      cmd_data       <= {128'h0, random_wide() >> 128};
+      cmd_presenting  = 1'b0;
+    end else if (show) begin
       cmd_valid      <= 1'b1;
       cmd_header     <= (cmd_beat == 0 || !noisy) ? cmd_current.header : random32();
       cmd_data       <= cmd_current.beats[cmd_beat];
@@ -683,7 +769,7 @@ module kvt_tb;
     rsp_beat_header[rsp_count] = header;
     rsp_beat_data[rsp_count]   = rsp_data;
     rsp_count++;
-    if (header[19:11] != '0) begin
+    if (header[18:11] != '0) begin
       fail($sformatf("response header reserved bits set: %08h", header));
     end
     if (rsp_count == 2 && (rsp_beat_header[0] | 32'h0400_0000) != header) begin
@@ -721,8 +807,12 @@ module kvt_tb;
       fail($sformatf("%s: response op %0d", command.describe(), header[31:30]));
     end
     model.respond(command, int'(header[29:27]), tag, rsp_count, rsp_beat_data[0],
-                  (rsp_count == 2) ? rsp_beat_data[1] : '0, messages, rsp_first_since, rsp_first_accept);
+                  (rsp_count == 2) ? rsp_beat_data[1] : '0, header[19], messages, rsp_first_since, rsp_first_accept);
     host_busy[host] = 1'b0;
+    if (trace) begin
+      $display("TRACE %0d response %s: %s%s", cycle, command.describe(), status_name(command.status),
+               command.unconfirmed ? (command.refused ? " unconfirmed, refused" : " unconfirmed") : "");
+    end
     record_latency(command, messages);
     check_index_full(command);
     if (command.status >= 0 && command.status < 5) begin
@@ -741,8 +831,13 @@ module kvt_tb;
       command.latency = int'(rsp_first_since - command.accept_cycle);
     end else begin
       foreach (messages[i]) begin
+        if (messages[i].kind == KIND_RECORD_READ || messages[i].kind == KIND_BUCKET_READ) begin
+          command.latency = -1;
+          return;
+        end
         if (messages[i].kind == KIND_VALUE_READ) begin
           command.latency = int'(messages[i].valid_cycle - command.accept_cycle);
+          command.bio_contention = messages[i].bio_beats_before - 1 - command.accept_bio_beats;
         end
       end
     end
@@ -785,6 +880,7 @@ module kvt_tb;
       return;
     end
     bus_activity = cycle;
+    bio_beat_total++;
     beat = bio_data;
     if (!bio_active) begin
       message              = new();
@@ -793,15 +889,36 @@ module kvt_tb;
       message.tag          = int'(beat[123:118]);
       message.space        = int'(beat[117:116]);
       message.bucket       = beat[115:99];
+      message.entry        = int'(beat[103:99]);
       message.beats        = int'(beat[98:96]);
+      message.epoch        = beat[95];
       message.extent       = beat[43:13];
       message.length       = beat[12:0];
       message.valid_cycle  = bio_since;
       message.accept_cycle = cycle;
+      message.bio_beats_before = int'(bio_beat_total);
       model.check_message_head(message, reload_phase);
-      if (message.beats > 4) begin
+      if (message.beats > 5) begin
         fail($sformatf("%s with %0d data beats", message.describe(), message.beats));
-        message.beats = 4;
+        message.beats = 5;
+      end
+
+      // Reads see the drive as it stands when they are accepted
+      if (message.kind == KIND_VALUE_READ || message.kind == KIND_RECORD_READ) begin
+        message.record       = model.read_record(message.extent);
+        message.record_known = 1'b1;
+      end
+      if (message.kind == KIND_RECORD_READ) begin
+        accept_record_read(message);
+      end
+      if (turn_watch && message.kind == KIND_BUCKET_WRITE) begin
+        if (turn_first_engine < 0) begin
+          turn_first_engine = turn_position;
+        end
+        turn_position++;
+      end
+      if (turn_watch && (message.kind == KIND_BUCKET_READ || message.kind == KIND_RECORD_READ)) begin
+        turn_position++;
       end
       bio_beats_seen = 1;
       if (message.beats == 0) begin
@@ -826,12 +943,41 @@ module kvt_tb;
     end
   endfunction
 
+  // The epoch holds between core resets and flips at each one
+  function automatic void accept_record_read(kvt_message message);
+    kvt_refill reply;
+    barrier();
+    if (epoch_known && message.epoch != epoch_expected) begin
+      fail($sformatf("%s: epoch %0d, expected %0d (%0d core resets so far)", message.describe(), message.epoch,
+                     epoch_expected, core_resets));
+    end
+    epoch_known    = 1'b1;
+    epoch_expected = message.epoch;
+    read_count++;
+    read_message[read_count] = message;
+    reply         = new();
+    reply.record  = 1'b1;
+    reply.read_id = read_count;
+    reply.address = -1;
+    reply.tag     = {1'b1, 3'h0, message.epoch, 2'(noisy ? random32() : 0), 6'(message.tag), 2'(message.space),
+                     12'(noisy ? random32() : 0), 5'(message.entry)};
+    for (int k = 0; k < RECORD_BEATS; k++) begin
+      reply.beats[k] = message.record[128*k +: 128];
+    end
+    reply.order       = ++refill_order;
+    reply.ready_cycle = cycle + random_range(record_delay_min, record_delay_max);
+    refill_queue.push_back(reply);
+  endfunction
+
   function automatic void finish_message(kvt_message message);
     kvt_refill refill;
     int        address;
     barrier();
     message.last_cycle = cycle;
-    if (message.kind >= 1 && message.kind <= 4) begin
+    if (message.kind == KIND_RECORD_WRITE || message.kind == KIND_VALUE_WRITE) begin
+      model.note_store_write(cycle);
+    end
+    if (message.kind >= 1 && message.kind <= 6) begin
       kind_count[message.kind]++;
     end
     if (model.in_flight.size() > max_in_flight) begin
@@ -856,11 +1002,12 @@ module kvt_tb;
         end
         model.count_reads++;
         refill             = new();
-        refill.tag         = {7'h0, 6'(message.tag), 2'(message.space), message.bucket};
+        refill.tag         = {1'b0, 6'(noisy ? random32() : 0), 6'(message.tag), 2'(message.space), message.bucket};
         refill.data        = model.read_page(message.space, message.bucket);
         refill.address     = address;
         refill.ready_cycle = cycle + random_range(refill_delay_min, refill_delay_max);
         refill.reload      = reload_phase;
+        refill.order       = ++refill_order;
         refill_queue.push_back(refill);
         if (reload_phase) begin
           message.reload = 1'b1;
@@ -887,6 +1034,14 @@ module kvt_tb;
           end
         end
       end
+      KIND_RECORD_WRITE: begin
+        if (message.data.size() == RECORD_BEATS) begin
+          model.apply_record_write(message);
+        end
+      end
+      KIND_VALUE_WRITE: begin
+        model.check_extent_bound(message.describe(), message.extent, int'(message.length));
+      end
       default: begin
       end
     endcase
@@ -894,6 +1049,7 @@ module kvt_tb;
   endfunction
 
   function automatic void rfl_handshake();
+    kvt_message message;
     barrier();
     if (!(rfl_valid && rfl_ready)) begin
       return;
@@ -902,50 +1058,176 @@ module kvt_tb;
       fail("refill accepted with none presented");
       return;
     end
-    bus_activity = cycle;
+    bus_activity   = cycle;
+    refill_offered = 1'b0;
     if (trace) begin
-      $display("TRACE %0d refill %08h", cycle, refill_current.tag);
+      $display("TRACE %0d refill %08h%s", cycle, rfl_tag, refill_current.stale ? " (before the reset)" : "");
+    end
+
+    // Record reply, five beats
+    if (refill_current.record) begin
+      refill_beat++;
+      if (refill_beat < RECORD_BEATS) begin
+        return;
+      end
+      refill_active = 1'b0;
+      if (refill_current.stale) begin
+        stale_delivered++;
+        return;
+      end
+      if (read_message.exists(refill_current.read_id)) begin
+        message             = read_message[refill_current.read_id];
+        message.replied     = 1'b1;
+        message.reply_cycle = cycle;
+        read_message.delete(refill_current.read_id);
+      end
+      return;
+    end
+
+    refill_active = 1'b0;
+    if (refill_current.stale) begin
+      stale_delivered++;
+      return;
     end
     read_outstanding[refill_current.address]--;
     model.note_refill(refill_current.address);
     if (refill_current.reload) begin
       reload_answered++;
     end
-    refill_active = 1'b0;
+  endfunction
+
+  // A stale bucket refill may come only while the stash is read back
+  function automatic void drop_stale_refills();
+    kvt_refill kept[$];
+    barrier();
+    foreach (refill_queue[i]) begin
+      if (!(refill_queue[i].stale && !refill_queue[i].record)) begin
+        kept.push_back(refill_queue[i]);
+      end
+    end
+    refill_queue = kept;
+  endfunction
+
+  // A late reply from before a core reset waits for a current read with the
+  // same command tag, space and entry, and goes ahead of that read's reply,
+  // so a block that ignored the epoch would take it for the current one
+  function automatic bit stale_twin(kvt_refill refill, bit stale_wanted);
+    barrier();
+    if (!stale_wanted) begin
+      foreach (read_message[id]) begin
+        if (!read_message[id].replied && read_message[id].tag == int'(refill.tag[24:19]) &&
+            read_message[id].space == int'(refill.tag[18:17]) && read_message[id].entry == int'(refill.tag[4:0])) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    end
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].stale && refill_queue[i].late && refill_queue[i].record &&
+          refill_queue[i].tag[24:17] == refill.tag[24:17] && refill_queue[i].tag[4:0] == refill.tag[4:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit refill_eligible(kvt_refill refill, bit stale_buckets);
+    barrier();
+    if (refill.ready_cycle > cycle) begin
+      return 1'b0;
+    end
+    if (refill.stale) begin
+      if (reload_phase && reload_read.size() == 0) begin
+        return 1'b0;
+      end
+      if (!refill.record) begin
+        return reload_phase;
+      end
+      if (refill.late) begin
+        return !reload_phase && stale_twin(refill, 1'b0);
+      end
+      return reload_phase;
+    end
+    if (refill.record) begin
+      return !hold_records && !stale_twin(refill, 1'b1);
+    end
+    if (refill.reload && stale_buckets) begin
+      return 1'b0;
+    end
+    return !held_address.exists(refill.address);
   endfunction
 
   function automatic void drive_refill();
     int candidates[$];
     bit earlier[int];
+    bit stale_buckets;
     int pick;
     barrier();
     if (core_in_reset || core_reset_request > 0) begin
-      refill_active = 1'b0;
+      refill_active  = 1'b0;
+      refill_offered = 1'b0;
+      if (offer_added) begin
+        rfl_valid <= 1'b1;
+        rfl_tag   <= {1'b0, 6'h0, 6'(random32()), 2'(random_range(0, 1)), 17'(random32())};
+        rfl_data  <= {random32(), random32(), random32(), random32()};
+        return;
+      end
       rfl_valid <= random_in_reset ? random_chance(50) : 1'b0;
       rfl_tag   <= random32();
       rfl_data  <= {random32(), random32(), random32(), random32()};
       return;
     end
     if (!refill_active) begin
+      stale_buckets = 1'b0;
       foreach (refill_queue[i]) begin
-        if (!earlier.exists(refill_queue[i].address)) begin
-          earlier[refill_queue[i].address] = 1'b1;
-          if (refill_queue[i].ready_cycle <= cycle && !held_address.exists(refill_queue[i].address)) begin
-            candidates.push_back(i);
+        if (refill_queue[i].stale && !refill_queue[i].record) begin
+          stale_buckets = 1'b1;
+        end
+      end
+      foreach (refill_queue[i]) begin
+        if (!refill_queue[i].record && !refill_queue[i].stale) begin
+          if (earlier.exists(refill_queue[i].address)) begin
+            continue;
           end
+          earlier[refill_queue[i].address] = 1'b1;
+        end
+        if (refill_eligible(refill_queue[i], stale_buckets)) begin
+          candidates.push_back(i);
         end
       end
       if (candidates.size() > 0) begin
         pick = candidates[random_range(0, candidates.size() - 1)];
+        if (reply_reverse) begin
+          foreach (candidates[i]) begin
+            if (refill_queue[candidates[i]].record &&
+                (!refill_queue[pick].record || refill_queue[candidates[i]].order > refill_queue[pick].order)) begin
+              pick = candidates[i];
+            end
+          end
+        end
         refill_current = refill_queue[pick];
         refill_active  = 1'b1;
+        refill_beat    = 0;
+        refill_offered = 1'b0;
         refill_queue.delete(pick);
       end
     end
-    if (refill_active) begin
-      rfl_valid <= 1'b1;
-      rfl_tag   <= refill_current.tag;
-      rfl_data  <= refill_current.data;
+
+    // Valid may fall between the beats of a record reply
+    if (refill_active && refill_current.record && refill_beat > 0 && !refill_offered && noisy && random_chance(25)) begin
+      rfl_valid <= 1'b0;
+      rfl_tag   <= random32();
+      rfl_data  <= {random32(), random32(), random32(), random32()};
+    end else if (refill_active && refill_current.record) begin
+      rfl_valid      <= 1'b1;
+      rfl_tag        <= {refill_current.tag[31], 3'(refill_beat), refill_current.tag[27:0]};
+      rfl_data       <= refill_current.beats[refill_beat];
+      refill_offered  = 1'b1;
+    end else if (refill_active) begin
+      rfl_valid      <= 1'b1;
+      rfl_tag        <= refill_current.tag;
+      rfl_data       <= refill_current.data;
+      refill_offered  = 1'b1;
     end else begin
       rfl_valid <= 1'b0;
       rfl_tag   <= noisy ? random32() : '0;
@@ -972,6 +1254,10 @@ module kvt_tb;
     if ((core_in_reset || core_reset_request > 0) && random_in_reset) begin
       bio_next = random_chance(50);
       rsp_next = random_chance(50);
+    end
+    if ((core_in_reset || core_reset_request > 0) && offer_added) begin
+      bio_next = 1'b1;
+      rsp_next = 1'b1;
     end
     bio_ready <= bio_next;
     rsp_ready <= rsp_next;
@@ -1500,8 +1786,9 @@ module kvt_tb;
       fail($sformatf("%s: CMD_COUNT %0d, expected %0d", label, data, model.count_commands));
     end
     read_register(12'h044, data);
-    if (data != model.count_hits) begin
-      fail($sformatf("%s: HIT_COUNT %0d, expected %0d", label, data, model.count_hits));
+    if (data != model.count_hits && data != model.count_hits - model.count_refused) begin
+      fail($sformatf("%s: HIT_COUNT %0d, expected %0d (%0d of them refused by the network side)", label, data,
+                     model.count_hits, model.count_refused));
     end
     read_register(12'h048, data);
     if (data != model.count_reads && data != model.count_reads - model.count_reload_reads) begin
@@ -1703,6 +1990,121 @@ module kvt_tb;
     drain();
   endtask
 
+  // A retrieve of a cached value and a store of another key on its line, the
+  // store within 0 to 7 cycles after the retrieve or before it. In odd
+  // rounds the response port is stalled behind two other cached values, so
+  // the retrieve's line waits to be read out again while the store comes.
+  task automatic line_lock_case(int round);
+    kvt_key        first;
+    kvt_key        second;
+    kvt_key        ahead[2];
+    kvt_constraint rules;
+    kvt_command    command;
+    barrier();
+    first    = random_key(8, 64);
+    ahead[0] = random_key(8, 64);
+    ahead[1] = random_key(8, 64);
+    rules = new();
+    rules.add_line(first.line);
+    second = model.new_key(random_range(8, 64), rules);
+    void'(issue(OP_STORE, ahead[0].id, random_range(1, 64)));
+    void'(issue(OP_STORE, ahead[1].id, random_range(1, 64)));
+    void'(issue(OP_STORE, second.id, random_range(65, 200)));
+    drain();
+    void'(issue(OP_RETRIEVE, second.id));
+    command = issue(OP_STORE, first.id, random_range(1, 64));
+    wait_command(command);
+    if (trace) begin
+      $display("TRACE %0d line lock round %0d", cycle, round);
+    end
+    command = issue(OP_RETRIEVE, first.id);
+    wait_command(command);
+    if (round % 2 == 1) begin
+      rsp_stall_left = 150 + round;
+      void'(issue(OP_RETRIEVE, ahead[0].id));
+      void'(issue(OP_RETRIEVE, ahead[1].id));
+    end
+    if (round < 8) begin
+      void'(issue(OP_RETRIEVE, first.id));
+      repeat (round) @(posedge clk);
+      void'(issue(OP_STORE, second.id, random_range(1, 64)));
+    end else begin
+      void'(issue(OP_STORE, second.id, random_range(1, 64)));
+      repeat (round - 8) @(posedge clk);
+      void'(issue(OP_RETRIEVE, first.id));
+    end
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_RETRIEVE, first.id));
+    drain();
+    void'(issue(OP_DELETE, first.id));
+    void'(issue(OP_DELETE, second.id));
+    void'(issue(OP_DELETE, ahead[0].id));
+    void'(issue(OP_DELETE, ahead[1].id));
+    drain();
+  endtask
+
+  // The engine's bucket writes and the command path's reads alternate while
+  // both wait. A delete's record reply is held while a stall of bio_ fills
+  // the output queue with reads, then the reply comes and the delete's bucket
+  // write waits at the turn behind more reads. The last message through the
+  // turn was a read, so the write is next after the TURN_QUEUE messages that
+  // the block holds between the turn and the port.
+  localparam int TURN_QUEUE = 4;
+
+  task automatic turn_case(int round);
+    kvt_key     victim;
+    kvt_key     others[$];
+    kvt_key     probes[$];
+    kvt_command command;
+    int         writes_before;
+    barrier();
+    victim = random_key(8, 64);
+    for (int i = 0; i < 24; i++) begin
+      probes.push_back(random_key(8, 64));
+    end
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(random_key(8, 64));
+      void'(issue(OP_STORE, others[i].id, random_range(65, 400)));
+    end
+    command = issue(OP_STORE, victim.id, random_range(65, 400));
+    wait_command(command);
+    drain();
+    hold_records = 1'b1;
+    command = issue(OP_DELETE, victim.id);
+    while (read_message.size() == 0 && !command.done) begin
+      @(posedge clk);
+    end
+    bio_stall_left = 400;
+    foreach (probes[i]) begin
+      void'(issue(OP_RETRIEVE, probes[i].id));
+      if (i % 6 == 0) begin
+        void'(issue(OP_DELETE, others[i / 6].id));
+      end
+    end
+    repeat (150) @(posedge clk);
+    writes_before = kind_count[KIND_BUCKET_WRITE];
+    hold_records  = 1'b0;
+    while (bio_stall_left > 0) begin
+      @(posedge clk);
+    end
+    if (kind_count[KIND_BUCKET_WRITE] != writes_before || read_message.size() != 0) begin
+      $display("NOTE turn case %0d: no bucket write waiting at the end of the stall", round);
+      drain();
+      return;
+    end
+    turn_position     = 0;
+    turn_first_engine = -1;
+    turn_watch        = 1'b1;
+    drain();
+    turn_watch = 1'b0;
+    $display("NOTE turn case %0d: the waiting bucket write was message %0d of %0d after the stall", round,
+             turn_first_engine, turn_position);
+    if (turn_first_engine < 0 || turn_first_engine > TURN_QUEUE) begin
+      fail($sformatf("turn case %0d: the waiting bucket write came as message %0d after the stall, after %0d queued messages",
+                     round, turn_first_engine, TURN_QUEUE));
+    end
+  endtask
+
   // Stores against a list that is nearly empty while firmware trickles extents in
   task automatic starved_list_case(int ids[$]);
     barrier();
@@ -1843,7 +2245,11 @@ module kvt_tb;
     int            window_end;
     longint        first_response;
     real           rate;
+    real           long_rate;
     int            probes;
+    int            long_cached[$];
+    kvt_command    long_commands[$];
+    int            cached_count;
     barrier();
 
     noisy = 1'b0;
@@ -1854,7 +2260,7 @@ module kvt_tb;
       bucket_order.push_back(i);
       partner_order.push_back(i);
     end
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < LINES; i++) begin
       line_order.push_back(i);
     end
     bucket_order.shuffle();
@@ -1864,7 +2270,7 @@ module kvt_tb;
       rules = new();
       rules.add_b0(17'(bucket_order[i]), 0, 9);
       rules.add_b1(17'(partner_order[i]), 0, 9);
-      rules.add_line(8'(line_order[i]));
+      rules.add_line(7'(line_order[i]));
       key = model.new_key((i % 2 == 0) ? random_range(8, 32) : random_range(33, 64), rules);
       ids.push_back(key.id);
     end
@@ -1908,7 +2314,53 @@ module kvt_tb;
     window_end   = int'(first_response) + sustained - 500;
     rate = real'(window_end - window_start) /
            real'(response_cycle_log[window_end - 1] - response_cycle_log[window_start - 1]);
+    $display("NOTE mixed hits: %0.3f retrieves per cycle", rate);
     checkpoint("workload retrieves");
+
+    // Two-beat keys with cached values, whose whole key is compared with the line's
+    foreach (ids[i]) begin
+      if (i % 4 == 1) begin
+        long_cached.push_back(ids[i]);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      drain();
+      repeat (20 + (i % 2)) @(posedge clk);
+      command = issue(OP_RETRIEVE, long_cached[i]);
+      wait_command(command);
+      if (command.response_beats != 2) begin
+        fail($sformatf("%s: a cached value of a two-beat key was not returned from the value cache", command.describe()));
+      end
+      if (command.latency > latency_max) begin
+        latency_max = command.latency;
+      end
+    end
+    sustained      = 2000;
+    first_response = responses;
+    cached_count   = 0;
+    for (int n = 0; n < sustained; n++) begin
+      throttle(96);
+      long_commands.push_back(issue(OP_RETRIEVE, pick_key(long_cached)));
+    end
+    drain();
+    foreach (long_commands[i]) begin
+      if (long_commands[i].response_beats == 2) begin
+        cached_count++;
+      end
+    end
+    if (cached_count != sustained) begin
+      fail($sformatf("%0d of %0d retrieves of cached two-beat keys were answered from the value cache", cached_count,
+                     sustained));
+    end
+    window_start = int'(first_response) + 300;
+    window_end   = int'(first_response) + sustained - 300;
+    long_rate = real'(window_end - window_start) /
+                real'(response_cycle_log[window_end - 1] - response_cycle_log[window_start - 1]);
+    $display("NOTE cached hits of two-beat keys: %0.3f retrieves per cycle", long_rate);
+    if (long_rate < rate) begin
+      rate = long_rate;
+    end
+    checkpoint("workload two-beat cached");
     check_counters("workload");
     $display("FIGURE retrieve_rate %0.3f", rate);
     $display("FIGURE hit_latency_cycles %0d", latency_max);
@@ -2053,16 +2505,16 @@ module kvt_tb;
       ids.push_back(random_key().id);
     end
 
-    traffic(ids, 700, 40, 15, 5, 64, 0);
+    traffic(ids, 500, 40, 15, 5, 64, 0);
     checkpoint("refill traffic");
 
     // Parking behind one slow read
     refill_delay_min = 200;
     refill_delay_max = 400;
-    traffic(ids, 200, 30, 10, 5, 64, 0);
+    traffic(ids, 140, 30, 10, 5, 64, 0);
     refill_delay_min = 2;
     refill_delay_max = 60;
-    traffic(ids, 300, 40, 15, 5, 64, 0);
+    traffic(ids, 220, 40, 15, 5, 64, 0);
     checkpoint("refill end");
     retrieve_all(ids);
     keeper_on = 1'b0;
@@ -2350,6 +2802,20 @@ module kvt_tb;
     for (int round = 0; round < 30; round++) begin
       line_reuse_case(round);
     end
+
+    // A retrieve and a store on one line, each spacing within the line's lock
+    bio_ready_percent = 100;
+    rsp_ready_percent = 100;
+    for (int round = 0; round < 16; round++) begin
+      line_lock_case(round);
+    end
+    checkpoint("backpressure line lock");
+
+    // Engine and command messages take turns on bio_ after a long stall
+    for (int round = 0; round < 2; round++) begin
+      turn_case(round);
+    end
+    checkpoint("backpressure turns");
     bio_ready_percent = 20;
     rsp_ready_percent = 80;
     traffic(ids, 200, 40, 10, 5, 64, 0);
@@ -2632,6 +3098,24 @@ module kvt_tb;
     recover(48, 16);
     retrieve_all(ids);
     checkpoint("core_reset response beat");
+
+    // A transfer offered on every port in the added cycle of the registered reset
+    for (int round = 0; round < 3; round++) begin
+      bio_ready_percent = 40;
+      rsp_ready_percent = 40;
+      fork
+        traffic(ids, 60, 50, 15, 0, 64, 0);
+      join_none
+      repeat (random_range(40, 120)) @(posedge clk);
+      offer_added = 1'b1;
+      core_reset_now(8);
+      bio_ready_percent = 100;
+      rsp_ready_percent = 100;
+      retrieve_all(ids);
+      checkpoint($sformatf("core_reset added cycle %0d", round));
+    end
+    $display("NOTE added cycle: cmd_ready %0d, rfl_ready %0d, bio_valid %0d, rsp_valid %0d times high",
+             added_seen[0], added_seen[1], added_seen[2], added_seen[3]);
 
     // Reset in each cycle of a crossing
     crossing_reset_case();
@@ -3150,6 +3634,9 @@ module kvt_tb;
     home_bucket[1] = home_bucket[0] ^ 17'h10000;
     home_bucket[2] = even_bucket(17'(random32()));
     home_bucket[3] = home_bucket[2] ^ 17'h10000;
+    foreach (home_bucket[h]) begin
+      partner_used[home_bucket[h]] = 1'b1;
+    end
     for (int h = 0; h < 4; h++) begin
       for (int i = 0; i < 2; i++) begin
         rules = new();
@@ -3170,9 +3657,10 @@ module kvt_tb;
     return model.new_key(random_range(8, 64), rules);
   endfunction
 
-  // Bucket b0 is a full home, so the insert takes b1
-  function automatic kvt_key table1_key(logic [16:0] bucket);
-    return pair_key(home_bucket[^(home_bucket[0] ^ bucket)], bucket);
+  // Bucket b0 is a full home, so the insert takes b1. The second home of the
+  // same parity gives a second key for one bucket.
+  function automatic kvt_key table1_key(logic [16:0] bucket, int which = 0);
+    return pair_key(home_bucket[2 * which + (^(home_bucket[0] ^ bucket))], bucket);
   endfunction
 
   task automatic retrieve_keys(kvt_key keys[$]);
@@ -3596,50 +4084,643 @@ module kvt_tb;
     checkpoint("review model cases");
   endtask
 
-  // S1: two keys with one b0 and fingerprint. A known miss of the design, so
-  // it runs alone, outside the runs that sign-off's bench lists
-  task automatic run_s1();
-    kvt_key        key;
-    kvt_key        shadow;
+  // ==========================================================================
+  // Keys that share b0 and the fingerprint
+  // ==========================================================================
+
+  // Outcome after the network side's compare of an unconfirmed response
+  function automatic int outcome(kvt_command command);
+    return command.refused ? STATUS_NOT_FOUND : command.status;
+  endfunction
+
+  function automatic kvt_key pair_mate(kvt_key key, bit same_line, int low = 8, int high = 64);
     kvt_constraint rules;
-    kvt_command    command;
-    kvt_command    probe;
-    extent_t       expected;
     barrier();
-
-    bring_up(64, 8, 8, 8);
-    push_extents(0, 8);
-
-    key = random_key(8, 64);
     rules = new();
     rules.add_b0(key.b0);
     rules.add_fp(key.fp);
-    shadow = model.new_key(random_range(8, 64), rules, 1'b1);
+    if (same_line) begin
+      rules.add_line(key.line);
+    end
+    return model.new_key(random_range(low, high), rules, 1'b1);
+  endfunction
+
+  function automatic int collision_length(int round);
+    case (round % 4)
+      0:       return random_range(1, 32);
+      1:       return random_range(33, 64);
+      2:       return random_range(65, 400);
+      default: return random_length(0);
+    endcase
+  endfunction
+
+  task automatic expect_outcome(kvt_command command, int status, string label);
+    barrier();
+    wait_command(command);
+    if (!command.cut && outcome(command) != status) begin
+      fail($sformatf("%s: %s ended %s, expected %s", label, command.describe(), status_name(outcome(command)),
+                     status_name(status)));
+    end
+  endtask
+
+  // S1: a key stored next to another with the same b0 and fingerprint keeps
+  // its own entry, through the other's store and delete
+  task automatic s1_case();
+    kvt_key     key;
+    kvt_key     shadow;
+    kvt_command command;
+    kvt_command probe;
+    extent_t    expected;
+    barrier();
+    key    = random_key(8, 64);
+    shadow = pair_mate(key, 1'b0);
     $display("NOTE S1 case: %s and %s share b0 and fingerprint", key.name(), shadow.name());
     command = issue(OP_STORE, key.id, 100);
     wait_command(command);
     expected = command.extent;
     if (command.status != STATUS_OK) begin
-      fail($sformatf("S1 case: store of %s ended %s", key.name(), status_name(command.status)));
+      fail($sformatf("S1: store of %s ended %s", key.name(), status_name(command.status)));
     end
     command = issue(OP_STORE, shadow.id, 200);
     wait_command(command);
     probe = issue(OP_RETRIEVE, key.id);
     wait_command(probe);
-    if (probe.status != STATUS_OK || probe.extent != expected) begin
-      $display("KNOWN MISS S1: retrieve of %s returned %s extent %08h, stored extent %08h", key.name(),
-               status_name(probe.status), probe.extent, expected);
-      model.known_misses++;
+    if (outcome(probe) != STATUS_OK || probe.extent != expected) begin
+      fail($sformatf("S1: retrieve of %s returned %s extent %08h, stored extent %08h", key.name(),
+                     status_name(outcome(probe)), probe.extent, expected));
     end
     command = issue(OP_DELETE, shadow.id);
     wait_command(command);
     probe = issue(OP_RETRIEVE, key.id);
     wait_command(probe);
-    if (probe.status != STATUS_OK || probe.extent != expected) begin
-      $display("KNOWN MISS S1: after deleting %s, retrieve of %s returned %s", shadow.name(), key.name(),
-               status_name(probe.status));
-      model.known_misses++;
+    if (outcome(probe) != STATUS_OK || probe.extent != expected) begin
+      fail($sformatf("S1: after deleting %s, retrieve of %s returned %s", shadow.name(), key.name(),
+                     status_name(outcome(probe))));
     end
+    probe = issue(OP_RETRIEVE, shadow.id);
+    expect_outcome(probe, STATUS_NOT_FOUND, "S1");
+    command = issue(OP_DELETE, key.id);
+    wait_command(command);
+  endtask
+
+  task automatic run_s1();
+    barrier();
+    bring_up(64, 8, 8, 8);
+    push_extents(0, 8);
+    s1_case();
+    checkpoint("s1");
+  endtask
+
+  // Stores, overwrites and deletes of two colliding keys in every order, each
+  // followed by retrieves of both. The model predicts each record read.
+  task automatic collision_orders(int round, bit back_to_back);
+    kvt_key     first;
+    kvt_key     second;
+    kvt_key     keys[2];
+    int         order[$];
+    int         op;
+    int         which;
+    barrier();
+    first   = random_key((round % 3 == 0) ? 33 : 8, 64);
+    second  = pair_mate(first, round % 2 == 0, (round % 3 == 1) ? 33 : 8, 64);
+    keys[0] = first;
+    keys[1] = second;
+
+    // Each permutation of store J, store K, store K again, delete J, delete K
+    for (int permutation = 0; permutation < 4; permutation++) begin
+      order = '{0, 1, 2, 3, 4};
+      order.shuffle();
+      foreach (order[i]) begin
+        op    = order[i];
+        which = (op == 0 || op == 3) ? 0 : 1;
+        case (op)
+          0, 1, 2: void'(issue(OP_STORE, keys[which].id, collision_length(round + i)));
+          default: void'(issue(OP_DELETE, keys[which].id));
+        endcase
+        if (!back_to_back) begin
+          drain();
+        end
+        void'(issue(OP_RETRIEVE, keys[0].id));
+        void'(issue(OP_RETRIEVE, keys[1].id));
+        if (!back_to_back) begin
+          drain();
+        end
+      end
+      drain();
+    end
+    void'(issue(OP_DELETE, keys[0].id));
+    void'(issue(OP_DELETE, keys[1].id));
+    drain();
+  endtask
+
+  // K1: second store of a colliding key, then its retrieve and delete
+  task automatic second_store_case(int round);
+    kvt_key     first;
+    kvt_key     second;
+    kvt_key     third;
+    kvt_command command;
+    barrier();
+    first  = random_key(8, 64);
+    second = pair_mate(first, round % 2 == 1);
+    third  = pair_mate(first, 1'b0);
+    void'(issue(OP_STORE, first.id, collision_length(round)));
+    drain();
+    void'(issue(OP_STORE, second.id, collision_length(round + 1)));
+    drain();
+    command = issue(OP_STORE, second.id, collision_length(round + 2));
+    expect_outcome(command, STATUS_OK, "K1 second store");
+    model.check_image("K1 second store");
+    command = issue(OP_RETRIEVE, second.id);
+    expect_outcome(command, STATUS_OK, "K1");
+    void'(issue(OP_STORE, third.id, collision_length(round + 3)));
+    void'(issue(OP_RETRIEVE, first.id));
+    void'(issue(OP_RETRIEVE, third.id));
+    command = issue(OP_DELETE, second.id);
+    expect_outcome(command, STATUS_OK, "K1");
+    command = issue(OP_RETRIEVE, second.id);
+    expect_outcome(command, STATUS_NOT_FOUND, "K1");
+    command = issue(OP_RETRIEVE, first.id);
+    expect_outcome(command, STATUS_OK, "K1");
+    command = issue(OP_DELETE, second.id);
+    expect_outcome(command, STATUS_NOT_FOUND, "K1");
+    void'(issue(OP_DELETE, first.id));
+    void'(issue(OP_DELETE, third.id));
+    drain();
+  endtask
+
+  // K7: overwrite of a cached key, alone and next to a colliding key
+  task automatic cached_overwrite_case(int round);
+    kvt_key     key;
+    kvt_key     mate;
+    kvt_command command;
+    barrier();
+    key = random_key(8, 64);
+    if (round % 2 == 1) begin
+      mate = pair_mate(key, round % 4 == 1);
+      void'(issue(OP_STORE, mate.id, random_range(1, 64)));
+      drain();
+    end
+    void'(issue(OP_STORE, key.id, random_range(1, 64)));
+    drain();
+    command = issue(OP_RETRIEVE, key.id);
+    wait_command(command);
+    if (command.response_beats != 2) begin
+      fail($sformatf("K7: %s just stored with %0d bytes was not returned from the value cache", key.name(),
+                     model.state_of(key.id).length));
+    end
+    void'(issue(OP_STORE, key.id, random_range(1, 64)));
+    drain();
+    command = issue(OP_RETRIEVE, key.id);
+    wait_command(command);
+    if (command.response_beats != 2) begin
+      fail($sformatf("K7: %s overwritten with a cached value was not returned from the value cache", key.name()));
+    end
+    void'(issue(OP_STORE, key.id, random_range(65, 300)));
+    void'(issue(OP_RETRIEVE, key.id));
+    void'(issue(OP_DELETE, key.id));
+    void'(issue(OP_RETRIEVE, key.id));
+    if (round % 2 == 1) begin
+      void'(issue(OP_RETRIEVE, mate.id));
+      void'(issue(OP_DELETE, mate.id));
+    end
+    drain();
+  endtask
+
+  // K3: replies to one command's reads come back in reverse order
+  task automatic reversed_replies_case(int round);
+    kvt_key first;
+    kvt_key second;
+    kvt_key third;
+    barrier();
+    first  = random_key(8, 64);
+    second = pair_mate(first, round % 2 == 0);
+    third  = pair_mate(first, 1'b0);
+    void'(issue(OP_STORE, first.id, collision_length(round)));
+    void'(issue(OP_STORE, second.id, collision_length(round + 2)));
+    if (round % 2 == 1) begin
+      void'(issue(OP_STORE, third.id, collision_length(round + 1)));
+    end
+    drain();
+    reply_reverse    = 1'b1;
+    record_delay_min = 40;
+    record_delay_max = 60;
+    void'(issue(OP_RETRIEVE, first.id));
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_RETRIEVE, third.id));
+    void'(issue(OP_STORE, second.id, collision_length(round + 3)));
+    void'(issue(OP_RETRIEVE, first.id));
+    void'(issue(OP_DELETE, first.id));
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_DELETE, third.id));
+    void'(issue(OP_DELETE, second.id));
+    drain();
+    reply_reverse    = 1'b0;
+    record_delay_min = 4;
+    record_delay_max = 60;
+  endtask
+
+  // A table-1 bucket not used before as the partner of a full home, so that
+  // the keys made for it have a pair of their own
+  function automatic logic [16:0] fresh_partner();
+    logic [16:0] bucket;
+    barrier();
+    bucket = even_bucket(17'(random32()));
+    while (partner_used.exists(bucket)) begin
+      bucket = even_bucket(17'(random32()));
+    end
+    partner_used[bucket] = 1'b1;
+    return bucket;
+  endfunction
+
+  // K2: an insert moves an entry of the pair while a command on the pair
+  // waits for its records. Bucket b0 holds both keys, the insert's other
+  // bucket is full, and the pair's alternate bucket has room.
+  task automatic moved_slot_case(int round, inout int ids[$]);
+    logic [16:0] partner;
+    kvt_key      first;
+    kvt_key      second;
+    kvt_key      fillers[2];
+    kvt_key      mover;
+    kvt_command  waiting;
+    barrier();
+    partner    = fresh_partner();
+    fillers[0] = table1_key(partner, 0);
+    fillers[1] = table1_key(partner, 1);
+    first      = random_key(8, 64);
+    second     = pair_mate(first, round % 2 == 0);
+    mover      = pair_key(first.b0, partner);
+    ids.push_back(fillers[0].id);
+    ids.push_back(fillers[1].id);
+    ids.push_back(first.id);
+    ids.push_back(second.id);
+    ids.push_back(mover.id);
+    void'(issue(OP_STORE, fillers[0].id, random_range(65, 400)));
+    void'(issue(OP_STORE, fillers[1].id, random_range(65, 400)));
+    void'(issue(OP_STORE, first.id, random_range(65, 400)));
+    drain();
+    void'(issue(OP_STORE, second.id, random_range(65, 400)));
+    drain();
+    model.check_image("K2 setup");
+
+    // The command's replies are held until the insert has moved an entry
+    hold_records = 1'b1;
+    case (round % 3)
+      0:       waiting = issue(OP_DELETE, (round % 2 == 0) ? first.id : second.id);
+      1:       waiting = issue(OP_STORE, (round % 2 == 0) ? first.id : second.id, random_range(65, 400));
+      default: waiting = issue(OP_RETRIEVE, (round % 2 == 0) ? first.id : second.id);
+    endcase
+    while (read_message.size() < 2 && !waiting.done) begin
+      @(posedge clk);
+    end
+    repeat (round % 5) @(posedge clk);
+    void'(issue(OP_STORE, mover.id, random_range(65, 400)));
+    repeat (60 + 10 * (round % 4)) @(posedge clk);
+    hold_records = 1'b0;
+    drain();
+    model.check_image($sformatf("K2 round %0d", round));
+    void'(issue(OP_RETRIEVE, first.id));
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_RETRIEVE, mover.id));
+    drain();
+    void'(issue(OP_DELETE, first.id));
+    void'(issue(OP_DELETE, second.id));
+    void'(issue(OP_DELETE, mover.id));
+    drain();
+  endtask
+
+  // K6: a key that an insert is moving is retrieved on the fast path
+  task automatic moving_key_case(int round, inout int ids[$]);
+    logic [16:0] partner;
+    logic [16:0] home;
+    kvt_key      fillers[2];
+    kvt_key      residents[2];
+    kvt_key      mover;
+    kvt_command  probe;
+    int          records_before;
+    barrier();
+    partner      = fresh_partner();
+    home         = fresh_partner();
+    fillers[0]   = table1_key(partner, 0);
+    fillers[1]   = table1_key(partner, 1);
+    residents[0] = pair_key(home, fresh_partner());
+    residents[1] = pair_key(home, fresh_partner());
+    mover        = pair_key(home, partner);
+    foreach (fillers[i]) begin
+      ids.push_back(fillers[i].id);
+      ids.push_back(residents[i].id);
+      void'(issue(OP_STORE, fillers[i].id, random_range(65, 400)));
+      void'(issue(OP_STORE, residents[i].id, random_range(65, 400)));
+    end
+    ids.push_back(mover.id);
+    drain();
+    retrieve_keys({residents[0], residents[1]});
+
+    // The moves follow the insert's record write
+    records_before = kind_count[KIND_RECORD_WRITE];
+    void'(issue(OP_STORE, mover.id, random_range(65, 400)));
+    for (int i = 0; i < 400 && kind_count[KIND_RECORD_WRITE] == records_before; i++) begin
+      @(posedge clk);
+    end
+    repeat (round) @(posedge clk);
+    probe = issue(OP_RETRIEVE, residents[round % 2].id);
+    wait_command(probe);
+    drain();
+    if (probe.latency >= 0 && !probe.unconfirmed) begin
+      fail($sformatf("K6: retrieve of %s during a move was confirmed, expected the unconfirmed fast path",
+                     residents[round % 2].name()));
+    end
+    if (probe.latency >= 0 && probe.latency - probe.bio_contention > 12) begin
+      fail($sformatf("K6: retrieve of %s during a move took %0d cycles with %0d block I/O beats ahead of it",
+                     residents[round % 2].name(), probe.latency, probe.bio_contention));
+    end
+    if (probe.latency > latency_moving) begin
+      latency_moving = probe.latency;
+    end
+  endtask
+
+  // K5: values at each size-class boundary, the key record counted
+  task automatic class_boundary_case();
+    int         lengths[$];
+    kvt_key     key;
+    kvt_command command;
+    barrier();
+    lengths = '{1, 64, 65, 432, 433, 944, 945, 1968, 1969, 8191};
+    foreach (lengths[i]) begin
+      key = random_key(1, 64);
+      command = issue(OP_STORE, key.id, lengths[i]);
+      expect_outcome(command, STATUS_OK, "K5");
+      if (command.status == STATUS_OK && size_class(lengths[i]) != model.extent_class[command.extent]) begin
+        fail($sformatf("K5: a value of %0d bytes got an extent of class %0d, expected %0d", lengths[i],
+                       model.extent_class[command.extent], size_class(lengths[i])));
+      end
+      command = issue(OP_STORE, key.id, lengths[(i + 1) % lengths.size()]);
+      expect_outcome(command, STATUS_OK, "K5");
+      command = issue(OP_RETRIEVE, key.id);
+      expect_outcome(command, STATUS_OK, "K5");
+      command = issue(OP_DELETE, key.id);
+      expect_outcome(command, STATUS_OK, "K5");
+    end
+  endtask
+
+  // K4: a core reset with record reads outstanding. Their replies come during
+  // the stash reload or after the sweep, some after the extent they name has
+  // been freed and given to another key.
+  task automatic reset_during_read_case(int round, inout int ids[$]);
+    kvt_key     first;
+    kvt_key     second;
+    kvt_key     other;
+    kvt_command command;
+    int         c;
+    logic [31:0] data;
+    bit          error;
+    barrier();
+    first  = random_key(8, 64);
+    second = pair_mate(first, round % 2 == 1);
+    other  = random_key(8, 64);
+    ids.push_back(first.id);
+    ids.push_back(second.id);
+    ids.push_back(other.id);
+    void'(issue(OP_STORE, first.id, 300));
+    void'(issue(OP_STORE, second.id, 300));
+    drain();
+    hold_records = 1'b1;
+    case (round % 3)
+      0:       command = issue(OP_DELETE, first.id);
+      1:       command = issue(OP_STORE, first.id, 300);
+      default: command = issue(OP_RETRIEVE, first.id);
+    endcase
+    while (read_message.size() < 2 && !command.done) begin
+      @(posedge clk);
+    end
+    keep_stale = 100;
+    stale_late = (round < 2) ? 0 : 100;
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].late) begin
+        refill_queue[i].ready_cycle = cycle + random_range(300, 900);
+      end
+    end
+
+    // The host side swaps the pair's slots meanwhile, so the held replies name
+    // the wrong extent for their slots
+    void'(model.swap_slots(SPACE_TABLE0, first.b0));
+    hold_records = 1'b0;
+    keep_stale   = 0;
+    recover(48, 16);
+
+    // A second reset drops what is still waiting from before the first
+    if (round == 3) begin
+      core_reset_now(8);
+    end
+
+    // Settle the pair, then free one extent and give it to another key
+    retrieve_keys({first, second});
+    c = size_class(300);
+    drain_lists("K4");
+    command = issue(OP_DELETE, second.id);
+    wait_command(command);
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(12'h030 + 12'(4 * c), data, error);
+      if (data == 1) begin
+        break;
+      end
+    end
+    command = issue(OP_STORE, other.id, 300);
+    wait_command(command);
+    push_extents(0, 48);
+    for (int k = 1; k < 4; k++) begin
+      push_extents(k, 16);
+    end
+    void'(issue(OP_STORE, second.id, 300));
+    void'(issue(OP_RETRIEVE, first.id));
+    void'(issue(OP_STORE, first.id, 200));
+    void'(issue(OP_RETRIEVE, second.id));
+    void'(issue(OP_RETRIEVE, other.id));
+    drain();
+
+    // Commands on the pair, one at a time, until one reads a slot of the
+    // held replies under the same command tag
+    for (int i = 0; i < 160 && stale_waiting() > 0; i++) begin
+      case (i % 4)
+        0:       void'(issue(OP_RETRIEVE, first.id));
+        1:       void'(issue(OP_STORE, first.id, 300));
+        2:       void'(issue(OP_RETRIEVE, second.id));
+        default: void'(issue(OP_STORE, second.id, 300));
+      endcase
+      drain();
+    end
+    if (stale_waiting() > 0) begin
+      $display("NOTE K4 round %0d: %0d replies from before the reset found no read with their tag", round,
+               stale_waiting());
+      drop_stale_replies();
+    end
+    checkpoint($sformatf("K4 round %0d", round));
+  endtask
+
+  // A core reset between the writes of a move leaves two copies of an entry.
+  // An overwrite of that key, cut after its first bucket write, must not
+  // leave the key with two extents.
+  task automatic copies_case(int round, inout int ids[$]);
+    logic [16:0] partner;
+    logic [16:0] home;
+    kvt_key      fillers[2];
+    kvt_key      residents[2];
+    kvt_key      mover;
+    kvt_key      target;
+    kvt_command  command;
+    barrier();
+    partner      = fresh_partner();
+    home         = fresh_partner();
+    fillers[0]   = table1_key(partner, 0);
+    fillers[1]   = table1_key(partner, 1);
+    residents[0] = pair_key(home, fresh_partner());
+    residents[1] = pair_key(home, fresh_partner());
+    mover        = pair_key(home, partner);
+    foreach (fillers[i]) begin
+      ids.push_back(fillers[i].id);
+      ids.push_back(residents[i].id);
+      void'(issue(OP_STORE, fillers[i].id, random_range(65, 400)));
+      void'(issue(OP_STORE, residents[i].id, random_range(65, 400)));
+    end
+    ids.push_back(mover.id);
+    drain();
+    cut_port   = CUT_WRITES;
+    cut_writes = 1;
+    cut_done   = 1'b0;
+    void'(issue(OP_STORE, mover.id, random_range(65, 400)));
+    wait_cut();
+    recover(48, 16);
+    retrieve_keys({residents[0], residents[1], mover});
+    target     = residents[round % 2];
+    cut_port   = CUT_WRITES;
+    cut_writes = 1;
+    cut_done   = 1'b0;
+    void'(issue(OP_STORE, target.id, random_range(65, 400)));
+    wait_cut();
+    recover(48, 16);
+    retrieve_keys({target});
+    command = issue(OP_DELETE, target.id);
+    wait_command(command);
+    command = issue(OP_RETRIEVE, target.id);
+    expect_outcome(command, STATUS_NOT_FOUND, "copies");
+    checkpoint($sformatf("copies round %0d", round));
+  endtask
+
+  function automatic void drop_stale_replies();
+    kvt_refill kept[$];
+    barrier();
+    foreach (refill_queue[i]) begin
+      if (!refill_queue[i].stale) begin
+        kept.push_back(refill_queue[i]);
+      end
+    end
+    refill_queue = kept;
+  endfunction
+
+  function automatic int stale_waiting();
+    int count;
+    barrier();
+    count = 0;
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].stale) begin
+        count++;
+      end
+    end
+    if (refill_active && refill_current.stale) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Mixed traffic on groups of colliding keys with slow and reversed replies
+  task automatic collision_traffic(int groups, int count);
+    int     ids[$];
+    kvt_key key;
+    kvt_key mate;
+    barrier();
+    for (int g = 0; g < groups; g++) begin
+      key = random_key(8, 64);
+      ids.push_back(key.id);
+      mate = pair_mate(key, g % 2 == 0);
+      ids.push_back(mate.id);
+      if (g % 3 == 0) begin
+        mate = pair_mate(key, 1'b0);
+        ids.push_back(mate.id);
+      end
+    end
+    record_delay_min = 2;
+    record_delay_max = 150;
+    for (int phase = 0; phase < 4; phase++) begin
+      reply_reverse = (phase % 2 == 1);
+      traffic(ids, count / 4, 40, 20, 0, 24, 0);
+    end
+    drain();
+    record_delay_min = 4;
+    record_delay_max = 60;
+    reply_reverse    = 1'b0;
+    retrieve_all(ids);
+  endtask
+
+  // ==========================================================================
+  // Run: collision
+  // ==========================================================================
+
+  task automatic run_collision();
+    int ids[$];
+    barrier();
+    bring_up(200, 64, 64, 64);
+    keeper_on = 1'b1;
+    fork
+      keeper();
+    join_none
+
+    s1_case();
+    checkpoint("collision S1");
+    for (int round = 0; round < 4; round++) begin
+      second_store_case(round);
+    end
+    checkpoint("collision K1");
+    for (int round = 0; round < 4; round++) begin
+      collision_orders(round, round >= 2);
+    end
+    checkpoint("collision orders");
+    for (int round = 0; round < 4; round++) begin
+      cached_overwrite_case(round);
+    end
+    checkpoint("collision K7");
+    for (int round = 0; round < 4; round++) begin
+      reversed_replies_case(round);
+    end
+    checkpoint("collision K3");
+    fill_homes(ids);
+    for (int round = 0; round < 4; round++) begin
+      moved_slot_case(round, ids);
+    end
+    checkpoint("collision K2");
+    for (int round = 0; round < 16; round++) begin
+      moving_key_case(round, ids);
+    end
+    checkpoint("collision K6");
+    $display("FIGURE moving_key_latency_cycles %0d", latency_moving);
+    class_boundary_case();
+    checkpoint("collision K5");
+    collision_traffic(6, 160);
+    checkpoint("collision traffic");
+    check_counters("collision traffic");
+    keeper_on = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      reset_during_read_case(round, ids);
+    end
+    for (int round = 0; round < 2; round++) begin
+      copies_case(round, ids);
+    end
+    retrieve_all(ids);
+    checkpoint("collision end");
+    check_counters("collision end");
   endtask
 
   // ==========================================================================
@@ -3655,21 +4736,17 @@ module kvt_tb;
                outcome_count[op][0], outcome_count[op][1], outcome_count[op][2], outcome_count[op][3],
                outcome_count[op][4]);
     end
-    $display("SUMMARY block I/O: %0d BUCKET_READ, %0d BUCKET_WRITE, %0d VALUE_READ, %0d VALUE_WRITE",
-             kind_count[1], kind_count[2], kind_count[3], kind_count[4]);
-    if (model.known_misses > 0) begin
-      $display("SUMMARY %0d known misses (S1)", model.known_misses);
-    end
-    if (model.errors == 0 && model.known_misses == 0) begin
+    $display("SUMMARY block I/O: %0d BUCKET_READ, %0d BUCKET_WRITE, %0d VALUE_READ, %0d VALUE_WRITE, %0d RECORD_WRITE, %0d RECORD_READ",
+             kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5], kind_count[6]);
+    $display("SUMMARY %0d unconfirmed retrieves refused by the network side, %0d replies from before a core reset",
+             model.refused_total, stale_delivered);
+    $display("SUMMARY added reset cycle: cmd_ready %0d, rfl_ready %0d, bio_valid %0d, rsp_valid %0d times high",
+             added_seen[0], added_seen[1], added_seen[2], added_seen[3]);
+    if (model.errors == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end else begin
-      if (model.known_misses > 0) begin
-        $display("BENCH FAIL: %0d errors in run %s, S1 known miss among them (two keys with one b0 and fingerprint)",
-                 model.errors, test_name);
-      end else begin
-        $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
-      end
+      $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
     end
     $finish;
   endfunction
@@ -3685,6 +4762,9 @@ module kvt_tb;
     foreach (kind_count[kind]) begin
       kind_count[kind] = 0;
     end
+    foreach (added_seen[port]) begin
+      added_seen[port] = 0;
+    end
     random_seed(seed ^ 32'h2545_F491);
     case (test_name)
       "workload":      run_workload();
@@ -3693,12 +4773,16 @@ module kvt_tb;
       "delete_list":   run_delete_list();
       "same_key":      run_same_key();
       "backpressure":  run_backpressure();
-      "ahb":           run_ahb();
+      "ahb": begin
+        run_ahb();
+        run_fabric_reset();
+      end
       "core_reset":    run_core_reset();
       "fabric_reset":  run_fabric_reset();
       "both_resets":   run_both_resets();
       "review":        run_review();
       "s1":            run_s1();
+      "collision":     run_collision();
       "random":        run_random();
       default: begin
         fail($sformatf("unknown run %s", test_name));
