@@ -109,12 +109,15 @@ $(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl
                       constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
-# Fill and extraction, the ECO at SS, FF and SS again, then each corner's report
+# Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
+# report. The second setup repair can speed up short paths into the SRAMs, so
+# hold is read again at FF last.
 $(TILE)/6_final.odb: $(TILE)/final.inputs
 	$(call layout_stage,kvt_table,final,6_final)
 	$(call layout_stage,kvt_table,eco,6_eco)
 	$(call layout_stage,kvt_table,eco,6_eco_hold,FF)
 	$(call layout_stage,kvt_table,eco,6_eco_setup)
+	$(call layout_stage,kvt_table,eco,6_eco_hold_last,FF)
 	$(call layout_stage,kvt_table,report,6_report)
 	$(call layout_stage,kvt_table,report,6_report_hold,FF)
 
@@ -205,12 +208,15 @@ $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl f
                      $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
 	$(stamp)
 
-# Fill and extraction, the ECO at SS, FF and SS again, then each corner's report
+# Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
+# report. The second setup repair can speed up short paths into the SRAMs, so
+# hold is read again at FF last.
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,final,6_final)
 	$(call layout_stage,kvt,eco,6_eco)
 	$(call layout_stage,kvt,eco,6_eco_hold,FF)
 	$(call layout_stage,kvt,eco,6_eco_setup)
+	$(call layout_stage,kvt,eco,6_eco_hold_last,FF)
 	$(call layout_stage,kvt,report,6_report)
 	$(call layout_stage,kvt,report,6_report_hold,FF)
 
