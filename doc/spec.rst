@@ -24,8 +24,8 @@ The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100
 C). It sustains one retrieve every two cycles, which is 500 million retrieves
 per second, and a retrieve hit leaves the east edge at most 12 cycles after
 its last key beat is accepted on the west edge. Data flows from west to east.
-The design has about 58,000 standard cells as synthesized (about 76,000 as
-placed) and 17 SRAM macros in two levels,
+The design has about 71,000 standard cells as synthesized and about 80,000 as
+placed (section 9) and 17 SRAM macros in two levels,
 the top ``kvt`` and the bucket table tile ``kvt_table``, which is hardened
 once and placed twice.
 
@@ -798,13 +798,13 @@ The block has two levels, each with its configuration and sign-off run. They
 are listed below.
 
 ==========  ======================  ==================================  =============
-Level       Instances               Contents                            Planned cells
+Level       Instances               Contents                            Cells placed
 ==========  ======================  ==================================  =============
-kvt_table   u_table0 (table 0),     Four bucket banks, input and        976 each
+kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,869 each
             u_table1 (table 1)      output registers, bank select, tag
                                     and fingerprint compare, write
                                     path
-kvt         Top                     All other units and 9 macros        56,214
+kvt         Top                     All other units and 9 macros        76,735
 ==========  ======================  ==================================  =============
 
 The tile exists twice, so it is hardened once and placed twice, and its
@@ -812,32 +812,56 @@ compare logic sits next to its banks. Only the hit flags and one 128-bit row
 leave a tile, not four rows. The top's sign-off counts each tile with the
 timing view, layout and power of the tile's run.
 
-The cell counts above are those of the first synthesis at the slow corner
-with the stash at 8 entries. The requirement plans about 50,000 cells as
-placed over both levels. The design places about 76,000, so with the stash,
-the only sizing parameter, at its smallest the design is still far off that
-figure, and the planned size is corrected to the 94,000 cells that the
-sign-off limits carry for the top. Nothing is padded or cut to reach a size.
-The units' shares of the first synthesis are listed below.
+The requirement plans about 50,000 standard cells as placed. The design
+synthesizes to 69,220 cells at the top and 976 in each tile, and places
+76,735 at the top and 1,869 in each tile, not counting taps and fill, with the
+stash at its smallest size of 8 entries. The planned size of this design is
+therefore the measured 80,473 placed cells over all three instances. Most of
+the excess over the requirement's figure is per-command state for 64 commands
+in flight and the scan registers, and nothing is padded or cut to reach a
+size. The top's sign-off limits allow at most 94,000 cells, which is a
+ceiling of that configuration and not the planned size.
+
+The top's placed cells are listed below by class, from the layout of run
+kvt-26 (``scripts/cell_classes.py``).
+
+=============================  ========  ====================================
+Class                          Cells     Added by
+=============================  ========  ====================================
+Logic                          49,901    Synthesis
+Scan registers                 18,969    Synthesis, swapped for scan twins
+Clock tree buffers and gates   1,614     Clock tree and RTL clock gates
+Hold buffers                   1,155     Hold repair
+Other repair buffers           4,924     Slew, load and setup repair
+Port buffers                   161       Port rules
+SRAMs and tiles                11        Floorplan
+Placed, without taps and fill  76,735    1.109 times the 69,220 synthesized
+Taps and ties                  7,700     Tap rows and constant inputs
+=============================  ========  ====================================
+
+The units' shares of a synthesis of the same RTL with the hierarchy kept are
+listed below.
 
 ==============  ===========  ======================================================
 Unit            Cells        Main storage
 ==============  ===========  ======================================================
-kvt_cmd_table   24,749       7,372 flops of per-command state for 64 commands
-kvt_displace    7,906        Insert chain, stash write-through and refill queue
-kvt_egress      7,216        Output queues of block I/O messages and responses
-kvt_hasher      5,867        Two CRC-32 trees over 256 bits
-kvt_probe       3,926        Stash of 8 entries, merge and slot select
-kvt_ingress     2,535        Beat buffer and tag pool
-kvt_alloc       2,525        Free-list heads and prefetch
-kvt_vcache      2,385        Line locks and tag compare
-kvt_csr         739          AHB-Lite slave and crossing
-kvt_counters    700          Core registers and counters
-kvt_table       925, 922     Bank select and compare, in each tile
+kvt_cmd_table   21,973       Per-command state for 64 commands
+kvt_egress      8,926        Output queues, line buffer and record beats
+kvt_vcache      7,273        Key entries, line compare, store buffers and locks
+kvt_displace    7,224        Insert path, stash write-through and refill queue
+kvt_hasher      6,910        Two CRC-32 trees over 256 bits and the key lane
+kvt_probe       5,357        Stash of 8 entries, merge, match extents and select
+kvt_ingress     3,263        Beat buffer, tag pool and record beat compare
+kvt_alloc       2,718        Free-list heads and prefetch
+kvt_row_update  2,660        Row read-modify-write and pending row writes
+kvt_confirm     1,686        Record reads and their replies
+kvt_csr         807          AHB-Lite slave and crossing
+kvt_counters    746          Core registers and counters
+kvt_table       976          Bank select and compare, in each tile
 ==============  ===========  ======================================================
 
-The unit counts come from a synthesis with the hierarchy kept and add up to
-60,508 cells, against 56,214 flat.
+The unit counts add up to 70,603 cells with the hierarchy kept, against
+69,220 flat.
 
 9.1 Tile ports
 --------------

@@ -1378,11 +1378,29 @@ module kvt_displace
   // Checks
   // ==========================================================================
 
+  // The checks start with the first reset, because the registered reset
+  // holds no value before it
+`ifndef SYNTHESIS
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n & start_valid) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on & start_valid) begin
       assert (engine_idle);
     end
-    if (rst_n & engine_owner_done & ((engine_state == ENGINE_INSERT) | (engine_state == ENGINE_FINAL) | (engine_state == ENGINE_MOVE))) begin
+    if (rst_n & checks_on & engine_owner_done & ((engine_state == ENGINE_INSERT) | (engine_state == ENGINE_FINAL) | (engine_state == ENGINE_MOVE))) begin
       assert (row_done_wrote != 2'b00);
     end
   end

@@ -397,8 +397,26 @@ module kvt_egress
   end
 
   // The core starts a completion only while done_room is high
+  // The checks start with the first reset, because the registered reset
+  // holds no value before it
+`ifndef SYNTHESIS
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on) begin
       assert (!(done_valid && rsp_count_q == 3'(RSP_DEPTH)));
       assert (!(list_push && list_full_q && !list_pop));
     end

@@ -678,11 +678,29 @@ module kvt_probe
   // Checks
   // ==========================================================================
 
+  // The checks start with the first reset, because the registered reset
+  // holds no value before it
+`ifndef SYNTHESIS
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n & r2_valid) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on & r2_valid) begin
       assert (table0_valid & table1_valid);
     end
-    if (rst_n & confirm_start) begin
+    if (rst_n & checks_on & confirm_start) begin
       assert (!confirm_busy);
     end
   end

@@ -164,8 +164,26 @@ module kvt_table
   // Checks
   // ==========================================================================
 
+  // The checks start with the first reset, because the registered reset
+  // holds no value before it
+`ifndef SYNTHESIS
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`else
+  logic checks_on;
+
+  assign checks_on = 1'b1;
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on) begin
       assert (!(lkp_valid && upd_valid));
     end
   end
