@@ -443,21 +443,12 @@ module kvt_confirm
 
   // The checks start with the first reset, because the registered reset
   // holds no value before it
-`ifndef SYNTHESIS
-  // verilator lint_off PROCASSINIT
-  logic checks_on = 1'b0;
-  // verilator lint_on PROCASSINIT
+  bit checks_on;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
+  initial begin
+    wait (rst_n == 1'b0);
+    checks_on = 1'b1;
   end
-`else
-  logic checks_on;
-
-  assign checks_on = 1'b1;
-`endif
 
   always_ff @(posedge clk) begin
     if (rst_n & checks_on) begin
