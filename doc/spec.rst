@@ -254,7 +254,10 @@ one cycle earlier reach R2 with the old row.
 The displacement engine runs one insert at a time while lookups continue in
 the lookup slot. It first reads the chain of alternate buckets, paging in any
 that are not cached, until it finds a free slot within eight moves or a free
-stash entry. The rows on the chain are locked against replacement until the
+stash entry. The chain is one path from b0 in table 0. At move i the victim is
+slot (i - 1) mod 2 of the current bucket, or the other slot when the victim's
+alternate lies on a row that the insert already holds, and the path does not
+go back to try another victim. The rows on the chain are locked against replacement until the
 insert ends. If neither is found, the insert ends with INDEX_FULL before any
 row has changed, and the store's extent returns to its free list.
 
@@ -267,7 +270,7 @@ register or in the stash, and a lookup finds it.
 A chain bucket whose row is already held by the same chain ends that path,
 because paging it in would replace a locked row. Buckets 0x00005 and 0x00405
 of one table are an example, since both map to bank 1, row 1. The engine then
-tries the other victim or the stash. A refill for a locked row is accepted and
+takes the other victim, or the stash when both alternates are held. A refill for a locked row is accepted and
 dropped, so ``rfl_ready`` does not wait for an insert to end, and the commands
 waiting for that bucket read it again after the insert ends.
 
@@ -823,7 +826,7 @@ size. The top's sign-off limits allow at most 94,000 cells, which is a
 ceiling of that configuration and not the planned size.
 
 The top's placed cells are listed below by class, from the layout of run
-kvt-26 (``scripts/cell_classes.py``).
+kvt-27 (``scripts/cell_classes.py``).
 
 =============================  ========  ====================================
 Class                          Cells     Added by

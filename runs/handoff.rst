@@ -151,3 +151,20 @@ beyond the whole-die DRC, and LVS of the merged layout was not run here.
 After this run the top was routed again from newer RTL. The LEF check passed
 on that database as well (979 ports, 931 obstructions), but its GDS had not
 been streamed yet, so the other views and checks were not repeated on it.
+
+4. Run handoff-2 on the Final Layout
+====================================
+
+``make handoff handoff-check handoff-check-bad`` ran again on the layouts of
+runs kvt-27 and kvt_table-19 (RTL of commit ``f3c4ba8``), in 1 minute 54
+seconds on 4 threads. Every check passed and every bad case was refused. The
+check lines are below.
+
+::
+
+    PASS lef: read back with 981 pins and 933 obstructions; 979 ports with one
+      pin each on the edge and on track (west 290 east 582 south 0 north 107)
+    PASS liberty: 5742 figures of 960 ports over SS,TT,FF; worst gap 1.2 ps;
+      tolerance 10 ps or 3% of the figure
+    PASS netlist kvt_table: connections equal the database; 2564 nets with pins
+    PASS netlist kvt: connections equal the database; 78826 nets with pins

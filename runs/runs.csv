@@ -54,3 +54,6 @@ kvt-22,2026-12-23,kvt,final,20.0,0.0,6.2 (FF),-,0,-,placer repair passes and cro
 kvt-23,2026-12-23,kvt,final,21.4,0.0,2.2 (FF),4,0,-,scan enable tree repaired with its case removed; ECO repairs slew at SS and hold below its 2 ps margin only; 1089 hold buffers; sign-off FF hold -0.5 ps on cmd_data[37]
 kvt-24,2026-12-23,kvt,final,21.4,0.0,5.0 (FF),4,0,-,ECO hold margin 5 ps at FF; 1143 hold buffers; sign-off slack and electrical pass; flat timing FF hold -1.1 ps
 kvt-25,2026-12-23,kvt,final,21.4,0.0,10.1 (FF),4,0,39256,ECO hold margin 10 ps at FF; 1382 hold buffers; placed 64029 = 1.112 x synthesized; sign-off slack (+27.6 ps setup and +1.5 ps hold at SS) and electrical pass; flat timing and targets pass
+kvt-26,2026-12-23,kvt,final,16.7,0.0,-7.2 (FF),-,0,41654,full-key RTL (375a6a2) on the flow of kvt-25; second setup repair sped up value-cache SRAM data inputs and FF hold missed by 7.2 ps
+kvt-27,2026-12-23,kvt,final,16.7,0.0,10.1 (FF),-,0,41654,FF hold read again after the second setup repair; 1155 hold buffers; placed 76735 = 1.109 x 69220 synthesized
+kvt_table-19,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),-,0,-,unchanged RTL on the current flow; 580 hold buffers on the bank inputs; 1869 placed
