@@ -2994,6 +2994,10 @@ module kvt_tb;
     checkpoint("ahb traffic");
     check_counters("ahb traffic");
 
+    // Every class list taken in turn
+    class_turns_case(ids);
+    checkpoint("ahb class turns");
+
     // Core registers during a core reset and its sweep
     core_reset_request = 8;
     repeat (3) @(posedge clk);
@@ -3669,6 +3673,29 @@ module kvt_tb;
       void'(issue(OP_RETRIEVE, keys[i].id));
     end
     drain();
+  endtask
+
+  // Stores of every class in turn, with several extents in each list, so
+  // both prefetch registers of every list are filled and taken
+  task automatic class_turns_case(inout int ids[$]);
+    int         lengths [4] = '{200, 700, 1500, 4000};
+    kvt_key     keys[$];
+    kvt_key     key;
+    kvt_command command;
+    barrier();
+    for (int c = 0; c < 4; c++) begin
+      push_extents(c, 6);
+    end
+    for (int round = 0; round < 5; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        key = random_key();
+        keys.push_back(key);
+        ids.push_back(key.id);
+        command = issue(OP_STORE, key.id, lengths[c]);
+      end
+    end
+    drain();
+    retrieve_keys(keys);
   endtask
 
   task automatic store_one(kvt_key key);
