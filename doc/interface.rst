@@ -233,8 +233,11 @@ A store takes its extent, or ends NO_EXTENT, as it leaves ingress. Ingress
 passes commands on in their order of arrival, and the value cache holds one
 store at a time, so a store that takes an extent leaves ingress only once the
 store before it that took one has handed its RECORD_WRITE and VALUE_WRITE to
-``bio_``. That is at most 8 cycles after the later of its own last beat and
-the acceptance of the earlier store's last such beat on ``bio_``. The class
+``bio_`` and written its value-cache line. That is at most 8 cycles after
+the later of its own last beat and the acceptance of the earlier store's last
+such beat on ``bio_``, unless the line write waits behind a cached response
+of the same line that is held on ``rsp_``, which can last as long as
+``rsp_ready`` stays low. The class
 list is read when the store leaves, and NO_EXTENT is given when it is empty
 then.
 
