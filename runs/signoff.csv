@@ -1,22 +1,23 @@
 name,figure,value
-kvt,bench_cycles,24499
+kvt,bench_cycles,34204
 kvt,bench_hit_latency_cycles,10
+kvt,bench_moving_key_latency_cycles,10
 kvt,bench_retrieve_rate,0.5
-kvt,cell_area_um2,13127.5
-kvt,core_area_um2,66637
-kvt,die_area_um2,66637
+kvt,cell_area_um2,13462.6
+kvt,core_area_um2,70638
+kvt,die_area_um2,70638
 kvt,excepted_endpoints,332
 kvt,exceptions,10
-kvt,hold_slack_ns,0.005499
+kvt,hold_slack_ns,0.008629
 kvt,max_delays_ns,11
 kvt,period_ns,1
-kvt,power_mw,111.3
-kvt,setup_slack_ns,0.021502
-kvt,synth_cells,57552
-kvt,timed_endpoints,66154
-kvt,wire_length_um,865870
-kvt_table,bench_cycles,24499
+kvt,setup_slack_ns,0.038668
+kvt,synth_cells,69209
+kvt,timed_endpoints,80312
+kvt,wire_length_um,1.0607e+06
+kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
+kvt_table,bench_moving_key_latency_cycles,10
 kvt_table,bench_retrieve_rate,0.5
 kvt_table,cell_area_um2,253.663
 kvt_table,core_area_um2,8740.77
@@ -25,7 +26,7 @@ kvt_table,excepted_endpoints,0
 kvt_table,exceptions,2
 kvt_table,hold_slack_ns,0.006331
 kvt_table,period_ns,1
-kvt_table,power_mw,24.0624
+kvt_table,power_mw,24.0828
 kvt_table,setup_slack_ns,0.16266
 kvt_table,synth_cells,972
 kvt_table,timed_endpoints,2740
