@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # Outline
 # ============================================================================
 
-# Cells of both levels and every SRAM over the core at 52%, twice as wide as
-# tall. The tile's own figures come with its abstract.
+# Cells of both levels and every SRAM, reported against the outline, twice as
+# wide as tall. The tile's own figures come with its abstract.
 set top_cells 0.0
 set top_srams 0.0
 foreach inst [$block getInsts] {
@@ -26,9 +26,11 @@ set tile [dict create {*}[read $figures]]
 close $figures
 
 set content [expr {$top_cells + $top_srams + 2 * ([dict get $tile cells] + [dict get $tile srams])}]
-set core_area [expr {$content / 0.52}]
-set rows  [expr {int(ceil(sqrt($core_area / 2.0) / 0.27))}]
-set sites [expr {int(ceil(2.0 * $rows * 0.27 / 0.054))}]
+
+# The outline was frozen with the RTL at 52% of the netlist of that time
+# (365.09 x 182.52 um), and later RTL changes keep it
+set rows  676
+set sites 6761
 
 # The south row runs from x = 40 um with 4 um between halos and ends with
 # the east strip of 20 um; a narrower outline is widened to hold it
