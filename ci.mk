@@ -6,13 +6,22 @@ CI_OUT = build/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place-ci ci-early
+ci: ci-function ci-place ci-early
 
 # ============================================================================
 # Sign-off function checks on both levels
 # ============================================================================
 
 CI_CHECKS = lock,design,bench,coverage,mutants
+
+# Arguments: pending row, command. A failure passes only while its row is
+# listed in signoff/pending, and is printed as a listed miss.
+define listed_miss
+	@if $(2); then echo "$(1): passed; remove its row from signoff/pending"; \
+	  ! grep -q "^$(1) " signoff/pending; \
+	else grep -q "^$(1) " signoff/pending \
+	  && echo "LISTED MISS $(1): failed, and is listed in signoff/pending"; fi
+endef
 
 ci-function:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
@@ -23,3 +32,12 @@ ci-function:
 # ============================================================================
 
 ci-early: early-tile early
+
+# ============================================================================
+# Flow through placement, with the equivalence of the placed top
+# ============================================================================
+
+.PHONY: ci-place
+
+ci-place: place check-floorplan check-floorplan-bad
+	$(call listed_miss,kvt_equiv_placed,$(MAKE) equiv)

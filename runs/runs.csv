@@ -57,3 +57,4 @@ kvt-25,2026-12-23,kvt,final,21.4,0.0,10.1 (FF),4,0,39256,ECO hold margin 10 ps a
 kvt-26,2026-12-23,kvt,final,16.7,0.0,-7.2 (FF),-,0,41654,full-key RTL (375a6a2) on the flow of kvt-25; second setup repair sped up value-cache SRAM data inputs and FF hold missed by 7.2 ps
 kvt-27,2026-12-23,kvt,final,16.7,0.0,10.1 (FF),-,0,41654,FF hold read again after the second setup repair; 1155 hold buffers; placed 76735 = 1.109 x 69220 synthesized
 kvt_table-19,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),-,0,-,unchanged RTL on the current flow; 580 hold buffers on the bank inputs; 1869 placed
+kvt-28,2026-12-23,kvt,final,-116.7,-,10.0 (FF),-,-,41220,outline fixed at 365.09 x 182.52 um (55.0% content); placement +24.4 ps setup, routed -300.5 ps before the ECO and -116.7 ps after it with 361 slew and load misses; not closed
