@@ -37,6 +37,13 @@ set hold_target [expr {$top_fast ? 10 : 0}]
 set hold_margin [expr {$top_fast ? 10 : 2}]
 set repair [expr {$hold_before < $hold_target || ($corner ne "FF" && $setup_before < $setup_target)}]
 
+# The last session at SS mends only slew and load, because the FF hold pass
+# before it can load a fast buffer beyond the SS limit
+set slew_only [expr {[info exists ::env(FLOW_ECO_ONLY)] && $::env(FLOW_ECO_ONLY) eq "slew"}]
+if {$slew_only} {
+  set repair 0
+}
+
 # Hold repair at FF can leave a delay cell that misses the slew limit at SS.
 # The limits are read with the scan enable's case removed, as sign-off reads
 # them, since a constant net is timed from an ideal edge.
@@ -129,24 +136,26 @@ foreach port $bare {
 
 # The repairs at global routing each see one corner, so the last few ends
 # that miss at SS or FF on the final wires are mended here
+if {[llength $bare] > 0} {
+  # Port buffers bring new nets without extracted wires, and repair on
+  # placement estimates undid 120 ps of routed slack (run kvt-29). A session
+  # that adds them only routes and extracts them, and the next repairs.
+  set repair 0
+  set slew_misses 0
+  puts "eco: repair waits for the next session's extraction"
+}
 if {[llength $bare] > 0 || $repair} {
-  # Repair works on the extracted wires where no net has changed yet. Port
-  # buffers bring new nets without them, so setup repair then works on
-  # placement estimates.
   set setup_margin $setup_target
-  if {[llength $bare] > 0} {
-    estimate_parasitics -placement
-  }
   if {$slew_misses > 0} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
   }
-  if {$corner ne "FF" && $setup_before < $setup_target} {
+  if {$repair && !$slew_only && $corner ne "FF" && $setup_before < $setup_target} {
     repair_timing -setup -setup_margin $setup_margin
   }
   # Setup repair at SS can shorten paths below hold there as well
-  if {[sta::worst_slack -min] < $hold_target} {
+  if {$repair && !$slew_only && [sta::worst_slack -min] < $hold_target} {
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   }
   detailed_placement

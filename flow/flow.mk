@@ -181,7 +181,7 @@ TILE_VIEWS = $(TILE)/abstract/kvt_table_SS.lib $(TILE)/abstract/kvt_table_TT.lib
 $(TILE_VIEWS): $(TILE)/abstract/kvt_table.lef ;
 
 # Trees at SS, SRAM clock pins hung on them at FF, then setup at SS and hold at FF
-$(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/scan_stitch.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
+$(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
                      flow/hold.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc $(TILE_VIEWS) FORCE
 	$(stamp)
 
@@ -210,13 +210,14 @@ $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl f
 
 # Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
 # report. The second setup repair can speed up short paths into the SRAMs, so
-# hold is read again at FF last.
+# hold is read again at FF, and slew and load at SS last.
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,final,6_final)
 	$(call layout_stage,kvt,eco,6_eco)
 	$(call layout_stage,kvt,eco,6_eco_hold,FF)
 	$(call layout_stage,kvt,eco,6_eco_setup)
 	$(call layout_stage,kvt,eco,6_eco_hold_last,FF)
+	FLOW_ECO_ONLY=slew $(call layout_stage,kvt,eco,6_eco_slew)
 	$(call layout_stage,kvt,report,6_report)
 	$(call layout_stage,kvt,report,6_report_hold,FF)
 

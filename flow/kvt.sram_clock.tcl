@@ -105,7 +105,9 @@ foreach sram [get_cells * -filter "ref_name =~ fakeram*"] {
   set inst [sta::sta_to_db_inst $sram]
   set clock_pin [$inst findITerm clk]
   set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
-  set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+  # The tap's net is not named after the tap, since sign-off's extraction
+  # left the nets that share a name with an instance without parasitics
+  set tap_net [odb::dbNet_create $block "sram_clock_lead_$index"]
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $tap_net setSigType CLOCK

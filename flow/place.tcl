@@ -29,6 +29,27 @@ global_placement -timing_driven -routability_driven -density $density {*}$placer
 # Repair and legalization
 # ============================================================================
 
+# Every signal port of the top meets a buffer beside its pin, as the port
+# rules ask. Later repairs would remove them again, so they are kept as
+# they are.
+if {$level eq "kvt"} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+  set port_buffers 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        [$pin getInst] setDoNotTouch 1
+        incr port_buffers
+      }
+    }
+  }
+  puts "place: $port_buffers port buffers kept"
+}
+
 # scan_en is held by case analysis in this mode, yet it reaches every scan
 # flop, so its net is buffered too
 estimate_parasitics -placement
