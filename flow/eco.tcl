@@ -54,6 +54,11 @@ if {$level eq "kvt" && $corner ne "FF"} {
   set_case_analysis 0 [get_ports scan_en]
   set slew_misses [regexp -all {VIOLATED} [exec cat $reports/eco_electrical_$corner.rpt]]
   puts "eco: $slew_misses slew and load misses"
+  # Sign-off's extraction read slew up to 9% above the flow's on long port
+  # nets, so the last session repairs to a 15% margin whatever it counts
+  if {$slew_only} {
+    set slew_misses [expr {max($slew_misses, 1)}]
+  }
   set repair [expr {$repair || $slew_misses > 0}]
 }
 
@@ -148,7 +153,24 @@ if {[llength $bare] > 0 || $repair} {
   set setup_margin $setup_target
   if {$slew_misses > 0} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    # In the last session delay cells keep their size and get a buffer
+    # after them, because one resized to a buffer took 5 ps of FF hold from
+    # a port path
+    if {$slew_only} {
+      set delay_cells {}
+      foreach inst [$block getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend delay_cells $inst
+        }
+      }
+      repair_design -slew_margin 15 -cap_margin 15
+      foreach inst $delay_cells {
+        $inst setDoNotTouch 0
+      }
+    } else {
+      repair_design
+    }
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$repair && !$slew_only && $corner ne "FF" && $setup_before < $setup_target} {

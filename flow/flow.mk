@@ -210,7 +210,8 @@ $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl f
 
 # Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
 # report. The second setup repair can speed up short paths into the SRAMs, so
-# hold is read again at FF, and slew and load at SS last.
+# hold is read again at FF, and slew and load at SS last, twice, since a
+# buffer of the first slew pass can land on a detoured route.
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,final,6_final)
 	$(call layout_stage,kvt,eco,6_eco)
@@ -218,6 +219,7 @@ $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call layout_stage,kvt,eco,6_eco_setup)
 	$(call layout_stage,kvt,eco,6_eco_hold_last,FF)
 	FLOW_ECO_ONLY=slew $(call layout_stage,kvt,eco,6_eco_slew)
+	FLOW_ECO_ONLY=slew $(call layout_stage,kvt,eco,6_eco_slew_again)
 	$(call layout_stage,kvt,report,6_report)
 	$(call layout_stage,kvt,report,6_report_hold,FF)
 
