@@ -58,3 +58,8 @@ kvt-26,2026-12-23,kvt,final,16.7,0.0,-7.2 (FF),-,0,41654,full-key RTL (375a6a2) 
 kvt-27,2026-12-23,kvt,final,16.7,0.0,10.1 (FF),-,0,41654,FF hold read again after the second setup repair; 1155 hold buffers; placed 76735 = 1.109 x 69220 synthesized
 kvt_table-19,2026-12-23,kvt_table,final,151.6,0.0,6.3 (FF),-,0,-,unchanged RTL on the current flow; 580 hold buffers on the bank inputs; 1869 placed
 kvt-28,2026-12-23,kvt,final,-116.7,-,10.0 (FF),-,-,41220,outline fixed at 365.09 x 182.52 um (55.0% content); placement +24.4 ps setup, routed -300.5 ps before the ECO and -116.7 ps after it with 361 slew and load misses; not closed
+kvt-29,2026-12-24,kvt,final,-116.7,-,10.0 (FF),52,0,41220,kvt-28 rebuilt from a clean build folder; global route -333.8 ps before repair with a hot spot over the free-list SRAMs (52 of 84 nets in it clock nets of the bank gates); routed -178.2 ps and -300.5 ps after an ECO that repaired on placement estimates
+kvt-30,2026-12-24,kvt,global route,-59.2,-442.9,-167.0 (SS),131,-,41358,placement density 0.55 for 0.70: +56.3 ps at placement and -193.6 ps at global route before repair; the hot spot stayed (156%); not taken
+kvt-31,2026-12-24,kvt,global route,-97.9,-190.5,5.1 (FF),91,-,-,77 clock gates split into 79 more copies by register group; wirelength 1309252 um against 1402471; -124.7 ps before repair
+kvt-32,2026-12-24,kvt,final,-2.1,-2.1,10.1 (FF),64,0,41901,gate split with port buffers at placement; routed -11.2 ps before the ECO; sign-off slack +3.0 ps setup and +5.6 ps hold; 6 slew misses at SS
+kvt-33,2026-12-24,kvt,final,-2.1,-2.1,9.7 (FF),64,0,41901,slew-only ECO sessions twice with delay cells held; no slew or load miss in the flow's final report; sign-off slack +1.1 ps setup and +5.6 ps hold; 878 hold buffers; placed 78824 = 1.139 x 69220 synthesized
