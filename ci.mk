@@ -14,15 +14,6 @@ ci: ci-function ci-place ci-early
 
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-# Arguments: pending row, command. A failure passes only while its row is
-# listed in signoff/pending, and is printed as a listed miss.
-define listed_miss
-	@if $(2); then echo "$(1): passed; remove its row from signoff/pending"; \
-	  ! grep -q "^$(1) " signoff/pending; \
-	else grep -q "^$(1) " signoff/pending \
-	  && echo "LISTED MISS $(1): failed, and is listed in signoff/pending"; fi
-endef
-
 ci-function:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
 	signoff run signoff/kvt.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt
@@ -39,5 +30,4 @@ ci-early: early-tile early
 
 .PHONY: ci-place
 
-ci-place: place check-floorplan check-floorplan-bad
-	$(call listed_miss,kvt_equiv_placed,$(MAKE) equiv)
+ci-place: place check-floorplan check-floorplan-bad equiv

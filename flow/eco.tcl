@@ -86,12 +86,45 @@ foreach port [expr {$corner eq "FF" ? {} : [$block getBTerms]}] {
 }
 puts "eco: [llength $bare] ports meet logic"
 
+# Placement buffers every signal port, also the inputs that the design
+# leaves unread. Such a buffer drives nothing, and it goes with the wire to
+# its pin. It is removed in the slew sessions at the end, because it lies
+# on no timed path, and an earlier removal changed the repairs that follow
+# it (run kvt-34).
+set unread 0
+foreach port [expr {$slew_only ? [$block getBTerms] : {}}] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set buffer [$pin getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      continue
+    }
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr unread
+  }
+}
+puts "eco: $unread buffers on unread inputs removed"
+
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-if {[llength $bare] > 0 || $repair} {
+if {[llength $bare] > 0 || $unread > 0 || $repair} {
   remove_fillers
   global_route -start_incremental
 }
@@ -149,7 +182,7 @@ if {[llength $bare] > 0} {
   set slew_misses 0
   puts "eco: repair waits for the next session's extraction"
 }
-if {[llength $bare] > 0 || $repair} {
+if {[llength $bare] > 0 || $unread > 0 || $repair} {
   set setup_margin $setup_target
   if {$slew_misses > 0} {
     unset_case_analysis [get_ports scan_en]
