@@ -63,3 +63,5 @@ kvt-30,2026-12-24,kvt,global route,-59.2,-442.9,-167.0 (SS),131,-,41358,placemen
 kvt-31,2026-12-24,kvt,global route,-97.9,-190.5,5.1 (FF),91,-,-,77 clock gates split into 79 more copies by register group; wirelength 1309252 um against 1402471; -124.7 ps before repair
 kvt-32,2026-12-24,kvt,final,-2.1,-2.1,10.1 (FF),64,0,41901,gate split with port buffers at placement; routed -11.2 ps before the ECO; sign-off slack +3.0 ps setup and +5.6 ps hold; 6 slew misses at SS
 kvt-33,2026-12-24,kvt,final,-2.1,-2.1,9.7 (FF),64,0,41901,slew-only ECO sessions twice with delay cells held; no slew or load miss in the flow's final report; sign-off slack +1.1 ps setup and +5.6 ps hold; 878 hold buffers; placed 78824 = 1.139 x 69220 synthesized
+kvt-34,2026-12-24,kvt,final,-8.7,-,9.5 (FF),64,0,41901,buffers on unread inputs removed in the first ECO session; the later repairs diverged; not taken
+kvt-35,2026-12-24,kvt,final,-2.1,-2.1,8.6 (FF),64,0,41901,buffers on unread inputs removed in the slew sessions; sign-off slack +1.2 ps setup and +5.7 ps hold; electrical and structure pass

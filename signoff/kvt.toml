@@ -73,12 +73,11 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "every access is a single word, so SEQ is taken as NONSEQ and BUSY as IDLE, and bit 1 alone marks an active transfer"
 
+# The row tag bits of rfl_data (126 to 120) and rfl_tag bits 31 to 27 are
+# stored in the refill queue, and the structure check has found them read
+# since every port has a buffer (run kvt-33), although the function ignores
+# them; only the bits that no cell reads stay listed
 [[allow]]
 what   = "unread_input"
-names  = ["rfl_data[126]", "rfl_data[125]", "rfl_data[124]", "rfl_data[123]", "rfl_data[122]", "rfl_data[121]", "rfl_data[120]"]
-reason = "the row tag lives only in the cache and is 0 on the drive, so a refill's tag is rebuilt from its bucket number"
-
-[[allow]]
-what   = "unread_input"
-names  = ["rfl_tag[31]", "rfl_tag[30]", "rfl_tag[29]", "rfl_tag[28]", "rfl_tag[27]", "rfl_tag[26]", "rfl_tag[25]"]
+names  = ["rfl_tag[26]", "rfl_tag[25]"]
 reason = "the interface ignores refill tag bits above 24, since command tag, space and bucket fill bits 24 to 0"
