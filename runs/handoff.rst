@@ -168,3 +168,22 @@ check lines are below.
       tolerance 10 ps or 3% of the figure
     PASS netlist kvt_table: connections equal the database; 2564 nets with pins
     PASS netlist kvt: connections equal the database; 78826 nets with pins
+
+5. Run handoff-3 on the Layout of Run kvt-35
+============================================
+
+``make handoff handoff-check handoff-check-bad`` ran on the layouts of runs
+kvt-35 and kvt_table-19 (commit ``4a83ea5``), in 1 minute 17 seconds on 4
+threads. Every check passed and every bad case was refused. The check lines
+are below. The bus plan in this hand-off is the one committed before the
+whole sign-off run on this layout.
+
+::
+
+    PASS lef: read back with 981 pins and 926 obstructions; 979 ports with one
+      pin each on the edge and on track (west 290 east 582 south 0 north 107)
+    PASS liberty: 5742 figures of 960 ports over SS,TT,FF; worst gap 0.8 ps;
+      tolerance 10 ps or 3% of the figure
+    PASS netlist kvt_table: connections equal the database; 2564 nets with pins
+    PASS netlist kvt: connections equal the database; 80907 nets with pins
+      (58 of one pin); SPEF names all 80849 nets at SS, TT and FF
