@@ -77,9 +77,9 @@ constraint files name, for each port budget, the register clock pin that it
 counts from, so they read without any script of the project.
 
 Each view has a check of its own, and each check refuses a bad input. The
-results are listed below, from run handoff-2 on the final layouts for the
-views and from run drc-full-1 on the layout before the full-key check for the
-GDS.
+results are listed below, from run handoff-3 on the final layouts (run
+kvt-35) for the views and from run drc-full-1 on the layout before the
+full-key check for the GDS.
 
 =====================  =====================================================
 Target                 Result
@@ -90,7 +90,7 @@ handoff-lef-check      Each of the 979 signal ports has one pin of one shape,
                        obstruction lies within 24 nm of a pin
 handoff-liberty-check  Setup, hold and clock-to-output of 960 ports at SS, TT
                        and FF lie within 10 ps or 3% of flat timing of both
-                       netlists with their SPEF. The worst gap is 1.2 ps
+                       netlists with their SPEF. The worst gap is 0.8 ps
 handoff-netlist-check  Every instance and signal connection of both netlists
                        equals its routed database, and every net that joins
                        two pins or more is named in each corner's SPEF

@@ -1042,6 +1042,18 @@ module kvt_tb;
       KIND_VALUE_WRITE: begin
         model.check_extent_bound(message.describe(), message.extent, int'(message.length));
       end
+
+      // A repeated record read ends the run at once. A read that repeats
+      // every cycle keeps the bus busy, so the watchdog would not see a hang.
+      KIND_RECORD_READ: begin
+        foreach (tag_messages[message.tag][i]) begin
+          if (tag_messages[message.tag][i].kind == KIND_RECORD_READ &&
+              tag_messages[message.tag][i].extent == message.extent) begin
+            fail($sformatf("%s: the command has read this record before", message.describe()));
+            finish_run();
+          end
+        end
+      end
       default: begin
       end
     endcase
@@ -2473,6 +2485,37 @@ module kvt_tb;
   // Run: refill
   // ==========================================================================
 
+  // First misses in table 1 only. Each retrieve's key shares b0 with a key
+  // just stored, whose row is cached, so its first read is of table 1, and
+  // all of these reads are outstanding together.
+  task automatic table1_miss_case(int count);
+    kvt_key        stored[$];
+    kvt_key        key;
+    kvt_constraint rules;
+    barrier();
+    for (int n = 0; n < count; n++) begin
+      stored.push_back(random_key(8, 64));
+      void'(issue(OP_STORE, stored[n].id, random_range(65, 400)));
+    end
+    drain();
+    refill_delay_min = 200;
+    refill_delay_max = 300;
+    foreach (stored[n]) begin
+      rules = new();
+      rules.add_b0(stored[n].b0);
+      key = model.new_key(random_range(8, 64), rules);
+      void'(issue(OP_RETRIEVE, key.id));
+    end
+    drain();
+    refill_delay_min = 2;
+    refill_delay_max = 60;
+    retrieve_keys(stored);
+    foreach (stored[n]) begin
+      void'(issue(OP_DELETE, stored[n].id));
+    end
+    drain();
+  endtask
+
   task automatic run_refill();
     int          ids[$];
     logic [16:0] first[$];
@@ -2519,6 +2562,8 @@ module kvt_tb;
     retrieve_all(ids);
     keeper_on = 1'b0;
     checkpoint("refill retrieve");
+    table1_miss_case(16);
+    checkpoint("refill table 1 misses");
     check_counters("refill end");
   endtask
 
@@ -2693,6 +2738,62 @@ module kvt_tb;
     end
   endtask
 
+  // Every command tag in use. Retrieves of new keys wait on slow refills, so
+  // the tags are taken in order. Commands on one key that come last hold the
+  // top tags. With no key, the top four tags stay free while the waiting
+  // commands are replayed. With the key's commands first, only its first
+  // command reads a bucket, so the new keys on the top tags find free read
+  // slots and wait for their own refills.
+  task automatic full_table_case(int others, int chain, bit chain_first = 1'b0);
+    kvt_key key;
+    int     expected;
+    int     peak;
+    barrier();
+    drain();
+    refill_delay_min = 300;
+    refill_delay_max = 500;
+    if (!chain_first) begin
+      for (int n = 0; n < others; n++) begin
+        void'(issue(OP_RETRIEVE, random_key().id));
+      end
+    end
+
+    // One store only, because a second store would wait at ingress for the
+    // first one's record write
+    key = random_key();
+    for (int n = 0; n < chain; n++) begin
+      if (n == 0) begin
+        void'(issue(OP_STORE, key.id, random_length(1)));
+      end else if (n % 4 == 1) begin
+        void'(issue(OP_RETRIEVE, key.id));
+      end else begin
+        void'(issue(OP_DELETE, key.id));
+      end
+    end
+    if (chain_first) begin
+      for (int n = 0; n < others; n++) begin
+        void'(issue(OP_RETRIEVE, random_key().id));
+      end
+    end
+
+    // Refills are quick again once the table is full, because a command that
+    // misses twice pages its rows in through the engine, one at a time
+    expected = (others + chain < 64) ? others + chain : 64;
+    peak     = 0;
+    for (int i = 0; i < 2000 && peak < expected; i++) begin
+      if (model.in_flight.size() > peak) begin
+        peak = model.in_flight.size();
+      end
+      @(posedge clk);
+    end
+    refill_delay_min = 4;
+    refill_delay_max = 40;
+    if (peak < expected) begin
+      fail($sformatf("full table: at most %0d commands in flight, expected %0d", peak, expected));
+    end
+    drain();
+  endtask
+
   task automatic run_same_key();
     int            ids[$];
     kvt_key        key;
@@ -2746,6 +2847,13 @@ module kvt_tb;
     end
     cmd_gap_percent = 0;
     checkpoint("same_key spacing");
+
+    // Tags 0 to 59 held, then all 64 with one key's commands on top, then
+    // one key's commands below new keys
+    full_table_case(60, 0);
+    full_table_case(56, 12);
+    full_table_case(11, 53, 1'b1);
+    checkpoint("same_key full table");
 
     // Two hot keys in one bucket with random gaps, so that arrivals meet every
     // stage of an earlier command's finish
@@ -4346,6 +4454,54 @@ module kvt_tb;
     record_delay_max = 60;
   endtask
 
+  // Colliding keys in the stash. The first four stores of a group fill b0 and
+  // b1, and each later one goes to the stash, because both victims' alternates
+  // lie on the held row of b1. A group that fills every stash entry is
+  // followed by one more key, which ends INDEX_FULL. Every retrieve reads the
+  // records of table and stash entries. bio_ready is low at times, so a record
+  // read waits in its register while the next one of another space is due.
+  task automatic stash_group_case(int round, int size);
+    kvt_key     keys[$];
+    kvt_key     extra;
+    kvt_command command;
+    barrier();
+    keys.push_back(random_key(8, 64));
+    for (int i = 1; i < size; i++) begin
+      keys.push_back(pair_mate(keys[0], 1'b0));
+    end
+    foreach (keys[i]) begin
+      void'(issue(OP_STORE, keys[i].id, random_range(65, 400)));
+    end
+    drain();
+    model.check_image($sformatf("stash group round %0d", round));
+    if (model.stash_pages_in_use() != size - 4) begin
+      fail($sformatf("stash group round %0d: %0d stash pages in use, expected %0d", round,
+                     model.stash_pages_in_use(), size - 4));
+    end
+    if (size - 4 == model.stash_entries) begin
+      extra   = pair_mate(keys[0], 1'b0);
+      command = issue(OP_STORE, extra.id, random_range(65, 400));
+      expect_outcome(command, STATUS_INDEX_FULL, "stash group");
+    end
+    bio_ready_percent = (round % 2 == 0) ? 30 : 60;
+    foreach (keys[i]) begin
+      void'(issue(OP_RETRIEVE, keys[i].id));
+    end
+    drain();
+    void'(issue(OP_STORE, keys[5].id, random_range(65, 400)));
+    void'(issue(OP_DELETE, keys[4].id));
+    void'(issue(OP_DELETE, keys[1].id));
+    foreach (keys[i]) begin
+      void'(issue(OP_RETRIEVE, keys[(i + round) % keys.size()].id));
+    end
+    drain();
+    bio_ready_percent = 100;
+    foreach (keys[i]) begin
+      void'(issue(OP_DELETE, keys[i].id));
+    end
+    drain();
+  endtask
+
   // A table-1 bucket not used before as the partner of a full home, so that
   // the keys made for it have a pair of their own
   function automatic logic [16:0] fresh_partner();
@@ -4723,6 +4879,9 @@ module kvt_tb;
       reversed_replies_case(round);
     end
     checkpoint("collision K3");
+    stash_group_case(0, 4 + model.stash_entries);
+    stash_group_case(1, 7);
+    checkpoint("collision stash");
     fill_homes(ids);
     for (int round = 0; round < 4; round++) begin
       moved_slot_case(round, ids);
