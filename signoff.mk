@@ -19,8 +19,11 @@ power-sources: signoff/kvt.power.toml
 # Whole runs, the tile first since the top's levels check reads its run
 # ============================================================================
 
+# SIGNOFF_FLAGS takes --release and --record for the runs of a release
+SIGNOFF_FLAGS ?=
+
 signoff-tile: route-tile abstract
-	signoff run signoff/kvt_table.toml
+	signoff run signoff/kvt_table.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile route power-sources
-	signoff run signoff/kvt.toml
+	signoff run signoff/kvt.toml $(SIGNOFF_FLAGS)
