@@ -3,18 +3,19 @@ kvt,bench_cycles,34204
 kvt,bench_hit_latency_cycles,10
 kvt,bench_moving_key_latency_cycles,10
 kvt,bench_retrieve_rate,0.5
-kvt,cell_area_um2,13462.6
-kvt,core_area_um2,70638
-kvt,die_area_um2,70638
+kvt,cell_area_um2,13721.6
+kvt,core_area_um2,66637
+kvt,die_area_um2,66637
 kvt,excepted_endpoints,332
 kvt,exceptions,10
-kvt,hold_slack_ns,0.008629
+kvt,hold_slack_ns,0.00565
 kvt,max_delays_ns,11
 kvt,period_ns,1
-kvt,setup_slack_ns,0.038668
+kvt,power_mw,115.573
+kvt,setup_slack_ns,0.001158
 kvt,synth_cells,69209
-kvt,timed_endpoints,80312
-kvt,wire_length_um,1.0607e+06
+kvt,timed_endpoints,80470
+kvt,wire_length_um,1.11725e+06
 kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_moving_key_latency_cycles,10
