@@ -77,9 +77,8 @@ constraint files name, for each port budget, the register clock pin that it
 counts from, so they read without any script of the project.
 
 Each view has a check of its own, and each check refuses a bad input. The
-results are listed below, from run handoff-3 on the final layouts (run
-kvt-35) for the views and from run drc-full-1 on the layout before the
-full-key check for the GDS.
+results are listed below, from runs handoff-3 and drc-full-2 on the final
+layouts (run kvt-35).
 
 =====================  =====================================================
 Target                 Result
@@ -95,7 +94,7 @@ handoff-netlist-check  Every instance and signal connection of both netlists
                        equals its routed database, and every net that joins
                        two pins or more is named in each corner's SPEF
 drc-full               The flow's DRC deck over the whole merged die finds no
-                       marker in a rule that sign-off judges. The 341,095
+                       marker in a rule that sign-off judges. The 369,013
                        markers of the rules that stock blocks break too are
                        not judged
 =====================  =====================================================

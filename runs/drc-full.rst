@@ -2,9 +2,9 @@
 .. drc-full.rst : the flow's DRC deck over the whole merged die
 .. ============================================================================
 
-=============================
-Run drc-full-1: Whole-Die DRC
-=============================
+====================================
+Runs drc-full-1 and 2: Whole-Die DRC
+====================================
 
 1. Design
 =========
@@ -105,5 +105,43 @@ writes on datatype 251, are not checked as metal. The SRAMs are empty cells,
 as the kit gives them, so only the metal around them is checked. The
 latch-up rule ACTIVE.LUP.1 looks 30 um around each device, further than the
 2 um halo, and a window can therefore miss a tap beyond its edge. No
-ACTIVE.LUP.1 marker was found in any window. After this run the top was
-routed again from newer RTL, and its GDS was not checked.
+ACTIVE.LUP.1 marker was found in any window.
+
+5. Run drc-full-2 on the Layout of Run kvt-35
+=============================================
+
+``make drc-full`` ran on the top's final GDS of run kvt-35 (the layout that
+release 1.0 signs off, repository at commit ``6f05aec``, the same layout as at
+``f7cb3d9``) with 3 threads, in 9,334 s of wall time while other runs shared
+the machine. No marker lies in a judged rule. The stock rules' markers are
+listed below.
+
+=====================  ==========
+Stock rule             Markers
+=====================  ==========
+GATE.ACTIVE.S.4        1
+GATE.S.1               132
+LIG.LISD.S.7           188
+LIG.S.4-5              19,585
+M1.S.2                 20,625
+M4.S.3                 148
+M4.S.4                 118
+M4.S.5                 11,450
+M5.S.5                 3,340
+V0.S.1                 288
+V2.M3.AUX.2            27,957
+V4.M5.AUX.2            79,683
+V5.M6.AUX.2            68,214
+V6.M7.AUX.2            67,312
+V7.M8.AUX.2            69,972
+=====================  ==========
+
+The check's closing line reads::
+
+    PASS drc-full: 0 markers in 0 judged rules, 369013 in 15 stock rules; 258 rules ran on 45 windows in 9334 s
+
+The stock markers rose from 341,095 to 369,013, mostly in the cell rules
+(LIG.S.4-5, M1.S.2) and the via rules of M6, since the layout holds more
+cells and gate copies than that of run drc-full-1. GATE.ACTIVE.S.4 has one
+marker, where the first run had none. What section 4 leaves unchecked holds
+for this run too.

@@ -2,9 +2,9 @@
 .. kvt-gate-split.rst : routed setup of the top in the fixed outline
 .. ============================================================================
 
-=====================================================
-Runs kvt-29 to 33: Setup of the Top in the Fixed Outline
-=====================================================
+=========================================================
+Runs kvt-29 to 35: Setup of the Top in the Fixed Outline
+=========================================================
 
 1. Failure
 ==========
