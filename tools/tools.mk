@@ -19,7 +19,9 @@ SYNTH_RUN = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) && tool
 # Argument: script; the design and stage come from the environment
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -no_init -exit $(1)
 
-# Settings of the top's layout stages beyond OpenROAD's commands
+# Settings of the layout stages beyond OpenROAD's commands, of both levels
+# and of the top
+export FLOW_SETTINGS     = tools/layout.tcl
 export FLOW_TOP_SETTINGS = tools/layout_top.tcl
 
 # ============================================================================
