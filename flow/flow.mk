@@ -79,7 +79,7 @@ $(TILE)/stitch.inputs: $(TILE)/1_floorplan.odb $(SETUP) flow/stitch.tcl flow/sca
 $(TILE)/2_stitch.odb: $(TILE)/stitch.inputs
 	$(call layout_stage,kvt_table,stitch,2_stitch)
 
-$(TILE)/place.inputs: $(TILE)/2_stitch.odb $(SETUP) flow/place.tcl constraints/kvt_table.func.sdc FORCE
+$(TILE)/place.inputs: $(TILE)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) constraints/kvt_table.func.sdc FORCE
 	$(stamp)
 
 $(TILE)/3_place.odb: $(TILE)/place.inputs
@@ -169,7 +169,7 @@ $(TOP)/stitch.inputs: $(TOP)/1_floorplan.odb $(SETUP) flow/stitch.tcl flow/scan_
 $(TOP)/2_stitch.odb: $(TOP)/stitch.inputs
 	$(call layout_stage,kvt,stitch,2_stitch)
 
-$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
+$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/place.inputs

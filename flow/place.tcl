@@ -9,6 +9,10 @@ set_dont_use $barred
 
 # Settings of the layout tool beyond OpenROAD's commands
 set hold_repair_options {}
+set design_repair_options {}
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 if {$level eq "kvt" && [info exists ::env(FLOW_TOP_SETTINGS)]} {
   source $::env(FLOW_TOP_SETTINGS)
 }
@@ -53,7 +57,7 @@ if {$level eq "kvt"} {
 # scan_en is held by case analysis in this mode, yet it reaches every scan
 # flop, so its net is buffered too
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 detailed_placement
 
 estimate_parasitics -placement
