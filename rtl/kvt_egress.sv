@@ -413,6 +413,16 @@ module kvt_egress
     end
   end
 
+  // Response queue slots
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on & (done_valid | arrive_read)) begin
+      assert (queue_write_q < 3'(RSP_DEPTH));
+    end
+    if (rst_n & checks_on & (head_take | (head_read_now & read_accept))) begin
+      assert (queue_head_q < 3'(RSP_DEPTH));
+    end
+  end
+
   // List rows arrive one cycle ahead of their completion, from the core's
   // R2 register, and wait in one register. No second list is started while
   // it is in use.
@@ -810,6 +820,13 @@ module kvt_egress
       value_sent <= 1'b0;
     end else begin
       value_sent <= bio_message_done && bio_last_write_q;
+    end
+  end
+
+  // Record beat sent
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on & message_send & (bio_beat_q != '0) & (bio_head.source == DATA_RECORD)) begin
+      assert (bio_beat_q <= 3'(RECORD_BEATS));
     end
   end
 

@@ -678,4 +678,11 @@ module kvt_vcache
     end
   end
 
+  // Key entry of a lookup in S2
+  always_ff @(posedge clk) begin
+    if (rst_n & checks_on & s2_valid_q) begin
+      assert (s2_entry_q < KEY_ENTRY_WIDTH'(KEY_ENTRIES));
+    end
+  end
+
 endmodule
