@@ -1147,3 +1147,77 @@ stash overflow, misses with refills out of order, deletes and lists, commands
 on one key, backpressure, firmware access, each reset alone and both together,
 the review cases and mixed random traffic. The models of section 4.9 run
 outside CI.
+
+13.1 Index and Case Sites
+-------------------------
+
+Every array index, part select and case statement of both levels has a
+defined value for every value of its select. The RTL has no shift by a
+variable amount and no cast to an enumerated type. Three index sites at the
+top have an index wider than their range needs. They are listed below, each
+with an immediate assertion in its unit that fails when an index outside the
+range is used. No bench run at either level fires one.
+
+==============================  =======  ======  ========  ====================================  ==========================
+Site (unit and signal)          Range    Index   Out of    Reached in operation                  Defined value at 1.1
+                                         width   range
+==============================  =======  ======  ========  ====================================  ==========================
+``kvt_vcache`` key entry        0 to 2   2 bits  3         No, by construction. The hasher       Entry 3 compares unequal,
+read in S2 (``entry_high``,                                gives a retrieve a free entry 0 to    so the lookup takes the
+``entry_low``, ``entry_len``                               2, and every register on the way to   uncached answer
+by ``s2_entry_q``)                                         S2 is loaded only from it
+``kvt_egress`` record beat      0 to 4   3 bits  5 to 7    No, by construction. A record         Zero beat
+(``record_beat`` by                                        message carries exactly 5 data
+``bio_beat_q`` - 1)                                        beats, and the beat counter
+                                                           restarts after the last
+``kvt_egress`` response queue   0 to 5   3 bits  6 and 7   No, by construction. Both pointers    Write dropped, as in 1.0
+writes (``queue_valid_q``,                                 are reset to 0 and advance only
+``queue_read_done_q``,                                     through ``next_slot``, which wraps
+``queue_passed_q``,                                        from 5 to 0
+``queue_fence_q``) by
+``queue_write_q`` and
+``queue_head_q``
+==============================  =======  ======  ========  ====================================  ==========================
+
+The other index sites are in range by the width of their index: the command
+table's tag and read-table indexes, the allocator's class indexes, the
+ingress skid, tag and class selects, the stash, place and refill-queue
+indexes of the displacement engine and the confirm unit, the row-update
+path's slot select, the value cache's free-line queue, the egress ``bio_``
+queue and value beats, and the tile's bank select. The stash indexes stay in
+range only while the stash size is a power of two (8, 16 or 32 entries).
+
+Every case statement has a default arm. The selects that can reach it are
+listed below with the value that it gives.
+
+==================================  ====================================  ==============================
+Case (unit and select)              Values reaching the default           Value given
+==================================  ====================================  ==============================
+``kvt_alloc`` firmware operation    Other and count                       Operation ends at once
+``kvt_alloc`` count and prefetch    Neither or both of add and            Count held
+                                    remove
+``kvt_cmd_table`` R2 decision       Complete, engine, miss, codes 6, 7    State held
+``kvt_counters`` register read      Unused offsets                        Read data 0
+``kvt_csr`` fabric register read    Unused offsets                        Read data 0
+``kvt_csr`` bus state               Idle, last error cycle, codes 6, 7    Idle, OKAY, transfer taken
+``kvt_csr`` core state              Answer, code 3                        Idle once the request falls
+``kvt_displace`` mode               Run                                   Held
+``kvt_displace`` engine state       Codes 20 to 31                        ``ENGINE_IDLE``
+``kvt_displace`` write wait,        States without an arm                 Values set ahead of the case,
+requests and chain level                                                  or level held
+``kvt_egress`` response form        Plain, code 3                         Slot data
+``kvt_ingress`` replay state        Second beat                           Idle once the beat is taken
+``kvt_ingress`` check word          Codes 4 to 7                          0
+``kvt_ingress`` check state         Compare, code 3                       Idle
+``kvt_row_update`` row change       None, codes 6, 7                      No write
+``kvt_row_update`` state            Done, code 7                          ``UPDATE_IDLE``
+``kvt_vcache`` keep state           None, all 8 codes have an arm         ``KEEP_IDLE``
+==================================  ====================================  ==============================
+
+The reference for the equivalence check reports no read past an end, no
+undriven net and no full or parallel case at either level. At the top it
+still reports x constants. They are the writer's own don't-care at the
+default of a register's next-value select, where the register is loaded
+under an enable that is low whenever no arm is selected, so they reach no
+register and no output. An explicit hold in the RTL gives the same
+constant.

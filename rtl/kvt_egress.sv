@@ -726,7 +726,13 @@ module kvt_egress
     end else if (bio_head.source == DATA_VALUE) begin
       message_beat = value_beat[bio_beat_q[1:0] - 2'd1];
     end else if (bio_head.source == DATA_RECORD) begin
-      message_beat = record_beat[bio_beat_q - 3'd1];
+      // Beats past the record are sent as zero
+      message_beat = '0;
+      for (int k = 0; k < RECORD_BEATS; k++) begin
+        if (bio_beat_q == 3'(k + 1)) begin
+          message_beat = record_beat[k];
+        end
+      end
     end else begin
       message_beat = bio_head.row;
     end

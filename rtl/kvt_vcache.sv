@@ -186,8 +186,26 @@ module kvt_vcache
     end
   end
 
-  assign key_equal = {entry_high[s2_entry_q], entry_low[s2_entry_q]} == data_read
-                     && entry_len[s2_entry_q] == tag_read_data[KEY_LEN_WIDTH-1:0];
+  // Key entry selected in S2
+  // Entry 3 does not exist. A lookup that names it compares unequal, so it
+  // takes the uncached answer, which is always correct.
+  logic [2*HALF-1:0]        s2_key;
+  logic [KEY_LEN_WIDTH-1:0] s2_key_len;
+
+  always_comb begin
+    s2_key     = '0;
+    s2_key_len = '0;
+    for (int e = 0; e < KEY_ENTRIES; e++) begin
+      if (s2_entry_q == KEY_ENTRY_WIDTH'(e)) begin
+        s2_key     = {entry_high[e], entry_low[e]};
+        s2_key_len = entry_len[e];
+      end
+    end
+  end
+
+  assign key_equal = s2_entry_q < KEY_ENTRY_WIDTH'(KEY_ENTRIES)
+                     && s2_key == data_read
+                     && s2_key_len == tag_read_data[KEY_LEN_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     s1_index_q    <= lookup_index;
