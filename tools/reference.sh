@@ -8,6 +8,7 @@ set -e
 level=$1
 out=$2
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+rtl=${RTL_DIR:-rtl}
 
 libs=""
 for vt in LVT SLVT; do
@@ -22,11 +23,11 @@ if [ "$level" = kvt ]; then
   for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256; do
     libs="$libs --lib $nldm/$macro.lib"
   done
-  sources=$(ls rtl/kvt_pkg.sv; ls rtl/*.sv | grep -v kvt_pkg.sv)
+  sources=$(ls $rtl/kvt_pkg.sv; ls $rtl/*.sv | grep -v kvt_pkg.sv)
   boxes="--blackbox kvt_table"
 else
   libs="$libs --lib $nldm/fakeram_256x128.lib"
-  sources="rtl/kvt_pkg.sv rtl/kvt_table.sv rtl/kvt_sram_256x128.sv"
+  sources="$rtl/kvt_pkg.sv $rtl/kvt_table.sv $rtl/kvt_sram_256x128.sv"
   boxes=""
 fi
 

@@ -62,8 +62,11 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
-set sources [list $root/rtl/kvt_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+# The layout's base is built from the 1.0 sources, the functional ECO's
+# reference from the current ones
+set rtl $root/[expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sources [list $rtl/kvt_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }
@@ -72,7 +75,7 @@ foreach file [lsort [glob $root/rtl/*.sv]] {
 if {$level eq "kvt"} {
   read_rtl -top kvt -blackbox kvt_table $sources
 } else {
-  read_rtl -top kvt_table $root/rtl/kvt_pkg.sv $root/rtl/kvt_table.sv $root/rtl/kvt_sram_256x128.sv
+  read_rtl -top kvt_table $rtl/kvt_pkg.sv $rtl/kvt_table.sv $rtl/kvt_sram_256x128.sv
 }
 
 read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc

@@ -8,9 +8,10 @@ export THREADS ?= 8
 # Synthesis
 # ============================================================================
 
-# Arguments: level name, output folder; the equivalence reference is written
-# from the same sources right after
-SYNTH_RUN = gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) && tools/reference.sh $(1) $(2)
+# Arguments: level name, output folder, RTL folder; the equivalence
+# reference is written from the same sources right after
+SYNTH_RUN = RTL_DIR=$(3) gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) \
+            && RTL_DIR=$(3) tools/reference.sh $(1) $(2)
 
 # ============================================================================
 # Place and route
@@ -36,6 +37,10 @@ SIM_RUN = poppy
 
 # Arguments: level name, netlist, synthesis folder, work folder
 EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Arguments: patched netlist, synthesis folder of the current RTL, work
+# folder, and any fourth word for the copy with one bit of the patch undone
+EQUIV_ECO_RUN = tools/equiv_eco.sh $(1) $(2) $(3) $(4)
 
 # ============================================================================
 # Hooks
