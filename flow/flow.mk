@@ -7,7 +7,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT = build/flow
 TILE     = $(FLOW_OUT)/kvt_table
 TOP      = $(FLOW_OUT)/kvt
-RTL      = $(sort $(wildcard rtl/*.sv))
+ECO      = $(TOP)/eco
+
+# The layout is built from the 1.0 sources and then patched to the current
+# ones by the functional ECO at the end of this file
+BASE_RTL = base/rtl
+RTL      = $(sort $(wildcard $(BASE_RTL)/*.sv))
+NEW_RTL  = $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -53,13 +59,13 @@ endef
 # Tile: synthesis
 # ============================================================================
 
-$(TILE)/synth.inputs: rtl/kvt_pkg.sv rtl/kvt_table.sv rtl/kvt_sram_256x128.sv \
+$(TILE)/synth.inputs: $(BASE_RTL)/kvt_pkg.sv $(BASE_RTL)/kvt_table.sv $(BASE_RTL)/kvt_sram_256x128.sv \
                       constraints/kvt_table.func.sdc tools/synth.tcl tools/reference.sh FORCE
 	$(stamp)
 
 $(TILE)/synth/kvt_table.v: $(TILE)/synth.inputs
 	@mkdir -p $(@D)
-	{ $(call SYNTH_RUN,kvt_table,$(@D)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt_table,$(@D),$(BASE_RTL)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Tile: layout stages
@@ -149,7 +155,7 @@ $(TOP)/synth.inputs: $(RTL) constraints/kvt.func.sdc tools/synth.tcl tools/refer
 
 $(TOP)/synth/kvt.v: $(TOP)/synth.inputs
 	@mkdir -p $(@D)
-	{ $(call SYNTH_RUN,kvt,$(@D)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt,$(@D),$(BASE_RTL)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Top: layout stages
@@ -246,13 +252,64 @@ $(TOP)/equiv.ok: $(TOP)/3_place.odb tools/equiv.sh
 	touch $@
 
 # ============================================================================
+# Functional ECO of release 1.1 on the routed 1.0 top
+# ============================================================================
+
+# The current RTL is synthesized only as the reference of the patch and of
+# sign-off's netlist checks. The layout keeps the 1.0 netlist and takes the
+# gate changes of flow/functional_eco.patch.
+$(ECO)/synth.inputs: $(NEW_RTL) constraints/kvt.func.sdc tools/synth.tcl tools/reference.sh \
+                     $(TILE)/abstract/kvt_table.lef FORCE
+	$(stamp)
+
+$(ECO)/synth/kvt.v: $(ECO)/synth.inputs
+	@mkdir -p $(@D)
+	{ $(call SYNTH_RUN,kvt,$(@D),rtl); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(ECO)/eco.inputs: $(TOP)/6_final.odb $(SETUP) flow/functional_eco.tcl flow/functional_eco.patch \
+                   flow/report.tcl constraints/kvt.func.sdc FORCE
+	$(stamp)
+
+# Arguments: stage script, stage name, corner (SS unless given)
+define eco_stage
+	FLOW_BASE=$(TOP) FLOW_CORNER="$(or $(3),SS)" FLOW_LEVEL=kvt FLOW_BUILD=$(ECO) $(call PNR_RUN,flow/$(1).tcl) \
+	  > $(ECO)/$(2).log 2>&1 || (tail -20 $(ECO)/$(2).log; exit 1)
+	$(LOG_CHECK) $(ECO)/$(2).log
+endef
+
+# The patch, then each corner's report of the patched layout
+$(ECO)/6_final.odb: $(ECO)/eco.inputs
+	$(call eco_stage,functional_eco,functional_eco)
+	$(call eco_stage,report,6_report)
+	$(call eco_stage,report,6_report_hold,FF)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb $(TILE)/6_final.gds flow/gds.py
+	$(call stream,$(ECO)/6_final.def,$(TOP_LEFS),$(CELL_GDS) $(TILE)/6_final.gds)
+
+$(ECO)/equiv.ok: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
+	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(ECO)/equiv) > $(ECO)/equiv.log 2>&1 \
+	  || (tail -5 $(ECO)/equiv.log; exit 1)
+	grep Verdict $(ECO)/equiv.log
+	touch $@
+
+# The same proof with one bit of the patch undone, which it must refuse
+.PHONY: equiv-eco-bad
+equiv-eco-bad: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
+	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_eco,undo) \
+	  > $(FLOW_OUT)/bad/equiv_eco.log 2>&1; status=$$?; grep Verdict $(FLOW_OUT)/bad/equiv_eco.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv-eco-bad: the undone patch passed"; exit 1; fi; \
+	  grep -q "bio_data_q\[5\]" $(FLOW_OUT)/bad/equiv_eco.log \
+	    || { echo "equiv-eco-bad: failed for another reason"; exit 1; }
+	@echo "equiv-eco-bad: refused as expected"
+
+# ============================================================================
 # Targets
 # ============================================================================
 
 .PHONY: synth-tile floorplan-tile stitch-tile place-tile clock-tile route-tile abstract synth floorplan stitch place \
         clock global-route route \
         check-floorplan-tile check-floorplan check-floorplan-bad equiv-tile equiv early-tile early \
-        place-ci
+        place-ci eco-synth functional-eco equiv-eco
 
 synth-tile:     $(TILE)/synth/kvt_table.v
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -270,6 +327,9 @@ global-route:   $(TOP)/5_1_global.odb
 route:          $(TOP)/6_final.gds
 equiv-tile:     $(TILE)/equiv.ok
 equiv:          $(TOP)/equiv.ok
+eco-synth:      $(ECO)/synth/kvt.v
+functional-eco: $(ECO)/6_final.gds
+equiv-eco:      $(ECO)/equiv.ok
 
 check-floorplan-tile: $(TILE)/3_place.odb
 	$(call floorplan_check,kvt_table,3_place)
