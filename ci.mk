@@ -4,9 +4,9 @@
 
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-proofs ci-eco
 
-ci: ci-function ci-place ci-early
+ci: ci-function ci-proofs ci-place ci-early ci-eco
 
 # ============================================================================
 # Sign-off function checks on both levels
@@ -31,3 +31,17 @@ ci-early: early-tile early
 .PHONY: ci-place
 
 ci-place: place check-floorplan check-floorplan-bad equiv
+
+# ============================================================================
+# Proofs of the index sites, and their planted faults
+# ============================================================================
+
+ci-proofs:
+	$(MAKE) -C model/proofs
+	$(MAKE) -C model/proofs fault
+
+# ============================================================================
+# Functional ECO on the routed top, with its proof and a planted fault
+# ============================================================================
+
+ci-eco: equiv-eco equiv-eco-bad
