@@ -11,7 +11,7 @@ CORNERS         = SS TT FF
 # Arguments: level, step, log name, further environment
 define handoff_step
 	@mkdir -p $(HANDOFF_WORK)
-	$(4) HANDOFF_STEP=$(2) HANDOFF_OUT=$(HANDOFF) FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) \
+	$(4) HANDOFF_STEP=$(2) HANDOFF_OUT=$(HANDOFF) FLOW_LEVEL=$(1) FLOW_BUILD=$(if $(filter kvt,$(1)),$(ECO),$(FLOW_OUT)/$(1)) \
 	  $(call PNR_RUN,flow/handoff.tcl) > $(HANDOFF_WORK)/$(3).log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/$(3).log; exit 1)
 endef
@@ -39,7 +39,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 
 # The top's final GDS already holds both tiles' layouts. The SRAMs stay the
 # empty cells that the kit gives.
-$(HANDOFF)/kvt.gds: $(TOP)/6_final.gds
+$(HANDOFF)/kvt.gds: $(ECO)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -58,7 +58,7 @@ $(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
 $(HANDOFF)/kvt_table.v $(HANDOFF_WORK)/kvt_table.spef &: $(TILE)/6_final.odb flow/handoff.tcl
 	$(call handoff_step,kvt_table,netlist,kvt_table_netlist)
 
-$(HANDOFF)/kvt.v $(HANDOFF_WORK)/kvt.spef &: $(TOP)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl
+$(HANDOFF)/kvt.v $(HANDOFF_WORK)/kvt.spef &: $(ECO)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl
 	$(call handoff_step,kvt,netlist,kvt_netlist)
 
 # One RC model serves every corner
@@ -72,7 +72,7 @@ $(HANDOFF)/kvt_%.spef: $(HANDOFF_WORK)/kvt.spef
 # Abstract
 # ============================================================================
 
-$(HANDOFF)/kvt.lef: $(TOP)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/handoff_lef.py
+$(HANDOFF)/kvt.lef: $(ECO)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/handoff_lef.py
 	$(call handoff_step,kvt,abstract,kvt_abstract)
 	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/kvt.raw.lef $(HANDOFF_WORK)/kvt.straps $@
 
@@ -81,10 +81,10 @@ $(HANDOFF)/kvt.lef: $(TOP)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/ha
 # ============================================================================
 
 # Each corner's model is written in a session of its own
-$(HANDOFF)/kvt_%.lib: $(TOP)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
+$(HANDOFF)/kvt_%.lib: $(ECO)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,model,kvt_model_$*,FLOW_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/kvt_$*.spef)
 
-$(HANDOFF)/kvt.%.sdc: $(TOP)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
+$(HANDOFF)/kvt.%.sdc: $(ECO)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,sdc,kvt_sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
 
 # ============================================================================
@@ -117,14 +117,14 @@ define apply_case
 	@if cmp -s $(2) $(3); then echo "$(1) no longer changes $(2)"; exit 1; fi
 endef
 
-handoff-lef-check: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(TOP)/6_final.odb
+handoff-lef-check: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(ECO)/6_final.odb
 	python3 scripts/handoff_check_lef.py --lef $(HANDOFF)/kvt.lef --netlist $(HANDOFF)/kvt.v \
-	  --def $(TOP)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)"
+	  --def $(ECO)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)"
 
-handoff-lef-bad: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(TOP)/6_final.odb
+handoff-lef-bad: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(ECO)/6_final.odb
 	$(call apply_case,tests/cases/handoff_lef_swapped_pins.sed,$(HANDOFF)/kvt.lef,$(HANDOFF_CHECKS)/lef_bad/kvt.lef)
 	python3 scripts/handoff_check_lef.py --lef $(HANDOFF_CHECKS)/lef_bad/kvt.lef --netlist $(HANDOFF)/kvt.v \
-	  --def $(TOP)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)" \
+	  --def $(ECO)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)" \
 	  > $(HANDOFF_CHECKS)/lef_bad/check.log 2>&1; echo $$? > $(HANDOFF_CHECKS)/lef_bad/check.log.status
 	$(call expect_failure,$(HANDOFF_CHECKS)/lef_bad/check.log,FAIL order west: position 0 holds cmd_data\[1\],handoff-lef-bad)
 
@@ -166,8 +166,8 @@ handoff-spef-bad: $(HANDOFF)/kvt_table.v $(TILE_SPEFS)
 
 .PHONY: drc-full drc-full-bad
 
-drc-full: $(TOP)/6_final.gds scripts/handoff_drc.py
-	python3 scripts/handoff_drc.py --gds $(TOP)/6_final.gds --work $(DRC_FULL)/kvt \
+drc-full: $(ECO)/6_final.gds scripts/handoff_drc.py
+	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/kvt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 drc-full-bad:

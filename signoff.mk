@@ -10,8 +10,8 @@ signoff: signoff-tile signoff-top checks
 # Feed points for the top's IR analysis, from the routed grid
 # ============================================================================
 
-signoff/kvt.power.toml: $(TOP)/6_final.gds scripts/power_sources.py
-	python3 scripts/power_sources.py $(TOP)/6_final.def --output $@
+signoff/kvt.power.toml: $(ECO)/6_final.gds scripts/power_sources.py
+	python3 scripts/power_sources.py $(ECO)/6_final.def --output $@
 
 power-sources: signoff/kvt.power.toml
 

@@ -295,6 +295,7 @@ $(ECO)/equiv.ok: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
 # The same proof with one bit of the patch undone, which it must refuse
 .PHONY: equiv-eco-bad
 equiv-eco-bad: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
+	@mkdir -p $(FLOW_OUT)/bad
 	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_eco,undo) \
 	  > $(FLOW_OUT)/bad/equiv_eco.log 2>&1; status=$$?; grep Verdict $(FLOW_OUT)/bad/equiv_eco.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-eco-bad: the undone patch passed"; exit 1; fi; \

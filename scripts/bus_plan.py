@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+
 # ============================================================================
 # bus_plan.py : long buses of the top level and their document
 # ============================================================================
@@ -13,6 +14,11 @@ import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import Failure, latest_stage, read_pairs, run_session  # noqa: E402
+
+
+def layout_folder(level):
+    """The final layout of a level: the top's is the functional ECO's."""
+    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
 
 DESCRIPTIONS = {
     'cmd_data':      'Command beats from the west edge through the ingress skid into the hasher',
@@ -235,13 +241,13 @@ def main():
     try:
         os.makedirs(arguments.work, exist_ok=True)
         stage = latest_stage(arguments.top)
-        database = f'build/flow/{arguments.top}/{stage}.odb'
+        database = f'{layout_folder(arguments.top)}/{stage}.odb'
         table_path = os.path.join(arguments.work, 'buses.tsv')
         for stale in (table_path, table_path + '.info'):
             if os.path.exists(stale):
                 os.remove(stale)
         run_session(arguments.pnr, 'scripts/bus_plan.tcl',
-                    {'FLOW_LEVEL': arguments.top, 'FLOW_BUILD': f'build/flow/{arguments.top}',
+                    {'FLOW_LEVEL': arguments.top, 'FLOW_BUILD': layout_folder(arguments.top),
                      'CHECK_STAGE': stage, 'CHECK_OUTPUT': table_path,
                      'CHECK_SPEF': f'build/signoff/{arguments.top}/parasitics/SS.spef',
                      'CHECK_CASE': os.path.abspath(arguments.case) if arguments.case else '',

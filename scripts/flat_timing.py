@@ -10,6 +10,11 @@ import re
 import subprocess
 import sys
 
+
+def layout_folder(level):
+    """The final layout of a level: the top's is the functional ECO's."""
+    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+
 # Setup is judged at the slow corner, hold at both
 JUDGED = {'SS': ('setup', 'hold'), 'FF': ('hold',)}
 
@@ -24,7 +29,7 @@ class Failure(Exception):
 
 def latest_stage(level):
     stages = []
-    for path in glob.glob(f'build/flow/{level}/*.odb'):
+    for path in glob.glob(f'{layout_folder(level)}/*.odb'):
         match = re.match(r'(\d+)_\w+\.odb$', os.path.basename(path))
         if match:
             stages.append((int(match.group(1)), os.path.basename(path)[:-4]))
@@ -73,7 +78,7 @@ def prepare_levels(arguments):
     for level in levels:
         stage = latest_stage(level)
         run_session(arguments.pnr, 'scripts/level_inputs.tcl',
-                    {'FLOW_LEVEL': level, 'FLOW_BUILD': f'build/flow/{level}', 'CHECK_STAGE': stage,
+                    {'FLOW_LEVEL': level, 'FLOW_BUILD': layout_folder(level), 'CHECK_STAGE': stage,
                      'CHECK_OUTPUT': inputs, 'THREADS': os.environ.get('THREADS', '4')},
                     os.path.join(inputs, f'{level}.log'))
         pairs, _ = read_pairs(os.path.join(inputs, f'{level}.census'))

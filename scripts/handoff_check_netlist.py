@@ -7,11 +7,16 @@ import os
 import subprocess
 import sys
 
+
+def layout_folder(level):
+    """The final layout of a level: the top's is the functional ECO's."""
+    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def dump(pnr, level, source, netlist, output, log):
-    environment = dict(os.environ, FLOW_LEVEL=level, FLOW_BUILD=f"build/flow/{level}",
+    environment = dict(os.environ, FLOW_LEVEL=level, FLOW_BUILD=layout_folder(level),
                        CHECK_SOURCE=source, CHECK_OUTPUT=output)
     if netlist:
         environment["CHECK_NETLIST"] = netlist

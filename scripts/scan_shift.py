@@ -16,6 +16,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_models  # noqa: E402
 import netlist  # noqa: E402
 
+
+def layout_folder(level):
+    """The final layout of a level: the top's is the functional ECO's."""
+    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+
 NLDM = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7/lib/NLDM')
 LIBERTY = [f'asap7sc7p5t_{group}_{vt}_TT_nldm_{stamp}'
            for vt in ('LVT', 'SLVT')
@@ -41,7 +46,7 @@ def latest_netlist(level):
     if os.path.exists(final):
         return final
     stages = []
-    for path in glob.glob(f'build/flow/{level}/*.v'):
+    for path in glob.glob(f'{layout_folder(level)}/*.v'):
         match = re.match(r'(\d+)_\w+\.v$', os.path.basename(path))
         if match:
             stages.append((int(match.group(1)), path))
