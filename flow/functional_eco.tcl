@@ -177,7 +177,7 @@ foreach cell $added {
 foreach cell $added {
   set driver_pin [$cell findITerm Y]
   set net [$driver_pin getNet]
-  if {[string match eco_record_keep_* [$net getName]]} {
+  if {[string match record_keep_* [$net getName]]} {
     set x 0
     set y 0
     set count 0
