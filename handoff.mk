@@ -26,7 +26,7 @@ HANDOFF_VIEWS = $(HANDOFF)/kvt.gds $(HANDOFF)/kvt.lef \
 HANDOFF_CHECK_TARGETS = handoff-check handoff-check-bad handoff-lef-check handoff-lef-bad handoff-liberty-check \
                         handoff-liberty-bad handoff-netlist-check handoff-netlist-bad handoff-spef-bad
 HANDOFF_TARGETS = $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/kvt.spef $(HANDOFF_WORK)/kvt_table.spef \
-                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad
+                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad drc-eco
 # Private, so that a layout rebuilt on the way keeps the flow's own count
 $(HANDOFF_TARGETS): private THREADS = $(HANDOFF_THREADS)
 
@@ -164,10 +164,19 @@ handoff-spef-bad: $(HANDOFF)/kvt_table.v $(TILE_SPEFS)
 # Whole-die DRC
 # ============================================================================
 
-.PHONY: drc-full drc-full-bad
+.PHONY: drc-full drc-full-bad drc-eco
 
 drc-full: $(ECO)/6_final.gds scripts/handoff_drc.py
 	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/kvt \
+	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
+
+# Only the windows that the functional ECO changed. Outside the cells and
+# wire segments that its DEF changed, the DEF is the same text as the 1.0
+# top's, which the whole-die run of release 1.0 checked.
+drc-eco: $(ECO)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
+	@mkdir -p $(DRC_FULL)/eco
+	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(DRC_FULL)/eco/boxes.txt
+	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/eco --only $(DRC_FULL)/eco/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 drc-full-bad:

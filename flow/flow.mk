@@ -375,3 +375,12 @@ pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	$(call picture,kvt_table,6_final,doc/images/kvt_table.png)
 	$(call picture,kvt,6_final,doc/images/kvt.png)
 	klayout -zz -rd def_file=$(TOP)/6_final.def -rd lefs="$(TOP_LEFS)" -rd png_file=doc/images/kvt_floorplan.png -r flow/floorplan_picture.py > $(TOP)/floorplan_picture.log 2>&1 || (tail -20 $(TOP)/floorplan_picture.log; exit 1)
+
+# The functional ECO's cells (red) and the wire segments that it changed
+# (blue) among the 1.0 cells
+.PHONY: eco-picture
+eco-picture: $(ECO)/6_final.def scripts/eco_windows.py scripts/eco_picture.py
+	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(ECO)/changed_boxes.txt
+	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --boxes $(ECO)/changed_boxes.txt \
+	  --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --png doc/images/kvt_functional_eco.png --scale 10

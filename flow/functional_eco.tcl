@@ -242,17 +242,6 @@ foreach cell $added {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {[string match *bio_data_q* [$inst getName]] || [string match *s3_equal_q* [$inst getName]]} {
-    set net [[$inst findITerm D] getNet]
-    if {[lsearch -exact $touched $net] < 0} {
-      lappend touched $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
 puts "functional eco: [llength $touched] nets to route"
 global_route -end_incremental
 

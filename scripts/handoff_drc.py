@@ -96,7 +96,23 @@ def write_deck(path):
         target.write("\n".join(lines))
 
 
-def cut_windows(gds, work, size, halo):
+def read_boxes(path):
+    boxes = []
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if words:
+                boxes.append(tuple(float(value) for value in words[:4]))
+    if not boxes:
+        sys.exit(f"FAIL drc-full: {path} lists no box")
+    return boxes
+
+
+def touches(core, boxes):
+    return any(box[0] < core[2] and box[2] > core[0] and box[1] < core[3] and box[3] > core[1] for box in boxes)
+
+
+def cut_windows(gds, work, size, halo, boxes=None):
     """Window layouts with a halo, and the core of each, in um."""
     import klayout.db as db
     layout = db.Layout()
@@ -110,10 +126,14 @@ def cut_windows(gds, work, size, halo):
     rows = max(1, round(die.height() / size))
     width, height = die.width() / columns, die.height() / rows
     windows = []
+    skipped = []
     for row in range(rows):
         for column in range(columns):
             core = db.DBox(die.left + column * width, die.bottom + row * height,
                            die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+            if boxes and not touches((core.left, core.bottom, core.right, core.top), boxes):
+                skipped.append((core.left, core.bottom, core.right, core.top))
+                continue
             clip = core.enlarged(halo, halo) & die
             index = layout.clip(top.cell_index(), clip)
             name = f"{top.name}_window{len(windows)}"
@@ -127,6 +147,9 @@ def cut_windows(gds, work, size, halo):
         listing.write(f"{top.name} {die.left} {die.bottom} {die.right} {die.top}\n")
         for window in windows:
             listing.write(f"{window['gds']} {' '.join(str(value) for value in window['core'])}\n")
+    with open(os.path.join(work, "skipped.txt"), "w") as listing:
+        for core in skipped:
+            listing.write(f"{' '.join(str(value) for value in core)}\n")
     return top.name, (die.left, die.bottom, die.right, die.top), windows
 
 
@@ -235,6 +258,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0, help="layout around each window in um")
     parser.add_argument("--commit", default="")
     parser.add_argument("--reuse", action="store_true", help="read the finished windows of the last run again")
+    parser.add_argument("--only", help="file of boxes in um: only the windows that touch one are checked")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
@@ -255,7 +279,8 @@ def main():
     if arguments.reuse:
         top, die, windows = listed_windows(windows_folder)
     else:
-        top, die, windows = cut_windows(gds, windows_folder, arguments.window, arguments.halo)
+        boxes = read_boxes(arguments.only) if arguments.only else None
+        top, die, windows = cut_windows(gds, windows_folder, arguments.window, arguments.halo, boxes)
 
     rules = set()
     markers = {}
@@ -304,6 +329,9 @@ def main():
         figures.write(f"commit          {arguments.commit or '-'}\n")
         figures.write(f"deck            {DECK}\n")
         figures.write(f"windows         {len(windows)} of about {arguments.window:g} um, halo {arguments.halo:g} um\n")
+        if arguments.only:
+            figures.write(f"only            windows touching the boxes of {arguments.only}; the rest are listed in "
+                          f"windows/skipped.txt and were not checked\n")
         figures.write(f"threads         {arguments.threads}\n")
         figures.write(f"seconds         {seconds:.0f}\n")
         figures.write(f"rules           {len(rules)}\n")
