@@ -25,5 +25,5 @@ SIGNOFF_FLAGS ?=
 signoff-tile: route-tile abstract
 	signoff run signoff/kvt_table.toml $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-tile route power-sources
+signoff-top: signoff-tile route functional-eco eco-synth power-sources
 	signoff run signoff/kvt.toml $(SIGNOFF_FLAGS)
