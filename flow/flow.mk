@@ -384,3 +384,10 @@ eco-picture: $(ECO)/6_final.def scripts/eco_windows.py scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --boxes $(ECO)/changed_boxes.txt \
 	  --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --png doc/images/kvt_functional_eco.png --scale 10
+
+# Nets of the routed 1.0 netlist that equal the patch's inputs, by random
+# simulation against the register values
+.PHONY: eco-nets
+eco-nets: $(TOP)/6_final.odb scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(TOP)/6_final.v > $(ECO)/nets.txt
+	cat $(ECO)/nets.txt
