@@ -807,7 +807,7 @@ kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,869 ea
             u_table1 (table 1)      output registers, bank select, tag
                                     and fingerprint compare, write
                                     path
-kvt         Top                     All other units and 9 macros        78,824
+kvt         Top                     All other units and 9 macros        78,964
 ==========  ======================  ==================================  =============
 
 The tile exists twice, so it is hardened once and placed twice, and its
@@ -817,16 +817,18 @@ timing view, layout and power of the tile's run.
 
 The requirement plans about 50,000 standard cells as placed. The design
 synthesizes to 69,220 cells at the top and 976 in each tile, and places
-78,824 at the top and 1,869 in each tile, not counting taps and fill, with the
+78,964 at the top (78,824 at release 1.0 and 140 of the functional ECO of
+release 1.1) and 1,869 in each tile, not counting taps and fill, with the
 stash at its smallest size of 8 entries. The planned size of this design is
-therefore the measured 82,562 placed cells over all three instances. Most of
+therefore the measured 82,702 placed cells over all three instances. Most of
 the excess over the requirement's figure is per-command state for 64 commands
 in flight and the scan registers, and nothing is padded or cut to reach a
 size. The top's sign-off limits allow at most 94,000 cells, which is a
 ceiling of that configuration and not the planned size.
 
-The top's placed cells are listed below by class, from the layout of run
-kvt-33 (``scripts/cell_classes.py``). Clock gates whose registers lie in
+The top's placed cells are listed below by class, from the 1.0 layout of
+run kvt-33 (``scripts/cell_classes.py``), with the cells of the functional
+ECO in a row of their own. Clock gates whose registers lie in
 groups far apart have a copy beside each group, and every signal port has a
 buffer.
 
@@ -840,7 +842,8 @@ Hold buffers                   878       Hold repair
 Other repair buffers           6,448     Slew, load and setup repair
 Port buffers                   981       Port rules
 SRAMs and tiles                11        Floorplan
-Placed, without taps and fill  78,824    1.139 times the 69,220 synthesized
+Functional ECO of release 1.1  140       Gate changes on the routed top
+Placed, without taps and fill  78,964    1.141 times the 69,220 synthesized
 Taps and ties                  7,323     Tap rows and constant inputs
 =============================  ========  ====================================
 

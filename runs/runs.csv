@@ -65,3 +65,7 @@ kvt-32,2026-12-24,kvt,final,-2.1,-2.1,10.1 (FF),64,0,41901,gate split with port 
 kvt-33,2026-12-24,kvt,final,-2.1,-2.1,9.7 (FF),64,0,41901,slew-only ECO sessions twice with delay cells held; no slew or load miss in the flow's final report; sign-off slack +1.1 ps setup and +5.6 ps hold; 878 hold buffers; placed 78824 = 1.139 x 69220 synthesized
 kvt-34,2026-12-24,kvt,final,-8.7,-,9.5 (FF),64,0,41901,buffers on unread inputs removed in the first ECO session; the later repairs diverged; not taken
 kvt-35,2026-12-24,kvt,final,-2.1,-2.1,8.6 (FF),64,0,41901,buffers on unread inputs removed in the slew sessions; sign-off slack +1.2 ps setup and +5.7 ps hold; electrical and structure pass
+kvt-eco-1,2026-12-24,kvt,functional eco,-259.9,-27163.3,-,-,0,-,load inside a shared AND4 ahead of 128 bit gates; setup lost 258 ps; not taken
+kvt-eco-2,2026-12-24,kvt,functional eco,-2.1,-2.1,8.6 (FF),-,0,-,load taken inverted at each bit's OA21; entry check at the far register broke slew (0.398 ns)
+kvt-eco-3,2026-12-24,kvt,functional eco,-2.1,-2.1,8.7 (FF),-,0,-,entry check OR2x2 beside its register; slew 0.346 ns; sign-off setup +0.4 ps
+kvt-eco-4,2026-12-24,kvt,functional eco,-2.1,-2.1,8.7 (FF),-,0,-,entry check OR2x6; 140 cells; sign-off setup +1.7 ps hold +5.4 ps; SIGNOFF PASS from a clean checkout of 9d98cec
