@@ -43,6 +43,11 @@ judged rule on the 11 windows that the ECO changed (4,449 s on 3 threads).
 ==========
 
 The test command ``make ci`` was not run from a clean clone with an empty
-HOME for this release. ``signoff run --release`` was started on both levels
-in the working build after the clean run, and its verdict is not part of
-this record.
+HOME for this release.
+
+3. Release Runs
+===============
+
+``signoff run --release`` ran on both levels in the working build, on the
+layouts of ``9d98cec``, after the clean run. It ended SIGNOFF PASS on
+``kvt_table`` (28 passed) and on ``kvt`` (31 passed).
