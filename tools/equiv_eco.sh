@@ -8,11 +8,17 @@
 # netlist proves equal to the patched layout register by register. A
 # routed netlist proved against the reference alone stays undecided
 # (eqcheck finds no relation once clock gates are split and repaired).
+#
+# A netlist of "-" runs the first proof alone, as CI does without a routed
+# top. The fault "gate" turns one AND of the synthesis copy into an OR,
+# which the first proof must refuse; any other fault word undoes one bit of
+# the patch in the layout copy.
 set -e
 netlist=$1
 synth=$2
 work=$3
 fault=${4:-}
+synth_netlist=$synth/kvt.v
 
 root=$(pwd)
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -42,7 +48,7 @@ libs="$libs'$root/build/flow/kvt_table/abstract/kvt_table_SS.lib'"
 
 # Scan outputs leave both netlists and the tiles' scan inputs are tied low,
 # as in the placed top's proof. A fault copy puts one bit of the patch back.
-python3 - "$synth/kvt.v" "$work/reference/inputs/synth.v" "$netlist" "$work/layout/inputs/layout.v" "$fault" <<'PYTHON'
+python3 - "$synth_netlist" "$work/reference/inputs/synth.v" "$netlist" "$work/layout/inputs/layout.v" "$fault" <<'PYTHON'
 import re
 import sys
 synth, synth_copy, layout, layout_copy, fault = sys.argv[1:6]
@@ -58,14 +64,20 @@ text = re.sub(r"\n\s*output \[7:0\] scan_out;", "", text)
 text = re.sub(r"\.Y\(scan_out\[(\d)\]\)", r".Y(scan_out_open_\1)", text)
 header = text.index(";") + 1
 text = text[:header] + "\n  wire " + ", ".join("scan_out_open_%d" % k for k in range(8)) + ";" + text[header:]
+if fault == "gate":
+    text, count = re.subn(r"AND2x2_ASAP7_75t_L _070636_ ", "OR2x2_ASAP7_75t_L _070636_ ", text)
+    if count != 1:
+        sys.exit("equiv_eco.sh: the gate of the fault is not in the synthesis")
 open(synth_copy, "w").write(tie_tiles(text))
 
+if layout == "-":
+    sys.exit(0)
 text = open(layout).read()
 text = re.sub(r"\n\s*scan_out,", "", text, count=1)
 text = re.sub(r",\s*scan_out\);", ");", text, count=1)
 text = re.sub(r"\n\s*output (\[\d+:\d+\] )?scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out(\[\d+\])? = [^;]*;", "", text)
-if fault:
+if fault and fault != "gate":
     cell = re.search(r"OA21x2_ASAP7_75t_L eco_beat_zero_5 \((.*?)\);", text, re.S).group(1)
     old = re.search(r"\.B\(([^)]*)\)", cell).group(1)
     text = text.replace("(eco_net_beat_zero_5)", "(" + old + ")")
@@ -131,5 +143,8 @@ JOB
 
 cd "$work/reference"
 eqcheck --config job.yaml
+if [ "$netlist" = - ]; then
+  exit 0
+fi
 cd "$work/layout"
 eqcheck --config job.yaml

@@ -42,9 +42,23 @@ EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
 # folder, and any fourth word for the copy with one bit of the patch undone
 EQUIV_ECO_RUN = tools/equiv_eco.sh $(1) $(2) $(3) $(4)
 
+# Arguments: netlist, synthesis folder of a rehearsal RTL, work folder, and
+# "points" for a list of the differing points instead of a proof; exit 0 when
+# proved, 1 when the differing points are listed
+EQUIV_POINTS_RUN = tools/eco_points.sh $(1) $(2) $(3) $(4)
+
 # ============================================================================
 # Hooks
 # ============================================================================
 
 # Argument: layout log
 LOG_CHECK = tools/check_log.sh
+
+# Argument: routing log; prints the instances with a pin that the router
+# could not reach
+PIN_ACCESS = tools/pin_access.sh
+
+# Lines of the equivalence log: its verdict, and the verdict of a proven
+# difference
+EQUIV_VERDICT = Verdict
+EQUIV_DIFFERS = Verdict: NOT-EQUIVALENT
