@@ -41,7 +41,9 @@ ci-proofs:
 	$(MAKE) -C model/proofs fault
 
 # ============================================================================
-# Functional ECO on the routed top, with its proof and a planted fault
+# The current RTL against its synthesis, the first step of the ECO's proof
 # ============================================================================
 
-ci-eco: equiv-eco equiv-eco-bad
+# The routed base, the ECO stages and the proof of the patched layout run
+# in make signoff
+ci-eco: equiv-synth equiv-synth-bad

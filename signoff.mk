@@ -2,16 +2,16 @@
 # signoff.mk : every level to GDS, then sign-off and the own checks
 # ============================================================================
 
-.PHONY: signoff signoff-tile signoff-top power-sources
+.PHONY: signoff signoff-tile signoff-top signoff-eco power-sources
 
-signoff: signoff-tile signoff-top checks
+signoff: signoff-tile signoff-top signoff-eco checks
 
 # ============================================================================
 # Feed points for the top's IR analysis, from the routed grid
 # ============================================================================
 
-signoff/kvt.power.toml: $(ECO)/6_final.gds scripts/power_sources.py
-	python3 scripts/power_sources.py $(ECO)/6_final.def --output $@
+signoff/kvt.power.toml: $(TOP_SPARE)/6_final.gds scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP_SPARE)/6_final.def --output $@
 
 power-sources: signoff/kvt.power.toml
 
@@ -22,8 +22,24 @@ power-sources: signoff/kvt.power.toml
 # SIGNOFF_FLAGS takes --release and --record for the runs of a release
 SIGNOFF_FLAGS ?=
 
-signoff-tile: route-tile abstract
+signoff-tile: route-tile abstract spare-cells-tile
 	signoff run signoff/kvt_table.toml $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-tile route functional-eco eco-synth power-sources
+signoff-top: signoff-tile route functional-eco eco-synth spare-cells power-sources
 	signoff run signoff/kvt.toml $(SIGNOFF_FLAGS)
+
+# ============================================================================
+# The routed proof of the functional ECO, and the metal-only stage's refusal
+# ============================================================================
+
+signoff-eco: equiv-eco equiv-eco-bad metal-eco-refused
+
+# ============================================================================
+# Rehearsals of the metal-only ECO flow, each a variant of the top's
+# configuration; they never ship and stay out of make signoff
+# ============================================================================
+
+.PHONY: signoff-rehearsals
+signoff-rehearsals: signoff-tile metal-eco-a metal-eco-b rehearsal-synth-a rehearsal-synth-b power-sources
+	signoff run signoff/kvt.toml -D variant=rehearsal_a --out build/signoff/kvt-rehearsal_a
+	signoff run signoff/kvt.toml -D variant=rehearsal_b --out build/signoff/kvt-rehearsal_b

@@ -289,15 +289,35 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(TILE)/6_final.gds flow/gds.py
 $(ECO)/equiv.ok: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
 	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(ECO)/equiv) > $(ECO)/equiv.log 2>&1 \
 	  || (tail -5 $(ECO)/equiv.log; exit 1)
-	grep Verdict $(ECO)/equiv.log
+	grep "$(EQUIV_VERDICT)" $(ECO)/equiv.log
 	touch $@
+
+# The first proof alone, which needs no layout
+$(ECO)/equiv_synth.ok: $(ECO)/synth/kvt.v tools/equiv_eco.sh
+	$(call EQUIV_ECO_RUN,-,$(ECO)/synth,$(ECO)/equiv_synth) > $(ECO)/equiv_synth.log 2>&1 \
+	  || (tail -5 $(ECO)/equiv_synth.log; exit 1)
+	grep "$(EQUIV_VERDICT)" $(ECO)/equiv_synth.log
+	touch $@
+
+# One AND of the synthesis turned into an OR, which the first proof must refuse
+.PHONY: equiv-synth equiv-synth-bad
+equiv-synth: $(ECO)/equiv_synth.ok
+
+equiv-synth-bad: $(ECO)/synth/kvt.v tools/equiv_eco.sh
+	@mkdir -p $(FLOW_OUT)/bad
+	$(call EQUIV_ECO_RUN,-,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_synth,gate) \
+	  > $(FLOW_OUT)/bad/equiv_synth.log 2>&1; status=$$?; grep "$(EQUIV_VERDICT)" $(FLOW_OUT)/bad/equiv_synth.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv-synth-bad: the changed gate passed"; exit 1; fi; \
+	  grep -q "$(EQUIV_DIFFERS)" $(FLOW_OUT)/bad/equiv_synth.log \
+	    || { echo "equiv-synth-bad: failed for another reason"; exit 1; }
+	@echo "equiv-synth-bad: refused as expected"
 
 # The same proof with one bit of the patch undone, which it must refuse
 .PHONY: equiv-eco-bad
 equiv-eco-bad: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
 	@mkdir -p $(FLOW_OUT)/bad
 	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_eco,undo) \
-	  > $(FLOW_OUT)/bad/equiv_eco.log 2>&1; status=$$?; grep Verdict $(FLOW_OUT)/bad/equiv_eco.log; \
+	  > $(FLOW_OUT)/bad/equiv_eco.log 2>&1; status=$$?; grep "$(EQUIV_VERDICT)" $(FLOW_OUT)/bad/equiv_eco.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-eco-bad: the undone patch passed"; exit 1; fi; \
 	  grep -q "bio_data_q\[5\]" $(FLOW_OUT)/bad/equiv_eco.log \
 	    || { echo "equiv-eco-bad: failed for another reason"; exit 1; }
@@ -391,3 +411,148 @@ eco-picture: $(ECO)/6_final.def scripts/eco_windows.py scripts/eco_picture.py
 eco-nets: $(TOP)/6_final.odb scripts/eco_nets.py
 	python3 scripts/eco_nets.py $(TOP)/6_final.v > $(ECO)/nets.txt
 	cat $(ECO)/nets.txt
+
+# ============================================================================
+# Spare cells of release 1.2 on the routed levels
+# ============================================================================
+
+# The tile of release 1.0 and the top of release 1.1 take spare clusters in
+# their filler space. Only the spares' tie nets are routed, among every other
+# wire held as special wiring, and spliced into the DEF.
+TILE_SPARE = $(TILE)/spare
+TOP_SPARE  = $(TOP)/spare
+TECH_LEF   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+# A spare whose pin the held wires shut in is blocked from its place, and
+# the clusters are placed again
+# Arguments: level, start folder, spare folder, LEF files, environment
+define spare_stage
+	@mkdir -p $(3)/held
+	rm -f $(3)/spare_blocked.txt
+	touch $(3)/spare_blocked.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  python3 scripts/spare_sites.py --def $(2)/6_final.def $(foreach lef,$(4),--lef $(lef)) --blocked $(3)/spare_blocked.txt \
+	    --output $(3)/spare_sites.txt > $(3)/spare_sites.log 2>&1 || { cat $(3)/spare_sites.log; exit 1; }; \
+	  cat $(3)/spare_sites.log; \
+	  $(5) FLOW_BASE=$(2) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/spare_cells.tcl) \
+	    > $(3)/spare_cells.log 2>&1 || { tail -20 $(3)/spare_cells.log; exit 1; }; \
+	  $(LOG_CHECK) $(3)/spare_cells.log || exit 1; \
+	  python3 scripts/held_nets.py hold --def $(3)/6_spared.def --nets $(3)/spare_tie_nets.txt --lef $(TECH_LEF) \
+	    --output $(3)/held/scratch.def || exit 1; \
+	  if $(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/held_route.tcl) > $(3)/held_route.log 2>&1; then \
+	    echo "spare stage: attempt $$attempt routed"; break; fi; \
+	  $(PIN_ACCESS) $(3)/held_route.log > $(3)/held/shut_in.txt; \
+	  if [ ! -s $(3)/held/shut_in.txt ] || [ $$attempt -eq 6 ]; then tail -20 $(3)/held_route.log; exit 1; fi; \
+	  echo "spare stage: attempt $$attempt, pins shut in on $$(wc -l < $(3)/held/shut_in.txt) spares"; \
+	  python3 scripts/spare_blocked.py --def $(3)/6_spared.def $(foreach lef,$(4),--lef $(lef)) \
+	    --instances $(3)/held/shut_in.txt >> $(3)/spare_blocked.txt || exit 1; \
+	done
+	python3 scripts/held_nets.py splice --def $(3)/6_spared.def --nets $(3)/spare_tie_nets.txt \
+	  --routed $(3)/held/routed.def --output $(3)/6_final.def
+	@mkdir -p $(3)/reports
+	python3 scripts/held_nets.py compare --def $(2)/6_final.def --routed $(3)/6_final.def \
+	  --nets $(3)/spare_tie_nets.txt --output $(3)/reports/spare_nets.txt
+	$(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/held_final.tcl) \
+	  > $(3)/held_final.log 2>&1 || (tail -20 $(3)/held_final.log; exit 1)
+	$(5) FLOW_CORNER=SS FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/report.tcl) > $(3)/6_report.log 2>&1 \
+	  || (tail -20 $(3)/6_report.log; exit 1)
+	$(5) FLOW_CORNER=FF FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/report.tcl) > $(3)/6_report_hold.log 2>&1 \
+	  || (tail -20 $(3)/6_report_hold.log; exit 1)
+	$(LOG_CHECK) $(3)/6_report.log
+endef
+
+SPARE_SCRIPTS = $(SETUP) flow/spare_cells.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
+                scripts/spare_sites.py scripts/spare_blocked.py scripts/held_nets.py tools/pin_access.sh
+
+$(TILE_SPARE)/spare.inputs: $(TILE)/6_final.odb $(SPARE_SCRIPTS) constraints/kvt_table.func.sdc FORCE
+	$(stamp)
+
+$(TILE_SPARE)/6_final.odb: $(TILE_SPARE)/spare.inputs
+	$(call spare_stage,kvt_table,$(TILE),$(TILE_SPARE),$(CELL_LEFS))
+
+$(TILE_SPARE)/6_final.gds: $(TILE_SPARE)/6_final.odb flow/gds.py
+	$(call stream,$(TILE_SPARE)/6_final.def,$(CELL_LEFS),$(CELL_GDS))
+
+$(TILE_SPARE)/abstract.inputs: $(TILE_SPARE)/6_final.odb $(SETUP) flow/abstract.tcl flow/abstract_pins.py \
+                               constraints/kvt_table.func.sdc FORCE
+	$(stamp)
+
+$(TILE_SPARE)/abstract/kvt_table.lef: $(TILE_SPARE)/abstract.inputs
+	@mkdir -p $(@D)
+	for corner in SS FF TT; do \
+	  FLOW_CORNER=$$corner FLOW_LEVEL=kvt_table FLOW_BUILD=$(TILE_SPARE) $(call PNR_RUN,flow/abstract.tcl) \
+	    > $(TILE_SPARE)/abstract_$$corner.log 2>&1 || (tail -20 $(TILE_SPARE)/abstract_$$corner.log; exit 1); \
+	done
+	python3 flow/abstract_pins.py $@ M5 M1,M2,M3,M4
+
+SPARE_TILE_VIEWS = FLOW_TILE_ABSTRACT=$(TILE_SPARE)/abstract
+TOP_SPARE_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+                   $(PLATFORM)/lef/fakeram7_64x256.lef $(TILE_SPARE)/abstract/kvt_table.lef
+
+$(TOP_SPARE)/spare.inputs: $(ECO)/6_final.odb $(TILE_SPARE)/abstract/kvt_table.lef $(SPARE_SCRIPTS) \
+                           constraints/kvt.func.sdc FORCE
+	$(stamp)
+
+$(TOP_SPARE)/6_final.odb: $(TOP_SPARE)/spare.inputs
+	$(call spare_stage,kvt,$(ECO),$(TOP_SPARE),$(TOP_SPARE_LEFS),$(SPARE_TILE_VIEWS))
+
+$(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/6_final.odb $(TILE_SPARE)/6_final.gds flow/gds.py
+	$(call stream,$(TOP_SPARE)/6_final.def,$(TOP_SPARE_LEFS),$(CELL_GDS) $(TILE_SPARE)/6_final.gds)
+
+.PHONY: spare-cells-tile spare-cells
+spare-cells-tile: $(TILE_SPARE)/6_final.gds $(TILE_SPARE)/abstract/kvt_table.lef
+spare-cells:      spare-cells-tile $(TOP_SPARE)/6_final.gds
+
+# ============================================================================
+# Metal-only ECO on the spared top
+# ============================================================================
+
+# A gate patch eco/rehearsal_NAME.gates is built from spares alone: no cell
+# is placed, moved or removed, and only the patched nets and the ties of the
+# spares used are routed again, among every other wire held.
+METAL_SCRIPTS = $(SETUP) flow/metal_eco.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
+                scripts/held_nets.py
+
+$(TOP)/metal_%/metal.inputs: $(TOP_SPARE)/6_final.odb eco/rehearsal_%.gates $(METAL_SCRIPTS) constraints/kvt.func.sdc FORCE
+	$(stamp)
+
+$(TOP)/metal_%/6_final.odb: $(TOP)/metal_%/metal.inputs
+	@mkdir -p $(@D)/held $(@D)/reports
+	$(SPARE_TILE_VIEWS) FLOW_BASE=$(TOP_SPARE) FLOW_PATCH=eco/rehearsal_$*.gates FLOW_LEVEL=kvt FLOW_BUILD=$(@D) \
+	  $(call PNR_RUN,flow/metal_eco.tcl) > $(@D)/metal_eco.log 2>&1 || (tail -20 $(@D)/metal_eco.log; exit 1)
+	$(LOG_CHECK) $(@D)/metal_eco.log
+	python3 scripts/held_nets.py hold --def $(@D)/6_patched.def --nets $(@D)/metal_eco_nets.txt --lef $(TECH_LEF) \
+	  --output $(@D)/held/scratch.def
+	$(SPARE_TILE_VIEWS) FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/held_route.tcl) \
+	  > $(@D)/held_route.log 2>&1 || (tail -20 $(@D)/held_route.log; exit 1)
+	python3 scripts/held_nets.py splice --def $(@D)/6_patched.def --nets $(@D)/metal_eco_nets.txt \
+	  --routed $(@D)/held/routed.def --output $(@D)/6_final.def
+	python3 scripts/held_nets.py compare --def $(TOP_SPARE)/6_final.def --routed $(@D)/6_final.def \
+	  --nets $(@D)/metal_eco_nets.txt --output $(@D)/reports/metal_eco_nets.txt
+	$(SPARE_TILE_VIEWS) FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/held_final.tcl) \
+	  > $(@D)/held_final.log 2>&1 || (tail -20 $(@D)/held_final.log; exit 1)
+	FLOW_CORNER=SS FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/report.tcl) > $(@D)/6_report.log 2>&1 \
+	  || (tail -20 $(@D)/6_report.log; exit 1)
+	FLOW_CORNER=FF FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/report.tcl) > $(@D)/6_report_hold.log 2>&1 \
+	  || (tail -20 $(@D)/6_report_hold.log; exit 1)
+	$(LOG_CHECK) $(@D)/6_report.log
+
+$(TOP)/metal_%/6_final.gds: $(TOP)/metal_%/6_final.odb $(TILE_SPARE)/6_final.gds flow/gds.py
+	$(call stream,$(@D)/6_final.def,$(TOP_SPARE_LEFS),$(CELL_GDS) $(TILE_SPARE)/6_final.gds)
+
+.PRECIOUS: $(TOP)/metal_%/metal.inputs $(TOP)/metal_%/6_final.odb
+
+.PHONY: metal-eco-a metal-eco-b metal-eco-refused
+metal-eco-a: $(TOP)/metal_a/6_final.gds
+metal-eco-b: $(TOP)/metal_b/6_final.gds
+
+# A gate that no cluster within the reach can serve must be refused by name
+metal-eco-refused: $(TOP_SPARE)/6_final.odb
+	@mkdir -p $(FLOW_OUT)/bad/metal_far
+	$(SPARE_TILE_VIEWS) FLOW_BASE=$(TOP_SPARE) FLOW_PATCH=tests/cases/metal_eco_far.gates FLOW_LEVEL=kvt \
+	  FLOW_BUILD=$(FLOW_OUT)/bad/metal_far $(call PNR_RUN,flow/metal_eco.tcl) > $(FLOW_OUT)/bad/metal_far/check.log 2>&1; \
+	  status=$$?; grep "metal eco: refused" $(FLOW_OUT)/bad/metal_far/check.log; \
+	  if [ $$status -eq 0 ]; then echo "metal-eco-refused: the far gate was built"; exit 1; fi; \
+	  grep -q "refused, no free spare nand within 35 um for gate far_gate" $(FLOW_OUT)/bad/metal_far/check.log \
+	    || { echo "metal-eco-refused: failed for another reason"; exit 1; }
+	@echo "metal-eco-refused: refused as expected"
