@@ -11,7 +11,7 @@ CORNERS         = SS TT FF
 # Arguments: level, step, log name, further environment
 define handoff_step
 	@mkdir -p $(HANDOFF_WORK)
-	$(4) HANDOFF_STEP=$(2) HANDOFF_OUT=$(HANDOFF) FLOW_LEVEL=$(1) FLOW_BUILD=$(if $(filter kvt,$(1)),$(ECO),$(FLOW_OUT)/$(1)) \
+	$(4) HANDOFF_STEP=$(2) HANDOFF_OUT=$(HANDOFF) FLOW_LEVEL=$(1) FLOW_BUILD=$(if $(filter kvt,$(1)),$(TOP_SPARE),$(TILE_SPARE)) \
 	  $(call PNR_RUN,flow/handoff.tcl) > $(HANDOFF_WORK)/$(3).log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/$(3).log; exit 1)
 endef
@@ -21,10 +21,12 @@ HANDOFF_VIEWS = $(HANDOFF)/kvt.gds $(HANDOFF)/kvt.lef \
                 $(HANDOFF)/kvt.v $(HANDOFF)/kvt_table.v \
                 $(foreach level,kvt kvt_table,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
                 $(HANDOFF)/kvt.func.sdc $(HANDOFF)/kvt.shift.sdc \
-                $(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt $(HANDOFF)/bus_plan.rst
+                $(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt $(HANDOFF)/bus_plan.rst \
+                $(HANDOFF)/kvt_spares.csv $(HANDOFF)/kvt_table_spares.csv
 
 HANDOFF_CHECK_TARGETS = handoff-check handoff-check-bad handoff-lef-check handoff-lef-bad handoff-liberty-check \
-                        handoff-liberty-bad handoff-netlist-check handoff-netlist-bad handoff-spef-bad
+                        handoff-liberty-bad handoff-netlist-check handoff-netlist-bad handoff-spef-bad \
+                        handoff-spares-check handoff-spares-bad
 HANDOFF_TARGETS = $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/kvt.spef $(HANDOFF_WORK)/kvt_table.spef \
                   $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad drc-eco
 # Private, so that a layout rebuilt on the way keeps the flow's own count
@@ -39,7 +41,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 
 # The top's final GDS already holds both tiles' layouts. The SRAMs stay the
 # empty cells that the kit gives.
-$(HANDOFF)/kvt.gds: $(ECO)/6_final.gds
+$(HANDOFF)/kvt.gds: $(TOP_SPARE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -55,10 +57,10 @@ $(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
 # Netlists and parasitics
 # ============================================================================
 
-$(HANDOFF)/kvt_table.v $(HANDOFF_WORK)/kvt_table.spef &: $(TILE)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/kvt_table.v $(HANDOFF_WORK)/kvt_table.spef &: $(TILE_SPARE)/6_final.odb flow/handoff.tcl
 	$(call handoff_step,kvt_table,netlist,kvt_table_netlist)
 
-$(HANDOFF)/kvt.v $(HANDOFF_WORK)/kvt.spef &: $(ECO)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl
+$(HANDOFF)/kvt.v $(HANDOFF_WORK)/kvt.spef &: $(TOP_SPARE)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl
 	$(call handoff_step,kvt,netlist,kvt_netlist)
 
 # One RC model serves every corner
@@ -72,7 +74,7 @@ $(HANDOFF)/kvt_%.spef: $(HANDOFF_WORK)/kvt.spef
 # Abstract
 # ============================================================================
 
-$(HANDOFF)/kvt.lef: $(ECO)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/handoff_lef.py
+$(HANDOFF)/kvt.lef: $(TOP_SPARE)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/handoff_lef.py
 	$(call handoff_step,kvt,abstract,kvt_abstract)
 	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/kvt.raw.lef $(HANDOFF_WORK)/kvt.straps $@
 
@@ -81,11 +83,23 @@ $(HANDOFF)/kvt.lef: $(ECO)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scripts/ha
 # ============================================================================
 
 # Each corner's model is written in a session of its own
-$(HANDOFF)/kvt_%.lib: $(ECO)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
+$(HANDOFF)/kvt_%.lib: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,model,kvt_model_$*,FLOW_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/kvt_$*.spef)
 
-$(HANDOFF)/kvt.%.sdc: $(ECO)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
+$(HANDOFF)/kvt.%.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,sdc,kvt_sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
+
+# ============================================================================
+# Spare cell maps
+# ============================================================================
+
+$(HANDOFF)/kvt_spares.csv: $(SPARE_TOP_DEF) scripts/spare_map.py scripts/spare_coverage.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --output $@
+
+$(HANDOFF)/kvt_table_spares.csv: $(SPARE_TILE_DEF) scripts/spare_map.py scripts/spare_coverage.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $< --output $@
 
 # ============================================================================
 # Manifest
@@ -106,8 +120,9 @@ HANDOFF_LIBS   = $(foreach corner,$(CORNERS),$(HANDOFF)/kvt_$(corner).lib)
 .PHONY: $(HANDOFF_CHECK_TARGETS)
 
 # Every check, and every bad case refused; run with -k to see them all
-handoff-check:     handoff-lef-check handoff-liberty-check handoff-netlist-check
-handoff-check-bad: handoff-lef-bad handoff-liberty-bad handoff-netlist-bad handoff-spef-bad drc-full-bad
+handoff-check:     handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-spares-check
+handoff-check-bad: handoff-lef-bad handoff-liberty-bad handoff-netlist-bad handoff-spef-bad handoff-spares-bad \
+                   drc-full-bad
 
 # Arguments: case, view, altered copy. A case that no longer changes the view
 # would let the bad run pass for the wrong reason, so it stops here.
@@ -117,14 +132,14 @@ define apply_case
 	@if cmp -s $(2) $(3); then echo "$(1) no longer changes $(2)"; exit 1; fi
 endef
 
-handoff-lef-check: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(ECO)/6_final.odb
+handoff-lef-check: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(TOP_SPARE)/6_final.odb
 	python3 scripts/handoff_check_lef.py --lef $(HANDOFF)/kvt.lef --netlist $(HANDOFF)/kvt.v \
-	  --def $(ECO)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)"
+	  --def $(TOP_SPARE)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)"
 
-handoff-lef-bad: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(ECO)/6_final.odb
+handoff-lef-bad: $(HANDOFF)/kvt.lef $(HANDOFF)/kvt.v $(TOP_SPARE)/6_final.odb
 	$(call apply_case,tests/cases/handoff_lef_swapped_pins.sed,$(HANDOFF)/kvt.lef,$(HANDOFF_CHECKS)/lef_bad/kvt.lef)
 	python3 scripts/handoff_check_lef.py --lef $(HANDOFF_CHECKS)/lef_bad/kvt.lef --netlist $(HANDOFF)/kvt.v \
-	  --def $(ECO)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)" \
+	  --def $(TOP_SPARE)/6_final.def --west flow/pins_west.txt --east flow/pins_east.txt --pnr "$(call PNR_RUN,)" \
 	  > $(HANDOFF_CHECKS)/lef_bad/check.log 2>&1; echo $$? > $(HANDOFF_CHECKS)/lef_bad/check.log.status
 	$(call expect_failure,$(HANDOFF_CHECKS)/lef_bad/check.log,FAIL order west: position 0 holds cmd_data\[1\],handoff-lef-bad)
 
@@ -160,14 +175,26 @@ handoff-spef-bad: $(HANDOFF)/kvt_table.v $(TILE_SPEFS)
 	  > $(HANDOFF_CHECKS)/spef_bad/check.log 2>&1; echo $$? > $(HANDOFF_CHECKS)/spef_bad/check.log.status
 	$(call expect_failure,$(HANDOFF_CHECKS)/spef_bad/check.log,FAIL spef kvt_table_SS.spef: net [^ ]+ of the netlist is not named,handoff-spef-bad)
 
+handoff-spares-check: $(HANDOFF)/kvt_spares.csv $(HANDOFF)/kvt_table_spares.csv
+	@status=0; \
+	python3 scripts/spare_map.py --def $(SPARE_TOP_DEF) --check $(HANDOFF)/kvt_spares.csv || status=1; \
+	python3 scripts/spare_map.py --def $(SPARE_TILE_DEF) --check $(HANDOFF)/kvt_table_spares.csv || status=1; \
+	exit $$status
+
+handoff-spares-bad: $(HANDOFF)/kvt_spares.csv
+	$(call apply_case,tests/cases/handoff_spares_moved.awk,$(HANDOFF)/kvt_spares.csv,$(HANDOFF_CHECKS)/spares_bad/kvt_spares.csv)
+	python3 scripts/spare_map.py --def $(SPARE_TOP_DEF) --check $(HANDOFF_CHECKS)/spares_bad/kvt_spares.csv \
+	  > $(HANDOFF_CHECKS)/spares_bad/check.log 2>&1; echo $$? > $(HANDOFF_CHECKS)/spares_bad/check.log.status
+	$(call expect_failure,$(HANDOFF_CHECKS)/spares_bad/check.log,FAIL spare_[0-9]+_[a-z0-9]+ is at .* in the map,handoff-spares-bad)
+
 # ============================================================================
 # Whole-die DRC
 # ============================================================================
 
-.PHONY: drc-full drc-full-bad drc-eco
+.PHONY: drc-full drc-full-bad drc-eco drc-spare-tile drc-spare
 
-drc-full: $(ECO)/6_final.gds scripts/handoff_drc.py
-	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/kvt \
+drc-full: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py
+	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/kvt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 # Only the windows that the functional ECO changed. Outside the cells and
@@ -177,6 +204,20 @@ drc-eco: $(ECO)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
 	@mkdir -p $(DRC_FULL)/eco
 	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(DRC_FULL)/eco/boxes.txt
 	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/eco --only $(DRC_FULL)/eco/boxes.txt \
+	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
+
+# Only the windows that the spare stage changed, for the same reason. The
+# tile's windows are cut from the tile's own GDS.
+drc-spare-tile: $(TILE_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
+	@mkdir -p $(DRC_FULL)/spare_tile
+	python3 scripts/eco_windows.py $(TILE)/6_final.def $(TILE_SPARE)/6_final.def --boxes $(DRC_FULL)/spare_tile/boxes.txt
+	python3 scripts/handoff_drc.py --gds $(TILE_SPARE)/6_final.gds --work $(DRC_FULL)/spare_tile \
+	  --only $(DRC_FULL)/spare_tile/boxes.txt --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
+
+drc-spare: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
+	@mkdir -p $(DRC_FULL)/spare
+	python3 scripts/eco_windows.py $(ECO)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
+	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/spare --only $(DRC_FULL)/spare/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 drc-full-bad:

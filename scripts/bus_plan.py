@@ -17,8 +17,8 @@ from flat_timing import Failure, latest_stage, read_pairs, run_session  # noqa: 
 
 
 def layout_folder(level):
-    """The final layout of a level: the top's is the functional ECO's."""
-    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+    """The final layout of a level: the spared one of release 1.2."""
+    return f'build/flow/{level}/spare'
 
 DESCRIPTIONS = {
     'cmd_data':      'Command beats from the west edge through the ingress skid into the hasher',

@@ -11,17 +11,18 @@ SLVT_LIMIT_PCT   = 32
 # Block registers against the top's mean arrival, as port registers are held
 # on ASAP7
 CLOCK_OFFSET_PS  = 30
+SPARE_REACH_UM   = 35
 
 CHECK_TARGETS = scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
-                targets targets-bad bus-plan bus-plan-bad checks checks-bad \
+                targets targets-bad bus-plan bus-plan-bad spare-coverage spare-coverage-bad checks checks-bad \
                 $(CHECKS)/flat/run.log
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
-        targets targets-bad bus-plan bus-plan-bad checks checks-bad checks-always
+        targets targets-bad bus-plan bus-plan-bad spare-coverage spare-coverage-bad checks checks-bad checks-always
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 # Every check, and every bad case refused; run with -k to see them all
-checks:     scan-shift reset-x flat-timing targets bus-plan
-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad targets-bad bus-plan-bad
+checks:     scan-shift reset-x flat-timing targets bus-plan spare-coverage
+checks-bad: scan-shift-bad reset-x-bad flat-timing-bad targets-bad bus-plan-bad spare-coverage-bad
 
 checks-always: ;
 
@@ -104,6 +105,30 @@ bus-plan-bad:
 	  --case tests/cases/flat_timing_late_clock.sdc > $(CHECKS)/bus_plan_bad/check.log 2>&1; \
 	  echo $$? > $(CHECKS)/bus_plan_bad/check.log.status
 	$(call expect_failure,$(CHECKS)/bus_plan_bad/check.log,miss [a-z_0-9]+ stage slack -,bus-plan-bad)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE_TILE_DEF ?= $(TILE)/spare/6_final.def
+SPARE_TOP_DEF  ?= $(TOP)/spare/6_final.def
+SPARE_TOP_LEFS  = $(or $(TOP_SPARE_LEFS),$(TOP_LEFS))
+
+spare-coverage: $(SPARE_TILE_DEF) $(SPARE_TOP_DEF)
+	@status=0; \
+	python3 scripts/spare_coverage.py --def $(SPARE_TILE_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --limit $(SPARE_REACH_UM) || status=1; \
+	python3 scripts/spare_coverage.py --def $(SPARE_TOP_DEF) $(addprefix --lef ,$(SPARE_TOP_LEFS)) \
+	  --limit $(SPARE_REACH_UM) || status=1; \
+	exit $$status
+
+# The top without the cluster whose loss leaves the farthest cell
+spare-coverage-bad: $(SPARE_TOP_DEF)
+	python3 scripts/spare_drop_cluster.py --def $(SPARE_TOP_DEF) $(addprefix --lef ,$(SPARE_TOP_LEFS)) \
+	  --output $(CHECKS)/spare_bad/kvt.def
+	python3 scripts/spare_coverage.py --def $(CHECKS)/spare_bad/kvt.def $(addprefix --lef ,$(SPARE_TOP_LEFS)) \
+	  --limit $(SPARE_REACH_UM) > $(CHECKS)/spare_bad/check.log 2>&1; echo $$? > $(CHECKS)/spare_bad/check.log.status
+	$(call expect_failure,$(CHECKS)/spare_bad/check.log,FAIL distance [0-9.]+ um over the limit,spare-coverage-bad)
 
 # ============================================================================
 # Testbench checks refused on planted RTL faults

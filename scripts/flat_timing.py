@@ -12,8 +12,8 @@ import sys
 
 
 def layout_folder(level):
-    """The final layout of a level: the top's is the functional ECO's."""
-    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+    """The final layout of a level: the spared one of release 1.2."""
+    return f'build/flow/{level}/spare'
 
 # Setup is judged at the slow corner, hold at both
 JUDGED = {'SS': ('setup', 'hold'), 'FF': ('hold',)}
@@ -32,10 +32,11 @@ def latest_stage(level):
     for path in glob.glob(f'{layout_folder(level)}/*.odb'):
         match = re.match(r'(\d+)_\w+\.odb$', os.path.basename(path))
         if match:
-            stages.append((int(match.group(1)), os.path.basename(path)[:-4]))
+            name = os.path.basename(path)[:-4]
+            stages.append((int(match.group(1)), name.endswith('_final'), name))
     if not stages:
         raise Failure(f'no layout database of {level} under build/flow')
-    return max(stages)[1]
+    return max(stages)[2]
 
 
 def signoff_files(level, corner):

@@ -9,8 +9,8 @@ import sys
 
 
 def layout_folder(level):
-    """The final layout of a level: the top's is the functional ECO's."""
-    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+    """The final layout of a level: the spared one of release 1.2."""
+    return f'build/flow/{level}/spare'
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 

@@ -31,6 +31,8 @@ write_verilog $output/$level.v
 set cells       0
 set slvt        0
 set cell_area   0.0
+set fill_area   0.0
+set tap_area    0.0
 set memory_area 0.0
 set blocks      {}
 foreach inst [$block getInsts] {
@@ -44,7 +46,11 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
+  switch -glob -- [$master getName] {
+    FILLER* - DECAP* { set fill_area [expr {$fill_area + $area}] }
+    TAPCELL*         { set tap_area  [expr {$tap_area + $area}] }
+    default          { set cell_area [expr {$cell_area + $area}] }
+  }
 
   # Taps, fillers and decaps have supply pins alone and are not counted as cells
   set signal 0
@@ -76,6 +82,8 @@ puts $census "tree         $tree"
 puts $census "core_um2     [format %.1f [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]]"
 puts $census "core_width   [format %.3f [expr {double([$core dx]) / $dbu}]]"
 puts $census "cell_um2     [format %.1f $cell_area]"
+puts $census "fill_um2     [format %.1f $fill_area]"
+puts $census "tap_um2      [format %.1f $tap_area]"
 puts $census "memory_um2   [format %.1f $memory_area]"
 puts $census "cells        $cells"
 puts $census "slvt_cells   $slvt"

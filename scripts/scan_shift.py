@@ -18,8 +18,8 @@ import netlist  # noqa: E402
 
 
 def layout_folder(level):
-    """The final layout of a level: the top's is the functional ECO's."""
-    return 'build/flow/kvt/eco' if level == 'kvt' else f'build/flow/{level}'
+    """The final layout of a level: the spared one of release 1.2."""
+    return f'build/flow/{level}/spare'
 
 NLDM = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7/lib/NLDM')
 LIBERTY = [f'asap7sc7p5t_{group}_{vt}_TT_nldm_{stamp}'
@@ -30,6 +30,10 @@ LIBERTY = [f'asap7sc7p5t_{group}_{vt}_TT_nldm_{stamp}'
 
 # Margin of compared cycles after the longest chain
 TAIL = 200
+
+# Spare cells and the constants they are tied to
+SPARE_PREFIX = 'spare_'
+TIE_NET = re.compile(r'spare_\d+_(low|high)$')
 
 
 class Failure(Exception):
@@ -262,6 +266,25 @@ class Level:
                 count += levels_flops[instance.master]
         return count
 
+    def off_chain(self, members):
+        """Scan flops of this module that no chain reaches."""
+        return [instance for instance in self.module.instances
+                if self.library.scan_flop(instance.master) and instance.name not in members]
+
+    def tied(self, instance):
+        """True when the clock and data pins of a flop sit on constants."""
+        clock = self.library.clock_pin(instance.master)[0]
+        pins = [clock] + [pin for pin in instance.pins
+                          if pin not in (clock, 'SE', 'SI') and self.library.direction(instance.master, pin) == 'input']
+        for pin in pins:
+            bits = instance.pins.get(pin) or []
+            if len(bits) != 1:
+                return False
+            net = self.resolve(bits[0])
+            if net not in ('0', '1') and not TIE_NET.match(net):
+                return False
+        return True
+
 
 def chain_ports(module):
     inputs = module.bits('scan_in') if 'scan_in' in module.directions else []
@@ -365,6 +388,8 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--simulator', required=True, help='command: LOG TOP FILELIST')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--functional-off-chain', nargs='+', default=[], metavar='NAME',
+                        help='registers in use that are accepted off the chains')
     arguments = parser.parse_args()
 
     label = f'scan_shift {arguments.top}'
@@ -403,6 +428,9 @@ def main():
         levels_flops = {}
         order = [name for name in modules if name != arguments.top] + [arguments.top]
         expected = {}
+        listed = set(arguments.functional_off_chain)
+        spares = {}
+        functional = {}
         for name in order:
             level = Level(modules[name], modules, library)
             members = set()
@@ -411,10 +439,29 @@ def main():
             for scan_in, scan_out in chains:
                 results.append(level.trace(scan_in, scan_out, levels, members))
             flops = level.scan_flops(levels_flops)
-            levels_flops[name] = flops
             stitched = sum(length for length, _, _ in results)
-            if stitched != flops:
+
+            # Spare registers stay off the chains with their pins tied. A
+            # spare put to work, and any other register, must be on a chain
+            # unless it is listed.
+            spares[name] = []
+            functional[name] = []
+            unstitched = []
+            for instance in level.off_chain(members):
+                plain = instance.name.lstrip('\\')
+                if plain in listed:
+                    functional[name].append(plain)
+                elif plain.startswith(SPARE_PREFIX) and level.tied(instance):
+                    spares[name].append(plain)
+                else:
+                    unstitched.append(plain)
+            if unstitched:
+                raise Failure(f'{name}: {stitched} of {flops} scan registers are on a chain, and '
+                              f'{len(unstitched)} others are neither tied spares nor listed '
+                              f'({", ".join(sorted(unstitched)[:5])})')
+            if stitched + len(spares[name]) + len(functional[name]) != flops:
                 raise Failure(f'{name}: {stitched} of {flops} scan registers are on a chain')
+            levels_flops[name] = stitched
             if name != arguments.top:
                 if len(results) != 1:
                     raise Failure(f'hardened {name} has {len(results)} chains, one expected')
@@ -422,6 +469,29 @@ def main():
             else:
                 expected = dict(zip(chains, results))
         chains = list(expected)
+
+        # Registers off the chains over the hierarchy
+        found = {plain for names in functional.values() for plain in names}
+        if listed - found:
+            raise Failure(f'listed off the chains but not an unstitched register: '
+                          f'{", ".join(sorted(listed - found))}')
+        copies = {arguments.top: 1}
+        for name in reversed(order):
+            for instance in modules[name].instances:
+                if instance.master in modules:
+                    copies[instance.master] = copies.get(instance.master, 0) + copies.get(name, 0)
+        spare_count = sum(len(spares[name]) * copies.get(name, 0) for name in order)
+        parts = ', '.join(f'{name} {len(spares[name])}'
+                          + (f' in each of {copies[name]}' if copies.get(name, 0) > 1 else '')
+                          for name in order if spares[name])
+        print(f'{label}: {spare_count} spare registers off the chains'
+              + (f' ({parts})' if len(order) > 1 and parts else ''))
+        for name in order:
+            if functional[name]:
+                count = len(functional[name]) * copies.get(name, 0)
+                print(f'{label}: {count} functional register{"s" if count > 1 else ""} off the chains: '
+                      f'{", ".join(sorted(functional[name]))}' + (f' in {name}' if name != arguments.top else '')
+                      + ' (neither loaded nor observed by scan)')
 
         # Each chain on one clock, and as many chains on each clock as planned
         planned = {}
@@ -510,7 +580,8 @@ def main():
 
         if failures:
             raise Failure(f'{failures} of {len(chains)} chains failed')
-        print(f'{label}: PASS {len(chains)} chains, {total} registers shifted, netlists {" ".join(files)}')
+        print(f'{label}: PASS {len(chains)} chains, {total} registers shifted, {spare_count} spare registers '
+              f'off the chains, netlists {" ".join(files)}')
         return 0
     except (Failure, OSError, ValueError) as error:
         print(f'{label}: FAIL {error}')

@@ -20,7 +20,8 @@ def census_of(path):
     if not os.path.exists(path):
         raise Failure(f'missing census {path}')
     pairs, _ = read_pairs(path)
-    for key in ('stage', 'tree', 'core_um2', 'cell_um2', 'memory_um2', 'cells', 'slvt_cells', 'blocks'):
+    for key in ('stage', 'tree', 'core_um2', 'cell_um2', 'fill_um2', 'tap_um2', 'memory_um2', 'cells',
+                'slvt_cells', 'blocks'):
         if key not in pairs:
             raise Failure(f'{path} has no {key}')
     return pairs
@@ -57,13 +58,23 @@ def main():
         misses = []
         stages = ', '.join(f'{level} {census[level]["stage"]}' for level in sorted(census))
 
-        # Utilization of the top's core by every level's cells and memories
-        used = float(top['cell_um2']) + float(top['memory_um2'])
+        # Utilization of the top's core as the outline counts it. A block
+        # counts with its fill and taps, because no top cell can be placed
+        # inside it, while the top's own fill and taps are left out.
+        top_cells = float(top['cell_um2'])
+        top_memories = float(top['memory_um2'])
+        outlines = 0.0
         for _, master in instances:
-            used += float(census[master]['cell_um2']) + float(census[master]['memory_um2'])
-        utilization = 100.0 * used / float(top['core_um2'])
-        print(f'{label}: utilization {utilization:.1f}% ({used:.0f} of {float(top["core_um2"]):.0f} um2, '
-              f'cells and memories of {len(instances)} blocks counted by content); figure only')
+            block = census[master]
+            outlines += sum(float(block[key]) for key in ('cell_um2', 'fill_um2', 'tap_um2', 'memory_um2'))
+        used = top_cells + top_memories + outlines
+        core = float(top['core_um2'])
+        utilization = 100.0 * used / core
+        print(f'{label}: utilization {utilization:.1f}% ({used:.0f} of {core:.0f} um2: top cells without fill '
+              f'and taps {top_cells:.0f}, top SRAMs {top_memories:.0f}, {len(instances)} blocks with their SRAMs, '
+              f'cells, fill and taps {outlines:.0f}); figure only')
+        print(f'{label}: top fill {float(top["fill_um2"]):.0f} um2 and taps {float(top["tap_um2"]):.0f} um2, '
+              f'not counted')
 
         # SLVT share of cells over every level
         cells = int(top['cells'])
