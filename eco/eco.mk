@@ -1,0 +1,130 @@
+# ============================================================================
+# eco.mk : rehearsals of the metal-only ECO on patched source copies
+# ============================================================================
+
+# Each eco/rehearsal_NAME.patch changes a copy of rtl, tb, model and
+# design.json under build/rehearsal/NAME. The released sources and layout
+# stay as they are. The patch's header names the bench case that shows the
+# change and the error it must end with on the released RTL:
+#   Bench-case: +test=NAME [+plusarg ...]
+#   Bench-failure: regular expression of the first ERROR line
+
+REHEARSAL         = build/rehearsal
+REHEARSAL_BAD     = $(FLOW_OUT)/bad
+REHEARSALS        = $(patsubst eco/rehearsal_%.patch,%,$(wildcard eco/rehearsal_*.patch))
+REHEARSAL_SOURCES = $(sort $(shell find rtl tb model -type f)) design.json
+REHEARSAL_THREADS = 4
+
+# The routed top and the tile's view are read and never rebuilt here, so they
+# are named by absolute path, which no rule of flow.mk matches
+REHEARSAL_LAYOUT = $(abspath $(ECO)/6_final.v)
+REHEARSAL_PLACES = $(abspath $(ECO)/6_final.def)
+REHEARSAL_TILE   = $(abspath $(TILE)/abstract/kvt_table_SS.lib)
+
+# Core clock period of the bench runs, in ns
+REHEARSAL_PERIOD = 1
+
+# ============================================================================
+# Rules of one rehearsal
+# ============================================================================
+
+# Argument: rehearsal name
+define rehearsal_rules
+
+$(REHEARSAL)/$(1)/sources.inputs: eco/rehearsal_$(1).patch $(REHEARSAL_SOURCES) FORCE
+	$$(stamp)
+
+# The patched design file is kept apart, because its paths are the
+# repository's and the rehearsal's own design file is written from it
+$(REHEARSAL)/$(1)/sources.ok: $(REHEARSAL)/$(1)/sources.inputs
+	rm -rf $(REHEARSAL)/$(1)/rtl $(REHEARSAL)/$(1)/tb $(REHEARSAL)/$(1)/model
+	cp -r rtl tb model $(REHEARSAL)/$(1)/
+	cp design.json $(REHEARSAL)/$(1)/design.json
+	patch -p1 -s --batch --no-backup-if-mismatch -r - -d $(REHEARSAL)/$(1) -i $(abspath eco/rehearsal_$(1).patch)
+	mv $(REHEARSAL)/$(1)/design.json $(REHEARSAL)/$(1)/design.patched.json
+	touch $$@
+
+$(REHEARSAL)/$(1)/design.json: $(REHEARSAL)/$(1)/sources.ok scripts/rehearsal_design.py
+	python3 scripts/rehearsal_design.py $(REHEARSAL)/$(1)/design.patched.json --root $(REHEARSAL)/$(1) --output $$@
+
+# Synthesis of the rehearsal RTL. The copied RTL is summed by its folder,
+# since the files exist only once the copy has run, and a change to the
+# bench alone then leaves the netlist in place.
+$(REHEARSAL)/$(1)/synth.inputs: $(REHEARSAL)/$(1)/sources.ok constraints/kvt.func.sdc tools/synth.tcl \
+                                tools/reference.sh $(REHEARSAL_TILE) FORCE
+	@sha256sum $$(filter-out FORCE $$<,$$^) $(REHEARSAL)/$(1)/rtl/*.sv > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(REHEARSAL)/$(1)/synth/kvt.v: $(REHEARSAL)/$(1)/synth.inputs
+	@mkdir -p $$(@D)
+	{ $$(call SYNTH_RUN,kvt,$$(@D),$(REHEARSAL)/$(1)/rtl); } > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+
+# The new case on the released RTL must fail with the patch's error, on the
+# rehearsal RTL it must pass, and so must every normal run there
+.PHONY: rehearsal-bench-$(1)
+rehearsal-bench-$(1): $(REHEARSAL)/$(1)/design.json scripts/rehearsal_bench.py
+	python3 scripts/rehearsal_bench.py --patch eco/rehearsal_$(1).patch --released design.json \
+	  --rehearsal $(REHEARSAL)/$(1)/design.json --work $(REHEARSAL)/$(1)/bench \
+	  --period $(REHEARSAL_PERIOD) --simulator $(SIM_HOOK)
+
+# Strict register-by-register sweep against the routed top, which must name
+# the points that the change moves
+$(REHEARSAL)/$(1)/points.txt: $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL_LAYOUT) tools/eco_points.sh
+	$$(call EQUIV_POINTS_RUN,$(REHEARSAL_LAYOUT),$(REHEARSAL)/$(1)/synth,$(REHEARSAL)/$(1)/points,points) \
+	  > $$@ 2>&1; status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then cat $$@; echo "rehearsal-points-$(1): no point differs from the routed top"; exit 1; fi; \
+	  if [ $$$$status -ne 1 ]; then cat $$@; echo "rehearsal-points-$(1): the sweep did not end"; exit 1; fi
+
+.PHONY: rehearsal-points-$(1)
+rehearsal-points-$(1): $(REHEARSAL)/$(1)/points.txt
+	@cat $$<
+	@echo "rehearsal-points-$(1): $$$$(grep -c '^point ' $$<) points differ, as expected"
+
+# The gate patch applied to a copy of the routed netlist, proved equal to
+# the rehearsal synthesis
+$(REHEARSAL)/$(1)/gates/kvt.v: eco/rehearsal_$(1).gates $(REHEARSAL_LAYOUT) $(REHEARSAL_PLACES) scripts/rehearsal_gates.py
+	@mkdir -p $$(@D)
+	python3 scripts/rehearsal_gates.py --netlist $(REHEARSAL_LAYOUT) --gates eco/rehearsal_$(1).gates --output $$@ \
+	  --def $(REHEARSAL_PLACES)
+
+$(REHEARSAL)/$(1)/gates.ok: $(REHEARSAL)/$(1)/gates/kvt.v $(REHEARSAL)/$(1)/synth/kvt.v tools/eco_points.sh
+	$$(call EQUIV_POINTS_RUN,$$<,$(REHEARSAL)/$(1)/synth,$(REHEARSAL)/$(1)/gates/proof) \
+	  > $(REHEARSAL)/$(1)/gates/proof.txt 2>&1 || { cat $(REHEARSAL)/$(1)/gates/proof.txt; exit 1; }
+	cat $(REHEARSAL)/$(1)/gates/proof.txt
+	touch $$@
+
+# The copy with one gate line changed, which a sweep must refuse at one of
+# the points that the rehearsal moves. A changed line can leave a spare flop
+# that no behaviour pairs with its new register, so the flop takes that
+# register's name first, found by the registers that both reach.
+$(REHEARSAL_BAD)/reh_$(1)/kvt.v: eco/rehearsal_$(1).gates $(REHEARSAL_LAYOUT) $(REHEARSAL)/$(1)/synth/kvt.v \
+                                 scripts/rehearsal_gates.py scripts/rehearsal_names.py
+	@mkdir -p $$(@D)
+	python3 scripts/rehearsal_gates.py --netlist $(REHEARSAL_LAYOUT) --gates eco/rehearsal_$(1).gates \
+	  --output $$(@D)/kvt.unnamed.v --change-one
+	python3 scripts/rehearsal_names.py --synth $(REHEARSAL)/$(1)/synth/kvt.v --layout $(REHEARSAL_LAYOUT) \
+	  --netlist $$(@D)/kvt.unnamed.v --output $$@
+
+.PHONY: rehearsal-gates-check-$(1)
+rehearsal-gates-check-$(1): $(REHEARSAL)/$(1)/gates.ok $(REHEARSAL_BAD)/reh_$(1)/kvt.v $(REHEARSAL)/$(1)/points.txt
+	$$(call EQUIV_POINTS_RUN,$(REHEARSAL_BAD)/reh_$(1)/kvt.v,$(REHEARSAL)/$(1)/synth,$(REHEARSAL_BAD)/reh_$(1)/proof,points) \
+	  > $(REHEARSAL_BAD)/reh_$(1)/proof.txt 2>&1; status=$$$$?; cat $(REHEARSAL_BAD)/reh_$(1)/proof.txt; \
+	  if [ $$$$status -eq 0 ]; then echo "rehearsal-gates-check-$(1): the changed gate line passed"; exit 1; fi; \
+	  if [ $$$$status -ne 1 ]; then echo "rehearsal-gates-check-$(1): the sweep did not end"; exit 1; fi; \
+	  grep '^point ' $(REHEARSAL_BAD)/reh_$(1)/proof.txt | grep -qxF -f $(REHEARSAL)/$(1)/points.txt \
+	    || { echo "rehearsal-gates-check-$(1): failed for another reason"; exit 1; }
+	@echo "rehearsal-gates-check-$(1): patch proved, changed line refused as expected"
+
+.PHONY: rehearsal-synth-$(1) rehearsal-$(1)
+rehearsal-synth-$(1): $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/design.json
+rehearsal-$(1): rehearsal-bench-$(1) rehearsal-points-$(1) rehearsal-gates-check-$(1)
+
+$(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/points.txt $(REHEARSAL)/$(1)/gates.ok rehearsal-bench-$(1) \
+rehearsal-gates-check-$(1): THREADS = $(REHEARSAL_THREADS)
+
+endef
+
+$(foreach name,$(REHEARSALS),$(eval $(call rehearsal_rules,$(name))))
+
+.PHONY: rehearsals
+rehearsals: $(addprefix rehearsal-,$(REHEARSALS))
