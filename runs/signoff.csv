@@ -20,15 +20,15 @@ kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_moving_key_latency_cycles,10
 kvt_table,bench_retrieve_rate,0.5
-kvt_table,cell_area_um2,253.663
+kvt_table,cell_area_um2,263.431
 kvt_table,core_area_um2,8740.77
 kvt_table,die_area_um2,8740.77
 kvt_table,excepted_endpoints,0
 kvt_table,exceptions,2
 kvt_table,hold_slack_ns,0.006331
 kvt_table,period_ns,1
-kvt_table,power_mw,24.0828
-kvt_table,setup_slack_ns,0.16266
+kvt_table,power_mw,24.0829
+kvt_table,setup_slack_ns,0.162652
 kvt_table,synth_cells,972
 kvt_table,timed_endpoints,2740
-kvt_table,wire_length_um,66753.8
+kvt_table,wire_length_um,66830.8

@@ -2,8 +2,12 @@
 # kvt.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/kvt.limits.toml", "signoff/kvt.power.toml"]
-design  = "design.json"
+# The release and each rehearsal of the metal-only ECO flow are variants;
+# their design, layout files and frozen table stand in signoff/kvt.VARIANT.toml
+include = ["signoff/kvt.limits.toml", "signoff/kvt.power.toml", "signoff/kvt.$variant.toml"]
+
+[vars]
+variant = "release"
 
 # Macros
 [[macro]]
@@ -25,22 +29,9 @@ model = ["model/macros/fakeram7_64x256.sv"]
 # Hardened tile, placed twice
 [[macro]]
 name = "kvt_table"
-lef  = "build/flow/kvt_table/abstract/kvt_table.lef"
-gds  = "build/flow/kvt_table/6_final.gds"
-lib  = { slow = "build/flow/kvt_table/abstract/kvt_table_SS.lib", typical = "build/flow/kvt_table/abstract/kvt_table_TT.lib", fast = "build/flow/kvt_table/abstract/kvt_table_FF.lib" }
-
-# Layout: the routed 1.0 top with the functional ECO of release 1.1, and the
-# synthesis of the current RTL as its reference
-[files]
-synth = "build/flow/kvt/eco/synth/kvt.v"
-def   = "build/flow/kvt/eco/6_final.def"
-gds   = "build/flow/kvt/eco/6_final.gds"
-
-# Everything of the 1.0 layout but the patch stays in place
-[frozen]
-start  = "build/flow/kvt/6_final.def"
-keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the routed 1.0 top by a functional ECO of 139 cells, placed in filler space"
+lef  = "build/flow/kvt_table/spare/abstract/kvt_table.lef"
+gds  = "build/flow/kvt_table/spare/6_final.gds"
+lib  = { slow = "build/flow/kvt_table/spare/abstract/kvt_table_SS.lib", typical = "build/flow/kvt_table/spare/abstract/kvt_table_TT.lib", fast = "build/flow/kvt_table/spare/abstract/kvt_table_FF.lib" }
 
 # Modes
 [[mode]]

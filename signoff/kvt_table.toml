@@ -44,11 +44,19 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
-# Layout
+# Layout: the routed 1.0 tile with the spare clusters of release 1.2
 [files]
 synth = "build/flow/kvt_table/synth/kvt_table.v"
-def   = "build/flow/kvt_table/6_final.def"
-gds   = "build/flow/kvt_table/6_final.gds"
+def   = "build/flow/kvt_table/spare/6_final.def"
+gds   = "build/flow/kvt_table/spare/6_final.gds"
+
+# Every cell and wire of release 1.0 stays; only the spares and their tie
+# nets are new
+[frozen]
+start  = "build/flow/kvt_table/6_final.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "release 1.2 adds spare clusters in filler space of the routed 1.0 tile; the spares and their tie nets are new, and nothing else may change"
 
 # Modes
 [[mode]]

@@ -1,0 +1,19 @@
+# ============================================================================
+# kvt.rehearsal_b.toml : rehearsal (b) of the metal-only ECO flow
+# ============================================================================
+
+# The rehearsal's RTL and bench are the released ones with eco/rehearsal_b.patch
+# applied to a copy, and its layout is the released top with the gates of
+# eco/rehearsal_b.gates built from spares alone
+design = "build/rehearsal/b/design.json"
+
+[files]
+synth = "build/rehearsal/b/synth/kvt.v"
+def   = "build/flow/kvt/metal_b/6_final.def"
+gds   = "build/flow/kvt/metal_b/6_final.gds"
+
+# A metal-only change: every cell, fill included, stays in its place
+[frozen]
+start  = "build/flow/kvt/spare/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a rehearsal of the metal-only ECO flow changes only connections of spare cells and of the patched nets on the release 1.2 top"
