@@ -556,3 +556,27 @@ metal-eco-refused: $(TOP_SPARE)/6_final.odb
 	  grep -q "refused, no free spare nand within 35 um for gate far_gate" $(FLOW_OUT)/bad/metal_far/check.log \
 	    || { echo "metal-eco-refused: failed for another reason"; exit 1; }
 	@echo "metal-eco-refused: refused as expected"
+
+# Each rehearsal's spares used (red) and the wire segments that it changed
+# (blue) among the cells of the release
+.PHONY: metal-eco-pictures
+metal-eco-pictures: $(TOP)/metal_a/6_final.odb $(TOP)/metal_b/6_final.odb scripts/eco_windows.py scripts/eco_picture.py
+	for name in a b; do \
+	  python3 scripts/eco_windows.py $(TOP_SPARE)/6_final.def $(TOP)/metal_$$name/6_final.def \
+	    --boxes $(TOP)/metal_$$name/changed_boxes.txt || exit 1; \
+	  python3 scripts/eco_picture.py --def $(TOP)/metal_$$name/6_final.def --boxes $(TOP)/metal_$$name/changed_boxes.txt \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --png doc/images/kvt_metal_eco_$$name.png --scale 10 \
+	    --mark $$(awk '!/^#/ {print $$3}' $(TOP)/metal_$$name/reports/metal_eco_spares.txt) || exit 1; \
+	done
+
+# The spare clusters (red) of both levels
+.PHONY: spare-pictures
+spare-pictures: $(TOP_SPARE)/6_final.odb $(TILE_SPARE)/6_final.odb scripts/eco_picture.py
+	echo > $(TOP_SPARE)/no_boxes.txt
+	python3 scripts/eco_picture.py --def $(TOP_SPARE)/6_final.def --boxes $(TOP_SPARE)/no_boxes.txt \
+	  --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --png doc/images/kvt_spares.png --scale 2 --mark "spare_*"
+	python3 scripts/eco_picture.py --def $(TILE_SPARE)/6_final.def --boxes $(TOP_SPARE)/no_boxes.txt \
+	  --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --png doc/images/kvt_table_spares.png --scale 4 --mark "spare_*"

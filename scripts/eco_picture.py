@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--scale", type=float, default=12.0, help="pixels per um")
+    parser.add_argument("--mark", nargs="+", default=["eco_*"],
+                        help="cells drawn in red: names, or prefixes ending in *")
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
@@ -46,7 +48,8 @@ def main():
     cells = []
     for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\( (\d+) (\d+) \)", body):
         width, height = sizes.get(master, (0.0, 0.0))
-        kind = "eco" if name.startswith("eco_") else "fill" if master.startswith(("FILLER", "TAPCELL")) else "cell"
+        marked = any(name.startswith(mark[:-1]) if mark.endswith("*") else name == mark for mark in arguments.mark)
+        kind = "eco" if marked else "fill" if master.startswith(("FILLER", "TAPCELL")) else "cell"
         cells.append((kind, int(x) / units, int(y) / units, width, height))
     eco = [cell for cell in cells if cell[0] == "eco"]
     x0 = min(cell[1] for cell in eco) - 4
@@ -72,6 +75,8 @@ def main():
                 fill(kind, x + 0.02, y + 0.02, x + w - 0.02, y + h - 0.02)
     for line in open(arguments.boxes):
         words = line.split()
+        if len(words) < 5:
+            continue
         if words[4] == "nets":
             # The boxes carry a margin, so the segment itself is drawn
             left, bottom, right, top = (float(value) for value in words[:4])
