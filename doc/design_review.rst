@@ -201,7 +201,48 @@ K9    The key path of the 512-bit       Minor     The specification chooses the 
       not budgeted.                               wires and macro ports.            two-beat keys
 ====  ================================  ========  ================================  ====================
 
-4. Test Names
+4. Review of the Release 1.2 Job
+================================
+
+The job of release 1.2 (spare cells and a metal-only ECO stage) was reviewed
+against the requirements, the sign-off configurations and the sign-off
+command's help. Its findings are listed below in the same form, each with
+the run or test that covers it.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Change                            Covered by
+====  ================================  ========  ================================  ====================
+S1    A rehearsal configuration under   Major     Each rehearsal is a variant of    ``signoff run
+      a new name includes the locked              the top's configuration           --only lock`` with
+      limits of another name, so the              (``-D variant=rehearsal_a``),     ``-D variant=
+      lock check refuses it.                      with its files in an included     rehearsal_a`` and
+                                                  file of its own.                  ``rehearsal_b``:
+                                                                                    PASS
+S2    Tied spares give constant         Major     A logic and timing run on the     Top ``--only
+      outputs, a spare flip-flop with             first spared layout finds the     logic,timing`` and
+      a tied clock is unclocked, and              checks that see spares, and the   tile whole run on
+      spare flip-flops have no partner            specification says how their      the spared layouts:
+      in the synthesized netlist.                 pins are held.                    no entry needed;
+                                                                                    release runs
+S3    Coverage of 35 um and about 1%    Minor     Coverage sets the amount at each  ``make
+      of the cells cannot both hold in            level, and the specification      spare-coverage``
+      the tile.                                   gives both figures.               and
+                                                                                    ``spare-coverage-
+                                                                                    bad``
+S4    A CI bound of 60 minutes          Major     CI aims at 20 minutes; the        ``make ci`` timed
+      contradicted the requirements'              routed base, the ECO stages and   from a clean clone
+      20.                                         the routed proof move to          with an empty HOME
+                                                  ``make signoff``.                 (run release-1.2)
+S5    The tile had no frozen table,     Major     The tile's configuration          Tile whole run,
+      so a spare stage that moved its             compares with the routed 1.0      frozen check
+      cells would still pass.                     tile.
+S6    Rehearsal (b) puts a spare        Minor     The rehearsal's register stays    ``make
+      flip-flop to work off the                   off the chains and the scan       scan-shift-
+      chains, and a scan check that               check names it and its loss.      rehearsal-b``
+      skips spares would not show it.
+====  ================================  ========  ================================  ====================
+
+5. Test Names
 =============
 
 Tests are named as follows. A bench run is a run of the testbench selected by

@@ -57,6 +57,9 @@ pins_west.txt               Pin order of the west edge                  The pars
 pins_east.txt               Pin order of the east edge                  The host-queue block
 bus_plan.rst                Routed length, station registers, layers    Chip timing review
                             and worst stage slack of each long bus
+kvt_spares.csv,             Every spare cell of the level: name,        Metal-only fixes
+kvt_table_spares.csv        class, cell, place (DEF origin in um),
+                            orientation and cluster
 ==========================  ==========================================  ========================
 
 CORNER stands for SS, TT or FF.
@@ -456,3 +459,38 @@ chip's grid above the straps is budgeted separately. For the analysis the
 macros draw 45 mW in all, as estimated in the Block Specification, section
 11.5, and the logic draws the power of the sign-off run on the testbench's
 workload.
+
+9. Metal-Only Fixes
+===================
+
+Both levels carry clusters of spare cells (Block Specification, section 14),
+so that a fix found after the base layers are made can be built in metal
+and vias. The spare maps of the hand-off give each spare's place and class.
+Every register and logic cell lies within 35 um of a cluster. Each cluster
+holds two inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an
+AOI21, an OAI21, an XOR2, an XNOR2, an AO22 (a multiplexer with an inverter)
+and two scan flip-flops, with its own tie-high and tie-low cells. Spare
+inputs are tied, outputs are unloaded, and spare flip-flops are on no chain.
+
+A fix is made as follows:
+
+* The changed RTL is synthesized, and a strict register-by-register
+  equivalence job between that netlist and the routed netlist lists the
+  registers whose next state differs (``make rehearsal-points-NAME`` shows
+  it on the rehearsals).
+* The cone that each needs is written as a gate patch of spare classes and
+  the nets of the routed netlist (``eco/rehearsal_a.gates`` is an example),
+  and proved on a copy of the netlist (``make rehearsal-gates-check-NAME``).
+* ``flow/metal_eco.tcl`` builds the patch from the nearest free spares, routes
+  the changed nets among all other wires held, and writes the new DEF, GDS,
+  netlist and parasitics. It refuses a gate that no spare within 35 um can
+  serve.
+* The result is signed off with base layers frozen against the release and
+  equivalence against the changed RTL. A spare flip-flop put to work takes
+  its clock from a nearby leaf net of the tree, and stays off the scan
+  chains unless the fix joins it to one; the scan shift check then names it.
+
+A change inside a tile is built on the tile's own layout and needs the
+tile's views to be written again, and the top's GDS merged again, since both
+copies share one layout.
+

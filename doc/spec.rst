@@ -792,7 +792,9 @@ synchronizer. Each tile has one chain on its ``scan_in`` and ``scan_out``, and
 the top stitches it into a core chain. The scan ports are declared in the RTL
 with the outputs tied to 0, and the flow stitches the chains by location after
 the first global placement. In ``shift`` both clocks run at 10 ns and the
-clock gates are held open by ``scan_en``.
+clock gates are held open by ``scan_en``. The spare flip-flops of section 14
+are on no chain, and a spare flip-flop that a metal-only fix puts to work
+stays off the chains unless the fix joins it to one.
 
 9. Levels
 =========
@@ -1224,3 +1226,111 @@ default of a register's next-value select, where the register is loaded
 under an enable that is low whenever no arm is selected, so they reach no
 register and no output. An explicit hold in the RTL gives the same
 constant.
+
+14. Spare Cells
+===============
+
+Both levels carry clusters of spare cells in the filler space of their
+routed layouts, so that a late fix can be made in metal and vias alone.
+The clusters are added by ``flow/spare_cells.tcl`` (``make spare-cells``) on
+the routed tile of release 1.0 and the routed top of release 1.1. Every cell
+of those layouts keeps its place, orientation and master, and no wire of
+theirs changes.
+
+14.1 Contents
+-------------
+
+Each cluster holds the 18 cells listed below, all of the low-leakage
+(LVT) flavour. The mix covers the gates that a late fix most often takes: a
+changed condition needs an AND, OR, NAND or NOR and an inverter, a changed
+select a multiplexer (an AO22 with an inverter), a compare an XOR or XNOR, a
+complex term an AOI or OAI, a long wire a buffer, and a new state bit a scan
+flip-flop. Each cluster has its own tie cells, so a fix finds both
+constants beside the gates it uses.
+
+================  ==========  ===  ==================================
+Class             Cell        Qty  Inputs held at
+================  ==========  ===  ==================================
+Inverter          INVx2       2    Tie low
+Buffer            BUFx2       1    Tie low
+NAND2             NAND2xp5    2    Tie high
+NOR2              NOR2xp33    2    Tie low
+AND2              AND2x2      1    Tie high
+OR2               OR2x2       1    Tie low
+AOI21             AOI21xp5    1    Tie low
+OAI21             OAI21xp5    1    Tie low
+XOR2              XOR2xp5     1    Tie low
+XNOR2             XNOR2xp5    1    Tie low
+Multiplexer       AO22x1      1    Tie low
+Scan flip-flop    SDFHx1      2    CLK, D, SE and SI tie low
+Tie high          TIEHIx1     1    Drives the cluster's high net
+Tie low           TIELOx1     1    Drives the cluster's low net
+================  ==========  ===  ==================================
+
+The cells are named ``spare_K_CLASSn`` (cluster ``K``, two digits a level)
+and the tie nets ``spare_K_high`` and ``spare_K_low``. Outputs are unloaded.
+A spare flip-flop's clock is tied low, so it never toggles and holds no
+clock tree load, and its data, scan enable and scan input are tied low. No
+spare is in the RTL or on a scan chain. A fix that puts a spare flip-flop to
+work connects its clock pin to a leaf net of the tree near it.
+
+14.2 Amount and Coverage
+------------------------
+
+The amount follows from the distance that a fix's wires may run. Every
+register and logic cell must lie within 35 um (Manhattan, cell centre to
+the mean of a cluster's cells) of a cluster, so that a fix of a few gates
+adds wire of the length of a local net. The clusters are planned at a reach
+of 30 um, which leaves 5 um for the spread of a cluster's cells, and are
+placed by a greedy cover of the logic cells followed by moving each cluster
+to the middle of the cells nearest to it. On open rows this is a pitch of
+about 50 um, but the clusters follow the logic and leave the SRAM and tile
+areas out. Each cell of a cluster lies within 12 um of its site, a
+flip-flop within 20 um, in filler space under which no signal wire or via of
+M1 or M2 lies, so that the held wires leave its pins free.
+
+=====================  ========  =========  ============  ===============
+Level                  Clusters  Spares     Share         Largest reach
+=====================  ========  =========  ============  ===============
+``kvt_table`` (each)   5         90         4.6% of 1,956 31.8 um
+``kvt``                41        738        0.93% of 79,728 33.5 um
+=====================  ========  =========  ============  ===============
+
+The shares count placed cells without fill, taps and decaps, spares
+included (run spare-2). The tile's logic lies in two channels between its
+bank pairs and a band along its north edge, so coverage needs five clusters
+there, a larger share than the top's.
+
+14.3 Area
+---------
+
+The spares take filler space only, so the outline and the utilization of
+section 11.1 are nearly unchanged. Counted as that section counts it (top
+standard cells without fill and taps, top SRAMs, and each tile's outline),
+the top's utilization is 59.0% (39,321 of 66,637 um2) at release 1.1 and
+59.1% (39,401 um2) with the spares. The top's fill is 20,769 um2 and its
+taps 212 um2 with the spares, counted apart.
+
+14.4 Metal-Only Fixes
+---------------------
+
+A fix is written as a gate patch (``eco/*.gates``) of spare classes and the
+nets they join. ``flow/metal_eco.tcl`` takes for each gate the nearest free
+spare of its class to the middle of the cells on the nets that it joins,
+and refuses a gate that no spare within 35 um can serve. Only the
+connections of the spares used and of the nets that the patch names change:
+the spares' tie connections are removed, every other wire stays as it is,
+and the nets that changed are routed again among the others held as special
+wiring. No cell is placed, moved, resized or removed, so the base layers are
+those of this release.
+
+14.5 Sign-Off Entries
+---------------------
+
+A run of the logic and timing checks on the first spared layouts found no
+check that sees the spares: the tied inputs and unloaded outputs, the tied
+clocks of the spare flip-flops and their absence from the synthesized
+netlist needed no entry in either configuration. Each configuration's frozen
+table exempts ``spare*`` alone, with its reason, and compares the spared
+layout with the one it starts from.
+

@@ -69,3 +69,9 @@ kvt-eco-1,2026-12-24,kvt,functional eco,-259.9,-27163.3,-,-,0,-,load inside a sh
 kvt-eco-2,2026-12-24,kvt,functional eco,-2.1,-2.1,8.6 (FF),-,0,-,load taken inverted at each bit's OA21; entry check at the far register broke slew (0.398 ns)
 kvt-eco-3,2026-12-24,kvt,functional eco,-2.1,-2.1,8.7 (FF),-,0,-,entry check OR2x2 beside its register; slew 0.346 ns; sign-off setup +0.4 ps
 kvt-eco-4,2026-12-24,kvt,functional eco,-2.1,-2.1,8.7 (FF),-,0,-,entry check OR2x6; 140 cells; sign-off setup +1.7 ps hold +5.4 ps; SIGNOFF PASS from a clean checkout of 9d98cec
+spare-1,2026-12-24,kvt_table,spare cells,150.9,0.0,6.5 (FF),0,0,263.4,legalized into open filler; 3 attempts to free pins; 5 clusters 90 spares; 0 other nets changed; sign-off setup +162.7 ps hold +6.3 ps
+spare-1,2026-12-24,kvt,spare cells,-,-,-,-,-,-,first plan: legalizer moved a flop 52 um; coverage 37.5 um missed 35; not taken
+spare-2,2026-12-24,kvt_table,spare cells,150.9,0.0,6.5 (FF),0,0,263.4,exact places in open filler; first attempt routed; same layout as spare-1
+spare-2,2026-12-24,kvt,spare cells,-19.5,-,7.5 (FF),0,0,13816,41 clusters 738 spares; 82 tie nets routed 0 other nets changed; sign-off setup +1.8 ps hold +5.5 ps
+metal-a,2026-12-24,kvt,metal-only eco,-19.5,-,7.5 (FF),0,0,13816,3 spares of cluster 36; 11 nets routed 0 other nets changed; sign-off setup +2.8 ps hold +5.5 ps
+metal-b,2026-12-24,kvt,metal-only eco,-19.5,-,7.5 (FF),0,0,13816,2 spares and a flop of clusters 12 and 14; 8 nets routed; see runs/metal-eco.rst

@@ -1,0 +1,121 @@
+.. ============================================================================
+.. metal-eco.rst : two rehearsals of the metal-only ECO on the 1.2 top
+.. ============================================================================
+
+==============================================
+Runs metal-a and metal-b: Metal-Only ECO
+==============================================
+
+1. Rehearsals
+=============
+
+Two rehearsal changes show the metal-only ECO stage of release 1.2
+(``flow/metal_eco.tcl``). They are test cases of the flow and never ship.
+Each is a patch in ``eco/`` that make applies to a copy of the RTL and bench
+under ``build/rehearsal/NAME``. The released sources are untouched.
+
+* (a) The register block refuses a write to a read-only core register
+  (offsets 020 to 050) with a two-cycle ERROR response at once, where the
+  release ignores it with OKAY. This is a combinational change of the
+  address-phase decision in ``kvt_csr``, on the north edge. Bench case
+  ``+test=read_only`` fails on the released RTL ("write of read-only core
+  register 020 answered OKAY") and passes on the rehearsal's.
+* (b) Ingress takes the core-ready flag through one more register, with the
+  core's synchronous reset, before ``cmd_ready_q``, so ``cmd_ready`` rises a
+  cycle later after the reset sweep. This needs a spare flip-flop clocked
+  from the tree, in ``kvt_ingress`` on the west side, 137 um from (a). Bench
+  case ``+test=ready_delay`` fails on the released RTL ("cmd_ready high 4
+  cycles after the last stash page, expected 5 or more") and passes on the
+  rehearsal's, as do the twelve runs of the bench.
+
+2. Finding the Patch
+====================
+
+As in release 1.1, a strict register-by-register equivalence job between
+the rehearsal's synthesis and the routed netlist lists the points that
+differ (``make rehearsal-points-NAME``). For (a) they are
+``u_csr.bus_state_q[1]`` and ``u_csr.hresp_q``, both fed only by the
+address phase's refusal term, which must now also take a read-only write.
+For (b) they are ``u_ingress.cmd_ready_q`` and the new register
+``u_ingress.core_ready_q``. The gate patches (``eco/rehearsal_a.gates``,
+``eco/rehearsal_b.gates``) were proved on a copy of the routed netlist with
+the spares as new cells, each against a bad copy that the proof refuses
+(``make rehearsal-gates-check-NAME``). In (b) the equivalence pairs the new
+RTL register with the spare flip-flop by its function.
+
+3. Build
+========
+
+``make metal-eco-a metal-eco-b`` builds each patch on the released top. The
+stage took these spares, nearest by class to the middle of the cells on the
+nets that each gate joins:
+
+=========  ===================  =====  ================  ===========
+Rehearsal  Gate                 Class  Spare             Distance
+=========  ===================  =====  ================  ===========
+a          read_only_address    oai    spare_36_oai0     18.9 um
+a          read_only_write      nor    spare_36_nor1     17.7 um
+a          refusal              mux    spare_36_mux0     20.6 um
+b          ready_next           and    spare_14_and0     21.9 um
+b          ready_register       flop   spare_12_flop1    19.7 um
+b          ready_held           inv    spare_12_inv0     1.1 um
+=========  ===================  =====  ================  ===========
+
+No cell was placed, moved, resized or removed. Rehearsal (a) routed 11 nets
+again: the three new nets, the six nets of the register block that the
+spares now also load, the refusal net that lost its two loads (its wire is
+removed), and the low tie of cluster 36. Rehearsal (b) routed 8: three new
+nets, the core-ready and reset nets that the AND loads, the clock leaf
+``clknet_leaf_381_clk`` of ``cmd_ready_q`` that now also clocks the spare,
+and the ties of clusters 12 and 14. ``held_nets.py compare`` found no other
+net whose wires changed in either layout. The layouts are pictured in
+``doc/images/kvt_metal_eco_a.png`` and ``kvt_metal_eco_b.png`` (spares used
+in red, changed wire segments in blue, from ``make metal-eco-pictures``).
+
+4. Sign-Off
+===========
+
+Each rehearsal is a variant of the top's configuration
+(``signoff/kvt.rehearsal_a.toml``, ``signoff/kvt.rehearsal_b.toml``): its
+design file and synthesis, its layout, and a frozen table that keeps base
+layers, ports, pins, pin order and outline against the 1.2 top. The lock
+check accepts both variants. Both whole runs end SIGNOFF PASS, frozen and
+equivalence among their items (``make signoff-rehearsals``).
+
+==========================  ============  ============  ============
+Figure                      Release 1.2   Rehearsal a   Rehearsal b
+==========================  ============  ============  ============
+Setup at SS (ps)            +1.8          REH_A_SETUP   +1.1
+Hold at SS (ps)             +26.0         REH_A_HOLDSS  +25.4
+Setup at FF (ps)            +163.7        REH_A_SETFF   +163.7
+Hold at FF (ps)             +5.5          REH_A_HOLD    +5.5
+Nets rerouted (frozen)      82            REH_A_NETS    8
+Wire length (um)            TOP_WIRE_A    REH_A_WIRE    1,119,793
+Verdict                     see README    REH_A_VERDICT SIGNOFF PASS
+==========================  ============  ============  ============
+
+The worst setup path is the same in all three, the input path from
+``rsp_ready`` to ``u_egress.rsp_data_q[9]``, whose port budget is measured
+from the clock tree's arrivals. Rehearsal (b) adds a sink to the tree and
+loses 0.7 ps there. That loss was left, since the path still meets and
+moving the tree's reference is not a metal-only change.
+
+5. Scan
+=======
+
+The spare flip-flop of (b) stays off the scan chains: joining it would put
+a new register ahead of one on a gated clock, with shift hold that a
+metal-only fix cannot repair, and would change a chain's length. ``make
+scan-shift-rehearsal-b`` shifts all 8 chains and names it: "1 functional
+register off the chains: spare_12_flop1 (neither loaded nor observed by
+scan)". With full-scan patterns, 1 register of 18,970 is neither
+controllable nor observable, and about 26 stuck-at faults on the three
+spares and the AND that reads the flip-flop are left untested.
+
+6. Refusal
+==========
+
+``make metal-eco-refused`` gives the stage one NAND2 gate on the net between
+the tiles' scan pins, whose cells lie inside the tiles. The stage stops with
+"refused, no free spare nand within 35 um for gate far_gate (nearest
+spare_15_nand1 at 56.9 um)" and builds nothing.
