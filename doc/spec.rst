@@ -1289,12 +1289,12 @@ areas out. Each cell of a cluster lies within 12 um of its site, a
 flip-flop within 20 um, in filler space under which no signal wire or via of
 M1 or M2 lies, so that the held wires leave its pins free.
 
-=====================  ========  =========  ============  ===============
-Level                  Clusters  Spares     Share         Largest reach
-=====================  ========  =========  ============  ===============
-``kvt_table`` (each)   5         90         4.6% of 1,956 31.8 um
-``kvt``                41        738        0.93% of 79,728 33.5 um
-=====================  ========  =========  ============  ===============
+=====================  ========  ======  ================  =============
+Level                  Clusters  Spares  Share             Largest reach
+=====================  ========  ======  ================  =============
+``kvt_table`` (each)   5         90      4.6% of 1,956     31.8 um
+``kvt``                41        738     0.93% of 79,728   33.5 um
+=====================  ========  ======  ================  =============
 
 The shares count placed cells without fill, taps and decaps, spares
 included (run spare-2). The tile's logic lies in two channels between its

@@ -80,25 +80,34 @@ Each rehearsal is a variant of the top's configuration
 design file and synthesis, its layout, and a frozen table that keeps base
 layers, ports, pins, pin order and outline against the 1.2 top. The lock
 check accepts both variants. Both whole runs end SIGNOFF PASS, frozen and
-equivalence among their items (``make signoff-rehearsals``).
+equivalence among their items (``make signoff-rehearsals``, run in the
+working build at commit ``cf3bc90`` on layouts equal to those of run
+release-1.2). The release column is run release-1.2; its frozen count is
+the spare stage's tie nets against the 1.1 top, the rehearsals' are against
+the 1.2 top. A first run of rehearsal (a) failed ``levels`` and ``record``
+only, because the tile's run under ``build/signoff`` was still the one of
+release 1.0, and a later one was stopped by the machine running out of
+memory with two top runs at once; the run above followed alone.
 
 ==========================  ============  ============  ============
 Figure                      Release 1.2   Rehearsal a   Rehearsal b
 ==========================  ============  ============  ============
-Setup at SS (ps)            +1.8          REH_A_SETUP   +1.1
-Hold at SS (ps)             +26.0         REH_A_HOLDSS  +25.4
-Setup at FF (ps)            +163.7        REH_A_SETFF   +163.7
-Hold at FF (ps)             +5.5          REH_A_HOLD    +5.5
-Nets rerouted (frozen)      82            REH_A_NETS    8
-Wire length (um)            TOP_WIRE_A    REH_A_WIRE    1,119,793
-Verdict                     see README    REH_A_VERDICT SIGNOFF PASS
+Setup at SS (ps)            +1.8          +2.8          +1.1
+Hold at SS (ps)             +26.0         +26.8         +25.4
+Setup at FF (ps)            +163.7        +163.8        +163.7
+Hold at FF (ps)             +5.5          +5.5          +5.5
+Nets rerouted (frozen)      82            11            8
+Wire length (um)            1,119,687     1,119,818     1,119,793
+Passed checks               30            31            31
+Verdict                     SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
 ==========================  ============  ============  ============
 
 The worst setup path is the same in all three, the input path from
 ``rsp_ready`` to ``u_egress.rsp_data_q[9]``, whose port budget is measured
 from the clock tree's arrivals. Rehearsal (b) adds a sink to the tree and
-loses 0.7 ps there. That loss was left, since the path still meets and
-moving the tree's reference is not a metal-only change.
+loses 0.7 ps there, and rehearsal (a) gains 1.0 ps. The loss was left,
+since the path still meets and moving the tree's reference is not a
+metal-only change.
 
 5. Scan
 =======

@@ -65,20 +65,22 @@ Largest reach          31.8 um          33.5 um
 
 Sign-off's figures before and after are listed below. The tile's come from
 its release 1.0 run and its recording run of this release, the top's from
-its release 1.1 run and the run named in the README's release section.
+its release 1.1 run and run release-1.2 (a clean checkout of ``cf3bc90``).
 
 =====================  ===============  ===============  ===============  ===============
 Figure                 Tile before      Tile after       Top before       Top after
 =====================  ===============  ===============  ===============  ===============
-Placed cells           1,866            1,956            TOP_CELLS_B      TOP_CELLS_A
-Cell area (um2)        253.7            263.4            TOP_AREA_B       TOP_AREA_A
-Leakage (mW, TT)       0.5183           0.5184           TOP_LEAK_B       TOP_LEAK_A
-Power (mW)             24.083           24.083           TOP_POWER_B      TOP_POWER_A
-Setup at SS (ps)       +162.7           +162.7           TOP_SETUP_B      TOP_SETUP_A
-Hold at FF (ps)        +6.3             +6.3             TOP_HOLD_B       TOP_HOLD_A
-IR drop                0.217%           0.217%           TOP_IR_B         TOP_IR_A
-Wire length (um)       66,754           66,831           TOP_WIRE_B       TOP_WIRE_A
-Vias                   27,370           27,698           TOP_VIAS_B       TOP_VIAS_A
+Placed cells           1,866            1,956            78,990           79,728
+Cell area (um2)        253.7            263.4            13,735.8         13,815.9
+Leakage (mW, TT)       0.5183           0.5184           1.4142           1.4150
+Power (mW)             24.083           24.083           115.58           115.58
+Setup at SS (ps)       +162.7           +162.7           +1.7             +1.8
+Hold at SS (ps)        +24.3            +24.3            +26.0            +26.0
+Hold at FF (ps)        +6.3             +6.3             +5.4             +5.5
+IR drop                0.217%           0.217%           1.901%           1.901%
+Wire length (um)       66,754           66,831           1,118,658        1,119,687
+Vias                   27,370           27,698           1,097,694        1,100,754
+Nets rerouted                           10                                82
 =====================  ===============  ===============  ===============  ===============
 
 The frozen checks pass on both levels with ``spare*`` exempt: no start cell
