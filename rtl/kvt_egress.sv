@@ -106,14 +106,20 @@ module kvt_egress
   } data_t;
 
   // ==========================================================================
-  // Response output register
+  // Response output buffer
   // ==========================================================================
 
-  // The second beat of a cached value waits in its own register, so a new
-  // response loads only when both are free.
+  // Two entries drive the port through a multiplexer, so rsp_ready moves
+  // only the read side and no entry load waits for it. The second beat of a
+  // cached value waits in its own register until an entry is free, and a new
+  // response loads only when that register is empty.
+  logic [HEADER_WIDTH-1:0]       rsp_buffer_header_q [2];
+  logic [RSP_WIDTH-1:0]          rsp_buffer_data_q   [2];
+  logic [1:0]                    rsp_buffer_free_q;
+  logic [1:0]                    rsp_buffer_count_q;
+  logic                          rsp_buffer_write_q;
+  logic                          rsp_buffer_read_q;
   logic                          rsp_valid_q;
-  logic [HEADER_WIDTH-1:0]       rsp_header_q;
-  logic [RSP_WIDTH-1:0]          rsp_data_q;
   logic                          second_valid_q;
   logic [RSP_WIDTH-1:0]          second_data_q;
   logic                          out_free_valid_q;
@@ -121,15 +127,17 @@ module kvt_egress
   logic [EXTENT_WIDTH-1:0]       out_free_extent_q;
   logic                          rsp_accept;
   logic                          rsp_done;
-  logic                          out_free;
+  logic                          rsp_room;
+  logic                          second_move;
 
-  assign rsp_accept = rsp_valid_q && rsp_ready;
-  assign rsp_done   = rsp_accept && !second_valid_q;
-  assign out_free   = !second_valid_q && (!rsp_valid_q || rsp_ready);
+  assign rsp_accept  = rsp_valid_q && rsp_ready;
+  assign rsp_done    = rsp_accept && rsp_header[RSP_LAST_BIT];
+  assign rsp_room    = (rsp_buffer_count_q != 2'd2) && !second_valid_q;
+  assign second_move = (rsp_buffer_count_q != 2'd2) && second_valid_q;
 
   assign rsp_valid  = rsp_valid_q;
-  assign rsp_header = rsp_header_q;
-  assign rsp_data   = rsp_data_q;
+  assign rsp_header = rsp_buffer_header_q[rsp_buffer_read_q];
+  assign rsp_data   = rsp_buffer_data_q[rsp_buffer_read_q];
 
   // ==========================================================================
   // Block I/O counters
@@ -229,8 +237,8 @@ module kvt_egress
   endfunction
 
   // Every completion is written into the queue. When the queue is empty it
-  // is the head in the same cycle, so only the output register and the read
-  // side wait for rsp_ready.
+  // is the head in the same cycle, and it loads into the output buffer when
+  // an entry is free.
   assign head_incoming  = (rsp_count_q == '0) && done_valid;
   assign head_present   = (rsp_count_q != '0) || done_valid;
   entry_t queue_head_entry;
@@ -257,8 +265,8 @@ module kvt_egress
 
   // Head of the queue: its turn on the port, once its VALUE_READ has gone
   // out. A cached value that was not taken straight from the lookup is read
-  // again while the port still holds the previous response, and the line is
-  // loaded only if the port frees in that cycle, else the read repeats.
+  // again, and the line is loaded only if the output buffer has room in the
+  // cycle the data returns, else the read repeats.
   logic reread_load;
 
   always_comb begin
@@ -268,14 +276,14 @@ module kvt_egress
                     && (!head.read || head_read_done)
                     && (!head.fenced || head_passed)
                     && !(head.op == OP_STORE && pending_valid && pending_tag == head.tag)
-                    && (!head.free || (!push_valid_q && !(rsp_valid_q && out_free_valid_q)));
+                    && (!head.free || (!push_valid_q && !out_free_valid_q));
     head_reread   = head_ready && (head.form == FORM_CACHED) && !head_incoming && !head_buffered;
-    head_load     = head_ready && out_free && ((head.form != FORM_CACHED) || head_incoming || head_buffered);
+    head_load     = head_ready && rsp_room && ((head.form != FORM_CACHED) || head_incoming || head_buffered);
   end
 
   assign reread_valid = head_reread;
   assign reread_index = head.index;
-  assign reread_load  = reread_busy_q && out_free;
+  assign reread_load  = reread_busy_q && rsp_room;
   assign head_take    = head_load || reread_load;
 
   // A cached value that cannot go out at once is kept in one line buffer,
@@ -514,37 +522,91 @@ module kvt_egress
     endcase
   end
 
+  // Buffer entry written
+  logic                    second_take;
+  logic                    rsp_write;
+  logic [HEADER_WIDTH-1:0] rsp_write_header;
+  logic [RSP_WIDTH-1:0]    rsp_write_data;
+  logic [1:0]              rsp_buffer_count_next;
+
+  assign second_take = (head_load && head_cached_now) || reread_load;
+  assign rsp_write   = head_take || second_move;
+
+  always_comb begin
+    if (second_move) begin
+      rsp_write_header               = rsp_buffer_header_q[!rsp_buffer_write_q];
+      rsp_write_header[RSP_LAST_BIT] = 1'b1;
+      rsp_write_data                 = second_data_q;
+    end else begin
+      rsp_write_header = header(head.op, head.status, !(head_cached_now || reread_load), head.tag,
+                                head.unconfirmed, head.host_id);
+      rsp_write_data   = head_data;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_rsp_buffer
+    logic                    entry_clk;
+    logic [HEADER_WIDTH-1:0] entry_header_q;
+    logic [RSP_WIDTH-1:0]    entry_data_q;
+    logic                    entry_free_q;
+
+    kvt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rsp_write && rsp_buffer_write_q == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_header_q <= rsp_write_header;
+      entry_data_q   <= rsp_write_data;
+      entry_free_q   <= head.free && !second_move;
+    end
+
+    assign rsp_buffer_header_q[i] = entry_header_q;
+    assign rsp_buffer_data_q[i]   = entry_data_q;
+    assign rsp_buffer_free_q[i]   = entry_free_q;
+  end
+
+  // Buffer control
+  assign rsp_buffer_count_next = rsp_buffer_count_q + {1'b0, rsp_write} - {1'b0, rsp_accept};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid_q      <= 1'b0;
-      second_valid_q   <= 1'b0;
-      out_free_valid_q <= 1'b0;
+      rsp_buffer_count_q <= '0;
+      rsp_buffer_write_q <= 1'b0;
+      rsp_buffer_read_q  <= 1'b0;
+      rsp_valid_q        <= 1'b0;
+      second_valid_q     <= 1'b0;
+      out_free_valid_q   <= 1'b0;
     end else begin
-      if (head_load || reread_load) begin
-        rsp_valid_q      <= 1'b1;
-        second_valid_q   <= head_cached_now || reread_load;
-        out_free_valid_q <= head.free;
-      end else if (rsp_accept) begin
-        if (second_valid_q) begin
-          second_valid_q <= 1'b0;
-        end else begin
-          rsp_valid_q      <= 1'b0;
-          out_free_valid_q <= 1'b0;
-        end
+      rsp_buffer_count_q <= rsp_buffer_count_next;
+      rsp_valid_q        <= rsp_buffer_count_next != '0;
+      if (rsp_write) begin
+        rsp_buffer_write_q <= !rsp_buffer_write_q;
+      end
+      if (rsp_accept) begin
+        rsp_buffer_read_q <= !rsp_buffer_read_q;
+      end
+      if (second_take) begin
+        second_valid_q <= 1'b1;
+      end else if (second_move) begin
+        second_valid_q <= 1'b0;
+      end
+      if (head_take && head.free) begin
+        out_free_valid_q <= 1'b1;
+      end else if (rsp_accept && rsp_buffer_free_q[rsp_buffer_read_q]) begin
+        out_free_valid_q <= 1'b0;
       end
     end
   end
 
+  // Only one response that returns an extent is held at a time, and none
+  // loads while its push waits, so the push fields come straight from here.
   always_ff @(posedge clk) begin
-    if (head_load || reread_load) begin
-      rsp_header_q      <= header(head.op, head.status, !(head_cached_now || reread_load), head.tag,
-                                  head.unconfirmed, head.host_id);
-      rsp_data_q        <= head_data;
+    if (head_take && head.free) begin
       out_free_class_q  <= head.free_class;
       out_free_extent_q <= head.free_extent;
-    end else if (rsp_accept && second_valid_q) begin
-      rsp_header_q[RSP_LAST_BIT] <= 1'b1;
-      rsp_data_q                 <= second_data_q;
     end
   end
 
@@ -552,7 +614,7 @@ module kvt_egress
 
   kvt_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      ((head_load && head_cached_now) || reread_load),
+    .enable      (second_take),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -568,7 +630,7 @@ module kvt_egress
       push_valid_q <= 1'b0;
     end else begin
       sent_valid <= rsp_done;
-      if (rsp_done && out_free_valid_q) begin
+      if (rsp_accept && rsp_buffer_free_q[rsp_buffer_read_q]) begin
         push_valid_q <= 1'b1;
       end else if (push_ready) begin
         push_valid_q <= 1'b0;
@@ -576,17 +638,14 @@ module kvt_egress
     end
   end
 
+  // The tag is taken in every cycle and read only with sent_valid
   always_ff @(posedge clk) begin
-    if (rsp_done) begin
-      sent_tag <= rsp_header_q[RSP_TAG_MSB:RSP_TAG_LSB];
-    end
-    if (rsp_done && out_free_valid_q) begin
-      push_class  <= out_free_class_q;
-      push_extent <= out_free_extent_q;
-    end
+    sent_tag <= rsp_header[RSP_TAG_MSB:RSP_TAG_LSB];
   end
 
-  assign push_valid = push_valid_q;
+  assign push_valid  = push_valid_q;
+  assign push_class  = out_free_class_q;
+  assign push_extent = out_free_extent_q;
 
   // ==========================================================================
   // Block I/O queue
@@ -611,10 +670,14 @@ module kvt_egress
   message_t                 bio_head;
 
   logic                     bio_valid_q;
-  logic [BIO_WIDTH-1:0]     bio_data_q;
-  logic                     bio_last_q;
-  logic                     bio_last_write_q;
-  logic                     bio_load_ready;
+  logic [BIO_WIDTH-1:0]     bio_buffer_data_q       [2];
+  logic [1:0]               bio_buffer_last_q;
+  logic [1:0]               bio_buffer_last_write_q;
+  logic [1:0]               bio_buffer_count_q;
+  logic                     bio_buffer_write_q;
+  logic                     bio_buffer_read_q;
+  logic                     bio_accept;
+  logic                     bio_room;
 
   logic [SOURCES-1:0]       source_fire;
   logic [HIGH_WIDTH-1:0]    source_high  [SOURCES];
@@ -632,11 +695,15 @@ module kvt_egress
   logic [LENGTH_WIDTH-1:0]  read_length;
   logic [2:0]               value_beats;
 
-  assign bio_load_ready = !bio_valid_q || bio_ready;
+  assign bio_accept = bio_valid_q && bio_ready;
+  assign bio_room   = bio_buffer_count_q != 2'd2;
 
-  // Free entries decide each source's ready, so any mix fits
-  assign read_accept      = bio_count_q < 3'(BIO_DEPTH);
-  assign core_bio_ready = bio_count_q < 3'(BIO_DEPTH - 1);
+  // Free entries decide each source's ready, so any mix fits. The engine and
+  // command path are admitted only while at most one message waits, so that
+  // with two whole messages in the output buffer and a VALUE_READ handed in
+  // beside it no more than four stand ahead of a message that won its turn.
+  assign read_accept    = bio_count_q < 3'(BIO_DEPTH);
+  assign core_bio_ready = bio_count_q < 3'(BIO_DEPTH - 2);
   assign value_ready    = bio_count_q < 3'(BIO_DEPTH - 2);
 
   // A completion's VALUE_READ is handed in as it arrives. One that found the
@@ -672,8 +739,8 @@ module kvt_egress
   end
 
   // Every message is written into the queue. When the queue is empty the
-  // first of them is also the head in the same cycle, so only the output
-  // register and the read side wait for bio_ready.
+  // first of them is also the head in the same cycle, and its first beat
+  // loads into the output buffer when an entry is free.
   always_comb begin
     logic [1:0] slot;
     slot          = bio_write_q;
@@ -718,7 +785,7 @@ module kvt_egress
   assign message_present   = (bio_count_q != '0) || incoming_any;
   assign message_beats     = bio_head.beats;
   assign message_last_beat = bio_beat_q == message_beats;
-  assign message_send      = message_present && bio_load_ready;
+  assign message_send      = message_present && bio_room;
 
   always_comb begin
     if (bio_beat_q == '0) begin
@@ -798,26 +865,55 @@ module kvt_egress
 
   assign bio_head = (bio_count_q == '0) ? incoming_head : bio_q[bio_head_q];
 
-  // Output register
-  assign bio_message_done = bio_valid_q && bio_ready && bio_last_q;
+  // Output buffer
+  logic bio_write_last;
+
+  assign bio_write_last = message_last_beat && (bio_head.source != DATA_ROW);
+
+  for (genvar i = 0; i < 2; i++) begin : g_bio_buffer
+    logic                 entry_clk;
+    logic [BIO_WIDTH-1:0] entry_data_q;
+    logic                 entry_last_q;
+    logic                 entry_last_write_q;
+
+    kvt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (message_send && bio_buffer_write_q == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data_q       <= message_beat;
+      entry_last_q       <= message_last_beat;
+      entry_last_write_q <= bio_write_last;
+    end
+
+    assign bio_buffer_data_q[i]       = entry_data_q;
+    assign bio_buffer_last_q[i]       = entry_last_q;
+    assign bio_buffer_last_write_q[i] = entry_last_write_q;
+  end
+
+  logic [1:0] bio_buffer_count_next;
+
+  assign bio_buffer_count_next = bio_buffer_count_q + {1'b0, message_send} - {1'b0, bio_accept};
+  assign bio_message_done      = bio_accept && bio_buffer_last_q[bio_buffer_read_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bio_valid_q      <= 1'b0;
-      bio_last_q       <= 1'b0;
-      bio_last_write_q <= 1'b0;
-    end else if (message_send) begin
-      bio_valid_q      <= 1'b1;
-      bio_last_q       <= message_last_beat;
-      bio_last_write_q <= message_last_beat && (bio_head.source != DATA_ROW);
-    end else if (bio_ready) begin
-      bio_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (message_send) begin
-      bio_data_q <= message_beat;
+      bio_buffer_count_q <= '0;
+      bio_buffer_write_q <= 1'b0;
+      bio_buffer_read_q  <= 1'b0;
+      bio_valid_q        <= 1'b0;
+    end else begin
+      bio_buffer_count_q <= bio_buffer_count_next;
+      bio_valid_q        <= bio_buffer_count_next != '0;
+      if (message_send) begin
+        bio_buffer_write_q <= !bio_buffer_write_q;
+      end
+      if (bio_accept) begin
+        bio_buffer_read_q <= !bio_buffer_read_q;
+      end
     end
   end
 
@@ -825,7 +921,7 @@ module kvt_egress
     if (!rst_n) begin
       value_sent <= 1'b0;
     end else begin
-      value_sent <= bio_message_done && bio_last_write_q;
+      value_sent <= bio_message_done && bio_buffer_last_write_q[bio_buffer_read_q];
     end
   end
 
@@ -837,6 +933,6 @@ module kvt_egress
   end
 
   assign bio_valid = bio_valid_q;
-  assign bio_data  = bio_data_q;
+  assign bio_data  = bio_buffer_data_q[bio_buffer_read_q];
 
 endmodule
