@@ -36,9 +36,7 @@ module kvt_displace
   // Bucket refills from the drive
   input  logic                          rfl_valid,
   output logic                          rfl_ready,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [RFL_TAG_WIDTH-1:0]      rfl_tag,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [ROW_WIDTH-1:0]          rfl_data,
 
   // Record beats to the record compare
@@ -232,16 +230,31 @@ module kvt_displace
   logic                    queue_pop;
   logic [1:0]              queue_count_next;
 
-  assign queue_push       = rfl_valid & rfl_ready;
+  // Port register
+  // A beat is taken into the port register and pushed from there, so that
+  // rfl_valid drives only port_valid and rfl_ready. rfl_ready is raised only
+  // for a cycle in which the register is empty or pushed, so the register
+  // loads on rfl_ready alone.
+  logic                     port_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [RFL_TAG_WIDTH-1:0] port_tag;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [ROW_WIDTH-1:0]     port_data;
+  logic                     port_valid_next;
+
+  assign queue_push       = port_valid & (queue_count < 2'(REFILL_DEPTH));
+  assign port_valid_next  = (rfl_valid & rfl_ready) | (port_valid & ~queue_push);
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_valid  <= 1'b0;
       queue_count <= '0;
       queue_head  <= 1'b0;
       queue_tail  <= 1'b0;
       rfl_ready   <= 1'b0;
     end else begin
+      port_valid  <= port_valid_next;
       queue_count <= queue_count_next;
       if (queue_push) begin
         queue_tail <= ~queue_tail;
@@ -249,47 +262,82 @@ module kvt_displace
       if (queue_pop) begin
         queue_head <= ~queue_head;
       end
-      rfl_ready <= (mode != MODE_SWEEP) & (queue_count_next < 2'(REFILL_DEPTH));
+      rfl_ready <= (mode != MODE_SWEEP) & (~port_valid_next | (queue_count_next < 2'(REFILL_DEPTH)));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_tag[queue_tail]    <= rfl_tag[RFL_TAG_MSB:RFL_TAG_LSB];
-      queue_space[queue_tail]  <= rfl_tag[RFL_SPACE_MSB:RFL_SPACE_LSB];
-      queue_bucket[queue_tail] <= rfl_tag[RFL_BUCKET_MSB:RFL_BUCKET_LSB];
-      queue_data[queue_tail]   <= rfl_data;
-      queue_record[queue_tail] <= rfl_tag[RFL_RECORD_BIT];
-      queue_beat[queue_tail]   <= rfl_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
-      queue_epoch[queue_tail]  <= rfl_tag[RFL_EPOCH_BIT];
+    if (rfl_ready) begin
+      port_tag  <= rfl_tag;
+      port_data <= rfl_data;
     end
   end
 
+  // Queue entries
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_tag[queue_tail]    <= port_tag[RFL_TAG_MSB:RFL_TAG_LSB];
+      queue_space[queue_tail]  <= port_tag[RFL_SPACE_MSB:RFL_SPACE_LSB];
+      queue_bucket[queue_tail] <= port_tag[RFL_BUCKET_MSB:RFL_BUCKET_LSB];
+      queue_data[queue_tail]   <= port_data;
+      queue_record[queue_tail] <= port_tag[RFL_RECORD_BIT];
+      queue_beat[queue_tail]   <= port_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
+      queue_epoch[queue_tail]  <= port_tag[RFL_EPOCH_BIT];
+    end
+  end
+
+  // Queue head
+  // With the queue empty the port register is the head. It is pushed in
+  // the same cycle, and a pop then passes over its entry, so a beat is
+  // applied in the cycle after it is taken, as without the register.
+  logic                    head_from_port;
   logic                    head_valid;
   logic [TAG_WIDTH-1:0]    head_tag;
   logic [1:0]              head_space;
   logic [BUCKET_WIDTH-1:0] head_bucket;
   logic [ROW_WIDTH-1:0]    head_data;
+  logic                    head_is_record;
+  logic [2:0]              head_beat;
+  logic                    head_epoch;
   logic                    head_stash;
   logic                    head_table;
   logic                    head_record;
 
-  assign head_valid  = (queue_count != '0);
-  assign head_tag    = queue_tag[queue_head];
-  assign head_space  = queue_space[queue_head];
-  assign head_bucket = queue_bucket[queue_head];
-  assign head_data   = queue_data[queue_head];
-  assign head_record = head_valid & queue_record[queue_head];
-  assign head_stash  = head_valid & ~queue_record[queue_head] & (head_space == SPACE_STASH);
-  assign head_table  = head_valid & ~queue_record[queue_head] & ~head_space[1];
+  assign head_from_port = (queue_count == '0);
+
+  always_comb begin
+    if (head_from_port) begin
+      head_valid     = port_valid;
+      head_tag       = port_tag[RFL_TAG_MSB:RFL_TAG_LSB];
+      head_space     = port_tag[RFL_SPACE_MSB:RFL_SPACE_LSB];
+      head_bucket    = port_tag[RFL_BUCKET_MSB:RFL_BUCKET_LSB];
+      head_data      = port_data;
+      head_is_record = port_tag[RFL_RECORD_BIT];
+      head_beat      = port_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
+      head_epoch     = port_tag[RFL_EPOCH_BIT];
+    end else begin
+      head_valid     = 1'b1;
+      head_tag       = queue_tag[queue_head];
+      head_space     = queue_space[queue_head];
+      head_bucket    = queue_bucket[queue_head];
+      head_data      = queue_data[queue_head];
+      head_is_record = queue_record[queue_head];
+      head_beat      = queue_beat[queue_head];
+      head_epoch     = queue_epoch[queue_head];
+    end
+  end
+
+  assign head_record = head_valid & head_is_record;
+  assign head_stash  = head_valid & ~head_is_record & (head_space == SPACE_STASH);
+  assign head_table  = head_valid & ~head_is_record & ~head_space[1];
 
   // Record replies are compared in normal operation and dropped otherwise
   assign record_beat_valid  = head_record & (mode == MODE_RUN);
   assign record_beat_tag    = head_tag;
   assign record_beat_space  = head_space;
   assign record_beat_entry  = head_bucket[4:0];
-  assign record_beat_number = queue_beat[queue_head];
-  assign record_beat_epoch  = queue_epoch[queue_head];
+  assign record_beat_number = head_beat;
+  assign record_beat_epoch  = head_epoch;
   assign record_beat_data   = head_data;
 
   assign reload_load = head_stash & (mode != MODE_RUN);
