@@ -62,8 +62,7 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
-# The layout's base is built from the 1.0 sources, the functional ECO's
-# reference from the current ones
+# Rehearsals of the metal-only ECO synthesize a patched copy of the sources
 set rtl $root/[expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set sources [list $rtl/kvt_pkg.sv]
 foreach file [lsort [glob $rtl/*.sv]] {
@@ -78,7 +77,7 @@ if {$level eq "kvt"} {
   read_rtl -top kvt_table $rtl/kvt_pkg.sv $rtl/kvt_table.sv $rtl/kvt_sram_256x128.sv
 }
 
-read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc
+read_sdc -read_dir /opt/signoff $root/$::env(SYNTH_SDC)
 
 # ============================================================================
 # Build

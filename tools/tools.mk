@@ -8,9 +8,9 @@ export THREADS ?= 8
 # Synthesis
 # ============================================================================
 
-# Arguments: level name, output folder, RTL folder; the equivalence
-# reference is written from the same sources right after
-SYNTH_RUN = RTL_DIR=$(3) gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) \
+# Arguments: level name, output folder, RTL folder, functional SDC; the
+# equivalence reference is written from the same sources right after
+SYNTH_RUN = RTL_DIR=$(3) SYNTH_SDC=$(4) gatesyn --run-record $(2)/run.json tools/synth.tcl $(1) $(2) \
             && RTL_DIR=$(3) tools/reference.sh $(1) $(2)
 
 # ============================================================================
