@@ -28,7 +28,7 @@ HANDOFF_CHECK_TARGETS = handoff-check handoff-check-bad handoff-lef-check handof
                         handoff-liberty-bad handoff-netlist-check handoff-netlist-bad handoff-spef-bad \
                         handoff-spares-check handoff-spares-bad
 HANDOFF_TARGETS = $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/kvt.spef $(HANDOFF_WORK)/kvt_table.spef \
-                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad drc-eco
+                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad
 # Private, so that a layout rebuilt on the way keeps the flow's own count
 $(HANDOFF_TARGETS): private THREADS = $(HANDOFF_THREADS)
 
@@ -191,19 +191,10 @@ handoff-spares-bad: $(HANDOFF)/kvt_spares.csv
 # Whole-die DRC
 # ============================================================================
 
-.PHONY: drc-full drc-full-bad drc-eco drc-spare-tile drc-spare
+.PHONY: drc-full drc-full-bad drc-spare-tile drc-spare
 
 drc-full: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/kvt \
-	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
-
-# Only the windows that the functional ECO changed. Outside the cells and
-# wire segments that its DEF changed, the DEF is the same text as the 1.0
-# top's, which the whole-die run of release 1.0 checked.
-drc-eco: $(ECO)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
-	@mkdir -p $(DRC_FULL)/eco
-	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(DRC_FULL)/eco/boxes.txt
-	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/eco --only $(DRC_FULL)/eco/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 # Only the windows that the spare stage changed, for the same reason. The
@@ -216,7 +207,7 @@ drc-spare-tile: $(TILE_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_win
 
 drc-spare: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
 	@mkdir -p $(DRC_FULL)/spare
-	python3 scripts/eco_windows.py $(ECO)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
+	python3 scripts/eco_windows.py $(TOP)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/spare --only $(DRC_FULL)/spare/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 

@@ -25,14 +25,14 @@ SIGNOFF_FLAGS ?=
 signoff-tile: route-tile abstract spare-cells-tile
 	signoff run signoff/kvt_table.toml $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-tile route functional-eco eco-synth spare-cells power-sources
+signoff-top: signoff-tile route spare-cells power-sources
 	signoff run signoff/kvt.toml $(SIGNOFF_FLAGS)
 
 # ============================================================================
-# The routed proof of the functional ECO, and the metal-only stage's refusal
+# The metal-only stage's refusal
 # ============================================================================
 
-signoff-eco: equiv-eco equiv-eco-bad metal-eco-refused
+signoff-eco: metal-eco-refused
 
 # ============================================================================
 # Rehearsals of the metal-only ECO flow, each a variant of the top's

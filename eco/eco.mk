@@ -17,12 +17,12 @@ REHEARSAL_THREADS = 4
 
 # The routed top and the tile's view are read and never rebuilt here, so they
 # are named by absolute path, which no rule of flow.mk matches
-REHEARSAL_LAYOUT = $(abspath $(ECO)/6_final.v)
-REHEARSAL_PLACES = $(abspath $(ECO)/6_final.def)
+REHEARSAL_LAYOUT = $(abspath $(TOP)/6_final.v)
+REHEARSAL_PLACES = $(abspath $(TOP)/6_final.def)
 REHEARSAL_TILE   = $(abspath $(TILE)/abstract/kvt_table_SS.lib)
 
-# Core clock period of the bench runs, in ns
-REHEARSAL_PERIOD = 1
+# Core clock period of the bench runs, in ns, at the grade that ships
+REHEARSAL_PERIOD = 0.909
 
 # ============================================================================
 # Rules of one rehearsal
@@ -35,7 +35,8 @@ $(REHEARSAL)/$(1)/sources.inputs: eco/rehearsal_$(1).patch $(REHEARSAL_SOURCES) 
 	$$(stamp)
 
 # The patched design file is kept apart, because its paths are the
-# repository's and the rehearsal's own design file is written from it
+# repository's. The rehearsal's own design file is written from it with the
+# 1.1 GHz clocks, since the rehearsals ship on the layout of that grade.
 $(REHEARSAL)/$(1)/sources.ok: $(REHEARSAL)/$(1)/sources.inputs
 	rm -rf $(REHEARSAL)/$(1)/rtl $(REHEARSAL)/$(1)/tb $(REHEARSAL)/$(1)/model
 	cp -r rtl tb model $(REHEARSAL)/$(1)/
@@ -44,20 +45,21 @@ $(REHEARSAL)/$(1)/sources.ok: $(REHEARSAL)/$(1)/sources.inputs
 	mv $(REHEARSAL)/$(1)/design.json $(REHEARSAL)/$(1)/design.patched.json
 	touch $$@
 
-$(REHEARSAL)/$(1)/design.json: $(REHEARSAL)/$(1)/sources.ok scripts/rehearsal_design.py
-	python3 scripts/rehearsal_design.py $(REHEARSAL)/$(1)/design.patched.json --root $(REHEARSAL)/$(1) --output $$@
+$(REHEARSAL)/$(1)/design.json: $(REHEARSAL)/$(1)/sources.ok designs/kvt_1100.json scripts/rehearsal_design.py
+	python3 scripts/rehearsal_design.py $(REHEARSAL)/$(1)/design.patched.json --root $(REHEARSAL)/$(1) \
+	  --grade designs/kvt_1100.json --output $$@
 
 # Synthesis of the rehearsal RTL. The copied RTL is summed by its folder,
 # since the files exist only once the copy has run, and a change to the
 # bench alone then leaves the netlist in place.
-$(REHEARSAL)/$(1)/synth.inputs: $(REHEARSAL)/$(1)/sources.ok constraints/kvt.func.sdc tools/synth.tcl \
+$(REHEARSAL)/$(1)/synth.inputs: $(REHEARSAL)/$(1)/sources.ok $(TOP_SDC) tools/synth.tcl \
                                 tools/reference.sh $(REHEARSAL_TILE) FORCE
 	@sha256sum $$(filter-out FORCE $$<,$$^) $(REHEARSAL)/$(1)/rtl/*.sv > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(REHEARSAL)/$(1)/synth/kvt.v: $(REHEARSAL)/$(1)/synth.inputs
 	@mkdir -p $$(@D)
-	{ $$(call SYNTH_RUN,kvt,$$(@D),$(REHEARSAL)/$(1)/rtl); } > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	{ $$(call SYNTH_RUN,kvt,$$(@D),$(REHEARSAL)/$(1)/rtl,$(TOP_SDC)); } > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 
 # The new case on the released RTL must fail with the patch's error, on the
 # rehearsal RTL it must pass, and so must every normal run there

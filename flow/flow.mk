@@ -7,13 +7,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT = build/flow
 TILE     = $(FLOW_OUT)/kvt_table
 TOP      = $(FLOW_OUT)/kvt
-ECO      = $(TOP)/eco
 
-# The layout is built from the 1.0 sources and then patched to the current
-# ones by the functional ECO at the end of this file
-BASE_RTL = base/rtl
-RTL      = $(sort $(wildcard $(BASE_RTL)/*.sv))
-NEW_RTL  = $(sort $(wildcard rtl/*.sv))
+RTL = $(sort $(wildcard rtl/*.sv))
+
+# The top is closed at the 1.1 GHz grade. The tile keeps the layout that it
+# was closed with at 1.0 GHz, and its grade is judged at sign-off.
+TILE_SDC = constraints/kvt_table.func.sdc
+TOP_SDC  = constraints/kvt_1100.func.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -59,13 +59,13 @@ endef
 # Tile: synthesis
 # ============================================================================
 
-$(TILE)/synth.inputs: $(BASE_RTL)/kvt_pkg.sv $(BASE_RTL)/kvt_table.sv $(BASE_RTL)/kvt_sram_256x128.sv \
-                      constraints/kvt_table.func.sdc tools/synth.tcl tools/reference.sh FORCE
+$(TILE)/synth.inputs: rtl/kvt_pkg.sv rtl/kvt_table.sv rtl/kvt_sram_256x128.sv \
+                      $(TILE_SDC) tools/synth.tcl tools/reference.sh FORCE
 	$(stamp)
 
 $(TILE)/synth/kvt_table.v: $(TILE)/synth.inputs
 	@mkdir -p $(@D)
-	{ $(call SYNTH_RUN,kvt_table,$(@D),$(BASE_RTL)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt_table,$(@D),rtl,$(TILE_SDC)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Tile: layout stages
@@ -73,7 +73,7 @@ $(TILE)/synth/kvt_table.v: $(TILE)/synth.inputs
 
 $(TILE)/floorplan.inputs: $(TILE)/synth/kvt_table.v $(SETUP) flow/floorplan.tcl \
                           flow/kvt_table.floorplan.tcl flow/kvt_table.grid.tcl flow/scan_swap.tcl \
-                          constraints/kvt_table.func.sdc FORCE
+                          $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/1_floorplan.odb: $(TILE)/floorplan.inputs
@@ -85,20 +85,20 @@ $(TILE)/stitch.inputs: $(TILE)/1_floorplan.odb $(SETUP) flow/stitch.tcl flow/sca
 $(TILE)/2_stitch.odb: $(TILE)/stitch.inputs
 	$(call layout_stage,kvt_table,stitch,2_stitch)
 
-$(TILE)/place.inputs: $(TILE)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) constraints/kvt_table.func.sdc FORCE
+$(TILE)/place.inputs: $(TILE)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/3_place.odb: $(TILE)/place.inputs
 	$(call layout_stage,kvt_table,place,3_place)
 
-$(TILE)/clock.inputs: $(TILE)/3_place.odb $(SETUP) flow/clock.tcl flow/hold.tcl constraints/kvt_table.func.sdc FORCE
+$(TILE)/clock.inputs: $(TILE)/3_place.odb $(SETUP) flow/clock.tcl flow/hold.tcl $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/4_clock.odb: $(TILE)/clock.inputs
 	$(call layout_stage,kvt_table,clock,4_clock)
 	$(call layout_stage,kvt_table,hold,4_clock_hold,FF)
 
-$(TILE)/global.inputs: $(TILE)/4_clock.odb $(SETUP) flow/global_route.tcl constraints/kvt_table.func.sdc FORCE
+$(TILE)/global.inputs: $(TILE)/4_clock.odb $(SETUP) flow/global_route.tcl $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/5_1_global.odb: $(TILE)/global.inputs
@@ -112,7 +112,7 @@ $(TILE)/5_2_route.odb: $(TILE)/route.inputs
 	$(call layout_stage,kvt_table,detail_route,5_2_route)
 
 $(TILE)/final.inputs: $(TILE)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl flow/report.tcl \
-                      constraints/kvt_table.func.sdc FORCE
+                      $(TILE_SDC) FORCE
 	$(stamp)
 
 # Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
@@ -135,7 +135,7 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/gds.py
 # ============================================================================
 
 $(TILE)/abstract.inputs: $(TILE)/6_final.odb $(SETUP) flow/abstract.tcl flow/abstract_pins.py \
-                         constraints/kvt_table.func.sdc FORCE
+                         $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/abstract/kvt_table.lef: $(TILE)/abstract.inputs
@@ -150,12 +150,12 @@ $(TILE)/abstract/kvt_table.lef: $(TILE)/abstract.inputs
 # Top: synthesis with the tile as a hardened block
 # ============================================================================
 
-$(TOP)/synth.inputs: $(RTL) constraints/kvt.func.sdc tools/synth.tcl tools/reference.sh $(TILE)/abstract/kvt_table.lef FORCE
+$(TOP)/synth.inputs: $(RTL) $(TOP_SDC) tools/synth.tcl tools/reference.sh $(TILE)/abstract/kvt_table.lef FORCE
 	$(stamp)
 
 $(TOP)/synth/kvt.v: $(TOP)/synth.inputs
 	@mkdir -p $(@D)
-	{ $(call SYNTH_RUN,kvt,$(@D),$(BASE_RTL)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	{ $(call SYNTH_RUN,kvt,$(@D),rtl,$(TOP_SDC)); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # ============================================================================
 # Top: layout stages
@@ -163,7 +163,7 @@ $(TOP)/synth/kvt.v: $(TOP)/synth.inputs
 
 $(TOP)/floorplan.inputs: $(TOP)/synth/kvt.v $(SETUP) flow/floorplan.tcl flow/kvt.floorplan.tcl \
                          flow/kvt.grid.tcl flow/scan_swap.tcl flow/pins_west.txt flow/pins_east.txt \
-                         constraints/kvt.func.sdc $(TILE)/abstract/kvt_table.lef FORCE
+                         $(TOP_SDC) $(TILE)/abstract/kvt_table.lef FORCE
 	$(stamp)
 
 $(TOP)/1_floorplan.odb: $(TOP)/floorplan.inputs
@@ -175,7 +175,7 @@ $(TOP)/stitch.inputs: $(TOP)/1_floorplan.odb $(SETUP) flow/stitch.tcl flow/scan_
 $(TOP)/2_stitch.odb: $(TOP)/stitch.inputs
 	$(call layout_stage,kvt,stitch,2_stitch)
 
-$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
+$(TOP)/place.inputs: $(TOP)/2_stitch.odb $(SETUP) flow/place.tcl $(FLOW_SETTINGS) $(FLOW_TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/3_place.odb: $(TOP)/place.inputs
@@ -188,7 +188,7 @@ $(TILE_VIEWS): $(TILE)/abstract/kvt_table.lef ;
 
 # Trees at SS, SRAM clock pins hung on them at FF, then setup at SS and hold at FF
 $(TOP)/clock.inputs: $(TOP)/3_place.odb $(SETUP) flow/kvt.tree.tcl flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/kvt.sram_clock.tcl flow/clock_repair.tcl \
-                     flow/hold.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc $(TILE_VIEWS) FORCE
+                     flow/hold.tcl $(FLOW_TOP_SETTINGS) $(TOP_SDC) $(TILE_VIEWS) FORCE
 	$(stamp)
 
 $(TOP)/4_clock.odb: $(TOP)/clock.inputs
@@ -197,7 +197,7 @@ $(TOP)/4_clock.odb: $(TOP)/clock.inputs
 	$(call layout_stage,kvt,clock_repair,4_clock)
 	$(call layout_stage,kvt,hold,4_clock_hold,FF)
 
-$(TOP)/global.inputs: $(TOP)/4_clock.odb $(SETUP) flow/global_route.tcl $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
+$(TOP)/global.inputs: $(TOP)/4_clock.odb $(SETUP) flow/global_route.tcl $(FLOW_TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/5_1_global.odb: $(TOP)/global.inputs
@@ -211,7 +211,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.inputs
 	$(call layout_stage,kvt,detail_route,5_2_route)
 
 $(TOP)/final.inputs: $(TOP)/5_2_route.odb $(SETUP) flow/final.tcl flow/eco.tcl flow/report.tcl \
-                     $(FLOW_TOP_SETTINGS) constraints/kvt.func.sdc FORCE
+                     $(FLOW_TOP_SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 
 # Fill and extraction, the ECO at SS, FF, SS and FF again, then each corner's
@@ -252,76 +252,27 @@ $(TOP)/equiv.ok: $(TOP)/3_place.odb tools/equiv.sh
 	touch $@
 
 # ============================================================================
-# Functional ECO of release 1.1 on the routed 1.0 top
+# Strict proof of the top's synthesis against its RTL
 # ============================================================================
 
-# The current RTL is synthesized only as the reference of the patch and of
-# sign-off's netlist checks. The layout keeps the 1.0 netlist and takes the
-# gate changes of flow/functional_eco.patch.
-$(ECO)/synth.inputs: $(NEW_RTL) constraints/kvt.func.sdc tools/synth.tcl tools/reference.sh \
-                     $(TILE)/abstract/kvt_table.lef FORCE
-	$(stamp)
-
-$(ECO)/synth/kvt.v: $(ECO)/synth.inputs
-	@mkdir -p $(@D)
-	{ $(call SYNTH_RUN,kvt,$(@D),rtl); } > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
-$(ECO)/eco.inputs: $(TOP)/6_final.odb $(SETUP) flow/functional_eco.tcl flow/functional_eco.patch \
-                   flow/report.tcl constraints/kvt.func.sdc FORCE
-	$(stamp)
-
-# Arguments: stage script, stage name, corner (SS unless given)
-define eco_stage
-	FLOW_BASE=$(TOP) FLOW_CORNER="$(or $(3),SS)" FLOW_LEVEL=kvt FLOW_BUILD=$(ECO) $(call PNR_RUN,flow/$(1).tcl) \
-	  > $(ECO)/$(2).log 2>&1 || (tail -20 $(ECO)/$(2).log; exit 1)
-	$(LOG_CHECK) $(ECO)/$(2).log
-endef
-
-# The patch, then each corner's report of the patched layout
-$(ECO)/6_final.odb: $(ECO)/eco.inputs
-	$(call eco_stage,functional_eco,functional_eco)
-	$(call eco_stage,report,6_report)
-	$(call eco_stage,report,6_report_hold,FF)
-
-$(ECO)/6_final.gds: $(ECO)/6_final.odb $(TILE)/6_final.gds flow/gds.py
-	$(call stream,$(ECO)/6_final.def,$(TOP_LEFS),$(CELL_GDS) $(TILE)/6_final.gds)
-
-$(ECO)/equiv.ok: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
-	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(ECO)/equiv) > $(ECO)/equiv.log 2>&1 \
-	  || (tail -5 $(ECO)/equiv.log; exit 1)
-	grep "$(EQUIV_VERDICT)" $(ECO)/equiv.log
+$(TOP)/equiv_synth.ok: $(TOP)/synth/kvt.v tools/equiv_eco.sh
+	$(call EQUIV_ECO_RUN,-,$(TOP)/synth,$(TOP)/equiv_synth) > $(TOP)/equiv_synth.log 2>&1 \
+	  || (tail -5 $(TOP)/equiv_synth.log; exit 1)
+	grep "$(EQUIV_VERDICT)" $(TOP)/equiv_synth.log
 	touch $@
 
-# The first proof alone, which needs no layout
-$(ECO)/equiv_synth.ok: $(ECO)/synth/kvt.v tools/equiv_eco.sh
-	$(call EQUIV_ECO_RUN,-,$(ECO)/synth,$(ECO)/equiv_synth) > $(ECO)/equiv_synth.log 2>&1 \
-	  || (tail -5 $(ECO)/equiv_synth.log; exit 1)
-	grep "$(EQUIV_VERDICT)" $(ECO)/equiv_synth.log
-	touch $@
-
-# One AND of the synthesis turned into an OR, which the first proof must refuse
+# One AND of the synthesis turned into an OR, which the proof must refuse
 .PHONY: equiv-synth equiv-synth-bad
-equiv-synth: $(ECO)/equiv_synth.ok
+equiv-synth: $(TOP)/equiv_synth.ok
 
-equiv-synth-bad: $(ECO)/synth/kvt.v tools/equiv_eco.sh
+equiv-synth-bad: $(TOP)/synth/kvt.v tools/equiv_eco.sh
 	@mkdir -p $(FLOW_OUT)/bad
-	$(call EQUIV_ECO_RUN,-,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_synth,gate) \
+	$(call EQUIV_ECO_RUN,-,$(TOP)/synth,$(FLOW_OUT)/bad/equiv_synth,gate) \
 	  > $(FLOW_OUT)/bad/equiv_synth.log 2>&1; status=$$?; grep "$(EQUIV_VERDICT)" $(FLOW_OUT)/bad/equiv_synth.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-synth-bad: the changed gate passed"; exit 1; fi; \
 	  grep -q "$(EQUIV_DIFFERS)" $(FLOW_OUT)/bad/equiv_synth.log \
 	    || { echo "equiv-synth-bad: failed for another reason"; exit 1; }
 	@echo "equiv-synth-bad: refused as expected"
-
-# The same proof with one bit of the patch undone, which it must refuse
-.PHONY: equiv-eco-bad
-equiv-eco-bad: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
-	@mkdir -p $(FLOW_OUT)/bad
-	$(call EQUIV_ECO_RUN,$(ECO)/6_final.v,$(ECO)/synth,$(FLOW_OUT)/bad/equiv_eco,undo) \
-	  > $(FLOW_OUT)/bad/equiv_eco.log 2>&1; status=$$?; grep "$(EQUIV_VERDICT)" $(FLOW_OUT)/bad/equiv_eco.log; \
-	  if [ $$status -eq 0 ]; then echo "equiv-eco-bad: the undone patch passed"; exit 1; fi; \
-	  grep -q "bio_data_q\[5\]" $(FLOW_OUT)/bad/equiv_eco.log \
-	    || { echo "equiv-eco-bad: failed for another reason"; exit 1; }
-	@echo "equiv-eco-bad: refused as expected"
 
 # ============================================================================
 # Targets
@@ -330,7 +281,7 @@ equiv-eco-bad: $(ECO)/6_final.odb $(ECO)/synth/kvt.v tools/equiv_eco.sh
 .PHONY: synth-tile floorplan-tile stitch-tile place-tile clock-tile route-tile abstract synth floorplan stitch place \
         clock global-route route \
         check-floorplan-tile check-floorplan check-floorplan-bad equiv-tile equiv early-tile early \
-        place-ci eco-synth functional-eco equiv-eco
+        place-ci
 
 synth-tile:     $(TILE)/synth/kvt_table.v
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -348,9 +299,6 @@ global-route:   $(TOP)/5_1_global.odb
 route:          $(TOP)/6_final.gds
 equiv-tile:     $(TILE)/equiv.ok
 equiv:          $(TOP)/equiv.ok
-eco-synth:      $(ECO)/synth/kvt.v
-functional-eco: $(ECO)/6_final.gds
-equiv-eco:      $(ECO)/equiv.ok
 
 check-floorplan-tile: $(TILE)/3_place.odb
 	$(call floorplan_check,kvt_table,3_place)
@@ -395,22 +343,6 @@ pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	$(call picture,kvt_table,6_final,doc/images/kvt_table.png)
 	$(call picture,kvt,6_final,doc/images/kvt.png)
 	klayout -zz -rd def_file=$(TOP)/6_final.def -rd lefs="$(TOP_LEFS)" -rd png_file=doc/images/kvt_floorplan.png -r flow/floorplan_picture.py > $(TOP)/floorplan_picture.log 2>&1 || (tail -20 $(TOP)/floorplan_picture.log; exit 1)
-
-# The functional ECO's cells (red) and the wire segments that it changed
-# (blue) among the 1.0 cells
-.PHONY: eco-picture
-eco-picture: $(ECO)/6_final.def scripts/eco_windows.py scripts/eco_picture.py
-	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(ECO)/changed_boxes.txt
-	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --boxes $(ECO)/changed_boxes.txt \
-	  --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --png doc/images/kvt_functional_eco.png --scale 10
-
-# Nets of the routed 1.0 netlist that equal the patch's inputs, by random
-# simulation against the register values
-.PHONY: eco-nets
-eco-nets: $(TOP)/6_final.odb scripts/eco_nets.py
-	python3 scripts/eco_nets.py $(TOP)/6_final.v > $(ECO)/nets.txt
-	cat $(ECO)/nets.txt
 
 # ============================================================================
 # Spare cells of release 1.2 on the routed levels
@@ -464,7 +396,7 @@ endef
 SPARE_SCRIPTS = $(SETUP) flow/spare_cells.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
                 scripts/spare_sites.py scripts/spare_blocked.py scripts/held_nets.py tools/pin_access.sh
 
-$(TILE_SPARE)/spare.inputs: $(TILE)/6_final.odb $(SPARE_SCRIPTS) constraints/kvt_table.func.sdc FORCE
+$(TILE_SPARE)/spare.inputs: $(TILE)/6_final.odb $(SPARE_SCRIPTS) $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE_SPARE)/6_final.odb: $(TILE_SPARE)/spare.inputs
@@ -474,7 +406,7 @@ $(TILE_SPARE)/6_final.gds: $(TILE_SPARE)/6_final.odb flow/gds.py
 	$(call stream,$(TILE_SPARE)/6_final.def,$(CELL_LEFS),$(CELL_GDS))
 
 $(TILE_SPARE)/abstract.inputs: $(TILE_SPARE)/6_final.odb $(SETUP) flow/abstract.tcl flow/abstract_pins.py \
-                               constraints/kvt_table.func.sdc FORCE
+                               $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE_SPARE)/abstract/kvt_table.lef: $(TILE_SPARE)/abstract.inputs
@@ -489,12 +421,12 @@ SPARE_TILE_VIEWS = FLOW_TILE_ABSTRACT=$(TILE_SPARE)/abstract
 TOP_SPARE_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
                    $(PLATFORM)/lef/fakeram7_64x256.lef $(TILE_SPARE)/abstract/kvt_table.lef
 
-$(TOP_SPARE)/spare.inputs: $(ECO)/6_final.odb $(TILE_SPARE)/abstract/kvt_table.lef $(SPARE_SCRIPTS) \
-                           constraints/kvt.func.sdc FORCE
+$(TOP_SPARE)/spare.inputs: $(TOP)/6_final.odb $(TILE_SPARE)/abstract/kvt_table.lef $(SPARE_SCRIPTS) \
+                           $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP_SPARE)/6_final.odb: $(TOP_SPARE)/spare.inputs
-	$(call spare_stage,kvt,$(ECO),$(TOP_SPARE),$(TOP_SPARE_LEFS),$(SPARE_TILE_VIEWS))
+	$(call spare_stage,kvt,$(TOP),$(TOP_SPARE),$(TOP_SPARE_LEFS),$(SPARE_TILE_VIEWS))
 
 $(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/6_final.odb $(TILE_SPARE)/6_final.gds flow/gds.py
 	$(call stream,$(TOP_SPARE)/6_final.def,$(TOP_SPARE_LEFS),$(CELL_GDS) $(TILE_SPARE)/6_final.gds)
@@ -513,7 +445,7 @@ spare-cells:      spare-cells-tile $(TOP_SPARE)/6_final.gds
 METAL_SCRIPTS = $(SETUP) flow/metal_eco.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
                 scripts/held_nets.py
 
-$(TOP)/metal_%/metal.inputs: $(TOP_SPARE)/6_final.odb eco/rehearsal_%.gates $(METAL_SCRIPTS) constraints/kvt.func.sdc FORCE
+$(TOP)/metal_%/metal.inputs: $(TOP_SPARE)/6_final.odb eco/rehearsal_%.gates $(METAL_SCRIPTS) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP)/metal_%/6_final.odb: $(TOP)/metal_%/metal.inputs

@@ -57,9 +57,20 @@ proc open_stage {stage} {
   }
 }
 
+# The top is closed at the 1.1 GHz grade and the tile at 1.0 GHz, and a
+# caller that times the other grade names its SDC in FLOW_FUNC_SDC
+set func_sdc [expr {$level eq "kvt" ? "constraints/kvt_1100.func.sdc" : "constraints/kvt_table.func.sdc"}]
+if {[info exists ::env(FLOW_FUNC_SDC)]} {
+  set func_sdc $::env(FLOW_FUNC_SDC)
+}
+
 proc read_constraints {mode} {
-  global level platform
-  read_sdc constraints/$level.$mode.sdc
+  global level platform func_sdc
+  if {$mode eq "func"} {
+    read_sdc $func_sdc
+  } else {
+    read_sdc constraints/$level.$mode.sdc
+  }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -23,11 +23,18 @@ def main():
     parser.add_argument('design', help='patched design file of the copy')
     parser.add_argument('--root', required=True, help='folder of the copy, from the repository root')
     parser.add_argument('--output', required=True)
+    parser.add_argument('--grade', help='design file whose clocks and flow constraints the copy takes')
     arguments = parser.parse_args()
 
     with open(arguments.design) as text:
         design = json.load(text)
     root = arguments.root.rstrip('/')
+
+    if arguments.grade:
+        with open(arguments.grade) as text:
+            grade = json.load(text)
+        design['clocks'] = grade['clocks']
+        design['flow']['sdc'] = grade['flow']['sdc']
 
     design['files'] = [moved(path, root) for path in design['files']]
     design['inc'] = [moved(path, root) for path in design.get('inc', [])]

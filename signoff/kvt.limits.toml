@@ -3,8 +3,10 @@ kind = "block"
 kit = "asap7"
 cells = 94000
 
+# The 3% static IR budget per rail is shared as 2.5% here and 0.5% in the
+# tile, whose drop was 0.22% in release 1.2
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"

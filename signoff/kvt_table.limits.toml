@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 3000
 
+# The tile's share of the 3% static IR budget per rail
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M7"

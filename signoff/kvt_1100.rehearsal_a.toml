@@ -1,10 +1,11 @@
 # ============================================================================
-# kvt.rehearsal_a.toml : rehearsal (a) of the metal-only ECO flow
+# kvt_1100.rehearsal_a.toml : rehearsal (a) of the metal-only ECO flow
 # ============================================================================
 
 # The rehearsal's RTL and bench are the released ones with eco/rehearsal_a.patch
 # applied to a copy, and its layout is the released top with the gates of
-# eco/rehearsal_a.gates built from spares alone
+# eco/rehearsal_a.gates built from spares alone. It ships at 1.1 GHz, so it
+# is judged at the grade.
 design = "build/rehearsal/a/design.json"
 
 [files]
@@ -16,4 +17,4 @@ gds   = "build/flow/kvt/metal_a/6_final.gds"
 [frozen]
 start  = "build/flow/kvt/spare/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a rehearsal of the metal-only ECO flow changes only connections of spare cells and of the patched nets on the release 1.2 top"
+reason = "a rehearsal of the metal-only ECO flow changes only connections of spare cells and of the patched nets on the release 2.0 top"

@@ -1,0 +1,98 @@
+{
+  "top": "kvt",
+  "files": [
+    "rtl/kvt_pkg.sv",
+    "rtl/kvt_sram_256x128.sv",
+    "rtl/kvt_sram_256x64.sv",
+    "rtl/kvt_sram_256x32.sv",
+    "rtl/kvt_sram_64x256.sv",
+    "rtl/kvt_sync.sv",
+    "rtl/kvt_clock_gate.sv",
+    "rtl/kvt_round_robin.sv",
+    "rtl/kvt_hasher.sv",
+    "rtl/kvt_ingress.sv",
+    "rtl/kvt_cmd_table.sv",
+    "rtl/kvt_table.sv",
+    "rtl/kvt_row_update.sv",
+    "rtl/kvt_probe.sv",
+    "rtl/kvt_displace.sv",
+    "rtl/kvt_confirm.sv",
+    "rtl/kvt_alloc.sv",
+    "rtl/kvt_vcache.sv",
+    "rtl/kvt_egress.sv",
+    "rtl/kvt_counters.sv",
+    "rtl/kvt_csr.sv",
+    "rtl/kvt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 2.2725,
+      "target_ns": 2.2725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kvt_tb",
+    "files": [
+      "tb/kvt_bench_pkg.sv",
+      "model/kvt_model.sv",
+      "tb/kvt_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=displace",
+      "+test=refill",
+      "+test=delete_list",
+      "+test=same_key",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=collision",
+      "+test=both_resets",
+      "+test=review",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kvt_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "kvt_table"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kvt_1100.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
