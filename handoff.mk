@@ -20,7 +20,7 @@ HANDOFF_VIEWS = $(HANDOFF)/kvt.gds $(HANDOFF)/kvt.lef \
                 $(foreach corner,$(CORNERS),$(HANDOFF)/kvt_$(corner).lib) \
                 $(HANDOFF)/kvt.v $(HANDOFF)/kvt_table.v \
                 $(foreach level,kvt kvt_table,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
-                $(HANDOFF)/kvt.func.sdc $(HANDOFF)/kvt.shift.sdc \
+                $(HANDOFF)/kvt.func.sdc $(HANDOFF)/kvt_1100.func.sdc $(HANDOFF)/kvt.shift.sdc \
                 $(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt $(HANDOFF)/bus_plan.rst \
                 $(HANDOFF)/kvt_spares.csv $(HANDOFF)/kvt_table_spares.csv
 
@@ -86,8 +86,13 @@ $(HANDOFF)/kvt.lef: $(TOP_SPARE)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scri
 $(HANDOFF)/kvt_%.lib: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,model,kvt_model_$*,FLOW_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/kvt_$*.spef)
 
-$(HANDOFF)/kvt.%.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
-	$(call handoff_step,kvt,sdc,kvt_sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
+# One functional SDC for each grade, on the same layout and views
+$(HANDOFF)/kvt%func.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt%func.sdc flow/handoff.tcl
+	$(call handoff_step,kvt,sdc,kvt$*sdc_func,HANDOFF_MODE=func FLOW_FUNC_SDC=constraints/kvt$*func.sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
+
+$(HANDOFF)/kvt.shift.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.shift.sdc flow/handoff.tcl
+	$(call handoff_step,kvt,sdc,kvt_sdc_shift,HANDOFF_MODE=shift HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
 
 # ============================================================================
 # Spare cell maps

@@ -345,55 +345,23 @@ pictures: $(TILE)/6_final.gds $(TOP)/6_final.gds
 	klayout -zz -rd def_file=$(TOP)/6_final.def -rd lefs="$(TOP_LEFS)" -rd png_file=doc/images/kvt_floorplan.png -r flow/floorplan_picture.py > $(TOP)/floorplan_picture.log 2>&1 || (tail -20 $(TOP)/floorplan_picture.log; exit 1)
 
 # ============================================================================
-# Spare cells of release 1.2 on the routed levels
+# Spare cells on the routed levels
 # ============================================================================
 
-# The tile of release 1.0 and the top of release 1.1 take spare clusters in
-# their filler space. Only the spares' tie nets are routed, among every other
-# wire held as special wiring, and spliced into the DEF.
+# Both routed levels take spare clusters in their filler space. Only the
+# spares' tie nets are routed, among every other wire held as special
+# wiring, and spliced into the DEF.
 TILE_SPARE = $(TILE)/spare
 TOP_SPARE  = $(TOP)/spare
 TECH_LEF   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-# A spare whose pin the held wires shut in is blocked from its place, and
-# the clusters are placed again
 # Arguments: level, start folder, spare folder, LEF files, environment
 define spare_stage
-	@mkdir -p $(3)/held
-	rm -f $(3)/spare_blocked.txt
-	touch $(3)/spare_blocked.txt
-	for attempt in 1 2 3 4 5 6; do \
-	  python3 scripts/spare_sites.py --def $(2)/6_final.def $(foreach lef,$(4),--lef $(lef)) --blocked $(3)/spare_blocked.txt \
-	    --output $(3)/spare_sites.txt > $(3)/spare_sites.log 2>&1 || { cat $(3)/spare_sites.log; exit 1; }; \
-	  cat $(3)/spare_sites.log; \
-	  $(5) FLOW_BASE=$(2) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/spare_cells.tcl) \
-	    > $(3)/spare_cells.log 2>&1 || { tail -20 $(3)/spare_cells.log; exit 1; }; \
-	  $(LOG_CHECK) $(3)/spare_cells.log || exit 1; \
-	  python3 scripts/held_nets.py hold --def $(3)/6_spared.def --nets $(3)/spare_tie_nets.txt --lef $(TECH_LEF) \
-	    --output $(3)/held/scratch.def || exit 1; \
-	  if $(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/held_route.tcl) > $(3)/held_route.log 2>&1; then \
-	    echo "spare stage: attempt $$attempt routed"; break; fi; \
-	  $(PIN_ACCESS) $(3)/held_route.log > $(3)/held/shut_in.txt; \
-	  if [ ! -s $(3)/held/shut_in.txt ] || [ $$attempt -eq 6 ]; then tail -20 $(3)/held_route.log; exit 1; fi; \
-	  echo "spare stage: attempt $$attempt, pins shut in on $$(wc -l < $(3)/held/shut_in.txt) spares"; \
-	  python3 scripts/spare_blocked.py --def $(3)/6_spared.def $(foreach lef,$(4),--lef $(lef)) \
-	    --instances $(3)/held/shut_in.txt >> $(3)/spare_blocked.txt || exit 1; \
-	done
-	python3 scripts/held_nets.py splice --def $(3)/6_spared.def --nets $(3)/spare_tie_nets.txt \
-	  --routed $(3)/held/routed.def --output $(3)/6_final.def
-	@mkdir -p $(3)/reports
-	python3 scripts/held_nets.py compare --def $(2)/6_final.def --routed $(3)/6_final.def \
-	  --nets $(3)/spare_tie_nets.txt --output $(3)/reports/spare_nets.txt
-	$(5) FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/held_final.tcl) \
-	  > $(3)/held_final.log 2>&1 || (tail -20 $(3)/held_final.log; exit 1)
-	$(5) FLOW_CORNER=SS FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/report.tcl) > $(3)/6_report.log 2>&1 \
-	  || (tail -20 $(3)/6_report.log; exit 1)
-	$(5) FLOW_CORNER=FF FLOW_LEVEL=$(1) FLOW_BUILD=$(3) $(call PNR_RUN,flow/report.tcl) > $(3)/6_report_hold.log 2>&1 \
-	  || (tail -20 $(3)/6_report_hold.log; exit 1)
-	$(LOG_CHECK) $(3)/6_report.log
+	$(5) PNR_RUN="$(call PNR_RUN,)" LOG_CHECK=$(LOG_CHECK) PIN_ACCESS=$(PIN_ACCESS) \
+	  flow/spare_stage.sh $(1) $(2) $(3) $(4)
 endef
 
-SPARE_SCRIPTS = $(SETUP) flow/spare_cells.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
+SPARE_SCRIPTS = $(SETUP) flow/spare_stage.sh flow/spare_cells.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
                 scripts/spare_sites.py scripts/spare_blocked.py scripts/held_nets.py tools/pin_access.sh
 
 $(TILE_SPARE)/spare.inputs: $(TILE)/6_final.odb $(SPARE_SCRIPTS) $(TILE_SDC) FORCE

@@ -95,5 +95,6 @@ if {$step eq "sdc"} {
   read_constraints $::env(HANDOFF_MODE)
   set_propagated_clock [all_clocks]
   read_spef $::env(HANDOFF_SPEF)
-  write_sdc -digits 3 $output/$level.$::env(HANDOFF_MODE).sdc
+  set name [expr {$::env(HANDOFF_MODE) eq "func" ? [file tail $func_sdc] : "$level.$::env(HANDOFF_MODE).sdc"}]
+  write_sdc -digits 3 $output/$name
 }

@@ -15,7 +15,7 @@ SPARE_REACH_UM   = 35
 
 CHECK_TARGETS = scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
                 targets targets-bad bus-plan bus-plan-bad spare-coverage spare-coverage-bad checks checks-bad \
-                $(CHECKS)/flat/run.log
+                $(CHECKS)/flat/run.log $(CHECKS)/flat_1100/run.log
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad flat-timing flat-timing-bad \
         targets targets-bad bus-plan bus-plan-bad spare-coverage spare-coverage-bad checks checks-bad checks-always
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
@@ -67,14 +67,18 @@ reset-x-bad:
 # Flat timing and the targets it measures
 # ============================================================================
 
-# One run serves both targets; its status is kept beside its log
+# One run at each grade serves both targets; its status is kept beside its log
 $(CHECKS)/flat/run.log: checks-always
 	@mkdir -p $(@D)
 	python3 scripts/flat_timing.py --work $(@D) --pnr "$(call PNR_RUN,)" > $@ 2>&1; echo $$? > $@.status
 
-flat-timing: $(CHECKS)/flat/run.log
-	@cat $<
-	@exit $$(cat $<.status)
+$(CHECKS)/flat_1100/run.log: checks-always
+	@mkdir -p $(@D)
+	python3 scripts/flat_timing.py --work $(@D) --pnr "$(call PNR_RUN,)" --grade 1100 > $@ 2>&1; echo $$? > $@.status
+
+flat-timing: $(CHECKS)/flat/run.log $(CHECKS)/flat_1100/run.log
+	@cat $^
+	@exit $$(cat $(addsuffix .status,$^) | sort -n | tail -1)
 
 flat-timing-bad:
 	@mkdir -p $(CHECKS)/flat_bad
@@ -83,8 +87,9 @@ flat-timing-bad:
 	  echo $$? > $(CHECKS)/flat_bad/check.log.status
 	$(call expect_failure,$(CHECKS)/flat_bad/check.log,miss func_SS: setup -,flat-timing-bad)
 
-targets: $(CHECKS)/flat/run.log
+targets: $(CHECKS)/flat/run.log $(CHECKS)/flat_1100/run.log
 	python3 scripts/targets.py --flat $(CHECKS)/flat --slvt-limit $(SLVT_LIMIT_PCT) --offset-limit $(CLOCK_OFFSET_PS)
+	python3 scripts/targets.py --flat $(CHECKS)/flat_1100 --slvt-limit $(SLVT_LIMIT_PCT) --offset-limit $(CLOCK_OFFSET_PS)
 
 targets-bad: $(CHECKS)/flat/run.log
 	python3 scripts/targets.py --flat $(CHECKS)/flat --slvt-limit $(SLVT_LIMIT_PCT) --offset-limit $(CLOCK_OFFSET_PS) \

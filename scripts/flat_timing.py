@@ -39,13 +39,21 @@ def latest_stage(level):
     return max(stages)[2]
 
 
-def signoff_files(level, corner):
+def signoff_files(level, corner, grade):
     """Sign-off's final netlist and extracted parasitics of a whole run."""
-    netlist = f'build/signoff/{level}/layout/final.v'
-    spef = f'build/signoff/{level}/parasitics/{corner}.spef'
+    run = f'{level}_{grade}' if grade else level
+    netlist = f'build/signoff/{run}/layout/final.v'
+    spef = f'build/signoff/{run}/parasitics/{corner}.spef'
     if os.path.exists(netlist) and os.path.exists(spef):
         return netlist, spef
     return None
+
+
+def sdc_file(top, mode, grade):
+    """The functional SDC of a grade; scan shift runs at one rate in both."""
+    if grade and mode == 'func':
+        return f'constraints/{top}_{grade}.{mode}.sdc'
+    return f'constraints/{top}.{mode}.sdc'
 
 
 def read_pairs(path):
@@ -74,7 +82,9 @@ def prepare_levels(arguments):
     """Netlist, estimated parasitics and census of every level."""
     inputs = os.path.join(arguments.work, 'inputs')
     os.makedirs(inputs, exist_ok=True)
-    levels = [arguments.top] + sorted(os.path.basename(path)[:-5] for path in glob.glob('designs/*.json'))
+    # Design files of a grade (designs/NAME_1100.json) name no level of their own
+    blocks = (os.path.basename(path)[:-5] for path in glob.glob('designs/*.json'))
+    levels = [arguments.top] + sorted(name for name in blocks if not re.search(r'_\d{4}$', name))
     census = {}
     for level in levels:
         stage = latest_stage(level)
@@ -99,6 +109,7 @@ def main():
     parser.add_argument('--modes', default='func,shift')
     parser.add_argument('--corners', default='SS,FF')
     parser.add_argument('--case', help='constraints sourced after the mode\'s SDC')
+    parser.add_argument('--grade', help='clock grade, such as 1100, whose SDC and sign-off runs are read')
     arguments = parser.parse_args()
 
     label = f'flat_timing {arguments.top}'
@@ -123,7 +134,7 @@ def main():
             # Whole sign-off runs where they exist, else the flow's estimate
             sources = {}
             for level in census:
-                found = signoff_files(level, corner)
+                found = signoff_files(level, corner, arguments.grade)
                 if found:
                     sources[level] = (found[0], found[1], 'extracted')
                 else:
@@ -135,6 +146,7 @@ def main():
             for mode in arguments.modes.split(','):
                 environment = {
                     'CHECK_MODE': mode, 'CHECK_CORNER': corner, 'CHECK_OUTPUT': arguments.work,
+                    'CHECK_SDC': sdc_file(arguments.top, mode, arguments.grade),
                     'CHECK_TOP': arguments.top, 'CHECK_PROPAGATED': '1' if propagated else '0',
                     'CHECK_TOP_NETLIST': sources[arguments.top][0], 'CHECK_TOP_SPEF': sources[arguments.top][1],
                     'CHECK_BLOCK_NETLISTS': ' '.join(f'{master} {sources[master][0]}'

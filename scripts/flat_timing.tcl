@@ -40,7 +40,7 @@ link_design $top
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$top.$mode.sdc
+read_sdc $::env(CHECK_SDC)
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
