@@ -493,11 +493,15 @@ module kvt_cmd_table
 
   always_ff @(posedge clk) begin
     if (replay_load) begin
-      replay_tag     <= replay_pick_tag;
-      replay_op      <= entry_op[replay_pick_tag];
-      replay_key_len <= entry_key_len[replay_pick_tag];
+      replay_tag <= replay_pick_tag;
     end
   end
+
+  // Op and key length are read behind the tag register, which keeps the
+  // bank select off the pick. A waiting entry is not written again before
+  // it finishes, so the read holds until the accept.
+  assign replay_op      = entry_op[replay_tag];
+  assign replay_key_len = entry_key_len[replay_tag];
 
   // ==========================================================================
   // Entry updates
