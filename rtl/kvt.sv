@@ -443,6 +443,7 @@ module kvt
   logic                          decision_valid;
   logic [TAG_WIDTH-1:0]          decision_tag;
   action_t                       decision_action;
+  logic                          decision_engine;
   logic                          decision_space;
   logic [BUCKET_WIDTH-1:0]       decision_bucket;
   logic [1:0]                    decision_op;
@@ -659,6 +660,7 @@ module kvt
     .decision_valid          (decision_valid),
     .decision_tag            (decision_tag),
     .decision_action         (decision_action),
+    .decision_engine         (decision_engine),
     .decision_space          (decision_space),
     .decision_bucket         (decision_bucket),
     .decision_op             (decision_op),
@@ -778,7 +780,7 @@ module kvt
     .refill_tag        (refill_tag),
     .refill_space      (refill_space),
     .refill_locked     (refill_locked),
-    .start_valid       (decision_valid & (decision_action == ACT_ENGINE)),
+    .start_valid       (decision_engine),
     .start_tag         (decision_tag),
     .start_op          (decision_op),
     .start_b0          (decision_b0),

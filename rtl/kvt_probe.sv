@@ -68,6 +68,7 @@ module kvt_probe
   output logic                          decision_valid,
   output logic [TAG_WIDTH-1:0]          decision_tag,
   output action_t                       decision_action,
+  output logic                          decision_engine,
   output logic                          decision_space,
   output logic [BUCKET_WIDTH-1:0]       decision_bucket,
   output logic [1:0]                    decision_op,
@@ -418,7 +419,7 @@ module kvt_probe
   assign miss_bucket = hit0 ? r2_b1 : r2_b0;
 
   assign engine_ok = engine_idle
-                   & ~(decision_valid & (decision_action == ACT_ENGINE))
+                   & ~decision_engine
                    & (reserved_valid ? (reserved_tag == r2_tag) : ~waiters_any);
 
   // Rows go out as the drive holds them
@@ -478,11 +479,15 @@ module kvt_probe
   logic [CONFIRM_PLACES-1:0] decision_places;
   logic [STASH-1:0]          decision_stash;
 
+  // The engine start has its own register, so the engine's next state
+  // does not wait for the action decode behind its wide fan-out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decision_valid <= 1'b0;
+      decision_valid  <= 1'b0;
+      decision_engine <= 1'b0;
     end else begin
-      decision_valid <= r2_valid;
+      decision_valid  <= r2_valid;
+      decision_engine <= r2_valid & (action == ACT_ENGINE);
     end
   end
 
