@@ -53,6 +53,7 @@ module kvt_alloc
   logic [COUNT_WIDTH-1:0]  stored_q     [CLASSES];
   logic [EXTENT_WIDTH-1:0] staged_q     [CLASSES];
   logic [COUNT_WIDTH-1:0]  count_q      [CLASSES];
+  logic [CLASSES-1:0]      empty_q;
   logic [1:0]              ahead_q      [CLASSES];
   logic [EXTENT_WIDTH-1:0] ahead_first_q  [CLASSES];
   logic [EXTENT_WIDTH-1:0] ahead_second_q [CLASSES];
@@ -317,6 +318,7 @@ module kvt_alloc
         tail_q[c]   <= '0;
         stored_q[c] <= '0;
         count_q[c]  <= '0;
+        empty_q[c]  <= 1'b1;
         ahead_q[c]  <= '0;
       end
       inflight_q <= '0;
@@ -337,6 +339,14 @@ module kvt_alloc
           2'b10:   count_q[c] <= count_q[c] + 9'd1;
           2'b01:   count_q[c] <= count_q[c] - 9'd1;
           default: count_q[c] <= count_q[c];
+        endcase
+
+        // Emptiness is registered beside the count, since the ingress
+        // reads it early in its key decision
+        case ({adding[c], removing[c]})
+          2'b10:   empty_q[c] <= &count_q[c];
+          2'b01:   empty_q[c] <= count_q[c] == 9'd1;
+          default: empty_q[c] <= empty_q[c];
         endcase
         case ({arriving[c], removing[c]})
           2'b10:   ahead_q[c] <= ahead_q[c] + 2'd1;
@@ -378,7 +388,7 @@ module kvt_alloc
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       class_ready[c]  = ahead_q[c] != '0;
-      class_empty[c]  = count_q[c] == '0;
+      class_empty[c]  = empty_q[c];
       class_extent[c] = ahead_first_q[c];
     end
   end
