@@ -116,10 +116,14 @@ module kvt_ingress
 
   entry_t               entry_q [SKID];
   entry_t               arriving;
+  // verilator lint_off UNUSEDSIGNAL
   entry_t               head;
+  entry_t               head_flags;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]           count_q;
   logic                 write_q;
   logic                 read_q;
+  logic                 read_flags_q;
   logic                 cmd_ready_q;
   logic                 accept;
   logic                 pop;
@@ -197,21 +201,26 @@ module kvt_ingress
     assign entry_q[i] = stored_q;
   end
 
-  assign head = entry_q[read_q];
+  // The key decision reads the head's flags through a copy of the read
+  // pointer, so it does not wait behind the pointer's load on the data
+  assign head       = entry_q[read_q];
+  assign head_flags = entry_q[read_flags_q];
   assign head_valid = count_q != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q     <= '0;
-      write_q     <= 1'b0;
-      read_q      <= 1'b0;
-      cmd_ready_q <= 1'b0;
+      count_q      <= '0;
+      write_q      <= 1'b0;
+      read_q       <= 1'b0;
+      read_flags_q <= 1'b0;
+      cmd_ready_q  <= 1'b0;
     end else begin
       if (accept) begin
         write_q <= !write_q;
       end
       if (pop) begin
-        read_q <= !read_q;
+        read_q       <= !read_q;
+        read_flags_q <= !read_flags_q;
       end
       count_q     <= count_q + {1'b0, accept} - {1'b0, pop};
       cmd_ready_q <= core_ready && ((count_q + {1'b0, accept} - {1'b0, pop}) < 2'(SKID));
@@ -227,6 +236,7 @@ module kvt_ingress
   logic [TAGS-1:0]      free_mask_q;
   logic [TAG_WIDTH-1:0] next_tag_q;
   logic                 next_valid_q;
+  logic                 next_valid_key_q;
   logic [TAGS-1:0]      released;
   logic [TAGS-1:0]      candidates;
   logic [TAGS-1:0]      candidates_after;
@@ -300,6 +310,20 @@ module kvt_ingress
     end
   end
 
+  // Copy of the tag's valid flag for the key decision, placed apart from
+  // the tag search
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid_key_q <= 1'b1;
+    end else begin
+      if (allocate) begin
+        next_valid_key_q <= candidates_after != '0;
+      end else if (!next_valid_q) begin
+        next_valid_key_q <= candidates != '0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Beat handling
   // ==========================================================================
@@ -326,24 +350,24 @@ module kvt_ingress
   logic                   pop_first;
   logic                   pop_key;
 
-  assign head_first     = head_valid && head.kind == BEAT_FIRST;
-  assign head_key       = head_valid && head.kind == BEAT_KEY;
-  assign head_value     = head_valid && head.kind == BEAT_VALUE;
-  assign head_op        = head.header[HDR_OP_MSB:HDR_OP_LSB];
+  assign head_first     = head_valid && head_flags.kind == BEAT_FIRST;
+  assign head_key       = head_valid && head_flags.kind == BEAT_KEY;
+  assign head_value     = head_valid && head_flags.kind == BEAT_VALUE;
+  assign head_op        = head_flags.header[HDR_OP_MSB:HDR_OP_LSB];
   assign head_value_len = head.header[HDR_VALUE_LEN_MSB:HDR_VALUE_LEN_LSB];
   assign head_store     = head_op == OP_STORE;
-  assign no_extent      = head_store && !head.bad_length && class_empty[head.size];
-  assign have_extent    = head_store && !head.bad_length && !class_empty[head.size];
+  assign no_extent      = head_store && !head_flags.bad_length && class_empty[head_flags.size];
+  assign have_extent    = head_store && !head_flags.bad_length && !class_empty[head_flags.size];
 
   // A store that takes an extent also waits for the value cache's single
   // store slot and for the extent to be at the head of its list
-  assign first_ok = next_valid_q && !part_a_busy && !check_read_a
-                    && (!have_extent || (class_ready[head.size] && !store_open_q));
+  assign first_ok = next_valid_key_q && !part_a_busy && !check_read_a
+                    && (!have_extent || (class_ready[head_flags.size] && !store_open_q));
 
   always_comb begin
     key_valid = 1'b0;
     key_first = 1'b1;
-    key_last  = head.single_key;
+    key_last  = head_flags.single_key;
     key_op    = head_op;
     key_len   = head.header[HDR_KEY_LEN_MSB:HDR_KEY_LEN_LSB];
     key_tag   = next_tag_q;
