@@ -9,6 +9,9 @@ open_stage 6_final
 # corner, so every view keeps its own clock-to-output and tree latency
 set ::abstract_views 1
 set ::clock_tree_built 1
+# The parasitics are read before the SDC too, since its port budgets count
+# from the register nearest the mean clock arrival, found by the timer
+read_spef $build/6_final.spef
 read_constraints func
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef

@@ -92,6 +92,7 @@ if {$step eq "model"} {
 # routed clock tree placed them and the file needs no helper
 if {$step eq "sdc"} {
   set ::clock_tree_built 1
+  read_spef $::env(HANDOFF_SPEF)
   read_constraints $::env(HANDOFF_MODE)
   set_propagated_clock [all_clocks]
   read_spef $::env(HANDOFF_SPEF)

@@ -9,13 +9,15 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
-# The top reads the views of the spared tile where they are given
 if {$level eq "kvt"} {
-  set tile_views [expr {[info exists ::env(FLOW_TILE_ABSTRACT)] ? $::env(FLOW_TILE_ABSTRACT) : $tile_abstract}]
-  read_lef $tile_views/kvt_table.lef
+  read_lef $tile_abstract/kvt_table.lef
 }
 read_def $build/6_final.def
 check_placement
+
+# A layout read from DEF has no resistance on its cuts, which extraction
+# would guess 20% high, so the platform's values are set as in every stage
+source $platform/setRC.tcl
 
 write_db $build/6_final.odb
 write_verilog $build/6_final.v

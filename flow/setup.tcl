@@ -7,7 +7,11 @@ set build    $::env(FLOW_BUILD)
 set corner   [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm     $platform/lib/NLDM
+# The spare stage and its reports read the spared tile's views
 set tile_abstract build/flow/kvt_table/abstract
+if {[info exists ::env(FLOW_TILE_ABSTRACT)]} {
+  set tile_abstract $::env(FLOW_TILE_ABSTRACT)
+}
 
 set macros {fakeram_256x128}
 if {$level eq "kvt"} {
