@@ -62,5 +62,9 @@ if missing:
     print("gds: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(gds_file)
+# No time stamps, so that a stage rebuilt from the same inputs writes the
+# same bytes and sign-off's runs of it stay valid
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("gds: wrote %s, top cell %s, %d cells" % (gds_file, design.name, len(design.called_cells())))
