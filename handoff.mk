@@ -20,7 +20,7 @@ HANDOFF_VIEWS = $(HANDOFF)/kvt.gds $(HANDOFF)/kvt.lef \
                 $(foreach corner,$(CORNERS),$(HANDOFF)/kvt_$(corner).lib) \
                 $(HANDOFF)/kvt.v $(HANDOFF)/kvt_table.v \
                 $(foreach level,kvt kvt_table,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef)) \
-                $(HANDOFF)/kvt.func.sdc $(HANDOFF)/kvt.shift.sdc \
+                $(HANDOFF)/kvt.func.sdc $(HANDOFF)/kvt_1100.func.sdc $(HANDOFF)/kvt.shift.sdc \
                 $(HANDOFF)/pins_west.txt $(HANDOFF)/pins_east.txt $(HANDOFF)/bus_plan.rst \
                 $(HANDOFF)/kvt_spares.csv $(HANDOFF)/kvt_table_spares.csv
 
@@ -28,7 +28,7 @@ HANDOFF_CHECK_TARGETS = handoff-check handoff-check-bad handoff-lef-check handof
                         handoff-liberty-bad handoff-netlist-check handoff-netlist-bad handoff-spef-bad \
                         handoff-spares-check handoff-spares-bad
 HANDOFF_TARGETS = $(HANDOFF_VIEWS) $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/kvt.spef $(HANDOFF_WORK)/kvt_table.spef \
-                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad drc-eco
+                  $(HANDOFF_CHECK_TARGETS) drc-full drc-full-bad
 # Private, so that a layout rebuilt on the way keeps the flow's own count
 $(HANDOFF_TARGETS): private THREADS = $(HANDOFF_THREADS)
 
@@ -86,8 +86,13 @@ $(HANDOFF)/kvt.lef: $(TOP_SPARE)/6_final.odb $(TILE_VIEWS) flow/handoff.tcl scri
 $(HANDOFF)/kvt_%.lib: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_%.spef $(TILE_VIEWS) constraints/kvt.func.sdc flow/handoff.tcl
 	$(call handoff_step,kvt,model,kvt_model_$*,FLOW_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/kvt_$*.spef)
 
-$(HANDOFF)/kvt.%.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.%.sdc flow/handoff.tcl
-	$(call handoff_step,kvt,sdc,kvt_sdc_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
+# One functional SDC for each grade, on the same layout and views
+$(HANDOFF)/kvt%func.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt%func.sdc flow/handoff.tcl
+	$(call handoff_step,kvt,sdc,kvt$*sdc_func,HANDOFF_MODE=func FLOW_FUNC_SDC=constraints/kvt$*func.sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
+
+$(HANDOFF)/kvt.shift.sdc: $(TOP_SPARE)/6_final.odb $(HANDOFF)/kvt_SS.spef $(TILE_VIEWS) constraints/kvt.shift.sdc flow/handoff.tcl
+	$(call handoff_step,kvt,sdc,kvt_sdc_shift,HANDOFF_MODE=shift HANDOFF_SPEF=$(HANDOFF)/kvt_SS.spef)
 
 # ============================================================================
 # Spare cell maps
@@ -191,19 +196,10 @@ handoff-spares-bad: $(HANDOFF)/kvt_spares.csv
 # Whole-die DRC
 # ============================================================================
 
-.PHONY: drc-full drc-full-bad drc-eco drc-spare-tile drc-spare
+.PHONY: drc-full drc-full-bad drc-spare-tile drc-spare
 
 drc-full: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/kvt \
-	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
-
-# Only the windows that the functional ECO changed. Outside the cells and
-# wire segments that its DEF changed, the DEF is the same text as the 1.0
-# top's, which the whole-die run of release 1.0 checked.
-drc-eco: $(ECO)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
-	@mkdir -p $(DRC_FULL)/eco
-	python3 scripts/eco_windows.py $(TOP)/6_final.def $(ECO)/6_final.def --boxes $(DRC_FULL)/eco/boxes.txt
-	python3 scripts/handoff_drc.py --gds $(ECO)/6_final.gds --work $(DRC_FULL)/eco --only $(DRC_FULL)/eco/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 # Only the windows that the spare stage changed, for the same reason. The
@@ -216,7 +212,7 @@ drc-spare-tile: $(TILE_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_win
 
 drc-spare: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.py
 	@mkdir -p $(DRC_FULL)/spare
-	python3 scripts/eco_windows.py $(ECO)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
+	python3 scripts/eco_windows.py $(TOP)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/spare --only $(DRC_FULL)/spare/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 

@@ -92,8 +92,10 @@ if {$step eq "model"} {
 # routed clock tree placed them and the file needs no helper
 if {$step eq "sdc"} {
   set ::clock_tree_built 1
+  read_spef $::env(HANDOFF_SPEF)
   read_constraints $::env(HANDOFF_MODE)
   set_propagated_clock [all_clocks]
   read_spef $::env(HANDOFF_SPEF)
-  write_sdc -digits 3 $output/$level.$::env(HANDOFF_MODE).sdc
+  set name [expr {$::env(HANDOFF_MODE) eq "func" ? [file tail $func_sdc] : "$level.$::env(HANDOFF_MODE).sdc"}]
+  write_sdc -digits 3 $output/$name
 }
