@@ -23,7 +23,9 @@ the extent free lists and reads the counters over AHB-Lite on the north edge.
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100
 C). It sustains one retrieve every two cycles, which is 500 million retrieves
 per second, and a retrieve hit leaves the east edge at most 12 cycles after
-its last key beat is accepted on the west edge. Data flows from west to east.
+its last key beat is accepted on the west edge. A second grade runs the same
+layouts at 1.1 GHz, with the same bounds in cycles and 550 million retrieves
+per second (section 15). Data flows from west to east.
 The design has about 71,000 standard cells as synthesized and about 80,000 as
 placed (section 9) and 17 SRAM macros in two levels,
 the top ``kvt`` and the bucket table tile ``kvt_table``, which is hardened
@@ -75,7 +77,8 @@ kvt_vcache      Value cache of 128 lines of a 64-byte key and a   Four 256x128
                 index, with the key entries of the line compare   256x32 SRAM
 kvt_egress      Formats block I/O commands, bucket reads and      Flops
                 writes, and responses, with one ordered output
-                for each port
+                for each port, driven from a two-entry output
+                buffer
 kvt_csr         AHB-Lite slave, fabric registers and the          Flops
                 crossing to the core clock
 ==============  ================================================  ==============
@@ -142,7 +145,7 @@ Cycle  Stage  Place      Work
                          distinct match, which settles the outcome, and the value
                          half is read when the tag is valid
 8      E1     East       VALUE_READ command or first value beat formatted
-9      E2     East edge  Output register drives ``bio_`` or ``rsp_``
+9      E2     East edge  Output buffer drives ``bio_`` or ``rsp_``
 =====  =====  =========  ============================================================
 
 The latency runs from cycle 0 to the cycle in which the VALUE_READ command
@@ -415,9 +418,13 @@ the command path (BUCKET_READs of the command table and RECORD_READs of the
 confirm unit). The engine and the command path share one input. While both
 have a message waiting they alternate message by message, so neither waits for
 more than one message of the other. Bucket reads and record reads alternate in
-the same way within the command path. Behind the turn the egress queue holds at most
-four messages, so a message that wins the turn reaches ``bio_`` after at most
-four others, however long ``bio_ready`` is held low.
+the same way within the command path. Behind the turn stand the egress queue
+and the two-entry output buffer that drives ``bio_``. The engine and the
+command path are let in only while at most one message waits in the queue, so
+the queue and the buffer hold at most four messages ahead of one that wins the
+turn. These are two messages in the buffer, one in the queue and a VALUE_READ
+handed in the same cycle. A message that wins the turn therefore reaches
+``bio_`` after at most four others, however long ``bio_ready`` is held low.
 
 4.8 Full-key check
 ------------------
@@ -590,8 +597,9 @@ Shift   clk and ahb_hclk  10.000 ns       300 ps  10 ps   Both clocks in mode
 ======  ================  ==============  ======  ======  ======================
 
 Setup uncertainty is 3% of each period and hold uncertainty is 10 ps. The
-modes are ``func`` and ``shift``. ``scan_en`` is held at 0 by case analysis in
-``func`` and at 1 in ``shift``, where both clocks run at 100 MHz.
+clocks of the 1.1 GHz grade are given in section 15.1. The modes are ``func``
+and ``shift``. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1
+in ``shift``, where both clocks run at 100 MHz.
 
 The core and fabric clocks are asynchronous. Signals cross only through
 ``kvt_sync``, in a four-phase request and acknowledge handshake. The address
@@ -927,7 +935,8 @@ clock arrival at the port registers. Each input is driven by a
 ``BUFx4_ASAP7_75t_L`` and each output carries the load shown. The minimum
 external delay is 0 ns, so all ports keep a hold check. The inside column is
 what remains for the path between pin and port register, after the budget and
-the setup uncertainty.
+the setup uncertainty. The budgets of the 1.1 GHz grade are given in section
+15.2.
 
 ======  ======================  =========  ========  ========  ======  =========
 Mode    Ports                   Clock      Input     Output    Load    Inside
@@ -991,7 +1000,7 @@ North row, centre               Two free-list SRAMs, next to the    One (MY, R0)
 North row, east                 Value-cache tag SRAM, above the     MY, pins on a channel
                                 egress
 West column, x below 40 um      Ingress and hasher
-East strip, last 20 um          Egress output registers
+East strip, last 20 um          Egress output buffers
 Band between the rows           Command table, probe, stash,
                                 displacement engine, egress queues
 ==============================  ==================================  ======================
@@ -1046,9 +1055,10 @@ Key and value     256    Hasher, west       Key entries and      Lane register i
 lane                                        store buffers of     key entries written
                                             the value cache,     in cycle 2
                                             east
-Refill            160    ``rfl_`` pins,     Row-update path,     Refill input
-                         east               centre band          registers, off the
-                                                                 retrieve path
+Refill            160    ``rfl_`` pins,     Row-update path,     Refill port
+                         east               centre band          register and queue,
+                                                                 off the retrieve
+                                                                 path
 Block I/O writes  128    Row-update path,   Egress, east         Egress queue
                          centre band                             registers, off the
                                                                  retrieve path
@@ -1064,8 +1074,9 @@ rail every 50 um in each direction. The macros' M4 rails are joined from the
 M5 straps, and each tile is joined at its M6 supply pins.
 
 The static IR drop limit of 3% of the supply on each rail is shared out as
-1.0% for the tile and 2.0% for the top, because the drops of the two levels
-add. For the analysis the macros draw the estimated powers listed below. At
+0.5% for the tile and 2.5% for the top at both grades, because the drops of
+the two levels add. Up to release 1.2 the tile had 1.0% and the top 2.0%
+(section 15.3). For the analysis the macros draw the estimated powers listed below. At
 the top each tile draws the power of its sign-off run, 12 mW of macros and its
 logic, through its M6 supply pins.
 
@@ -1093,8 +1104,8 @@ Item                Derivation                                  Figure
 Hit latency         9 stages from cycle 0, 1 more when the      9 or 10 of 12 cycles
                     lookup waits for a lookup slot, 2 held for
                     stations
-Throughput          One lookup slot every two cycles at         500 M retrieves/s
-                    1.0 GHz
+Throughput          One lookup slot every two cycles at         500 M retrieves/s,
+                    1.0 GHz and 1.1 GHz                         550 M at 1.1 GHz
 After an SRAM read  1000 ps less 30 ps uncertainty and 240 ps   730 ps, less wire
                     read (218 ps with the 10% derate)
 SRAM input hold     50 ps hold and 10 ps uncertainty, against   Few hold buffers
@@ -1107,7 +1118,7 @@ Free lists          Two macros of 256 words, two extents a      1,024 extents, 2
                     word                                        class
 Core                34,593 um2 / 0.52, at 2:1                   365.1 x 182.5 um
 Cells               56,214 in the top and 976 in each tile      About 58,000
-IR drop             3% on each rail, shared between the levels  Tile 1.0%, top 2.0%
+IR drop             3% on each rail, shared between the levels  Tile 0.5%, top 2.5%
 SLVT share          LVT first, SLVT only for repair             At most 32% of cells
 ==================  ==========================================  ======================
 
@@ -1334,3 +1345,171 @@ netlist needed no entry in either configuration. Each configuration's frozen
 table exempts ``spare*`` alone, with its reason, and compares the spared
 layout with the one it starts from.
 
+
+15. 1.1 GHz Grade
+=================
+
+Release 2.0 adds a grade in which the core and fabric clocks run 1.1 times
+faster, with the same function, outline, macros and pins. One layout of each
+level serves both grades and is judged by the sign-off of each. The configurations
+``kvt_1100`` and ``kvt_table_1100`` judge the grade, and ``kvt`` and
+``kvt_table`` judge 1.0 GHz.
+
+15.1 Clocks
+-----------
+
+The clocks of the grade are listed below. Setup uncertainty stays 3% of each
+period and hold uncertainty 10 ps.
+
+======  ================  ==========  ==========  ==========  ======
+Clock   Port              Period at   Period at   Setup at    Hold
+                          1.0 GHz     1.1 GHz     1.1 GHz
+======  ================  ==========  ==========  ==========  ======
+Core    clk               1.000 ns    0.909 ns    27.3 ps     10 ps
+Fabric  ahb_hclk          2.500 ns    2.2725 ns   68.2 ps     10 ps
+Shift   clk and ahb_hclk  10.000 ns   10.000 ns   300 ps      10 ps
+======  ================  ==========  ==========  ==========  ======
+
+The fabric clock runs at 440 MHz, 2.5 core periods as at 1.0 GHz, because the
+testbench runs the fabric at that ratio. Scan shift stays at 100 MHz. Each
+path between the clocks is bounded to one core period, 909 ps. The minimum
+reset lengths of section 7.4 hold in cycles, since both periods shrink by the
+same factor, and are 8 core cycles (7.27 ns) and 4 fabric cycles (9.09 ns).
+A firmware push takes at least 2 x (2 core + 2 fabric cycles) = 12.7 ns, so
+firmware adds at most about 78 million extents per second.
+Logic after an SRAM read has 909 ps less 27 ps of uncertainty and 240 ps of
+read, about 640 ps less wire, against 730 ps at 1.0 GHz.
+
+15.2 Port Budgets
+-----------------
+
+The neighbours on every edge belong to the same grade, so their side of each
+port path shrinks with the period as the block's does. Every port therefore
+keeps its share of the period. The budgets of the grade are listed below in
+the form of section 10, where the inside column is what remains after the
+budget and the setup uncertainty.
+
+======  ======================  =========  ============  ============  =========
+Mode    Ports                   Clock      Budget at     Budget at     Inside at
+                                           1.0 GHz       1.1 GHz       1.1 GHz
+======  ======================  =========  ============  ============  =========
+func    cmd_*                   clk        400 ps        364 ps        518 ps
+func    bio_*, rsp_*, rfl_*     clk        500 ps        455 ps        427 ps
+func    ahb_*, with             ahb_hclk   1.250 ns      1.137 ns      1,067 ps
+        ahb_hresetn
+func    rst_n, scan_en,         clk        500 ps        455 ps        427 ps
+        scan_in, scan_out
+shift   All ports               Both       4.00 ns       4.00 ns       5,700 ps
+======  ======================  =========  ============  ============  =========
+
+Inputs and outputs have the same budget, and the drivers and loads are those
+of section 10. Scan chain 7 on ``ahb_hclk`` has the 455 ps of the other scan
+ports. A path between registers has about 88 ps less at the grade, and a
+path from an east port 43 ps less.
+
+15.3 IR Drop
+------------
+
+The static IR drop limit of 3% of the supply on each rail is shared as 2.5%
+at the top and 0.5% in the tile, at both grades. In release 1.2 the tile used
+less than a quarter of its 1.0% while the top came close to its 2.0%, and the
+top of release 2.0 carries more registers. The new split replaces
+the one that sections 11.5 and 12 gave up to release 1.2, and both sections
+now give it. The macros draw the powers of section 11.5 at both grades.
+
+15.4 East Edge
+--------------
+
+In release 1.2 the worst paths of the top at 1.0 GHz started at ``rsp_ready``, ``bio_ready``
+and ``rfl_valid``. These inputs arrive at the end of their budget, half a
+period into the cycle, and drove the load enables of the response, block I/O
+and refill registers. Each of them now drives a few registers only. The
+changes are listed below with the registers that each input reaches in the
+synthesized netlist.
+
+===============  ==========  ===================================================
+Port             Registers   Change
+                 reached,
+                 1.2 to 2.0
+===============  ==========  ===================================================
+``rsp_ready``    388 to 7    Responses leave through a two-entry output buffer
+                             read by a multiplexer. A response loads into a free
+                             entry by a registered count, so ``rsp_ready``
+                             moves only the count, the read pointer, the valid
+                             and the registers of the accepted message
+``bio_ready``    144 to 9    Block I/O messages leave through a two-entry
+                             output buffer in the same way, in place of the
+                             output register. The engine and the command path
+                             are let in one queue entry earlier (section 4.7)
+``rfl_valid``    320 to 2    Each beat is taken into a port register that loads
+                             on ``rfl_ready`` alone and is pushed into the
+                             refill queue from it. ``rfl_valid`` drives only the
+                             register's valid and ``rfl_ready``
+===============  ==========  ===================================================
+
+The port handshakes of the Interface Specification hold, and valid and data
+stay stable while a port is stalled. ``rfl_ready`` is still a register and counts the port
+register with the queue, so it never depends on ``rfl_valid``. With the queue
+empty the port register acts as its head, and a refill is applied in the
+cycle after it is taken, as before. The block now takes up to three ``rfl_``
+beats ahead of a stalled drain, two in the queue and one in the port
+register, where it took two.
+
+The second beat of a cached value waits in the egress until an entry of the
+response buffer is free, so cached hits still leave one every two cycles. The
+bound on the block I/O queue of section 4.7 holds, since the output buffer
+takes the place of a queue entry.
+
+15.5 Units
+----------
+
+The internal paths with little slack at the grade were changed at their
+cause, by register copies and by shorter logic. The changes are listed below. None
+changes a cycle count of the bench.
+
+==================  ============================================================
+Unit                Change
+==================  ============================================================
+kvt_round_robin     Finds the lowest request by halves, a tree of six levels in
+                    place of a chain of 64, in the command table's engine and
+                    replay picks
+kvt_cmd_table       Reads the replay's op and key length from the descriptor
+                    banks behind the replay tag register instead of loading
+                    them through the pick
+kvt_probe           Starts the displacement engine from a register of its own
+                    beside the decision's action, so the engine reads one flop
+                    rather than decoding the widely loaded action
+kvt_alloc           Registers each class's emptiness beside its count, so the
+                    ingress reads a flop instead of a nine-bit compare
+kvt_ingress         Gives the key decision its own copies of the read pointer
+                    and of the tag's valid flag, so it does not wait behind the
+                    other loads of the originals
+==================  ============================================================
+
+The hasher is unchanged. Its state registers stay limited by the 256-bit data
+select and the CRC trees behind it, and the ingress copies above bring the
+select's decision earlier.
+
+15.6 Latency and Throughput
+---------------------------
+
+The pipeline of section 3 is unchanged in cycles. The output buffers take the
+place of the output registers in E2 rather than adding a stage, and the two
+spare cycles of the bound stay reserved for bus stations. A stage is added to
+the hit path only where the grade's bus plan shows that no station needs the
+cycle. The figures of both grades are listed below.
+
+=====================  =================  ===============  ===============
+Item                   Cycles             At 1.0 GHz       At 1.1 GHz
+=====================  =================  ===============  ===============
+Hit latency, longest   10                 10.0 ns          9.09 ns
+Hit latency bound      12                 12.0 ns          10.9 ns
+Throughput             0.5 retrieves a    500 M            550 M
+                       cycle              retrieves/s      retrieves/s
+=====================  =================  ===============  ===============
+
+15.7 Tile
+---------
+
+The tile keeps its layout. Its port budgets are derived again from the top at
+0.909 ns, and it signs off at the grade with +94.5 ps of setup slack.
