@@ -17,6 +17,12 @@ firmware reaches the control registers over AHB-Lite on the north edge
 (``ahb_``). All core ports are synchronous to ``clk``. The AHB-Lite ports are
 synchronous to ``ahb_hclk``, which is asynchronous to ``clk``.
 
+The block comes in two grades, which differ only in their clock periods. At
+1.0 GHz ``clk`` has a period of 1.000 ns and ``ahb_hclk`` 2.500 ns (400 MHz).
+At 1.1 GHz they are 0.909 ns and 2.2725 ns (440 MHz). Scan shift runs both
+clocks at 100 MHz in either grade. Everything this specification gives in
+cycles holds at both grades.
+
 Every streaming port uses a valid/ready handshake. A beat transfers in a cycle
 in which both valid and ready are high at the rising edge of ``clk``. Once
 valid is asserted it stays asserted, with its data stable, until the beat
@@ -32,9 +38,9 @@ The ports of ``kvt`` are listed below by edge.
 =================  ====  =====  =========  ==============================================
 Port               Dir   Width  Clock      Function
 =================  ====  =====  =========  ==============================================
-clk                in    1      own        Core clock, 1.0 GHz
+clk                in    1      own        Core clock, 1.0 GHz or 1.1 GHz by grade
 rst_n              in    1      clk        Core reset, synchronous, active low
-ahb_hclk           in    1      own        Fabric clock, 400 MHz
+ahb_hclk           in    1      own        Fabric clock, 400 MHz or 440 MHz by grade
 ahb_hresetn        in    1      ahb_hclk   Fabric reset, synchronous, active low
 scan_en            in    1      any        Scan shift enable
 scan_in            in    8      any        Scan chain inputs (chain 7 on ahb_hclk)
@@ -427,6 +433,10 @@ Any op, bucket miss        A BUCKET_READ per bucket not cached                  
 A message cut by ``rst_n`` is dropped whole on both sides, and a message whose
 last beat was accepted before the reset is completed.
 
+From release 2.0 the block drives ``bio_`` from a two-entry output buffer.
+What is seen on ``bio_`` does not change. The handshake, the order of the
+messages and their latency are those of release 1.2.
+
 A refill answers one BUCKET_READ. Its tag fields are listed below, and
 ``rfl_data`` carries the row as last written to the drive (all zeros for a
 bucket never written).
@@ -466,6 +476,13 @@ never. A command's response is sent only after the replies to all of its
 record reads have been accepted, so a late reply never meets a later command
 with the same tag.
 
+``rfl_ready`` is a register of the block and never depends on ``rfl_valid``.
+The block holds up to three ``rfl_`` beats that it has not yet applied, two in
+its refill queue and one in a port register, where release 1.2 held two, and
+``rfl_ready`` is low while three are held. A refill taken while no other beat
+waits is applied in the cycle after it is taken, as before. Nothing else seen
+on ``rfl_`` changes.
+
 6. Responses
 ============
 
@@ -494,6 +511,10 @@ were received with the store. For a value of 32 bytes or less the second beat is
 
 A store's or delete's response is sent only after all of its BUCKET_WRITE and
 VALUE_WRITE messages have been accepted on ``bio_``.
+
+From release 2.0 the block drives ``rsp_`` from a two-entry output buffer.
+What is seen on ``rsp_`` does not change. The handshake, the order of the
+responses and their latency are those of release 1.2.
 
 7. Registers
 ============
