@@ -242,7 +242,69 @@ S6    Rehearsal (b) puts a spare        Minor     The rehearsal's register stays
       skips spares would not show it.
 ====  ================================  ========  ================================  ====================
 
-5. Test Names
+5. Review of the Release 2.0 Job
+================================
+
+The job of release 2.0 (the 1.1 GHz grade) was reviewed against the
+requirements, the release 1.2 RTL, bench and configurations, and the sign-off
+command's help (Poblano-KVT Plan Review, section 6). The review recomputed
+the port shares, uncertainties, SRAM read budget and throughput at the grade
+and found them right, and found that the locked bench runs at the grade's
+periods. Its findings are listed below in the same form, each with the run or
+test that covers it.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Change                            Covered by
+====  ================================  ========  ================================  ====================
+T1    A two-entry ``bio_`` output       Major     An added output entry takes the   Bench run
+      buffer behind a queue of three              place of a queue entry. The       backpressure under
+      entries lets five messages stand            engine and the command path are   ``kvt`` and
+      ahead of a bucket write that has            let in one entry earlier, so at   ``kvt_1100``, both
+      won its turn during the                     most four messages stand ahead    passing
+      400-cycle stall of run                      (Block Specification, section
+      backpressure. The specification             4.7).
+      allows four, and the locked
+      bench fails the run.
+T2    The job asked for pending rows    Major     The design keeps every behaviour  ``signoff run
+      and also for runs with                      that the locked bench checks,     --only lock`` on
+      ``--release``, which allow no               and a refusal that the            ``kvt``,
+      open item.                                  specification contradicts is      ``kvt_table``,
+                                                  listed and reported. If the       ``kvt_1100`` and
+                                                  grade is missed, ``kvt`` and      ``kvt_table_1100``,
+                                                  ``kvt_table`` make the release    all passing, and
+                                                  with ``--release`` and the        the release runs
+                                                  grade's configurations run
+                                                  without it, each miss listed.
+T3    A registered refill input moves   Major     Both rehearsals are rebuilt on    ``make rehearsal-a
+      the cycle count from the last               the new RTL, each with its        rehearsal-b``, and
+      stash page to ``cmd_ready``, so             patch, its bench case and its     the rehearsals'
+      rehearsal (b)'s bench case may              expected failure, and its gate    whole runs under
+      pass on the new released RTL and            patch. Their whole runs are       ``kvt_1100``
+      its make rule, which needs a                variants of ``kvt_1100``.
+      failure there, stops. The
+      rehearsals were also timed at
+      1.0 GHz on a layout that ships
+      at 1.1 GHz.
+T4    The top read 1.90% of IR drop     Major     The 3% on each rail is shared as  Sign-off ir check
+      against its 2.0% at 1.0 GHz,                2.5% at the top and 0.5% in the   of ``kvt``,
+      and the new top adds registers,             tile at both grades, and the      ``kvt_table``,
+      so it can pass 2.0% while 0.78              1.0 GHz limits are locked again   ``kvt_1100`` and
+      points of the tile's 1.0% stay              with that split.                  ``kvt_table_1100``
+      unused.
+T5    A stage on the hit path, an       Minor     The output buffers take the       Bench run workload,
+      output buffer ahead of the                  place of the output registers,    figure
+      output register and one bus                 and the two spare cycles stay     hit_latency_cycles
+      station add up to 13 cycles                 reserved for stations unless the  at both grades (10
+      against the bound of 12.                    grade's bus plan shows that none  cycles), and the
+                                                  is needed.                        bus plan at the
+                                                                                    grade
+====  ================================  ========  ================================  ====================
+
+The review's first reading of T2 held that the locked pending list refuses
+rows with colons under its row ``*``. A lock-only run showed that it accepts
+them.
+
+6. Test Names
 =============
 
 Tests are named as follows. A bench run is a run of the testbench selected by
@@ -251,4 +313,5 @@ for the findings of section 3, inside the run ``collision``. A model is one of
 the Murphi models run by ``make model``. The floorplan check
 script holds the placed design to the floorplan and scan targets in CI, and
 the top sign-off ir check is the static IR drop check of the top's sign-off
-run.
+run. A configuration is one of the sign-off configurations, ``kvt`` and
+``kvt_table`` at 1.0 GHz and ``kvt_1100`` and ``kvt_table_1100`` at 1.1 GHz.
