@@ -51,8 +51,11 @@ kvt_CORNER.spef             Extracted parasitics of the top at the      Flat tim
 kvt_table_CORNER.spef       Extracted parasitics of the tile at the     Flat timing across the
                             corner, applied to each instance by its     levels
                             path
-kvt.MODE.sdc                Constraints of mode func or shift, written  Chip timing and the flat
-                            by the timer from the routed top            check
+kvt.func.sdc,               Constraints of mode func at 1.0 GHz and at  Chip timing and the flat
+kvt_1100.func.sdc           1.1 GHz, written by the timer from the      check
+                            routed top
+kvt.shift.sdc               Constraints of mode shift, written by the   Chip timing and the flat
+                            timer from the routed top                   check
 pins_west.txt               Pin order of the west edge                  The parser
 pins_east.txt               Pin order of the east edge                  The host-queue block
 bus_plan.rst                Routed length, station registers, layers    Chip timing review
@@ -63,6 +66,13 @@ kvt_table_spares.csv        class, cell, place (DEF origin in um),
 ==========================  ==========================================  ========================
 
 CORNER stands for SS, TT or FF.
+
+The block is delivered in two grades, 1.0 GHz and 1.1 GHz, on one layout of
+each level. Both grades use the same GDS, LEF, netlists, SPEF and Liberty.
+Only the functional constraints differ, and the hand-off holds one file for
+each grade, ``kvt.func.sdc`` for 1.0 GHz and ``kvt_1100.func.sdc`` for
+1.1 GHz. The chip times the block with the file of its grade. The shift
+constraints serve both grades.
 
 The timing models are written one corner at a time, from the functional
 constraints without their driving cells, so that the chip's own drivers set
@@ -113,9 +123,10 @@ The clocks and resets at the boundary are listed below.
 ============  ==========  ========================================================
 Port          Clock       Requirement
 ============  ==========  ========================================================
-clk           Own         1.0 GHz core clock, also 100 MHz in shift
-ahb_hclk      Own         400 MHz fabric clock, asynchronous to clk, also 100 MHz
-                          in shift
+clk           Own         Core clock, 1.0 GHz, or 1.1 GHz in that grade, also
+                          100 MHz in shift
+ahb_hclk      Own         Fabric clock, 400 MHz, or 440 MHz in the 1.1 GHz
+                          grade, asynchronous to clk, also 100 MHz in shift
 rst_n         clk         Core reset, synchronous, active low, shared with the
                           parser and the host-queue block
 ahb_hresetn   ahb_hclk    Fabric reset, synchronous, active low
@@ -168,16 +179,18 @@ pin order file and taken by both blocks.
 ----------
 
 Both blocks are timed on ``clk``. The budgets of the west edge are listed
-below (Poblano-KVT Block Specification, section 10). Each counts from the mean
-clock arrival at the block's port registers.
+below (Poblano-KVT Block Specification, sections 10 and 15.2). Each counts
+from the mean clock arrival at the block's port registers.
 
 ====================================  =========  ======================================
-Ports                                 Direction  Parser's share of the 1 ns cycle
+Ports                                 Direction  Parser's share of the cycle
 ====================================  =========  ======================================
-cmd_valid, cmd_header, cmd_data       In         400 ps from the clock edge to the
+cmd_valid, cmd_header, cmd_data       In         400 ps at 1.0 GHz and 364 ps at
+                                                 1.1 GHz, from the clock edge to the
                                                  block's pin
-cmd_ready                             Out        400 ps from the block's pin to the
-                                                 parser's registers
+cmd_ready                             Out        400 ps at 1.0 GHz and 364 ps at
+                                                 1.1 GHz, from the block's pin to
+                                                 the parser's registers
 ====================================  =========  ======================================
 
 The block is timed with each input driven by a BUFx4_ASAP7_75t_L and with
@@ -238,10 +251,16 @@ Order  Pins                              Count
 8      rfl_valid, rfl_ready              2
 =====  ================================  =====
 
-Every east port has a budget of 500 ps outside the block, which holds the
-channel's wires, with 8 fF of load on each output (Poblano-KVT Block
-Specification, section 10). ``rfl_ready`` does not depend on ``rfl_valid`` in
-the same cycle. ``bio_ready`` and ``rsp_ready`` may depend on valid.
+Every east port has a budget outside the block of 500 ps at 1.0 GHz and
+455 ps at 1.1 GHz, which holds the channel's wires, with 8 fF of load on each
+output (Poblano-KVT Block Specification, sections 10 and 15.2). ``rfl_ready``
+does not depend on ``rfl_valid`` in the same cycle. ``bio_ready`` and
+``rsp_ready`` may depend on valid.
+
+From release 2.0 the block takes up to three ``rfl_`` beats ahead of a stalled
+drain, two in its refill queue and one in a port register, where it took two.
+``rfl_ready`` falls only when all three are held. The handshakes, order and
+latency of ``bio_`` and ``rsp_`` are unchanged.
 
 5.2 Drive contents
 ------------------
@@ -416,9 +435,10 @@ Firmware must do the following:
   the list.
 * Use 32-bit accesses only.
 
-A firmware push takes at least 14 ns to cross the clocks (Poblano-KVT Block
-Specification, section 12), so firmware adds at most about 70 million extents
-per second, well below the command rate. A long burst of stores can empty a
+A firmware push takes at least 14 ns to cross the clocks, or 12.7 ns at
+1.1 GHz (Poblano-KVT Block Specification, sections 12 and 15.1), so firmware
+adds at most about 70 or 78 million extents per second, well below the
+command rate. A long burst of stores can empty a
 list faster than firmware refills it.
 
 7.2 Counters and resets
@@ -454,7 +474,8 @@ one every 50 um in each direction, and the chip's bumps or grid must feed it
 at least as densely.
 
 The static IR drop limit is 3% of the supply on each rail from the block's M9
-straps to its cells, shared out as 1.0% in the tile and 2.0% in the top. The
+straps to its cells, shared out as 0.5% in the tile and 2.5% in the top at
+both grades. The
 chip's grid above the straps is budgeted separately. For the analysis the
 macros draw 45 mW in all, as estimated in the Block Specification, section
 11.5, and the logic draws the power of the sign-off run on the testbench's
