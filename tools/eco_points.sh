@@ -3,8 +3,8 @@
 # eco_points.sh : strict eqcheck of a netlist against a synthesis
 # ============================================================================
 
-# The second step of equiv_eco.sh alone, for a rehearsal RTL's synthesis
-# against the routed top or a patched copy of it. With a fourth word
+# The register-by-register job of release 1.1's layout proof, for a rehearsal
+# RTL's synthesis against the routed top or a patched copy of it. With a fourth word
 # "points" eqcheck makes one sweep that lists every differing point (search:
 # points), else it searches for the proof. It prints the points that differ
 # and exits 0 when the proof passes, 1 when eqcheck names differing points

@@ -38,9 +38,9 @@ SIM_RUN = poppy
 # Arguments: level name, netlist, synthesis folder, work folder
 EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
 
-# Arguments: patched netlist, synthesis folder of the current RTL, work
-# folder, and any fourth word for the copy with one bit of the patch undone
-EQUIV_ECO_RUN = tools/equiv_eco.sh $(1) $(2) $(3) $(4)
+# Arguments: synthesis folder, work folder, and "gate" for the copy with one
+# AND turned into an OR
+EQUIV_SYNTH_RUN = tools/equiv_synth.sh $(1) $(2) $(3)
 
 # Arguments: netlist, synthesis folder of a rehearsal RTL, work folder, and
 # "points" for a list of the differing points instead of a proof; exit 0 when

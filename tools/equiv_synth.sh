@@ -1,28 +1,20 @@
 #!/bin/sh
 # ============================================================================
-# equiv_eco.sh : eqcheck of the functional ECO against the current RTL
+# equiv_synth.sh : eqcheck of the top's synthesis against its RTL
 # ============================================================================
 
-# Two conclusive proofs chain the routed, patched top to the RTL. The RTL's
-# reference proves equal to its own synthesis with every x free, and that
-# netlist proves equal to the patched layout register by register. A
-# routed netlist proved against the reference alone stays undecided
-# (eqcheck finds no relation once clock gates are split and repaired).
-#
-# A netlist of "-" runs the first proof alone, as CI does without a routed
-# top. The fault "gate" turns one AND of the synthesis copy into an OR,
-# which the first proof must refuse; any other fault word undoes one bit of
-# the patch in the layout copy.
+# The RTL's reference proves equal to its own synthesis with every x free.
+# The fault "gate" turns the first AND2x2 of the synthesis copy into an OR,
+# which the proof must refuse.
 set -e
-netlist=$1
-synth=$2
-work=$3
-fault=${4:-}
+synth=$1
+work=$2
+fault=${3:-}
 synth_netlist=$synth/kvt.v
 
 root=$(pwd)
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
-mkdir -p "$work/reference/inputs" "$work/layout/inputs"
+mkdir -p "$work/reference/inputs"
 work=$(cd "$work" && pwd -P)
 
 # ============================================================================
@@ -46,12 +38,12 @@ libs="$libs'$root/build/flow/kvt_table/abstract/kvt_table_SS.lib'"
 # Netlists
 # ============================================================================
 
-# Scan outputs leave both netlists and the tiles' scan inputs are tied low,
-# as in the placed top's proof. A fault copy puts one bit of the patch back.
-python3 - "$synth_netlist" "$work/reference/inputs/synth.v" "$netlist" "$work/layout/inputs/layout.v" "$fault" <<'PYTHON'
+# Scan outputs leave the netlist and the tiles' scan inputs are tied low,
+# as in the placed top's proof
+python3 - "$synth_netlist" "$work/reference/inputs/synth.v" "$fault" <<'PYTHON'
 import re
 import sys
-synth, synth_copy, layout, layout_copy, fault = sys.argv[1:6]
+synth, synth_copy, fault = sys.argv[1:4]
 
 def tie_tiles(text):
     def tie(match):
@@ -65,30 +57,15 @@ text = re.sub(r"\.Y\(scan_out\[(\d)\]\)", r".Y(scan_out_open_\1)", text)
 header = text.index(";") + 1
 text = text[:header] + "\n  wire " + ", ".join("scan_out_open_%d" % k for k in range(8)) + ";" + text[header:]
 if fault == "gate":
-    text, count = re.subn(r"AND2x2_ASAP7_75t_L _070636_ ", "OR2x2_ASAP7_75t_L _070636_ ", text)
+    text, count = re.subn(r"AND2x2_ASAP7_75t_L (\S+) ", r"OR2x2_ASAP7_75t_L \1 ", text, count=1)
     if count != 1:
-        sys.exit("equiv_eco.sh: the gate of the fault is not in the synthesis")
+        sys.exit("equiv_synth.sh: the synthesis has no AND2x2 for the fault")
 open(synth_copy, "w").write(tie_tiles(text))
-
-if layout == "-":
-    sys.exit(0)
-text = open(layout).read()
-text = re.sub(r"\n\s*scan_out,", "", text, count=1)
-text = re.sub(r",\s*scan_out\);", ");", text, count=1)
-text = re.sub(r"\n\s*output (\[\d+:\d+\] )?scan_out;", "", text)
-text = re.sub(r"\n\s*assign scan_out(\[\d+\])? = [^;]*;", "", text)
-if fault and fault != "gate":
-    cell = re.search(r"OA21x2_ASAP7_75t_L eco_beat_zero_5 \((.*?)\);", text, re.S).group(1)
-    old = re.search(r"\.B\(([^)]*)\)", cell).group(1)
-    text = text.replace("(eco_net_beat_zero_5)", "(" + old + ")")
-    text = re.sub(r"\n OA21x2_ASAP7_75t_L eco_beat_zero_5 \(.*?\);", "", text, flags=re.S)
-open(layout_copy, "w").write(tie_tiles(text))
 PYTHON
 
 rm -rf "$work/reference/inputs/stages"
 cp "$synth/reference.v" "$synth/reference.v.boxes" "$work/reference/inputs/"
 cp -r "$synth/stages" "$work/reference/inputs/stages"
-cp "$work/reference/inputs/synth.v" "$work/layout/inputs/synth.v"
 
 # ============================================================================
 # Jobs
@@ -96,7 +73,7 @@ cp "$work/reference/inputs/synth.v" "$work/layout/inputs/synth.v"
 
 findings="$synth/findings.txt"
 if [ ! -s "$findings" ] || grep -Eq '^(x Index|undriven|full_case|parallel_case) ' "$findings"; then
-  echo "equiv_eco.sh: $findings is missing or names a read past an end or an open case" >&2
+  echo "equiv_synth.sh: $findings is missing or names a read past an end or an open case" >&2
   exit 1
 fi
 
@@ -120,31 +97,5 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
 
-cat > "$work/layout/job.yaml" <<JOB
-input_paths:
-  - 'inputs/synth.v'
-  - 'inputs/layout.v'
-verilog_design1_top: 'kvt'
-verilog_design2_top: 'kvt'
-clock: ['clk', 'ahb_hclk']
-control_rule: off
-mode: strict
-registers: paired
-cloned_gates: allow
-liberty_files: [$libs]
-coarse_cells: true
-constants: {scan_en: 0}
-ignored_cells: ['TAPCELL_ASAP7_75t_L']
-threads: ${THREADS:-6}
-budget_wall_s: 420
-report_json: 'report.json'
-log_file: 'equiv.log'
-JOB
-
 cd "$work/reference"
-eqcheck --config job.yaml
-if [ "$netlist" = - ]; then
-  exit 0
-fi
-cd "$work/layout"
 eqcheck --config job.yaml
