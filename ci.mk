@@ -14,9 +14,15 @@ ci: ci-function ci-proofs ci-place ci-early ci-eco
 
 CI_CHECKS = lock,design,bench,coverage,mutants
 
+# The grade's configurations rerun the bench at 0.909 ns; coverage and
+# mutants do not depend on the period
+CI_GRADE_CHECKS = lock,design,bench
+
 ci-function:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
 	signoff run signoff/kvt.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt
+	signoff run signoff/kvt_table_1100.toml --only lock --out $(CI_OUT)/kvt_table_1100
+	signoff run signoff/kvt_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/kvt_1100
 
 # ============================================================================
 # Constraints and taps before routing
@@ -41,9 +47,8 @@ ci-proofs:
 	$(MAKE) -C model/proofs fault
 
 # ============================================================================
-# The current RTL against its synthesis, the first step of the ECO's proof
+# Strict proof of the RTL against its synthesis, with a planted fault
 # ============================================================================
 
-# The routed base, the ECO stages and the proof of the patched layout run
-# in make signoff
+# The routed layouts, the spare and metal-only stages run in make signoff
 ci-eco: equiv-synth equiv-synth-bad

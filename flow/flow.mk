@@ -255,8 +255,8 @@ $(TOP)/equiv.ok: $(TOP)/3_place.odb tools/equiv.sh
 # Strict proof of the top's synthesis against its RTL
 # ============================================================================
 
-$(TOP)/equiv_synth.ok: $(TOP)/synth/kvt.v tools/equiv_eco.sh
-	$(call EQUIV_ECO_RUN,-,$(TOP)/synth,$(TOP)/equiv_synth) > $(TOP)/equiv_synth.log 2>&1 \
+$(TOP)/equiv_synth.ok: $(TOP)/synth/kvt.v tools/equiv_synth.sh
+	$(call EQUIV_SYNTH_RUN,$(TOP)/synth,$(TOP)/equiv_synth) > $(TOP)/equiv_synth.log 2>&1 \
 	  || (tail -5 $(TOP)/equiv_synth.log; exit 1)
 	grep "$(EQUIV_VERDICT)" $(TOP)/equiv_synth.log
 	touch $@
@@ -265,9 +265,9 @@ $(TOP)/equiv_synth.ok: $(TOP)/synth/kvt.v tools/equiv_eco.sh
 .PHONY: equiv-synth equiv-synth-bad
 equiv-synth: $(TOP)/equiv_synth.ok
 
-equiv-synth-bad: $(TOP)/synth/kvt.v tools/equiv_eco.sh
+equiv-synth-bad: $(TOP)/synth/kvt.v tools/equiv_synth.sh
 	@mkdir -p $(FLOW_OUT)/bad
-	$(call EQUIV_ECO_RUN,-,$(TOP)/synth,$(FLOW_OUT)/bad/equiv_synth,gate) \
+	$(call EQUIV_SYNTH_RUN,$(TOP)/synth,$(FLOW_OUT)/bad/equiv_synth,gate) \
 	  > $(FLOW_OUT)/bad/equiv_synth.log 2>&1; status=$$?; grep "$(EQUIV_VERDICT)" $(FLOW_OUT)/bad/equiv_synth.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv-synth-bad: the changed gate passed"; exit 1; fi; \
 	  grep -q "$(EQUIV_DIFFERS)" $(FLOW_OUT)/bad/equiv_synth.log \
