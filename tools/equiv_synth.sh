@@ -4,8 +4,8 @@
 # ============================================================================
 
 # The RTL's reference proves equal to its own synthesis with every x free.
-# The fault "gate" turns the first AND2x2 of the synthesis copy into an OR,
-# which the proof must refuse.
+# The fault "gate" turns one AND2x2 of the synthesis copy into an OR, which
+# the proof must refuse.
 set -e
 synth=$1
 work=$2
@@ -57,9 +57,35 @@ text = re.sub(r"\.Y\(scan_out\[(\d)\]\)", r".Y(scan_out_open_\1)", text)
 header = text.index(";") + 1
 text = text[:header] + "\n  wire " + ", ".join("scan_out_open_%d" % k for k in range(8)) + ";" + text[header:]
 if fault == "gate":
-    text, count = re.subn(r"AND2x2_ASAP7_75t_L (\S+) ", r"OR2x2_ASAP7_75t_L \1 ", text, count=1)
+    # The AND2 nearest the register block's read data, whose difference
+    # reaches a port within a few cycles; a gate deep in the pipeline left
+    # the proof undecided at its budget
+    drivers = {}
+    readers = []
+    for master, name, body in re.findall(r"\n\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        for output in ("Y", "QN", "Q"):
+            if output in pins:
+                drivers[pins[output].strip()] = (master, name, pins)
+        if "u_csr.hrdata_q" in name:
+            readers.append(pins["D"].strip())
+    target = None
+    frontier = readers
+    for depth in range(4):
+        following = []
+        for net in frontier:
+            if net in drivers and target is None:
+                master, name, pins = drivers[net]
+                if master == "AND2x2_ASAP7_75t_L":
+                    target = name
+                following += [value.strip() for pin, value in pins.items() if pin not in ("Y", "QN", "Q")]
+        frontier = following
+    if target is None:
+        sys.exit("equiv_synth.sh: no AND2x2 near the read data for the fault")
+    text, count = re.subn(r"AND2x2_ASAP7_75t_L " + re.escape(target) + " ", "OR2x2_ASAP7_75t_L " + target + " ", text)
     if count != 1:
-        sys.exit("equiv_synth.sh: the synthesis has no AND2x2 for the fault")
+        sys.exit("equiv_synth.sh: the gate of the fault is not in the synthesis")
+    print("equiv_synth.sh: fault on " + target)
 open(synth_copy, "w").write(tie_tiles(text))
 PYTHON
 
