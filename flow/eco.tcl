@@ -24,11 +24,6 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# One corner a session: the SS session adds port buffers and repairs setup,
-# the FF session repairs hold
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts "eco: $corner setup before [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 # Sign-off's extraction has read up to 20 ps below the flow's on port paths,
 # so setup is repaired to that margin
 set setup_target 20
@@ -36,6 +31,21 @@ set setup_target 20
 # paths into the skid registers read 3 ps lower at sign-off and 6 ps lower
 # in flat timing with the tiles than on the flow's extraction
 set top_fast [expr {$level eq "kvt" && $corner eq "FF"}]
+
+# The flow's extraction puts the long SRAM clock leads' resistance in more
+# segments than sign-off's, and read hold into the SRAMs at FF 15 ps above
+# sign-off (SRAM write data, run grade-2). Those captures are repaired with
+# that much more hold uncertainty on the SRAMs' clock pins.
+if {$top_fast} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold 25 $sram_clock_pins
+}
+
+# One corner a session: the SS session adds port buffers and repairs setup,
+# the FF session repairs hold
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "eco: $corner setup before [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 set hold_target [expr {$top_fast ? 10 : 0}]
 set hold_margin [expr {$top_fast ? 10 : 2}]
 set repair [expr {$hold_before < $hold_target || ($corner ne "FF" && $setup_before < $setup_target)}]
