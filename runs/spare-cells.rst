@@ -97,8 +97,10 @@ any check.
   layout. Extracting the unchanged 1.1 DEF the same way gave the 1.1
   parasitics to within 0.03 fF in all, so the difference comes with the
   spared layout: the flow's extraction gives 58 fF more over all nets, up to
-  0.46 fF on one clock net. Its cause was not found. Sign-off's figure is the
-  one judged.
+  0.46 fF on one clock net. Sign-off's figure is the one judged. The cause
+  was found in release 2.0 (``runs/flow-correlation.rst``): the 58 fF are
+  the spares' own pins, and the difference came from the cut resistance
+  that the spliced layout lacked and from the order of SDC and parasitics.
 * The tile's abstract changes only in its obstructions, which now cover the
   spares' metal; its pins are the same.
 * The DRC of the windows that the spares changed was not run in full for
