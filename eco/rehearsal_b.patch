@@ -16,37 +16,34 @@ Bench-failure: ^cmd_ready high 4 cycles after the last stash page, expected 5 or
 
 --- a/rtl/kvt_ingress.sv
 +++ b/rtl/kvt_ingress.sv
-@@ -121,6 +121,7 @@
-   logic                 write_q;
+@@ -125,6 +125,7 @@
    logic                 read_q;
+   logic                 read_flags_q;
    logic                 cmd_ready_q;
 +  logic                 core_ready_q;
    logic                 accept;
    logic                 pop;
    logic                 head_valid;
-@@ -200,12 +201,15 @@
-   assign head = entry_q[read_q];
+@@ -207,6 +208,8 @@
+   assign head_flags = entry_q[read_flags_q];
    assign head_valid = count_q != '0;
  
 +  // The core-ready flag comes from the far end of the core and is
 +  // registered once more here, so cmd_ready rises one cycle later
    always_ff @(posedge clk) begin
      if (!rst_n) begin
--      count_q     <= '0;
--      write_q     <= 1'b0;
--      read_q      <= 1'b0;
--      cmd_ready_q <= 1'b0;
-+      count_q      <= '0;
-+      write_q      <= 1'b0;
-+      read_q       <= 1'b0;
-+      cmd_ready_q  <= 1'b0;
+       count_q      <= '0;
+@@ -214,6 +217,7 @@
+       read_q       <= 1'b0;
+       read_flags_q <= 1'b0;
+       cmd_ready_q  <= 1'b0;
 +      core_ready_q <= 1'b0;
      end else begin
        if (accept) begin
          write_q <= !write_q;
-@@ -213,8 +217,9 @@
-       if (pop) begin
-         read_q <= !read_q;
+@@ -222,8 +226,9 @@
+         read_q       <= !read_q;
+         read_flags_q <= !read_flags_q;
        end
 -      count_q     <= count_q + {1'b0, accept} - {1'b0, pop};
 -      cmd_ready_q <= core_ready && ((count_q + {1'b0, accept} - {1'b0, pop}) < 2'(SKID));
