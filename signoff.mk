@@ -2,9 +2,9 @@
 # signoff.mk : every level to GDS, then sign-off and the own checks
 # ============================================================================
 
-.PHONY: signoff signoff-tile signoff-top signoff-eco power-sources
+.PHONY: signoff signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco power-sources
 
-signoff: signoff-tile signoff-top signoff-eco checks
+signoff: signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco checks
 
 # ============================================================================
 # Feed points for the top's IR analysis, from the routed grid
@@ -16,7 +16,8 @@ signoff/kvt.power.toml: $(TOP_SPARE)/6_final.gds scripts/power_sources.py
 power-sources: signoff/kvt.power.toml
 
 # ============================================================================
-# Whole runs, the tile first since the top's levels check reads its run
+# Whole runs at both grades, the tile first since the top's levels check
+# reads its run
 # ============================================================================
 
 # SIGNOFF_FLAGS takes --release and --record for the runs of a release
@@ -25,8 +26,15 @@ SIGNOFF_FLAGS ?=
 signoff-tile: route-tile abstract spare-cells-tile
 	signoff run signoff/kvt_table.toml $(SIGNOFF_FLAGS)
 
+signoff-tile-1100: route-tile abstract spare-cells-tile
+	signoff run signoff/kvt_table_1100.toml $(SIGNOFF_FLAGS)
+
 signoff-top: signoff-tile route spare-cells power-sources
 	signoff run signoff/kvt.toml $(SIGNOFF_FLAGS)
+
+# A top run takes most of the machine's memory, so the two never overlap
+signoff-top-1100: signoff-tile-1100 route spare-cells power-sources | signoff-top
+	signoff run signoff/kvt_1100.toml $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # The metal-only stage's refusal
@@ -35,11 +43,12 @@ signoff-top: signoff-tile route spare-cells power-sources
 signoff-eco: metal-eco-refused
 
 # ============================================================================
-# Rehearsals of the metal-only ECO flow, each a variant of the top's
-# configuration; they never ship and stay out of make signoff
+# Rehearsals of the metal-only ECO flow, each a variant of the grade's
+# configuration, since the layout ships at 1.1 GHz; they never ship and stay
+# out of make signoff
 # ============================================================================
 
 .PHONY: signoff-rehearsals
-signoff-rehearsals: signoff-tile metal-eco-a metal-eco-b rehearsal-synth-a rehearsal-synth-b power-sources
-	signoff run signoff/kvt.toml -D variant=rehearsal_a --out build/signoff/kvt-rehearsal_a
-	signoff run signoff/kvt.toml -D variant=rehearsal_b --out build/signoff/kvt-rehearsal_b
+signoff-rehearsals: signoff-tile-1100 metal-eco-a metal-eco-b rehearsal-synth-a rehearsal-synth-b power-sources
+	signoff run signoff/kvt_1100.toml -D variant=rehearsal_a --out build/signoff/kvt_1100-rehearsal_a
+	signoff run signoff/kvt_1100.toml -D variant=rehearsal_b --out build/signoff/kvt_1100-rehearsal_b

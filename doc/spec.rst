@@ -26,7 +26,7 @@ per second, and a retrieve hit leaves the east edge at most 12 cycles after
 its last key beat is accepted on the west edge. A second grade runs the same
 layouts at 1.1 GHz, with the same bounds in cycles and 550 million retrieves
 per second (section 15). Data flows from west to east.
-The design has about 71,000 standard cells as synthesized and about 80,000 as
+The design has about 71,000 standard cells as synthesized and about 82,000 as
 placed (section 9) and 17 SRAM macros in two levels,
 the top ``kvt`` and the bucket table tile ``kvt_table``, which is hardened
 once and placed twice.
@@ -817,7 +817,7 @@ kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,869 ea
             u_table1 (table 1)      output registers, bank select, tag
                                     and fingerprint compare, write
                                     path
-kvt         Top                     All other units and 9 macros        78,964
+kvt         Top                     All other units and 9 macros        77,745
 ==========  ======================  ==================================  =============
 
 The tile exists twice, so it is hardened once and placed twice, and its
@@ -825,40 +825,39 @@ compare logic sits next to its banks. Only the hit flags and one 128-bit row
 leave a tile, not four rows. The top's sign-off counts each tile with the
 timing view, layout and power of the tile's run.
 
-The requirement plans about 50,000 standard cells as placed. The design
-synthesizes to 69,220 cells at the top and 976 in each tile, and places
-78,964 at the top (78,824 at release 1.0 and 140 of the functional ECO of
-release 1.1) and 1,869 in each tile, not counting taps and fill, with the
-stash at its smallest size of 8 entries. The planned size of this design is
-therefore the measured 82,702 placed cells over all three instances. Most of
-the excess over the requirement's figure is per-command state for 64 commands
-in flight and the scan registers, and nothing is padded or cut to reach a
-size. The top's sign-off limits allow at most 94,000 cells, which is a
-ceiling of that configuration and not the planned size.
+The requirement plans about 50,000 standard cells as placed. The design of
+release 2.0 synthesizes to 68,856 cells at the top and 976 in each tile, and
+places 77,745 at the top and 1,869 in each tile, not counting taps, fill and
+spares, with the stash at its smallest size of 8 entries. The planned size of
+this design is therefore the measured 81,483 placed cells over all three
+instances, 82,455 with the spares of section 14. Most of the excess over the
+requirement's figure is per-command state for 64 commands in flight and the
+scan registers, and nothing is padded or cut to reach a size. The top's
+sign-off limits allow at most 94,000 cells, which is a ceiling of that
+configuration and not the planned size.
 
-The top's placed cells are listed below by class, from the 1.0 layout of
-run kvt-33 (``scripts/cell_classes.py``), with the cells of the functional
-ECO in a row of their own. Clock gates whose registers lie in
-groups far apart have a copy beside each group, and every signal port has a
-buffer.
+The top's placed cells are listed below by class, from the routed top of
+release 2.0 (``scripts/cell_classes.py`` on run grade-3). Clock gates whose
+registers lie in groups far apart have a copy beside each group, and every
+signal port has a buffer.
 
 =============================  ========  ====================================
 Class                          Cells     Added by
 =============================  ========  ====================================
-Logic                          49,978    Synthesis
-Scan registers                 18,969    Synthesis, swapped for scan twins
-Clock tree buffers and gates   1,559     Clock tree, RTL clock gates and copies
-Hold buffers                   878       Hold repair
-Other repair buffers           6,448     Slew, load and setup repair
-Port buffers                   981       Port rules
+Logic                          49,343    Synthesis
+Scan registers                 19,522    Synthesis, swapped for scan twins
+Clock tree buffers and gates   1,678     Clock tree, RTL clock gates and copies
+Hold buffers                   1,426     Hold repair
+Other repair buffers           4,791     Slew, load and setup repair
+Port buffers                   974       Port rules
 SRAMs and tiles                11        Floorplan
-Functional ECO of release 1.1  140       Gate changes on the routed top
-Placed, without taps and fill  78,964    1.141 times the 69,220 synthesized
-Taps and ties                  7,323     Tap rows and constant inputs
+Placed, without taps and fill  77,745    1.129 times the 68,856 synthesized
+Taps and ties                  7,330     Tap rows and constant inputs
 =============================  ========  ====================================
 
-The units' shares of a synthesis of the same RTL with the hierarchy kept are
-listed below.
+The units' shares of a synthesis of the release 1.1 RTL with the hierarchy
+kept are listed below. The changes of release 2.0 (section 15) add about 550
+registers, mostly in the output buffers of ``kvt_egress``.
 
 ==============  ===========  ======================================================
 Unit            Cells        Main storage
@@ -1243,10 +1242,10 @@ constant.
 
 Both levels carry clusters of spare cells in the filler space of their
 routed layouts, so that a late fix can be made in metal and vias alone.
-The clusters are added by ``flow/spare_cells.tcl`` (``make spare-cells``) on
-the routed tile of release 1.0 and the routed top of release 1.1. Every cell
-of those layouts keeps its place, orientation and master, and no wire of
-theirs changes.
+The clusters are added by the spare stage (``flow/spare_stage.sh``, ``make
+spare-cells``) on the routed tile and the routed top. Every cell of those
+layouts keeps its place, orientation and master, and no wire of theirs
+changes.
 
 14.1 Contents
 -------------
@@ -1304,11 +1303,11 @@ M1 or M2 lies, so that the held wires leave its pins free.
 Level                  Clusters  Spares  Share             Largest reach
 =====================  ========  ======  ================  =============
 ``kvt_table`` (each)   5         90      4.6% of 1,956     31.8 um
-``kvt``                41        738     0.93% of 79,728   33.5 um
+``kvt``                44        792     1.01% of 78,537   33.4 um
 =====================  ========  ======  ================  =============
 
 The shares count placed cells without fill, taps and decaps, spares
-included (run spare-2). The tile's logic lies in two channels between its
+included (run spare-2 for the tile, spare-3 for the top of release 2.0). The tile's logic lies in two channels between its
 bank pairs and a band along its north edge, so coverage needs five clusters
 there, a larger share than the top's.
 
