@@ -1,5 +1,5 @@
 .. ============================================================================
-.. metal-eco.rst : two rehearsals of the metal-only ECO on the 1.2 top
+.. metal-eco.rst : two rehearsals of the metal-only ECO on the 2.0 top
 .. ============================================================================
 
 ==============================================
@@ -9,8 +9,9 @@ Runs metal-a and metal-b: Metal-Only ECO
 1. Rehearsals
 =============
 
-Two rehearsal changes show the metal-only ECO stage of release 1.2
-(``flow/metal_eco.tcl``). They are test cases of the flow and never ship.
+Two rehearsal changes show the metal-only ECO stage (``flow/metal_eco.tcl``),
+first on the top of release 1.2 and again on the top of release 2.0, which
+is laid out anew at 1.1 GHz. They are test cases of the flow and never ship.
 Each is a patch in ``eco/`` that make applies to a copy of the RTL and bench
 under ``build/rehearsal/NAME``. The released sources are untouched.
 
@@ -28,6 +29,12 @@ under ``build/rehearsal/NAME``. The released sources are untouched.
   cycles after the last stash page, expected 5 or more") and passes on the
   rehearsal's, as do the twelve runs of the bench.
 
+In release 2.0 the bench runs at the grade's 0.909 ns. Both cases still fail
+on the released RTL with the same lines. The refill port register of
+release 2.0 acts as the queue's head while the queue is empty, so (b)'s count
+from the last stash page did not move. The patch of (b) was written again
+for the ingress's new copies of its read pointer and valid flag.
+
 2. Finding the Patch
 ====================
 
@@ -43,31 +50,40 @@ the spares as new cells, each against a bad copy that the proof refuses
 (``make rehearsal-gates-check-NAME``). In (b) the equivalence pairs the new
 RTL register with the spare flip-flop by its function.
 
+On the 2.0 top the sweeps name the same points, and the patches were found
+again with the new layout's net names. In (a) the refusal term
+``_037713_`` keeps its third load, which leads to ``bus_state_q[0]`` and
+``hreadyout_q``, since a read-only write sets those two as any core access
+does, and only ``_087083_/B2`` and ``_096505_/A`` move to the new refusal
+net. In (b) the new register takes the core reset net ``net36840`` and
+drives pin B of ``cmd_ready_q``'s AND gate ``_117783_``, on the clock leaf
+``clknet_leaf_134_clk``.
+
 3. Build
 ========
 
-``make metal-eco-a metal-eco-b`` builds each patch on the released top. The
-stage took these spares, nearest by class to the middle of the cells on the
-nets that each gate joins:
+``make metal-eco-a metal-eco-b`` builds each patch on the released top. On
+the 2.0 top the stage took these spares, nearest by class to the middle of
+the cells on the nets that each gate joins:
 
 =========  ===================  =====  ================  ===========
 Rehearsal  Gate                 Class  Spare             Distance
 =========  ===================  =====  ================  ===========
-a          read_only_address    oai    spare_36_oai0     18.9 um
-a          read_only_write      nor    spare_36_nor1     17.7 um
-a          refusal              mux    spare_36_mux0     20.6 um
-b          ready_next           and    spare_14_and0     21.9 um
-b          ready_register       flop   spare_12_flop1    19.7 um
-b          ready_held           inv    spare_12_inv0     1.1 um
+a          read_only_address    oai    spare_38_oai0     23.9 um
+a          read_only_write      nor    spare_38_nor0     24.4 um
+a          refusal              mux    spare_38_mux0     24.7 um
+b          ready_next           and    spare_17_and0     20.1 um
+b          ready_register       flop   spare_20_flop1    30.3 um
+b          ready_held           inv    spare_20_inv0     8.6 um
 =========  ===================  =====  ================  ===========
 
 No cell was placed, moved, resized or removed. Rehearsal (a) routed 11 nets
-again: the three new nets, the six nets of the register block that the
-spares now also load, the refusal net that lost its two loads (its wire is
-removed), and the low tie of cluster 36. Rehearsal (b) routed 8: three new
-nets, the core-ready and reset nets that the AND loads, the clock leaf
-``clknet_leaf_381_clk`` of ``cmd_ready_q`` that now also clocks the spare,
-and the ties of clusters 12 and 14. ``held_nets.py compare`` found no other
+again: the three new nets, the seven nets of the register block that the
+spares now load or leave, and the low tie of cluster 38. Rehearsal (b)
+routed 8: three new nets, the core-ready and reset nets that the AND and
+the flip-flop load, the clock leaf ``clknet_leaf_134_clk`` of
+``cmd_ready_q`` that now also clocks the spare, and the ties of clusters 17
+and 20. ``held_nets.py compare`` found no other
 net whose wires changed in either layout. The layouts are pictured in
 ``doc/images/kvt_metal_eco_a.png`` and ``kvt_metal_eco_b.png`` (spares used
 in red, changed wire segments in blue, from ``make metal-eco-pictures``).
@@ -117,14 +133,19 @@ a new register ahead of one on a gated clock, with shift hold that a
 metal-only fix cannot repair, and would change a chain's length. ``make
 scan-shift-rehearsal-b`` shifts all 8 chains and names it: "1 functional
 register off the chains: spare_12_flop1 (neither loaded nor observed by
-scan)". With full-scan patterns, 1 register of 18,970 is neither
+scan)". On the 2.0 top the spare is ``spare_20_flop1``, and all 8 chains
+with 20,206 registers shift. With full-scan patterns, 1 register of 18,970 on
+the 1.2 top (19,523 on the 2.0 top) is neither
 controllable nor observable, and about 26 stuck-at faults on the three
 spares and the AND that reads the flip-flop are left untested.
 
 6. Refusal
 ==========
 
-``make metal-eco-refused`` gives the stage one NAND2 gate on the net between
-the tiles' scan pins, whose cells lie inside the tiles. The stage stops with
-"refused, no free spare nand within 35 um for gate far_gate (nearest
-spare_15_nand1 at 56.9 um)" and builds nothing.
+``make metal-eco-refused`` gives the stage one NAND2 gate on a net whose
+cells lie inside the tiles. On the 1.2 top that was the net between the
+tiles' scan pins, and the stage stopped at 56.9 um. On the 2.0 top a spare
+cluster lies within 27 um of that net, so the case names ``net36872``, the
+sweep flag that only the two tiles and their buffer load. The stage stops
+with "refused, no free spare nand within 35 um for gate far_gate (nearest
+spare_19_nand0 at 46.5 um)" and builds nothing.

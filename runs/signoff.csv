@@ -16,6 +16,23 @@ kvt,setup_slack_ns,0.001659
 kvt,synth_cells,68812
 kvt,timed_endpoints,80470
 kvt,wire_length_um,1.11866e+06
+kvt_1100,bench_cycles,34021
+kvt_1100,bench_hit_latency_cycles,10
+kvt_1100,bench_moving_key_latency_cycles,10
+kvt_1100,bench_retrieve_rate,0.5
+kvt_1100,cell_area_um2,13886.3
+kvt_1100,core_area_um2,66637
+kvt_1100,die_area_um2,66637
+kvt_1100,excepted_endpoints,332
+kvt_1100,exceptions,10
+kvt_1100,hold_slack_ns,0.007361
+kvt_1100,max_delays_ns,10.909
+kvt_1100,period_ns,0.909
+kvt_1100,power_mw,122.328
+kvt_1100,setup_slack_ns,0.04114
+kvt_1100,synth_cells,68845
+kvt_1100,timed_endpoints,82674
+kvt_1100,wire_length_um,1.04614e+06
 kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_moving_key_latency_cycles,10
@@ -32,3 +49,19 @@ kvt_table,setup_slack_ns,0.162652
 kvt_table,synth_cells,972
 kvt_table,timed_endpoints,2740
 kvt_table,wire_length_um,66830.8
+kvt_table_1100,bench_cycles,34021
+kvt_table_1100,bench_hit_latency_cycles,10
+kvt_table_1100,bench_moving_key_latency_cycles,10
+kvt_table_1100,bench_retrieve_rate,0.5
+kvt_table_1100,cell_area_um2,263.431
+kvt_table_1100,core_area_um2,8740.77
+kvt_table_1100,die_area_um2,8740.77
+kvt_table_1100,excepted_endpoints,0
+kvt_table_1100,exceptions,2
+kvt_table_1100,hold_slack_ns,0.006331
+kvt_table_1100,period_ns,0.909
+kvt_table_1100,power_mw,25.2301
+kvt_table_1100,setup_slack_ns,0.094484
+kvt_table_1100,synth_cells,972
+kvt_table_1100,timed_endpoints,2740
+kvt_table_1100,wire_length_um,66830.8
