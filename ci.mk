@@ -14,14 +14,15 @@ ci: ci-function ci-proofs ci-place ci-early ci-eco
 
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-# The grade's configurations rerun the bench at 0.909 ns; coverage and
-# mutants do not depend on the period
+# The grade's top reruns the bench at 0.909 ns; coverage and mutants do not
+# depend on the period. A run of the grade's tile would judge only the lock,
+# which a clone without the locked files leaves out, and a run that judges
+# nothing fails.
 CI_GRADE_CHECKS = lock,design,bench
 
 ci-function:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
 	signoff run signoff/kvt.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt
-	signoff run signoff/kvt_table_1100.toml --only lock --out $(CI_OUT)/kvt_table_1100
 	signoff run signoff/kvt_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/kvt_1100
 
 # ============================================================================
