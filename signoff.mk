@@ -4,7 +4,9 @@
 
 .PHONY: signoff signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco power-sources
 
-signoff: signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco checks
+# The own checks read the whole runs, so they follow them also under make -j
+signoff: signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco
+	$(MAKE) checks
 
 # ============================================================================
 # Feed points for the top's IR analysis, from the routed grid
