@@ -75,3 +75,10 @@ spare-2,2026-12-24,kvt_table,spare cells,150.9,0.0,6.5 (FF),0,0,263.4,exact plac
 spare-2,2026-12-24,kvt,spare cells,-19.5,-,7.5 (FF),0,0,13816,41 clusters 738 spares; 82 tie nets routed 0 other nets changed; sign-off setup +1.8 ps hold +5.5 ps
 metal-a,2026-12-24,kvt,metal-only eco,-19.5,-,7.5 (FF),0,0,13816,3 spares of cluster 36; 11 nets routed 0 other nets changed; sign-off setup +2.8 ps hold +5.5 ps
 metal-b,2026-12-24,kvt,metal-only eco,-19.5,-,7.5 (FF),0,0,13816,2 spares and a flop of clusters 12 and 14; 8 nets routed; see runs/metal-eco.rst
+corr-1,2026-12-25,kvt,final report,+2.1 and +1.1,-,-,-,-,-,1.1 and 1.2 tops read again with parasitics before the SDC and the cut resistance set; sign-off +1.7 and +1.8
+grade-1,2026-12-25,kvt,final,19.2,0.0,8.9 (FF),0,0,41994,b6b34f6 RTL of 1.2 at the 1.1 GHz grade; placed +40.3 global +11.9
+grade-2,2026-12-25,kvt,final,25.0,0.0,10.0 (FF),0,0,41980,a225c33 RTL of 2.0; placed +58.3 global +35.2; sign-off hold -5.3 ps on 18 SRAM write data ends
+grade-3,2026-12-25,kvt,final,25.0,0.0,10.0 (FF),0,0,41980,bfb20ca SRAM hold repaired with 15 ps more uncertainty (434 hold buffers); sign-off setup +41.1 hold +7.4
+spare-3,2026-12-25,kvt,spare cells,25.4,0.0,10.0 (FF),0,0,13886,44 clusters 792 spares; 88 tie nets routed 0 other nets changed
+metal-a2,2026-12-25,kvt,metal-only eco,25.4,0.0,10.0 (FF),0,0,13886,3 spares of cluster 38; 11 nets routed 0 other nets changed
+metal-b2,2026-12-25,kvt,metal-only eco,27.2,0.0,8.5 (FF),0,0,13886,2 spares and a flop of clusters 17 and 20; 8 nets routed 0 other nets changed

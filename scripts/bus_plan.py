@@ -30,9 +30,9 @@ DESCRIPTIONS = {
     'result_table1': 'Row, slot match and hit from u_table1 to the merge and the row-update path',
     'completion':    'Completion data from the probe to the egress queues',
     'cache_line':    'Value-cache line from the four data banks to the egress response register',
-    'rsp_data':      'Response data from the egress output register to the east edge',
-    'bio_data':      'Block I/O commands from the egress output register to the east edge',
-    'rfl_data':      'Bucket refill data from the east edge to the row-update path',
+    'rsp_data':      'Response data from the egress output buffer to the east edge',
+    'bio_data':      'Block I/O commands from the egress output buffer to the east edge',
+    'rfl_data':      'Bucket refill data from the east edge to the refill port register',
 }
 
 
@@ -133,7 +133,8 @@ def write_document(path, figures, info, database, fingerprint, routed):
         f'``{database}`` (stage ``{info["stage"]}``, SHA-256 ``{fingerprint}``), so it is '
         'regenerated rather than edited. '
         + ('Lengths and layers are those of the routed wires, and slack comes from the '
-           f'{info["parasitics"]} parasitics with {info["clocks"]} clocks.' if routed else
+           f'{info["parasitics"]} parasitics with {info["clocks"]} clocks, at the 1.1 GHz grade '
+           'at which the top is closed.' if routed else
            'The database is placed but not routed, so every length is an estimate from the placed '
            'pin positions, no layer is known yet, and slack comes from parasitics '
            f'{info["parasitics"]} with {info["clocks"]} clocks.'),

@@ -37,7 +37,7 @@ set buses {
   cache_line      forward  pin      {u_vcache.g_bank[*].u_data.u_macro/rd_out[*]}
                   {u_egress.*/D}
   rsp_data        backward port     {rsp_data[*]}
-                  {u_egress.rsp_data_q[*}
+                  {u_egress.*}
   bio_data        backward port     {bio_data[*]}
                   {u_egress.*}
   rfl_data        forward  port     {rfl_data[*]}
