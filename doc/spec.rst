@@ -1317,9 +1317,10 @@ there, a larger share than the top's.
 The spares take filler space only, so the outline and the utilization of
 section 11.1 are nearly unchanged. Counted as that section counts it (top
 standard cells without fill and taps, top SRAMs, and each tile's outline),
-the top's utilization is 59.0% (39,321 of 66,637 um2) at release 1.1 and
-59.1% (39,401 um2) with the spares. The top's fill is 20,769 um2 and its
-taps 212 um2 with the spares, counted apart.
+the top's utilization was 59.0% (39,321 of 66,637 um2) at release 1.1 and
+59.1% (39,401 um2) with the spares of release 1.2. The top of release 2.0,
+laid out again at the 1.1 GHz grade, has 59.2% (39,471 um2) with its
+spares.
 
 14.4 Metal-Only Fixes
 ---------------------
