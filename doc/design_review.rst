@@ -276,21 +276,24 @@ T2    The job asked for pending rows    Major     The design keeps every behavio
                                                   grade's configurations run
                                                   without it, each miss listed.
 T3    A registered refill input moves   Major     Both rehearsals are rebuilt on    ``make rehearsal-a
-      the cycle count from the last               the new RTL, each with its        rehearsal-b``, and
-      stash page to ``cmd_ready``, so             patch, its bench case and its     the rehearsals'
-      rehearsal (b)'s bench case may              expected failure, and its gate    whole runs under
-      pass on the new released RTL and            patch. Their whole runs are       ``kvt_1100``
-      its make rule, which needs a                variants of ``kvt_1100``.
-      failure there, stops. The
-      rehearsals were also timed at
-      1.0 GHz on a layout that ships
-      at 1.1 GHz.
+      the cycle count from the last               the new RTL, each with its        rehearsal-b``,
+      stash page to ``cmd_ready``, so             patch, its bench case and its     passing. The count
+      rehearsal (b)'s bench case may              expected failure, and its gate    of (b) did not move
+      pass on the new released RTL and            patch. Their whole runs are       (4 cycles on the
+      its make rule, which needs a                variants of ``kvt_1100``.         released RTL). The
+      failure there, stops. The                                                     whole runs under
+      rehearsals were also timed at                                                 ``kvt_1100`` leave
+      1.0 GHz on a layout that ships                                                ``equiv`` undecided
+      at 1.1 GHz.                                                                   (open)
 T4    The top read 1.90% of IR drop     Major     The 3% on each rail is shared as  Sign-off ir check
       against its 2.0% at 1.0 GHz,                2.5% at the top and 0.5% in the   of ``kvt``,
       and the new top adds registers,             tile at both grades, and the      ``kvt_table``,
       so it can pass 2.0% while 0.78              1.0 GHz limits are locked again   ``kvt_1100`` and
       points of the tile's 1.0% stay              with that split.                  ``kvt_table_1100``
-      unused.
+      unused.                                                                       (top 1.90% and
+                                                                                    2.04%, tile 0.22%
+                                                                                    and 0.24%), all
+                                                                                    passing
 T5    A stage on the hit path, an       Minor     The output buffers take the       Bench run workload,
       output buffer ahead of the                  place of the output registers,    figure
       output register and one bus                 and the two spare cycles stay     hit_latency_cycles

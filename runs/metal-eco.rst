@@ -91,6 +91,41 @@ in red, changed wire segments in blue, from ``make metal-eco-pictures``).
 4. Sign-Off
 ===========
 
+4.1 Release 2.0
+---------------
+
+Each rehearsal is now a variant of the grade's configuration
+(``signoff/kvt_1100.rehearsal_a.toml``, ``signoff/kvt_1100.rehearsal_b.toml``),
+since the layout ships at 1.1 GHz, with base layers, ports, pins, pin order
+and outline frozen against the 2.0 top. Rehearsal (a) ran whole twice in
+the working build, at commits ``017e0bd`` and ``fca30c8``. Both runs ended SIGNOFF FAIL with
+30 checks passed, ``frozen`` among them, and ``equiv`` failed: "167 of 19522
+registers' next states are undecided", all of them hasher state registers
+(``u_hasher.first_state_a_q`` and the like). The command's last SAT step on
+those cones ended at its time limit of about 600 s without an answer, where
+the same step took 29 s on the 1.2 rehearsal. The rehearsal's own
+synthesis has 69,578 cells against the release's 68,856, so its CRC trees
+map differently from those of the routed netlist that the patch changes.
+The other figures of the runs equal the release's (setup +41.1 ps, hold
++7.4 ps at the grade). The project's strict proof of the gate patch on a
+copy of the routed netlist against the same synthesis passed (``make
+rehearsal-gates-check-a``), with its changed copy refused. A third run was
+stopped to free the machine for rehearsal (b).
+
+Rehearsal (b) ran whole once on the sources of ``fca30c8``, alone among top runs,
+and ended SIGNOFF PASS with 31 checks passed, ``frozen`` and ``equiv`` among
+them: setup +43.2 ps at SS and hold +6.5 ps at FF at the grade, against
++41.1 ps and +7.4 ps of the release. Its synthesis has 69,042 cells, and the
+command's proof step took 2 minutes.
+
+Rehearsal (a)'s whole run therefore does not end SIGNOFF PASS in this
+release. A synthesis of the rehearsal RTL that keeps the hasher's mapping,
+or a longer time limit for the command's proof (``patience``), was not
+tried.
+
+4.2 Release 1.2
+---------------
+
 Each rehearsal is a variant of the top's configuration
 (``signoff/kvt.rehearsal_a.toml``, ``signoff/kvt.rehearsal_b.toml``): its
 design file and synthesis, its layout, and a frozen table that keeps base
