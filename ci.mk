@@ -4,9 +4,22 @@
 
 CI_OUT = build/ci
 
-.PHONY: ci ci-function ci-early ci-proofs ci-eco
+.PHONY: ci ci-function ci-function-tile ci-function-top ci-function-grade ci-early ci-proofs ci-eco ci-layout
 
-ci: ci-function ci-proofs ci-place ci-early ci-eco
+# The parts that share no files run side by side: the three function runs
+# (each in its own output folder), the index proofs (under model/proofs),
+# and the layout chain, whose parts read one another's databases and so run
+# one after the other in their own make. Every tool keeps its own thread
+# count (THREADS in tools.mk for the layout and proof tools), so a result
+# does not depend on what runs beside it. The five parts need about 20 GB
+# at their peak.
+CI_JOBS ?= 5
+
+ci:
+	$(MAKE) -j$(CI_JOBS) --output-sync=line ci-function-tile ci-function-top ci-function-grade ci-proofs ci-layout
+
+ci-layout:
+	$(MAKE) -j1 ci-place ci-early ci-eco
 
 # ============================================================================
 # Sign-off function checks on both levels
@@ -20,9 +33,15 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 # nothing fails.
 CI_GRADE_CHECKS = lock,design,bench
 
-ci-function:
+ci-function: ci-function-tile ci-function-top ci-function-grade
+
+ci-function-tile:
 	signoff run signoff/kvt_table.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt_table
+
+ci-function-top:
 	signoff run signoff/kvt.toml --only $(CI_CHECKS) --out $(CI_OUT)/kvt
+
+ci-function-grade:
 	signoff run signoff/kvt_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/kvt_1100
 
 # ============================================================================
