@@ -20,6 +20,7 @@ REHEARSAL_THREADS = 4
 REHEARSAL_LAYOUT = $(abspath $(TOP)/6_final.v)
 REHEARSAL_PLACES = $(abspath $(TOP)/6_final.def)
 REHEARSAL_TILE   = $(abspath $(TILE)/abstract/kvt_table_SS.lib)
+REHEARSAL_SYNTH  = $(abspath $(TOP)/synth/kvt.v)
 
 # Core clock period of the bench runs, in ns, at the grade that ships
 REHEARSAL_PERIOD = 0.909
@@ -27,6 +28,20 @@ REHEARSAL_PERIOD = 0.909
 # ============================================================================
 # Rules of one rehearsal
 # ============================================================================
+
+# Arguments: rehearsal name, folder under it, extra option of the join. The
+# folder also takes the rehearsal synthesis's RTL reference, findings and
+# stages, which the strict proof reads beside the netlist.
+define rehearsal_join
+	@mkdir -p $(REHEARSAL)/$(1)/$(2)
+	python3 scripts/rehearsal_join.py --release $(REHEARSAL_SYNTH) --rehearsal $(REHEARSAL)/$(1)/synth/kvt.v \
+	  --points $(REHEARSAL)/$(1)/points.txt --output $(REHEARSAL)/$(1)/$(2)/kvt.v $(3) \
+	  > $(REHEARSAL)/$(1)/$(2)/join.log 2>&1 || { cat $(REHEARSAL)/$(1)/$(2)/join.log; exit 1; }
+	cat $(REHEARSAL)/$(1)/$(2)/join.log
+	rm -rf $(REHEARSAL)/$(1)/$(2)/stages
+	cp -r $(REHEARSAL)/$(1)/synth/reference.v $(REHEARSAL)/$(1)/synth/reference.v.boxes \
+	  $(REHEARSAL)/$(1)/synth/findings.txt $(REHEARSAL)/$(1)/synth/stages $(REHEARSAL)/$(1)/$(2)/
+endef
 
 # Argument: rehearsal name
 define rehearsal_rules
@@ -117,12 +132,41 @@ rehearsal-gates-check-$(1): $(REHEARSAL)/$(1)/gates.ok $(REHEARSAL_BAD)/reh_$(1)
 	    || { echo "rehearsal-gates-check-$(1): failed for another reason"; exit 1; }
 	@echo "rehearsal-gates-check-$(1): patch proved, changed line refused as expected"
 
-.PHONY: rehearsal-synth-$(1) rehearsal-$(1)
-rehearsal-synth-$(1): $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/design.json
-rehearsal-$(1): rehearsal-bench-$(1) rehearsal-points-$(1) rehearsal-gates-check-$(1)
+# Reference netlist of sign-off: the release synthesis with the cones of the
+# points that the patch moves taken from the rehearsal synthesis, so that
+# the units that the patch leaves alone keep the mapping of the routed top.
+# It is proved against the patched RTL by the strict proof of the release
+# synthesis, with the rehearsal synthesis's stages as hints.
+$(REHEARSAL)/$(1)/join/kvt.v: $(REHEARSAL_SYNTH) $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/points.txt \
+                              scripts/rehearsal_join.py scripts/netlist.py
+	$$(call rehearsal_join,$(1),join,)
+
+$(REHEARSAL)/$(1)/join.ok: $(REHEARSAL)/$(1)/join/kvt.v tools/equiv_synth.sh
+	$$(call EQUIV_SYNTH_RUN,$(REHEARSAL)/$(1)/join,$(REHEARSAL)/$(1)/join/proof) \
+	  > $(REHEARSAL)/$(1)/join/proof.log 2>&1 || { tail -20 $(REHEARSAL)/$(1)/join/proof.log; exit 1; }
+	grep "$(EQUIV_VERDICT)" $(REHEARSAL)/$(1)/join/proof.log | tail -1
+	touch $$@
+
+# The bad case: a join in which the first point keeps the release's cone,
+# which the proof must refuse as a difference
+.PHONY: rehearsal-join-bad-$(1)
+rehearsal-join-bad-$(1): $(REHEARSAL_SYNTH) $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/points.txt \
+                         scripts/rehearsal_join.py scripts/netlist.py tools/equiv_synth.sh
+	$$(call rehearsal_join,$(1),join_bad,--drop-first)
+	$$(call EQUIV_SYNTH_RUN,$(REHEARSAL)/$(1)/join_bad,$(REHEARSAL)/$(1)/join_bad/proof) \
+	  > $(REHEARSAL)/$(1)/join_bad/proof.log 2>&1; status=$$$$?; grep "$(EQUIV_VERDICT)" $(REHEARSAL)/$(1)/join_bad/proof.log | tail -1; \
+	  if [ $$$$status -eq 0 ]; then echo "rehearsal-join-bad-$(1): the join without its first point passed"; exit 1; fi; \
+	  grep -q "$(EQUIV_DIFFERS)" $(REHEARSAL)/$(1)/join_bad/proof.log \
+	    || { echo "rehearsal-join-bad-$(1): failed for another reason"; exit 1; }
+	@echo "rehearsal-join-bad-$(1): refused as expected"
+
+.PHONY: rehearsal-synth-$(1) rehearsal-join-$(1) rehearsal-$(1)
+rehearsal-synth-$(1): $(REHEARSAL)/$(1)/join.ok $(REHEARSAL)/$(1)/design.json
+rehearsal-join-$(1): $(REHEARSAL)/$(1)/join.ok rehearsal-join-bad-$(1)
+rehearsal-$(1): rehearsal-bench-$(1) rehearsal-points-$(1) rehearsal-gates-check-$(1) rehearsal-join-$(1)
 
 $(REHEARSAL)/$(1)/synth/kvt.v $(REHEARSAL)/$(1)/points.txt $(REHEARSAL)/$(1)/gates.ok rehearsal-bench-$(1) \
-rehearsal-gates-check-$(1): THREADS = $(REHEARSAL_THREADS)
+rehearsal-gates-check-$(1) $(REHEARSAL)/$(1)/join.ok rehearsal-join-bad-$(1): THREADS = $(REHEARSAL_THREADS)
 
 endef
 

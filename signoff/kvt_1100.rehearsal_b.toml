@@ -8,8 +8,13 @@
 # is judged at the grade.
 design = "build/rehearsal/b/design.json"
 
+# The reference netlist is the release synthesis with the cones of the
+# points that the patch moves taken from the synthesis of the patched RTL
+# (build/rehearsal/b/join, proved against the patched RTL), so that the units
+# that the patch leaves alone keep the mapping that the routed top was
+# built from
 [files]
-synth = "build/rehearsal/b/synth/kvt.v"
+synth = "build/rehearsal/b/join/kvt.v"
 def   = "build/flow/kvt/metal_b/6_final.def"
 gds   = "build/flow/kvt/metal_b/6_final.gds"
 
