@@ -11,8 +11,8 @@ CI_OUT = build/ci
 # and the layout chain, whose parts read one another's databases and so run
 # one after the other in their own make. Every tool keeps its own thread
 # count (THREADS in tools.mk for the layout and proof tools), so a result
-# does not depend on what runs beside it. The five parts need about 20 GB
-# at their peak.
+# does not depend on what runs beside it. Side by side the five parts fit
+# in 26 GB.
 CI_JOBS ?= 5
 
 ci:
