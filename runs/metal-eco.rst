@@ -91,7 +91,74 @@ in red, changed wire segments in blue, from ``make metal-eco-pictures``).
 4. Sign-Off
 ===========
 
-4.1 Release 2.0
+4.1 Release 2.1
+---------------
+
+Rehearsal (a)'s equivalence failed at its cause, the reference netlist. The
+rehearsal's synthesis of the patched RTL maps every unit anew, so sign-off's
+proof of the routed netlist against it had to work through the hasher's CRC
+trees, which the two netlists build differently. A synthesis that follows
+the release's operator choices (``synthesize -like``) did not help: 27 of
+28 operators were built as before, and the netlist still came out with
+69,796 cells against the release's 68,856 (the synthesis's own counts).
+
+Each rehearsal's reference netlist is now joined from two syntheses
+(``scripts/rehearsal_join.py``, ``make rehearsal-join-NAME``). It is the
+release synthesis, in which the inputs of the points that the patch moves
+(section 2) are taken over from the synthesis of the patched RTL. Each such
+cone is copied back to register outputs, ports and macro pins, which both
+netlists name alike, a register that only the rehearsal has is copied
+under its own name, and the release cells that then drive nothing are
+removed. The units that the patch leaves alone keep the mapping that the
+routed top was built from. The join is proved against the patched RTL by
+the project's strict proof of a synthesis (``tools/equiv_synth.sh``, with
+the rehearsal synthesis's stages as hints), and a join in which the first
+point keeps the release's cone is refused there as a difference.
+
+=================================  ================  ================
+Join                               Rehearsal a       Rehearsal b
+=================================  ================  ================
+Points                             2                 2
+Logic cells copied                 62                103
+Registers copied                   0                 1
+Release cells removed              12                1
+Instances, macros included         68,906            68,959
+Proof against the patched RTL      EQUIVALENT, 16 s  EQUIVALENT, 16 s
+Join without its first point       NOT-EQUIVALENT    NOT-EQUIVALENT
+=================================  ================  ================
+
+Both whole runs then ended SIGNOFF PASS in the working build at commit
+``87c65f7``, one after the other and alone among top runs (``signoff run
+signoff/kvt_1100.toml -D variant=rehearsal_NAME``). The equivalence check's
+time is the figure that the run's log prints for it. The table compares
+them with the runs of release 2.0.
+
+==========================  ============  ============  ============  ============
+Figure                      a, 2.0        a, 2.1        b, 2.0        b, 2.1
+==========================  ============  ============  ============  ============
+Reference synth_cells       69,567        68,895        69,042        68,948
+equiv                       ERROR         PASS          PASS          PASS
+equiv time (s)              1,023         274           414           290
+Registers proved            19,355        19,522        19,523        19,523
+Setup at SS (ps)            +41.1         +41.1         +43.2         +43.2
+Hold at FF (ps)             +7.4          +7.4          +6.5          +6.5
+Passed checks               30            31            31            31
+Verdict                     SIGNOFF FAIL  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+==========================  ============  ============  ============  ============
+
+The 2.0 run of (a) left 167 of 19,522 registers undecided after the
+command's last SAT step, which ran at a conflict limit of 50,000. In the 2.1
+run the first step, at a limit of 1,000, decided every point. ``frozen``
+passed in both runs with no change to base layers, ports, pins, pin order or
+outline. ``make rehearsals`` passed after the change: each bench case fails
+on the released RTL and passes on the rehearsal's, each sweep names the
+same two points, and each gate patch is proved with its changed copy
+refused. The command's ``patience`` was not raised. The join copies only
+the data cones of registers. A patch that moves a clock or a reset pin
+would need the join to copy that cone too, and the script refuses any point
+that is not a register's data.
+
+4.2 Release 2.0
 ---------------
 
 Each rehearsal is now a variant of the grade's configuration
@@ -123,7 +190,7 @@ release. A synthesis of the rehearsal RTL that keeps the hasher's mapping,
 or a longer time limit for the command's proof (``patience``), was not
 tried.
 
-4.2 Release 1.2
+4.3 Release 1.2
 ---------------
 
 Each rehearsal is a variant of the top's configuration

@@ -82,3 +82,10 @@ grade-3,2026-12-25,kvt,final,25.0,0.0,10.0 (FF),0,0,41980,bfb20ca SRAM hold repa
 spare-3,2026-12-25,kvt,spare cells,25.4,0.0,10.0 (FF),0,0,13886,44 clusters 792 spares; 88 tie nets routed 0 other nets changed
 metal-a2,2026-12-25,kvt,metal-only eco,25.4,0.0,10.0 (FF),0,0,13886,3 spares of cluster 38; 11 nets routed 0 other nets changed
 metal-b2,2026-12-25,kvt,metal-only eco,27.2,0.0,8.5 (FF),0,0,13886,2 spares and a flop of clusters 17 and 20; 8 nets routed 0 other nets changed
+drc-full-3,2026-12-25,kvt,whole-die DRC,-,-,-,-,0 judged (365171 stock),-,9583e65 final GDS c0ce2c86; 45 windows in 5107 s on 6 threads
+power-1,2026-12-25,kvt,sign-off power,-,-,-,-,-,-,tile run named by path; 117.829 mW with the grade's tile run read and 115.535 mW after
+ci-21,2026-12-25,both,CI,-,-,-,-,-,-,93cc5a9 make ci with parts side by side; exit 0 in 764 s from a clean clone with an empty HOME
+metal-a3,2026-12-25,kvt,sign-off (rehearsal a),41.1,0.0,7.4 (FF),0,0,13886,87c65f7 joined reference; SIGNOFF PASS 31 passed; equiv 274 s
+metal-b3,2026-12-25,kvt,sign-off (rehearsal b),43.2,0.0,6.5 (FF),0,0,13886,87c65f7 joined reference; SIGNOFF PASS 31 passed; equiv 290 s
+drc-metal-a,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (9911 stock),-,50e4bc9 rehearsal a metal-only GDS; 1 window in 1589 s
+drc-metal-b,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (63178 stock),-,50e4bc9 rehearsal b metal-only GDS; 5 windows in 3106 s
