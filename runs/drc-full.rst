@@ -145,3 +145,77 @@ The stock markers rose from 341,095 to 369,013, mostly in the cell rules
 cells and gate copies than that of run drc-full-1. GATE.ACTIVE.S.4 has one
 marker, where the first run had none. What section 4 leaves unchecked holds
 for this run too.
+
+6. Run drc-full-3 on the 2.0 Top
+================================
+
+``make drc-full`` ran on the final GDS of the 2.0 top with both tiles
+merged (``build/flow/kvt/spare/6_final.gds``, SHA-256
+``c0ce2c86fc67a2073071661322ec258bd7851259f611e95b5465b5b0831d7fbc``). It
+is the file that the release runs of 2.0 and 2.1 sign off: the clean
+checkout of release 2.0 and the working build wrote it byte for byte alike.
+The repository stood at commit ``9583e65``. The deck ran its 258 rules on
+all 45 windows in 5,107 s of wall time on 6 threads, while rehearsal runs,
+CI and proofs shared the machine. No marker lies in a judged rule. The
+stock rules' markers are listed below against those of run drc-full-2 on
+the 1.0 top.
+
+=====================  ============  ============
+Stock rule             1.0 top       2.0 top
+=====================  ============  ============
+GATE.ACTIVE.S.4        1             0
+GATE.S.1               132           77
+LIG.LISD.S.7           188           648
+LIG.S.4-5              19,585        20,194
+M1.S.2                 20,625        21,244
+M4.S.3                 148           141
+M4.S.4                 118           107
+M4.S.5                 11,450        11,044
+M5.S.5                 3,340         3,188
+V0.S.1                 288           399
+V2.M3.AUX.2            27,957        27,957
+V4.M5.AUX.2            79,683        79,683
+V5.M6.AUX.2            68,214        63,205
+V6.M7.AUX.2            67,312        67,312
+V7.M8.AUX.2            69,972        69,972
+Total                  369,013       365,171
+=====================  ============  ============
+
+The check's closing line reads::
+
+    PASS drc-full: 0 markers in 0 judged rules, 365171 in 14 stock rules; 258 rules ran on 45 windows in 5107 s
+
+The grid's via array rules on V2, V4, V6 and V7 give the same counts as on
+the 1.0 top, since the grid is unchanged. The other counts follow the new
+placement and routing of the 2.0 top.
+
+``make drc-spare`` ran the same deck on the windows of the same GDS that
+the spare stage changed against the routed top: 10,447 boxes from
+``scripts/eco_windows.py`` touch 31 of the 45 windows, and each of those
+was checked whole. It found no marker in a judged rule and 285,740 markers
+in the 14 stock rules, in 5,889 s of wall time on 6 threads beside the
+clean release run, at commit ``ef69c7e``. The other 14 windows hold no
+change of the spare stage, and drc-full-3 above checked them on the same
+file.
+
+The windows that each rehearsal's metal-only build changed were checked
+with the same deck on the rehearsal's own GDS (``make drc-metal-a``,
+``make drc-metal-b``). The boxes come from ``scripts/eco_windows.py``
+against the released top's DEF, and each window that touches one is
+checked whole.
+
+==========  =======  ==========  ============  ==============  =========
+Rehearsal   Boxes    Windows     Judged        Stock markers   Wall time
+==========  =======  ==========  ============  ==============  =========
+a           344      1 of 45     0             9,911           1,589 s
+b           1,048    5 of 45     0             63,178          3,106 s
+==========  =======  ==========  ============  ==============  =========
+
+Both ran side by side on 3 threads each, beside rehearsal (b)'s whole run
+and, for (b), the start of the clean release run, at commit ``50e4bc9``. The tile's layout is unchanged since release 1.2. Its final
+GDS (SHA-256 ``a767a72304544d0df8ebd92974b754b910e627392cf37ac0743af2a836ccf1f2``)
+was compared with one built again from a clean checkout of ``v1.2``: the
+routed and spared DEFs are byte for byte equal, and KLayout finds the two
+GDS files equal in layout data, which differ only in the time stamps that
+the 1.2 stream wrote. The tile's DRC runs of releases 1.0 and 1.2
+(``make drc-spare-tile``) therefore stand.
