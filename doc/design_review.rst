@@ -232,7 +232,8 @@ S3    Coverage of 35 um and about 1%    Minor     Coverage sets the amount at ea
 S4    A CI bound of 60 minutes          Major     CI aims at 20 minutes; the        ``make ci`` timed
       contradicted the requirements'              routed base, the ECO stages and   from a clean clone
       20.                                         the routed proof move to          with an empty HOME
-                                                  ``make signoff``.                 (run release-1.2)
+                                                  ``make signoff``, and the parts   (runs release-1.2
+                                                  run side by side.                 and ci-21)
 S5    The tile had no frozen table,     Major     The tile's configuration          Tile whole run,
       so a spare stage that moved its             compares with the routed 1.0      frozen check
       cells would still pass.                     tile.

@@ -90,3 +90,4 @@ metal-b3,2026-12-25,kvt,sign-off (rehearsal b),43.2,0.0,6.5 (FF),0,0,13886,87c65
 drc-metal-a,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (9911 stock),-,50e4bc9 rehearsal a metal-only GDS; 1 window in 1589 s
 drc-metal-b,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (63178 stock),-,50e4bc9 rehearsal b metal-only GDS; 5 windows in 3106 s
 drc-spare-2,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (285740 stock),-,ef69c7e spare windows of the final GDS c0ce2c86; 31 windows in 5889 s on 6 threads
+release-2.1,2026-12-25,both,sign-off,129.4 and 41.1,0.0,7.4 (FF),0,0,13886,ef69c7e clean checkout make -j2 signoff --release 5748 s; rehearsals 5119 s; handoff 74 s; all SIGNOFF PASS
