@@ -12,7 +12,6 @@ include ci.mk
 include scripts/checks.mk
 include signoff.mk
 include handoff.mk
-include eco/eco.mk
 
 model:
 	$(MAKE) -C model/murphi

@@ -196,7 +196,7 @@ handoff-spares-bad: $(HANDOFF)/kvt_spares.csv
 # Whole-die DRC
 # ============================================================================
 
-.PHONY: drc-full drc-full-bad drc-spare-tile drc-spare drc-metal-a drc-metal-b
+.PHONY: drc-full drc-full-bad drc-spare-tile drc-spare
 
 drc-full: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/kvt \
@@ -215,17 +215,6 @@ drc-spare: $(TOP_SPARE)/6_final.gds scripts/handoff_drc.py scripts/eco_windows.p
 	python3 scripts/eco_windows.py $(TOP)/6_final.def $(TOP_SPARE)/6_final.def --boxes $(DRC_FULL)/spare/boxes.txt
 	python3 scripts/handoff_drc.py --gds $(TOP_SPARE)/6_final.gds --work $(DRC_FULL)/spare --only $(DRC_FULL)/spare/boxes.txt \
 	  --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
-
-# The windows that a rehearsal's metal-only build changed, against the
-# released top's layout, cut from the rehearsal's own GDS. The build is
-# read and never made here, so it is named by absolute path.
-drc-metal-a drc-metal-b: drc-metal-%: scripts/handoff_drc.py scripts/eco_windows.py
-	@test -s $(abspath $(TOP))/metal_$*/6_final.gds || { echo "drc-metal-$*: no metal-only build of rehearsal $*"; exit 1; }
-	@mkdir -p $(DRC_FULL)/metal_$*
-	python3 scripts/eco_windows.py $(TOP_SPARE)/6_final.def $(abspath $(TOP))/metal_$*/6_final.def \
-	  --boxes $(DRC_FULL)/metal_$*/boxes.txt
-	python3 scripts/handoff_drc.py --gds $(abspath $(TOP))/metal_$*/6_final.gds --work $(DRC_FULL)/metal_$* \
-	  --only $(DRC_FULL)/metal_$*/boxes.txt --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
 
 drc-full-bad:
 	@mkdir -p $(DRC_FULL)/bad

@@ -2,10 +2,10 @@
 # signoff.mk : every level to GDS, then sign-off and the own checks
 # ============================================================================
 
-.PHONY: signoff signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco power-sources
+.PHONY: signoff signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 power-sources
 
 # The own checks read the whole runs, so they follow them also under make -j
-signoff: signoff-tile signoff-tile-1100 signoff-top signoff-top-1100 signoff-eco
+signoff: signoff-tile signoff-tile-1100 signoff-top signoff-top-1100
 	$(MAKE) checks
 
 # ============================================================================
@@ -37,20 +37,3 @@ signoff-top: signoff-tile route spare-cells power-sources
 # A top run takes most of the machine's memory, so the two never overlap
 signoff-top-1100: signoff-tile-1100 route spare-cells power-sources | signoff-top
 	signoff run signoff/kvt_1100.toml $(SIGNOFF_FLAGS)
-
-# ============================================================================
-# The metal-only stage's refusal
-# ============================================================================
-
-signoff-eco: metal-eco-refused
-
-# ============================================================================
-# Rehearsals of the metal-only ECO flow, each a variant of the grade's
-# configuration, since the layout ships at 1.1 GHz; they never ship and stay
-# out of make signoff
-# ============================================================================
-
-.PHONY: signoff-rehearsals
-signoff-rehearsals: signoff-tile-1100 metal-eco-a metal-eco-b rehearsal-synth-a rehearsal-synth-b power-sources
-	signoff run signoff/kvt_1100.toml -D variant=rehearsal_a --out build/signoff/kvt_1100-rehearsal_a
-	signoff run signoff/kvt_1100.toml -D variant=rehearsal_b --out build/signoff/kvt_1100-rehearsal_b

@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.mk : rehearsals of the metal-only ECO on patched source copies
+# eco.mk : metal-only ECO stage and rehearsals of release 2.1
 # ============================================================================
+
+# These rules patch the top laid out for release 2.0, whose RTL the patches
+# and gate lists name, so the Makefile no longer includes them. They run at
+# the release 2.1 commit ef69c7e, where the Makefile includes this file.
 
 # Each eco/rehearsal_NAME.patch changes a copy of rtl, tb, model and
 # design.json under build/rehearsal/NAME. The released sources and layout
@@ -174,3 +178,109 @@ $(foreach name,$(REHEARSALS),$(eval $(call rehearsal_rules,$(name))))
 
 .PHONY: rehearsals
 rehearsals: $(addprefix rehearsal-,$(REHEARSALS))
+# ============================================================================
+# Metal-only ECO on the spared top
+# ============================================================================
+
+# A gate patch eco/rehearsal_NAME.gates is built from spares alone: no cell
+# is placed, moved or removed, and only the patched nets and the ties of the
+# spares used are routed again, among every other wire held.
+METAL_SCRIPTS = $(SETUP) flow/metal_eco.tcl flow/held_route.tcl flow/held_final.tcl flow/report.tcl \
+                scripts/held_nets.py
+
+$(TOP)/metal_%/metal.inputs: $(TOP_SPARE)/6_final.odb eco/rehearsal_%.gates $(METAL_SCRIPTS) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/metal_%/6_final.odb: $(TOP)/metal_%/metal.inputs
+	@mkdir -p $(@D)/held $(@D)/reports
+	$(SPARE_TILE_VIEWS) FLOW_BASE=$(TOP_SPARE) FLOW_PATCH=eco/rehearsal_$*.gates FLOW_LEVEL=kvt FLOW_BUILD=$(@D) \
+	  $(call PNR_RUN,flow/metal_eco.tcl) > $(@D)/metal_eco.log 2>&1 || (tail -20 $(@D)/metal_eco.log; exit 1)
+	$(LOG_CHECK) $(@D)/metal_eco.log
+	python3 scripts/held_nets.py hold --def $(@D)/6_patched.def --nets $(@D)/metal_eco_nets.txt --lef $(TECH_LEF) \
+	  --output $(@D)/held/scratch.def
+	$(SPARE_TILE_VIEWS) FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/held_route.tcl) \
+	  > $(@D)/held_route.log 2>&1 || (tail -20 $(@D)/held_route.log; exit 1)
+	python3 scripts/held_nets.py splice --def $(@D)/6_patched.def --nets $(@D)/metal_eco_nets.txt \
+	  --routed $(@D)/held/routed.def --output $(@D)/6_final.def
+	python3 scripts/held_nets.py compare --def $(TOP_SPARE)/6_final.def --routed $(@D)/6_final.def \
+	  --nets $(@D)/metal_eco_nets.txt --output $(@D)/reports/metal_eco_nets.txt
+	$(SPARE_TILE_VIEWS) FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/held_final.tcl) \
+	  > $(@D)/held_final.log 2>&1 || (tail -20 $(@D)/held_final.log; exit 1)
+	FLOW_CORNER=SS FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/report.tcl) > $(@D)/6_report.log 2>&1 \
+	  || (tail -20 $(@D)/6_report.log; exit 1)
+	FLOW_CORNER=FF FLOW_LEVEL=kvt FLOW_BUILD=$(@D) $(call PNR_RUN,flow/report.tcl) > $(@D)/6_report_hold.log 2>&1 \
+	  || (tail -20 $(@D)/6_report_hold.log; exit 1)
+	$(LOG_CHECK) $(@D)/6_report.log
+
+$(TOP)/metal_%/6_final.gds: $(TOP)/metal_%/6_final.odb $(TILE_SPARE)/6_final.gds flow/gds.py
+	$(call stream,$(@D)/6_final.def,$(TOP_SPARE_LEFS),$(CELL_GDS) $(TILE_SPARE)/6_final.gds)
+
+.PRECIOUS: $(TOP)/metal_%/metal.inputs $(TOP)/metal_%/6_final.odb
+
+.PHONY: metal-eco-a metal-eco-b metal-eco-refused
+metal-eco-a: $(TOP)/metal_a/6_final.gds
+metal-eco-b: $(TOP)/metal_b/6_final.gds
+
+# A gate that no cluster within the reach can serve must be refused by name
+metal-eco-refused: $(TOP_SPARE)/6_final.odb
+	@mkdir -p $(FLOW_OUT)/bad/metal_far
+	$(SPARE_TILE_VIEWS) FLOW_BASE=$(TOP_SPARE) FLOW_PATCH=tests/cases/metal_eco_far.gates FLOW_LEVEL=kvt \
+	  FLOW_BUILD=$(FLOW_OUT)/bad/metal_far $(call PNR_RUN,flow/metal_eco.tcl) > $(FLOW_OUT)/bad/metal_far/check.log 2>&1; \
+	  status=$$?; grep "metal eco: refused" $(FLOW_OUT)/bad/metal_far/check.log; \
+	  if [ $$status -eq 0 ]; then echo "metal-eco-refused: the far gate was built"; exit 1; fi; \
+	  grep -q "refused, no free spare nand within 35 um for gate far_gate" $(FLOW_OUT)/bad/metal_far/check.log \
+	    || { echo "metal-eco-refused: failed for another reason"; exit 1; }
+	@echo "metal-eco-refused: refused as expected"
+
+# Each rehearsal's spares used (red) and the wire segments that it changed
+# (blue) among the cells of the release
+.PHONY: metal-eco-pictures
+metal-eco-pictures: $(TOP)/metal_a/6_final.odb $(TOP)/metal_b/6_final.odb scripts/eco_windows.py scripts/eco_picture.py
+	for name in a b; do \
+	  python3 scripts/eco_windows.py $(TOP_SPARE)/6_final.def $(TOP)/metal_$$name/6_final.def \
+	    --boxes $(TOP)/metal_$$name/changed_boxes.txt || exit 1; \
+	  python3 scripts/eco_picture.py --def $(TOP)/metal_$$name/6_final.def --boxes $(TOP)/metal_$$name/changed_boxes.txt \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --png doc/images/kvt_metal_eco_$$name.png --scale 10 \
+	    --mark $$(awk '!/^#/ {print $$3}' $(TOP)/metal_$$name/reports/metal_eco_spares.txt) || exit 1; \
+	done
+
+
+# ============================================================================
+# The metal-only stage's refusal
+# ============================================================================
+
+signoff-eco: metal-eco-refused
+
+# ============================================================================
+# Rehearsals of the metal-only ECO flow, each a variant of the grade's
+# configuration, since the layout ships at 1.1 GHz; they never ship and stay
+# out of make signoff
+# ============================================================================
+
+.PHONY: signoff-rehearsals
+signoff-rehearsals: signoff-tile-1100 metal-eco-a metal-eco-b rehearsal-synth-a rehearsal-synth-b power-sources
+	signoff run signoff/kvt_1100.toml -D variant=rehearsal_a --out build/signoff/kvt_1100-rehearsal_a
+	signoff run signoff/kvt_1100.toml -D variant=rehearsal_b --out build/signoff/kvt_1100-rehearsal_b
+
+# The windows that a rehearsal's metal-only build changed, against the
+# released top's layout, cut from the rehearsal's own GDS. The build is
+# read and never made here, so it is named by absolute path.
+drc-metal-a drc-metal-b: drc-metal-%: scripts/handoff_drc.py scripts/eco_windows.py
+	@test -s $(abspath $(TOP))/metal_$*/6_final.gds || { echo "drc-metal-$*: no metal-only build of rehearsal $*"; exit 1; }
+	@mkdir -p $(DRC_FULL)/metal_$*
+	python3 scripts/eco_windows.py $(TOP_SPARE)/6_final.def $(abspath $(TOP))/metal_$*/6_final.def \
+	  --boxes $(DRC_FULL)/metal_$*/boxes.txt
+	python3 scripts/handoff_drc.py --gds $(abspath $(TOP))/metal_$*/6_final.gds --work $(DRC_FULL)/metal_$* \
+	  --only $(DRC_FULL)/metal_$*/boxes.txt --threads $(HANDOFF_THREADS) --commit $$(git rev-parse HEAD)
+
+
+# ============================================================================
+# Scan shift of rehearsal (b), whose spare register stays off the chains
+# ============================================================================
+
+.PHONY: scan-shift-rehearsal-b
+scan-shift-rehearsal-b: $(TOP)/metal_b/6_final.odb
+	python3 scripts/scan_shift.py --top kvt --netlist $(TOP)/metal_b/6_final.v --netlist $(TILE_SPARE)/6_final.v \
+	  --chains clk=7,ahb_hclk=1 --work $(CHECKS)/scan/rehearsal_b --simulator $(SIM_HOOK) \
+	  --functional-off-chain $$(awk '$$2 == "flop" {print $$3}' $(TOP)/metal_b/reports/metal_eco_spares.txt)

@@ -151,13 +151,3 @@ bench-bad:
 	  python3 scripts/bench_bad.py --case tests/cases/bench_$$case.sed --run $$run \
 	    --work $(CHECKS)/bench_bad/$$case --simulator $(SIM_HOOK) || status=1; \
 	done; exit $$status
-
-# ============================================================================
-# Scan shift of rehearsal (b), whose spare register stays off the chains
-# ============================================================================
-
-.PHONY: scan-shift-rehearsal-b
-scan-shift-rehearsal-b: $(TOP)/metal_b/6_final.odb
-	python3 scripts/scan_shift.py --top kvt --netlist $(TOP)/metal_b/6_final.v --netlist $(TILE_SPARE)/6_final.v \
-	  --chains clk=7,ahb_hclk=1 --work $(CHECKS)/scan/rehearsal_b --simulator $(SIM_HOOK) \
-	  --functional-off-chain $$(awk '$$2 == "flop" {print $$3}' $(TOP)/metal_b/reports/metal_eco_spares.txt)
