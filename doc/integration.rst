@@ -218,7 +218,8 @@ From edge 1 to one cycle after      ``cmd_ready`` is low
 edge R
 Reset sweep                         ``cmd_ready`` stays low for 256 cycles and
                                     then until the host-queue block has answered
-                                    the 16 stash reads
+                                    the 8 stash reads, one for each stash entry
+                                    (parameter STASH_ENTRIES, 8 to 32 accepted)
 End of the sweep                    ``cmd_ready`` rises, and STATUS bit 0 reads 1
 ==================================  ==============================================
 
@@ -266,7 +267,8 @@ latency of ``bio_`` and ``rsp_`` are unchanged.
 ------------------
 
 The drive holds 2 x 131,072 bucket rows of 16 bytes (4 MiB) for the two
-tables and one 16-byte page for each of the 16 stash entries in space 2.
+tables and one 16-byte page for each of the 8 stash entries in space 2
+(parameter STASH_ENTRIES, 8 to 32 accepted).
 Every extent that firmware hands to the block begins with an 80-byte key
 record (Poblano-KVT Interface Specification, section 3.5), and its value
 starts at byte 80. The extent sizes of each class are given in section 7.
@@ -322,8 +324,11 @@ for the extent in the response (``rsp_data`` bits 43:13), and the host-queue
 block writes it from byte 80 of the extent, leaving the key record in bytes 0
 to 79 unchanged. A store that ends with another status has taken no extent,
 and its payload is dropped. The payload write is an access to the extent and
-must complete before the host-queue block serves any VALUE_READ of the extent
-accepted after the store's response.
+must complete before the host-queue block serves any access to the extent
+accepted on ``bio_`` after the store's response. A delete or overwrite of the
+key can free the extent right after the store, and a later store then sends
+its RECORD_WRITE and VALUE_WRITE for the same extent, which a late payload
+write would overwrite.
 
 5.6 Reset
 ---------
@@ -337,7 +342,8 @@ At a core reset the host-queue block must do the following:
 * Count no beat on ``bio_``, ``rsp_`` or ``rfl_`` in the added cycle after the
   first edge at which ``rst_n`` is low. Valid and ready may both be high
   there, but no beat transfers at an edge at which ``rst_n`` is low.
-* Answer the 16 stash reads (BUCKET_READ of space 2, command tag 0) that the
+* Answer the 8 stash reads (BUCKET_READ of space 2, command tag 0), one for
+  each stash entry (parameter STASH_ENTRIES, 8 to 32 accepted), that the
   block issues after its 256 cycles of invalidation. ``rfl_ready`` is low
   during those cycles and high while the stash pages are read back, when every
   refill or record reply to a read sent before the reset is accepted and
@@ -449,8 +455,9 @@ The counters are read as core registers and are listed below.
 ===========  ======  =========================================================
 Register     Offset  Counts
 ===========  ======  =========================================================
-CMD_COUNT    0x040   Commands accepted
-HIT_COUNT    0x044   Retrieves found
+CMD_COUNT    0x040   Commands as they leave ingress, up to two behind those
+                     accepted on ``cmd_``
+HIT_COUNT    0x044   Retrieves answered OK, unconfirmed ones included
 MISS_COUNT   0x048   BUCKET_READs issued, the stash reads of the sweep included
 FULL_COUNT   0x04C   INDEX_FULL responses
 STASH_COUNT  0x050   Stash entries in use

@@ -167,7 +167,8 @@ Slot bits  Field       Meaning
 
 A stash entry is kept on the drive as one page of the stash space, with the
 entry's b0 in bits 76:60, its slot in bits 59:0 and bit 127 set while the entry
-is in use.
+is in use. The stash has 8 entries, set by the parameter STASH_ENTRIES (8 to
+32 accepted), so the drive keeps 8 stash pages.
 
 3.5 Extent layout and key record
 --------------------------------
@@ -204,7 +205,8 @@ Op         Outcome
 =========  =================================================================================
 store      Takes an extent of its size class at ingress. If the key is found (section 4.2),
            that entry's extent and length are replaced and the old extent is returned to its
-           free list. Otherwise the entry is inserted in a free slot of b0, then b1, else
+           free list. Otherwise the entry is inserted in the first free slot of b0, then of
+           b1 (slot 0 first), else
            through at most eight cuckoo moves, else into the stash. Every changed row is
            written to the drive, the key record with a RECORD_WRITE, and a value of 64
            bytes or less with a VALUE_WRITE. Status OK with the new extent. INDEX_FULL when
@@ -229,7 +231,8 @@ moves, which starts at b0 in table 0. At move i (1 to 8) the victim is slot
 victim's alternate bucket lies on a row that the insert already holds. The
 insert holds the rows of b0 in table 0, of b1 in table 1 and of every bucket
 on its path, a row being the bank and row bits 9:0 of a bucket in one table.
-The path ends at the first alternate bucket with a free slot. When both
+The path ends at the first alternate bucket with a free slot, and the moved
+entry takes that bucket's first free slot, slot 0 first. When both
 victims' alternates lie on held rows, or eight moves find no free slot, the
 entry goes to the stash, and with the stash full the store ends INDEX_FULL.
 The stash is therefore used only when this path holds no free slot within
@@ -246,6 +249,10 @@ of the same line that is held on ``rsp_``, which can last as long as
 ``rsp_ready`` stays low. The class
 list is read when the store leaves, and NO_EXTENT is given when it is empty
 then.
+
+A command takes one of the 64 command tags as it leaves ingress, and ingress
+accepts up to two more beats while no tag is free. Up to 66 one-beat commands
+can therefore be accepted on ``cmd_`` and not yet answered.
 
 An entry matches a key when it holds the key's fingerprint and is in bucket
 b0 of table 0, in bucket b1 of table 1, or in the stash with the key's b0. A
@@ -355,8 +362,9 @@ Record read and a cuckoo move  The move may come first. The command then acts on
                                that holds the confirmed extent, wherever the move put it
 Record reads of one command    Replies may arrive in any order and between bucket refills. Each
                                reply names the match it confirms
-Record read and extent reuse   An extent is reused only after the freeing command's response,
-                               and the host-queue block completes accesses to one extent in
+Record read and extent reuse   An extent is reused only after the freeing command's response
+                               is accepted on ``rsp_``, and the host-queue block completes
+                               accesses to one extent in
                                ``bio_`` order, so a record read returns the record of the entry
                                that was looked up, and a VALUE_READ ahead of a reused extent's
                                RECORD_WRITE returns the old record and value
@@ -364,7 +372,10 @@ Record reply and core reset    A reply to a read sent before a core reset is acc
                                dropped, during the sweep or after it. A read accepted before
                                the previous core reset is never answered
 Extent freed and reused        A freed extent can be given to a later store only after the
-                               freeing delete's or store's response
+                               freeing delete's or store's response is accepted on ``rsp_``.
+                               The host-queue block must write a bypassed payload before it
+                               serves any access to the extent accepted on ``bio_`` after the
+                               store's response
 Extent freed to a full list    The return waits until the list has space, and the extent is
                                never dropped
 Pushes and takes on one list   Each push appends its extent once, and each extent is given to
@@ -535,8 +546,11 @@ Offset     Name            Acc.  Domain  Function
 0x020      FREE_POP0-3     RO    core    Removes the head of list c and returns it in bits
                                          30:0, with bit 31 set when one was removed
 0x030      FREE_COUNT0-3   RO    core    Entries in list c (0 to 256)
-0x040      CMD_COUNT       RO    core    Commands accepted since core reset
-0x044      HIT_COUNT       RO    core    Retrieves found
+0x040      CMD_COUNT       RO    core    Commands that left ingress since core
+                                         reset, up to two behind those accepted
+                                         on ``cmd_``
+0x044      HIT_COUNT       RO    core    Retrieves answered OK, unconfirmed ones
+                                         included
 0x048      MISS_COUNT      RO    core    BUCKET_READs issued, stash reads included
 0x04C      FULL_COUNT      RO    core    INDEX_FULL responses
 0x050      STASH_COUNT     RO    core    Stash entries in use
@@ -574,7 +588,8 @@ Commands in flight at a core reset are dropped without a response.
 After ``rst_n`` is released the core runs its reset sweep. It invalidates every
 bucket row and value-cache tag in 256 cycles and then reads back the stash
 pages, with one BUCKET_READ of space 2 and command tag 0 for each stash
-entry. The sweep ends
+entry, 8 reads in this design (parameter STASH_ENTRIES, 8 to 32 accepted).
+The sweep ends
 when the last stash page is loaded. During the 256 cycles of invalidation
 ``rfl_ready`` is low. While the stash pages are read back, ``rfl_ready`` is
 high, and every ``rfl_`` message other than a stash refill (a refill or record

@@ -295,7 +295,8 @@ never the new extent beside the old.
 ---------
 
 The stash holds the entries of inserts that found no free slot within eight
-moves. It is a set of flop entries, 16 in this design, each holding the
+moves. It is a set of flop entries, 8 in this design (parameter
+STASH_ENTRIES, 8 to 32 accepted), each holding the
 entry's b0 and its slot. Each lookup searches the whole stash in R1, matching
 both b0 and the fingerprint, so the stash adds no cycle and the throughput
 does not depend on its size. Each stash change is written through to the drive
@@ -317,7 +318,9 @@ wrote it, tagged with that store's extent. The key half of line i is word 2i
 of each of the four data banks and the value half is word 2i+1. The tag macro
 holds two words for each line, the valid bit and the whole 31-bit extent start
 at word 2i and the key length at word 2i+1. The tag is valid only when the
-store's value is cached. Bytes past the key length and the value length are 0.
+store's value is cached. Bytes past the key length are 0, and value bytes
+past the value length are kept as received. The upper 32 bytes of a value of
+32 bytes or less are 0.
 
 The accesses of each user of the value cache are listed below.
 
@@ -359,7 +362,7 @@ already in use.
 When an extent is freed by a delete or an overwrite, or returned by a store
 that ends INDEX_FULL, the line at the owning key's index is invalidated if its
 tag holds that extent. A freed extent can be given to a later store only after
-the freeing command's response.
+the freeing command's response is accepted on ``rsp_``.
 
 The line compare costs the items listed below. The figures are counts of the
 RTL, and their cells are part of the totals in section 9.
@@ -780,7 +783,9 @@ rst_n alone         No command and no refill is accepted, and the sweep
                     core-register access ends with ERROR and a fabric-register
                     access completes with OKAY.
 ahb_hresetn alone   An AHB address phase is accepted. A fabric-register access
-                    completes with OKAY and no wait states. A core-register
+                    completes with OKAY and no wait states, except an access
+                    to STATUS, which takes 3 wait states while the
+                    core-ready synchronizer refills. A core-register
                     access completes after its crossing, with wait states
                     while the synchronizers refill. The core ports are not
                     affected.
@@ -1135,7 +1140,9 @@ and it does not change the throughput.
 
 The parked-key store holds a key of up to 64 bytes for each of the 64 command
 tags, 64 x 64 bytes in two 64x256 macros with one 32-byte half each. A command
-holds its tag from acceptance to response. At one command every two cycles, 64
+holds its tag from the time it leaves ingress until its response. Ingress
+accepts up to two more beats while no tag is free, so up to 66 one-beat
+commands can be accepted and unanswered. At one command every two cycles, 64
 tags cover 128 cycles of that time, so a stream of misses runs at the full
 rate while the refill round trip and the command's pipeline cycles stay within
 128 cycles. A slower drive lowers the rate through ``cmd_ready``.
