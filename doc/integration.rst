@@ -219,7 +219,7 @@ edge R
 Reset sweep                         ``cmd_ready`` stays low for 256 cycles and
                                     then until the host-queue block has answered
                                     the 8 stash reads, one for each stash entry
-                                    (parameter STASH_ENTRIES, 8 to 32 accepted)
+                                    (parameter STASH_ENTRIES, 8, 16 or 32)
 End of the sweep                    ``cmd_ready`` rises, and STATUS bit 0 reads 1
 ==================================  ==============================================
 
@@ -268,7 +268,7 @@ latency of ``bio_`` and ``rsp_`` are unchanged.
 
 The drive holds 2 x 131,072 bucket rows of 16 bytes (4 MiB) for the two
 tables and one 16-byte page for each of the 8 stash entries in space 2
-(parameter STASH_ENTRIES, 8 to 32 accepted).
+(parameter STASH_ENTRIES, 8, 16 or 32 accepted).
 Every extent that firmware hands to the block begins with an 80-byte key
 record (Poblano-KVT Interface Specification, section 3.5), and its value
 starts at byte 80. The extent sizes of each class are given in section 7.
@@ -343,7 +343,7 @@ At a core reset the host-queue block must do the following:
   first edge at which ``rst_n`` is low. Valid and ready may both be high
   there, but no beat transfers at an edge at which ``rst_n`` is low.
 * Answer the 8 stash reads (BUCKET_READ of space 2, command tag 0), one for
-  each stash entry (parameter STASH_ENTRIES, 8 to 32 accepted), that the
+  each stash entry (parameter STASH_ENTRIES, 8, 16 or 32 accepted), that the
   block issues after its 256 cycles of invalidation. ``rfl_ready`` is low
   during those cycles and high while the stash pages are read back, when every
   refill or record reply to a read sent before the reset is accepted and

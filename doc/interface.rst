@@ -588,7 +588,7 @@ Commands in flight at a core reset are dropped without a response.
 After ``rst_n`` is released the core runs its reset sweep. It invalidates every
 bucket row and value-cache tag in 256 cycles and then reads back the stash
 pages, with one BUCKET_READ of space 2 and command tag 0 for each stash
-entry, 8 reads in this design (parameter STASH_ENTRIES, 8 to 32 accepted).
+entry, 8 reads in this design (parameter STASH_ENTRIES, 8, 16 or 32 accepted).
 The sweep ends
 when the last stash page is loaded. During the 256 cycles of invalidation
 ``rfl_ready`` is low. While the stash pages are read back, ``rfl_ready`` is

@@ -296,7 +296,7 @@ never the new extent beside the old.
 
 The stash holds the entries of inserts that found no free slot within eight
 moves. It is a set of flop entries, 8 in this design (parameter
-STASH_ENTRIES, 8 to 32 accepted), each holding the
+STASH_ENTRIES, 8, 16 or 32 accepted), each holding the
 entry's b0 and its slot. Each lookup searches the whole stash in R1, matching
 both b0 and the fingerprint, so the stash adds no cycle and the throughput
 does not depend on its size. Each stash change is written through to the drive
@@ -385,7 +385,8 @@ Macro ports        One key-half read and one key-length read per retrieve, no
 
 The four free lists are FIFOs of 256 extents each. Two lists share each 256x64
 macro, with two extents in a word. Stores take extents, and deletes,
-overwrites and refused stores return them after their response. Firmware
+overwrites and refused stores return them once their response is accepted
+on ``rsp_``. Firmware
 pushes, pops and counts them over AHB. A return to a full list waits until
 firmware makes space and never drops the extent. A firmware push to a full
 list ends with an ERROR response.
@@ -1115,7 +1116,7 @@ After an SRAM read  1000 ps less 30 ps uncertainty and 240 ps   730 ps, less wir
 SRAM input hold     50 ps hold and 10 ps uncertainty, against   Few hold buffers
                     the 40 ps clock lead and the
                     clock-to-output of the driving register
-Stash               16 entries planned, 8 to 32 accepted,       The sizing parameter
+Stash               16 entries planned, 8, 16 or 32 accepted,   The sizing parameter
                     78 bits each
 Parked keys         64 tags of 64 bytes                         Two 64x256 macros
 Free lists          Two macros of 256 words, two extents a      1,024 extents, 256 a
