@@ -521,7 +521,9 @@ responses and their latency are those of release 1.2.
 
 The registers are 32 bits wide and are listed below. Registers marked core are
 in the core domain, and an access to them while the core is in reset or in its
-reset sweep ends with an ERROR response.
+reset sweep ends with an ERROR response. Outside the first cycles after a
+fabric reset (section 8), it ends within seven wait states, however long the
+reset lasts.
 
 =========  ==============  ====  ======  ============================================
 Offset     Name            Acc.  Domain  Function
@@ -529,7 +531,8 @@ Offset     Name            Acc.  Domain  Function
 0x000      ID              RO    fabric  0x4B565401
 0x004      SCRATCH         RW    fabric  Free for firmware, reset to 0
 0x008      STATUS          RO    fabric  Bit 0 core ready (out of reset and sweep),
-                                         bit 1 crossing busy
+                                         bit 1 crossing busy. Reads 0 during a core
+                                         reset and its sweep
 0x010      FREE_PUSH0-3    WO    core    Appends bits 30:0 as an extent to list c (offset
                                          0x010 + 4c). ERROR when the list is full
 0x020      FREE_POP0-3     RO    core    Removes the head of list c and returns it in bits

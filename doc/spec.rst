@@ -663,17 +663,28 @@ effects:
   and the counters read 0.
 * The reset epoch of the record reads flips, so replies to reads sent before
   the reset are accepted and dropped, during the stash reload or after it.
-* The fabric domain keeps running, and its registers keep their values. STATUS
-  bit 0 follows the core-ready flag through a synchronizer and reads 0 while
-  the core is in reset or in its sweep. A core-register access in that time
-  ends with an ERROR response.
-* A core-register access in progress at the reset completes with OKAY if the
-  core's acknowledge reached the fabric before the reset, and ends with ERROR
-  otherwise. The free lists and counters are cleared either way, so a cut
+* The fabric domain keeps running, and its registers keep their values. The
+  core reset clears the crossing's acknowledge register and the core-ready
+  flag at its first edge, and the fabric side sees both low through their
+  synchronizers at most 7.5 ns later (section 7.4). From then until the sweep
+  ends, STATUS reads 0 and a core-register access ends with an ERROR response
+  after two wait states, however long the reset lasts. An access whose
+  address phase comes earlier but after the fall of ``rst_n`` ends with ERROR
+  after at most seven wait states.
+* A core-register access in progress at the reset completes with OKAY and its
+  read data if the first register of the fabric's acknowledge synchronizer
+  took the acknowledge before the reset cleared it. An acknowledge given two
+  or more core cycles before the first edge at which ``rst_n`` is low is high
+  for at least 3.0 ns, longer than a fabric cycle, so it is always taken. A
+  later one is high for one or two core cycles and may be missed. An access
+  whose acknowledge was not taken ends with ERROR within 25 ns of the fall of
+  ``rst_n``. The free lists and counters are cleared either way, so a cut
   access leaves nothing behind.
 
 While the core is in reset or in its sweep, it neither acts on nor
-acknowledges a request from the fabric side.
+acknowledges a request from the fabric side. The fabric side drops a request
+that the reset cut within 20 ns of the fall of ``rst_n``, long before the
+sweep ends, so the core never acts on it.
 
 7.2 Fabric reset
 ----------------
@@ -697,9 +708,9 @@ with wait states.
 ---------------
 
 When both resets are low together, each domain clears as above and the
-handshake starts idle on both sides. The core runs its sweep after ``rst_n``
-rises. The two resets may be asserted and released in any order and may
-overlap by any amount.
+handshake starts idle on both sides from any power-up state. The core runs its
+sweep after ``rst_n`` rises. The two resets may be asserted and released in any
+order and may overlap by any amount.
 
 7.4 Minimum lengths
 -------------------

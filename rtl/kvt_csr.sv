@@ -157,8 +157,9 @@ module kvt_csr
           end
         end
 
-        // A core reset holds an acknowledge that was already given, so the
-        // slave waits a few cycles for it before it ends with ERROR.
+        // A core reset clears the acknowledge at the edge at which the ready
+        // flag falls, so an acknowledge that its synchronizer took before
+        // the reset shows before the abort count runs out.
         BUS_REQUEST: begin
           if (acknowledge_sync) begin
             cross_request_q <= 1'b0;
@@ -258,18 +259,17 @@ module kvt_csr
   logic        core_request_q;
 
   // The fabric holds the request fields steady while its request is high.
-  // A core reset keeps an acknowledge already given, so the fabric still
-  // completes that access with OKAY, and the acknowledge falls once the
-  // request is seen low after the reset.
+  // A request cut by a core reset is dropped by the fabric long before the
+  // sweep ends, so the core, which waits for its ready flag, never acts on it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_state_q   <= acknowledge_q ? CORE_ANSWER : CORE_IDLE;
+      core_state_q   <= CORE_IDLE;
       core_request_q <= 1'b0;
+      acknowledge_q  <= 1'b0;
     end else begin
       core_request_q <= 1'b0;
       case (core_state_q)
         CORE_IDLE: begin
-          acknowledge_q <= 1'b0;
           if (request_sync && core_ready) begin
             core_state_q   <= CORE_WAIT;
             core_request_q <= 1'b1;
