@@ -552,6 +552,26 @@ module kvt
   logic                    record_read_ready;
   logic [BIO_WIDTH-1:0]    record_read_command;
 
+  // A command finishes for its key when its response is accepted on rsp_,
+  // not when it is handed to egress. The accept comes from the east edge and
+  // is registered again here to keep that wire off the command table's
+  // compares. Ingress hands the tag out again two cycles after this finish at
+  // the earliest, so the finish still lands first.
+  logic                 finish_valid;
+  logic [TAG_WIDTH-1:0] finish_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_centre_n) begin
+      finish_valid <= 1'b0;
+    end else begin
+      finish_valid <= sent_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_tag <= sent_tag;
+  end
+
   kvt_cmd_table u_cmd_table (
     .clk                 (clk),
     .rst_n               (reset_centre_n),
@@ -581,8 +601,8 @@ module kvt
     .decision_action     (decision_action),
     .decision_space      (decision_space),
     .decision_bucket     (decision_bucket),
-    .finish_valid        (done_valid),
-    .finish_tag          (done_tag),
+    .finish_valid        (finish_valid),
+    .finish_tag          (finish_tag),
     .engine_idle         (engine_idle),
     .engine_locked       (engine_locked),
     .engine_return_valid (engine_return_valid),

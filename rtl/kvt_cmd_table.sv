@@ -42,7 +42,7 @@ module kvt_cmd_table
   input  logic                       decision_space,
   input  logic [BUCKET_WIDTH-1:0]    decision_bucket,
 
-  // Completion in the response stage, one cycle after it left R2
+  // Response accepted on rsp_
   input  logic                       finish_valid,
   input  logic [TAG_WIDTH-1:0]       finish_tag,
 
