@@ -472,6 +472,7 @@ module kvt
   logic                          refill_valid;
   logic [TAG_WIDTH-1:0]          refill_tag;
   logic                          refill_space;
+  logic [BUCKET_WIDTH-1:0]       refill_bucket;
   logic                          refill_locked;
   logic                          read_valid;
   logic                          read_ready;
@@ -551,6 +552,7 @@ module kvt
   logic                    record_read_valid;
   logic                    record_read_ready;
   logic [BIO_WIDTH-1:0]    record_read_command;
+  logic                    epoch;
 
   // A command finishes for its key when its response is accepted on rsp_,
   // not when it is handed to egress. The accept comes from the east edge and
@@ -618,6 +620,7 @@ module kvt
     .refill_valid        (refill_valid),
     .refill_tag          (refill_tag),
     .refill_space        (refill_space),
+    .refill_bucket       (refill_bucket),
     .refill_locked       (refill_locked),
     .read_valid          (read_valid),
     .read_ready          (read_ready),
@@ -751,6 +754,7 @@ module kvt
     .clk               (clk),
     .rst_n             (reset_centre_n),
     .update_next       (~slot_update),
+    .epoch             (epoch),
     .core_ready        (index_ready),
     .table0_upd_valid  (table0_upd_valid),
     .table0_upd_write  (table0_upd_write),
@@ -799,6 +803,7 @@ module kvt
     .refill_valid      (refill_valid),
     .refill_tag        (refill_tag),
     .refill_space      (refill_space),
+    .refill_bucket     (refill_bucket),
     .refill_locked     (refill_locked),
     .start_valid       (decision_engine),
     .start_tag         (decision_tag),
@@ -868,6 +873,7 @@ module kvt
   kvt_confirm #(.STASH(STASH_ENTRIES)) u_confirm (
     .clk                (clk),
     .rst_n              (reset_centre_n),
+    .epoch              (epoch),
     .start_valid        (confirm_start),
     .start_tag          (confirm_tag),
     .start_host_id      (confirm_host_id),
@@ -939,6 +945,7 @@ module kvt
     read_command[BIO_TAG_MSB:BIO_TAG_LSB]       = read_tag;
     read_command[BIO_SPACE_MSB:BIO_SPACE_LSB]   = {1'b0, read_space};
     read_command[BIO_BUCKET_MSB:BIO_BUCKET_LSB] = read_bucket;
+    read_command[BIO_EPOCH_BIT]                 = epoch;
   end
 
   assign read_pick_record  = record_read_valid & (~read_valid | read_prefer_record);

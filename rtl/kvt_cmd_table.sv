@@ -64,6 +64,7 @@ module kvt_cmd_table
   input  logic                       refill_valid,
   input  logic [TAG_WIDTH-1:0]       refill_tag,
   input  logic                       refill_space,
+  input  logic [BUCKET_WIDTH-1:0]    refill_bucket,
   input  logic                       refill_locked,
 
   // Bucket read to the block I/O port
@@ -291,6 +292,9 @@ module kvt_cmd_table
   assign search_bucket      = search_from_engine ? engine_miss_bucket : decision_bucket;
   assign search_tag         = search_from_engine ? engine_miss_tag : decision_tag;
 
+  // A refill matches its read by tag, space and bucket. An engine miss that
+  // has already seen its bucket's refill still issues a read, which can be
+  // outstanding when its command has ended and the tag is in use again.
   always_comb begin
     out_found    = 1'b0;
     out_index    = '0;
@@ -307,7 +311,8 @@ module kvt_cmd_table
         slot_found = 1'b1;
         slot_index = READ_INDEX'(r);
       end
-      if (read_busy[r] & (read_owner[r] == refill_tag) & (read_space_q[r] == refill_space)) begin
+      if (read_busy[r] & (read_owner[r] == refill_tag) & (read_space_q[r] == refill_space)
+          & (read_bucket_q[r] == refill_bucket)) begin
         refill_found = 1'b1;
         refill_index = READ_INDEX'(r);
       end

@@ -10,6 +10,7 @@ module kvt_confirm
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  output logic                                          epoch,
 
   // Retrieve with two or more matches left after the line check
   input  logic                                          start_valid,
@@ -81,7 +82,8 @@ module kvt_confirm
 
   // The epoch takes no reset, because it must differ across one. It flips
   // in the first cycle after each core reset. The if form turns an unknown
-  // start value into a known one in a four-state simulation.
+  // start value into a known one in a four-state simulation. Bucket reads
+  // carry it too.
   logic epoch_q;
   logic started_q;
 
@@ -102,6 +104,8 @@ module kvt_confirm
       end
     end
   end
+
+  assign epoch = epoch_q;
 
   // ==========================================================================
   // Retrieve entry

@@ -11,6 +11,7 @@ module kvt_displace
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          update_next,
+  input  logic                          epoch,
   output logic                          core_ready,
 
   // Tiles
@@ -73,6 +74,7 @@ module kvt_displace
   output logic                          refill_valid,
   output logic [TAG_WIDTH-1:0]          refill_tag,
   output logic                          refill_space,
+  output logic [BUCKET_WIDTH-1:0]       refill_bucket,
   output logic                          refill_locked,
 
   // Insert, overwrite or delete handed over in R2
@@ -223,6 +225,7 @@ module kvt_displace
   logic                    queue_record [REFILL_DEPTH];
   logic [2:0]              queue_beat   [REFILL_DEPTH];
   logic                    queue_epoch  [REFILL_DEPTH];
+  logic                    queue_current [REFILL_DEPTH];
   logic [1:0]              queue_count;
   logic                    queue_head;
   logic                    queue_tail;
@@ -241,6 +244,7 @@ module kvt_displace
   // verilator lint_on UNUSEDSIGNAL
   logic [ROW_WIDTH-1:0]     port_data;
   logic                     port_valid_next;
+  logic                     port_current;
 
   assign queue_push       = port_valid & (queue_count < 2'(REFILL_DEPTH));
   assign port_valid_next  = (rfl_valid & rfl_ready) | (port_valid & ~queue_push);
@@ -273,6 +277,11 @@ module kvt_displace
     end
   end
 
+  // The epoch is compared behind the port register and kept with the queue
+  // entry, so the head takes a register unless it comes from the port. The
+  // queue is empty at every epoch change.
+  assign port_current = (port_tag[RFL_EPOCH_BIT] == epoch);
+
   // Queue entries
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -283,6 +292,7 @@ module kvt_displace
       queue_record[queue_tail] <= port_tag[RFL_RECORD_BIT];
       queue_beat[queue_tail]   <= port_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
       queue_epoch[queue_tail]  <= port_tag[RFL_EPOCH_BIT];
+      queue_current[queue_tail] <= port_current;
     end
   end
 
@@ -299,6 +309,7 @@ module kvt_displace
   logic                    head_is_record;
   logic [2:0]              head_beat;
   logic                    head_epoch;
+  logic                    head_current;
   logic                    head_stash;
   logic                    head_table;
   logic                    head_record;
@@ -315,6 +326,7 @@ module kvt_displace
       head_is_record = port_tag[RFL_RECORD_BIT];
       head_beat      = port_tag[RFL_BEAT_MSB:RFL_BEAT_LSB];
       head_epoch     = port_tag[RFL_EPOCH_BIT];
+      head_current   = port_current;
     end else begin
       head_valid     = 1'b1;
       head_tag       = queue_tag[queue_head];
@@ -324,6 +336,7 @@ module kvt_displace
       head_is_record = queue_record[queue_head];
       head_beat      = queue_beat[queue_head];
       head_epoch     = queue_epoch[queue_head];
+      head_current   = queue_current[queue_head];
     end
   end
 
@@ -340,7 +353,9 @@ module kvt_displace
   assign record_beat_epoch  = head_epoch;
   assign record_beat_data   = head_data;
 
-  assign reload_load = head_stash & (mode != MODE_RUN);
+  // Only stash refills of the current epoch are loaded and counted, so the
+  // reload ends on the answers to its own reads
+  assign reload_load = head_stash & head_current & (mode != MODE_RUN);
 
   // ==========================================================================
   // Row-update path
@@ -399,7 +414,7 @@ module kvt_displace
   logic engine_owner_done;
   logic refill_owner_done;
 
-  assign refill_request    = head_table & (mode == MODE_RUN);
+  assign refill_request    = head_table & head_current & (mode == MODE_RUN);
   assign refill_turn       = refill_request & (~engine_request_valid | refill_priority);
   assign row_request_valid = refill_turn | engine_request_valid;
 
@@ -452,10 +467,11 @@ module kvt_displace
   assign engine_owner_done = row_done & ~refill_owner;
 
   // The queue head is popped once applied. Stash pages load straight into
-  // the stash, and anything else outside normal operation is dropped.
+  // the stash, and anything else outside normal operation is dropped, as is
+  // a refill of another epoch.
   assign queue_pop = head_stash
                    | (head_valid & ~head_record & (head_space == 2'd3))
-                   | (head_table & (mode != MODE_RUN))
+                   | (head_table & ((mode != MODE_RUN) | ~head_current))
                    | (head_record & ((mode != MODE_RUN) | record_beat_ready))
                    | refill_owner_done;
 
@@ -543,12 +559,13 @@ module kvt_displace
       refill_tag         <= head_tag;
       refill_space       <= head_space[0];
       refill_locked      <= row_done_locked;
-      refill_done_bucket <= head_bucket;
+      refill_bucket      <= head_bucket;
     end
   end
 
-  assign refill_done_valid = refill_valid;
-  assign refill_done_space = refill_space;
+  assign refill_done_valid  = refill_valid;
+  assign refill_done_space  = refill_space;
+  assign refill_done_bucket = refill_bucket;
 
   // ==========================================================================
   // Engine
@@ -1399,6 +1416,7 @@ module kvt_displace
       command[BIO_KIND_MSB:BIO_KIND_LSB]     = KIND_BUCKET_READ;
       command[BIO_SPACE_MSB:BIO_SPACE_LSB]   = SPACE_STASH;
       command[BIO_BUCKET_MSB:BIO_BUCKET_LSB] = BUCKET_WIDTH'(mode_count);
+      command[BIO_EPOCH_BIT]                 = epoch;
     end else begin
       command[BIO_KIND_MSB:BIO_KIND_LSB]     = KIND_BUCKET_WRITE;
       command[BIO_TAG_MSB:BIO_TAG_LSB]       = engine_tag;
