@@ -1367,7 +1367,7 @@ package kvt_model;
           if (message.space == SPACE_STASH && message.bucket >= STASH_MAX) begin
             fail($sformatf("%s: stash entry out of range", name));
           end
-          if (head[95:0] != '0) begin
+          if (head[94:0] != '0 || (message.kind == KIND_BUCKET_WRITE && head[95])) begin
             fail($sformatf("%s: unused bits 95:0 = %h", name, head[95:0]));
           end
           if (message.kind == KIND_BUCKET_READ && message.beats != 0) begin

@@ -1002,7 +1002,8 @@ module kvt_tb;
         end
         model.count_reads++;
         refill             = new();
-        refill.tag         = {1'b0, 6'(noisy ? random32() : 0), 6'(message.tag), 2'(message.space), message.bucket};
+        refill.tag         = {1'b0, 3'(noisy ? random32() : 0), message.epoch, 2'(noisy ? random32() : 0), 6'(message.tag),
+                              2'(message.space), message.bucket};
         refill.data        = model.read_page(message.space, message.bucket);
         refill.address     = address;
         refill.ready_cycle = cycle + random_range(refill_delay_min, refill_delay_max);
