@@ -341,7 +341,15 @@ At a core reset the host-queue block must do the following:
   block issues after its 256 cycles of invalidation. ``rfl_ready`` is low
   during those cycles and high while the stash pages are read back, when every
   refill or record reply to a read sent before the reset is accepted and
-  dropped. The block accepts no command until the stash reads are answered.
+  dropped. The block accepts no command until the stash reads of its current
+  reload are answered.
+* Return in ``rfl_tag`` bit 27 of each refill the epoch in bit 95 of the
+  BUCKET_READ that it answers, as for a record reply. A refill to a read
+  accepted before the reset may come at any time, during the sweep or after
+  it, and is accepted and dropped. A BUCKET_READ must be answered before the
+  second core reset after it was accepted, or not at all, so at each core
+  reset the host-queue block discards every BUCKET_READ that it accepted
+  before the previous core reset and has not answered.
 
 6. Network Side
 ===============

@@ -360,9 +360,12 @@ Record read and extent reuse   An extent is reused only after the freeing comman
                                ``bio_`` order, so a record read returns the record of the entry
                                that was looked up, and a VALUE_READ ahead of a reused extent's
                                RECORD_WRITE returns the old record and value
-Record reply and core reset    A reply to a read sent before a core reset is accepted and
-                               dropped, during the sweep or after it. A read accepted before
-                               the previous core reset is never answered
+Reply and core reset           A refill or record reply to a read sent before a core reset is
+                               accepted and dropped whenever it arrives, during the sweep or
+                               after it. A read accepted before the previous core reset is
+                               never answered
+Refill and waiting commands    A refill releases only the commands parked on its own read, which
+                               has its command tag, space and bucket
 Extent freed and reused        A freed extent can be given to a later store only after the
                                freeing delete's or store's response
 Extent freed to a full list    The return waits until the list has space, and the extent is
@@ -392,7 +395,7 @@ Bits       Field        Meaning
 103:99     entry        Slot (0 or 1) of a table space, or stash entry
                         (RECORD_READ)
 98:96      beats        Data beats that follow (0 to 5)
-95         epoch        Reset epoch (RECORD_READ)
+95         epoch        Reset epoch (BUCKET_READ and RECORD_READ)
 43:13      extent       Extent start block (value and record kinds)
 12:0       length       Value length in bytes (value kinds and RECORD_WRITE)
 =========  ===========  =====================================================
@@ -444,6 +447,7 @@ bucket never written).
 =========  ===========  =====================================================
 Bits       Field        Meaning
 =========  ===========  =====================================================
+27         epoch        As in the read
 24:19      cmd_tag      Command tag of the read
 18:17      space        As in the read
 16:0       bucket       As in the read
@@ -467,14 +471,14 @@ Bits       Field        Meaning
 =========  ===========  =====================================================
 
 Record replies and refills may arrive in any order, and so may the replies to
-one command's reads. The epoch of every RECORD_READ sent between two core
-resets is the same, and it differs from the epoch of the reads sent before the
-last core reset. A reply whose epoch differs from the current one is accepted
-and dropped. The epoch has one bit, so the host-queue block answers a
-RECORD_READ before the second core reset after the read was accepted, or
-never. A command's response is sent only after the replies to all of its
-record reads have been accepted, so a late reply never meets a later command
-with the same tag.
+one command's reads. The epoch of every BUCKET_READ and RECORD_READ sent
+between two core resets is the same, and it differs from the epoch of the
+reads sent before the last core reset. A refill or reply whose epoch differs
+from the current one is accepted and dropped. The epoch has one bit, so the
+host-queue block answers a BUCKET_READ or RECORD_READ before the second core
+reset after the read was accepted, or never. A command's response is sent
+only after the replies to all of its record reads have been accepted, so a
+late reply never meets a later command with the same tag.
 
 ``rfl_ready`` is a register of the block and never depends on ``rfl_valid``.
 The block holds up to three ``rfl_`` beats that it has not yet applied, two in
@@ -573,16 +577,16 @@ Commands in flight at a core reset are dropped without a response.
 
 After ``rst_n`` is released the core runs its reset sweep. It invalidates every
 bucket row and value-cache tag in 256 cycles and then reads back the stash
-pages, with one BUCKET_READ of space 2 and command tag 0 for each stash
-entry. The sweep ends
-when the last stash page is loaded. During the 256 cycles of invalidation
-``rfl_ready`` is low. While the stash pages are read back, ``rfl_ready`` is
-high, and every ``rfl_`` message other than a stash refill (a refill or record
-reply to a read sent before the reset) is accepted and dropped. During the
-whole sweep ``cmd_ready`` is low and STATUS bit 0 is 0. A core reset flips the
-epoch of the record reads (section 5). After
-a core reset the free lists are empty and the counters read 0, except
-MISS_COUNT, which counts the stash reads. The fabric
+pages, with one BUCKET_READ of space 2 and command tag 0 for each stash entry.
+The sweep ends when every stash page has been loaded from a refill of the
+current epoch. During the 256 cycles of invalidation ``rfl_ready`` is low.
+While the stash pages are read back, ``rfl_ready`` is high, and every refill
+or record reply to a read sent before the reset is accepted and dropped, a
+stash refill of a cut reload included. During the whole sweep ``cmd_ready`` is
+low and STATUS bit 0 is 0. A core reset flips the epoch of the bucket and
+record reads (section 5), so a refill to a read sent before the reset is also
+dropped after the sweep. After a core reset the free lists are empty and the
+counters read 0, except MISS_COUNT, which counts the stash reads. The fabric
 registers are not affected.
 
 A reset of the fabric domain alone clears the AHB slave, the fabric registers

@@ -206,7 +206,10 @@ another bucket. The command is then parked in the command table and a
 BUCKET_READ is issued. When the refill has been written into the row, the
 command is replayed from its parked key through the hasher and the lookup
 slot. A command whose bucket already has a read outstanding is parked behind
-that read and issues no second read. Refills may arrive in any order.
+that read and issues no second read. Refills may arrive in any order. A refill
+releases only the commands parked on its own read, which the command table
+finds by command tag, space and bucket, and a refill to a read sent before the
+last core reset is dropped (section 4.8).
 
 4.2 Order on one key
 --------------------
@@ -218,7 +221,8 @@ behind earlier unfinished stores and deletes with that pair. Each command
 therefore sees the effect of every earlier store and delete of its key and of
 none that came after it. Two retrieves of one key with no store or delete
 between them may complete in either order, because they return the same entry.
-Commands on different keys may complete in any order.
+Commands on different keys may complete in any order. A command counts as
+completed when the last beat of its response has been accepted on ``rsp_``.
 
 The wait of a store or delete behind an earlier retrieve is needed when the
 retrieve is parked on a refill. Without it, a delete that arrives behind the
@@ -301,7 +305,8 @@ both b0 and the fingerprint, so the stash adds no cycle and the throughput
 does not depend on its size. Each stash change is written through to the drive
 as a BUCKET_WRITE of the stash space, one page per entry. After the sweep that
 follows a core reset, the core reads all stash pages back and loads the
-entries marked in use before it accepts a command.
+entries marked in use. It accepts a command only when every page has been
+loaded from a refill of the current epoch (section 4.8).
 
 4.6 Value cache and extents
 ---------------------------
@@ -487,10 +492,13 @@ and its result (tag, table or stash, slot, equal) goes to the engine or to the
 retrieve entry, whichever waits under that tag. A command keeps its tag until
 every reply to its reads has arrived.
 
-The confirm unit keeps a reset epoch bit, which every RECORD_READ carries. The
-bit takes no reset and flips in the first cycle after each core reset. A reply
-whose epoch differs, or whose tag no waiting command holds, is accepted and
-dropped, and so is every record reply during the stash reload.
+The confirm unit keeps a reset epoch bit, which every BUCKET_READ and
+RECORD_READ carries. The bit takes no reset and flips in the first cycle after
+each core reset. A reply whose epoch differs, or whose tag no waiting command
+holds, is accepted and dropped, and so is every record reply during the stash
+reload. A refill whose epoch differs is accepted and dropped whenever it
+arrives. The refill queue compares the epoch behind its port register and
+keeps the result with each entry.
 
 The block I/O load of each kind of store is listed below in beats on ``bio_``.
 L is the value length, m the number of distinct matches and r the number of
@@ -661,8 +669,9 @@ effects:
 * The sweep after the reset marks all bucket rows and value-cache tags
   invalid, and the stash is reloaded from the drive. The free lists are empty
   and the counters read 0.
-* The reset epoch of the record reads flips, so replies to reads sent before
-  the reset are accepted and dropped, during the stash reload or after it.
+* The reset epoch of the bucket and record reads flips, so refills and replies
+  to reads sent before the reset are accepted and dropped, during the stash
+  reload or after it.
 * The fabric domain keeps running, and its registers keep their values. STATUS
   bit 0 follows the core-ready flag through a synchronizer and reads 0 while
   the core is in reset or in its sweep. A core-register access in that time
@@ -760,13 +769,14 @@ invalid, one row a cycle for 256 cycles. During the sweep all cycles are
 update slots. Both tiles write row r of all four banks at once (``upd_sweep``)
 and the value cache writes tag word r in the same cycle. The core then issues one
 BUCKET_READ of the stash space for each stash entry and loads the pages marked
-in use. The sweep ends when the last stash page is loaded.
+in use. Only refills of the current epoch are loaded and counted, and the sweep
+ends when every stash page has been loaded from one.
 
 While the sweep lasts, ``cmd_ready`` is low and STATUS bit 0 is 0. During the
 256 cycles of invalidation ``rfl_ready`` is low. While the stash pages are
-read back it is high, the stash refills are loaded, and every other ``rfl_``
-message, a refill or a record reply to a read sent before the reset, is
-accepted and dropped. The free lists are empty after the
+read back it is high, the stash refills of the current epoch are loaded, and
+every refill or record reply to a read sent before the reset is accepted and
+dropped. The free lists are empty after the
 reset, so stores end with NO_EXTENT until firmware has filled them.
 
 What the first cycle after each reset accepts is listed below.
