@@ -532,7 +532,7 @@ register, the stash, the chain locks and the backward moves. The model
 ``kvt_keycheck`` covers the full-key check against the drive, with two keys
 that share b0 and the fingerprint, record reads and writes, cuckoo moves
 during a key check, extents freed and reused, and core resets during record
-reads. Each counterexample they find becomes a testbench case.
+reads, bucket reads and the stash reload. Each counterexample they find becomes a testbench case.
 
 The message model found two faults in the rules as first planned, both fixed
 in sections 4.2 and 4.3. A store or delete could overtake an earlier retrieve

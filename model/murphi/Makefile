@@ -22,7 +22,7 @@ MODELS := kvt_messages kvt_pipeline kvt_keycheck
 # Each fault is a sed on a copy of one model that undoes one rule of the
 # findings. The check passes only when the verifier reports an error.
 FAULTS := order tag drive pending chain path refill \
-          epoch copies record replies moved extent every distinct line stale
+          epoch copies record replies moved extent every distinct line stale current
 
 order.model   := kvt_messages
 order.edit    := s/if command\[u\].op != Retrieve | command\[t\].op != Retrieve then/if command[u].op != Retrieve then/
@@ -59,6 +59,8 @@ distinct.model := kvt_keycheck
 distinct.edit  := s/other < location \& Holding/false \& Holding/
 stale.model    := kvt_keycheck
 stale.edit     := s/if mode = Sweeping | message.epoch != epoch then/if mode = Sweeping then/
+current.model  := kvt_keycheck
+current.edit   := s/^      if message.epoch != epoch then$$/      if false then/
 line.model     := kvt_keycheck
 line.edit      := s/line.extent = index\[location\].extent \& line.key = command\[t\].key;/line.extent = index[location].extent;/
 

@@ -21,9 +21,9 @@ type
   Key        : scalarset(2);
   Location   : 0..2;
   Op         : enum { Store, Retrieve, Delete };
-  Phase      : enum { Lookup, RecordWait, Update, Respond };
+  Phase      : enum { Lookup, ReadWait, RecordWait, Update, Respond };
   Check      : enum { Unread, Waiting, Holds, Other };
-  Kind       : enum { BucketWrite, RecordWrite, RecordRead, ValueRead };
+  Kind       : enum { BucketWrite, BucketRead, RecordWrite, RecordRead, ValueRead };
   Mode       : enum { Running, Sweeping };
   Position   : 0..QUEUE_DEPTH-1;
   QueueCount : 0..QUEUE_DEPTH;
@@ -77,6 +77,7 @@ type
     epoch     : boolean;
     confirmed : boolean;
     expect    : Found;
+    reload    : ResetCount;
   end;
 
 -- ============================================================================
@@ -86,11 +87,15 @@ type
 -- index is the block's view of the two buckets and the stash entry of K and
 -- J, disk the same slots on the drive after every accepted bucket write, and
 -- records the key record at the head of each extent. Queue entries below
--- accepted have been accepted on bio_.
+-- accepted have been accepted on bio_. The row of the table-0 slot is cached
+-- while row_cached is set, and is otherwise read from the drive. reload_sent marks
+-- the stash read of the sweep.
 var
   mode        : Mode;
   epoch       : boolean;
   resets      : ResetCount;
+  row_cached  : boolean;
+  reload_sent : boolean;
   command     : array [Tag] of Command;
   index       : array [Location] of Entry;
   disk        : array [Location] of Entry;
@@ -116,6 +121,17 @@ procedure ClearCommand(t : Tag);
 begin
   undefine command[t];
   command[t].busy := false;
+end;
+
+function SameEntry(first : Entry; second : Entry) : boolean;
+begin
+  if first.present != second.present then
+    return false;
+  endif;
+  if !first.present then
+    return true;
+  endif;
+  return first.extent = second.extent & first.owner = second.owner;
 end;
 
 procedure ClearLine();
@@ -265,6 +281,35 @@ begin
   Push(message);
 end;
 
+-- reload keeps the reset count for the checks only, since the block sees the
+-- epoch alone
+procedure SendBucketRead(t : Tag);
+var
+  message : Message;
+begin
+  undefine message;
+  message.kind := BucketRead;
+  message.engine := false;
+  message.tag := t;
+  message.location := 0;
+  message.epoch := epoch;
+  message.reload := resets;
+  Push(message);
+end;
+
+procedure SendStashRead();
+var
+  message : Message;
+begin
+  undefine message;
+  message.kind := BucketRead;
+  message.engine := true;
+  message.location := STASH;
+  message.epoch := epoch;
+  message.reload := resets;
+  Push(message);
+end;
+
 -- The owner rides along so that the reply can be checked against the entry
 -- that was looked up.
 procedure SendRecordRead(t : Tag; location : Location);
@@ -302,9 +347,12 @@ end;
 
 function FirstForExtent(position : Position) : boolean;
 begin
+  if queue[position].kind = BucketRead then
+    return true;
+  endif;
   for earlier : Position do
     if earlier < position then
-      if queue[earlier].kind != BucketWrite then
+      if queue[earlier].kind != BucketWrite & queue[earlier].kind != BucketRead then
         if queue[earlier].extent = queue[position].extent then
           return false;
         endif;
@@ -568,7 +616,10 @@ ruleset t : Tag do
     command[t].busy & command[t].phase = Lookup & Room(3)
   ==>
   begin
-    if command[t].op = Retrieve then
+    if !row_cached then
+      SendBucketRead(t);
+      command[t].phase := ReadWait;
+    elsif command[t].op = Retrieve then
       LookupRetrieve(t);
     else
       LookupChange(t);
@@ -626,6 +677,7 @@ end;
 ruleset origin : Location; destination : Location do
   rule "cuckoo move"
     mode = Running & origin != STASH & origin != destination & index[origin].present & !index[destination].present & Room(2)
+    & (row_cached | (origin != 0 & destination != 0))
   ==>
   begin
     index[destination] := index[origin];
@@ -636,9 +688,50 @@ ruleset origin : Location; destination : Location do
 end;
 
 -- ============================================================================
+-- Sweep
+-- ============================================================================
+
+-- The stash entry is loaded from its refill, and the table slots are read
+-- from the drive when a lookup needs them. Firmware refills the free lists
+-- with every extent that no entry on the drive holds.
+procedure EndSweep(stash : Entry);
+begin
+  index := disk;
+  index[STASH] := stash;
+  row_cached := false;
+  for extent : Extent do
+    free[extent] := true;
+    for location : Location do
+      if index[location].present & index[location].extent = extent then
+        free[extent] := false;
+      endif;
+    endfor;
+  endfor;
+  mode := Running;
+end;
+
+rule "stash read"
+  mode = Sweeping & !reload_sent & Room(1)
+==>
+begin
+  SendStashRead();
+  reload_sent := true;
+end;
+
+-- A refill of another bucket of the row replaces the table-0 slot's row.
+rule "row replaced"
+  mode = Running & row_cached & forall t : Tag do !command[t].busy end
+==>
+begin
+  row_cached := false;
+end;
+
+-- ============================================================================
 -- Host-queue block
 -- ============================================================================
 
+-- A bucket read returns the slot as it stands when the read is accepted,
+-- since accesses to one bucket complete in bio_ order.
 rule "bio accepts"
   accepted < queue_count
 ==>
@@ -647,6 +740,9 @@ begin
     disk[queue[accepted].location] := queue[accepted].entry;
     Remove(accepted);
   else
+    if queue[accepted].kind = BucketRead then
+      queue[accepted].entry := disk[queue[accepted].location];
+    endif;
     accepted := accepted + 1;
   endif;
 end;
@@ -664,7 +760,9 @@ ruleset position : Position do
     message := queue[position];
     Remove(position);
     accepted := accepted - 1;
-    stored := records[message.extent];
+    if message.kind != BucketRead then
+      stored := records[message.extent];
+    endif;
 
     switch message.kind
     case RecordWrite:
@@ -708,6 +806,29 @@ ruleset position : Position do
         endif;
       endif;
 
+    case BucketRead:
+      if message.epoch != epoch then
+        -- accepted and dropped
+      elsif message.location = STASH then
+        if mode = Sweeping then
+          assert message.reload = resets "sweep ends on a stash refill of a cut reload";
+          EndSweep(message.entry);
+        endif;
+      elsif mode = Running then
+        t := message.tag;
+        if !command[t].busy then
+          error "refill for an idle command tag";
+        elsif command[t].phase != ReadWait then
+          error "refill for a command that waits for no read";
+        else
+          if !row_cached then
+            assert SameEntry(message.entry, index[0]) "refill writes a row older than the index";
+            row_cached := true;
+          endif;
+          command[t].phase := Lookup;
+        endif;
+      endif;
+
     else
       error "bucket write completed after its acceptance";
     endswitch;
@@ -720,9 +841,10 @@ end;
 
 -- Unaccepted messages are cut, accepted ones are completed. The host-queue
 -- block discards reads from before the previous reset, since a one-bit epoch
--- would take their replies for current ones.
+-- would take their replies for current ones. A reset may also cut the stash
+-- reload of the sweep before it.
 rule "core reset"
-  mode = Running & resets < RESET_BUDGET
+  resets < RESET_BUDGET
 ==>
 var
   position : QueueCount;
@@ -736,7 +858,8 @@ begin
   endwhile;
   position := 0;
   while position < queue_count do
-    if queue[position].kind = RecordRead & queue[position].epoch != epoch then
+    if queue[position].kind = RecordRead & queue[position].epoch != epoch
+       | queue[position].kind = BucketRead & queue[position].epoch != epoch then
       Remove(position);
       accepted := accepted - 1;
     else
@@ -747,29 +870,12 @@ begin
   epoch := !epoch;
   resets := resets + 1;
   mode := Sweeping;
+  reload_sent := false;
   undefine index;
   ClearLine();
   for extent : Extent do
     free[extent] := false;
   endfor;
-end;
-
--- Rows are read back from the drive, and firmware refills the free lists
--- with every extent that no entry on the drive holds.
-rule "sweep ends"
-  mode = Sweeping
-==>
-begin
-  index := disk;
-  for extent : Extent do
-    free[extent] := true;
-    for location : Location do
-      if disk[location].present & disk[location].extent = extent then
-        free[extent] := false;
-      endif;
-    endfor;
-  endfor;
-  mode := Running;
 end;
 
 -- ============================================================================
@@ -781,6 +887,8 @@ begin
   mode := Running;
   epoch := false;
   resets := 0;
+  row_cached := true;
+  reload_sent := false;
   for t : Tag do
     ClearCommand(t);
   endfor;
