@@ -347,7 +347,15 @@ At a core reset the host-queue block must do the following:
   block issues after its 256 cycles of invalidation. ``rfl_ready`` is low
   during those cycles and high while the stash pages are read back, when every
   refill or record reply to a read sent before the reset is accepted and
-  dropped. The block accepts no command until the stash reads are answered.
+  dropped. The block accepts no command until the stash reads of its current
+  reload are answered.
+* Return in ``rfl_tag`` bit 27 of each refill the epoch in bit 95 of the
+  BUCKET_READ that it answers, as for a record reply. A refill to a read
+  accepted before the reset may come at any time, during the sweep or after
+  it, and is accepted and dropped. A BUCKET_READ must be answered before the
+  second core reset after it was accepted, or not at all, so at each core
+  reset the host-queue block discards every BUCKET_READ that it accepted
+  before the previous core reset and has not answered.
 
 6. Network Side
 ===============
@@ -468,8 +476,9 @@ MISS_COUNT, which counts the stash reads of the sweep. A fabric reset clears
 the AHB slave and the fabric registers (SCRATCH reads 0) and leaves the core
 registers as they are. Core-register accesses end with ERROR while the core
 is in reset or in its sweep, and a core-register access in progress at a core
-reset completes with OKAY only if the core acknowledged it before the reset
-(Poblano-KVT Interface Specification, section 8).
+reset completes with OKAY only if the core's acknowledge reached the fabric
+side before the reset cleared it (Poblano-KVT Interface Specification,
+section 8).
 
 8. Power
 ========
