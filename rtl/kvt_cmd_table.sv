@@ -292,9 +292,7 @@ module kvt_cmd_table
   assign search_bucket      = search_from_engine ? engine_miss_bucket : decision_bucket;
   assign search_tag         = search_from_engine ? engine_miss_tag : decision_tag;
 
-  // A refill matches its read by tag, space and bucket. An engine miss that
-  // has already seen its bucket's refill still issues a read, which can be
-  // outstanding when its command has ended and the tag is in use again.
+  // A refill matches its read by tag, space and bucket
   always_comb begin
     out_found    = 1'b0;
     out_index    = '0;

@@ -611,7 +611,6 @@ module kvt_displace
   logic [FP_WIDTH-1:0]      current_fp   [2];
   logic                     pick;
   logic                     row_issued;
-  logic                     refill_seen;
   logic                     home_miss;
   logic                     insert_table;
   logic [STASH-1:0]         stash_todo;
@@ -1085,7 +1084,6 @@ module kvt_displace
       return_valid  <= 1'b0;
       pick         <= 1'b0;
       stash_todo   <= '0;
-      refill_seen  <= 1'b0;
     end else begin
       return_valid <= 1'b0;
       if (engine_request_valid & row_request_ready & ~refill_turn) begin
@@ -1108,7 +1106,6 @@ module kvt_displace
           end
         end
         ENGINE_HOME_DECIDE: begin
-          refill_seen <= 1'b0;
           if (!(&row_done_hit)) begin
             engine_state <= ENGINE_CHAIN_MISS;
           end else if ((engine_op == OP_RETRIEVE) | (engine_op == OP_LIST)) begin
@@ -1167,7 +1164,6 @@ module kvt_displace
           end
         end
         ENGINE_CHAIN_CHECK: begin
-          refill_seen <= 1'b0;
           if (!chain_hit) begin
             engine_state <= ENGINE_CHAIN_MISS;
           end else if (chain_free) begin
@@ -1178,16 +1174,15 @@ module kvt_displace
             engine_state <= ENGINE_CHAIN_PICK;
           end
         end
+        // A refill of the bucket ends the miss before its read is taken,
+        // so the engine never leaves a read outstanding that it does not
+        // wait for. In the refill's cycle its read is still outstanding, so
+        // the search finds it and issues no read.
         ENGINE_CHAIN_MISS: begin
           if (chain_refill) begin
-            refill_seen <= 1'b1;
-          end
-          if (miss_ready) begin
-            if (refill_seen | chain_refill) begin
-              engine_state <= home_miss ? ENGINE_HOME_READ : ENGINE_CHAIN_READ;
-            end else begin
-              engine_state <= ENGINE_CHAIN_WAIT;
-            end
+            engine_state <= home_miss ? ENGINE_HOME_READ : ENGINE_CHAIN_READ;
+          end else if (miss_ready) begin
+            engine_state <= ENGINE_CHAIN_WAIT;
           end
         end
         ENGINE_CHAIN_WAIT: begin

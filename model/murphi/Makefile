@@ -22,7 +22,8 @@ MODELS := kvt_messages kvt_pipeline kvt_keycheck
 # Each fault is a sed on a copy of one model that undoes one rule of the
 # findings. The check passes only when the verifier reports an error.
 FAULTS := order tag drive pending chain path refill \
-          epoch copies record replies moved extent every distinct line stale current
+          epoch copies record replies moved extent every distinct line stale current \
+          withdraw
 
 order.model   := kvt_messages
 order.edit    := s/if command\[u\].op != Retrieve | command\[t\].op != Retrieve then/if command[u].op != Retrieve then/
@@ -38,6 +39,8 @@ path.model    := kvt_pipeline
 path.edit     := s/if Held(target) then/if false then/
 refill.model  := kvt_pipeline
 refill.edit   := s/elsif refill_count > 0 then/elsif refill_count > 0 \& !Held(refill[0].bucket) then/
+withdraw.model := kvt_pipeline
+withdraw.edit  := s/^    if engine.phase = AlternateRequest & engine.target = bucket then$$/&\n      RequestRead(bucket);/
 
 # Two edits move a statement: the first deletes it, the second puts it back
 # after a later line.

@@ -19,7 +19,7 @@ type
   Op           : enum { Retrieve, Delete, Store };
   Status       : enum { Idle, Probing, RefillWait, InsertWait, Ready, UpdateWait, Updating, Inserting };
   Purpose      : enum { PairRead, AlternateRead, MoveStep, ClearStep };
-  EnginePhase  : enum { EngineIdle, PairWait, Reading, Choose, AlternateWait, AlternatePage, Moving };
+  EnginePhase  : enum { EngineIdle, PairWait, Reading, Choose, AlternateWait, AlternateRequest, AlternatePage, Moving };
   Path         : enum { Direct0, Direct1, Move0, Move1, Stash0, Stash1, NewToStash };
   PendingIndex : 0..PENDING_ENTRIES-1;
   PendingCount : 0..PENDING_ENTRIES;
@@ -99,6 +99,7 @@ var
   command       : array [Entry] of Command;
   outstanding   : array [Bucket] of boolean;
   reading       : array [Bucket] of boolean;
+  answer        : array [Bucket] of Entry;
   refill        : array [RefillIndex] of Refill;
   refill_count  : RefillCount;
   stored        : array [Entry] of boolean;
@@ -242,11 +243,14 @@ begin
   return pending_count;
 end;
 
+-- A read answers with its bucket as it stood when the read was sent, since
+-- the drive completes accesses to one bucket in their order.
 procedure RequestRead(bucket : Bucket);
 begin
   if !outstanding[bucket] then
     outstanding[bucket] := true;
     reading[bucket] := true;
+    answer[bucket] := drive[bucket];
   endif;
 end;
 
@@ -467,8 +471,7 @@ begin
       if Cached(target) then
         engine.phase := AlternateWait;
       else
-        RequestRead(target);
-        engine.phase := AlternatePage;
+        engine.phase := AlternateRequest;
       endif;
     endif;
   endswitch;
@@ -568,6 +571,10 @@ begin
     AddPending(RowOf(bucket), content);
     WakeRefill(bucket, false);
     if engine.phase = AlternatePage & engine.target = bucket then
+      engine.phase := AlternateWait;
+    endif;
+    -- A read not yet taken is withdrawn
+    if engine.phase = AlternateRequest & engine.target = bucket then
       engine.phase := AlternateWait;
     endif;
   endif;
@@ -790,6 +797,16 @@ begin
   EndInsert();
 end;
 
+-- The command table takes the engine's read in any later cycle, since the
+-- reads of R2 misses go first
+rule "engine read taken"
+  engine.phase = AlternateRequest
+==>
+begin
+  RequestRead(engine.target);
+  engine.phase := AlternatePage;
+end;
+
 ruleset bucket : Bucket do
   rule "drive returns a bucket"
     reading[bucket] & refill_count < REFILL_DEPTH
@@ -797,7 +814,8 @@ ruleset bucket : Bucket do
   begin
     reading[bucket] := false;
     refill[refill_count].bucket := bucket;
-    refill[refill_count].entry := drive[bucket];
+    refill[refill_count].entry := answer[bucket];
+    undefine answer[bucket];
     refill_count := refill_count + 1;
   end;
 end;
@@ -848,6 +866,7 @@ begin
     outstanding[bucket] := false;
     reading[bucket] := false;
   endfor;
+  undefine answer;
   undefine refill;
   refill_count := 0;
   budget := COMMAND_BUDGET;
