@@ -21,7 +21,7 @@ MODELS := kvt_messages kvt_pipeline kvt_keycheck
 
 # Each fault is a sed on a copy of one model that undoes one rule of the
 # findings. The check passes only when the verifier reports an error.
-FAULTS := order tag drive pending chain path refill \
+FAULTS := order tag drive pending chain path refill guard \
           epoch copies record replies moved extent every distinct line stale
 
 order.model   := kvt_messages
@@ -38,6 +38,8 @@ path.model    := kvt_pipeline
 path.edit     := s/if Held(target) then/if false then/
 refill.model  := kvt_pipeline
 refill.edit   := s/elsif refill_count > 0 then/elsif refill_count > 0 \& !Held(refill[0].bucket) then/
+guard.model   := kvt_pipeline
+guard.edit    := s/elsif Guarded(bucket) then/elsif false then/
 
 # Two edits move a statement: the first deletes it, the second puts it back
 # after a later line.

@@ -60,6 +60,7 @@ type
     status : Status;
     op     : Op;
     bucket : Bucket;
+    missed : boolean;
   end;
 
   Refill : record
@@ -103,6 +104,8 @@ var
   refill_count  : RefillCount;
   stored        : array [Entry] of boolean;
   budget        : Budget;
+  guarded       : Entry;
+  guard_fresh   : boolean;
 
 -- ============================================================================
 -- Index geometry
@@ -190,6 +193,19 @@ begin
   return engine.phase != EngineIdle & engine.held[RowOf(bucket)] & engine.holder[RowOf(bucket)] = bucket;
 end;
 
+-- The rows of the guarded retrieve take no refill of another bucket, except
+-- a chain bucket that the engine pages in.
+function Guarded(bucket : Bucket) : boolean;
+var
+  other : Bucket;
+begin
+  if guarded = Empty then
+    return false;
+  endif;
+  other := BucketOf(guarded, TableOf(bucket));
+  return RowOf(other) = RowOf(bucket) & other != bucket & !OnChain(bucket);
+end;
+
 -- ============================================================================
 -- Tables
 -- ============================================================================
@@ -260,21 +276,36 @@ begin
   command[key].status := Idle;
 end;
 
-procedure WakeRefill(bucket : Bucket; dropped : boolean);
+procedure WakeRefill(bucket : Bucket; locked : boolean; written : boolean);
 begin
   for key : Entry do
     if key != Empty then
-      if command[key].status = RefillWait then
-        if BucketOf(key, 0) = bucket | BucketOf(key, 1) = bucket then
-          if dropped then
-            command[key].status := InsertWait;
-          elsif !outstanding[BucketOf(key, 0)] & !outstanding[BucketOf(key, 1)] then
-            command[key].status := Ready;
-          endif;
+      if command[key].status = RefillWait & command[key].bucket = bucket then
+        if locked then
+          command[key].status := InsertWait;
+        else
+          command[key].status := Ready;
+        endif;
+        if key = guarded then
+          guard_fresh := written;
+        else
+          undefine command[key].bucket;
         endif;
       endif;
     endif;
   endfor;
+end;
+
+-- A refill written for the guarded retrieve is never replaced before its
+-- lookup
+procedure ReplaceRow(bucket : Bucket);
+var
+  awaited : Bucket;
+begin
+  if guard_fresh then
+    awaited := command[guarded].bucket;
+    assert RowOf(awaited) != RowOf(bucket) | awaited = bucket "guarded retrieve loses its refilled row";
+  endif;
 end;
 
 procedure EndInsert();
@@ -328,6 +359,9 @@ begin
   found := false;
   missing := false;
   located := false;
+  if key = guarded then
+    guard_fresh := false;
+  endif;
 
   for table : Table do
     bucket := BucketOf(key, table);
@@ -340,23 +374,28 @@ begin
           where := bucket;
         endif;
       endif;
-    else
+    elsif !missing then
       missing := true;
+      command[key].bucket := bucket;
     endif;
   endfor;
   if probe.stash = key | engine.register = key then
     found := true;
   endif;
 
-  if !found & missing then
-    for table : Table do
-      bucket := BucketOf(key, table);
-      if !Holds(Merged(RowOf(bucket), probe.rows[table]), bucket) then
-        RequestRead(bucket);
-      endif;
-    endfor;
+  -- A miss reads one bucket, b0 unless table 0 hit. A retrieve that misses
+  -- again takes the guard when it is free.
+  if missing then
+    if command[key].op = Retrieve & command[key].missed & guarded = Empty then
+      guarded := key;
+    endif;
+    command[key].missed := command[key].op = Retrieve;
+    RequestRead(command[key].bucket);
     command[key].status := RefillWait;
     return;
+  endif;
+  if guarded = key then
+    guarded := Empty;
   endif;
 
   switch command[key].op
@@ -563,10 +602,13 @@ begin
   -- A refill for a row that the insert holds for another bucket is dropped,
   -- and its commands look up again once the insert has ended.
   if Held(bucket) then
-    WakeRefill(bucket, true);
+    WakeRefill(bucket, true, false);
+  elsif Guarded(bucket) then
+    WakeRefill(bucket, false, false);
   else
+    ReplaceRow(bucket);
     AddPending(RowOf(bucket), content);
-    WakeRefill(bucket, false);
+    WakeRefill(bucket, false, true);
     if engine.phase = AlternatePage & engine.target = bucket then
       engine.phase := AlternateWait;
     endif;
@@ -754,6 +796,7 @@ ruleset key : Entry; op : Op do
   begin
     budget := budget - 1;
     command[key].op := op;
+    command[key].missed := false;
     Cycle(key);
   end;
 end;
@@ -851,6 +894,8 @@ begin
   undefine refill;
   refill_count := 0;
   budget := COMMAND_BUDGET;
+  guarded := Empty;
+  guard_fresh := false;
 end;
 
 -- ============================================================================
