@@ -455,6 +455,9 @@ module kvt
   logic [VALUE_LEN_WIDTH-1:0]    decision_value_len;
   logic [HOST_ID_WIDTH-1:0]      decision_host_id;
   logic [KEY_LEN_WIDTH-1:0]      decision_key_len;
+  logic                          guard_valid;
+  logic [BUCKET_WIDTH-1:0]       guard_b0;
+  logic [BUCKET_WIDTH-1:0]       guard_b1;
   logic                          count_hit;
   logic                          count_full;
   logic                          engine_idle;
@@ -672,6 +675,9 @@ module kvt
     .decision_value_len      (decision_value_len),
     .decision_host_id        (decision_host_id),
     .decision_key_len        (decision_key_len),
+    .guard_valid             (guard_valid),
+    .guard_b0                (guard_b0),
+    .guard_b1                (guard_b1),
     .stash_write_valid       (stash_write_valid),
     .stash_write_index       (stash_write_index),
     .stash_write_used        (stash_write_used),
@@ -791,6 +797,9 @@ module kvt
     .start_value_len   (decision_value_len),
     .start_host_id     (decision_host_id),
     .start_key_len     (decision_key_len),
+    .guard_valid       (guard_valid),
+    .guard_b0          (guard_b0),
+    .guard_b1          (guard_b1),
     .decision_valid    (decision_valid),
     .decision_tag      (decision_tag),
     .engine_idle       (engine_idle),

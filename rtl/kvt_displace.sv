@@ -94,6 +94,11 @@ module kvt_displace
   output logic                          return_valid,
   output logic [TAG_WIDTH-1:0]          return_tag,
 
+  // Rows of the guarded retrieve
+  input  logic                          guard_valid,
+  input  logic [BUCKET_WIDTH-1:0]       guard_b0,
+  input  logic [BUCKET_WIDTH-1:0]       guard_b1,
+
   // Chain bucket not cached
   output logic                          miss_valid,
   input  logic                          miss_ready,
@@ -487,6 +492,9 @@ module kvt_displace
     .lock_valid           (lock_valid),
     .lock_table           (lock_table),
     .lock_bucket          (lock_bucket),
+    .guard_valid          (guard_valid),
+    .guard_bucket0        (guard_b0),
+    .guard_bucket1        (guard_b1),
     .done                 (row_done),
     .done_hit             (row_done_hit),
     .done_wrote           (row_done_wrote),

@@ -81,6 +81,11 @@ module kvt_probe
   output logic [HOST_ID_WIDTH-1:0]      decision_host_id,
   output logic [KEY_LEN_WIDTH-1:0]      decision_key_len,
 
+  // Rows of the guarded retrieve
+  output logic                          guard_valid,
+  output logic [BUCKET_WIDTH-1:0]       guard_b0,
+  output logic [BUCKET_WIDTH-1:0]       guard_b1,
+
   // Stash
   input  logic                          stash_write_valid,
   input  logic [STASH_INDEX-1:0]        stash_write_index,
@@ -463,10 +468,10 @@ module kvt_probe
     end else begin
       action = ACT_ENGINE_WAIT;
     end
-    // A command that misses again after its refill has its rows paged in
-    // and held by the engine, so a row shared by many buckets cannot keep
-    // it out
-    if ((action == ACT_MISS) & repeat_miss) begin
+    // A store, delete or list that misses again after its refill has its
+    // rows paged in and held by the engine, so a row shared by many buckets
+    // cannot keep it out. A retrieve relies on the guard below instead.
+    if ((action == ACT_MISS) & repeat_miss & ~is_retrieve) begin
       action = engine_ok ? ACT_ENGINE : ACT_ENGINE_WAIT;
     end
     if ((action == ACT_COMPLETE) & ~done_room) begin
@@ -478,6 +483,7 @@ module kvt_probe
   logic [RSP_WIDTH-1:0]      decision_data;
   logic [CONFIRM_PLACES-1:0] decision_places;
   logic [STASH-1:0]          decision_stash;
+  logic                      decision_repeat;
 
   // The engine start has its own register, so the engine's next state
   // does not wait for the action decode behind its wide fan-out
@@ -509,6 +515,43 @@ module kvt_probe
     decision_data      <= data;
     decision_places    <= place_match;
     decision_stash     <= r2_stash_match;
+    decision_repeat    <= repeat_miss;
+  end
+
+  // ==========================================================================
+  // Guard
+  // ==========================================================================
+
+  // The first retrieve that misses again while the guard is free takes it.
+  // Its two rows then take no refill of another bucket until its lookup
+  // finds both, so refills of one row cannot replace each other without
+  // end. A retry keeps the guard, because its next lookup must find the
+  // rows again.
+  logic [TAG_WIDTH-1:0] guard_tag;
+  logic                 guard_claim;
+  logic                 guard_release;
+
+  assign guard_claim   = decision_valid & ~guard_valid
+                       & (decision_action == ACT_MISS) & (decision_op == OP_RETRIEVE) & decision_repeat;
+  assign guard_release = decision_valid & (decision_tag == guard_tag)
+                       & (decision_action != ACT_MISS) & (decision_action != ACT_RETRY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard_valid <= 1'b0;
+    end else if (guard_claim) begin
+      guard_valid <= 1'b1;
+    end else if (guard_release) begin
+      guard_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (guard_claim) begin
+      guard_tag <= decision_tag;
+      guard_b0  <= decision_b0;
+      guard_b1  <= decision_b1;
+    end
   end
 
   // ==========================================================================

@@ -41,6 +41,11 @@ module kvt_row_update
   input  logic [LOCKS-1:0]              lock_table,
   input  logic [LOCKS*BUCKET_WIDTH-1:0] lock_bucket,
 
+  // Rows of the guarded retrieve
+  input  logic                          guard_valid,
+  input  logic [BUCKET_WIDTH-1:0]       guard_bucket0,
+  input  logic [BUCKET_WIDTH-1:0]       guard_bucket1,
+
   // Result of the operation
   output logic                          done,
   output logic [1:0]                    done_hit,
@@ -127,6 +132,43 @@ module kvt_row_update
   assign op_entry      = slot_t'(request_entry);
 
   // ==========================================================================
+  // Guard
+  // ==========================================================================
+
+  // A refill of another bucket into a row of the guarded retrieve is
+  // dropped, and its commands look up again. A chain bucket that the engine
+  // pages in is written all the same, because the engine may wait for it
+  // while the guarded retrieve waits for the engine's locks. The drop is
+  // decided from a register one cycle after the accept, well before the
+  // update read returns, so the engine's request path gains no logic.
+  logic [BUCKET_WIDTH-1:0] guard_bucket [2];
+  logic [1:0]              chain_own;
+  logic [1:0]              guard_drop;
+
+  assign guard_bucket[0] = guard_bucket0;
+  assign guard_bucket[1] = guard_bucket1;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      chain_own[t] = 1'b0;
+      for (int l = 0; l < LOCKS; l++) begin
+        if (lock_valid[l] & (lock_table[l] == 1'(t)) & (lock_bucket[l*BUCKET_WIDTH +: BUCKET_WIDTH] == op_bucket[t])) begin
+          chain_own[t] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      guard_drop[t] <= guard_valid
+                     & (guard_bucket[t][9:0] == op_bucket[t][9:0])
+                     & (guard_bucket[t] != op_bucket[t])
+                     & ~chain_own[t];
+    end
+  end
+
+  // ==========================================================================
   // Modify
   // ==========================================================================
 
@@ -177,7 +219,7 @@ module kvt_row_update
         MODIFY_REFILL: begin
           refill_kept[t]   = row.valid & (row.tag == op_bucket[t][16:10]);
           refill_locked[t] = |held;
-          write_row[t]     = ~refill_kept[t] & ~refill_locked[t];
+          write_row[t]     = ~refill_kept[t] & ~refill_locked[t] & ~guard_drop[t];
           new_row[t]       = row_t'({1'b1, op_bucket[t][16:10], request_refill_slots});
         end
         MODIFY_OVERWRITE: begin
