@@ -308,7 +308,51 @@ The review's first reading of T2 held that the locked pending list refuses
 rows with colons under its row ``*``. A lock-only run showed that it accepts
 them.
 
-6. Test Names
+6. Review of the Miss Path
+==========================
+
+The rule that sent a command missing again after its refill to the
+displacement engine was reviewed when retrieves were taken out of it, since
+the change moves the progress of misses from the engine to the bucket cache.
+The findings are listed below in the same form. All traces are at 1.0 GHz
+after a reset sweep.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Fix, or reason for none           Covered by
+====  ================================  ========  ================================  ====================
+P1    A retrieve that misses again      Serious   A retrieve that misses again      Model kvt_pipeline,
+      after its refill goes through               stays a miss and never waits for  assertion guarded
+      the engine, which takes one                 the engine. The first one that    retrieve loses its
+      command at a time. A lookup                 does so while the guard is free   refilled row, fault
+      reads only b0 when both rows                takes it, and a refill of         run guard. Bench:
+      miss, so every such retrieve                another bucket into its b0 or b1  the testbench's new
+      misses again. 160 retrieves on              row is dropped until its lookup   miss-stream phase,
+      rows not cached, with a round               finds both rows, except a chain   to be named when it
+      trip of 10 cycles, run at 0.020             bucket that the engine pages in   lands
+      a cycle and at 0.011 with 60,               (Block Specification, section
+      and a miss behind an insert of              4.1). Stores, deletes and lists
+      eight moves, or a record read of            that miss again still go to the
+      400 cycles, is answered about               engine.
+      500 cycles after acceptance
+      against 97 alone. Leaving
+      retrieves out of the rule lets
+      six retrieves on one cache row
+      with different tags replace
+      each other's refills without
+      end.
+P2    Section 12 stated that a stream   Major     Section 12 derives the rates      The testbench's new
+      of misses runs at the full rate             from the shared resources. The    miss-stream phase,
+      while the round trip and the                row-update path takes 10 cycles   to be named when it
+      pipeline stay within 128                    a refill, so misses of one row    lands, at round
+      cycles. Every miss takes its                run at 0.1 retrieves a cycle and  trips within and
+      first lookup and its replay in              misses of both rows at 0.05. The  beyond 140 cycles
+      the lookup slot, one slot every             16 outstanding bucket reads hold
+      two cycles, so no stream of                 both rates while the round trip
+      misses exceeds one retrieve                 stays within 140 cycles.
+      every four cycles.
+====  ================================  ========  ================================  ====================
+
+7. Test Names
 =============
 
 Tests are named as follows. A bench run is a run of the testbench selected by

@@ -208,6 +208,30 @@ command is replayed from its parked key through the hasher and the lookup
 slot. A command whose bucket already has a read outstanding is parked behind
 that read and issues no second read. Refills may arrive in any order.
 
+A lookup issues one read, of b0 unless its table 0 row hit, so a command that
+misses both rows is replayed twice. Misses of different commands overlap
+their round trips, and a retrieve never waits for the displacement engine. A
+store, delete or list that misses again after its refill is handed to the
+engine instead, which pages its rows in, holds them and looks the command up
+again (sections 4.4 and 4.8).
+
+Rows that many buckets share could otherwise replace each other's refills
+without end, each before the replay that the refill released. One retrieve
+at a time therefore holds the guard. A retrieve that misses again after its
+refill takes the guard when it is free. While it holds the guard, a refill of
+another bucket into its b0 row of table 0 or its b1 row of table 1 is
+accepted and dropped, and the commands waiting for that bucket are looked up
+again. The guard is given up at the retrieve's first lookup that ends other
+than as a miss or a retry, which is the first that finds both rows. A chain
+bucket that the engine pages in for its own insert is written all the same,
+because the engine may wait for it while the guarded retrieve waits for the
+engine's locks. The retrieve then misses once more and reads its bucket
+again after the insert. The guard is taken from the registered decision, two
+cycles after R2, so a refill whose row update has started by then can still
+replace a guarded row once. Every retrieve that holds the guard finds its
+rows at a later lookup and passes the guard on, so commands on shared rows
+cannot miss without end.
+
 4.2 Order on one key
 --------------------
 
@@ -239,7 +263,8 @@ The update read also compares the row's tag with the bucket of the change. A
 refill can replace the row between the lookup hit of a store or delete and its
 update read, and the change is then not made. The command goes back to the
 lookup slot, misses, and issues or joins the BUCKET_READ of its bucket. Only
-the rows of a displacement chain are locked against replacement.
+the rows of a displacement chain are locked against replacement, and the two
+rows of the guarded retrieve against refills of other buckets (section 4.1).
 
 Each lookup compares the rows it read with the pending row writes and with the
 displacement register in R2, and the newer row is used. A lookup therefore
@@ -255,7 +280,7 @@ one cycle earlier reach R2 with the old row.
 ----------------------------
 
 The displacement engine runs one insert at a time while lookups continue in
-the lookup slot. It first reads the chain of alternate buckets, paging in any
+the lookup slot. Retrieves that miss go on without it (section 4.1). It first reads the chain of alternate buckets, paging in any
 that are not cached, until it finds a free slot within eight moves or a free
 stash entry. The chain is one path from b0 in table 0. At move i the victim is
 slot (i - 1) mod 2 of the current bucket, or the other slot when the victim's
@@ -455,7 +480,7 @@ it as in section 4.4, and a store without one inserts a new entry, which may
 share its buckets with the other key's entry. A delete clears the confirmed
 entry and its copies, or ends NOT_FOUND. The engine spends a drive round trip
 on every store or delete that has a match, and the other engine work waits
-meanwhile. Retrieves do not use the engine and go on.
+meanwhile. Retrieves do not use the engine and go on, after a miss as well.
 
 A command that waits for records is unfinished in the command table, so a
 later command with the same b0 and fingerprint waits for it as for one on the
@@ -520,7 +545,7 @@ their RTL is final. The model ``kvt_messages`` covers the messages exchanged
 with the host-queue block, with parking, replay, refills out of order and
 same-key order. The model ``kvt_pipeline`` covers the probe and displacement
 pipeline cycle by cycle, with the pending row writes, the displacement
-register, the stash, the chain locks and the backward moves. The model
+register, the stash, the chain locks, the guard and the backward moves. The model
 ``kvt_keycheck`` covers the full-key check against the drive, with two keys
 that share b0 and the fingerprint, record reads and writes, cuckoo moves
 during a key check, extents freed and reused, and core resets during record
@@ -533,6 +558,12 @@ between a lookup hit and its row update, so that the update wrote one bucket's
 entries under another bucket's number. The model also showed that the
 host-queue block must complete accesses to one bucket in ``bio_`` order, and
 it passes with these rules.
+
+Without the guard of section 4.1, the pipeline model shows a retrieve's
+refill replaced by another retrieve's refill of the same row before the
+replay, the step that repeats without end once retrieves that miss again no
+longer go to the engine. With the guard, a refill written for the guarded
+retrieve is never replaced before its lookup, and the model passes.
 
 The key-check model found one fault in the interface and settled three rules
 of the block. A record read answered only after two core resets carries the
@@ -1105,6 +1136,12 @@ Hit latency         9 stages from cycle 0, 1 more when the      9 or 10 of 12 cy
                     stations
 Throughput          One lookup slot every two cycles at         500 M retrieves/s,
                     1.0 GHz and 1.1 GHz                         550 M at 1.1 GHz
+Misses of one row   One refill a retrieve, 10 cycles of the     0.1 a cycle, 100 M/s
+                    row-update path each                        (110 M), round trip
+                                                                up to 140 cycles
+Misses of both      Two refills a retrieve                      0.05 a cycle, 50 M/s
+rows                                                            (55 M), round trip
+                                                                up to 140 cycles
 After an SRAM read  1000 ps less 30 ps uncertainty and 240 ps   730 ps, less wire
                     read (218 ps with the 10% derate)
 SRAM input hold     50 ps hold and 10 ps uncertainty, against   Few hold buffers
@@ -1136,9 +1173,45 @@ and it does not change the throughput.
 The parked-key store holds a key of up to 64 bytes for each of the 64 command
 tags, 64 x 64 bytes in two 64x256 macros with one 32-byte half each. A command
 holds its tag from acceptance to response. At one command every two cycles, 64
-tags cover 128 cycles of that time, so a stream of misses runs at the full
-rate while the refill round trip and the command's pipeline cycles stay within
-128 cycles. A slower drive lowers the rate through ``cmd_ready``.
+tags cover 128 cycles of that time.
+
+A retrieve that misses is answered only after its replay, so a stream of
+misses runs at the rate of the most used resource that all misses share. A
+retrieve that misses one row takes two lookup slots, one BUCKET_READ and one
+refill. One that misses both takes three lookup slots, two reads and two
+refills, because a lookup reads one bucket (section 4.1). The resources per
+retrieve are listed below in cycles.
+
+=====================  ============  =============  ===============================
+Resource               One row       Both rows      Limit
+=====================  ============  =============  ===============================
+Lookup slots           4             6              One slot every two cycles
+Row-update path        10            20             One refill every 10 cycles
+``bio_`` beats         2             3              One beat a cycle, with the
+                                                    VALUE_READ of a found key
+Hasher                 2 to 4        3 to 6         One key beat a cycle, a new
+                                                    key and each replay
+=====================  ============  =============  ===============================
+
+A refill is a read-modify-write in the row-update path. It is accepted, reads
+its row in an update slot, has the row four cycles later, writes it in the
+next update slot and ends, and the next refill starts 10 cycles after the one
+before. The row-update path therefore sets the rates, one retrieve every 10
+cycles when one row misses and one every 20 cycles when both miss, which is
+100 M and 50 M retrieves/s at 1.0 GHz and 110 M and 55 M at 1.1 GHz. Refills
+take turns with the engine's row operations, so inserts at the same time
+lower both rates.
+
+The command table holds 16 outstanding bucket reads. Each is held from its
+issue, two cycles after R2, until its refill has been written, which is the
+round trip from ``bio_`` to ``rfl_`` plus about 20 cycles. Both streams issue
+one read every 10 cycles, so 16 reads cover 160 cycles, and both rates hold
+while the round trip stays within 140 cycles. With a longer round trip R the
+rate falls to 16 reads every R + 20 cycles, and a miss that finds no free read
+is looked up again. A retrieve holds its tag for about R + 40 cycles when one
+row misses and 2R + 60 when both miss, so at these rates the 64 tags cover
+640 and 1,280 cycles and never bind before the reads. A slower drive lowers
+the rate through the reads and then through ``cmd_ready``.
 
 The free lists hold 2 x 256 x 64 bits, two 31-bit extents to a word, which is
 1,024 extents or 256 in each size class. That is small against 524,288 keys,
@@ -1506,6 +1579,12 @@ Hit latency, longest   10                 10.0 ns          9.09 ns
 Hit latency bound      12                 12.0 ns          10.9 ns
 Throughput             0.5 retrieves a    500 M            550 M
                        cycle              retrieves/s      retrieves/s
+Misses of one row      0.1 retrieves a    100 M            110 M
+                       cycle              retrieves/s      retrieves/s
+Misses of both rows    0.05 retrieves a   50 M             55 M
+                       cycle              retrieves/s      retrieves/s
+Round trip for both    Up to 140          140 ns           127 ns
+miss rates
 =====================  =================  ===============  ===============
 
 15.7 Tile
