@@ -533,7 +533,7 @@ module kvt_probe
 
   assign guard_claim   = decision_valid & ~guard_valid
                        & (decision_action == ACT_MISS) & (decision_op == OP_RETRIEVE) & decision_repeat;
-  assign guard_release = decision_valid & (decision_tag == guard_tag)
+  assign guard_release = decision_valid & guard_valid & (decision_tag == guard_tag)
                        & (decision_action != ACT_MISS) & (decision_action != ACT_RETRY);
 
   always_ff @(posedge clk) begin

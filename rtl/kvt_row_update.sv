@@ -139,8 +139,8 @@ module kvt_row_update
   // dropped, and its commands look up again. A chain bucket that the engine
   // pages in is written all the same, because the engine may wait for it
   // while the guarded retrieve waits for the engine's locks. The drop is
-  // decided from a register one cycle after the accept, well before the
-  // update read returns, so the engine's request path gains no logic.
+  // registered during the update read, so the path from the engine's state
+  // into the write decision gains only one input.
   logic [BUCKET_WIDTH-1:0] guard_bucket [2];
   logic [1:0]              chain_own;
   logic [1:0]              guard_drop;
@@ -160,11 +160,15 @@ module kvt_row_update
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      guard_drop[t] <= guard_valid
-                     & (guard_bucket[t][9:0] == op_bucket[t][9:0])
-                     & (guard_bucket[t] != op_bucket[t])
-                     & ~chain_own[t];
+    if (!rst_n) begin
+      guard_drop <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        guard_drop[t] <= guard_valid
+                       & (guard_bucket[t][9:0] == op_bucket[t][9:0])
+                       & (guard_bucket[t] != op_bucket[t])
+                       & ~chain_own[t];
+      end
     end
   end
 
