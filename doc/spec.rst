@@ -212,8 +212,8 @@ A lookup issues one read, of b0 unless its table 0 row hit, so a command that
 misses both rows is replayed twice. Misses of different commands overlap
 their round trips, and a retrieve never waits for the displacement engine. A
 store, delete or list that misses again after its refill is handed to the
-engine instead, which pages its rows in, holds them and looks the command up
-again (sections 4.4 and 4.8).
+engine instead, which pages its rows in and holds them while it serves the
+command (sections 4.4 and 4.8).
 
 Rows that many buckets share could otherwise replace each other's refills
 without end, each before the replay that the refill released. One retrieve
@@ -221,14 +221,14 @@ at a time therefore holds the guard. A retrieve that misses again after its
 refill takes the guard when it is free. While it holds the guard, a refill of
 another bucket into its b0 row of table 0 or its b1 row of table 1 is
 accepted and dropped, and the commands waiting for that bucket are looked up
-again. The guard is given up at the retrieve's first lookup that ends other
-than as a miss or a retry, which is the first that finds both rows. A chain
+again. The guard is given up at the retrieve's first lookup that finds both
+rows and ends other than as a retry. A chain
 bucket that the engine pages in for its own insert is written all the same,
 because the engine may wait for it while the guarded retrieve waits for the
 engine's locks. The retrieve then misses once more and reads its bucket
-again after the insert. The guard is taken from the registered decision, two
-cycles after R2, so a refill whose row update has started by then can still
-replace a guarded row once. Every retrieve that holds the guard finds its
+again after the insert. The guard takes effect in the row-update path three
+cycles after the retrieve's R2, so a refill whose update read returns before
+then can still replace a guarded row once. Every retrieve that holds the guard finds its
 rows at a later lookup and passes the guard on, so commands on shared rows
 cannot miss without end.
 
