@@ -470,7 +470,8 @@ package kvt_model;
 
     function string describe();
       case (kind)
-        KIND_BUCKET_READ:  return $sformatf("BUCKET_READ tag %0d space %0d bucket %05h", tag, space, bucket);
+        KIND_BUCKET_READ:  return $sformatf("BUCKET_READ tag %0d space %0d bucket %05h epoch %0d", tag, space, bucket,
+                                            epoch);
         KIND_BUCKET_WRITE: return $sformatf("BUCKET_WRITE tag %0d space %0d bucket %05h", tag, space, bucket);
         KIND_VALUE_READ:   return $sformatf("VALUE_READ tag %0d extent %08h length %0d", tag, extent, length);
         KIND_VALUE_WRITE:  return $sformatf("VALUE_WRITE tag %0d extent %08h length %0d beats %0d", tag, extent, length, beats);
@@ -1367,7 +1368,10 @@ package kvt_model;
           if (message.space == SPACE_STASH && message.bucket >= STASH_MAX) begin
             fail($sformatf("%s: stash entry out of range", name));
           end
-          if (head[95:0] != '0) begin
+          if (message.kind == KIND_BUCKET_READ && head[94:0] != '0) begin
+            fail($sformatf("%s: unused bits 94:0 = %h", name, head[94:0]));
+          end
+          if (message.kind == KIND_BUCKET_WRITE && head[95:0] != '0) begin
             fail($sformatf("%s: unused bits 95:0 = %h", name, head[95:0]));
           end
           if (message.kind == KIND_BUCKET_READ && message.beats != 0) begin

@@ -69,13 +69,16 @@ def main():
 
         verdicts = []
         unknown = []
+        failed = []
         with open(log) as text:
             for line in text:
                 if re.match(r'RESET_X (PASS|FAIL) ', line):
                     verdicts.append(line.strip())
                 elif line.startswith('RESET_X unknown'):
                     unknown.append(line.strip())
-        for line in unknown[:5]:
+                elif line.startswith('RESET_X error'):
+                    failed.append(line.strip())
+        for line in unknown[:5] + failed[:5]:
             print(f'{label}: {line[len("RESET_X "):]}')
         if result.returncode != 0:
             raise ValueError(f'simulation exited with {result.returncode}, see {log}')

@@ -51,6 +51,7 @@ package kvt_bench_pkg;
     int           read_id = '0;
     bit           stale = '0;
     bit           late = '0;
+    bit           twin = '0;
     longint       order = '0;
   endclass
 

@@ -189,9 +189,19 @@ module kvt_tb;
   bit          hold_records = 1'b0;
   int          keep_stale = 0;
   int          stale_late = 50;
+  bit          hold_reload = 1'b0;
+  bit          keep_reload = 1'b0;
+  int          slow_stash_from = -1;
+  int          slow_stash_delay = 3000;
+  bit          keep_bucket[int];
   bit          epoch_known = 1'b0;
   bit          epoch_expected = 1'b0;
+  bit          epoch_failed[2] = '{1'b0, 1'b0};
   int          stale_delivered = 0;
+
+  // Bypassed payloads, written by the network side when the store's response
+  // is accepted
+  longint      payload_cycle[extent_t];
 
   // Turn between the engine's and the command path's messages
   bit          turn_watch = 1'b0;
@@ -490,18 +500,43 @@ module kvt_tb;
     if (epoch_known) begin
       epoch_expected = !epoch_expected;
     end
+    epoch_failed[0] = 1'b0;
+    epoch_failed[1] = 1'b0;
   endfunction
 
   // Replies to reads sent before the reset may still come, and are kept at
   // the rate keep_stale. Bucket refills come only while the stash is read
   // back, record replies then or after the sweep. A reply cut by the reset is
   // dropped whole, and none is kept across a second reset, because a one-bit
-  // epoch could not tell it from a current one.
+  // epoch could not tell it from a current one. Some cases keep the answers
+  // to a cut stash reload (keep_reload), or the refill of a chosen bucket
+  // (keep_bucket), which is then given after the sweep: when a current read
+  // with its command tag and space is outstanding (a twin), or when the case
+  // releases it.
   function automatic void keep_stale_replies();
     kvt_refill kept[$];
     barrier();
     foreach (refill_queue[i]) begin
-      if (refill_queue[i].reload || refill_queue[i].stale || !random_chance(keep_stale)) begin
+      if (refill_queue[i].stale) begin
+        continue;
+      end
+      if (refill_queue[i].reload && keep_reload) begin
+        refill_queue[i].reload = 1'b0;
+        refill_queue[i].stale  = 1'b1;
+        kept.push_back(refill_queue[i]);
+        continue;
+      end
+      if (!refill_queue[i].record && !refill_queue[i].reload && keep_bucket.exists(refill_queue[i].address)) begin
+        refill_queue[i].stale = 1'b1;
+        refill_queue[i].late  = 1'b1;
+        refill_queue[i].twin  = keep_bucket[refill_queue[i].address];
+        if (!refill_queue[i].twin) begin
+          refill_queue[i].ready_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+        kept.push_back(refill_queue[i]);
+        continue;
+      end
+      if (refill_queue[i].reload || !random_chance(keep_stale)) begin
         continue;
       end
       if (!refill_queue[i].record && (refill_queue[i].address >> 17) == SPACE_STASH) begin
@@ -814,6 +849,7 @@ module kvt_tb;
                command.unconfirmed ? (command.refused ? " unconfirmed, refused" : " unconfirmed") : "");
     end
     record_latency(command, messages);
+    check_payload_order(command, messages);
     check_index_full(command);
     if (command.status >= 0 && command.status < 5) begin
       outcome_count[command.op][command.status]++;
@@ -839,6 +875,30 @@ module kvt_tb;
           command.latency = int'(messages[i].valid_cycle - command.accept_cycle);
           command.bio_contention = messages[i].bio_beats_before - 1 - command.accept_bio_beats;
         end
+      end
+    end
+  endfunction
+
+  // The network side writes a value over 64 bytes after the store's OK
+  // response, and the host-queue block orders that write only before the
+  // VALUE_READs accepted after the response. A retrieve that returns such an
+  // extent must have had its VALUE_READ accepted after that response, or it
+  // read the old bytes.
+  function automatic void check_payload_order(kvt_command command, kvt_message messages[$]);
+    barrier();
+    if (command.op == OP_STORE && command.status == STATUS_OK && command.value_len > 64) begin
+      payload_cycle[command.extent] = cycle;
+      return;
+    end
+    if (command.op != OP_RETRIEVE || command.status != STATUS_OK || command.response_beats != 1 || command.refused) begin
+      return;
+    end
+    foreach (messages[i]) begin
+      if (messages[i].kind == KIND_VALUE_READ && messages[i].length > 64 && payload_cycle.exists(messages[i].extent) &&
+          messages[i].accept_cycle <= payload_cycle[messages[i].extent]) begin
+        fail($sformatf("%s: VALUE_READ of extent %08h accepted at cycle %0d, before the store's response that sends its payload (cycle %0d)",
+                       command.describe(), messages[i].extent, messages[i].accept_cycle,
+                       payload_cycle[messages[i].extent]));
       end
     end
   endfunction
@@ -898,6 +958,9 @@ module kvt_tb;
       message.accept_cycle = cycle;
       message.bio_beats_before = int'(bio_beat_total);
       model.check_message_head(message, reload_phase);
+      if (message.kind == KIND_BUCKET_READ || message.kind == KIND_RECORD_READ) begin
+        check_read_epoch(message);
+      end
       if (message.beats > 5) begin
         fail($sformatf("%s with %0d data beats", message.describe(), message.beats));
         message.beats = 5;
@@ -943,16 +1006,28 @@ module kvt_tb;
     end
   endfunction
 
-  // The epoch holds between core resets and flips at each one
-  function automatic void accept_record_read(kvt_message message);
-    kvt_refill reply;
+  // Bucket and record reads carry one epoch, which holds between core resets
+  // and flips at each one. A wrong epoch is reported once per kind and reset
+  // period, since the reads after it usually repeat it.
+  function automatic void check_read_epoch(kvt_message message);
+    int kind;
     barrier();
+    kind = (message.kind == KIND_BUCKET_READ) ? 0 : 1;
     if (epoch_known && message.epoch != epoch_expected) begin
-      fail($sformatf("%s: epoch %0d, expected %0d (%0d core resets so far)", message.describe(), message.epoch,
-                     epoch_expected, core_resets));
+      if (!epoch_failed[kind]) begin
+        fail($sformatf("%s: epoch %0d, expected %0d (%0d core resets so far)", message.describe(), message.epoch,
+                       epoch_expected, core_resets));
+      end
+      epoch_failed[kind] = 1'b1;
+      return;
     end
     epoch_known    = 1'b1;
     epoch_expected = message.epoch;
+  endfunction
+
+  function automatic void accept_record_read(kvt_message message);
+    kvt_refill reply;
+    barrier();
     read_count++;
     read_message[read_count] = message;
     reply         = new();
@@ -1002,11 +1077,15 @@ module kvt_tb;
         end
         model.count_reads++;
         refill             = new();
-        refill.tag         = {1'b0, 6'(noisy ? random32() : 0), 6'(message.tag), 2'(message.space), message.bucket};
+        refill.tag         = {1'b0, 3'(noisy ? random32() : 0), message.epoch, 2'(noisy ? random32() : 0), 6'(message.tag),
+                              2'(message.space), message.bucket};
         refill.data        = model.read_page(message.space, message.bucket);
         refill.address     = address;
         refill.ready_cycle = cycle + random_range(refill_delay_min, refill_delay_max);
         refill.reload      = reload_phase;
+        if (reload_phase && message.space == SPACE_STASH && slow_stash_from >= 0 && int'(message.bucket) >= slow_stash_from) begin
+          refill.ready_cycle = cycle + slow_stash_delay;
+        end
         refill.order       = ++refill_order;
         refill_queue.push_back(refill);
         if (reload_phase) begin
@@ -1108,12 +1187,13 @@ module kvt_tb;
     end
   endfunction
 
-  // A stale bucket refill may come only while the stash is read back
+  // A stale bucket refill may come only while the stash is read back, unless
+  // a case gives it later
   function automatic void drop_stale_refills();
     kvt_refill kept[$];
     barrier();
     foreach (refill_queue[i]) begin
-      if (!(refill_queue[i].stale && !refill_queue[i].record)) begin
+      if (!(refill_queue[i].stale && !refill_queue[i].record && !refill_queue[i].late)) begin
         kept.push_back(refill_queue[i]);
       end
     end
@@ -1143,6 +1223,17 @@ module kvt_tb;
     return 1'b0;
   endfunction
 
+  // A current bucket read with the command tag and space of a kept refill
+  function automatic bit bucket_twin(kvt_refill refill);
+    barrier();
+    foreach (refill_queue[i]) begin
+      if (!refill_queue[i].stale && !refill_queue[i].record && refill_queue[i].tag[24:17] == refill.tag[24:17]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit refill_eligible(kvt_refill refill, bit stale_buckets);
     barrier();
     if (refill.ready_cycle > cycle) begin
@@ -1151,6 +1242,9 @@ module kvt_tb;
     if (refill.stale) begin
       if (reload_phase && reload_read.size() == 0) begin
         return 1'b0;
+      end
+      if (!refill.record && refill.late) begin
+        return !reload_phase && (!refill.twin || bucket_twin(refill));
       end
       if (!refill.record) begin
         return reload_phase;
@@ -1163,7 +1257,7 @@ module kvt_tb;
     if (refill.record) begin
       return !hold_records && !stale_twin(refill, 1'b1);
     end
-    if (refill.reload && stale_buckets) begin
+    if (refill.reload && (stale_buckets || hold_reload)) begin
       return 1'b0;
     end
     return !held_address.exists(refill.address);
@@ -1192,7 +1286,7 @@ module kvt_tb;
     if (!refill_active) begin
       stale_buckets = 1'b0;
       foreach (refill_queue[i]) begin
-        if (refill_queue[i].stale && !refill_queue[i].record) begin
+        if (refill_queue[i].stale && !refill_queue[i].record && !refill_queue[i].late) begin
           stale_buckets = 1'b1;
         end
       end
@@ -2055,6 +2149,39 @@ module kvt_tb;
     drain();
   endtask
 
+  // A retrieve 0 to 11 cycles behind a store of its key with a bypassed value,
+  // while rsp_ holds the store's response. The retrieve may be released only
+  // once that response is accepted, because the network side writes the
+  // payload then. Odd rounds overwrite a stored key, and every third round
+  // has rsp_ready at 30% instead of a stall.
+  task automatic payload_order_case(int round);
+    kvt_key     key;
+    kvt_command command;
+    barrier();
+    key = random_key();
+    if (round % 2 == 1) begin
+      command = issue(OP_STORE, key.id, random_range(65, 1000));
+      wait_command(command);
+      drain();
+    end
+    if (round % 3 == 2) begin
+      rsp_ready_percent = 30;
+    end else begin
+      rsp_stall_left = 200 + random_range(0, 100);
+    end
+    repeat (random_range(0, 10)) @(posedge clk);
+    command = issue(OP_STORE, key.id, random_range(65, 1000));
+    while (!command.accepted && !command.done) begin
+      @(posedge clk);
+    end
+    repeat (round % 12) @(posedge clk);
+    void'(issue(OP_RETRIEVE, key.id));
+    drain();
+    rsp_ready_percent = 100;
+    void'(issue(OP_DELETE, key.id));
+    drain();
+  endtask
+
   // The engine's bucket writes and the command path's reads alternate while
   // both wait. A delete's record reply is held while a stall of bio_ fills
   // the output queue with reads, then the reply comes and the delete's bucket
@@ -2516,6 +2643,237 @@ module kvt_tb;
     drain();
   endtask
 
+  // Misses served beside the engine. Every miss takes its first lookup and
+  // its replay in the lookup slot, one slot every two cycles, so a stream
+  // that misses one row per retrieve cannot exceed one retrieve every four
+  // cycles.
+  localparam real MISS_ONE_ROW_BOUND = 0.25;
+  localparam real MISS_STREAM_FLOOR  = 0.1;
+
+  // Engine work delays a miss only through the shared bio_ turn and slots.
+  // Each of its two bucket reads can wait behind the four messages ahead of
+  // the turn and one engine message of two beats each, and each of its three
+  // lookups behind one slot of the engine's work, so 32 cycles cover it.
+  localparam int MISS_BESIDE_ENGINE = 32;
+
+  // Keys on rows of their own, b0 and b1 taken from disjoint parts of one
+  // shuffled list of the 1,024 rows of a table
+  int miss_rows[$];
+  int miss_next = 0;
+
+  function automatic kvt_key own_row_key();
+    kvt_constraint rules;
+    barrier();
+    rules = new();
+    rules.add_b0(17'(miss_rows[miss_next]), 0, 9);
+    rules.add_b1(17'(miss_rows[miss_next + 1]), 0, 9);
+    miss_next += 2;
+    return model.new_key(random_range(8, 64), rules);
+  endfunction
+
+  function automatic logic [16:0] own_row_bucket();
+    logic [16:0] bucket;
+    barrier();
+    bucket = even_bucket({7'(random32()), 10'(miss_rows[miss_next])});
+    miss_next++;
+    return bucket;
+  endfunction
+
+  // Retrieves back to back, rate over the middle three fifths of the responses
+  task automatic miss_stream(kvt_key keys[$], string label, real floor, real bound);
+    kvt_command commands[$];
+    longint     answered[$];
+    int         count;
+    int         skip;
+    real        rate;
+    barrier();
+    drain();
+    foreach (keys[i]) begin
+      commands.push_back(issue(OP_RETRIEVE, keys[i].id));
+    end
+    drain();
+    foreach (commands[i]) begin
+      answered.push_back(commands[i].response_cycle);
+    end
+    answered.sort();
+    count = answered.size();
+    skip  = count / 5;
+    rate  = real'(count - 2 * skip - 1) / real'(answered[count - skip - 1] - answered[skip]);
+    $display("NOTE miss stream, %s, refills after %0d cycles: %0.3f retrieves per cycle", label, refill_delay_min, rate);
+    if (rate < floor) begin
+      fail($sformatf("miss stream, %s: %0.3f retrieves per cycle, below %0.3f", label, rate, floor));
+    end
+    if (rate > bound) begin
+      fail($sformatf("miss stream, %s: %0.3f retrieves per cycle, above the bound of %0.3f", label, rate, bound));
+    end
+  endtask
+
+  // Latency of a retrieve of an absent key on uncached rows
+  task automatic absent_miss(output int latency);
+    kvt_command command;
+    barrier();
+    command = issue(OP_RETRIEVE, own_row_key().id);
+    wait_command(command);
+    latency = int'(command.response_cycle - command.accept_cycle);
+  endtask
+
+  task automatic check_miss_latency(kvt_command command, int alone, string label);
+    int latency;
+    barrier();
+    wait_command(command);
+    latency = int'(command.response_cycle - command.accept_cycle);
+    $display("NOTE miss beside %s: answered %0d cycles after acceptance, %0d alone", label, latency, alone);
+    if (latency > alone + MISS_BESIDE_ENGINE) begin
+      fail($sformatf("miss beside %s: %s answered %0d cycles after acceptance, %0d alone", label, command.describe(),
+                     latency, alone));
+    end
+  endtask
+
+  task automatic miss_cases();
+    kvt_key      both[$];
+    kvt_key      first_only[$];
+    kvt_key      second_only[$];
+    kvt_key      key;
+    kvt_key      victims[9];
+    kvt_key      fillers[$];
+    kvt_key      insert;
+    kvt_key      stored;
+    kvt_key      mate;
+    kvt_command  command;
+    kvt_command  probe;
+    kvt_command  probes[$];
+    logic [16:0] chain[10];
+    logic [16:0] home1;
+    int          alone;
+    int          latency;
+    int          starts[3] = '{20, 60, 100};
+    bit          placed;
+    barrier();
+    for (int i = 0; i < 1024; i++) begin
+      miss_rows.push_back(i);
+    end
+    miss_rows.shuffle();
+    miss_next = 0;
+    for (int i = 0; i < 160; i++) begin
+      both.push_back(own_row_key());
+    end
+    for (int i = 0; i < 96; i++) begin
+      first_only.push_back(own_row_key());
+      second_only.push_back(own_row_key());
+    end
+
+    // A chain of eight moves from the insert's b0, the last bucket with room,
+    // and its b1 full
+    foreach (chain[i]) begin
+      chain[i] = own_row_bucket();
+    end
+    home1 = chain[9];
+    for (int i = 0; i < 8; i++) begin
+      victims[i] = (i % 2 == 0) ? pair_key(chain[i], chain[i + 1]) : pair_key(chain[i + 1], chain[i]);
+      fillers.push_back((i % 2 == 0) ? pair_key(chain[i], even_bucket(17'(random32())))
+                                     : pair_key(even_bucket(17'(random32())), chain[i]));
+    end
+    fillers.push_back(pair_key(even_bucket(17'(random32())), home1));
+    fillers.push_back(pair_key(even_bucket(17'(random32())), home1));
+    insert = pair_key(chain[0], home1);
+
+    // The drive is filled while the core is in reset, so every row is cold
+    drain();
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    placed = 1'b1;
+    foreach (both[i]) begin
+      placed &= model.preload(both[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+    end
+    foreach (first_only[i]) begin
+      placed &= model.preload(first_only[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
+      placed &= model.preload(second_only[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) begin
+        placed &= model.preload(victims[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
+        placed &= model.preload(fillers[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
+      end else begin
+        placed &= model.preload(fillers[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+        placed &= model.preload(victims[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+      end
+    end
+    placed &= model.preload(fillers[8].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+    placed &= model.preload(fillers[9].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+    if (!placed) begin
+      fail("misses: a key could not be placed on the drive");
+    end
+    recover(96, 24);
+    refill_delay_min = 10;
+    refill_delay_max = 10;
+
+    // A miss alone, then beside an insert of eight moves
+    absent_miss(alone);
+    absent_miss(latency);
+    if (latency > alone) begin
+      alone = latency;
+    end
+    command = issue(OP_STORE, insert.id, random_range(65, 400));
+    while (!command.accepted) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 3; i++) begin
+      repeat (starts[i] - ((i == 0) ? 0 : starts[i - 1])) @(posedge clk);
+      probes.push_back(issue(OP_RETRIEVE, own_row_key().id));
+    end
+    foreach (probes[i]) begin
+      check_miss_latency(probes[i], alone, $sformatf("an insert of eight moves, %0d cycles after it", starts[i]));
+    end
+    wait_command(command);
+    drain();
+    if (command.path_moves != 8) begin
+      fail($sformatf("misses: the insert took %0d moves, expected 8", command.path_moves));
+    end
+
+    // A miss beside a store whose record reply takes 400 cycles
+    stored = random_key(8, 64);
+    command = issue(OP_STORE, stored.id, random_range(65, 400));
+    wait_command(command);
+    mate = pair_mate(stored, 1'b0);
+    record_delay_min = 400;
+    record_delay_max = 400;
+    command = issue(OP_STORE, mate.id, random_range(65, 400));
+    while (read_message.size() == 0 && !command.done) begin
+      @(posedge clk);
+    end
+    record_delay_min = 4;
+    record_delay_max = 60;
+    repeat (20) @(posedge clk);
+    probe = issue(OP_RETRIEVE, own_row_key().id);
+    check_miss_latency(probe, alone, "a store waiting 400 cycles for its record");
+    drain();
+    checkpoint("refill misses beside the engine");
+
+    // Streams at two round trips, the cache cold for each
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        core_reset_now(8, 96, 24);
+        refill_delay_min = 60;
+        refill_delay_max = 60;
+      end
+      miss_stream(both, "both rows uncached", MISS_STREAM_FLOOR, 1.0);
+      foreach (first_only[i]) begin
+        void'(issue_list(first_only[i].b1));
+      end
+      miss_stream(first_only, "table-0 row uncached", MISS_STREAM_FLOOR, MISS_ONE_ROW_BOUND);
+      foreach (second_only[i]) begin
+        void'(issue_list(second_only[i].b0));
+      end
+      miss_stream(second_only, "table-1 row uncached", MISS_STREAM_FLOOR, MISS_ONE_ROW_BOUND);
+    end
+    refill_delay_min = 2;
+    refill_delay_max = 60;
+    checkpoint("refill miss streams");
+  endtask
+
   task automatic run_refill();
     int          ids[$];
     logic [16:0] first[$];
@@ -2564,6 +2922,9 @@ module kvt_tb;
     checkpoint("refill retrieve");
     table1_miss_case(16);
     checkpoint("refill table 1 misses");
+
+    // Misses beside the engine's work and streams of misses
+    miss_cases();
     check_counters("refill end");
   endtask
 
@@ -2919,6 +3280,16 @@ module kvt_tb;
     end
     checkpoint("backpressure line lock");
 
+    // Bypassed payloads behind a stalled store response
+    refill_delay_min = 20;
+    refill_delay_max = 80;
+    for (int round = 0; round < 24; round++) begin
+      payload_order_case(round);
+    end
+    refill_delay_min = 4;
+    refill_delay_max = 40;
+    checkpoint("backpressure payload order");
+
     // Engine and command messages take turns on bio_ after a long stall
     for (int round = 0; round < 2; round++) begin
       turn_case(round);
@@ -3158,6 +3529,10 @@ module kvt_tb;
       check_counters($sformatf("core_reset round %0d", round));
     end
 
+    // Refills of reads sent before a reset, given after its sweep
+    old_read_case();
+    old_row_case(ids);
+
     // Reset after each beat of a four-beat command
     for (int beat = 1; beat <= 3; beat++) begin
       key = random_key(33, 64);
@@ -3261,6 +3636,98 @@ module kvt_tb;
     end
     cut_port = CUT_NONE;
     check_counters("core_reset end");
+  endtask
+
+  // A refill of a read sent before a core reset, given after the sweep while
+  // a current read with the same command tag and space is outstanding. It
+  // must not release that read's command, which would read its bucket again.
+  task automatic old_read_case();
+    kvt_key     old_key;
+    kvt_key     new_key;
+    kvt_command command;
+    int         address;
+    barrier();
+    drain();
+    old_key = random_key(8, 64);
+    address = space_address(SPACE_TABLE0, old_key.b0);
+    held_address[address] = 1'b1;
+    keep_bucket[address]  = 1'b1;
+    void'(issue(OP_RETRIEVE, old_key.id));
+    wait_read(SPACE_TABLE0, old_key.b0);
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    held_address.delete(address);
+    keep_bucket.delete();
+    recover(48, 16);
+    new_key = random_key(8, 64);
+    held_address[space_address(SPACE_TABLE0, new_key.b0)] = 1'b1;
+    command = issue(OP_RETRIEVE, new_key.id);
+    wait_read(SPACE_TABLE0, new_key.b0);
+    repeat (300) @(posedge clk);
+    held_address.delete(space_address(SPACE_TABLE0, new_key.b0));
+    wait_command(command);
+    if (stale_waiting() > 0) begin
+      fail($sformatf("old read: the refill from before the reset found no read with its command tag and space"));
+      drop_stale_replies();
+    end
+    checkpoint("core_reset old read");
+  endtask
+
+  // A refill of bucket P from before a core reset, given after a delete has
+  // rewritten P and P's row has been replaced again. It must be dropped: the
+  // deleted key must not be found, and a later change of P must not write
+  // the old row back.
+  task automatic old_row_case(inout int ids[$]);
+    kvt_key      key;
+    kvt_key      mate_key;
+    kvt_key      other;
+    kvt_command  command;
+    logic [16:0] mate;
+    int          address;
+    barrier();
+    key = random_key(8, 64);
+    command = issue(OP_STORE, key.id, random_range(65, 400));
+    expect_outcome(command, STATUS_OK, "old row");
+    mate     = row_mate(key.b0, 7);
+    mate_key = table0_key(mate);
+    command  = issue(OP_RETRIEVE, mate_key.id);
+    wait_command(command);
+    address = space_address(SPACE_TABLE0, key.b0);
+    held_address[address] = 1'b1;
+    keep_bucket[address]  = 1'b0;
+    void'(issue(OP_RETRIEVE, key.id));
+    wait_read(SPACE_TABLE0, key.b0);
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    held_address.delete(address);
+    keep_bucket.delete();
+    recover(48, 16);
+    command = issue(OP_DELETE, key.id);
+    expect_outcome(command, STATUS_OK, "old row");
+    command = issue_list(mate);
+    wait_command(command);
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].stale && refill_queue[i].address == address) begin
+        refill_queue[i].ready_cycle = cycle;
+      end
+    end
+    while (stale_waiting() > 0) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+    command = issue(OP_RETRIEVE, key.id);
+    expect_outcome(command, STATUS_NOT_FOUND, "old row");
+    other   = table0_key(key.b0);
+    command = issue(OP_STORE, other.id, random_range(65, 400));
+    wait_command(command);
+    ids.push_back(other.id);
+    checkpoint("core_reset old row");
   endtask
 
   task automatic wait_cut();
@@ -3462,8 +3929,71 @@ module kvt_tb;
     recover(96, 24);
     retrieve_all(ids);
     traffic(ids, 200, 40, 15, 5, 64, 0);
+    checkpoint("both_resets traffic");
+
+    // A core reset that cuts the stash reload
+    stash_cut_case(ids);
+    retrieve_all(ids);
     checkpoint("both_resets end");
     check_counters("both_resets end");
+  endtask
+
+  // A second core reset two cycles after the last stash read of a reload.
+  // Every stash page is in use, the answers to the cut reload come during
+  // the next one, and the new reads of the upper half of the entries are
+  // answered 3,000 cycles after the others. The sweep may end only when every
+  // new read has been answered, which end_reload checks on cmd_ready and
+  // STATUS, and the late entries must then be found.
+  task automatic stash_cut_case(inout int ids[$]);
+    kvt_key     key;
+    kvt_key     late[$];
+    kvt_command command;
+    int         entries;
+    barrier();
+    drain();
+    entries = model.stash_entries;
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    for (int e = 0; e < entries; e++) begin
+      key = random_key(8, 64);
+      if (model.preload(key.id, SPACE_STASH, fresh_extent(1), random_range(65, 500), e)) begin
+        ids.push_back(key.id);
+        if (e >= entries / 2) begin
+          late.push_back(key);
+        end
+      end
+    end
+    if (model.stash_pages_in_use() != entries) begin
+      fail($sformatf("stash cut: %0d of %0d stash pages in use", model.stash_pages_in_use(), entries));
+    end
+    hold_reload = 1'b1;
+    keep_reload = 1'b1;
+    while (core_in_reset) begin
+      @(posedge clk);
+    end
+    while (reload_read.size() < entries && !core_in_reset) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    hold_reload     = 1'b0;
+    keep_reload     = 1'b0;
+    slow_stash_from = entries / 2;
+    recover(96, 24);
+    slow_stash_from = -1;
+    $display("NOTE stash cut: %0d answers to the cut reload given during the new one", stale_delivered);
+    foreach (late[i]) begin
+      command = issue(OP_RETRIEVE, late[i].id);
+      expect_outcome(command, STATUS_OK, "stash cut");
+    end
+    checkpoint("both_resets stash cut");
   endtask
 
   // ==========================================================================
