@@ -13,9 +13,9 @@ module reset_x_bench;
   localparam int POWER_UP_RESET = 2000;
   localparam int LATE_RESET     = 3000;
 
-  // A core-register access while the core is in reset ends with ERROR once
-  // the synchronizers hold the core's state, which takes a few fabric cycles
-  localparam int ERROR_WAIT     = 8;
+  // A core-register access made after the fall of rst_n ends with ERROR after
+  // at most seven wait states, however long the core reset lasts
+  localparam int ERROR_WAIT     = 7;
   localparam int ACCESS_LIMIT   = 2000;
   localparam int REFILL_DELAY   = 6;
 
@@ -353,7 +353,7 @@ module reset_x_bench;
     // reached the fabric side.
     ahb_transfer(REG_CMD_COUNT, 1'b0, '0, data, resp, waits);
     crossing = (waits * 5) / 2;
-    fall = (crossing - 3 < 5) ? 5 : ((crossing - 3 > 12) ? 12 : crossing - 3);
+    fall = (crossing - 4 < 5) ? 5 : ((crossing - 4 > 12) ? 12 : crossing - 4);
     fork
       ahb_transfer(REG_CMD_COUNT, 1'b0, '0, data, resp, waits);
       begin

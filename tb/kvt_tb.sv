@@ -3641,11 +3641,14 @@ module kvt_tb;
   // A refill of a read sent before a core reset, given after the sweep while
   // a current read with the same command tag and space is outstanding. It
   // must not release that read's command, which would read its bucket again.
+  // Tags are given in rising order after the sweep, so as many retrieves as
+  // the old read's tag plus one make sure that one of them takes its tag.
   task automatic old_read_case();
     kvt_key     old_key;
     kvt_key     new_key;
     kvt_command command;
     int         address;
+    int         old_tag;
     barrier();
     drain();
     old_key = random_key(8, 64);
@@ -3661,14 +3664,22 @@ module kvt_tb;
     end
     held_address.delete(address);
     keep_bucket.delete();
+    old_tag = 0;
+    foreach (refill_queue[i]) begin
+      if (refill_queue[i].stale && refill_queue[i].address == address) begin
+        old_tag = int'(refill_queue[i].tag[24:19]);
+      end
+    end
     recover(48, 16);
-    new_key = random_key(8, 64);
-    held_address[space_address(SPACE_TABLE0, new_key.b0)] = 1'b1;
-    command = issue(OP_RETRIEVE, new_key.id);
+    for (int n = 0; n <= old_tag; n++) begin
+      new_key = random_key(8, 64);
+      held_address[space_address(SPACE_TABLE0, new_key.b0)] = 1'b1;
+      command = issue(OP_RETRIEVE, new_key.id);
+    end
     wait_read(SPACE_TABLE0, new_key.b0);
     repeat (300) @(posedge clk);
-    held_address.delete(space_address(SPACE_TABLE0, new_key.b0));
-    wait_command(command);
+    held_address.delete();
+    drain();
     if (stale_waiting() > 0) begin
       fail($sformatf("old read: the refill from before the reset found no read with its command tag and space"));
       drop_stale_replies();
