@@ -9,7 +9,7 @@ module reset_x_bench;
   localparam int CORE_HALF      = 5;
   localparam int FABRIC_HALF    = 12;
   localparam int CORE_RESET     = 8;
-  localparam int FABRIC_RESET   = 5;
+  localparam int FABRIC_RESET   = 4;
   localparam int POWER_UP_RESET = 2000;
   localparam int LATE_RESET     = 3000;
 
@@ -384,12 +384,18 @@ module reset_x_bench;
     rst_n = 1'b1;
     wait_core_ready("after the second core reset");
 
-    // A store after the reset
+    // A store after a core reset of the minimum length
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (CORE_RESET) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready("after the third core reset");
     store_after_reset();
     repeat (100) @(posedge clk);
     #1;
     if (unknown == 0 && errors == 0) begin
-      $display("RESET_X PASS %0d core cycles and %0d fabric cycles without an unknown control output, accesses during both core resets and a store after them",
+      $display("RESET_X PASS %0d core cycles and %0d fabric cycles without an unknown control output, accesses during core resets and a store after them",
                checked, fabric_cycle - FABRIC_RESET);
     end else begin
       $display("RESET_X FAIL %0d samples with an unknown control output, %0d failed checks", unknown, errors);
