@@ -3643,6 +3643,7 @@ module kvt_tb;
   // must not release that read's command, which would read its bucket again.
   // Tags are given in rising order after the sweep, so as many retrieves as
   // the old read's tag plus one make sure that one of them takes its tag.
+  // The current reads stay held until the old refill has been given.
   task automatic old_read_case();
     kvt_key     old_key;
     kvt_key     new_key;
@@ -3677,6 +3678,9 @@ module kvt_tb;
       command = issue(OP_RETRIEVE, new_key.id);
     end
     wait_read(SPACE_TABLE0, new_key.b0);
+    for (int i = 0; i < 20000 && stale_waiting() > 0; i++) begin
+      @(posedge clk);
+    end
     repeat (300) @(posedge clk);
     held_address.delete();
     drain();
