@@ -142,7 +142,9 @@ spare-coverage-bad: $(SPARE_TOP_DEF)
 # Case and the run that must fail on it
 BENCH_BAD_CASES = class_without_record:collision free_list_newer_first:ahb line_lock_ignored:backpressure \
                   path_other_victim:displace record_epoch_ignored:collision turn_held:backpressure \
-                  unconfirmed_bit_dropped:collision
+                  unconfirmed_bit_dropped:collision finish_at_handoff:backpressure \
+                  retrieve_through_engine:refill reload_any_epoch:both_resets refill_any_epoch:core_reset \
+                  refill_any_bucket:core_reset
 
 .PHONY: bench-bad
 bench-bad:

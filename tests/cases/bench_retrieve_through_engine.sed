@@ -1,0 +1,7 @@
+# ============================================================================
+# bench_retrieve_through_engine.sed : rtl/kvt_probe.sv sending retrieves to the engine
+# ============================================================================
+
+# A retrieve that misses again then waits for the engine, so misses are served
+# one at a time, and run refill must fail at its misses beside the engine.
+s/if ((action == ACT_MISS) & repeat_miss & ~is_retrieve) begin/if ((action == ACT_MISS) \& repeat_miss) begin/
