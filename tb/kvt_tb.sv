@@ -3643,7 +3643,8 @@ module kvt_tb;
   // must not release that read's command, which would read its bucket again.
   // Tags are given in rising order after the sweep, so as many retrieves as
   // the old read's tag plus one make sure that one of them takes its tag.
-  // The current reads stay held until the old refill has been given.
+  // The read under the old tag stays held until the old refill has been
+  // given.
   task automatic old_read_case();
     kvt_key     old_key;
     kvt_key     new_key;
@@ -3674,7 +3675,9 @@ module kvt_tb;
     recover(48, 16);
     for (int n = 0; n <= old_tag; n++) begin
       new_key = random_key(8, 64);
-      held_address[space_address(SPACE_TABLE0, new_key.b0)] = 1'b1;
+      if (n == old_tag) begin
+        held_address[space_address(SPACE_TABLE0, new_key.b0)] = 1'b1;
+      end
       command = issue(OP_RETRIEVE, new_key.id);
     end
     wait_read(SPACE_TABLE0, new_key.b0);
