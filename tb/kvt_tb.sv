@@ -3644,7 +3644,8 @@ module kvt_tb;
   // Tags are given in rising order after the sweep, so as many retrieves as
   // the old read's tag plus one make sure that one of them takes its tag.
   // The read under the old tag stays held until the old refill has been
-  // given.
+  // given. A design that serves misses one at a time shows the fault only
+  // when few commands are ahead, so the old read is made under tag 0.
   task automatic old_read_case();
     kvt_key     old_key;
     kvt_key     new_key;
@@ -3652,7 +3653,15 @@ module kvt_tb;
     int         address;
     int         old_tag;
     barrier();
+
+    // A reset with no command after it leaves tag 0 next
     drain();
+    core_reset_request = 8;
+    @(posedge clk);
+    while (!core_in_reset) begin
+      @(posedge clk);
+    end
+    recover(48, 16);
     old_key = random_key(8, 64);
     address = space_address(SPACE_TABLE0, old_key.b0);
     held_address[address] = 1'b1;
