@@ -213,10 +213,11 @@ last core reset is dropped (section 4.8).
 
 A lookup issues one read, of b0 unless its table 0 row hit, so a command that
 misses both rows is replayed twice. Misses of different commands overlap
-their round trips, and a retrieve never waits for the displacement engine. A
-store, delete or list that misses again after its refill is handed to the
-engine instead, which pages its rows in and holds them while it serves the
-command (sections 4.4 and 4.8).
+their round trips. A retrieve waits for the displacement engine only when one
+of its rows is held by the running insert, or when it holds the guard below
+and misses once more. A store, delete or list that misses again after its
+refill is handed to the engine instead, which pages its rows in and holds
+them while it serves the command (sections 4.4 and 4.8).
 
 Rows that many buckets share could otherwise replace each other's refills
 without end, each before the replay that the refill released. One retrieve
@@ -225,15 +226,16 @@ refill takes the guard when it is free. While it holds the guard, a refill of
 another bucket into its b0 row of table 0 or its b1 row of table 1 is
 accepted and dropped, and the commands waiting for that bucket are looked up
 again. The guard is given up at the retrieve's first lookup that finds both
-rows and ends other than as a retry. A chain
-bucket that the engine pages in for its own insert is written all the same,
-because the engine may wait for it while the guarded retrieve waits for the
-engine's locks. The retrieve then misses once more and reads its bucket
-again after the insert. The guard takes effect in the row-update path three
-cycles after the retrieve's R2, so a refill whose update read returns before
-then can still replace a guarded row once. Every retrieve that holds the guard finds its
-rows at a later lookup and passes the guard on, so commands on shared rows
-cannot miss without end.
+rows and ends other than as a retry. A bucket that the engine pages in for
+the command it serves, home row or chain, is written all the same, because
+the engine may wait for it while the guarded retrieve waits for the engine's
+locks. The guard takes effect in the row-update path three cycles after the
+retrieve's R2, so a refill whose update read returns before then can still
+replace a guarded row once. A holder that misses once more has lost a row in
+one of these ways. It gives the guard up and is handed to the engine, whose
+queue serves waiting commands in turn, so it pages the rows in and looks the
+retrieve up with them held. Commands on shared rows therefore cannot miss
+without end.
 
 4.2 Order on one key
 --------------------
@@ -489,7 +491,8 @@ it as in section 4.4, and a store without one inserts a new entry, which may
 share its buckets with the other key's entry. A delete clears the confirmed
 entry and its copies, or ends NOT_FOUND. The engine spends a drive round trip
 on every store or delete that has a match, and the other engine work waits
-meanwhile. Retrieves do not use the engine and go on, after a miss as well.
+meanwhile. Retrieves do not use the engine and go on, after a miss as well,
+except the guard's holder when it misses once more (section 4.1).
 
 A command that waits for records is unfinished in the command table, so a
 later command with the same b0 and fingerprint waits for it as for one on the
@@ -575,7 +578,9 @@ Without the guard of section 4.1, the pipeline model shows a retrieve's
 refill replaced by another retrieve's refill of the same row before the
 replay, the step that repeats without end once retrieves that miss again no
 longer go to the engine. With the guard, a refill written for the guarded
-retrieve is never replaced before its lookup, and the model passes.
+retrieve is never replaced by another retrieve's refill before its lookup,
+and the model passes. The model leaves out the engine's paging of home rows,
+which can still take a guarded row (section 4.1).
 
 The key-check model found one fault in the interface and settled three rules
 of the block. A record read answered only after two core resets carries the

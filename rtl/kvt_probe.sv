@@ -404,10 +404,12 @@ module kvt_probe
   // R2 decision
   // ==========================================================================
 
+  logic [TAG_WIDTH-1:0]    guard_tag;
   logic                    both_hit;
   logic                    engine_ok;
   logic                    is_list;
   logic                    is_retrieve;
+  logic                    holds_guard;
   action_t                 action;
   logic [2:0]              status;
   logic [RSP_WIDTH-1:0]    data;
@@ -422,6 +424,8 @@ module kvt_probe
   assign is_retrieve = (r2_op == OP_RETRIEVE);
   assign miss_space  = hit0;
   assign miss_bucket = hit0 ? r2_b1 : r2_b0;
+
+  assign holds_guard = guard_valid & (guard_tag == r2_tag);
 
   assign engine_ok = engine_idle
                    & ~decision_engine
@@ -470,8 +474,9 @@ module kvt_probe
     end
     // A store, delete or list that misses again after its refill has its
     // rows paged in and held by the engine, so a row shared by many buckets
-    // cannot keep it out. A retrieve relies on the guard below instead.
-    if ((action == ACT_MISS) & repeat_miss & ~is_retrieve) begin
+    // cannot keep it out. A retrieve relies on the guard below instead, and
+    // only the guard's holder, whose row an engine lock took, goes there.
+    if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard)) begin
       action = engine_ok ? ACT_ENGINE : ACT_ENGINE_WAIT;
     end
     if ((action == ACT_COMPLETE) & ~done_room) begin
@@ -526,8 +531,8 @@ module kvt_probe
   // Its two rows then take no refill of another bucket until its lookup
   // finds both, so refills of one row cannot replace each other without
   // end. A retry keeps the guard, because its next lookup must find the
-  // rows again.
-  logic [TAG_WIDTH-1:0] guard_tag;
+  // rows again. A holder that misses once more lost a row to an engine lock
+  // and gives the guard up as it joins the engine's queue.
   logic                 guard_claim;
   logic                 guard_release;
 

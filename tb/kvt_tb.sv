@@ -2646,9 +2646,11 @@ module kvt_tb;
   // Misses served beside the engine. Every miss takes its first lookup and
   // its replay in the lookup slot, one slot every two cycles, so a stream
   // that misses one row per retrieve cannot exceed one retrieve every four
-  // cycles.
-  localparam real MISS_ONE_ROW_BOUND = 0.25;
-  localparam real MISS_STREAM_FLOOR  = 0.1;
+  // cycles. The floors are the rates of the Block Specification, section 12
+  // (one refill every 10 cycles), less 5% for the window of the count.
+  localparam real MISS_ONE_ROW_BOUND   = 0.25;
+  localparam real MISS_ONE_ROW_FLOOR   = 0.095;
+  localparam real MISS_BOTH_ROWS_FLOOR = 0.0475;
 
   // Engine work delays a miss only through the shared bio_ turn and slots.
   // Each of its two bucket reads can wait behind the four messages ahead of
@@ -2859,15 +2861,15 @@ module kvt_tb;
         refill_delay_min = 60;
         refill_delay_max = 60;
       end
-      miss_stream(both, "both rows uncached", MISS_STREAM_FLOOR, 1.0);
+      miss_stream(both, "both rows uncached", MISS_BOTH_ROWS_FLOOR, 1.0);
       foreach (first_only[i]) begin
         void'(issue_list(first_only[i].b1));
       end
-      miss_stream(first_only, "table-0 row uncached", MISS_STREAM_FLOOR, MISS_ONE_ROW_BOUND);
+      miss_stream(first_only, "table-0 row uncached", MISS_ONE_ROW_FLOOR, MISS_ONE_ROW_BOUND);
       foreach (second_only[i]) begin
         void'(issue_list(second_only[i].b0));
       end
-      miss_stream(second_only, "table-1 row uncached", MISS_STREAM_FLOOR, MISS_ONE_ROW_BOUND);
+      miss_stream(second_only, "table-1 row uncached", MISS_ONE_ROW_FLOOR, MISS_ONE_ROW_BOUND);
     end
     refill_delay_min = 2;
     refill_delay_max = 60;
