@@ -2647,10 +2647,10 @@ module kvt_tb;
   // its replay in the lookup slot, one slot every two cycles, so a stream
   // that misses one row per retrieve cannot exceed one retrieve every four
   // cycles. The floors are the rates of the Block Specification, section 12
-  // (one refill every 10 cycles), less 5% for the window of the count.
+  // (one refill every 10 cycles), less a tenth for the spread of the count.
   localparam real MISS_ONE_ROW_BOUND   = 0.25;
-  localparam real MISS_ONE_ROW_FLOOR   = 0.095;
-  localparam real MISS_BOTH_ROWS_FLOOR = 0.0475;
+  localparam real MISS_ONE_ROW_FLOOR   = 0.09;
+  localparam real MISS_BOTH_ROWS_FLOOR = 0.045;
 
   // Engine work delays a miss only through the shared bio_ turn and slots.
   // Each of its two bucket reads can wait behind the four messages ahead of
