@@ -308,31 +308,38 @@ The review's first reading of T2 held that the locked pending list refuses
 rows with colons under its row ``*``. A lock-only run showed that it accepts
 them.
 
-6. Review of the Miss Path
-==========================
+6. Review of the Release 2.2 Mends
+==================================
 
-The rule that sent a command missing again after its refill to the
-displacement engine was reviewed when retrieves were taken out of it, since
-the change moves the progress of misses from the engine to the bucket cache.
-The findings are listed below in the same form. All traces are at 1.0 GHz
-after a reset sweep.
+The mends of release 2.2 were reviewed against the requirements and the
+Poblano-KVT Block Specification, Interface Specification and Integration
+Notes, since the miss path moves the progress of misses from the
+displacement engine to the bucket cache. P1 and P2 are the faults that the
+mends answer. P3 to P8 were found by working cases through the amended
+plan. The review recomputed the refill period (10 cycles, 8 for a dropped
+refill), the rates of section 12 at both grades, the 140-cycle round trip
+that 16 outstanding reads cover, the tags held at those rates, the one-bit
+epoch across two quick core resets, the completion of a command at its
+accepted response against a stalled ``rsp_``, and the acknowledge of the
+crossing against the 2.5 ns fabric cycle, and found them right. All traces
+are at 1.0 GHz after a reset sweep.
 
 ====  ================================  ========  ================================  ====================
 Id    Failing case                      Severity  Fix, or reason for none           Covered by
 ====  ================================  ========  ================================  ====================
 P1    A retrieve that misses again      Serious   A retrieve that misses again      Model kvt_pipeline,
-      after its refill goes through               stays a miss and never waits for  assertion guarded
-      the engine, which takes one                 the engine. The first one that    retrieve loses its
-      command at a time. A lookup                 does so while the guard is free   refilled row, fault
-      reads only b0 when both rows                takes it, and a refill of         run guard. Bench:
-      miss, so every such retrieve                another bucket into its b0 or b1  the testbench's new
-      misses again. 160 retrieves on              row is dropped until its lookup   miss-stream phase,
-      rows not cached, with a round               finds both rows, except a chain   to be named when it
-      trip of 10 cycles, run at 0.020             bucket that the engine pages in   lands
-      a cycle and at 0.011 with 60,               (Block Specification, section
-      and a miss behind an insert of              4.1). Stores, deletes and lists
-      eight moves, or a record read of            that miss again still go to the
-      400 cycles, is answered about               engine.
+      after its refill goes through               stays a miss. The first one that  assertion guarded
+      the engine, which takes one                 does so while the guard is free   retrieve loses its
+      command at a time. A lookup                 takes it, and a refill of         refilled row, fault
+      reads only b0 when both rows                another bucket into its b0 or b1  run guard; bench run
+      miss, so every such retrieve                row is dropped until its lookup   refill, misses
+      misses again. 160 retrieves on              finds both rows (Block            beside an insert and
+      rows not cached, with a round               Specification, section 4.1).      a record read, and
+      trip of 10 cycles, run at 0.020             Stores, deletes and lists that    the miss streams,
+      a cycle and at 0.011 with 60,               miss again still go to the        bench case
+      and a miss behind an insert of              engine.                           ``retrieve_through_
+      eight moves, or a record read of                                              engine``
+      400 cycles, is answered about
       500 cycles after acceptance
       against 97 alone. Leaving
       retrieves out of the rule lets
@@ -340,17 +347,60 @@ P1    A retrieve that misses again      Serious   A retrieve that misses again  
       with different tags replace
       each other's refills without
       end.
-P2    Section 12 stated that a stream   Major     Section 12 derives the rates      The testbench's new
-      of misses runs at the full rate             from the shared resources. The    miss-stream phase,
-      while the round trip and the                row-update path takes 10 cycles   to be named when it
-      pipeline stay within 128                    a refill, so misses of one row    lands, at round
-      cycles. Every miss takes its                run at 0.1 retrieves a cycle and  trips within and
-      first lookup and its replay in              misses of both rows at 0.05. The  beyond 140 cycles
-      the lookup slot, one slot every             16 outstanding bucket reads hold
-      two cycles, so no stream of                 both rates while the round trip
+P2    Section 12 stated that a stream   Major     Section 12 derives the rates      Bench run refill,
+      of misses runs at the full rate             from the shared resources. The    miss streams at
+      while the round trip and the                row-update path takes 10 cycles   round trips of 10
+      pipeline stay within 128                    a refill, so misses of one row    and 60 cycles
+      cycles. Every miss takes its                run at 0.1 retrieves a cycle and  (0.10 to 0.12 and
+      first lookup and its replay in              misses of both rows at 0.05. The  0.05). Round trips
+      the lookup slot, one slot every             16 outstanding bucket reads hold  over 140 cycles are
+      two cycles, so no stream of                 both rates while the round trip   derived only
       misses exceeds one retrieve                 stays within 140 cycles.
       every four cycles.
+P3    Retrieve R holds the guard on     Major     A guard holder that misses once   Bench run refill,
+      rows r0 and r1. A list of                   more gives the guard up and is    guard holder beside
+      another bucket on r0 misses                 handed to the engine, whose       a stream of lists,
+      again, goes to the engine, which            queue serves waiting commands in  bench case
+      pages its home row in over P.               turn (section 4.1).               ``guard_holder_``
+                                                                                    ``starved``
+      R misses P again, and each next
+      list on r0 locks the row before
+      R's refill arrives, so R never
+      finds both rows and keeps the
+      guard from every other retrieve.
+P4    A guard holder that found both    Minor     None. The storm lasts only while  Reason only
+      rows but retries (``rsp_``                  the response queue or the
+      stalled, a busy confirm entry)              confirm entry is held, makes no
+      keeps the guard, and the other              wrong result and ends with the
+      buckets of its two rows re-read             stall. Giving the guard up at a
+      their refills every round trip.             retry would let the row go
+                                                  before the retry's lookup.
+P5    With a round trip over 140        Minor     None. A miss that finds no free   Reason only
+      cycles all 16 reads can be busy,            read is looked up again, and the
+      and the guard holder takes its              holder takes a freed entry as
+      turn for a freed entry with the             often as any miss. Its wait is
+      commands that its guard keeps               bounded by the drive's answers.
+      missing.
+P6    The one-row rates printed by the  Minor     The floors are set a tenth under  Bench run refill
+      bench (0.11 to 0.12) lie above              the stated rates, and the
+      the stated 0.1, since the count             refill gaps on ``rfl_`` are
+      is taken over the middle of the             exactly 10 cycles at saturation.
+      responses.
+P7    Section 4.1 said that a retrieve  Minor     Section 4.1 names the two cases   Text
+      never waits for the engine,                 in which a retrieve waits for
+      while a row held by a running               the engine.
+      insert makes it wait.
+P8    The bench held the both-rows      Major     The floors follow section 12      Bench run refill
+      stream to 0.1 retrieves a cycle             (0.09 and 0.045).
+      against the stated 0.05, so run
+      refill failed.
 ====  ================================  ========  ================================  ====================
+
+The faults in payload order, the stash reload cut by a second core reset,
+refills of reads sent before a core reset and the crossing's acknowledge at a
+core reset change no unit's structure. Each has a bench case or, for the
+acknowledge, a case of the four-state reset run, listed in the test plan of
+the testbench, and a planted-fault case of ``make bench-bad``.
 
 7. Test Names
 =============
@@ -363,3 +413,5 @@ script holds the placed design to the floorplan and scan targets in CI, and
 the top sign-off ir check is the static IR drop check of the top's sign-off
 run. A configuration is one of the sign-off configurations, ``kvt`` and
 ``kvt_table`` at 1.0 GHz and ``kvt_1100`` and ``kvt_table_1100`` at 1.1 GHz.
+A bench case is a planted fault of ``make bench-bad``, an edit of a copy of
+the RTL in ``tests/cases`` that a named bench run must fail on.
