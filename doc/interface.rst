@@ -441,7 +441,8 @@ Retrieve, uncached hit     VALUE_READ, and a RECORD_READ per match when two or  
 Delete                     A RECORD_READ per match, a BUCKET_WRITE per changed row  1 per
                                                                                     match + 2
                                                                                     per row
-Any op, bucket miss        A BUCKET_READ per bucket not cached                      1 each
+Any op, bucket miss        A BUCKET_READ per bucket not cached, and another after   1 each
+                           a refill that a locked or guarded row dropped
 =========================  =======================================================  ==========
 
 A message cut by ``rst_n`` is dropped whole on both sides, and a message whose
