@@ -2876,6 +2876,102 @@ module kvt_tb;
     checkpoint("refill miss streams");
   endtask
 
+  // Guard holder under a stream of lists and stores on other buckets of its
+  // table-0 row. Each of them misses, its refill is dropped for the guard or
+  // for the lock of the one ahead, and it goes to the engine, whose page-in
+  // of its home row replaces the holder's b0 and locks the row against the
+  // holder's next refill. The holder's table-1 refill is held until the
+  // first of them ends, so its replay finds b0 taken.
+  localparam int GUARD_DELAY     = 40;
+  localparam int GUARD_IN_FLIGHT = 3;
+  localparam int GUARD_STREAM    = 32;
+
+  // One engine occupancy pages in both rows, one round trip each, with about
+  // 80 cycles of home reads, lookup and reply around them. The holder waits
+  // at most one turn of each command in flight, then takes its own.
+  localparam int GUARD_TURN         = 2 * GUARD_DELAY + 80;
+  localparam int GUARD_HOLDER_BOUND = (GUARD_IN_FLIGHT + 1) * GUARD_TURN;
+
+  task automatic guard_stream_case();
+    kvt_constraint rules;
+    kvt_key        holder;
+    kvt_key        key;
+    kvt_command    retrieve;
+    kvt_command    stream[$];
+    logic [16:0]   bucket;
+    int            second_address;
+    int            open;
+    int            latency;
+    longint        released;
+    bit            done;
+    barrier();
+    drain();
+    refill_delay_min = GUARD_DELAY;
+    refill_delay_max = GUARD_DELAY;
+    holder = own_row_key();
+    second_address = space_address(SPACE_TABLE1, holder.b1);
+
+    // Holder takes the guard
+    held_address[second_address] = 1'b1;
+    retrieve = issue(OP_RETRIEVE, holder.id);
+    wait_read(SPACE_TABLE1, holder.b1);
+
+    // Every fourth a store, whose b1 is a row of its own
+    fork
+      for (int i = 0; i < GUARD_STREAM; i++) begin
+        do begin
+          open = 0;
+          foreach (stream[n]) begin
+            open += (stream[n].done || stream[n].cut) ? 0 : 1;
+          end
+          if (open >= GUARD_IN_FLIGHT) begin
+            @(posedge clk);
+          end
+        end while (open >= GUARD_IN_FLIGHT);
+        bucket = {holder.b0[16:10] + 7'(i + 1), holder.b0[9:0]};
+        if (i % 4 == 3) begin
+          rules = new();
+          rules.add_b0(bucket);
+          rules.add_b1(17'(miss_rows[miss_next]), 0, 9);
+          miss_next++;
+          key = model.new_key(random_range(8, 64), rules);
+          stream.push_back(issue(OP_STORE, key.id, random_range(65, 400)));
+        end else begin
+          stream.push_back(issue_list(bucket));
+        end
+      end
+    join_none
+
+    released = 0;
+    done     = 1'b0;
+    for (int wait_cycles = 0; !done; wait_cycles++) begin
+      if (wait_cycles == 20000) begin
+        fail("guard holder: the stream or the holder got no response in 20000 cycles");
+        finish_run();
+      end
+      @(posedge clk);
+      if (released == 0 && stream.size() > 0 && stream[0].done) begin
+        held_address.delete(second_address);
+        released = cycle;
+      end
+      done = retrieve.done && (stream.size() == GUARD_STREAM);
+      foreach (stream[n]) begin
+        done &= stream[n].done;
+      end
+    end
+    drain();
+
+    latency = int'(retrieve.response_cycle - released);
+    $display("NOTE guard holder beside %0d lists and stores on its row: answered %0d cycles after its table-1 refill",
+             GUARD_STREAM, latency);
+    if (latency > GUARD_HOLDER_BOUND) begin
+      fail($sformatf("guard holder: %s answered %0d cycles after its table-1 refill, bound %0d", retrieve.describe(),
+                     latency, GUARD_HOLDER_BOUND));
+    end
+    refill_delay_min = 2;
+    refill_delay_max = 60;
+  endtask
+
   task automatic run_refill();
     int          ids[$];
     logic [16:0] first[$];
@@ -2927,6 +3023,8 @@ module kvt_tb;
 
     // Misses beside the engine's work and streams of misses
     miss_cases();
+    guard_stream_case();
+    checkpoint("refill guard holder");
     check_counters("refill end");
   endtask
 
