@@ -233,8 +233,9 @@ locks. The guard takes effect in the row-update path three cycles after the
 retrieve's R2, so a refill whose update read returns before then can still
 replace a guarded row once. A holder that misses once more has lost a row in
 one of these ways. It gives the guard up and is handed to the engine, whose
-queue serves waiting commands in turn, so it pages the rows in and looks the
-retrieve up with them held. Commands on shared rows therefore cannot miss
+queue serves waiting commands in turn. A retrieve that misses again in the
+lookup that its reserved turn replays stays with the engine, which pages the
+rows in and looks the retrieve up with them held. Commands on shared rows therefore cannot miss
 without end.
 
 4.2 Order on one key

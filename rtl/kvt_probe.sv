@@ -410,6 +410,7 @@ module kvt_probe
   logic                    is_list;
   logic                    is_retrieve;
   logic                    holds_guard;
+  logic                    engine_turn;
   action_t                 action;
   logic [2:0]              status;
   logic [RSP_WIDTH-1:0]    data;
@@ -426,6 +427,7 @@ module kvt_probe
   assign miss_bucket = hit0 ? r2_b1 : r2_b0;
 
   assign holds_guard = guard_valid & (guard_tag == r2_tag);
+  assign engine_turn = reserved_valid & (reserved_tag == r2_tag);
 
   assign engine_ok = engine_idle
                    & ~decision_engine
@@ -474,9 +476,10 @@ module kvt_probe
     end
     // A store, delete or list that misses again after its refill has its
     // rows paged in and held by the engine, so a row shared by many buckets
-    // cannot keep it out. A retrieve relies on the guard below instead, and
-    // only the guard's holder, whose row an engine lock took, goes there.
-    if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard)) begin
+    // cannot keep it out. A retrieve relies on the guard below instead. Only
+    // the guard's holder, whose row an engine lock took, goes there, and it
+    // stays with the engine once its reserved turn replays it.
+    if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard | engine_turn)) begin
       action = engine_ok ? ACT_ENGINE : ACT_ENGINE_WAIT;
     end
     if ((action == ACT_COMPLETE) & ~done_room) begin
