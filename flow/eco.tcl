@@ -153,7 +153,11 @@ foreach port $bare {
   if {[$port getIoType] eq "INPUT"} {
     set loads [$net getITerms]
     set inner [odb::dbNet_create $block "port_net_$index"]
+    # A port buffer that placement added stays on the port's own net
     foreach pin $loads {
+      if {[[$pin getInst] isDoNotTouch]} {
+        continue
+      }
       $pin disconnect
       $pin connect $inner
     }
