@@ -2916,20 +2916,22 @@ module kvt_tb;
     retrieve = issue(OP_RETRIEVE, holder.id);
     wait_read(SPACE_TABLE1, holder.b1);
 
-    // Every fourth a store, whose b1 is a row of its own
-    fork
-      for (int i = 0; i < GUARD_STREAM; i++) begin
-        do begin
-          open = 0;
-          foreach (stream[n]) begin
-            open += (stream[n].done || stream[n].cut) ? 0 : 1;
-          end
-          if (open >= GUARD_IN_FLIGHT) begin
-            @(posedge clk);
-          end
-        end while (open >= GUARD_IN_FLIGHT);
-        bucket = {holder.b0[16:10] + 7'(i + 1), holder.b0[9:0]};
-        if (i % 4 == 3) begin
+    // Every fourth a store, whose b1 is a row of its own. The stream is
+    // issued from the same loop that watches for the end, three in flight.
+    released = 0;
+    done     = 1'b0;
+    for (int wait_cycles = 0; !done; wait_cycles++) begin
+      if (wait_cycles == 20000) begin
+        fail("guard holder: the stream or the holder got no response in 20000 cycles");
+        finish_run();
+      end
+      open = 0;
+      foreach (stream[n]) begin
+        open += (stream[n].done || stream[n].cut) ? 0 : 1;
+      end
+      if (open < GUARD_IN_FLIGHT && stream.size() < GUARD_STREAM) begin
+        bucket = {holder.b0[16:10] + 7'(stream.size() + 1), holder.b0[9:0]};
+        if (stream.size() % 4 == 3) begin
           rules = new();
           rules.add_b0(bucket);
           rules.add_b1(17'(miss_rows[miss_next]), 0, 9);
@@ -2939,15 +2941,6 @@ module kvt_tb;
         end else begin
           stream.push_back(issue_list(bucket));
         end
-      end
-    join_none
-
-    released = 0;
-    done     = 1'b0;
-    for (int wait_cycles = 0; !done; wait_cycles++) begin
-      if (wait_cycles == 20000) begin
-        fail("guard holder: the stream or the holder got no response in 20000 cycles");
-        finish_run();
       end
       @(posedge clk);
       if (released == 0 && stream.size() > 0 && stream[0].done) begin
