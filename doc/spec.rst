@@ -1441,7 +1441,10 @@ connections of the spares used and of the nets that the patch names change:
 the spares' tie connections are removed, every other wire stays as it is,
 and the nets that changed are routed again among the others held as special
 wiring. No cell is placed, moved, resized or removed, so the base layers are
-those of this release.
+those of this release. The stage's make rules, its refused case and its two
+rehearsals name nets of the release 2.0 top, so they stand in ``eco/eco.mk``
+outside the build and run at the release 2.1 commit ``ef69c7e``. A fix to
+this layout needs a refused case of its own nets first.
 
 14.5 Sign-Off Entries
 ---------------------
