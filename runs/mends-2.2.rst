@@ -120,6 +120,17 @@ top3        Flow of the final RTL                 stopped in the ECO stage (ODB-
 top4        Flow with the ECO stage mended        routed, flow slack +20.6 ps at 1.1 GHz
 ==========  ====================================  ================================================
 
+``make bench-bad`` ran the thirteen planted cases on ``6bee3bb`` in 136 s.
+Twelve were refused, each at the check that its case names, for example
+``guard holder: ... answered 5252 cycles after its table-1 refill, bound
+640`` and ``miss beside an insert of eight moves, 20 cycles after it: ...
+answered 583 cycles after acceptance, 96 alone``. The case
+``refill_any_bucket``, which matches refills by tag and space alone, passed
+run core_reset and stays listed as a miss. Since the engine waits for every
+read it sends and refills of another epoch are dropped, no refill reaches a
+waiting command with its tag and space but another bucket, so the bench
+cannot make the case that the bucket match guards.
+
 The sign-off command notes that the bench's runs take 56 s in all, against
 the 40 s that it recommends, on a machine running a layout beside it. The
 2.1 bench took 54 s on the same machine under load, and no run on an idle

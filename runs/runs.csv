@@ -91,3 +91,10 @@ drc-metal-a,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (9911 stock),
 drc-metal-b,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (63178 stock),-,50e4bc9 rehearsal b metal-only GDS; 5 windows in 3106 s
 drc-spare-2,2026-12-25,kvt,DRC of changed windows,-,-,-,-,0 judged (285740 stock),-,ef69c7e spare windows of the final GDS c0ce2c86; 31 windows in 5889 s on 6 threads
 release-2.1,2026-12-25,both,sign-off,129.4 and 41.1,0.0,7.4 (FF),0,0,13886,ef69c7e clean checkout make -j2 signoff --release 5748 s; rehearsals 5119 s; handoff 74 s; all SIGNOFF PASS
+fn1,2026-12-26,kvt,function checks,-,-,-,-,-,-,merged mends; bench 15 of 16 (refill both-rows stream 0.054 below a floor of 0.1); coverage and mutants not run for it
+fn2,2026-12-26,kvt,bench,-,-,-,-,-,-,first guard-holder mend; 16 of 16
+fn3,2026-12-26,kvt,bench (stopped),-,-,-,-,-,-,guard-holder phase with a fork; compile past 25 minutes; stopped
+fn4,2026-12-26,kvt,bench,-,-,-,-,-,-,6bee3bb; 16 of 16; runs 56 s in all on a loaded machine
+top3,2026-12-26,kvt,ECO stage (failed),-,-,-,-,-,-,b45d2af; ODB-0370 on a dont_touch port buffer beside logic on one port net
+top4,2026-12-26,kvt,GDS with spares,20.6 (flow at 1.1 GHz),0.0,-,0,-,-,5354dd6 ECO stage leaves placement's port buffers on the port net; tile GDS a767a723 unchanged
+bench-bad-2.2,2026-12-26,kvt,planted faults,-,-,-,-,-,-,6bee3bb; 12 of 13 refused; refill_any_bucket passed run core_reset (listed miss)
