@@ -25,14 +25,14 @@ kvt_1100,core_area_um2,66637
 kvt_1100,die_area_um2,66637
 kvt_1100,excepted_endpoints,332
 kvt_1100,exceptions,10
-kvt_1100,hold_slack_ns,0.007361
+kvt_1100,hold_slack_ns,0.008577
 kvt_1100,max_delays_ns,10.909
 kvt_1100,period_ns,0.909
 kvt_1100,power_mw,122.328
-kvt_1100,setup_slack_ns,0.04114
+kvt_1100,setup_slack_ns,0.028225
 kvt_1100,synth_cells,68845
 kvt_1100,timed_endpoints,82674
-kvt_1100,wire_length_um,1.04614e+06
+kvt_1100,wire_length_um,1.11993e+06
 kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_moving_key_latency_cycles,10
