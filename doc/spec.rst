@@ -881,7 +881,7 @@ kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,869 ea
             u_table1 (table 1)      output registers, bank select, tag
                                     and fingerprint compare, write
                                     path
-kvt         Top                     All other units and 9 macros        77,745
+kvt         Top                     All other units and 9 macros        79,754
 ==========  ======================  ==================================  =============
 
 The tile exists twice, so it is hardened once and placed twice, and its
@@ -890,33 +890,33 @@ leave a tile, not four rows. The top's sign-off counts each tile with the
 timing view, layout and power of the tile's run.
 
 The requirement plans about 50,000 standard cells as placed. The design of
-release 2.0 synthesizes to 68,856 cells at the top and 976 in each tile, and
-places 77,745 at the top and 1,869 in each tile, not counting taps, fill and
+release 2.2 synthesizes to 70,094 cells at the top and 976 in each tile, and
+places 79,754 at the top and 1,869 in each tile, not counting taps, fill and
 spares, with the stash at its smallest size of 8 entries. The planned size of
-this design is therefore the measured 81,483 placed cells over all three
-instances, 82,455 with the spares of section 14. Most of the excess over the
+this design is therefore the measured 83,492 placed cells over all three
+instances, 84,392 with the spares of section 14. Most of the excess over the
 requirement's figure is per-command state for 64 commands in flight and the
 scan registers, and nothing is padded or cut to reach a size. The top's
 sign-off limits allow at most 94,000 cells, which is a ceiling of that
 configuration and not the planned size.
 
 The top's placed cells are listed below by class, from the routed top of
-release 2.0 (``scripts/cell_classes.py`` on run grade-3). Clock gates whose
+release 2.2 (``scripts/cell_classes.py`` on run release-2.2). Clock gates whose
 registers lie in groups far apart have a copy beside each group, and every
 signal port has a buffer.
 
 =============================  ========  ====================================
 Class                          Cells     Added by
 =============================  ========  ====================================
-Logic                          49,343    Synthesis
-Scan registers                 19,522    Synthesis, swapped for scan twins
-Clock tree buffers and gates   1,678     Clock tree, RTL clock gates and copies
-Hold buffers                   1,426     Hold repair
-Other repair buffers           4,791     Slew, load and setup repair
-Port buffers                   974       Port rules
+Logic                          50,436    Synthesis
+Scan registers                 19,574    Synthesis, swapped for scan twins
+Clock tree buffers and gates   1,545     Clock tree, RTL clock gates and copies
+Hold buffers                   1,880     Hold repair
+Other repair buffers           5,339     Slew, load and setup repair
+Port buffers                   969       Port rules
 SRAMs and tiles                11        Floorplan
-Placed, without taps and fill  77,745    1.129 times the 68,856 synthesized
-Taps and ties                  7,330     Tap rows and constant inputs
+Placed, without taps and fill  79,754    1.138 times the 70,094 synthesized
+Taps and ties                  7,323     Tap rows and constant inputs
 =============================  ========  ====================================
 
 The units' shares of a synthesis of the release 1.1 RTL with the hierarchy
@@ -1411,11 +1411,11 @@ M1 or M2 lies, so that the held wires leave its pins free.
 Level                  Clusters  Spares  Share             Largest reach
 =====================  ========  ======  ================  =============
 ``kvt_table`` (each)   5         90      4.6% of 1,956     31.8 um
-``kvt``                44        792     1.01% of 78,537   33.4 um
+``kvt``                40        720     0.89% of 80,508   SPAREREACH um
 =====================  ========  ======  ================  =============
 
 The shares count placed cells without fill, taps and decaps, spares
-included (run spare-2 for the tile, spare-3 for the top of release 2.0). The tile's logic lies in two channels between its
+included (run spare-2 for the tile, release-2.2 for the top). The tile's logic lies in two channels between its
 bank pairs and a band along its north edge, so coverage needs five clusters
 there, a larger share than the top's.
 
