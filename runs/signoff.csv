@@ -8,14 +8,14 @@ kvt,core_area_um2,66637
 kvt,die_area_um2,66637
 kvt,excepted_endpoints,332
 kvt,exceptions,10
-kvt,hold_slack_ns,0.007361
+kvt,hold_slack_ns,0.008577
 kvt,max_delays_ns,11
 kvt,period_ns,1
 kvt,power_mw,115.535
-kvt,setup_slack_ns,0.12944
+kvt,setup_slack_ns,0.076566
 kvt,synth_cells,68845
 kvt,timed_endpoints,82674
-kvt,wire_length_um,1.04614e+06
+kvt,wire_length_um,1.11993e+06
 kvt_1100,bench_cycles,34021
 kvt_1100,bench_hit_latency_cycles,10
 kvt_1100,bench_moving_key_latency_cycles,10
