@@ -1411,7 +1411,7 @@ M1 or M2 lies, so that the held wires leave its pins free.
 Level                  Clusters  Spares  Share             Largest reach
 =====================  ========  ======  ================  =============
 ``kvt_table`` (each)   5         90      4.6% of 1,956     31.8 um
-``kvt``                40        720     0.89% of 80,508   SPAREREACH um
+``kvt``                40        720     0.89% of 80,508   31.9 um
 =====================  ========  ======  ================  =============
 
 The shares count placed cells without fill, taps and decaps, spares
@@ -1428,7 +1428,7 @@ standard cells without fill and taps, top SRAMs, and each tile's outline),
 the top's utilization was 59.0% (39,321 of 66,637 um2) at release 1.1 and
 59.1% (39,401 um2) with the spares of release 1.2. The top of release 2.0,
 laid out again at the 1.1 GHz grade, has 59.2% (39,471 um2) with its
-spares.
+spares, and the top of release 2.2 has 59.4% (39,608 um2).
 
 14.4 Metal-Only Fixes
 ---------------------
