@@ -90,9 +90,10 @@ design is about twice as fast on one-row misses.
 2.4 ECO stage stopped on a port buffer
 --------------------------------------
 
-The first layout of the final RTL stopped in the ECO stage with
-``[ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance
-input36634``. One input port's net reached logic and also the port buffer
+The first layout of the final RTL stopped in the ECO stage, which tried to
+move a port buffer that placement had kept from changes (the layout log
+excerpt of run top3 in ``tools/logs/kvt_layout.txt``). One input port's net
+reached logic and also the port buffer
 that placement had added, and the stage moved every load of the net behind
 its new buffer. It now leaves such a buffer on the port's net. The tile's
 layout did not change (GDS SHA-256 ``a767a723`` as before).
@@ -116,7 +117,7 @@ fn2         ``--only design,bench`` with the      16 of 16
             first guard mend
 fn3         The same with the guard-holder phase  stopped after 25 minutes of compiling
 fn4         The same on ``6bee3bb``               16 of 16, runs 56 s in all on a loaded machine
-top3        Flow of the final RTL                 stopped in the ECO stage (ODB-0370)
+top3        Flow of the final RTL                 stopped in the ECO stage
 top4        Flow with the ECO stage mended        routed, flow slack +20.6 ps at 1.1 GHz
 ==========  ====================================  ================================================
 

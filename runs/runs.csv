@@ -95,6 +95,13 @@ fn1,2026-12-26,kvt,function checks,-,-,-,-,-,-,merged mends; bench 15 of 16 (ref
 fn2,2026-12-26,kvt,bench,-,-,-,-,-,-,first guard-holder mend; 16 of 16
 fn3,2026-12-26,kvt,bench (stopped),-,-,-,-,-,-,guard-holder phase with a fork; compile past 25 minutes; stopped
 fn4,2026-12-26,kvt,bench,-,-,-,-,-,-,6bee3bb; 16 of 16; runs 56 s in all on a loaded machine
-top3,2026-12-26,kvt,ECO stage (failed),-,-,-,-,-,-,b45d2af; ODB-0370 on a dont_touch port buffer beside logic on one port net
+top3,2026-12-26,kvt,ECO stage (failed),-,-,-,-,-,-,b45d2af; stopped moving a port buffer kept from changes beside logic on one port net
 top4,2026-12-26,kvt,GDS with spares,20.6 (flow at 1.1 GHz),0.0,-,0,-,-,5354dd6 ECO stage leaves placement's port buffers on the port net; tile GDS a767a723 unchanged
 bench-bad-2.2,2026-12-26,kvt,planted faults,-,-,-,-,-,-,6bee3bb; 12 of 13 refused; refill_any_bucket passed run core_reset (listed miss)
+release-2.2-a,2026-12-26,both,sign-off,162.7 and 94.5 (tiles),0.0,6.3 (FF),0,0,-,6bee3bb make -j2 signoff --release; kvt_table and kvt_table_1100 SIGNOFF PASS 29; kvt failed record alone (setup and wire length against the 2.0 record); 3000 s
+rec-1100,2026-12-26,kvt_1100,record,28.2,0.0,8.6 (FF),-,-,-,ddeefd2 --record --only slack,routing; 848 s
+release-2.2-b,2026-12-26,kvt_1100,sign-off,28.2,0.0,8.6 (FF),0,0,14023,ddeefd2 --release; SIGNOFF PASS 31 passed; IR 2.04%; 121.98 mW; 2116 s
+rec-kvt,2026-12-26,kvt,record,76.6,0.0,8.6 (FF),-,-,-,e9832bf --record --only slack,routing; 805 s
+checks-2.2,2026-12-26,kvt,own checks,76.6 and 28.2 (flat),0.0,8.0 (FF flat),-,-,-,make checks pass in 109 s; SLVT 6.9%; utilization 59.4%; spare reach 31.9 um
+handoff-2.2,2026-12-26,both,hand-off,-,-,-,-,-,-,make handoff handoff-check pass in 97 s; Liberty worst gap 1.1 ps
+release-2.2-c,2026-12-26,kvt,sign-off,76.6,0.0,8.6 (FF),0,0,14023,7115687 --release; SIGNOFF PASS 31 passed; IR 1.90%; 115.21 mW; 2169 s
