@@ -167,8 +167,8 @@ Slot bits  Field       Meaning
 
 A stash entry is kept on the drive as one page of the stash space, with the
 entry's b0 in bits 76:60, its slot in bits 59:0 and bit 127 set while the entry
-is in use. The stash has 8 entries, set by the parameter STASH_ENTRIES (8 to
-32 accepted), so the drive keeps 8 stash pages.
+is in use. The stash has 8 entries, set by the parameter STASH_ENTRIES (8, 16
+or 32 accepted), so the drive keeps 8 stash pages.
 
 3.5 Extent layout and key record
 --------------------------------
