@@ -440,6 +440,7 @@ module kvt
   logic                          pred_busy;
   logic                          writer_busy;
   logic                          repeat_miss;
+  logic                          retry_lookup;
   logic                          decision_valid;
   logic [TAG_WIDTH-1:0]          decision_tag;
   action_t                       decision_action;
@@ -601,6 +602,7 @@ module kvt
     .pred_busy           (pred_busy),
     .writer_busy         (writer_busy),
     .repeat_miss         (repeat_miss),
+    .retry_lookup        (retry_lookup),
     .decision_valid      (decision_valid),
     .decision_tag        (decision_tag),
     .decision_action     (decision_action),
@@ -678,6 +680,7 @@ module kvt
     .pred_busy               (pred_busy),
     .writer_busy             (writer_busy),
     .repeat_miss             (repeat_miss),
+    .retry_lookup            (retry_lookup),
     .engine_idle             (engine_idle),
     .reserved_valid          (reserved_valid),
     .reserved_tag            (reserved_tag),

@@ -30,6 +30,7 @@ module kvt_cmd_table
   output logic                       pred_busy,
   output logic                       writer_busy,
   output logic                       repeat_miss,
+  output logic                       retry_lookup,
   output logic [2:0]                 detail_status,
   output logic [VALUE_LEN_WIDTH-1:0] detail_value_len,
   output logic [HOST_ID_WIDTH-1:0]   detail_host_id,
@@ -178,11 +179,17 @@ module kvt_cmd_table
   logic [TAG_WIDTH-1:0]  writer       [TAGS];
   logic [TAGS-1:0]       is_writer;
   logic                  missed       [TAGS];
+  logic                  retried      [TAGS];
   logic [READ_INDEX-1:0] wait_read  [TAGS];
 
   assign pred_busy   = pred_valid[pred_tag];
   assign writer_busy = writer_valid[pred_tag];
-  assign repeat_miss = missed[pred_tag];
+  // A command misses again when a refill released it since its last miss
+  // parked on a read. A miss that found no free read parks nowhere: it is
+  // looked up again as the miss that it was, and retry_lookup tells that
+  // lookup from one that a refill released.
+  assign repeat_miss  = missed[pred_tag];
+  assign retry_lookup = retried[pred_tag];
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
@@ -518,6 +525,7 @@ module kvt_cmd_table
         pred_valid[i]   <= 1'b0;
         writer_valid[i] <= 1'b0;
         missed[i]       <= 1'b0;
+        retried[i]      <= 1'b0;
       end
     end else begin
       for (int i = 0; i < TAGS; i++) begin
@@ -534,7 +542,8 @@ module kvt_cmd_table
 
         // Released by a refill
         if (refill_done & (state[i] == STATE_WAIT_READ) & (wait_read[i] == refill_index)) begin
-          state[i] <= refill_locked ? STATE_WAIT_LOCK : STATE_READY;
+          state[i]  <= refill_locked ? STATE_WAIT_LOCK : STATE_READY;
+          missed[i] <= 1'b1;
         end
 
         // Predecessor finished
@@ -579,16 +588,21 @@ module kvt_cmd_table
           endcase
         end
 
-        // Miss parked one cycle after its search
+        // Miss parked one cycle after its search. A miss that found neither
+        // a read of its bucket nor a free one keeps its miss flag and is
+        // looked up again. Otherwise the flag is set by the refill that
+        // releases the command, here or while it waits.
         if (park_valid & (park_tag == tag)) begin
-          missed[i] <= 1'b1;
+          retried[i] <= park_retry;
           if (park_retry) begin
             state[i] <= STATE_READY;
           end else if (park_released | (refill_done & (refill_index == park_index))) begin
-            state[i] <= (park_released ? park_locked : refill_locked) ? STATE_WAIT_LOCK : STATE_READY;
+            state[i]  <= (park_released ? park_locked : refill_locked) ? STATE_WAIT_LOCK : STATE_READY;
+            missed[i] <= 1'b1;
           end else begin
             state[i]     <= STATE_WAIT_READ;
             wait_read[i] <= park_index;
+            missed[i]    <= 1'b0;
           end
         end
 
@@ -614,6 +628,7 @@ module kvt_cmd_table
           pred_valid[i]   <= 1'b0;
           writer_valid[i] <= 1'b0;
           missed[i]       <= 1'b0;
+          retried[i]      <= 1'b0;
         end
       end
     end

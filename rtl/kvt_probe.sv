@@ -54,6 +54,7 @@ module kvt_probe
   input  logic                          pred_busy,
   input  logic                          writer_busy,
   input  logic                          repeat_miss,
+  input  logic                          retry_lookup,
   input  logic [2:0]                    detail_status,
   input  logic [VALUE_LEN_WIDTH-1:0]    detail_value_len,
   input  logic [HOST_ID_WIDTH-1:0]      detail_host_id,
@@ -478,8 +479,11 @@ module kvt_probe
     // rows paged in and held by the engine, so a row shared by many buckets
     // cannot keep it out. A retrieve relies on the guard below instead. Only
     // the guard's holder, whose row an engine lock took, goes there, and it
-    // stays with the engine once its reserved turn replays it.
-    if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard | engine_turn)) begin
+    // stays with the engine once its reserved turn replays it. The lookup
+    // after a miss that found no free read is that miss again: a holder
+    // that misses in it has lost nothing and keeps the guard.
+    if ((action == ACT_MISS) & repeat_miss
+        & (~is_retrieve | (holds_guard & ~retry_lookup) | engine_turn)) begin
       action = engine_ok ? ACT_ENGINE : ACT_ENGINE_WAIT;
     end
     if ((action == ACT_COMPLETE) & ~done_room) begin
@@ -534,7 +538,7 @@ module kvt_probe
   // Its two rows then take no refill of another bucket until its lookup
   // finds both, so refills of one row cannot replace each other without
   // end. A retry keeps the guard, because its next lookup must find the
-  // rows again. A holder that misses once more lost a row to an engine lock
+  // rows again. A holder that misses once more after a refill lost a row
   // and gives the guard up as it joins the engine's queue.
   logic                 guard_claim;
   logic                 guard_release;
