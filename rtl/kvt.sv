@@ -5,7 +5,7 @@
 module kvt
   import kvt_pkg::*;
 #(
-  // Stash entries, 8 to 32
+  // Stash entries, 8, 16 or 32
   parameter int STASH_ENTRIES = 8
 ) (
   input  logic                     clk,
