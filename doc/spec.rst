@@ -213,11 +213,14 @@ last core reset is dropped (section 4.8).
 
 A lookup issues one read, of b0 unless its table 0 row hit, so a command that
 misses both rows is replayed twice. Misses of different commands overlap
-their round trips. A retrieve waits for the displacement engine only when one
-of its rows is held by the running insert, or when it holds the guard below
-and misses once more. A store, delete or list that misses again after its
-refill is handed to the engine instead, which pages its rows in and holds
-them while it serves the command (sections 4.4 and 4.8).
+their round trips. The command table holds 16 outstanding reads. A miss that
+finds neither a read of its bucket nor a free read is looked up again as the
+miss that it was, so it counts as a miss after a refill only when the miss
+before it did. A retrieve waits for the displacement engine only when one of
+its rows is held by the running insert, or when it holds the guard below and
+misses once more after a refill. A store, delete or list that misses again
+after its refill is handed to the engine instead, which pages its rows in and
+holds them while it serves the command (sections 4.4 and 4.8).
 
 Rows that many buckets share could otherwise replace each other's refills
 without end, each before the replay that the refill released. One retrieve
@@ -231,9 +234,10 @@ the command it serves, home row or chain, is written all the same, because
 the engine may wait for it while the guarded retrieve waits for the engine's
 locks. The guard takes effect in the row-update path three cycles after the
 retrieve's R2, so a refill whose update read returns before then can still
-replace a guarded row once. A holder that misses once more has lost a row in
-one of these ways. It gives the guard up and is handed to the engine, whose
-queue serves waiting commands in turn. A retrieve that misses again in the
+replace a guarded row once. A holder that misses once more after a refill has
+lost a row in one of these ways. It gives the guard up and is handed to the
+engine, whose queue serves waiting commands in turn. A holder whose miss found
+no free read has lost nothing and keeps the guard. A retrieve that misses again in the
 lookup that its reserved turn replays stays with the engine, which pages the
 rows in and looks the retrieve up with them held. Commands on shared rows therefore cannot miss
 without end.
@@ -493,7 +497,8 @@ share its buckets with the other key's entry. A delete clears the confirmed
 entry and its copies, or ends NOT_FOUND. The engine spends a drive round trip
 on every store or delete that has a match, and the other engine work waits
 meanwhile. Retrieves do not use the engine and go on, after a miss as well,
-except the guard's holder when it misses once more (section 4.1).
+except the guard's holder when it misses once more after a refill (section
+4.1).
 
 A command that waits for records is unfinished in the command table, so a
 later command with the same b0 and fingerprint waits for it as for one on the
