@@ -8,14 +8,14 @@ kvt,core_area_um2,66637
 kvt,die_area_um2,66637
 kvt,excepted_endpoints,332
 kvt,exceptions,10
-kvt,hold_slack_ns,0.008577
+kvt,hold_slack_ns,0.005171
 kvt,max_delays_ns,11
 kvt,period_ns,1
 kvt,power_mw,115.535
-kvt,setup_slack_ns,0.076566
+kvt,setup_slack_ns,0.083483
 kvt,synth_cells,68845
 kvt,timed_endpoints,82674
-kvt,wire_length_um,1.11993e+06
+kvt,wire_length_um,1.1212e+06
 kvt_1100,bench_cycles,34021
 kvt_1100,bench_hit_latency_cycles,10
 kvt_1100,bench_moving_key_latency_cycles,10
@@ -25,14 +25,14 @@ kvt_1100,core_area_um2,66637
 kvt_1100,die_area_um2,66637
 kvt_1100,excepted_endpoints,332
 kvt_1100,exceptions,10
-kvt_1100,hold_slack_ns,0.008577
+kvt_1100,hold_slack_ns,0.005171
 kvt_1100,max_delays_ns,10.909
 kvt_1100,period_ns,0.909
 kvt_1100,power_mw,122.328
-kvt_1100,setup_slack_ns,0.028225
+kvt_1100,setup_slack_ns,0.039326
 kvt_1100,synth_cells,68845
 kvt_1100,timed_endpoints,82674
-kvt_1100,wire_length_um,1.11993e+06
+kvt_1100,wire_length_um,1.1212e+06
 kvt_table,bench_cycles,34204
 kvt_table,bench_hit_latency_cycles,10
 kvt_table,bench_moving_key_latency_cycles,10
