@@ -436,6 +436,7 @@ module kvt_tb;
       rsp_handshake();
       bio_handshake();
       rfl_handshake();
+      watch_stream();
     end
 
     last_bio_valid  = bio_valid;
@@ -822,6 +823,7 @@ module kvt_tb;
     tag  = int'(header[25:20]);
     responses++;
     response_cycle_log.push_back(cycle);
+    stream_response(tag);
     messages = tag_messages[tag];
     tag_messages[tag].delete();
     if (trace) begin
@@ -1076,6 +1078,7 @@ module kvt_tb;
           read_outstanding[address] = 1;
         end
         model.count_reads++;
+        stream_read(message.tag, address);
         refill             = new();
         refill.tag         = {1'b0, 3'(noisy ? random32() : 0), message.epoch, 2'(noisy ? random32() : 0), 6'(message.tag),
                               2'(message.space), message.bucket};
@@ -1181,6 +1184,7 @@ module kvt_tb;
       return;
     end
     read_outstanding[refill_current.address]--;
+    stream_refill(int'(refill_current.tag[24:19]), refill_current.address);
     model.note_refill(refill_current.address);
     if (refill_current.reload) begin
       reload_answered++;
@@ -2643,14 +2647,39 @@ module kvt_tb;
     drain();
   endtask
 
-  // Misses served beside the engine. Every miss takes its first lookup and
-  // its replay in the lookup slot, one slot every two cycles, so a stream
-  // that misses one row per retrieve cannot exceed one retrieve every four
-  // cycles. The floors are the rates of the Block Specification, section 12
-  // (one refill every 10 cycles), less a tenth for the spread of the count.
+  // Miss streams. Every miss takes its first lookup and its replay in the
+  // lookup slot, one slot every two cycles, so a stream that misses one row
+  // per retrieve cannot exceed one retrieve every four cycles. The one-row
+  // forms take 96 keys to keep the run short, because the lists that cache
+  // their rows go to the engine one at a time.
+  localparam int  MISS_BOTH_ROWS_KEYS  = 160;
+  localparam int  MISS_ONE_ROW_KEYS    = 96;
   localparam real MISS_ONE_ROW_BOUND   = 0.25;
-  localparam real MISS_ONE_ROW_FLOOR   = 0.09;
-  localparam real MISS_BOTH_ROWS_FLOOR = 0.045;
+
+  // The rate is taken over all responses, (count - 1) / (last - first), so
+  // a retrieve answered late lowers it. The floors are the rates of the Block
+  // Specification, section 12, less 5%. At a round trip of 138 cycles the 16
+  // reads allow 16 every 158 cycles, only 1% above the row-update path's
+  // one refill every 10 cycles, and one-row streams measured down to 0.097
+  // there.
+  localparam real MISS_ONE_ROW_FLOOR   = 0.095;
+  localparam real MISS_BOTH_ROWS_FLOOR = 0.0475;
+
+  // Reads count as free below 10 outstanding on the ports. The command
+  // table holds 16, each from its issue until its refill has been written,
+  // about 20 cycles longer than the ports show, and a count below 13
+  // already took in misses looked up again for want of a read.
+  localparam int  MISS_FREE_READS      = 10;
+
+  // With reads free, a retrieve on rows of its own is without a read only
+  // between a refill and its next read or its response: the row update of
+  // 10 cycles, the replay through the hasher and the lookup slot, and the
+  // read's issue two cycles after R2, at most 47 cycles measured for one
+  // gap and 91 for the two gaps of a both-rows miss. 200 is over twice that,
+  // and one engine occupancy at a round trip of 60 cycles (two round trips
+  // and about 80 cycles), so a retrieve queued behind the engine's work
+  // passes it.
+  localparam int  MISS_IDLE_BOUND      = 200;
 
   // Engine work delays a miss only through the shared bio_ turn and slots.
   // Each of its two bucket reads can wait behind the four messages ahead of
@@ -2659,18 +2688,29 @@ module kvt_tb;
   localparam int MISS_BESIDE_ENGINE = 32;
 
   // Keys on rows of their own, b0 and b1 taken from disjoint parts of one
-  // shuffled list of the 1,024 rows of a table
+  // shuffled list of the 1,024 rows of a table. Earlier phases can leave a
+  // bucket full on the drive, so b0 is drawn again until its bucket is
+  // empty, and a key placed there takes slot 0.
   int miss_rows[$];
   int miss_next = 0;
 
   function automatic kvt_key own_row_key();
     kvt_constraint rules;
+    kvt_key        key;
+    row_t          page;
     barrier();
     rules = new();
     rules.add_b0(17'(miss_rows[miss_next]), 0, 9);
     rules.add_b1(17'(miss_rows[miss_next + 1]), 0, 9);
     miss_next += 2;
-    return model.new_key(random_range(8, 64), rules);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      key  = model.new_key(random_range(8, 64), rules);
+      page = model.read_page(SPACE_TABLE0, key.b0);
+      if (page[59:44] == '0 && page[119:104] == '0) begin
+        break;
+      end
+    end
+    return key;
   endfunction
 
   function automatic logic [16:0] own_row_bucket();
@@ -2681,32 +2721,108 @@ module kvt_tb;
     return bucket;
   endfunction
 
-  // Retrieves back to back, rate over the middle three fifths of the responses
+  // Round trips of the streams, or the one given by +miss_round_trip
+  int miss_round_trips[$] = '{10, 60, 138};
+
+  // Stream watch
+  bit    stream_watch = 1'b0;
+  int    stream_reads = 0;
+  bit    stream_address[int];
+  int    stream_own[64];
+  bit    stream_started[64];
+  int    stream_idle[64];
+  int    stream_idle_most = 0;
+  string stream_label = "";
+
+  function automatic void stream_read(int tag, int address);
+    barrier();
+    if (!stream_watch) begin
+      return;
+    end
+    stream_address[address] = 1'b1;
+    stream_reads++;
+    stream_own[tag]++;
+    stream_started[tag] = 1'b1;
+  endfunction
+
+  function automatic void stream_refill(int tag, int address);
+    barrier();
+    if (!stream_address.exists(address)) begin
+      return;
+    end
+    stream_address.delete(address);
+    stream_reads--;
+    stream_own[tag]--;
+  endfunction
+
+  function automatic void stream_response(int tag);
+    barrier();
+    stream_started[tag] = 1'b0;
+    stream_idle[tag]    = 0;
+  endfunction
+
+  // A retrieve that waits for the displacement engine has no read of its
+  // own outstanding while reads are free
+  function automatic void watch_stream();
+    barrier();
+    if (!stream_watch || stream_reads >= MISS_FREE_READS) begin
+      return;
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      if (!stream_started[tag] || stream_own[tag] > 0) begin
+        continue;
+      end
+      stream_idle[tag]++;
+      if (stream_idle[tag] > stream_idle_most) begin
+        stream_idle_most = stream_idle[tag];
+      end
+      if (stream_idle[tag] == MISS_IDLE_BOUND + 1) begin
+        fail($sformatf("miss stream, %s, round trip %0d cycles: tag %0d without a bucket read of its own for %0d cycles while fewer than %0d reads were outstanding, a retrieve waiting for the displacement engine",
+                       stream_label, refill_delay_min, tag, stream_idle[tag], MISS_FREE_READS));
+      end
+    end
+  endfunction
+
+  // Retrieves offered back to back
   task automatic miss_stream(kvt_key keys[$], string label, real floor, real bound);
     kvt_command commands[$];
     longint     answered[$];
     int         count;
-    int         skip;
     real        rate;
     barrier();
     drain();
+    stream_label     = label;
+    stream_reads     = 0;
+    stream_idle_most = 0;
+    stream_address.delete();
+    for (int tag = 0; tag < 64; tag++) begin
+      stream_own[tag]     = 0;
+      stream_started[tag] = 1'b0;
+      stream_idle[tag]    = 0;
+    end
+    stream_watch = 1'b1;
     foreach (keys[i]) begin
       commands.push_back(issue(OP_RETRIEVE, keys[i].id));
     end
     drain();
+    stream_watch = 1'b0;
+
+    // Rate
     foreach (commands[i]) begin
       answered.push_back(commands[i].response_cycle);
     end
     answered.sort();
     count = answered.size();
-    skip  = count / 5;
-    rate  = real'(count - 2 * skip - 1) / real'(answered[count - skip - 1] - answered[skip]);
-    $display("NOTE miss stream, %s, refills after %0d cycles: %0.3f retrieves per cycle", label, refill_delay_min, rate);
+    rate  = real'(count - 1) / real'(answered[count - 1] - answered[0]);
+    $display("NOTE miss stream, %s, round trip %0d cycles: %0.4f retrieves per cycle, longest wait %0d cycles",
+             label, refill_delay_min, rate, stream_idle_most);
     if (rate < floor) begin
-      fail($sformatf("miss stream, %s: %0.3f retrieves per cycle, below %0.3f", label, rate, floor));
+      fail($sformatf("miss stream, %s, round trip %0d cycles: %0.4f retrieves per cycle, below %0.4f", label,
+                     refill_delay_min, rate, floor));
     end
     if (rate > bound) begin
-      fail($sformatf("miss stream, %s: %0.3f retrieves per cycle, above the bound of %0.3f", label, rate, bound));
+      fail($sformatf("miss stream, %s, round trip %0d cycles: %0.4f retrieves per cycle, above the bound of %0.3f",
+                     label, refill_delay_min, rate, bound));
     end
   endtask
 
@@ -2749,6 +2865,7 @@ module kvt_tb;
     int          alone;
     int          latency;
     int          starts[3] = '{20, 60, 100};
+    int          round_trip;
     bit          placed;
     barrier();
     for (int i = 0; i < 1024; i++) begin
@@ -2756,10 +2873,10 @@ module kvt_tb;
     end
     miss_rows.shuffle();
     miss_next = 0;
-    for (int i = 0; i < 160; i++) begin
+    for (int i = 0; i < MISS_BOTH_ROWS_KEYS; i++) begin
       both.push_back(own_row_key());
     end
-    for (int i = 0; i < 96; i++) begin
+    for (int i = 0; i < MISS_ONE_ROW_KEYS; i++) begin
       first_only.push_back(own_row_key());
       second_only.push_back(own_row_key());
     end
@@ -2788,11 +2905,11 @@ module kvt_tb;
     end
     placed = 1'b1;
     foreach (both[i]) begin
-      placed &= model.preload(both[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+      placed &= model.preload(both[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
     end
     foreach (first_only[i]) begin
       placed &= model.preload(first_only[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
-      placed &= model.preload(second_only[i].id, SPACE_TABLE1, fresh_extent(1), random_range(65, 400), 0);
+      placed &= model.preload(second_only[i].id, SPACE_TABLE0, fresh_extent(1), random_range(65, 400), 0);
     end
     for (int i = 0; i < 8; i++) begin
       if (i % 2 == 0) begin
@@ -2854,21 +2971,30 @@ module kvt_tb;
     drain();
     checkpoint("refill misses beside the engine");
 
-    // Streams at two round trips, the cache cold for each
-    for (int round = 0; round < 2; round++) begin
-      if (round == 1) begin
-        core_reset_now(8, 96, 24);
-        refill_delay_min = 60;
-        refill_delay_max = 60;
-      end
+    // Streams at each round trip, the cache cold for each. The lists that
+    // cache one row of each key miss again after their refill and go to the
+    // engine, so they run at a round trip of 10 cycles to save time.
+    if ($value$plusargs("miss_round_trip=%d", round_trip)) begin
+      miss_round_trips = '{round_trip};
+    end
+    foreach (miss_round_trips[round]) begin
+      core_reset_now(8, 96, 24);
+      round_trip       = miss_round_trips[round];
+      refill_delay_min = round_trip;
+      refill_delay_max = round_trip;
       miss_stream(both, "both rows uncached", MISS_BOTH_ROWS_FLOOR, 1.0);
+      refill_delay_min = 10;
+      refill_delay_max = 10;
       foreach (first_only[i]) begin
         void'(issue_list(first_only[i].b1));
       end
-      miss_stream(first_only, "table-0 row uncached", MISS_ONE_ROW_FLOOR, MISS_ONE_ROW_BOUND);
       foreach (second_only[i]) begin
         void'(issue_list(second_only[i].b0));
       end
+      drain();
+      refill_delay_min = round_trip;
+      refill_delay_max = round_trip;
+      miss_stream(first_only, "table-0 row uncached", MISS_ONE_ROW_FLOOR, MISS_ONE_ROW_BOUND);
       miss_stream(second_only, "table-1 row uncached", MISS_ONE_ROW_FLOOR, MISS_ONE_ROW_BOUND);
     end
     refill_delay_min = 2;
