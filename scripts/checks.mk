@@ -144,7 +144,7 @@ BENCH_BAD_CASES = class_without_record:collision free_list_newer_first:ahb line_
                   path_other_victim:displace record_epoch_ignored:collision turn_held:backpressure \
                   unconfirmed_bit_dropped:collision finish_at_handoff:backpressure \
                   retrieve_through_engine:refill reload_any_epoch:both_resets refill_any_epoch:core_reset \
-                  refill_any_bucket:core_reset guard_holder_starved:refill
+                  refill_any_bucket:core_reset guard_holder_starved:refill retry_counted_as_miss:refill
 
 .PHONY: bench-bad
 bench-bad:

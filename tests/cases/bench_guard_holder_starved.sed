@@ -5,4 +5,4 @@
 # A guard holder whose b0 an engine page-in took then reads it again and
 # again, each refill dropped for the next lock on the row, and run refill
 # must fail at its guard holder beside a stream of lists and stores.
-s/if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard | engine_turn)) begin/if ((action == ACT_MISS) \& repeat_miss \& ~is_retrieve) begin/
+s/& (~is_retrieve | (holds_guard & ~retry_lookup) | engine_turn)) begin/\& ~is_retrieve) begin/

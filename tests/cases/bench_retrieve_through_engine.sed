@@ -4,4 +4,4 @@
 
 # A retrieve that misses again then waits for the engine, so misses are served
 # one at a time, and run refill must fail at its misses beside the engine.
-s/if ((action == ACT_MISS) & repeat_miss & (~is_retrieve | holds_guard | engine_turn)) begin/if ((action == ACT_MISS) \& repeat_miss) begin/
+s/& (~is_retrieve | (holds_guard & ~retry_lookup) | engine_turn)) begin/) begin/
