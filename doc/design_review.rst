@@ -349,13 +349,13 @@ P1    A retrieve that misses again      Serious   A retrieve that misses again  
       end.
 P2    Section 12 stated that a stream   Major     Section 12 derives the rates      Bench run refill,
       of misses runs at the full rate             from the shared resources. The    miss streams at
-      while the round trip and the                row-update path takes 10 cycles   round trips of 10
-      pipeline stay within 128                    a refill, so misses of one row    and 60 cycles
-      cycles. Every miss takes its                run at 0.1 retrieves a cycle and  (0.10 to 0.12 and
-      first lookup and its replay in              misses of both rows at 0.05. The  0.05). Round trips
-      the lookup slot, one slot every             16 outstanding bucket reads hold  over 140 cycles are
-      two cycles, so no stream of                 both rates while the round trip   derived only
-      misses exceeds one retrieve                 stays within 140 cycles.
+      while the round trip and the                row-update path takes 10 cycles   round trips of 10,
+      pipeline stay within 128                    a refill, so misses of one row    60 and 138 cycles,
+      cycles. Every miss takes its                run at 0.1 retrieves a cycle and  and run
+      first lookup and its replay in              misses of both rows at 0.05. The  streams-2.3 (Q2)
+      the lookup slot, one slot every             round trips up to which the 16
+      two cycles, so no stream of                 outstanding bucket reads hold
+      misses exceeds one retrieve                 them are given as measured (Q2).
       every four cycles.
 P3    Retrieve R holds the guard on     Major     A guard holder that misses once   Bench run refill,
       rows r0 and r1. A list of                   more gives the guard up and is    guard holder beside
@@ -381,17 +381,17 @@ P5    With a round trip over 140        Minor     None. A miss that finds no fre
       turn for a freed entry with the             often as any miss. Its wait is
       commands that its guard keeps               bounded by the drive's answers.
       missing.
-P6    The one-row rates printed by the  Minor     The floors are set a tenth under  Bench run refill
-      bench (0.11 to 0.12) lie above              the stated rates, and the
-      the stated 0.1, since the count             refill gaps on ``rfl_`` are
-      is taken over the middle of the             exactly 10 cycles at saturation.
-      responses.
+P6    The one-row rates printed by the  Minor     The rate is taken over all        Bench run refill
+      bench (0.11 to 0.12) lie above              responses, with floors 5% under
+      the stated 0.1, since the count             the stated rates (Q3), and the
+      is taken over the middle of the             refill gaps on ``rfl_`` are
+      responses.                                  exactly 10 cycles at saturation.
 P7    Section 4.1 said that a retrieve  Minor     Section 4.1 names the two cases   Text
       never waits for the engine,                 in which a retrieve waits for
       while a row held by a running               the engine.
       insert makes it wait.
 P8    The bench held the both-rows      Major     The floors follow section 12      Bench run refill
-      stream to 0.1 retrieves a cycle             (0.09 and 0.045).
+      stream to 0.1 retrieves a cycle             (0.095 and 0.0475, Q3).
       against the stated 0.05, so run
       refill failed.
 ====  ================================  ========  ================================  ====================
@@ -402,7 +402,70 @@ core reset change no unit's structure. Each has a bench case or, for the
 acknowledge, a case of the four-state reset run, listed in the test plan of
 the testbench, and a planted-fault case of ``make bench-bad``.
 
-7. Test Names
+7. Review of the Release 2.3 Mend
+=================================
+
+The mend of release 2.3 changes the rule by which the command table marks a
+miss as one after a refill, and no unit's structure. It was reviewed against
+the Poblano-KVT Block Specification, sections 4.1, 4.8 and 12, by working the
+miss of a retrieve, a guard holder, a store and a list through each park
+outcome (a read joined, a read issued, a refill in the same cycle, no free
+read). Q1 is the fault that the mend answers, and Q2 to Q6 were found on the
+way. The rates quoted are those of run streams-2.3, at 1.0 GHz after a core
+reset.
+
+====  ================================  ========  ================================  ====================
+Id    Failing case                      Severity  Fix, or reason for none           Covered by
+====  ================================  ========  ================================  ====================
+Q1    A miss that found no free read    Serious   The refill that releases a        Bench run refill,
+      set the miss flag, so its next              command sets its miss flag, a     miss streams with
+      lookup counted as a miss after a            park on a read clears it, and a   the check that no
+      refill. A retrieve took the                 park without one keeps it and     retrieve waits for
+      guard there, and when that miss             sets a retry flag. The guard's    the engine, bench
+      also found no free read, its                holder goes to the engine only    case ``retry_``
+      next lookup went to the engine              on a miss after a refill          ``counted_as_miss``
+      as a holder's further miss.                 (section 4.1).
+      Streams of 160 retrieves that
+      miss both rows ran at 0.039 to
+      0.050 a cycle with a round trip
+      of 60 cycles and 0.034 to 0.041
+      with 138, and a retrieve went
+      1,961 cycles without a read of
+      its own while reads were free.
+Q2    Section 12 held both rates up to  Major     Section 12 gives the round trips  Run streams-2.3,
+      140 cycles. A read is also held             as measured: up to 120 cycles     bench run refill at
+      while its refill waits for the              for one row and 140 for both      138 cycles
+      row-update path, and one-row                rows (0.05 was reached up to
+      streams ran at 0.098 to 0.109               145).
+      at 138 and 140 cycles.
+Q3    The bench took the rate over the  Minor     The rate is taken over all        Bench run refill
+      middle three fifths of the                  responses, with floors 5% under
+      responses, which leaves out the             the rates of section 12 (0.095
+      retrieves answered last. On the             and 0.0475).
+      faulty RTL it read 0.0495 to
+      0.053 with both rows missing.
+Q4    The bench may not look inside     Minor     None. Only a retrieve queued      Reason only
+      the block, so its engine check              behind the engine's work passes
+      counts the cycles in which a                the bound of 200 cycles, and
+      retrieve has no read of its own             one hand-off at a round trip of
+      while reads are free. One                   10 cycles (about 100 cycles)
+      hand-off alone goes unseen.                 does not. The faulty RTL failed
+                                                  at every seed tried, 1 to 4 at
+                                                  8 and 32 stash entries.
+Q5    A fault that sets the miss flag   Minor     None in the bench. It hands a     Not covered
+      at a park without a read but                store, delete or list whose miss
+      keeps the retry flag passes run             found no free read to the engine
+      refill.                                     early and lets a retrieve take
+                                                  the guard early, and the streams
+                                                  are retrieves, whose holder rule
+                                                  the retry flag still keeps.
+Q6    The retry flag stays set after a  Minor     None. The flag is read only with  Reason only
+      lookup that does not miss.                  a miss of the guard's holder,
+                                                  and every park of a miss writes
+                                                  it again.
+====  ================================  ========  ================================  ====================
+
+8. Test Names
 =============
 
 Tests are named as follows. A bench run is a run of the testbench selected by
@@ -414,4 +477,5 @@ the top sign-off ir check is the static IR drop check of the top's sign-off
 run. A configuration is one of the sign-off configurations, ``kvt`` and
 ``kvt_table`` at 1.0 GHz and ``kvt_1100`` and ``kvt_table_1100`` at 1.1 GHz.
 A bench case is a planted fault of ``make bench-bad``, an edit of a copy of
-the RTL in ``tests/cases`` that a named bench run must fail on.
+the RTL in ``tests/cases`` that a named bench run must fail on. A run such as
+streams-2.3 is a set of runs kept in a run record under ``runs``.

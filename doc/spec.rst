@@ -1176,7 +1176,7 @@ Throughput          One lookup slot every two cycles at         500 M retrieves/
                     1.0 GHz and 1.1 GHz                         550 M at 1.1 GHz
 Misses of one row   One refill a retrieve, 10 cycles of the     0.1 a cycle, 100 M/s
                     row-update path each                        (110 M), round trip
-                                                                up to 140 cycles
+                                                                up to 120 cycles
 Misses of both      Two refills a retrieve                      0.05 a cycle, 50 M/s
 rows                                                            (55 M), round trip
                                                                 up to 140 cycles
@@ -1244,14 +1244,26 @@ lower both rates.
 
 The command table holds 16 outstanding bucket reads. Each is held from its
 issue, two cycles after R2, until its refill has been written, which is the
-round trip from ``bio_`` to ``rfl_`` plus about 20 cycles. Both streams issue
-one read every 10 cycles, so 16 reads cover 160 cycles, and both rates hold
-while the round trip stays within 140 cycles. With a longer round trip R the
-rate falls to 16 reads every R + 20 cycles, and a miss that finds no free read
-is looked up again. A retrieve holds its tag for about R + 40 cycles when one
-row misses and 2R + 60 when both miss, so at these rates the 64 tags cover
-640 and 1,280 cycles and never bind before the reads. A slower drive lowers
-the rate through the reads and then through ``cmd_ready``.
+round trip from ``bio_`` to ``rfl_`` plus about 20 cycles, and up to 10 cycles
+more while the refill waits for the row-update path. Both streams issue one
+read every 10 cycles, so 16 reads cover 160 cycles, or a round trip of about
+140 cycles. A miss that finds no free read is looked up again as the miss
+that it was (section 4.1), which costs a lookup slot and nothing else.
+
+Near that round trip the reads of a one-row stream run out at times and its
+rate dips, so the round trips are those measured on the streams of bench run
+refill: 160 retrieves that miss both rows and 96 that miss one, offered back
+to back, at seeds 1 to 4 with 8 and with 32 stash entries (run streams-2.3).
+The one-row rate reaches 0.1 at every round trip up to 120 cycles, and the
+both-rows rate reaches 0.05 up to 145 cycles. At 138 and 140 cycles the
+one-row streams ran at 0.098 to 0.109, and at 160 cycles the lowest rates
+were 0.090 and 0.047. With a longer round trip R the rate falls towards 16
+reads every R + 20 cycles.
+
+A retrieve holds its tag for about R + 40 cycles when one row misses and
+2R + 60 when both miss, so at these rates the 64 tags cover 640 and 1,280
+cycles and never bind before the reads. A slower drive lowers the rate
+through the reads and then through ``cmd_ready``.
 
 The free lists hold 2 x 256 x 64 bits, two 31-bit extents to a word, which is
 1,024 extents or 256 in each size class. That is small against 524,288 keys,
@@ -1626,8 +1638,10 @@ Misses of one row      0.1 retrieves a    100 M            110 M
                        cycle              retrieves/s      retrieves/s
 Misses of both rows    0.05 retrieves a   50 M             55 M
                        cycle              retrieves/s      retrieves/s
-Round trip for both    Up to 140          140 ns           127 ns
-miss rates
+Round trip, misses of  Up to 120          120 ns           109 ns
+one row
+Round trip, misses of  Up to 140          140 ns           127 ns
+both rows
 =====================  =================  ===============  ===============
 
 15.7 Tile
