@@ -13,7 +13,7 @@ kvt,max_delays_ns,11
 kvt,period_ns,1
 kvt,power_mw,115.535
 kvt,setup_slack_ns,0.083483
-kvt,synth_cells,68845
+kvt,synth_cells,70626
 kvt,timed_endpoints,82674
 kvt,wire_length_um,1.1212e+06
 kvt_1100,bench_cycles,34021
@@ -30,7 +30,7 @@ kvt_1100,max_delays_ns,10.909
 kvt_1100,period_ns,0.909
 kvt_1100,power_mw,122.328
 kvt_1100,setup_slack_ns,0.039326
-kvt_1100,synth_cells,68845
+kvt_1100,synth_cells,70626
 kvt_1100,timed_endpoints,82674
 kvt_1100,wire_length_um,1.1212e+06
 kvt_table,bench_cycles,34204
