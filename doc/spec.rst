@@ -886,7 +886,7 @@ kvt_table   u_table0 (table 0),     Four bucket banks, input and        1,869 ea
             u_table1 (table 1)      output registers, bank select, tag
                                     and fingerprint compare, write
                                     path
-kvt         Top                     All other units and 9 macros        79,754
+kvt         Top                     All other units and 9 macros        78,350
 ==========  ======================  ==================================  =============
 
 The tile exists twice, so it is hardened once and placed twice, and its
@@ -895,32 +895,32 @@ leave a tile, not four rows. The top's sign-off counts each tile with the
 timing view, layout and power of the tile's run.
 
 The requirement plans about 50,000 standard cells as placed. The design of
-release 2.2 synthesizes to 70,094 cells at the top and 976 in each tile, and
-places 79,754 at the top and 1,869 in each tile, not counting taps, fill and
+release 2.3 synthesizes to 70,637 cells at the top and 976 in each tile, and
+places 78,350 at the top and 1,869 in each tile, not counting taps, fill and
 spares, with the stash at its smallest size of 8 entries. The planned size of
-this design is therefore the measured 83,492 placed cells over all three
-instances, 84,392 with the spares of section 14. Most of the excess over the
+this design is therefore the measured 82,088 placed cells over all three
+instances, 83,042 with the spares of section 14. Most of the excess over the
 requirement's figure is per-command state for 64 commands in flight and the
 scan registers, and nothing is padded or cut to reach a size. The top's
 sign-off limits allow at most 94,000 cells, which is a ceiling of that
 configuration and not the planned size.
 
 The top's placed cells are listed below by class, from the routed top of
-release 2.2 (``scripts/cell_classes.py`` on run release-2.2). Clock gates whose
+release 2.3 (``scripts/cell_classes.py`` on run release-2.3). Clock gates whose
 registers lie in groups far apart have a copy beside each group, and every
 signal port has a buffer.
 
 =============================  ========  ====================================
 Class                          Cells     Added by
 =============================  ========  ====================================
-Logic                          50,436    Synthesis
-Scan registers                 19,574    Synthesis, swapped for scan twins
-Clock tree buffers and gates   1,545     Clock tree, RTL clock gates and copies
-Hold buffers                   1,880     Hold repair
-Other repair buffers           5,339     Slew, load and setup repair
-Port buffers                   969       Port rules
+Logic                          50,565    Synthesis
+Scan registers                 19,638    Synthesis, swapped for scan twins
+Clock tree buffers and gates   1,436     Clock tree, RTL clock gates and copies
+Hold buffers                   764       Hold repair
+Other repair buffers           4,965     Slew, load and setup repair
+Port buffers                   971       Port rules
 SRAMs and tiles                11        Floorplan
-Placed, without taps and fill  79,754    1.138 times the 70,094 synthesized
+Placed, without taps and fill  78,350    1.109 times the 70,637 synthesized
 Taps and ties                  7,323     Tap rows and constant inputs
 =============================  ========  ====================================
 
@@ -1428,11 +1428,11 @@ M1 or M2 lies, so that the held wires leave its pins free.
 Level                  Clusters  Spares  Share             Largest reach
 =====================  ========  ======  ================  =============
 ``kvt_table`` (each)   5         90      4.6% of 1,956     31.8 um
-``kvt``                40        720     0.89% of 80,508   31.9 um
+``kvt``                43        774     0.98% of 79,158   34.2 um
 =====================  ========  ======  ================  =============
 
 The shares count placed cells without fill, taps and decaps, spares
-included (run spare-2 for the tile, release-2.2 for the top). The tile's logic lies in two channels between its
+included (run spare-2 for the tile, release-2.3 for the top). The tile's logic lies in two channels between its
 bank pairs and a band along its north edge, so coverage needs five clusters
 there, a larger share than the top's.
 
@@ -1445,7 +1445,8 @@ standard cells without fill and taps, top SRAMs, and each tile's outline),
 the top's utilization was 59.0% (39,321 of 66,637 um2) at release 1.1 and
 59.1% (39,401 um2) with the spares of release 1.2. The top of release 2.0,
 laid out again at the 1.1 GHz grade, has 59.2% (39,471 um2) with its
-spares, and the top of release 2.2 has 59.4% (39,608 um2).
+spares, the top of release 2.2 had 59.4% (39,608 um2), and the top of
+release 2.3 has 59.3% (39,502 um2).
 
 14.4 Metal-Only Fixes
 ---------------------
