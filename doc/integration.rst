@@ -90,8 +90,8 @@ constraint files name, for each port budget, the register clock pin that it
 counts from, so they read without any script of the project.
 
 Each view has a check of its own, and each check refuses a bad input. The
-results of release 2.2 are listed below, from the hand-off checks on the
-layouts of run release-2.2 in the working build.
+results of release 2.3 are listed below, from the hand-off checks on the
+layouts of run release-2.3 in the working build.
 
 =====================  =====================================================
 Target                 Result
@@ -102,11 +102,11 @@ handoff-lef-check      Each of the 979 signal ports has one pin of one shape,
                        obstruction lies within 24 nm of a pin
 handoff-liberty-check  Setup, hold and clock-to-output of 960 ports at SS, TT
                        and FF lie within 10 ps or 3% of flat timing of both
-                       netlists with their SPEF. The worst gap is 1.1 ps
+                       netlists with their SPEF. The worst gap is 1.0 ps
 handoff-netlist-check  Every instance and signal connection of both netlists
                        equals its routed database, and every net that joins
                        two pins or more is named in each corner's SPEF
-drc-full               Not run on the 2.2 top. On the 1.0 and 2.0 tops the
+drc-full               Not run on the 2.3 top. On the 1.0 and 2.0 tops the
                        flow's DRC deck over the whole merged die found no
                        marker in a rule that sign-off judges. Sign-off's own
                        DRC passes on both levels

@@ -105,3 +105,16 @@ rec-kvt,2026-12-26,kvt,record,76.6,0.0,8.6 (FF),-,-,-,e9832bf --record --only sl
 checks-2.2,2026-12-26,kvt,own checks,76.6 and 28.2 (flat),0.0,8.0 (FF flat),-,-,-,make checks pass in 109 s; SLVT 6.9%; utilization 59.4%; spare reach 31.9 um
 handoff-2.2,2026-12-26,both,hand-off,-,-,-,-,-,-,make handoff handoff-check pass in 97 s; Liberty worst gap 1.1 ps
 release-2.2-c,2026-12-26,kvt,sign-off,76.6,0.0,8.6 (FF),0,0,14023,7115687 --release; SIGNOFF PASS 31 passed; IR 1.90%; 115.21 mW; 2169 s
+top5,2026-12-26,kvt,GDS with spares,22.0 (flow at 1.1 GHz),0.0,4.3 (FF flow),0,-,-,f8ca7b6 layout from the mended command table; 384 s to GDS; top GDS 2e29f388; tile GDS a767a723 unchanged
+rec-1100-2.3,2026-12-26,kvt_1100,record,39.3,0.0,5.2 (FF),-,-,-,49137a6 layout --record --only slack,routing; 1088 s
+rec-kvt-2.3,2026-12-26,kvt,record,83.5,0.0,5.2 (FF),-,-,-,--record --only slack,routing; 996 s
+full-2.3,2026-12-26,kvt_1100,sign-off (stopped),-,-,-,-,-,-,e1bd22d whole run without --release on the bench before its new streams; 29 checks passed; stopped in its timing audit to free the machine
+streams-2.3,2026-12-26,kvt,bench,-,-,-,-,-,-,f8ca7b6 and 7959c86; refill streams at round trips 10 to 160 cycles; seeds 1-4; stash 8 and 32; one row 0.1 up to 120 cycles and both rows 0.05 up to 145 on the mended RTL
+bench-bad-2.3,2026-12-26,kvt,planted faults,-,-,-,-,-,-,3142745; 13 of 14 refused; refill_any_bucket passed run core_reset (listed miss)
+release-2.3-a,2026-12-26,both,sign-off,162.7 and 94.5 (tiles),0.0,6.3 (FF),0,0,-,3142745 --release; kvt_table and kvt_table_1100 SIGNOFF PASS 29 each; 1190 s side by side
+release-2.3-b,2026-12-26,kvt,sign-off,83.5,0.0,5.2 (FF),0,0,13917,3142745 --release; SIGNOFF FAIL on record alone (synth_cells 70626 against 68845); 2610 s
+rec-size-2.3,2026-12-26,both,record,-,-,-,-,-,-,--record --only size for kvt and kvt_1100; synth_cells 70626; 51 s and 53 s
+release-2.3-c,2026-12-26,kvt,sign-off,83.5,0.0,5.2 (FF),0,0,13917,a0661a1 --release; SIGNOFF PASS 31 passed; IR 1.86%; 114.97 mW; 2650 s
+handoff-2.3,2026-12-26,both,hand-off,-,-,-,-,-,-,make handoff handoff-check pass in 87 s; Liberty worst gap 1.0 ps
+release-2.3-d,2026-12-26,kvt_1100,sign-off,39.3,0.0,5.2 (FF),0,0,13917,a0661a1 --release; SIGNOFF PASS 31 passed; IR 2.00%; 121.71 mW; 2210 s
+checks-2.3,2026-12-26,kvt,own checks,73.5 and 30.2 (flat),0.0,6.5 (FF flat),-,-,-,make checks pass in 84 s; SLVT 11.0%; utilization 59.3%; spare reach 34.2 um
