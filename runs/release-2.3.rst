@@ -106,8 +106,11 @@ cluster against the limit of 35 um.
 3. Not Run
 ==========
 
-No clean checkout was built, and ``make ci`` was not run on the release
-commit. The whole-die DRC (``make drc-full``) and the window DRC of the
+No clean checkout was built. ``make ci`` ran in the working build on
+``cf5985c``, which adds documents only to ``a0661a1``, and passed in 592 s
+(all three function runs, the proofs, placement with its checks and
+equivalence, the early runs and the synthesis proof with its planted
+fault), not from a clean clone. The whole-die DRC (``make drc-full``) and the window DRC of the
 spares were not run on the new top. Sign-off's own ``drc`` check passed on
 both levels at both grades. The bench's runs took 70 s together by the
 sign-off command's note in the ``kvt`` run, with other runs on the machine.

@@ -118,3 +118,4 @@ release-2.3-c,2026-12-26,kvt,sign-off,83.5,0.0,5.2 (FF),0,0,13917,a0661a1 --rele
 handoff-2.3,2026-12-26,both,hand-off,-,-,-,-,-,-,make handoff handoff-check pass in 87 s; Liberty worst gap 1.0 ps
 release-2.3-d,2026-12-26,kvt_1100,sign-off,39.3,0.0,5.2 (FF),0,0,13917,a0661a1 --release; SIGNOFF PASS 31 passed; IR 2.00%; 121.71 mW; 2210 s
 checks-2.3,2026-12-26,kvt,own checks,73.5 and 30.2 (flat),0.0,6.5 (FF flat),-,-,-,make checks pass in 84 s; SLVT 11.0%; utilization 59.3%; spare reach 34.2 um
+ci-2.3,2026-12-26,both,ci,-,-,-,-,-,-,cf5985c make ci in the working build; pass in 592 s
